@@ -1,0 +1,179 @@
+CFR engine interface
+====================
+
+The engine has two AXI4-Stream ports on ``core_clk``, an AXI4-Lite slave and
+an interrupt on ``cfg_clk``, and the scan ports. Every output comes straight
+from a flip-flop.
+
+Ports
+-----
+
+=====================  =====  ====  ==========  ================================
+Port                   Dir    Bits  Clock       Use
+=====================  =====  ====  ==========  ================================
+``core_clk``           in     1                 datapath clock, 1.125 GHz
+``cfg_clk``            in     1                 register clock, ``core_clk``/2
+``core_rst_n``         in     1     core_clk    synchronous reset, active low
+``cfg_rst_n``          in     1     cfg_clk     synchronous reset, active low
+``s_axis_tdata``       in     128   core_clk    input beat
+``s_axis_tvalid``      in     1     core_clk
+``s_axis_tready``      out    1     core_clk
+``s_axis_tlast``       in     1     core_clk    last beat of a symbol
+``m_axis_tdata``       out    128   core_clk    output beat
+``m_axis_tvalid``      out    1     core_clk
+``m_axis_tready``      in     1     core_clk
+``m_axis_tlast``       out    1     core_clk
+``s_axil_awaddr``      in     12    cfg_clk     byte address
+``s_axil_awvalid``     in     1     cfg_clk
+``s_axil_awready``     out    1     cfg_clk
+``s_axil_wdata``       in     32    cfg_clk
+``s_axil_wstrb``       in     4     cfg_clk     ignored, every write is whole
+``s_axil_wvalid``      in     1     cfg_clk
+``s_axil_wready``      out    1     cfg_clk
+``s_axil_bresp``       out    2     cfg_clk     OKAY (0) or SLVERR (2)
+``s_axil_bvalid``      out    1     cfg_clk
+``s_axil_bready``      in     1     cfg_clk
+``s_axil_araddr``      in     12    cfg_clk
+``s_axil_arvalid``     in     1     cfg_clk
+``s_axil_arready``     out    1     cfg_clk
+``s_axil_rdata``       out    32    cfg_clk
+``s_axil_rresp``       out    2     cfg_clk     OKAY (0) or SLVERR (2)
+``s_axil_rvalid``      out    1     cfg_clk
+``s_axil_rready``      in     1     cfg_clk
+``irq``                out    1     cfg_clk     level, high while an enabled
+                                                event is set
+``scan_en``            in     1                 shift enable
+``scan_in``            in     8                 chain inputs
+``scan_out``           out    8                 chain outputs
+=====================  =====  ====  ==========  ================================
+
+Streams
+-------
+
+A symbol is 256 beats. Beat ``a`` carries samples ``4a`` to ``4a+3``, sample
+``m`` in ``tdata[32m+31:32m]`` with I in the low half. Beat 256 carries
+``tlast``. The stream rules of AXI4-Stream apply: a beat transfers at an edge
+where ``tvalid`` and ``tready`` are both high, and a source holds ``tvalid``
+and its data until it transfers.
+
+``s_axis_tready`` is high while ingest can take a beat: ``CONTROL.RUN`` is
+set or a symbol is in progress, the buffer under the ingest pointer is free
+or filling, and the core is out of reset. It comes from a two-entry skid
+buffer, so it falls one cycle after the buffers fill. ``m_axis_tvalid`` rises
+when a processed symbol is ready and stays high for 256 beats while
+``m_axis_tready`` allows. Backpressure of any length on either stream loses
+nothing. Held input backpressure stops ingest, and held output backpressure
+fills the buffers and then holds ``s_axis_tready`` low.
+
+A beat with ``tlast`` before beat 256 ends the symbol with a framing error. A
+beat 256 without ``tlast`` ends it with a framing error too, and the beats
+that follow are taken and dropped up to and including the next beat with
+``tlast``. A discarded symbol is never processed or sent.
+
+Registers
+---------
+
+Addresses are byte offsets, and every register is 32 bits wide. Bits not
+listed read as zero and ignore writes.
+
+=======  ==================  ======  ========  ===============================
+Offset   Name                Access  Reset     Content
+=======  ==================  ======  ========  ===============================
+0x000    ``ID``              RO      43465231  constant
+0x004    ``CONTROL``         RW      0         [0] RUN
+0x008    ``STATUS``          RO      note 1    [0] BUSY, [1] STOPPED,
+                                               [2] CORE_RESET
+0x00C    ``EVENTS``          RW1C    0         [0] SYMBOL_DONE, [1] FRAMING
+0x010    ``IRQ_ENABLE``      RW      0         [1:0], one bit for each event
+0x014    ``THRESHOLD``       RW      0x4000    [15:0] T, unsigned
+0x018    ``ITERATIONS``      RW      6         [2:0]; 7 runs as 6
+0x020    ``SYMBOL_COUNT``    RO      0         [15:0] symbols sent, wraps
+0x024    ``FRAMING_COUNT``   RO      0         [15:0] framing errors,
+                                               saturates at 65,535
+0x028    ``LAST_ITERATIONS`` RO      0         [2:0] iterations done on the
+                                               last processed symbol
+0x02C    ``LAST_STALL``      RO      0         [15:0] scaler wait cycles of
+                                               the last processed symbol
+0x030    ``LAST_CYCLES``     RO      0         [15:0] processing cycles of the
+                                               last processed symbol,
+                                               saturates at 65,535
+0x040    ``TWIDDLE_DATA0``   RW      0         staging, entry bits 31:0
+0x044    ``TWIDDLE_DATA1``   RW      0         staging, entry bits 63:32
+0x048    ``TWIDDLE_DATA2``   RW      0         staging, entry bits 95:64
+0x04C    ``TWIDDLE_ACCESS``  WO      0         [7:0] entry, [31] 1 writes the
+                                               staging registers to the
+                                               entry, 0 reads the entry into
+                                               them
+0x100    ``TONE[0..63]``     RW      memory    [9:0] bin index of tone
++4t                                            ``t``
+=======  ==================  ======  ========  ===============================
+
+Note 1: ``STATUS`` reads 2 (STOPPED) after both resets. BUSY is set while any
+buffer holds an accepted symbol or ingest is inside a symbol. STOPPED is set
+when the core side sees RUN low and BUSY clear. CORE_RESET is set while
+``core_rst_n`` is low. Counters and ``LAST_*`` belong to the core domain and
+clear on ``core_rst_n``.
+
+``EVENTS.SYMBOL_DONE`` is set when the last beat of a symbol leaves on
+``m_axis``, and ``EVENTS.FRAMING`` when a framing error is counted. A write
+of 1 to a bit clears it. A new event and a clear of the same bit at one core
+edge leave the bit set, and an event at any other edge around the clear is
+never lost. ``irq`` is high while ``EVENTS & IRQ_ENABLE`` is nonzero, one
+``cfg_clk`` cycle after the event bit rises.
+
+Table accesses
+--------------
+
+``TONE`` reads and writes and ``TWIDDLE_ACCESS`` writes reach the tables
+through the core side. They are served only while ``STATUS.STOPPED`` is set
+and ``core_rst_n`` is high. Otherwise they complete with SLVERR and have no
+effect, and a read returns zero. A ``TONE`` write stores the index and clears
+the rest of the tone word. ``TWIDDLE_ACCESS`` with bit 31 clear loads the
+entry into the three staging registers before its response.
+
+A request reaches the core side as a level held in a cfg register and is
+answered by a core register. Each cycle of such a transfer meets the resets
+as follows:
+
+======================================  =====================================
+Event during the transfer               Outcome
+======================================  =====================================
+``core_rst_n`` low when the request is   SLVERR, no effect
+raised, or at the core edge that would
+serve it
+``core_rst_n`` falls after the core      OKAY, the access has taken effect
+edge that served it
+``cfg_rst_n`` falls before the           no response, no effect
+request is raised
+``cfg_rst_n`` falls after the request    no response; the access takes
+is raised                                effect, because the core serves it
+                                         at the next core edge
+======================================  =====================================
+
+AXI4-Lite ordering
+------------------
+
+The slave holds one write and one read at a time. ``AWVALID`` and ``WVALID``
+may come in either order or together, and the write is performed once both
+are taken. The response is held until ``BREADY`` or ``RREADY``.
+
+- A write and a read of one register that are performed at the same edge:
+  the read returns the value from before the write.
+- A write and a read that both need the core side: the write is served
+  first.
+- A write of ``CONTROL`` while a symbol is being processed: RUN changes at
+  once, and the effect on ingest follows the stopping rule of the
+  specification.
+- A write of ``THRESHOLD`` or ``ITERATIONS`` while symbols are in flight:
+  each symbol keeps the settings captured at its first beat.
+- Unmapped offsets: reads return zero with SLVERR, and writes have no effect
+  and complete with SLVERR.
+- Writes to read-only registers have no effect and complete with OKAY.
+
+Scan
+----
+
+``scan_en`` selects shift in every scan flip-flop and opens every clock
+gate. Chains 0 to 6 are on ``core_clk`` and chain 7 on ``cfg_clk``. In the
+RTL ``scan_out`` is driven low, and the chains are stitched after placement.
+Chain lengths and order are written by the flow into the build folder.

@@ -1,0 +1,421 @@
+Tone-reservation CFR engine specification
+=========================================
+
+The engine reduces the peak-to-average power ratio of one transmit chain of a
+5G NR radio unit. It takes each 1,024-sample OFDM symbol from an AXI4-Stream,
+shapes a cancellation signal on 64 reserved tones by a fixed number of
+conjugate-gradient iterations, and sends the symbol out with that signal
+added. It is one flat ASAP7 hard macro, top module ``cfr``, clocked by
+``core_clk`` at 1.125 GHz. Ports and registers are specified in the interface
+document, and the bit-exact arithmetic is implemented by the reference model
+in ``model/cfr_model.py``.
+
+Normal operation
+----------------
+
+You load the twiddle table and the 64 tone indices through AXI4-Lite while
+the engine is stopped, write the threshold and the iteration count, and set
+``CONTROL.RUN``. From then on every symbol that arrives on ``s_axis`` is
+stored in one of three symbol buffers, processed and sent on ``m_axis`` in
+arrival order. Each symbol is processed on its own: it starts from a zero
+cancellation vector, a zero direction and no previous gradient, so the output
+for a symbol never depends on the symbols before it.
+
+The settings that a symbol uses (threshold and iteration count) are captured
+when its first beat is accepted. A setting written later takes effect from the
+next symbol whose first beat is accepted after the write.
+
+Iterations
+----------
+
+Let ``x`` be the symbol, ``T`` the threshold, ``N`` the iteration count
+(``min(ITERATIONS, 6)``) and ``k[t]``, ``t`` = 0 to 63, the tone indices.
+The cancellation vector ``C[t]``, the gradient ``g[t]`` and the direction
+``d[t]`` are complex values with 18-bit parts. Iteration ``i`` (1 to ``N``)
+does the following:
+
+1. If ``i`` > 1, an IFFT of the cancellation vector gives the time-domain
+   cancellation signal ``c``. In iteration 1 ``c`` is zero and no IFFT runs.
+2. The peak pass forms ``y = x + c`` and the clipping residual ``r``, which is
+   nonzero only where ``|y|`` exceeds ``T``.
+3. An FFT of ``r`` gives the gradient ``g[t]`` at the reserved tones.
+4. The update forms the Fletcher-Reeves direction and the step from two inner
+   products over the tones, and moves ``C`` along the direction.
+
+After iteration ``N`` the output pass runs an IFFT of ``C`` and writes
+``sat16(x + c)`` over the symbol in its buffer. With ``N`` = 0 the output pass
+adds zero and the symbol leaves unchanged.
+
+Number formats
+--------------
+
+All values are two's complement integers. A complex value is stored with its
+real (I) part in the low bits.
+
+=====================  ==========  ==========================================
+Quantity               Width       Where
+=====================  ==========  ==========================================
+Symbol sample          16 + 16     stream beats and symbol buffers
+Bank word              17 + 17     transform banks, bits 16:0 I, 33:17 Q
+Twiddle                16 + 16     twiddle table, Q1.15
+Tone value (C, g, d)   18 + 18     tone table
+Inner products         48          unsigned accumulators
+Step and ratio         16          unsigned Q2.14
+=====================  ==========  ==========================================
+
+The helper functions used below are:
+
+- ``sat(v, n)`` clamps ``v`` to the ``n``-bit signed range.
+- ``rnd(v, s)`` is ``(v + 2**(s-1)) >> s`` with an arithmetic shift
+  (round half up), and ``rnd(v, 0)`` is ``v``.
+- ``rev(n)`` reverses the five base-4 digits of ``n`` (0 to 1,023).
+- ``digitsum(n)`` is the sum of the base-4 digits of ``n``.
+- ``div(a, b)`` is 0 when ``b`` is 0, and otherwise
+  ``min(floor(a * 2**14 / b), 65535)``.
+
+Transform banks
+---------------
+
+Sample or bin position ``n`` is stored in bank ``digitsum(n) mod 4`` at address
+``n >> 2``. The four positions of a butterfly differ in one base-4 digit, so
+they always lie in four different banks, in every stage of both transforms.
+The four consecutive time samples ``4a`` to ``4a+3`` also lie in four
+different banks at address ``a``.
+
+Transforms
+----------
+
+Both transforms are radix-4 with five stages of 256 butterflies, computed in
+place in the four banks. Twiddles are applied ahead of the butterfly. The FFT
+takes time samples in natural order and leaves bin ``k`` at position
+``rev(k)``. The IFFT takes bin ``k`` at position ``rev(k)`` and leaves time
+samples in natural order.
+
+**Butterfly positions.** In stage ``s`` (0 to 4) the butterfly digit is
+``d = 4 - s`` for the FFT and ``d = s`` for the IFFT. Butterfly ``b`` (0 to
+255) has its base position formed by inserting a zero digit at digit ``d`` of
+``b``, that is ``base = ((b >> 2d) << (2d + 2)) | (b mod 4**d)``. Its inputs
+and outputs ``m`` = 0 to 3 are at ``base + m * 4**d``. Butterflies run in
+increasing ``b``.
+
+**Twiddle entry.** Entry ``e`` of the twiddle table holds ``W**e``,
+``W**2e`` and ``W**3e`` with ``W = exp(-2j*pi/1024)``. The entry that stage
+``s`` uses for butterfly ``b`` is:
+
+- IFFT: ``e = (b mod 4**s) * 4**(4-s)``;
+- FFT: ``e = r_s(b >> (8 - 2s)) * 4**(4-s)``, where ``r_s`` reverses the
+  ``s`` low base-4 digits of its argument.
+
+Stage 0 of both transforms uses entry 0. Input 0 is never multiplied. Input
+``m`` = 1 to 3 is multiplied by the entry's ``W**(m*e)``, and the IFFT uses
+the conjugate.
+
+**Twiddle product.** For input ``a`` (17-bit parts) and twiddle ``w``
+(16-bit parts, conjugated for the IFFT):
+
+.. code-block:: text
+
+   p.re = rnd(a.re*w.re - a.im*w.im, 15)
+   p.im = rnd(a.re*w.im + a.im*w.re, 15)
+
+No saturation is applied here. The products keep 19 bits into the butterfly.
+
+**Butterfly.** With inputs ``p0`` (the unmultiplied input 0) to ``p3``:
+
+.. code-block:: text
+
+   t0 = p0 + p2     t1 = p0 - p2     t2 = p1 + p3     t3 = p1 - p3
+   X0 = t0 + t2     X2 = t0 - t2
+   FFT:  X1 = t1 - j*t3     X3 = t1 + j*t3
+   IFFT: X1 = t1 + j*t3     X3 = t1 - j*t3
+
+Output ``q`` is written as ``sat(rnd(Xq, shift[s]), 17)`` for each part.
+
+**Stage shifts.**
+
+=========  =====  =====  =====  =====  =====  =====
+Transform  s = 0  s = 1  s = 2  s = 3  s = 4  Total
+=========  =====  =====  =====  =====  =====  =====
+FFT        1      1      1      1      1      5
+IFFT       0      0      0      0      1      1
+=========  =====  =====  =====  =====  =====  =====
+
+The totals make the steepest-descent step exact for an isolated peak. An
+excess ``e`` at one sample gives ``|g| = e/32`` at each tone, and a cancellation
+vector of ``-g`` on 64 tones returns ``64 * e/32/2 = e`` at that sample. So the
+update needs no scale factor, and a step of 1.0 (16,384 in Q2.14) is the
+natural one.
+
+**Pruning.** A butterfly is marked when one of its four positions is
+``rev(k[t])`` for some tone. Stage 0 of the IFFT and stage 4 of the FFT both
+have the butterfly digit 0, so one 256-bit mask serves both, and only marked
+butterflies run there. The others would read zeros (IFFT) or produce bins
+that nobody reads (FFT). The mask and a copy of the 64 indices are rebuilt
+from the tone table at the start of every symbol.
+
+Butterfly pipeline
+------------------
+
+A butterfly reads its four bank words and its twiddle entry at one clock edge
+and writes its four results at the edge exactly ``L`` = 11 cycles later. This
+latency is fixed. Reads take even slots and writes odd slots, so at four lanes
+one butterfly starts every two cycles and a bank is never asked for a read and
+a write in one cycle. Each bank wrapper asserts this, and the transform
+asserts the latency at the bank ports.
+
+The transform reads stage ``s + 1`` right after the last read of stage ``s``,
+so up to five butterflies of the two stages overlap. In butterfly order the
+last five butterflies of a stage and the first five of the next share no
+position, so no read reaches a word before it is written. The reference model
+checks this for every stage of both transforms. A pruned stage can have fewer
+butterflies than the pipeline is deep, and a marked butterfly of FFT stage 4
+can share positions with the last butterflies of stage 3. So the transform
+waits for the pipeline to drain (the last write of the previous stage) before
+it starts a pruned stage and before the stage after it. The wait keeps the
+slot parity.
+
+Peak pass
+---------
+
+The peak pass reads beat ``a`` of the symbol (samples ``4a`` to ``4a+3``) and,
+after an IFFT, the cancellation samples at bank address ``a``. For each
+sample:
+
+.. code-block:: text
+
+   y = x + c                       (18-bit parts, no saturation)
+   p = y.re**2 + y.im**2           (unsigned)
+   above = p > T**2
+   m = floor(sqrt(p))              (only when above)
+   q = min(floor(T * 2**16 / m), 65535)
+   r = sat(y - rnd(y*q, 16), 17)   (each part; r = 0 when not above)
+
+The residual ``r`` is written to the banks at the same positions, where the
+FFT takes it in natural order.
+
+**Shared scaler.** One scaler computes ``m``, ``q`` and ``r`` and takes one
+sample per cycle. A beat occupies a slot of two cycles, so a beat with up to
+two samples above the threshold passes without waiting. A beat with three or
+four samples above it holds the pass for one extra slot of two cycles, so
+that reads and writes keep their slots. The wait cycles are summed over the
+symbol and reported in ``LAST_STALL_CYCLES``.
+
+**Output pass.** After the last iteration the output pass reads each beat and
+the cancellation samples and writes ``sat(x + c, 16)`` for each part back to
+the same word of the symbol buffer.
+
+Update
+------
+
+For iteration ``i`` and tones ``t`` = 0 to 63:
+
+.. code-block:: text
+
+   g[t]  = bank word at position rev(k[t]), sign-extended to 18 bits
+   rho   = sum of g.re**2 + g.im**2
+   beta  = 0 if i == 1 else div(rho, rho_prev)
+   d[t]  = g[t] if i == 1 else sat(g[t] + rnd(beta*d_prev[t], 14), 18)
+   delta = sum of d.re**2 + d.im**2
+   mu    = div(rho, delta)
+   C[t]  = sat(C_prev[t] - rnd(mu*d[t], 14), 18)   (C_prev = 0 when i == 1)
+   rho_prev = rho
+
+The step and the ratio are computed by one shared sequential divider. Then
+all four banks are cleared, and ``sat(C[t], 17)`` is written to position
+``rev(k[t])`` for ``t`` = 0 to 63 in order, which is the IFFT's input.
+
+**Duplicate indices.** Two tones with one index gather the same gradient and
+so always hold equal ``C`` and ``d``. They count twice in ``rho`` and
+``delta``, and the bank holds their common value. The mask has the
+butterfly marked once.
+
+Tone table
+----------
+
+Each 256-bit word of the tone table holds one tone. The macro has no write
+mask, so a word is always written whole.
+
+=========  ====================================
+Bits       Field
+=========  ====================================
+9:0        bin index ``k[t]``
+63:10      zero
+81:64      C, I part
+99:82      C, Q part
+127:100    zero
+145:128    g, I part
+163:146    g, Q part
+191:164    zero
+209:192    d, I part
+227:210    d, Q part
+255:228    zero
+=========  ====================================
+
+A write through AXI4-Lite stores the index and clears the other fields. The
+engine ignores the stored C and d in the first iteration of each symbol.
+
+Twiddle table
+-------------
+
+Entry ``e`` (0 to 255) holds ``W**e`` in bits 31:0, ``W**2e`` in bits 63:32
+and ``W**3e`` in bits 95:64, each with the real part in the low 16 bits.
+Bits 127:96 are zero. The values that the reference model writes are
+``floor(32767*cos(a) + 0.5)`` and ``floor(-32767*sin(a) + 0.5)`` with
+``a = 2*pi*n/1024``, so that the IFFT's conjugate never overflows. The
+table is loaded by software, which can load other values.
+
+Symbol buffers
+--------------
+
+Word ``a`` of a symbol buffer holds beat ``a`` as it arrives on the stream.
+Each buffer has its own state:
+
+==========  ==========================================================
+State       Meaning
+==========  ==========================================================
+free        holds nothing
+filling     ingest is writing an accepted symbol
+full        the whole symbol has arrived with ``tlast`` on beat 256
+processing  the sequencer is running the iterations on it
+done        the output pass has written the result
+draining    drain is sending it
+==========  ==========================================================
+
+Ingest, processing and drain each keep a pointer into the ring of three
+buffers and move it to the next buffer as soon as that buffer is in the
+state that they need (free, full and done). A lone symbol is therefore
+processed and sent without waiting for the next one.
+
+Sequencer and schedule
+----------------------
+
+The sequencer starts a symbol when the processing pointer's buffer is full.
+It reads the 64 tone words, keeps the indices and rebuilds the mask during
+the first peak pass, and then runs the iterations and the output pass.
+
+=====================================================  ==============
+Step at four lanes                                     Cycles
+=====================================================  ==============
+Tone load and mask                                     64, hidden
+Peak pass (256 beats of two cycles)                    about 540
+FFT (four full stages and pruned stage 4)              about 2,210
+IFFT (pruned stage 0 and four full stages)             about 2,200
+Update (gather, ratio, direction, step, clear, write)  about 560
+Iteration 1                                            about 3,310
+Iterations 2 to 6                                      about 27,550
+Output pass                                            about 2,740
+Symbol without scaler waits                            about 33,600
+=====================================================  ==============
+
+The bound is 39,000 cycles from the input beat with ``tlast`` to the first
+output beat of the same symbol, less the scaler's wait cycles. At the air
+rate a symbol arrives every 40,137 cycles (35.68 us), so processing keeps
+pace with the stream.
+
+Lanes
+-----
+
+``LANES`` is the number of samples per cycle of the transform datapath and
+the peak pass. The RTL is built for four lanes, the value that the first
+synthesis chose. At four lanes a butterfly takes one read slot and one write
+slot, and six iterations fit the symbol period. At two lanes a butterfly
+takes two read slots and two write slots, and only three iterations fit,
+with ``L`` chosen so that each write pair falls in a write slot. At three
+lanes the four banks cannot be served in whole slots, so three lanes is not
+offered.
+
+Clocks
+------
+
+``core_clk`` runs the datapath, the memories and both streams. ``cfg_clk``
+runs at half its frequency and runs the AXI4-Lite slave and its registers.
+It is made from ``core_clk`` outside the macro, so every rising edge of
+``cfg_clk`` meets a rising edge of ``core_clk``. Paths between the two clocks
+are ordinary timed paths, with no synchronizers.
+
+The two clock pins of each instance must be aligned within 10 ps. This skew
+is added to the setup and hold uncertainty of every path between the clocks,
+and the chip's clock plan must hold it at every instance.
+
+Values pass between the domains in three ways only:
+
+- Settings and table requests are cfg registers that the core side samples.
+- Status, counters and event flags are core registers that the cfg side
+  samples.
+- Event clears are toggles. A write of 1 to an event bit inverts a cfg
+  toggle, and the core side acts on it at exactly one core edge, so a new
+  event at any core edge around the clear survives.
+
+Resets
+------
+
+Both resets are synchronous and active low. Each clears only its own domain.
+Every flip-flop with a reset has a synchronous one, because the ASAP7 scan
+flip-flops have no asynchronous reset.
+
+=============  =======================  ===================================
+Reset          Minimum length           Clears
+=============  =======================  ===================================
+``core_rst_n``  8 ``core_clk`` cycles    buffer states, sequencer, datapath,
+                                        event flags, counters, status
+``cfg_rst_n``   4 ``cfg_clk`` cycles     AXI4-Lite slave, settings,
+                                        ``CONTROL.RUN``, ``IRQ_ENABLE``,
+                                        twiddle staging
+=============  =======================  ===================================
+
+Neither reset clears a memory. The tone and twiddle tables keep their
+content, and a symbol after a reset of either domain uses the table as it
+stands.
+
+Each reset is registered once inside its domain, and the logic behind a port
+takes that registered reset. The port's ready and valid flip-flops take the
+reset pin directly and stay low until the logic has left reset. So a ready
+output is low at every edge at which the logic behind it samples its reset.
+A transfer that completes at the first edge of a reset is taken by the port
+and then discarded by the reset.
+
+Each clock gate is held open while its domain is in reset, so that every
+flip-flop behind it sees the reset.
+
+**Core reset alone.** Symbols in the buffers and in ingest are lost, and
+``s_axis_tready`` and ``m_axis_tvalid`` are low. A register access that needs
+the core side (a table access) completes with SLVERR and has no effect. Ingest
+waits for a new symbol after the reset, so a symbol whose beats straddle the
+reset is not accepted in part.
+
+**Configuration reset alone.** The AXI4-Lite ready and valid outputs are low
+and ``CONTROL.RUN`` clears, so ingest stops at the next symbol boundary. A
+symbol in ingest is completed. Every accepted symbol is processed and
+drained with the settings that it captured.
+
+Stopping
+--------
+
+Clearing ``CONTROL.RUN`` lets ingest finish the symbol that it has started
+and then accept no more. Every accepted symbol is processed and drained. The
+engine counts as stopped (``STATUS.STOPPED``) when the core side sees
+``CONTROL.RUN`` low, no buffer holds a symbol and ingest is between symbols.
+Table accesses are served only then.
+
+Errors
+------
+
+A symbol whose ``tlast`` comes before beat 256 is discarded, and the beat
+after it starts a new symbol. A symbol without ``tlast`` on beat 256 is
+discarded, and ingest drops beats up to and including the next beat with
+``tlast``. Each case counts one framing error and sets ``EVENTS.FRAMING``.
+Arithmetic saturates wherever it can overflow.
+
+Modes
+-----
+
+=========  ==================  ==============  ========================
+Mode       ``core_clk``        ``cfg_clk``     ``scan_en``
+=========  ==================  ==============  ========================
+func       889 ps              1,778 ps        0
+shift      5 ns                5 ns            1
+=========  ==================  ==============  ========================
+
+In shift mode the eight scan chains (seven on ``core_clk``, one on
+``cfg_clk``) shift from ``scan_in`` to ``scan_out``, and every clock gate is
+open.
