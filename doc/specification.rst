@@ -198,7 +198,7 @@ sample per cycle. A beat occupies a slot of two cycles, so a beat with up to
 two samples above the threshold passes without waiting. A beat with three or
 four samples above it holds the pass for one extra slot of two cycles, so
 that reads and writes keep their slots. The wait cycles are summed over the
-symbol and reported in ``LAST_STALL_CYCLES``.
+symbol and reported in ``LAST_STALL``.
 
 **Output pass.** After the last iteration the output pass reads each beat and
 the cancellation samples and writes ``sat(x + c, 16)`` for each part back to
@@ -223,6 +223,15 @@ For iteration ``i`` and tones ``t`` = 0 to 63:
 The step and the ratio are computed by one shared sequential divider. Then
 all four banks are cleared, and ``sat(C[t], 17)`` is written to position
 ``rev(k[t])`` for ``t`` = 0 to 63 in order, which is the IFFT's input.
+
+**Operating range.** The step ``mu`` is exact for isolated peaks, where the
+tone kernel of one peak does not reach the others. When many samples lie
+above the threshold, the kernels add in phase and the step overshoots. The
+model shows a peak growing from 21,861 to 24,552 in one iteration with 37.5%
+of samples above the threshold. Set the threshold so that a few percent of
+samples exceed it at the input. The workload of the bench has 2% above it,
+and six iterations lower the peak-to-average power ratio of its four symbols
+by 2.2 to 2.8 dB.
 
 **Duplicate indices.** Two tones with one index gather the same gradient and
 so always hold equal ``C`` and ``d``. They count twice in ``rho`` and
