@@ -1,0 +1,236 @@
+CFR floorplan
+=============
+
+The engine is one flat block with nine SRAMs, and its floorplan follows the
+data spine. Both streams enter and leave on the west edge, so the three symbol
+buffers stand near it. The four transform banks sit in the centre with the
+permutation and the twiddle multipliers around them, and the twiddle and tone
+tables close the east side. Control, clocks, AXI4-Lite and scan come in on the
+north edge above the sequencer and the registers.
+
+The layout scripts are in ``flow/``. Each stage reads the checkpoint of the
+stage before it from ``build/cfr/`` and writes its own, and you run them
+through the Makefile (``make floorplan``, ``make power``, ``make gplace``,
+``make place``). Design settings are in ``flow/settings.tcl``, arranged by
+stage, and every size below comes from there.
+
+Outline
+-------
+
+The core is sized from the synthesized netlist at a starting utilization of
+53 %, counting the standard cells and the macros, with a height of 1.18 times
+the width. ``flow/floorplan.tcl`` measures the cell area from the netlist,
+derives the core, and prints both. A margin of 2.16 um surrounds the core,
+which puts its corner on the site, row and M4 track grids at once.
+
+================================  ================================  =====  ==========
+Item                              Master                            Count  Area (um2)
+================================  ================================  =====  ==========
+Symbol buffers and twiddle table  fakeram_256x128, 16.72 x 84 um    4      5,617.9
+Transform banks                   fakeram7_256x34, 8.93 x 42 um     4      1,500.2
+Tone table                        fakeram7_64x256, 33.25 x 46.8 um  1      1,556.1
+Macros                                                              9      8,674.3
+Standard cells (plan)                                                      8,500
+================================  ================================  =====  ==========
+
+With the planned cell area the core is (8,500 + 8,674) / 0.53 = 32,400 um2,
+that is 165.7 x 195.5 um. The outline is frozen at RTL freeze by setting
+``frozen_core`` to the core's width and height, after which the netlist no
+longer moves it. Width and height are rounded to the site (0.054 um) and to
+2.16 um.
+
+Macros
+------
+
+All SRAM pins lie on M4 along the west edge of the LEF view, so a macro in R0
+faces west and one in MY faces east. No other orientation is used. Each pin
+face looks into a channel of at least 10 um, and the tone table's into one of
+20 um. Macro corners are snapped to the site in x and to 2.16 um in y, which
+keeps the pins on M4 tracks and the macros on the manufacturing grid. A halo
+of 2 um is kept free of rows around each macro.
+
+The macros are placed in columns from the west edge of the core:
+
+=============  ==================  ===========  ======================================
+Macro          Instance            Orientation  Position
+=============  ==================  ===========  ======================================
+SB0            u_symbol_buffer_0   MY           12 um in from the west, flush north
+SB1            u_symbol_buffer_1   MY           12 um in from the west, flush south
+SB2            u_symbol_buffer_2   R0           27 um east of SB0 and SB1, flush south
+Banks 0 and 2  u_bank_0, u_bank_2  MY           14 um east of SB2
+Banks 1 and 3  u_bank_1, u_bank_3  R0           14 um east of banks 0 and 2
+Twiddle table  u_twiddle_table     R0           flush east, centred on the spine line
+Tone table     u_tone_table        R0           flush north and east
+=============  ==================  ===========  ======================================
+
+The spine line lies halfway between the south edge of the core and the tone
+table. The bank pairs stand 20 um apart around it, which leaves the butterfly
+row between them.
+
+The channels and what is placed in them:
+
+=========================  ============  ========================================
+Channel                    Width (um)    Logic
+=========================  ============  ========================================
+West strip                 12            stream port registers and skid buffers
+Between SB0/SB1 and SB2    27            ingest, drain, buffer switch
+Between SB2 and the banks  14            peak pass and scaler
+Between the bank pairs     14            bank-to-lane permutation
+Between banks and twiddle  30.7 at plan  twiddle multipliers and butterfly
+West of the tone table     20 or more    gradient unit, tone table read registers
+=========================  ============  ========================================
+
+The sequencer and the registers fill the band between the bank pairs and the
+north edge, below their pins. The column widths add up to 118.3 um, so the
+multiplier channel takes what the outline leaves. ``flow/floorplan.tcl`` stops if a pin channel falls under
+its width. A gap of more than both halos and less than 10 um between macros,
+or between a macro and the core edge, gets a soft placement blockage, because
+such a channel fills with cells that its wires then cannot leave.
+
+Pins
+----
+
+The pin order is ``flow/pin_order.txt``, which ``scripts/make_pin_order.py``
+generates from the port table of the interface document. You regenerate it
+when a port changes, and commit both. Each line gives the edge, the layer and
+the port bit, in order along the edge.
+
+=====  ========  =====  ==========================================================
+Edge   Layers    Pins   Order
+=====  ========  =====  ==========================================================
+West   M4, M6    262    north to south: s_axis_tvalid, tready, tlast, tdata[0]
+                        to tdata[127], then the same for m_axis
+North  M5, M7    128    west to east: AXI4-Lite write channels, core_rst_n,
+                        core_clk, cfg_clk, cfg_rst_n, read channels, irq,
+                        scan_en, then scan_in[i] beside scan_out[i]
+=====  ========  =====  ==========================================================
+
+Layers alternate from pin to pin, so pins on one layer stand two pitches
+apart. The west pins spread evenly over the edge, 3 um clear of the corners,
+which puts the input stream in the north half and the output stream in the
+south half. At the planned outline their pitch is 0.73 um. The north pins
+spread between SB0 and the tone table, 2 um clear of both, at about 0.79 um.
+Stream wires cross the SB0 and SB1 column on M6, the horizontal layer above
+the SRAMs' blockage of M1 to M4.
+
+Power grid
+----------
+
+``flow/power.tcl`` builds one grid for VDD and VSS. The supply pins are the M9
+straps.
+
+=====  ============  ==========  =========  =====================================
+Layer  Direction     Width (um)  Pitch      Use
+=====  ============  ==========  =========  =====================================
+M1     horizontal    0.018       row        rails
+M2     horizontal    0.018       row        rails
+M5     vertical      0.12        5.4        straps, also over the SRAMs
+M6     horizontal    0.288       5.4        straps
+M7     vertical      0.544       21.6       straps under the mesh
+M8     horizontal    1.6         21.6       mesh
+M9     vertical      1.6         21.6       mesh and supply pins
+=====  ============  ==========  =========  =====================================
+
+The M5 straps cross every SRAM and land on its M4 supply stripes through a
+macro grid with a 2 um halo. The vias from M6 to M7 use a cut pitch of
+0.078 um and those from M8 to M9 one of 0.114 um, because the default via
+arrays there break the cut spacing rules of the PDK. No signal is routed on
+M8 or M9. Signals use M2 to M7 and clock nets M5 to M7, while M1 carries only
+cell pins and rails. The static IR-drop
+limit is the specification's 3 % for each rail. It is measured at sign-off
+and has not been measured on this grid yet.
+
+Taps
+----
+
+Taps and end caps are ``TAPCELL_ASAP7_75t_L``. Each row gets a tap every
+50 um, staggered against its neighbours, and a cap at each end, so no site is
+more than 25 um from a tap in its own row. The well-tie rule allows 30 um.
+Rows beside macros are cut by the halo, and many pieces are shorter than
+14 um (the 12 um west strip among them). The floorplan checks that every row
+piece holds a tap and stops otherwise.
+
+Scan
+----
+
+The scan chains follow the interface document's Scan section: eight chains,
+chains 0 to 6 on ``core_clk`` and chain 7 on ``cfg_clk``.
+
+#. After the floorplan, ``flow/scan_swap.tcl`` replaces every DFFHQNx1, x2
+   and x3 by SDFHx1, x2 and x3 and ties SE to ``scan_en``. SDFH has the same
+   QN = !D in function, so the netlist keeps its logic and polarity.
+#. After the first global placement, ``flow/scan_stitch.tcl`` traces each
+   flip-flop's clock pin back through buffers and clock gates to its port.
+   It cuts each clock's flip-flops into equal vertical stripes, west to east,
+   and threads each stripe down its west half and up its east half, so that a
+   chain starts and ends near its pins on the north edge.
+#. The constant driver of each ``scan_out`` bit is removed, and the last
+   flip-flop of the chain drives the port.
+
+Chains on one clock differ in length by one flip-flop at most. The cfg_clk
+chain holds only the register side and is much shorter. Each SDFH shifts
+QN = !SI, so a chain of N flip-flops inverts its data N times. The chain list,
+with lengths and the order from ``scan_in`` to ``scan_out``, is written to
+``build/cfr/reports/scan_chains.txt``.
+
+Placement
+---------
+
+Global placement is timing-driven at a target density of 0.62, with ideal
+clocks and the functional constraints, ``scan_en`` left free so that shift
+paths are timed too. The placement stage then repairs slew, capacitance and
+fanout (which also gives ``scan_en`` its buffer tree), legalizes, and repairs
+setup at the SS corner in LVT. Paths that still fail are moved to SLVT cell by
+cell, which keeps SLVT to the paths that need it. The stage stops if SLVT
+exceeds 35 % of the cells. Timing after placement includes the scan
+flip-flops, the clock gates, the 5 % derates (10 % on the SRAMs) and the clock
+uncertainty. Any figure on a path into or out of an SRAM rests on its typical
+view only and is an estimate.
+
+The stage writes ``5_place.odb``, ``5_place.def`` and ``5_place.v`` (without
+taps, for equivalence), and the reports below into ``build/cfr/reports/``.
+
+=========================  ===================================================
+Report                     Content
+=========================  ===================================================
+place.txt                  WNS and TNS at SS before and after repair, worst
+                           hold slack at FF, cells, utilization, SLVT share,
+                           global-route overflow
+place_setup.txt            worst setup paths at SS
+place_histogram.txt        setup slack histogram
+place_congestion.rpt       gcells over capacity in a trial global route
+place.png                  layout picture
+scan_chains.txt            chains in shift order
+floorplan.json             areas, core, die, utilization, pin channels
+=========================  ===================================================
+
+The picture is drawn by ``flow/picture.tcl`` in openroad from the DEF.
+
+Checks
+------
+
+``scripts/check_floorplan.py`` holds the placed design and the settings to
+this floorplan. It reads the DEF, the floorplan report and the chain list, and
+reports each check by name:
+
+================  ==========================================================
+Check             Condition
+================  ==========================================================
+outline           rectangle, aspect 1.0 to 1.4, starting utilization 53 %
+utilization       cells, taps and macros at most 70 % of the core
+macros            each role found once, R0 or MY as planned, fixed, inside
+                  the core, no overlap, pin channels as above
+keep-outs         no cell inside a halo, a soft blockage in every narrow
+                  channel
+pins              every port on its edge and layer, in the committed order,
+                  streams in their halves
+scan chains       7 chains on core_clk and 1 on cfg_clk, balanced, every
+                  scan flip-flop in one chain, clocks traced in the DEF, each
+                  SI driven by the flip-flop before it, each chain ending on
+                  its scan_out
+routing layers    signals up to M7, nothing but VDD and VSS on M8 and M9
+================  ==========================================================
+
+Run it after ``make place`` with ``python3 scripts/check_floorplan.py``. The
+test ``tests/test_check_floorplan.py`` builds a small layout, checks that it
+passes, and breaks it one fault at a time.

@@ -1,0 +1,43 @@
+# CFR global placement
+
+source [file join [file dirname [info script]] common.tcl]
+set start [clock seconds]
+read_db $build_dir/3_power.odb
+puts "global place: read $build_dir/3_power.odb"
+
+# Set timing and routing
+read_sdc $::env(SDC)
+set_parasitics
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_dont_use [concat $dont_use_cells $slvt_cells]
+
+# Place by timing, with ideal clocks
+global_placement -timing_driven -density $place_density -random_seed $place_seed
+puts "global place: first placement done in [expr {[clock seconds] - $start}] s"
+
+# Stitch the scan chains by location
+source $flow_dir/scan_stitch.tcl
+
+# Check the constraints on the stitched netlist
+estimate_parasitics -placement
+check_setup -verbose > $report_dir/global_place_check_setup.txt
+set stream [open $report_dir/global_place_check_setup.txt]
+set findings [string trim [read $stream]]
+close $stream
+if {$findings ne ""} {
+    puts $findings
+    fail "check_setup found gaps in the constraints, see $report_dir/global_place_check_setup.txt"
+}
+
+# Report
+set block [ord::get_db_block]
+report_utilization "global place"
+puts [format "global place: WNS %.1f ps, TNS %.1f ps at ss" [worst_negative_slack -max -scene ss] \
+    [total_negative_slack -max -scene ss]]
+report_checks -path_delay max -scenes ss -group_path_count 5 -fields {slew capacitance fanout} \
+    > $report_dir/global_place_setup.txt
+
+# Write the checkpoint
+write_db $build_dir/4_gplace.odb
+write_def $build_dir/4_gplace.def
+puts "global place: wrote $build_dir/4_gplace.odb in [expr {[clock seconds] - $start}] s"
