@@ -15,6 +15,10 @@ set_dont_use [concat $dont_use_cells $slvt_cells]
 global_placement -timing_driven -density $place_density -random_seed $place_seed
 puts "global place: first placement done in [expr {[clock seconds] - $start}] s"
 
+# Clone the registers of the transform engine and the sequencer that drive too many endpoints
+# It runs ahead of scan stitching, so that the copies join the chains like any other flip-flop.
+source $flow_dir/clone_registers.tcl
+
 # Stitch the scan chains by location
 source $flow_dir/scan_stitch.tcl
 
