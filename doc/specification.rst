@@ -415,6 +415,41 @@ discarded, and ingest drops beats up to and including the next beat with
 ``tlast``. Each case counts one framing error and sets ``EVENTS.FRAMING``.
 Arithmetic saturates wherever it can overflow.
 
+Targets
+-------
+
+=============================  ===============================================
+Target                         Value
+=============================  ===============================================
+``core_clk``                   889 ps at SS, 0.63 V, 100 C; hold also at FF
+``cfg_clk``                    1,778 ps, divided from ``core_clk``
+Uncertainty                    27 ps setup, 8 ps hold; 10 ps more between
+                               the two clocks
+Derates                        5% early and late; 10% on the SRAMs
+Input stream delays            355 ps in and out
+Output stream delays           445 ps in and out
+AXI4-Lite delays               980 ps in and out, against ``cfg_clk``
+Symbol                         39,000 cycles without scaler waits, six
+                               iterations
+Butterfly latency              11 cycles, bank read to bank write
+Register fanout                at most 32 endpoints for each register of the
+                               transform engine and the sequencer, counted
+                               through buffers and inverters, scan input
+                               included
+Vt mix                         SLVT at most 35% of cells, LVT unrestricted
+Layers                         M1 to M7 for signals, M8 and M9 for power
+Static IR drop                 3% per rail
+Outline                        rectangle, aspect 1:1 to 1.4:1, 53% starting
+                               utilization
+Pins                           both streams on the west edge on M4 and M6;
+                               the rest on the north edge
+=============================  ===============================================
+
+The fanout budget leaves 31 functional loads, because the scan input of the
+next flip-flop in the chain is the 32nd endpoint. Registers that still reach
+more are copied after the first placement, and each copy takes the loads
+nearest to it.
+
 Modes
 -----
 
