@@ -1,0 +1,292 @@
+# CFR engine build
+
+include tools/tools.mk
+
+TOP := cfr
+THREADS ?= 8
+FLOW_HOME ?= /opt/orfs/flow
+MUTANTS ?= 0
+
+BUILD_DIR := build/cfr
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+SDC := constraints/func.sdc
+export BUILD_DIR PLATFORM_DIR THREADS SDC
+
+B := $(BUILD_DIR)
+STAMPS := $(B)/stamps
+LOGS := $(B)/logs
+
+# RTL as design.json lists it
+design_field = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["$(1)"] or []))' 2>/dev/null)
+RTL_FILES := $(call design_field,files)
+RTL_INCLUDE := $(call design_field,inc)
+export RTL_INCLUDE
+
+# Stage inputs
+FLOW_COMMON := flow/common.tcl flow/settings.tcl $(SDC) tools/tools.mk
+SYNTH_INPUTS := design.json $(RTL_FILES) tools/synth.tcl tools/tools.mk $(SDC)
+FLOORPLAN_INPUTS := $(B)/1_synth.v flow/floorplan.tcl flow/scan_swap.tcl flow/pin_order.txt $(FLOW_COMMON)
+POWER_INPUTS := $(B)/2_floorplan.odb flow/power.tcl $(FLOW_COMMON)
+GPLACE_INPUTS := $(B)/3_power.odb flow/global_place.tcl flow/clone_registers.tcl flow/scan_stitch.tcl $(FLOW_COMMON)
+PLACE_INPUTS := $(B)/4_gplace.odb flow/place.tcl $(FLOW_COMMON)
+
+.DELETE_ON_ERROR:
+.PHONY: all synth floorplan power gplace place test ci tools-check ci-function ci-model ci-transform ci-flow \
+        ci-checks equiv early floorplan-check clean FORCE
+
+all: place
+
+# Renew a stage's stamp only when the content of its inputs or the tools change, so that make redoes the stage
+# for a real change and not for a newer date
+define stamp
+	@mkdir -p $(STAMPS) $(LOGS)
+	@{ echo '$(TOOL_VERSIONS)'; echo '$(THREADS)'; echo '$(filter-out FORCE,$^)'; \
+	   sha256sum $(filter-out FORCE,$^); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# Run a layout stage and keep its log
+define layout_stage
+	@echo "$(1): running flow/$(2)"
+	@$(PNR_RUN) $(LOGS)/$(1).log flow/$(2) > /dev/null 2>&1 || \
+	    { tail -n 30 $(LOGS)/$(1).log; echo "$(1): FAIL, see $(LOGS)/$(1).log"; exit 1; }
+	@test -s $@ || { echo "$(1): FAIL, flow/$(2) wrote no $@"; exit 1; }
+	@echo "$(1): done"
+endef
+
+# Synthesis
+synth: $(B)/1_synth.v
+
+$(STAMPS)/synth.sum: $(SYNTH_INPUTS) FORCE
+	$(stamp)
+
+$(B)/1_synth.v: $(STAMPS)/synth.sum
+	@test -n "$(RTL_FILES)" || { echo "synth: FAIL, design.json lists no RTL"; exit 1; }
+	@echo "synth: $(words $(RTL_FILES)) files"
+	@rm -rf $(B)/synth_stages
+	@$(SYNTH_RUN) $(TOP) $(RTL_FILES) > $(LOGS)/1_synth.log 2>&1 || \
+	    { tail -n 30 $(LOGS)/1_synth.log; echo "synth: FAIL, see $(LOGS)/1_synth.log"; exit 1; }
+	@grep -E '^Note: \[FLOW-04[0-2]\]' $(LOGS)/1_synth.log || true
+	@cat $(B)/reports/synth_units.txt
+
+# Floorplan, power grid, global placement, placement
+floorplan: $(B)/2_floorplan.odb
+power: $(B)/3_power.odb
+gplace: $(B)/4_gplace.odb
+place: $(B)/5_place.odb
+
+$(STAMPS)/floorplan.sum: $(FLOORPLAN_INPUTS) FORCE
+	$(stamp)
+
+$(B)/2_floorplan.odb: $(STAMPS)/floorplan.sum
+	$(call layout_stage,2_floorplan,floorplan.tcl)
+
+$(STAMPS)/power.sum: $(POWER_INPUTS) FORCE
+	$(stamp)
+
+$(B)/3_power.odb: $(STAMPS)/power.sum
+	$(call layout_stage,3_power,power.tcl)
+
+$(STAMPS)/gplace.sum: $(GPLACE_INPUTS) FORCE
+	$(stamp)
+
+$(B)/4_gplace.odb: $(STAMPS)/gplace.sum
+	$(call layout_stage,4_gplace,global_place.tcl)
+
+$(STAMPS)/place.sum: $(PLACE_INPUTS) FORCE
+	$(stamp)
+
+$(B)/5_place.odb: $(STAMPS)/place.sum
+	$(call layout_stage,5_place,place.tcl)
+
+$(B)/5_place.def $(B)/5_place.v: $(B)/5_place.odb
+
+# Tests and continuous integration
+test: ci
+
+# Run every step, skip those that need the layout when the flow failed, and count the results
+CI_STEPS := ci-function ci-model ci-transform ci-flow ci-checks equiv early floorplan-check
+CI_AFTER_FLOW := ci-checks equiv early floorplan-check
+ci: tools-check
+	@passed=0; failed=0; failures=""; flow=ok; \
+	for step in $(CI_STEPS); do \
+	    start=$$(date +%s); \
+	    if [ $$flow != ok ] && echo " $(CI_AFTER_FLOW) " | grep -q " $$step "; then \
+	        echo "$$step: FAIL, not run because the flow failed"; status=1; \
+	    else \
+	        $(MAKE) --no-print-directory $$step; status=$$?; \
+	    fi; \
+	    echo "$$step: $$(( $$(date +%s) - start )) s"; \
+	    if [ $$status -eq 0 ]; then passed=$$((passed + 1)); \
+	    else failed=$$((failed + 1)); failures="$$failures $$step"; [ $$step = ci-flow ] && flow=failed; fi; \
+	done; \
+	if [ $$failed -gt 0 ]; then echo "ci: failed:$$failures"; fi; \
+	echo "ci: $$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+tools-check:
+	@for tool in $(SYNTH) $(PNR) $(SIM) $(EQUIV); do \
+	    command -v $$tool > /dev/null || { echo "tools: FAIL, $$tool is not installed"; exit 1; }; \
+	done
+
+# Sign-off of the sources: lock, design.json and the testbench, with mutants once MUTANTS=1
+comma := ,
+SIGNOFF_FUNCTION := lock,design,bench$(if $(filter 1,$(MUTANTS)),$(comma)mutants)
+ci-function:
+	@echo "ci-function: signoff --only $(SIGNOFF_FUNCTION)"
+	@signoff run signoff/cfr.toml --only $(SIGNOFF_FUNCTION) -j $(THREADS) --out build/signoff/ci-function
+
+ci-model:
+	@echo "ci-model: tests of the reference model"
+	@python3 -m pytest -q -p no:cacheprovider model/; status=$$?; \
+	if [ $$status -eq 5 ]; then echo "ci-model: no tests collected under model/"; status=0; fi; exit $$status
+
+ci-transform:
+	@echo "ci-transform: transform unit testbench"
+	@bash scripts/run_transform_tb.sh
+
+ci-flow: $(B)/5_place.odb
+
+ci-checks: $(B)/5_place.odb
+	@echo "ci-checks: constraints, placement and supplies"
+	@$(PNR_RUN) $(LOGS)/ci_checks.log flow/ci_checks.tcl > /dev/null 2>&1 || \
+	    { tail -n 30 $(LOGS)/ci_checks.log; echo "ci-checks: FAIL, see $(LOGS)/ci_checks.log"; exit 1; }
+	@echo "ci-checks: PASS"
+
+# Equivalence of the last netlist of the flow against the RTL
+EQUIV_BUDGET ?= 600
+EQUIV_NETLIST ?= $(if $(wildcard flow/place.tcl),$(B)/5_place.v,$(B)/1_synth.v)
+equiv: $(EQUIV_NETLIST)
+	@$(EQUIV_RUN) --top $(TOP) --netlist $(EQUIV_NETLIST) --stages $(B)/synth_stages --work $(B)/equiv \
+	    --platform $(PLATFORM_DIR) $(addprefix --include ,$(RTL_INCLUDE)) --remove-port scan_out \
+	    --threads $(THREADS) --budget $(EQUIV_BUDGET) $(RTL_FILES)
+
+# Constraints and taps on the placed design
+early: $(B)/5_place.def
+	@echo "early: signoff --early $(B)/5_place.def"
+	@signoff run signoff/cfr.toml --early $(B)/5_place.def -j $(THREADS)
+
+floorplan-check: $(B)/5_place.odb
+	@echo "floorplan-check: scripts/check_floorplan.py"
+	@python3 scripts/check_floorplan.py
+
+clean:
+	rm -rf $(B)
+
+FORCE:
+
+# ---------------------------------------------------------------------------------------------------------------------
+# Project checks beyond sign-off: Vt mix, register fanout, clock tree, scan shift and reset from X
+
+CHECKS_DIR := $(B)/checks
+CHECK_DEF ?= $(firstword $(wildcard $(B)/9_final.def) $(B)/5_place.def)
+CHECK_NETLIST ?= $(firstword $(wildcard $(B)/9_final.v) $(B)/5_place.v)
+CHAIN_LIST := $(B)/reports/scan_chains.txt
+CLOCK_DB ?= $(B)/6_cts.odb
+CLOCK_SPEF ?=
+CLOCK_CORNERS := ss ff
+
+.PHONY: checks vt-mix fanout clock-report scan-shift xcheck checks-test
+
+checks: vt-mix fanout clock-report scan-shift xcheck
+
+vt-mix: $(CHECK_DEF)
+	@python3 scripts/check_vt_mix.py $(CHECK_DEF)
+
+fanout: $(CHECK_NETLIST)
+	@python3 scripts/check_fanout.py $(CHECK_NETLIST)
+
+# One layout tool session for each corner, so that each reads a single Liberty corner
+clock-report: $(CLOCK_DB)
+	@mkdir -p $(LOGS)
+	@failed=""; \
+	for corner in $(CLOCK_CORNERS); do \
+	    echo "clock-report: $(CLOCK_DB) at $$corner"; \
+	    CLOCK_DB=$(CLOCK_DB) CORNER=$$corner SPEF=$(CLOCK_SPEF) \
+	        $(PNR_RUN) $(LOGS)/clocks_$$corner.log flow/report_clocks.tcl > /dev/null 2>&1; status=$$?; \
+	    grep -E '^(report_clocks: |Group |all |SRAM |ports: |exchange )' $(LOGS)/clocks_$$corner.log || true; \
+	    if [ $$status -ne 0 ] || ! grep -q "^report_clocks: PASS at $$corner" $(LOGS)/clocks_$$corner.log; then \
+	        failed="$$failed $$corner"; \
+	    fi; \
+	done; \
+	if [ -n "$$failed" ]; then echo "clock-report: FAIL at$$failed, see $(LOGS)/clocks_*.log"; exit 1; fi; \
+	echo "clock-report: PASS"
+
+scan-shift: $(CHECK_NETLIST)
+	@test -s $(CHAIN_LIST) || { echo "scan-shift: FAIL no chain list $(CHAIN_LIST)"; exit 1; }
+	@SIM=$(SIM) bash tools/scan_shift.sh $(CHECK_NETLIST) $(CHAIN_LIST) $(CHECKS_DIR)/scan
+
+xcheck: $(B)/1_synth.v
+	@SIM=$(SIM) bash tools/xcheck.sh $(B)/1_synth.v $(CHECKS_DIR)/xcheck
+
+checks-test:
+	@echo "checks-test: tests of the project checks"
+	@python3 -m pytest -q tests/test_own_checks.py
+
+# ---------------------------------------------------------------------------------------------------------------------
+# Clock tree, routing, final checks, GDS and hand-off views
+
+CTS_INPUTS := $(B)/5_place.odb flow/cts.tcl $(FLOW_COMMON)
+GROUTE_INPUTS := $(B)/6_cts.odb flow/global_route.tcl $(FLOW_COMMON)
+ROUTE_INPUTS := $(B)/7_groute.odb flow/detail_route.tcl $(FLOW_COMMON)
+FINISH_INPUTS := $(B)/8_route.odb flow/finish.tcl flow/picture.tcl $(FLOW_COMMON)
+GDS_INPUTS := $(B)/9_final.def flow/gds.py
+VIEWS_INPUTS := $(B)/9_final.odb $(B)/9_final.spef flow/views.tcl flow/settings.tcl $(SDC)
+
+.PHONY: cts groute route finish gds views
+
+cts: $(B)/6_cts.odb
+groute: $(B)/7_groute.odb
+route: $(B)/8_route.odb
+finish: $(B)/9_final.odb
+gds: $(B)/9_final.gds
+views: $(B)/cfr_ss.lib $(B)/cfr_ff.lib $(B)/cfr.lef
+
+$(STAMPS)/cts.sum: $(CTS_INPUTS) FORCE
+	$(stamp)
+
+$(B)/6_cts.odb: $(STAMPS)/cts.sum
+	$(call layout_stage,6_cts,cts.tcl)
+
+$(STAMPS)/groute.sum: $(GROUTE_INPUTS) FORCE
+	$(stamp)
+
+$(B)/7_groute.odb: $(STAMPS)/groute.sum
+	$(call layout_stage,7_groute,global_route.tcl)
+
+$(STAMPS)/route.sum: $(ROUTE_INPUTS) FORCE
+	$(stamp)
+
+$(B)/8_route.odb: $(STAMPS)/route.sum
+	$(call layout_stage,8_route,detail_route.tcl)
+
+$(STAMPS)/finish.sum: $(FINISH_INPUTS) FORCE
+	$(stamp)
+
+$(B)/9_final.odb: $(STAMPS)/finish.sum
+	$(call layout_stage,9_final,finish.tcl)
+
+$(B)/9_final.def $(B)/9_final.v $(B)/9_final.spef: $(B)/9_final.odb
+
+$(STAMPS)/gds.sum: $(GDS_INPUTS) FORCE
+	$(stamp)
+
+$(B)/9_final.gds: $(STAMPS)/gds.sum
+	@echo "gds: streaming $(B)/9_final.def"
+	@python3 flow/gds.py --def $(B)/9_final.def --out $@ --platform $(PLATFORM_DIR) > $(LOGS)/9_gds.log 2>&1 || \
+	    { tail -n 30 $(LOGS)/9_gds.log; echo "gds: FAIL, see $(LOGS)/9_gds.log"; exit 1; }
+	@echo "gds: done"
+
+# One session for each corner, so that each view holds its own corner's delays alone
+$(STAMPS)/views.sum: $(VIEWS_INPUTS) FORCE
+	$(stamp)
+
+$(B)/cfr_ss.lib $(B)/cfr.lef &: $(STAMPS)/views.sum
+	@echo "views: writing the ss view and the abstract"
+	@VIEW_CORNER=ss $(PNR_RUN) $(LOGS)/views_ss.log flow/views.tcl > /dev/null 2>&1 || \
+	    { tail -n 30 $(LOGS)/views_ss.log; echo "views: FAIL, see $(LOGS)/views_ss.log"; exit 1; }
+
+$(B)/cfr_ff.lib: $(STAMPS)/views.sum
+	@echo "views: writing the ff view"
+	@VIEW_CORNER=ff $(PNR_RUN) $(LOGS)/views_ff.log flow/views.tcl > /dev/null 2>&1 || \
+	    { tail -n 30 $(LOGS)/views_ff.log; echo "views: FAIL, see $(LOGS)/views_ff.log"; exit 1; }

@@ -1,0 +1,120 @@
+# CFR engine sign-off
+
+include = "signoff/cfr.limits.toml"
+design = "design.json"
+related_clocks = [["core_clk", "cfg_clk"]]
+
+[files]
+synth = "build/cfr/1_synth.v"
+def = "build/cfr/9_final.def"
+gds = "build/cfr/9_final.gds"
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# SRAMs, with the project's own models in place of the platform's
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/macros/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram7_256x34"
+model = ["tb/macros/fakeram7_256x34.sv"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["tb/macros/fakeram7_64x256.sv"]
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flip-flops are swapped to scan cells after the floorplan and stitched after global placement, and scan_out is tied low in the RTL"
+
+# Port budgets that the specification leaves to the block
+
+# core_rst_n is taken to come from a reset synchronizer of the chip on core_clk that may stand as far away as
+# the predistortion across the spine, so it gets the output stream's budget
+[[timing.port]]
+name = "core_rst_n"
+modes = ["func"]
+input_ns = [0.0, 0.445]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 8
+
+# cfg_rst_n and irq belong to the control plane of the AXI4-Lite bus, so they get its budget
+[[timing.port]]
+name = "cfg_rst_n"
+modes = ["func"]
+input_ns = [0.0, 0.980]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 8
+
+[[timing.port]]
+name = "irq"
+modes = ["func"]
+output_ns = [0.0, 0.980]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 8
+
+# Scan ports in functional mode: the chip's test controller sits across the spine, so the core_clk chains get half a
+# core_clk period and the cfg_clk chain the AXI4-Lite budget
+[[timing.port]]
+name = "scan_en"
+modes = ["func"]
+input_ns = [0.0, 0.445]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 8
+
+[[timing.port]]
+name = "scan_in[7]"
+modes = ["func"]
+input_ns = [0.0, 0.980]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 8
+
+[[timing.port]]
+name = "scan_out[7]"
+modes = ["func"]
+output_ns = [0.0, 0.980]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 8
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.445]
+output_ns = [0.0, 0.445]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 8
+
+# Clock ports take the same outside driver as the data ports
+[[timing.port]]
+name = "*_clk"
+modes = ["func"]
+driver = "BUFx2_ASAP7_75t_L"
+
+# Shift mode: no port may be easier than the input stream's budget, and the scan ports get a fifth of the
+# 5 ns period on each side for the tester's skew and the chip's wiring
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 0.355]
+output_ns = [0.0, 0.355]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 4
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 1.0]
+output_ns = [0.0, 1.0]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 8
