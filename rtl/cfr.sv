@@ -507,8 +507,22 @@ module cfr (
     .rdata (tone_rdata)
   );
 
+  // Hold the checks until the reset has acted. The two-state flags start at zero,
+  // also from random starts, and synthesis drops them because only the checks
+  // read them. The second flag lags by one edge, because disable iff takes current
+  // values and would otherwise open the checks at the reset edge itself.
+  bit reset_seen;
+  bit checks_on;
+
+  always_ff @(posedge core_clk) begin
+    if (!core_reset_n_q) begin
+      reset_seen <= 1'b1;
+    end
+    checks_on <= reset_seen;
+  end
+
   // Each table has one user at a time
-  assert property (@(posedge core_clk) disable iff (core_reset_n_q !== 1'b1) stopped |-> !gradient_tt_ce && !transform_tw_ce);
-  assert property (@(posedge core_clk) disable iff (core_reset_n_q !== 1'b1) registers_tt_ce || registers_tw_ce |-> stopped);
+  assert property (@(posedge core_clk) disable iff (!checks_on || core_reset_n_q !== 1'b1) stopped |-> !gradient_tt_ce && !transform_tw_ce);
+  assert property (@(posedge core_clk) disable iff (!checks_on || core_reset_n_q !== 1'b1) registers_tt_ce || registers_tw_ce |-> stopped);
 
 endmodule

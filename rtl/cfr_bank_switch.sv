@@ -84,14 +84,28 @@ module cfr_bank_switch (
     end
   end
 
+  // Hold the checks until the reset has acted. The two-state flags start at zero,
+  // also from random starts, and synthesis drops them because only the checks
+  // read them. The second flag lags by one edge, because disable iff takes current
+  // values and would otherwise open the checks at the reset edge itself.
+  bit reset_seen;
+  bit checks_on;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+    checks_on <= reset_seen;
+  end
+
   // Only the owner asks for the banks
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (transform_ce & ~transform_select) == 4'b0000);
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (peak_ce & ~peak_select) == 4'b0000);
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (gradient_ce & ~gradient_select) == 4'b0000);
+  assert property (@(posedge clk) disable iff (!checks_on || rst_n !== 1'b1) (transform_ce & ~transform_select) == 4'b0000);
+  assert property (@(posedge clk) disable iff (!checks_on || rst_n !== 1'b1) (peak_ce & ~peak_select) == 4'b0000);
+  assert property (@(posedge clk) disable iff (!checks_on || rst_n !== 1'b1) (gradient_ce & ~gradient_select) == 4'b0000);
 
   // A bank never gets a read and a write in one cycle from two units
   for (genvar bank = 0; bank < 4; bank++) begin : g_check
-    assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    assert property (@(posedge clk) disable iff (!checks_on || rst_n !== 1'b1)
       $onehot0({transform_ce[bank], peak_ce[bank], gradient_ce[bank]}));
   end
 

@@ -107,10 +107,24 @@ module cfr_buffer_switch (
     end
   end
 
+  // Hold the checks until the reset has acted. The two-state flags start at zero,
+  // also from random starts, and synthesis drops them because only the checks
+  // read them. The second flag lags by one edge, because disable iff takes current
+  // values and would otherwise open the checks at the reset edge itself.
+  bit reset_seen;
+  bit checks_on;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+    checks_on <= reset_seen;
+  end
+
   // At most one unit asks for a buffer in a cycle, because a buffer is in one state
   // at a time
   for (genvar buffer = 0; buffer < 3; buffer++) begin : g_check
-    assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    assert property (@(posedge clk) disable iff (!checks_on || rst_n !== 1'b1)
       $onehot0({ingest_write[buffer],
                 process_select[buffer] && peak_ce,
                 drain_select[buffer] && drain_ce}));

@@ -165,12 +165,26 @@ module cfr_drain (
     end
   end
 
+  // Hold the checks until the reset has acted. The two-state flags start at zero,
+  // also from random starts, and synthesis drops them because only the checks
+  // read them. The second flag lags by one edge, because disable iff takes current
+  // values and would otherwise open the checks at the reset edge itself.
+  bit reset_seen;
+  bit checks_on;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+    checks_on <= reset_seen;
+  end
+
   // No beat leaves while the logic behind the port is in reset. A beat at the
   // first edge of a reset leaves and the reset then clears the drain.
-  assert property (@(posedge clk) rst_n !== 1'b0 || !(m_axis_tvalid && m_axis_tready));
+  assert property (@(posedge clk) disable iff (!checks_on) rst_n !== 1'b0 || !(m_axis_tvalid && m_axis_tready));
 
   // One symbol at a time, and never more beats than entries
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) go |-> !active);
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) to_skid |-> !skid_valid[1] || shift);
+  assert property (@(posedge clk) disable iff (!checks_on || rst_n !== 1'b1) go |-> !active);
+  assert property (@(posedge clk) disable iff (!checks_on || rst_n !== 1'b1) to_skid |-> !skid_valid[1] || shift);
 
 endmodule

@@ -531,14 +531,28 @@ module cfr_gradient (
 
   assign unused_fields = ^{tt_rdata[255:228], tt_rdata[191:164], tt_rdata[127:100], tt_rdata[63:10]};
 
+  // Hold the checks until the reset has acted. The two-state flags start at zero,
+  // also from random starts, and synthesis drops them because only the checks
+  // read them. The second flag lags by one edge, because disable iff takes current
+  // values and would otherwise open the checks at the reset edge itself.
+  bit reset_seen;
+  bit checks_on;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+    checks_on <= reset_seen;
+  end
+
   // Port rules
-  bank_read_write_apart: assert property (@(posedge clk) disable iff (!rst_n)
+  bank_read_write_apart: assert property (@(posedge clk) disable iff (!checks_on || !rst_n)
     !(gather_read && (clear_active_q || coefficient_write)));
-  bank_one_writer: assert property (@(posedge clk) disable iff (!rst_n)
+  bank_one_writer: assert property (@(posedge clk) disable iff (!checks_on || !rst_n)
     !(clear_active_q && coefficient_write));
-  table_read_write_apart: assert property (@(posedge clk) disable iff (!rst_n)
+  table_read_write_apart: assert property (@(posedge clk) disable iff (!checks_on || !rst_n)
     !((load_read || tone_read) && tone_write));
-  clear_before_write: assert property (@(posedge clk) disable iff (!rst_n)
+  clear_before_write: assert property (@(posedge clk) disable iff (!checks_on || !rst_n)
     coefficient_write |-> cleared_q);
 
 endmodule

@@ -168,11 +168,25 @@ module cfr_ingest (
     end
   end
 
+  // Hold the checks until the reset has acted. The two-state flags start at zero,
+  // also from random starts, and synthesis drops them because only the checks
+  // read them. The second flag lags by one edge, because disable iff takes current
+  // values and would otherwise open the checks at the reset edge itself.
+  bit reset_seen;
+  bit checks_on;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+    checks_on <= reset_seen;
+  end
+
   // No beat is taken while the logic behind the port is in reset. A beat at the
   // first edge of a reset is taken by the port and then cleared.
-  assert property (@(posedge clk) rst_n !== 1'b0 || !(s_axis_tvalid && s_axis_tready));
+  assert property (@(posedge clk) disable iff (!checks_on) rst_n !== 1'b0 || !(s_axis_tvalid && s_axis_tready));
 
   // The skid buffer never overflows
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) push |-> !spare_valid);
+  assert property (@(posedge clk) disable iff (!checks_on || rst_n !== 1'b1) push |-> !spare_valid);
 
 endmodule

@@ -424,17 +424,31 @@ module cfr_peak (
     end
   end
 
+  // Hold the checks until the reset has acted. The two-state flags start at zero,
+  // also from random starts, and synthesis drops them because only the checks
+  // read them. The second flag lags by one edge, because disable iff takes current
+  // values and would otherwise open the checks at the reset edge itself.
+  bit reset_seen;
+  bit checks_on;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+    checks_on <= reset_seen;
+  end
+
   // Port rules
   // The slot parity keeps reads and writes apart on every memory.
-  read_write_apart: assert property (@(posedge clk) disable iff (!rst_n)
+  read_write_apart: assert property (@(posedge clk) disable iff (!checks_on || !rst_n)
     !(issue_read && (sb_write || bank_write)));
-  bank_write_slot: assert property (@(posedge clk) disable iff (!rst_n)
+  bank_write_slot: assert property (@(posedge clk) disable iff (!checks_on || !rst_n)
     bank_write |-> write_edge);
-  queue_room: assert property (@(posedge clk) disable iff (!rst_n)
+  queue_room: assert property (@(posedge clk) disable iff (!checks_on || !rst_n)
     power_valid_q |-> (!entry_valid_q[write_pointer_q] || (window_end && (write_pointer_q == read_pointer_q))));
-  queue_slot: assert property (@(posedge clk) disable iff (!rst_n)
+  queue_slot: assert property (@(posedge clk) disable iff (!checks_on || !rst_n)
     power_valid_q |-> write_edge);
-  one_wait: assert property (@(posedge clk) disable iff (!rst_n)
+  one_wait: assert property (@(posedge clk) disable iff (!checks_on || !rst_n)
     hold_new |-> !hold_q);
 
 endmodule

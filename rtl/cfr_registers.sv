@@ -465,16 +465,40 @@ module cfr_registers (
     end
   end
 
+  // Hold the checks until the reset has acted. The two-state flags start at zero,
+  // also from random starts, and synthesis drops them because only the checks
+  // read them. The second flag lags by one edge, because disable iff takes current
+  // values and would otherwise open the checks at the reset edge itself.
+  bit cfg_reset_seen;
+  bit cfg_checks_on;
+
+  always_ff @(posedge cfg_clk) begin
+    if (!cfg_reset_n_q) begin
+      cfg_reset_seen <= 1'b1;
+    end
+    cfg_checks_on <= cfg_reset_seen;
+  end
+
   // No handshake completes while the logic behind the port is in reset. A transfer
-  // at the first edge of a reset completes, and the reset then clears it. Before
-  // the first edge the registered reset is unknown, and nothing is checked.
-  assert property (@(posedge cfg_clk) cfg_reset_n_q !== 1'b0 || !aw_handshake);
-  assert property (@(posedge cfg_clk) cfg_reset_n_q !== 1'b0 || !w_handshake);
-  assert property (@(posedge cfg_clk) cfg_reset_n_q !== 1'b0 || !b_handshake);
-  assert property (@(posedge cfg_clk) cfg_reset_n_q !== 1'b0 || !ar_handshake);
-  assert property (@(posedge cfg_clk) cfg_reset_n_q !== 1'b0 || !r_handshake);
+  // at the first edge of a reset completes, and the reset then clears it.
+  assert property (@(posedge cfg_clk) disable iff (!cfg_checks_on) cfg_reset_n_q !== 1'b0 || !aw_handshake);
+  assert property (@(posedge cfg_clk) disable iff (!cfg_checks_on) cfg_reset_n_q !== 1'b0 || !w_handshake);
+  assert property (@(posedge cfg_clk) disable iff (!cfg_checks_on) cfg_reset_n_q !== 1'b0 || !b_handshake);
+  assert property (@(posedge cfg_clk) disable iff (!cfg_checks_on) cfg_reset_n_q !== 1'b0 || !ar_handshake);
+  assert property (@(posedge cfg_clk) disable iff (!cfg_checks_on) cfg_reset_n_q !== 1'b0 || !r_handshake);
+
+  // Hold the core side check in the same way
+  bit core_reset_seen;
+  bit core_checks_on;
+
+  always_ff @(posedge core_clk) begin
+    if (!core_reset_n_q) begin
+      core_reset_seen <= 1'b1;
+    end
+    core_checks_on <= core_reset_seen;
+  end
 
   // A request is served once
-  assert property (@(posedge core_clk) disable iff (core_reset_n_q !== 1'b1) serve_access |-> !tt_ce && !tw_ce);
+  assert property (@(posedge core_clk) disable iff (!core_checks_on || core_reset_n_q !== 1'b1) serve_access |-> !tt_ce && !tw_ce);
 
 endmodule

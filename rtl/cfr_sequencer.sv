@@ -398,19 +398,33 @@ module cfr_sequencer (
     end
   end
 
+  // Hold the checks until the reset has acted. The two-state flags start at zero,
+  // also from random starts, and synthesis drops them because only the checks
+  // read them. The second flag lags by one edge, because disable iff takes current
+  // values and would otherwise open the checks at the reset edge itself.
+  bit reset_seen;
+  bit checks_on;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+    checks_on <= reset_seen;
+  end
+
   // Each event meets its buffer in the state that it leaves
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) symbol_first |-> buffer_state[ingest_ptr] == FREE);
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) symbol_full |-> buffer_state[ingest_ptr] == FILLING);
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) symbol_sent |-> buffer_state[drain_ptr] == DRAINING);
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) symbol_abort |-> buffer_state[ingest_ptr] == FREE || buffer_state[ingest_ptr] == FILLING);
+  assert property (@(posedge clk) disable iff (!checks_on || rst_n !== 1'b1) symbol_first |-> buffer_state[ingest_ptr] == FREE);
+  assert property (@(posedge clk) disable iff (!checks_on || rst_n !== 1'b1) symbol_full |-> buffer_state[ingest_ptr] == FILLING);
+  assert property (@(posedge clk) disable iff (!checks_on || rst_n !== 1'b1) symbol_sent |-> buffer_state[drain_ptr] == DRAINING);
+  assert property (@(posedge clk) disable iff (!checks_on || rst_n !== 1'b1) symbol_abort |-> buffer_state[ingest_ptr] == FREE || buffer_state[ingest_ptr] == FILLING);
 
   // The owner changes only while every unit is idle, and a start never finds its unit busy
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) launch |-> !transform_busy && !peak_busy && !gradient_busy);
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) transform_start |-> !transform_busy);
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) peak_start |-> !peak_busy);
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) load_start || update_start |-> !gradient_busy);
+  assert property (@(posedge clk) disable iff (!checks_on || rst_n !== 1'b1) launch |-> !transform_busy && !peak_busy && !gradient_busy);
+  assert property (@(posedge clk) disable iff (!checks_on || rst_n !== 1'b1) transform_start |-> !transform_busy);
+  assert property (@(posedge clk) disable iff (!checks_on || rst_n !== 1'b1) peak_start |-> !peak_busy);
+  assert property (@(posedge clk) disable iff (!checks_on || rst_n !== 1'b1) load_start || update_start |-> !gradient_busy);
 
   // Only the table access engine uses the tables while stopped
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) stopped |-> step == STEP_IDLE);
+  assert property (@(posedge clk) disable iff (!checks_on || rst_n !== 1'b1) stopped |-> step == STEP_IDLE);
 
 endmodule

@@ -407,9 +407,23 @@ module cfr_transform
     bank_wdata <= write_word_q;
   end
 
+  // Hold the checks until the reset has acted. The two-state flags start at zero,
+  // also from random starts, and synthesis drops them because only the checks
+  // read them. The second flag lags by one edge, because disable iff takes current
+  // values and would otherwise open the checks at the reset edge itself.
+  bit reset_seen;
+  bit checks_on;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+    checks_on <= reset_seen;
+  end
+
   // Check the bank schedule
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (checks_on && rst_n) begin
       assert (!(selected_q && write_due_q[0]))
         else $error("transform: read and write requested in one cycle");
     end
@@ -417,7 +431,7 @@ module cfr_transform
 
   // Nest $past to stay within the tick count that Verilator takes without a warning.
   write_after_read: assert property (
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (!checks_on || !rst_n)
     bank_we != 4'd0 |-> bank_ce == 4'hF && bank_we == 4'hF &&
                         $past($past({bank_ce, bank_we, bank_addr}), TRANSFORM_LATENCY - 1) == {4'hF, 4'h0, bank_addr}
   ) else $error("transform: write at %h without a read %0d cycles before", bank_addr, TRANSFORM_LATENCY);
