@@ -234,3 +234,103 @@ routing layers    signals up to M7, nothing but VDD and VSS on M8 and M9
 Run it after ``make place`` with ``python3 scripts/check_floorplan.py``. The
 test ``tests/test_check_floorplan.py`` builds a small layout, checks that it
 passes, and breaks it one fault at a time.
+
+Clock tree and routing
+----------------------
+
+You run the stages after placement through the Makefile as well.
+``make cts``, ``make groute``, ``make route`` and ``make finish`` write
+``6_cts.odb`` to ``9_final.odb``, and ``make gds`` and ``make views`` write
+the hand-off files from the final layout. Each stage stops without its
+checkpoint when one of its checks fails.
+
+**Clock tree.** ``flow/cts.tcl`` first puts a buffer on every port, because
+sign-off wants one between each port and its logic. It then takes the nine
+SRAM clock pins off ``core_clk`` and builds both trees from LVT buffers
+(BUFx4 to BUFx12f, a BUFx12f at the root), with clusters of at most 24 sinks
+within 30 um and a slew aim of 60 ps. Every level but the nets at the
+registers gets the builder's non-default rule of double spacing, and the
+trunks are routed on M5 to M7. Left on the tree, the SRAMs would get a
+macro tree of their own and see their clock well before their registers.
+Each SRAM is driven instead by a BUFx12f of its own beside its pin, fed from
+the net that feeds the nearest ungated leaf buffer, which puts it within
+about 10 ps of the registers.
+
+The cfg_clk tree has a fortieth of the sinks of core_clk and comes out about
+100 ps earlier, while the registers that exchange data between the clocks
+must see them within 30 ps of each other. The stage adds BUFx4 delay
+buffers behind the cfg_clk port one at a time, and sizes the last one, until
+the mean arrivals of the two groups of exchange registers agree at SS. The
+constraints are then read again with the tree marked as built, so that the
+port budgets count from a reference pin at the mean arrival, and the stage
+repairs setup at SS and hold at FF with a margin of 8 ps.
+
+**Global route.** Signals use M2 to M7. The router keeps 15 % of M2 to M5
+and 10 % of M6 and M7 for detailed routing, because the straps already take
+much of M6 and M7, and the edges east of the symbol buffer column overflowed
+with more held back. After a repair of slew, setup and hold on the routes,
+what moved is routed again. The stage stops if the usage of any gcell edge
+in ``groute_congestion.rpt`` exceeds its capacity, or if setup misses by more
+than 5 ps. The report lists edges that are just full as well, and these do
+not stop it.
+
+**Detailed route.** Decaps and fillers fill every gap in the rows before
+routing, so that the router sees the decaps' M1 and keeps clear of it. The
+taps stay where the floorplan put them. The stage stops on any violation
+that the router leaves.
+
+**Final checks.** ``flow/finish.tcl`` checks the placement, that no row has
+an empty site, the routing rules afresh, the antenna rules and that no
+signal wire lies on M8 or M9. The technology LEF of ASAP7 has no antenna
+rules, so that check finds nothing by construction. The stage writes
+``9_final.odb``, ``9_final.def``, the netlist ``9_final.v`` (with the scan
+chains, without taps and fill) and the extracted ``9_final.spef``, and times
+the design on it.
+
+**GDS.** ``flow/gds.py`` reads the DEF in KLayout with the platform's layer
+map and the LEF files by their full paths, and merges the platform's cell
+GDS, the SRAM-threshold library included. The cells stay instances. The
+platform has no layout of the SRAMs, so their cells are empty and sign-off
+takes them as black boxes by their LEF pins. The script stops if any other
+master has no layout, or if the top holds another number of cells than the
+DEF.
+
+**Views.** ``flow/views.tcl`` writes ``cfr_ss.lib`` and ``cfr_ff.lib`` in a
+session of its own for each corner, because with both corners loaded the
+fast view takes the slow clock-to-output. It reads the constraints without
+their ``set_driving_cell`` lines, since the timing model would count the
+outside driver into every arc, and the extracted parasitics. The SS session
+also writes the abstract ``cfr.lef``.
+
+The limits that these stages are held to:
+
+==============================  =============================================
+Item                            Limit
+==============================  =============================================
+Port registers                  within 5 % of the period or 30 ps of their
+                                clock's mean arrival, whichever is larger, at
+                                every corner (44.4 ps on core_clk)
+Exchange registers              within 30 ps of each other, both clocks
+                                together
+Clock-pin slew                  60 ps at typical
+Hold margin in repair           8 ps
+Global route                    no gcell edge over capacity
+Detailed route                  no violation
+==============================  =============================================
+
+The stages write these reports into ``build/cfr/reports/``:
+
+=========================  ===================================================
+Report                     Content
+=========================  ===================================================
+cts.txt                    latency, skew and port registers' offset of each
+                           clock at SS and FF, exchange registers, clock-pin
+                           slew, timing before and after repair
+cts_skew.txt, _latency     the timer's clock skew and latency reports
+groute.txt                 timing before and after repair, overflow
+groute_congestion.rpt      gcell edges that are full or over capacity, if any
+route_drc.rpt              violations that the router left
+final.txt                  timing on extracted wires, violations, fill
+final_setup.txt, _hold     worst paths at SS and FF
+route.png                  layout picture
+=========================  ===================================================

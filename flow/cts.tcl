@@ -1,0 +1,381 @@
+# CFR clock tree
+
+source [file join [file dirname [info script]] common.tcl]
+set start [clock seconds]
+read_db $build_dir/5_place.odb
+puts "cts: read $build_dir/5_place.odb"
+
+# Set timing and routing
+read_sdc $::env(SDC)
+set_parasitics
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_dont_use [concat $dont_use_cells $slvt_cells]
+estimate_parasitics -placement
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Buffer the ports, since sign-off wants a buffer between each port and its logic
+# The last flip-flop of a scan chain drives its scan_out port and its functional loads from one pin.
+buffer_ports -inputs -outputs
+detailed_placement
+estimate_parasitics -placement
+
+# Take the SRAM clock pins off core_clk
+# The tree builder would put the SRAMs on a macro tree of their own, clocked well before the registers that talk to
+# them, so they are hung on the register tree once it stands.
+set sram_clock_pin clk
+set sram_clock_pins {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set iterm [$inst findITerm $sram_clock_pin]
+    if {[[$iterm getNet] getName] ne "core_clk"} {
+        fail "[$inst getName]/$sram_clock_pin is on [[$iterm getNet] getName], not core_clk"
+    }
+    $iterm disconnect
+    lappend sram_clock_pins $iterm
+}
+puts "cts: [llength $sram_clock_pins] SRAM clock pins taken off core_clk"
+
+# Build the trees from LVT buffers, with a slew aim under the 60 ps that sign-off allows at typical
+# The builder's rule of double spacing goes on every level but the nets at the registers.
+set clock_max_slew 60
+set clock_root_buffer BUFx12f_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_cluster_size 24
+set clock_cluster_diameter 30
+set clock_ndr full
+set_max_transition -clock_path $clock_max_slew [all_clocks]
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -sink_clustering_enable -balance_levels \
+    -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter \
+    -apply_ndr $clock_ndr
+report_cts -out_file $report_dir/cts_builder.txt
+puts "cts: trees built in [expr {[clock seconds] - $start}] s"
+
+# Trace a clock net up through buffers to the clock gate or port that drives it
+proc clock_root {net} {
+    for {set depth 0} {$depth < 64} {incr depth} {
+        foreach bterm [$net getBTerms] {
+            return [list port [$bterm getName]]
+        }
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+            }
+        }
+        if {$driver eq ""} {
+            return {}
+        }
+        set inst [$driver getInst]
+        if {[string match ICG* [[$inst getMaster] getName]]} {
+            return [list gate [$inst getName]]
+        }
+        set inputs [lmap iterm [$inst getITerms] {
+            expr {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" ? $iterm : [continue]}
+        }]
+        if {[llength $inputs] != 1} {
+            return {}
+        }
+        set net [[lindex $inputs 0] getNet]
+    }
+    return {}
+}
+
+# Find the ungated core_clk nets that drive register clock pins, by the place of their driver
+set leaf_nets {}
+foreach net [$block getNets] {
+    set registers 0
+    set driver ""
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+        } elseif {[regexp {^SDF} [[[$iterm getInst] getMaster] getName]] && [[$iterm getMTerm] getName] eq "CLK"} {
+            incr registers
+        }
+    }
+    if {$registers == 0 || $driver eq "" || [clock_root $net] ne {port core_clk}} continue
+    lassign [$driver getLocation] x y
+    lappend leaf_nets [list $driver $x $y]
+}
+if {[llength $leaf_nets] == 0} {
+    fail "no ungated core_clk net drives registers after the tree"
+}
+
+# Hang each SRAM clock pin on the tree through a copy of the nearest leaf buffer, placed beside it
+# Fed from the same net as that leaf, the SRAM sees its clock at about the time its registers do.
+set sram_clock_buffer BUFx12f_ASAP7_75t_L
+set sram_index 0
+foreach iterm $sram_clock_pins {
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    set best ""
+    set best_distance 0
+    foreach entry $leaf_nets {
+        lassign $entry driver x y
+        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+        if {$best eq "" || $distance < $best_distance} {
+            set best $driver
+            set best_distance $distance
+        }
+    }
+    set parent [[lindex [lmap pin [$best getITerms] {expr {[$pin isInputSignal] ? $pin : [continue]}}] 0] getNet]
+    set sram_pin [get_pins [[$iterm getInst] getName]/$sram_clock_pin]
+    connect_pin [$parent getName] $sram_pin
+    insert_buffer -buffer_cell $sram_clock_buffer -load_pins $sram_pin \
+        -location [list [expr {$pin_x / double($dbu)}] [expr {$pin_y / double($dbu)}]] \
+        -buffer_name clkbuf_sram_$sram_index -net_name clknet_sram_$sram_index
+    puts [format "cts: %s/%s fed from %s beside %s, %.1f um away" [[$iterm getInst] getName] $sram_clock_pin \
+        [$parent getName] [$best getName] [expr {$best_distance / double($dbu)}]]
+    incr sram_index
+}
+detailed_placement
+
+# Time the tree, and set the port budgets against its mean arrival
+# The constraints are read again with the tree marked as built, so that they name reference pins.
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+set_max_transition -clock_path $clock_max_slew [all_clocks]
+estimate_parasitics -placement
+
+# Print the worst setup slack and TNS at the slow corner and the worst hold slack at the fast one
+proc report_slack {label} {
+    set setup [worst_slack -max -scene ss]
+    set tns [total_negative_slack -max -scene ss]
+    set hold [worst_slack -min -scene ff]
+    puts [format "cts: %s, setup %.1f ps, TNS %.1f ps at ss, hold %.1f ps at ff" $label $setup $tns $hold]
+    return [list $setup $tns $hold]
+}
+set before [report_slack "after the tree"]
+
+# Find the register clock pins of a clock, leaving out macros and clock gates as sign-off does
+proc register_clock_pins {clock} {
+    set pins {}
+    foreach pin [all_registers -rise_clock [get_clocks $clock] -edge_triggered -clock_pins] {
+        set inst [get_property $pin instance]
+        if {[get_property $inst ref_name] ni $::macro_masters && ![get_property $inst is_clock_gate]} {
+            lappend pins $pin
+        }
+    }
+    return $pins
+}
+
+# Read the latency of each pin at a corner, midway between early and late
+proc clock_latencies {clock corner pins} {
+    set head "($clock ^) r "
+    set latencies [dict create]
+    foreach pin $pins {
+        with_output_to_variable text [list report_arrival -scene $corner -digits 3 $pin]
+        set at [string first $head $text]
+        if {$at >= 0 && [scan [string range $text $at+[string length $head] end] %f:%f early late] == 2} {
+            dict set latencies [get_full_name $pin] [expr {($early + $late) / 2}]
+        }
+    }
+    return $latencies
+}
+
+# Name the clock pins of the registers that a list of pins lies on
+proc clock_pins_of {pins} {
+    set names {}
+    foreach pin $pins {
+        set inst [get_property $pin instance]
+        if {$inst ne "" && [get_property $inst is_sequential]} {
+            dict set names [get_full_name $inst]/CLK 1
+        }
+    }
+    return [dict keys $names]
+}
+proc mean {values} {
+    return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+}
+
+# Sort the register clock pins by clock, and find those at ports and those that exchange data between the clocks
+set clock_of [dict create]
+set register_pins [dict create]
+foreach clock {core_clk cfg_clk} {
+    dict set register_pins $clock [register_clock_pins $clock]
+    foreach pin [dict get $register_pins $clock] {
+        dict set clock_of [get_full_name $pin] $clock
+    }
+}
+set exchange_pins {}
+foreach {from to} {core_clk cfg_clk cfg_clk core_clk} {
+    set ends [get_fanout -from [all_registers -clock [get_clocks $from] -output_pins] -endpoints_only -flat]
+    set data_pins {}
+    foreach pin $ends {
+        set name [lindex [clock_pins_of [list $pin]] 0]
+        if {$name ne "" && [dict exists $clock_of $name] && [dict get $clock_of $name] eq $to} {
+            lappend data_pins $pin
+            lappend exchange_pins $name
+        }
+    }
+    foreach name [clock_pins_of [get_fanin -to $data_pins -startpoints_only -flat]] {
+        if {[dict exists $clock_of $name] && [dict get $clock_of $name] eq $from} {
+            lappend exchange_pins $name
+        }
+    }
+}
+set exchange_pins [lsort -unique $exchange_pins]
+set port_inputs [lmap port [all_inputs] {
+    expr {[get_full_name $port] in {core_clk cfg_clk scan_en} ? [continue] : $port}
+}]
+set port_pins [lmap name [clock_pins_of [concat [get_fanout -from $port_inputs -endpoints_only -flat] \
+    [get_fanin -to [all_outputs] -startpoints_only -flat]]] {
+    expr {[dict exists $clock_of $name] ? $name : [continue]}
+}]
+puts "cts: [llength $port_pins] port registers, [llength $exchange_pins] registers exchange data between the clocks"
+
+# Measure the trees at a corner: latencies, the port registers' distance from the mean and the exchange spread
+proc measure_trees {corner} {
+    global register_pins clock_of port_pins exchange_pins
+    set result [dict create]
+    set latency [dict create]
+    foreach clock {core_clk cfg_clk} {
+        set latencies [clock_latencies $clock $corner [dict get $register_pins $clock]]
+        set values [dict values $latencies]
+        set average [mean $values]
+        set port_offset 0.0
+        foreach name $port_pins {
+            if {[dict get $clock_of $name] eq $clock && [dict exists $latencies $name]} {
+                set port_offset [expr {max($port_offset, abs([dict get $latencies $name] - $average))}]
+            }
+        }
+        dict set result $clock [dict create count [llength $values] min [tcl::mathfunc::min {*}$values] \
+            mean $average max [tcl::mathfunc::max {*}$values] port_offset $port_offset]
+        set latency [dict merge $latency $latencies]
+    }
+    foreach clock {core_clk cfg_clk} {
+        dict set result exchange $clock [mean [lmap name $exchange_pins {
+            expr {[dict get $clock_of $name] eq $clock ? [dict get $latency $name] : [continue]}
+        }]]
+    }
+    set values [lmap name $exchange_pins {dict get $latency $name}]
+    dict set result exchange spread [expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}]
+    return $result
+}
+
+# Measure by how much the core_clk exchange registers see their clock later than the cfg_clk ones, on average
+proc exchange_gap {corner} {
+    global exchange_pins clock_of
+    set means {}
+    foreach clock {core_clk cfg_clk} {
+        set pins [get_pins [lmap name $exchange_pins {expr {[dict get $clock_of $name] eq $clock ? $name : [continue]}}]]
+        lappend means [mean [dict values [clock_latencies $clock $corner $pins]]]
+    }
+    return [expr {[lindex $means 0] - [lindex $means 1]}]
+}
+
+# Delay the cfg_clk tree to meet core_clk at the exchange registers, a buffer at a time behind its port
+# The two trees are built apart, and cfg_clk, with a fortieth of the sinks, comes out about 100 ps early. A buffer
+# goes in while the gap at ss is over half of what the last one took off.
+set delay_buffer BUFx4_ASAP7_75t_L
+set delay_count 0
+set step 0.0
+set last_gap ""
+proc add_delay_buffer {} {
+    global block delay_buffer delay_count
+    set name cfg_clk_delay_$delay_count
+    set inst [insert_buffer -net [[[$block findBTerm cfg_clk] getNet] getName] -buffer_cell $delay_buffer \
+        -buffer_name $name -net_name $name]
+    incr delay_count
+    detailed_placement
+    estimate_parasitics -placement
+    return $inst
+}
+while {$delay_count < 12} {
+    set gap [exchange_gap ss]
+    puts [format "cts: cfg_clk %d buffers behind its port, exchange registers %.1f ps apart at ss" $delay_count $gap]
+    if {$last_gap ne ""} {
+        set step [expr {$last_gap - $gap}]
+    }
+    if {$gap <= $step / 2} break
+    set last_gap $gap
+    add_delay_buffer
+}
+
+# Trim the gap with one more buffer of the size that comes closest, or none
+# A BUFx4 stage takes about 24 ps at ss, and the other sizes 14 to 24 ps in its place.
+if {$gap > 0} {
+    set db [ord::get_db]
+    set trial [sta::sta_to_db_inst [add_delay_buffer]]
+    set best_size ""
+    set best_gap $gap
+    foreach size {BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12f} {
+        $trial swapMaster [$db findMaster ${size}_ASAP7_75t_L]
+        estimate_parasitics -placement
+        set trial_gap [exchange_gap ss]
+        if {abs($trial_gap) < abs($best_gap)} {
+            set best_size $size
+            set best_gap $trial_gap
+        }
+    }
+    if {$best_size eq ""} {
+        set cells [get_cells [$trial getName]]
+        if {[llength $cells] != 1} {
+            fail "cannot find the trial delay buffer [$trial getName]"
+        }
+        remove_buffers $cells
+        incr delay_count -1
+    } else {
+        $trial swapMaster [$db findMaster ${best_size}_ASAP7_75t_L]
+    }
+    detailed_placement
+    estimate_parasitics -placement
+    set trim [expr {$best_size eq "" ? "none kept to trim" : "the last one $best_size"}]
+    puts [format "cts: cfg_clk %d buffers behind its port, %s, exchange registers %.1f ps apart at ss" \
+        $delay_count $trim [exchange_gap ss]]
+}
+
+# Repair setup at the slow corner and hold at the fast one
+set hold_margin 8
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose -report_file_name $report_dir/cts_check.txt
+estimate_parasitics -placement
+set after [report_slack "repaired"]
+
+# Report the trees, clock-pin slew and timing
+report_clock_skew -scenes ss > $report_dir/cts_skew.txt
+report_clock_skew -hold -scenes ff >> $report_dir/cts_skew.txt
+report_clock_latency -scenes ss > $report_dir/cts_latency.txt
+report_clock_latency -scenes ff >> $report_dir/cts_latency.txt
+report_checks -path_delay max -scenes ss -group_path_count 10 -fields {slew capacitance fanout} \
+    > $report_dir/cts_setup.txt
+report_checks -path_delay min -scenes ff -group_path_count 10 > $report_dir/cts_hold.txt
+set worst_slew 0.0
+foreach clock {core_clk cfg_clk} {
+    foreach pin [dict get $register_pins $clock] {
+        set worst_slew [expr {max($worst_slew, [get_property $pin slew_max])}]
+    }
+}
+lassign [cell_summary] cells cell_area
+set utilization [report_utilization "cts"]
+set report [open $report_dir/cts.txt w]
+foreach corner {ss ff} {
+    set trees [measure_trees $corner]
+    foreach clock {core_clk cfg_clk} {
+        dict with trees $clock {
+            set line [format "%s %s: %d registers, latency %.1f to %.1f ps, mean %.1f ps, skew %.1f ps" \
+                $clock $corner $count $min $max $mean [expr {$max - $min}]]
+            append line [format ", port registers up to %.1f ps from the mean" $port_offset]
+        }
+        puts "cts: $line"
+        puts $report $line
+    }
+    set line [format "exchange registers %s: core_clk mean %.1f ps, cfg_clk mean %.1f ps, spread %.1f ps" $corner \
+        [dict get $trees exchange core_clk] [dict get $trees exchange cfg_clk] [dict get $trees exchange spread]]
+    puts "cts: $line"
+    puts $report $line
+}
+puts $report [format "cfg_clk delay buffers: %d" $delay_count]
+puts $report [format "largest clock-pin slew at the registers: %.1f ps at ss" $worst_slew]
+puts $report [format "after the tree: setup %.1f ps, TNS %.1f ps at ss, hold %.1f ps at ff" {*}$before]
+puts $report [format "after repair: setup %.1f ps, TNS %.1f ps at ss, hold %.1f ps at ff" {*}$after]
+puts $report [format "cells %d, cell area %.1f um2, utilization %.1f %%" $cells $cell_area [expr {100 * $utilization}]]
+close $report
+puts [format "cts: largest clock-pin slew %.1f ps at ss" $worst_slew]
+
+# Write the checkpoint and its DEF
+write_db $build_dir/6_cts.odb
+write_def $build_dir/6_cts.def
+puts "cts: wrote $build_dir/6_cts.odb in [expr {[clock seconds] - $start}] s"
