@@ -31,10 +31,10 @@ GPLACE_INPUTS := $(B)/3_power.odb flow/global_place.tcl flow/clone_registers.tcl
 PLACE_INPUTS := $(B)/4_gplace.odb flow/place.tcl $(FLOW_COMMON)
 
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan power gplace place test ci tools-check ci-function ci-model ci-transform ci-flow \
+.PHONY: all synth floorplan power gplace place test ci tools-check ci-function ci-model ci-tests ci-transform ci-flow \
         ci-checks equiv early floorplan-check clean FORCE
 
-all: place
+all: gds views
 
 # Renew a stage's stamp only when the content of its inputs or the tools change, so that make redoes the stage
 # for a real change and not for a newer date
@@ -105,7 +105,7 @@ $(B)/5_place.def $(B)/5_place.v: $(B)/5_place.odb
 test: ci
 
 # Run every step, skip those that need the layout when the flow failed, and count the results
-CI_STEPS := ci-function ci-model ci-transform ci-flow ci-checks equiv early floorplan-check
+CI_STEPS := ci-function ci-model ci-tests ci-transform ci-flow ci-checks equiv early floorplan-check
 CI_AFTER_FLOW := ci-checks equiv early floorplan-check
 ci: tools-check
 	@passed=0; failed=0; failures=""; flow=ok; \
@@ -140,6 +140,10 @@ ci-model:
 	@echo "ci-model: tests of the reference model"
 	@python3 -m pytest -q -p no:cacheprovider model/; status=$$?; \
 	if [ $$status -eq 5 ]; then echo "ci-model: no tests collected under model/"; status=0; fi; exit $$status
+
+ci-tests:
+	@echo "ci-tests: tests of the floorplan check and the project checks"
+	@python3 -m pytest -q -p no:cacheprovider tests/
 
 ci-transform:
 	@echo "ci-transform: transform unit testbench"
@@ -290,3 +294,30 @@ $(B)/cfr_ff.lib: $(STAMPS)/views.sum
 	@echo "views: writing the ff view"
 	@VIEW_CORNER=ff $(PNR_RUN) $(LOGS)/views_ff.log flow/views.tcl > /dev/null 2>&1 || \
 	    { tail -n 30 $(LOGS)/views_ff.log; echo "views: FAIL, see $(LOGS)/views_ff.log"; exit 1; }
+
+# ---------------------------------------------------------------------------------------------------------------------
+# Hand-off views and the whole sign-off
+
+HANDOFF := $(B)/handoff
+.PHONY: handoff signoff signoff-run
+
+handoff: $(B)/9_final.gds $(B)/cfr_ss.lib $(B)/cfr_ff.lib $(B)/cfr.lef
+	@mkdir -p $(HANDOFF)
+	@cp $(B)/9_final.gds $(HANDOFF)/cfr.gds
+	@cp $(B)/cfr.lef $(B)/cfr_ss.lib $(B)/cfr_ff.lib $(HANDOFF)/
+	@cp $(B)/9_final.v $(HANDOFF)/cfr.v
+	@cp $(B)/9_final.spef $(HANDOFF)/cfr.spef
+	@cp constraints/func.sdc constraints/shift.sdc flow/pin_order.txt $(HANDOFF)/
+	@echo "handoff: $(HANDOFF) holds GDS, LEF, Liberty at ss and ff, netlist, SPEF, SDC and the pin order"
+
+# Rebuild every result from an empty build folder, then run the sign-off command and the project checks
+signoff:
+	rm -rf $(B)
+	$(MAKE) --no-print-directory handoff
+	$(MAKE) --no-print-directory signoff-run
+
+signoff-run:
+	@status=0; \
+	signoff run signoff/cfr.toml -j $(THREADS) --out build/signoff/cfr || status=1; \
+	$(MAKE) --no-print-directory checks CLOCK_DB=$(B)/9_final.odb CLOCK_SPEF=$(B)/9_final.spef || status=1; \
+	exit $$status
