@@ -29,8 +29,8 @@ module cfr_protocol_monitor (
   output int           errors
 );
 
-  // Inputs change a quarter period after the rising edge, so the values at the
-  // falling edge are the ones that the next rising edge samples.
+  // Inputs change between the rising and the falling edge, so the values at
+  // the falling edge are the ones that the next rising edge samples.
   bit core_seen = 1'b0;
   bit cfg_seen = 1'b0;
   bit core_out = 1'b0;

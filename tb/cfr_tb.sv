@@ -76,11 +76,24 @@ module cfr_tb;
   logic [7:0]   scan_in = '0;
   logic [7:0]   scan_out;
 
+  // DUT pins of the inputs that class methods drive
+  logic         core_rst_n_pin;
+  logic         cfg_rst_n_pin;
+  logic [11:0]  s_axil_awaddr_pin;
+  logic         s_axil_awvalid_pin;
+  logic [31:0]  s_axil_wdata_pin;
+  logic [3:0]   s_axil_wstrb_pin;
+  logic         s_axil_wvalid_pin;
+  logic         s_axil_bready_pin;
+  logic [11:0]  s_axil_araddr_pin;
+  logic         s_axil_arvalid_pin;
+  logic         s_axil_rready_pin;
+
   cfr dut (
     .core_clk       (core_clk),
     .cfg_clk        (cfg_clk),
-    .core_rst_n     (core_rst_n),
-    .cfg_rst_n      (cfg_rst_n),
+    .core_rst_n     (core_rst_n_pin),
+    .cfg_rst_n      (cfg_rst_n_pin),
     .s_axis_tdata   (s_axis_tdata),
     .s_axis_tvalid  (s_axis_tvalid),
     .s_axis_tready  (s_axis_tready),
@@ -89,23 +102,23 @@ module cfr_tb;
     .m_axis_tvalid  (m_axis_tvalid),
     .m_axis_tready  (m_axis_tready),
     .m_axis_tlast   (m_axis_tlast),
-    .s_axil_awaddr  (s_axil_awaddr),
-    .s_axil_awvalid (s_axil_awvalid),
+    .s_axil_awaddr  (s_axil_awaddr_pin),
+    .s_axil_awvalid (s_axil_awvalid_pin),
     .s_axil_awready (s_axil_awready),
-    .s_axil_wdata   (s_axil_wdata),
-    .s_axil_wstrb   (s_axil_wstrb),
-    .s_axil_wvalid  (s_axil_wvalid),
+    .s_axil_wdata   (s_axil_wdata_pin),
+    .s_axil_wstrb   (s_axil_wstrb_pin),
+    .s_axil_wvalid  (s_axil_wvalid_pin),
     .s_axil_wready  (s_axil_wready),
     .s_axil_bresp   (s_axil_bresp),
     .s_axil_bvalid  (s_axil_bvalid),
-    .s_axil_bready  (s_axil_bready),
-    .s_axil_araddr  (s_axil_araddr),
-    .s_axil_arvalid (s_axil_arvalid),
+    .s_axil_bready  (s_axil_bready_pin),
+    .s_axil_araddr  (s_axil_araddr_pin),
+    .s_axil_arvalid (s_axil_arvalid_pin),
     .s_axil_arready (s_axil_arready),
     .s_axil_rdata   (s_axil_rdata),
     .s_axil_rresp   (s_axil_rresp),
     .s_axil_rvalid  (s_axil_rvalid),
-    .s_axil_rready  (s_axil_rready),
+    .s_axil_rready  (s_axil_rready_pin),
     .irq            (irq),
     .scan_en        (scan_en),
     .scan_in        (scan_in),
@@ -117,39 +130,42 @@ module cfr_tb;
   cfr_protocol_monitor monitor (
     .core_clk       (core_clk),
     .cfg_clk        (cfg_clk),
-    .core_rst_n     (core_rst_n),
-    .cfg_rst_n      (cfg_rst_n),
+    .core_rst_n     (core_rst_n_pin),
+    .cfg_rst_n      (cfg_rst_n_pin),
     .s_axis_tvalid  (s_axis_tvalid),
     .s_axis_tready  (s_axis_tready),
     .m_axis_tdata   (m_axis_tdata),
     .m_axis_tvalid  (m_axis_tvalid),
     .m_axis_tready  (m_axis_tready),
     .m_axis_tlast   (m_axis_tlast),
-    .s_axil_awvalid (s_axil_awvalid),
+    .s_axil_awvalid (s_axil_awvalid_pin),
     .s_axil_awready (s_axil_awready),
-    .s_axil_wvalid  (s_axil_wvalid),
+    .s_axil_wvalid  (s_axil_wvalid_pin),
     .s_axil_wready  (s_axil_wready),
     .s_axil_bresp   (s_axil_bresp),
     .s_axil_bvalid  (s_axil_bvalid),
-    .s_axil_bready  (s_axil_bready),
-    .s_axil_arvalid (s_axil_arvalid),
+    .s_axil_bready  (s_axil_bready_pin),
+    .s_axil_arvalid (s_axil_arvalid_pin),
     .s_axil_arready (s_axil_arready),
     .s_axil_rdata   (s_axil_rdata),
     .s_axil_rresp   (s_axil_rresp),
     .s_axil_rvalid  (s_axil_rvalid),
-    .s_axil_rready  (s_axil_rready),
+    .s_axil_rready  (s_axil_rready_pin),
     .irq            (irq),
     .errors         (monitor_errors)
   );
 
-  // Every rising edge of cfg_clk is a rising edge of core_clk. Resets change an
-  // eighth of a period after a core edge and the other inputs a quarter period
-  // after it, so no input moves near an edge.
+  // Every rising edge of cfg_clk is a rising edge of core_clk. Resets and the
+  // streams change an eighth of a period after a core edge and the tests act a
+  // quarter period after it, so no input moves near an edge and the tests see
+  // the stream state of the edge just passed. Pins that the tests drive reach
+  // the design three eighths of a period after the edge.
   real     period_ns = 0.889;
   realtime t_high = 0.444;
   realtime t_low = 0.445;
-  realtime t_reset = 0.111;
+  realtime t_early = 0.111;
   realtime t_drive = 0.222;
+  realtime t_pin = 0.333;
   int      edge_no = 0;
   bit      core_pin_at_edge = 1'b1;
   bit      cfg_pin_at_edge = 1'b1;
@@ -161,18 +177,42 @@ module cfr_tb;
     period_ps = $rtoi(period_ns * 1000.0 + 0.5);
     t_high = (period_ps / 2) / 1000.0;
     t_low = (period_ps - period_ps / 2) / 1000.0;
-    t_reset = (period_ps / 8) / 1000.0;
+    t_early = (period_ps / 8) / 1000.0;
     t_drive = (period_ps / 4) / 1000.0;
+    t_pin = (3 * period_ps / 8) / 1000.0;
     forever begin
       #(t_low);
       edge_no++;
-      core_pin_at_edge = core_rst_n;
-      if (!core_rst_n && core_first_low < 0) core_first_low = edge_no;
-      if (!cfg_clk) cfg_pin_at_edge = cfg_rst_n;
+      core_pin_at_edge = core_rst_n_pin;
+      if (!core_rst_n_pin && core_first_low < 0) core_first_low = edge_no;
+      if (!cfg_clk) cfg_pin_at_edge = cfg_rst_n_pin;
       cfg_clk = ~cfg_clk;
       core_clk = 1'b1;
       #(t_high);
       core_clk = 1'b0;
+    end
+  end
+
+  // A write from a class method is not followed in Verilator by a new
+  // evaluation of the design's logic until the next clock event, so a handshake
+  // formed from such a pin would be a cycle late. Copy those values to the pins
+  // from a module process, after every write of the cycle and before the
+  // falling edge.
+  initial begin : pin_drive
+    forever begin
+      core_rst_n_pin = core_rst_n;
+      cfg_rst_n_pin = cfg_rst_n;
+      s_axil_awaddr_pin = s_axil_awaddr;
+      s_axil_awvalid_pin = s_axil_awvalid;
+      s_axil_wdata_pin = s_axil_wdata;
+      s_axil_wstrb_pin = s_axil_wstrb;
+      s_axil_wvalid_pin = s_axil_wvalid;
+      s_axil_bready_pin = s_axil_bready;
+      s_axil_araddr_pin = s_axil_araddr;
+      s_axil_arvalid_pin = s_axil_arvalid;
+      s_axil_rready_pin = s_axil_rready;
+      @(posedge core_clk);
+      #(t_pin);
     end
   end
 
@@ -449,7 +489,7 @@ module cfr_tb;
     will_out = 1'b0;
     forever begin
       @(posedge core_clk);
-      #(t_drive);
+      #(t_early);
 
       // output beat of the edge just passed
       if (will_out && core_first_low >= 0 && edge_no > core_first_low) take_output(out_data, out_last);
@@ -734,21 +774,23 @@ module cfr_tb;
       read_busy = 1'b0;
     endtask
 
-    static task write_response(input logic [11:0] address, input logic [31:0] data, output int response);
+    static task write_response(input logic [11:0] address, input logic [31:0] data, output int response,
+                               input int response_delay = 0);
       int taken;
       int done;
-      axil_write(address, data, response, taken, done);
+      axil_write(address, data, response, taken, done, 0, 0, response_delay);
     endtask
 
-    static task read_response(input logic [11:0] address, output int response, output logic [31:0] data);
+    static task read_response(input logic [11:0] address, output int response, output logic [31:0] data,
+                              input int response_delay = 0);
       int taken;
       int done;
-      axil_read(address, response, data, taken, done);
+      axil_read(address, response, data, taken, done, response_delay);
     endtask
 
-    static task write_expect(logic [11:0] address, logic [31:0] data, int expected);
+    static task write_expect(logic [11:0] address, logic [31:0] data, int expected, int response_delay = 0);
       int response;
-      write_response(address, data, response);
+      write_response(address, data, response, response_delay);
       if (response != expected)
         fail($sformatf("write 0x%08h to 0x%03h: %s, %s expected", data, address, response_name(response),
                        response_name(expected)));
@@ -771,10 +813,10 @@ module cfr_tb;
       if (data !== expected) fail($sformatf("%s: 0x%03h reads 0x%08h, 0x%08h expected", what, address, data, expected));
     endtask
 
-    static task check_read_error(logic [11:0] address, string what);
+    static task check_read_error(logic [11:0] address, string what, int response_delay = 0);
       int          response;
       logic [31:0] data;
-      read_response(address, response, data);
+      read_response(address, response, data, response_delay);
       if (response != RESP_SLVERR || data !== 32'h0)
         fail($sformatf("%s: read of 0x%03h gave %s with 0x%08h, SLVERR with zero expected", what, address,
                        response_name(response), data));
@@ -876,12 +918,12 @@ module cfr_tb;
         finish_bench();
       end
       while (edge_no < first_edge - 1) @(posedge core_clk);
-      #(t_reset);
+      #(t_early);
       core_rst_n = 1'b0;
       repeat (cycles) @(posedge core_clk);
-      #(t_reset);
+      #(t_early);
       core_rst_n = 1'b1;
-      #(t_drive - t_reset);
+      #(t_drive - t_early);
     endtask
 
     static task drive_cfg_reset(int first_edge, int cycles);
@@ -890,12 +932,12 @@ module cfr_tb;
         finish_bench();
       end
       while (edge_no < first_edge - 1) @(posedge core_clk);
-      #(t_reset);
+      #(t_early);
       cfg_rst_n = 1'b0;
       repeat (cycles) @(posedge cfg_clk);
-      #(t_reset);
+      #(t_early);
       cfg_rst_n = 1'b1;
-      #(t_drive - t_reset);
+      #(t_drive - t_early);
     endtask
 
     static task core_reset(int cycles);
@@ -1177,7 +1219,9 @@ module cfr_tb;
       int          done;
       int          response;
       int          first_edge;
+      int          first_offset;
       int          step;
+      int          phase;
       bit          effect;
       bit          seen_effect;
       logic [11:0] old_value;
@@ -1205,15 +1249,20 @@ module cfr_tb;
       if (write_access) write_reg(tone_address(tone), old_value);
       note($sformatf("%s: plain transfer takes %0d cycles, sweeping the reset start over it", what, length));
 
+      // A core reset also starts ahead of the transfer, so that its end sweeps
+      // over the edges at which the request is raised and served.
       seen_effect = 1'b0;
+      phase = 0;
       outcomes = "";
       step = core_domain ? 1 : 2;
-      for (int offset = step; offset <= length + 2; offset += step) begin
+      first_offset = core_domain ? -CORE_RESET_MIN - 1 : step;
+      for (int offset = first_offset; offset <= length + 2; offset += step) begin
         if (!cfg_clk) tick();
-        start = edge_no;
+        start = edge_no + 2 * CORE_RESET_MIN;
         first_edge = start + offset;
         fork
           begin
+            while (edge_no < start) tick();
             if (write_access) axil_write(tone_address(tone), new_value, response, taken, done);
             else axil_read(tone_address(tone), response, data, taken, done);
           end
@@ -1245,7 +1294,14 @@ module cfr_tb;
             fail($sformatf("%s: reset low before the request, %s", what, response_name(response)));
           if (offset > length && response != RESP_OKAY)
             fail($sformatf("%s: reset after the response, %s", what, response_name(response)));
-          if (seen_effect && response != RESP_OKAY)
+          if (offset + CORE_RESET_MIN < 0 && response != RESP_OKAY)
+            fail($sformatf("%s: reset over before the transfer, %s", what, response_name(response)));
+
+          // OKAY while the reset ends before the request, then SLVERR, then OKAY
+          // once the reset starts after the request is served
+          if (phase == 0 && response == RESP_SLVERR) phase = 1;
+          if (phase == 1 && response == RESP_OKAY) phase = 2;
+          if (phase == 2 && response != RESP_OKAY)
             fail($sformatf("%s, offset %0d: %s after an earlier start gave OKAY", what, offset,
                            response_name(response)));
           if (response == RESP_OKAY) seen_effect = 1'b1;
@@ -1273,8 +1329,8 @@ module cfr_tb;
         endcase
         if (effect) write_reg(tone_address(tone), old_value);
       end
-      note($sformatf("%s: outcomes for reset starts %0d to %0d cycles after the request: %s", what, step,
-                     length + 2, outcomes));
+      note($sformatf("%s: outcomes for reset starts %0d to %0d cycles after the request: %s", what,
+                     first_offset, length + 2, outcomes));
       if (write_access && !seen_effect) fail($sformatf("%s: no offset took effect", what));
     endtask
 
@@ -1455,6 +1511,18 @@ module cfr_tb;
       wait_idle(2000, "backpressure");
       check_reg(REG_SYMBOL_COUNT, 6, "symbols sent");
       check_reg(REG_FRAMING_COUNT, 0, "framing errors");
+
+      // An output slower than processing keeps every buffer occupied, so ingest
+      // waits on each buffer in turn while that buffer is processed.
+      note("six symbols back to back against an output slower than processing");
+      for (int symbol = 0; symbol < 6; symbol++) void'(submit_symbol(0, symbol % case_count[0]));
+      sink_mode = SINK_RANDOM;
+      sink_percent = 3;
+      wait_outputs(12, 6 * 12000, "slow output");
+      sink_mode = SINK_READY;
+      wait_idle(2000, "slow output");
+      check_reg(REG_SYMBOL_COUNT, 12, "symbols sent");
+      check_reg(REG_FRAMING_COUNT, 0, "framing errors");
     endtask
 
     // framing errors
@@ -1580,11 +1648,11 @@ module cfr_tb;
 
       load_tones(0);
 
-      note("unmapped offsets");
+      note("unmapped offsets, every other response held");
       unmapped = '{12'h01c, 12'h034, 12'h038, 12'h03c, 12'h050, 12'h0fc, 12'h200, 12'h800, 12'hffc};
       foreach (unmapped[position]) begin
-        write_expect(unmapped[position], 32'hffff_ffff, RESP_SLVERR);
-        check_read_error(unmapped[position], "unmapped offset");
+        write_expect(unmapped[position], 32'hffff_ffff, RESP_SLVERR, 3 * (position % 2));
+        check_read_error(unmapped[position], "unmapped offset", 3 * (position % 2));
       end
       check_reg(REG_THRESHOLD, 32'h1234, "THRESHOLD after unmapped writes");
       check_reg(tone_address(0), tones_mem[0], "TONE[0] after unmapped writes");
@@ -1615,6 +1683,7 @@ module cfr_tb;
       check_twiddle(0, twiddle_mem[0], "twiddle entry 0");
       check_twiddle(17, 96'h5555_6666_3333_4444_1111_2222, "twiddle entry written back");
       check_twiddle(255, twiddle_mem[255], "twiddle entry 255");
+      check_reg(REG_TWIDDLE_ACCESS, 0, "write-only TWIDDLE_ACCESS");
       write_reg(REG_TWIDDLE_DATA0, twiddle_mem[17][31:0]);
       write_reg(REG_TWIDDLE_DATA1, twiddle_mem[17][63:32]);
       write_reg(REG_TWIDDLE_DATA2, twiddle_mem[17][95:64]);
@@ -1641,6 +1710,13 @@ module cfr_tb;
       write_expect(REG_TWIDDLE_ACCESS, 32'h8000_0040, RESP_SLVERR);
       write_expect(REG_TWIDDLE_ACCESS, 32'h0000_0040, RESP_SLVERR);
       check_reg(REG_TWIDDLE_DATA0, 0, "staging after a refused twiddle read");
+
+      // A held response must keep its own code, whatever the last table access answered.
+      note("held responses after a refused table access");
+      write_expect(REG_IRQ_ENABLE, 0, RESP_OKAY, 4);
+      read_response(REG_IRQ_ENABLE, response, data, 4);
+      if (response != RESP_OKAY || data !== 32'h0)
+        fail($sformatf("held read of IRQ_ENABLE gave %s with 0x%08h", response_name(response), data));
 
       note("settings changed during a symbol apply from the next one");
       first = submit_symbol(0, 0);
@@ -1898,6 +1974,74 @@ module cfr_tb;
       wait_outputs(3, 2 * SYMBOL_BOUND, "after restart");
       wait_idle(2000, "after restart");
       check_reg(REG_SYMBOL_COUNT, 3, "symbols sent");
+
+      note("RUN cleared at edges around the first beat of a symbol");
+      sweep_run_clear();
+      check_reg(REG_SYMBOL_COUNT, 3 + 12, "symbols sent after the sweep");
+      check_reg(REG_FRAMING_COUNT, 0, "framing errors after the sweep");
+    endtask
+
+    // A first beat that the port takes as the cleared RUN reaches ingest does not
+    // start a symbol. It waits in the input skid buffer, with at most one more
+    // beat, until RUN is set again.
+    static task sweep_run_clear();
+      int          start;
+      int          planned;
+      int          id;
+      int          number;
+      int          taken;
+      int          phase;
+      string       outcomes;
+      logic [31:0] data;
+      request_t    request;
+
+      write_reg(REG_ITERATIONS, 0);
+      phase = 0;
+      outcomes = "";
+      for (int trial = 0; trial < 12; trial++) begin
+        write_reg(REG_CONTROL, 1);
+        if (!cfg_clk) tick();
+        start = edge_no + 20;
+        planned = start + trial;
+        request = symbol_request(0, 0);
+        request.bypass = 1'b1;
+        request.start_edge = planned;
+        id = submit(request);
+        number = out_symbols;
+        while (edge_no < start) tick();
+        write_reg(REG_CONTROL, 0);
+        wait_stopped(2 * SYMBOL_BOUND, "RUN cleared at a symbol start");
+        taken = request_accepted[id];
+        wait_cycles(20);
+
+        // whole symbol, none of it, or the beats held at the port
+        if (request_accepted[id] != taken) fail($sformatf("trial %0d: beats taken while stopped", trial));
+        if (taken == 256) begin
+          outcomes = {outcomes, "W"};
+          if (out_symbols != number + 1) fail($sformatf("trial %0d: stopped before the symbol left", trial));
+          if (phase > 0) fail($sformatf("trial %0d: whole symbol taken after a later clear stopped it", trial));
+        end else if (taken == 0) begin
+          outcomes = {outcomes, "-"};
+          phase = 2;
+        end else if (taken <= 2) begin
+          outcomes = {outcomes, "H"};
+          if (phase > 1) fail($sformatf("trial %0d: beats held after a later clear took none", trial));
+          phase = 1;
+        end else begin
+          fail($sformatf("trial %0d: %0d beats taken with RUN clear", trial, taken));
+        end
+        if (taken != 256 && out_symbols != number) fail($sformatf("trial %0d: symbol out with RUN clear", trial));
+        read_reg(REG_STATUS, data);
+        if (data[0] !== 1'b0) fail($sformatf("trial %0d: STATUS 0x%08h when stopped", trial, data));
+
+        // restart and let the symbol through
+        write_reg(REG_CONTROL, 1);
+        wait_done(id, 4000, "symbol after the restart");
+        wait_idle(2 * SYMBOL_BOUND, "symbol after the restart");
+        if (out_symbols != number + 1) fail($sformatf("trial %0d: %0d symbols out", trial, out_symbols - number));
+      end
+      note($sformatf("first beat planned 0 to 11 cycles after the clear's write starts: %s", outcomes));
+      if (phase != 2 || outcomes[0] != "W") fail("the sweep did not span the clear");
     endtask
 
     // tone sets and a restart without reloading
@@ -2006,6 +2150,10 @@ module cfr_tb;
                          iterations, expected[18:16]));
         if (expected[18:16] != 0 && (cycles == 0 || cycles > 32'hffff))
           fail($sformatf("case %s symbol %0d: LAST_CYCLES 0x%08h", case_name[slot], index, cycles));
+
+        // Clear the flag away from the drive point, so that a waiting test
+        // sees it at the same edge in every simulator.
+        #(t_early);
         stats_busy = 1'b0;
       end
     end
@@ -2027,12 +2175,12 @@ module cfr_tb;
   initial begin : main
     // both resets from the first edge at their minimum lengths
     while (edge_no < 2 * CFG_RESET_MIN - 1) @(posedge core_clk);
-    #(t_reset);
+    #(t_early);
     cfg_rst_n = 1'b1;
     while (edge_no < CORE_RESET_MIN) @(posedge core_clk);
-    #(t_reset);
+    #(t_early);
     core_rst_n = 1'b1;
-    #(t_drive - t_reset);
+    #(t_drive - t_early);
     note($sformatf("out of reset, core_clk period %0.3f ns", period_ns));
     bench::wait_stopped(200, "after reset");
 
