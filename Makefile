@@ -5,7 +5,7 @@ include tools/tools.mk
 TOP := cfr
 THREADS ?= 8
 FLOW_HOME ?= /opt/orfs/flow
-MUTANTS ?= 0
+MUTANTS ?= 1
 
 BUILD_DIR := build/cfr
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7

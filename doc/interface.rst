@@ -65,6 +65,12 @@ when a processed symbol is ready and stays high for 256 beats while
 nothing. Held input backpressure stops ingest, and held output backpressure
 fills the buffers and then holds ``s_axis_tready`` low.
 
+``CONTROL.RUN`` reaches ingest one cycle after the write. Beats that the
+skid buffer took in that cycle, before a symbol had started, wait there
+while the engine is stopped, and they start the next symbol when RUN is set
+again. ``STATUS.STOPPED`` can be set while they wait, because no symbol
+holds a buffer.
+
 A beat with ``tlast`` before beat 256 ends the symbol with a framing error. A
 beat 256 without ``tlast`` ends it with a framing error too, and the beats
 that follow are taken and dropped up to and including the next beat with
@@ -169,6 +175,7 @@ are taken. The response is held until ``BREADY`` or ``RREADY``.
 - Unmapped offsets: reads return zero with SLVERR, and writes have no effect
   and complete with SLVERR.
 - Writes to read-only registers have no effect and complete with OKAY.
+- A read of the write-only ``TWIDDLE_ACCESS`` returns zero with OKAY.
 
 Scan
 ----

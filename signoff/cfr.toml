@@ -118,3 +118,14 @@ input_ns = [0.0, 1.0]
 output_ns = [0.0, 1.0]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 8
+
+# Coverage exclusions, each a branch that no input reaches
+[[coverage.exclude]]
+module = "cfr_gradient"
+text = ["state_q <= cleared_q ? STEP : CLEAR_WAIT;"]
+reason = "the 256-cycle bank clear always outlasts the ratio division, the direction pass and the step division, so the clear is never finished when the step division ends"
+
+[[coverage.exclude]]
+module = "cfr_sequencer"
+text = ["if (cycle_count != 16'hffff) begin"]
+reason = "six iterations with a scaler wait in every beat take about 36,700 cycles, so the processing cycle count never reaches its saturation at 65,535"
