@@ -61,6 +61,8 @@ module cfr (
   logic [2:0]  iterations;
   logic        busy;
   logic        stopped;
+  logic [7:0]  tone_stopped;
+  logic        twiddle_stopped;
   logic [15:0] symbol_count;
   logic [15:0] framing_count;
   logic [2:0]  last_iterations;
@@ -263,6 +265,8 @@ module cfr (
     .bank_owner        (bank_owner),
     .busy              (busy),
     .stopped           (stopped),
+    .tone_stopped      (tone_stopped),
+    .twiddle_stopped   (twiddle_stopped),
     .symbol_count      (symbol_count),
     .framing_count     (framing_count),
     .last_iterations   (last_iterations),
@@ -415,14 +419,30 @@ module cfr (
     .bank_rdata   (bank_rdata)
   );
 
-  // The tables belong to the register side while the engine is stopped
-  assign tone_ce = stopped ? registers_tt_ce : gradient_tt_ce;
-  assign tone_we = stopped ? registers_tt_we : gradient_tt_we;
-  assign tone_addr = stopped ? registers_tt_addr : gradient_tt_addr;
-  assign tone_wdata = stopped ? registers_tt_wdata : gradient_tt_wdata;
-  assign twiddle_ce = stopped ? registers_tw_ce : transform_tw_ce;
-  assign twiddle_we = stopped && registers_tw_we;
-  assign twiddle_addr = stopped ? registers_tw_addr : transform_tw_addr;
+  // The tables belong to the register side while the engine is stopped. Each group
+  // of selects takes its own copy of stopped, so that no copy drives more than 31
+  // loads. Copy 0 serves the tone requests, copy 1 the index and copies 2 to 7 the
+  // 18-bit parts of C, g and d.
+  localparam int TONE_PARTS = 6;
+
+  assign tone_ce = tone_stopped[0] ? registers_tt_ce : gradient_tt_ce;
+  assign tone_we = tone_stopped[0] ? registers_tt_we : gradient_tt_we;
+  assign tone_addr = tone_stopped[0] ? registers_tt_addr : gradient_tt_addr;
+
+  // The bits outside the fields are zero from both sides and leave no select
+  always_comb begin
+    tone_wdata = stopped ? registers_tt_wdata : gradient_tt_wdata;
+    tone_wdata[9:0] = tone_stopped[1] ? registers_tt_wdata[9:0] : gradient_tt_wdata[9:0];
+    for (int part = 0; part < TONE_PARTS; part++) begin
+      tone_wdata[64 * (part / 2 + 1) + 18 * (part % 2) +: 18] = tone_stopped[part + 2]
+          ? registers_tt_wdata[64 * (part / 2 + 1) + 18 * (part % 2) +: 18]
+          : gradient_tt_wdata[64 * (part / 2 + 1) + 18 * (part % 2) +: 18];
+    end
+  end
+
+  assign twiddle_ce = twiddle_stopped ? registers_tw_ce : transform_tw_ce;
+  assign twiddle_we = twiddle_stopped && registers_tw_we;
+  assign twiddle_addr = twiddle_stopped ? registers_tw_addr : transform_tw_addr;
   assign twiddle_wdata = registers_tw_wdata;
 
   // Memories

@@ -21,33 +21,40 @@ module cfr_drain (
   output logic         m_axis_tlast
 );
 
-  // The output register and two skid entries hold every read in flight. Three
-  // entries cover the two-cycle read, so that one beat leaves in every cycle.
-  localparam int unsigned ENTRIES = 3;
+  // The output register and three entries hold every read in flight. The read
+  // ahead does not see the pop of its own cycle, so that m_axis_tready reaches
+  // only the output register, the entry valids and the read slot. A place that a
+  // pop frees is therefore seen one cycle later, and the fourth place covers that
+  // cycle, so that one beat still leaves in every cycle.
+  localparam int unsigned PLACES = 4;
 
   logic              active;
   logic [8:0]        read_address;
   logic              read_last;
   logic              arriving;
   logic              arriving_last;
-  logic [1:0]        skid_valid;
-  logic [1:0][127:0] skid_data;
-  logic [1:0]        skid_last;
+  logic [2:0]        entry_valid;
+  logic [2:0][127:0] entry_data;
+  logic [2:0]        entry_last;
+  logic [2:0]        write_slot;
+  logic [2:0]        read_slot;
 
-  logic       pop;
-  logic       out_free;
-  logic       issue;
-  logic       to_output;
-  logic       to_skid;
-  logic       shift;
-  logic [2:0] committed;
+  logic         pop;
+  logic         out_free;
+  logic         head_valid;
+  logic [127:0] head_data;
+  logic         head_last;
+  logic         take;
+  logic         issue;
+  logic [2:0]   held;
 
   assign pop = m_axis_tvalid && m_axis_tready;
-  assign out_free = !m_axis_tvalid || pop;
+  assign out_free = !m_axis_tvalid || m_axis_tready;
 
-  // Read ahead while the beats in flight and in hand fit the entries
-  assign committed = 3'(m_axis_tvalid) + 3'(skid_valid[0]) + 3'(skid_valid[1]) + 3'(sb_ce) + 3'(arriving);
-  assign issue = active && !read_address[8] && committed - 3'(pop) < 3'(ENTRIES);
+  // Read ahead while the beats in hand and in flight fit the places
+  assign held = 3'(m_axis_tvalid) + 3'(entry_valid[0]) + 3'(entry_valid[1]) + 3'(entry_valid[2])
+              + 3'(sb_ce) + 3'(arriving);
+  assign issue = active && !read_address[8] && held < 3'(PLACES);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -87,43 +94,44 @@ module cfr_drain (
     end
   end
 
-  // Route each arriving beat to the output register or the skid entries
-  assign shift = out_free && skid_valid[0];
-  assign to_output = out_free && !skid_valid[0] && arriving;
-  assign to_skid = arriving && !to_output;
-
+  // Write every arriving beat to the next entry, so that the entry writes never
+  // depend on m_axis_tready. A beat that goes straight to the output register
+  // leaves its entry in the same cycle.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      skid_valid <= 2'b00;
-    end else if (shift) begin
-      skid_valid[0] <= skid_valid[1] || to_skid;
-      skid_valid[1] <= skid_valid[1] && to_skid;
-    end else if (to_skid) begin
-      skid_valid[0] <= 1'b1;
-      skid_valid[1] <= skid_valid[0];
+    for (int entry = 0; entry < 3; entry++) begin
+      if (arriving && write_slot[entry]) begin
+        entry_data[entry] <= sb_rdata;
+        entry_last[entry] <= arriving_last;
+      end
     end
   end
 
+  // Oldest beat in hand
+  always_comb begin
+    head_valid = |(entry_valid & read_slot);
+    head_data = '0;
+    head_last = 1'b0;
+    for (int entry = 0; entry < 3; entry++) begin
+      head_data |= entry_data[entry] & {128{read_slot[entry]}};
+      head_last |= entry_last[entry] & read_slot[entry];
+    end
+  end
+
+  assign take = out_free && (head_valid || arriving);
+
+  // Entry valids and one-hot slots
   always_ff @(posedge clk) begin
-    if (shift) begin
-      if (skid_valid[1]) begin
-        skid_data[0] <= skid_data[1];
-        skid_last[0] <= skid_last[1];
-      end else if (to_skid) begin
-        skid_data[0] <= sb_rdata;
-        skid_last[0] <= arriving_last;
+    if (!rst_n) begin
+      entry_valid <= 3'b000;
+      write_slot <= 3'b001;
+      read_slot <= 3'b001;
+    end else begin
+      entry_valid <= (entry_valid | (write_slot & {3{arriving}})) & ~(read_slot & {3{take}});
+      if (arriving) begin
+        write_slot <= {write_slot[1:0], write_slot[2]};
       end
-      if (skid_valid[1] && to_skid) begin
-        skid_data[1] <= sb_rdata;
-        skid_last[1] <= arriving_last;
-      end
-    end else if (to_skid) begin
-      if (skid_valid[0]) begin
-        skid_data[1] <= sb_rdata;
-        skid_last[1] <= arriving_last;
-      end else begin
-        skid_data[0] <= sb_rdata;
-        skid_last[0] <= arriving_last;
+      if (take) begin
+        read_slot <= {read_slot[1:0], read_slot[2]};
       end
     end
   end
@@ -134,25 +142,21 @@ module cfr_drain (
     if (!port_rst_n || !rst_n) begin
       m_axis_tvalid <= 1'b0;
     end else if (out_free) begin
-      m_axis_tvalid <= skid_valid[0] || arriving;
+      m_axis_tvalid <= head_valid || arriving;
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       m_axis_tlast <= 1'b0;
-    end else if (shift) begin
-      m_axis_tlast <= skid_last[0];
-    end else if (to_output) begin
-      m_axis_tlast <= arriving_last;
+    end else if (take) begin
+      m_axis_tlast <= head_valid ? head_last : arriving_last;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (shift) begin
-      m_axis_tdata <= skid_data[0];
-    end else if (to_output) begin
-      m_axis_tdata <= sb_rdata;
+    if (take) begin
+      m_axis_tdata <= head_valid ? head_data : sb_rdata;
     end
   end
 
@@ -183,8 +187,9 @@ module cfr_drain (
   // first edge of a reset leaves and the reset then clears the drain.
   assert property (@(posedge clk) disable iff (!checks_on) rst_n !== 1'b0 || !(m_axis_tvalid && m_axis_tready));
 
-  // One symbol at a time, and never more beats than entries
+  // One symbol at a time, and never more beats than places
   assert property (@(posedge clk) disable iff (!checks_on || rst_n !== 1'b1) go |-> !active);
-  assert property (@(posedge clk) disable iff (!checks_on || rst_n !== 1'b1) to_skid |-> !skid_valid[1] || shift);
+  assert property (@(posedge clk) disable iff (!checks_on || rst_n !== 1'b1) held <= 3'(PLACES));
+  assert property (@(posedge clk) disable iff (!checks_on || rst_n !== 1'b1) arriving |-> !(|(entry_valid & write_slot)));
 
 endmodule

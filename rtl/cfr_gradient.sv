@@ -305,8 +305,15 @@ module cfr_gradient (
   end
 
   // Butterfly mask
+  // Clear it in the first cycle of the load, three cycles before the first index
+  // arrives. It is cleared from the load state and not from load_start, so that
+  // the sequencer's register drives none of the 256 bits.
+  logic mask_clear;
+
+  assign mask_clear = (state_q == LOAD) && (load_reads_q == 7'd0);
+
   always_ff @(posedge clk_gated) begin
-    if (load_start) begin
+    if (mask_clear) begin
       mask <= '0;
     end else if (load_shifted_q) begin
       mask[tone_address(index_q[63])] <= 1'b1;

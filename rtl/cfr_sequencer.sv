@@ -53,6 +53,8 @@ module cfr_sequencer (
   // Status
   output logic        busy,
   output logic        stopped,
+  output logic [7:0]  tone_stopped,
+  output logic        twiddle_stopped,
   output logic [15:0] symbol_count,
   output logic [15:0] framing_count,
   output logic [2:0]  last_iterations,
@@ -109,9 +111,28 @@ module cfr_sequencer (
   logic       drain_advance;
   logic [1:0] ingest_ptr_next;
   logic       busy_next;
+  logic       stopped_next;
 
   function automatic logic [1:0] ring_next(input logic [1:0] pointer);
     return pointer == 2'd2 ? 2'd0 : pointer + 2'd1;
+  endfunction
+
+  // Read the entry of one buffer. Pointer value 3 never occurs and reads entry 2, so
+  // that every value of the two-bit pointer gives a defined result.
+  function automatic logic [2:0] entry_of(input logic [2:0][2:0] entries, input logic [1:0] pointer);
+    case (pointer)
+      2'd0: return entries[0];
+      2'd1: return entries[1];
+      default: return entries[2];
+    endcase
+  endfunction
+
+  function automatic logic [15:0] threshold_of(input logic [2:0][15:0] thresholds, input logic [1:0] pointer);
+    case (pointer)
+      2'd0: return thresholds[0];
+      2'd1: return thresholds[1];
+      default: return thresholds[2];
+    endcase
   endfunction
 
   // Delay the settings by the ingest pipeline, so that a symbol captures the values
@@ -132,9 +153,9 @@ module cfr_sequencer (
   end
 
   // Buffer states
-  assign process_begin = step == STEP_IDLE && buffer_state[process_ptr] == FULL && !stopped;
+  assign process_begin = step == STEP_IDLE && entry_of(buffer_state, process_ptr) == FULL && !stopped;
   assign process_end = step == STEP_OUTPUT && peak_done;
-  assign drain_begin = buffer_state[drain_ptr] == DONE;
+  assign drain_begin = entry_of(buffer_state, drain_ptr) == DONE;
 
   always_comb begin
     state_next = buffer_state;
@@ -171,15 +192,15 @@ module cfr_sequencer (
 
   // Move each pointer on once its buffer has left the unit's states and the next
   // buffer has entered them
-  assign ingest_advance = buffer_state[ingest_ptr] != FREE
-                       && buffer_state[ingest_ptr] != FILLING
-                       && buffer_state[ring_next(ingest_ptr)] == FREE;
-  assign process_advance = buffer_state[process_ptr] != FULL
-                        && buffer_state[process_ptr] != PROCESSING
-                        && buffer_state[ring_next(process_ptr)] == FULL;
-  assign drain_advance = buffer_state[drain_ptr] != DONE
-                      && buffer_state[drain_ptr] != DRAINING
-                      && buffer_state[ring_next(drain_ptr)] == DONE;
+  assign ingest_advance = entry_of(buffer_state, ingest_ptr) != FREE
+                       && entry_of(buffer_state, ingest_ptr) != FILLING
+                       && entry_of(buffer_state, ring_next(ingest_ptr)) == FREE;
+  assign process_advance = entry_of(buffer_state, process_ptr) != FULL
+                        && entry_of(buffer_state, process_ptr) != PROCESSING
+                        && entry_of(buffer_state, ring_next(process_ptr)) == FULL;
+  assign drain_advance = entry_of(buffer_state, drain_ptr) != DONE
+                      && entry_of(buffer_state, drain_ptr) != DRAINING
+                      && entry_of(buffer_state, ring_next(drain_ptr)) == DONE;
   assign ingest_ptr_next = ingest_advance ? ring_next(ingest_ptr) : ingest_ptr;
 
   always_ff @(posedge clk) begin
@@ -204,7 +225,7 @@ module cfr_sequencer (
       accept <= 1'b0;
       go <= 1'b0;
     end else begin
-      accept <= run && state_next[ingest_ptr_next] == FREE;
+      accept <= run && entry_of(state_next, ingest_ptr_next) == FREE;
       go <= drain_begin;
     end
   end
@@ -212,6 +233,7 @@ module cfr_sequencer (
   // Busy and stopped. A table access in progress holds stopped, so that the tables
   // stay with the register side until the access has reached the macro.
   assign busy_next = state_next != {FREE, FREE, FREE} || in_symbol;
+  assign stopped_next = (stopped && table_busy) || (!run && !busy_next && !accept);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -219,7 +241,19 @@ module cfr_sequencer (
       stopped <= 1'b1;
     end else begin
       busy <= busy_next;
-      stopped <= (stopped && table_busy) || (!run && !busy_next && !accept);
+      stopped <= stopped_next;
+    end
+  end
+
+  // Copies of stopped for the table selects in the top, each with at most 31 loads.
+  // They take the same next value, so each one equals stopped at every edge.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      tone_stopped <= '1;
+      twiddle_stopped <= 1'b1;
+    end else begin
+      tone_stopped <= {8{stopped_next}};
+      twiddle_stopped <= stopped_next;
     end
   end
 
@@ -242,12 +276,12 @@ module cfr_sequencer (
         STEP_IDLE: begin
           if (process_begin) begin
             iteration <= 3'd1;
-            iteration_count <= buffer_iterations[process_ptr];
+            iteration_count <= entry_of(buffer_iterations, process_ptr);
             bank_owner <= OWNER_PEAK;
             launch <= 1'b1;
             load_finished <= 1'b0;
             peak_finished <= 1'b0;
-            if (buffer_iterations[process_ptr] == 3'd0) begin
+            if (entry_of(buffer_iterations, process_ptr) == 3'd0) begin
               step <= STEP_OUTPUT;
               peak_mode <= 2'd3;
             end else begin
@@ -328,7 +362,7 @@ module cfr_sequencer (
   // Hold the threshold of the symbol for all its peak passes
   always_ff @(posedge clk) begin
     if (process_begin) begin
-      peak_threshold <= buffer_threshold[process_ptr];
+      peak_threshold <= threshold_of(buffer_threshold, process_ptr);
     end
   end
 
@@ -412,11 +446,14 @@ module cfr_sequencer (
     checks_on <= reset_seen;
   end
 
+  // The pointers stay in the ring of three buffers
+  assert property (@(posedge clk) disable iff (!checks_on || rst_n !== 1'b1) ingest_ptr != 2'd3 && process_ptr != 2'd3 && drain_ptr != 2'd3);
+
   // Each event meets its buffer in the state that it leaves
-  assert property (@(posedge clk) disable iff (!checks_on || rst_n !== 1'b1) symbol_first |-> buffer_state[ingest_ptr] == FREE);
-  assert property (@(posedge clk) disable iff (!checks_on || rst_n !== 1'b1) symbol_full |-> buffer_state[ingest_ptr] == FILLING);
-  assert property (@(posedge clk) disable iff (!checks_on || rst_n !== 1'b1) symbol_sent |-> buffer_state[drain_ptr] == DRAINING);
-  assert property (@(posedge clk) disable iff (!checks_on || rst_n !== 1'b1) symbol_abort |-> buffer_state[ingest_ptr] == FREE || buffer_state[ingest_ptr] == FILLING);
+  assert property (@(posedge clk) disable iff (!checks_on || rst_n !== 1'b1) symbol_first |-> entry_of(buffer_state, ingest_ptr) == FREE);
+  assert property (@(posedge clk) disable iff (!checks_on || rst_n !== 1'b1) symbol_full |-> entry_of(buffer_state, ingest_ptr) == FILLING);
+  assert property (@(posedge clk) disable iff (!checks_on || rst_n !== 1'b1) symbol_sent |-> entry_of(buffer_state, drain_ptr) == DRAINING);
+  assert property (@(posedge clk) disable iff (!checks_on || rst_n !== 1'b1) symbol_abort |-> entry_of(buffer_state, ingest_ptr) == FREE || entry_of(buffer_state, ingest_ptr) == FILLING);
 
   // The owner changes only while every unit is idle, and a start never finds its unit busy
   assert property (@(posedge clk) disable iff (!checks_on || rst_n !== 1'b1) launch |-> !transform_busy && !peak_busy && !gradient_busy);
@@ -426,5 +463,8 @@ module cfr_sequencer (
 
   // Only the table access engine uses the tables while stopped
   assert property (@(posedge clk) disable iff (!checks_on || rst_n !== 1'b1) stopped |-> step == STEP_IDLE);
+
+  // The copies follow stopped
+  assert property (@(posedge clk) disable iff (!checks_on || rst_n !== 1'b1) tone_stopped == {8{stopped}} && twiddle_stopped == stopped);
 
 endmodule
