@@ -95,7 +95,10 @@ a registered copy of its pointer.
 Tone table and twiddle table ports (``ce``, ``we``, ``addr``, ``wdata``,
 ``rdata``) belong to ``cfr_gradient`` and ``cfr_transform`` while the engine
 runs, and to the table access engine of ``cfr_registers`` while it is
-stopped. The top selects them by the sequencer's registered ``stopped``.
+stopped. The top selects them by registered copies of the sequencer's
+``stopped``: eight for the tone table (``tone_stopped``), one for each slice
+of its word, and one for the twiddle table (``twiddle_stopped``), so that no
+copy drives more than 31 loads.
 
 Unit control
 ------------
