@@ -16,3 +16,6 @@ EQUIV_RUN = python3 tools/equiv.py
 
 # Versions, for the stage stamps
 TOOL_VERSIONS := $(shell $(SYNTH) --version 2>/dev/null; $(PNR) --version 2>/dev/null; $(EQUIV) --version 2>/dev/null)
+
+# Lines of the synthesis log that summarize size and timing, as: grep -E '$(SYNTH_SUMMARY)' LOG
+SYNTH_SUMMARY := ^Note: \[FLOW-04[0-2]\]
