@@ -129,3 +129,14 @@ reason = "the 256-cycle bank clear always outlasts the ratio division, the direc
 module = "cfr_sequencer"
 text = ["if (cycle_count != 16'hffff) begin"]
 reason = "six iterations with a scaler wait in every beat take about 36,700 cycles, so the processing cycle count never reaches its saturation at 65,535"
+
+# Inputs that the interface leaves unread
+[[allow]]
+what = "unread_input"
+names = ["s_axil_araddr[0]", "s_axil_araddr[1]", "s_axil_awaddr[0]", "s_axil_awaddr[1]", "s_axil_wstrb"]
+reason = "registers are 32-bit words at aligned byte offsets, and every write is whole, so the two low address bits and the byte strobes carry nothing"
+
+# Registers that synthesis and the layout change
+[[retimed]]
+registers = ["u_transform.*", "u_peak.*", "u_gradient.*", "u_sequencer.*", "u_buffer_switch.*", "process_ptr"]
+reason = "synthesis shares the partial products of the twiddle multipliers, re-encodes pipeline and state registers in these units and names array registers by element, and the layout copies high-fanout registers; make equiv proves the placed and the final netlist equal to the RTL, and the equiv check proves the final netlist equal to the synthesized one"
