@@ -66,7 +66,7 @@ $(B)/1_synth.v: $(STAMPS)/synth.sum
 	@rm -rf $(B)/synth_stages
 	@$(SYNTH_RUN) $(TOP) $(RTL_FILES) > $(LOGS)/1_synth.log 2>&1 || \
 	    { tail -n 30 $(LOGS)/1_synth.log; echo "synth: FAIL, see $(LOGS)/1_synth.log"; exit 1; }
-	@grep -E '^Note: \[FLOW-04[0-2]\]' $(LOGS)/1_synth.log || true
+	@grep -E '$(SYNTH_SUMMARY)' $(LOGS)/1_synth.log || true
 	@cat $(B)/reports/synth_units.txt
 
 # Floorplan, power grid, global placement, placement
@@ -129,9 +129,9 @@ tools-check:
 	    command -v $$tool > /dev/null || { echo "tools: FAIL, $$tool is not installed"; exit 1; }; \
 	done
 
-# Sign-off of the sources: lock, design.json and the testbench, with mutants once MUTANTS=1
+# Sign-off of the sources: lock, design.json, the testbench and coverage, with mutants unless MUTANTS=0
 comma := ,
-SIGNOFF_FUNCTION := lock,design,bench$(if $(filter 1,$(MUTANTS)),$(comma)mutants)
+SIGNOFF_FUNCTION := lock,design,bench,coverage$(if $(filter 1,$(MUTANTS)),$(comma)mutants)
 ci-function:
 	@echo "ci-function: signoff --only $(SIGNOFF_FUNCTION)"
 	@signoff run signoff/cfr.toml --only $(SIGNOFF_FUNCTION) -j $(THREADS) --out build/signoff/ci-function
@@ -319,5 +319,14 @@ signoff:
 signoff-run:
 	@status=0; \
 	signoff run signoff/cfr.toml -j $(THREADS) --out build/signoff/cfr || status=1; \
+	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(B)/9_final.v || status=1; \
 	$(MAKE) --no-print-directory checks CLOCK_DB=$(B)/9_final.odb CLOCK_SPEF=$(B)/9_final.spef || status=1; \
 	exit $$status
+
+# The small routed picture that the README shows
+.PHONY: picture
+picture: $(B)/9_final.def flow/picture.tcl
+	@QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(B)/9_final.def PICTURE_PNG=doc/layout.png PICTURE_WIRES=1 PICTURE_WIDTH=480 \
+	    openroad -no_init -exit flow/picture.tcl > $(LOGS)/picture.log 2>&1 || \
+	    { tail -n 20 $(LOGS)/picture.log; echo "picture: FAIL, see $(LOGS)/picture.log"; exit 1; }
+	@echo "picture: wrote doc/layout.png"

@@ -26,13 +26,21 @@ read_def $def_file
 puts "picture: read $def_file"
 
 # Show cells, macros and their names over the M9 mesh, without taps
+set shown {Layers/* false Layers/M9 true Instances/Physical/* false Misc/Instances/Names true Misc/Scale\ bar true}
+
+# Show the signal layers too when asked, for a routed layout
+if {[info exists ::env(PICTURE_WIRES)] && $::env(PICTURE_WIRES) == 1} {
+    lappend shown Layers/M2 true Layers/M3 true Layers/M4 true Layers/M5 true Layers/M6 true Layers/M7 true
+}
 set options {}
-foreach {control value} {
-    Layers/* false Layers/M9 true Instances/Physical/* false Misc/Instances/Names true Misc/Scale\ bar true
-} {
+foreach {control value} $shown {
     lappend options -display_option [list $control $value]
+}
+set width 1200
+if {[info exists ::env(PICTURE_WIDTH)]} {
+    set width $::env(PICTURE_WIDTH)
 }
 
 # Save the picture
-save_image -width 1200 {*}$options $image_file
+save_image -width $width {*}$options $image_file
 puts "picture: wrote $image_file"

@@ -12,8 +12,8 @@ set target_utilization 0.53
 set aspect_ratio 1.18
 set aspect_range {1.0 1.4}
 set core_margin 2.16
-# Core width and height in um once the outline is frozen, empty while it follows the netlist
-set frozen_core {}
+# Core width and height in um, frozen at RTL freeze from the netlist at 53% utilization
+set frozen_core {157.626 185.76}
 
 # Floorplan: macro columns and channels, west to east
 set west_strip 12.0
