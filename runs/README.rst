@@ -10,8 +10,18 @@ estimate until sign-off.
 Run        Stage       WNS     TNS       Hold  Overflow  DRC  Area (um2)  Cells
 =========  ==========  ======  ========  ====  ========  ===  ==========  ======
 synth-1    synthesis   -110    -26,776   n/a   n/a       n/a  15,256.7    47,581
+place-1    placement   0       0         -13   0         n/a  n/a         48,929
+route-1    GDS         +22.6   0         +7.3  0         0    16,975      55,252
+signoff-1  sign-off    +29.2   0         +7.7  0         0    16,975      55,252
+signoff-2  sign-off    +29.2   0         +7.7  0         0    16,975      55,252
 =========  ==========  ======  ========  ====  ========  ===  ==========  ======
 
 At synthesis, WNS and TNS are timed with ideal clocks and wires by fan-out,
 before any repair. Area and cells include the nine SRAMs (8,483.1 um2 of
 Liberty area).
+
+From placement on, area is the standard-cell area of the layout plus the
+SRAMs' 8,674.3 um2 of LEF area, and cells exclude taps and fill. The
+sign-off rows time the extracted layout at each corner; the others are the
+flow's own estimates. ``fanout-1`` and ``rtl-fix-1`` record the changes that
+followed the first routed layout.

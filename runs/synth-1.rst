@@ -56,20 +56,12 @@ specification plans for.
 Timing
 ------
 
-By the estimate of the layout the clock is met with 12 ps to spare::
-
-   Note: [FLOW-040] 47581 cells, 9051 of them registers, area 15256.7; the clock of 889 ps is met
-   with 12 ps to spare, by an estimate of the layout (wires, clock tree, buffers at the ports)
-
-The timing report, with ideal clocks, wires by fan-out and no repair, has a
-worst slack of -110 ps. All of the worst endpoints start at the
-``m_axis_tready`` port and pass 11 gates of ``cfr_drain`` to its read
-address::
-
-   Endpoint u_drain/read_address[1]$_DFFE_PP_/D, slack -110.0206
-   Startpoint m_axis_tready, rising edge of core_clk
-     445.0000   445.0000   input delay and latency
-              964.0715   arrival at u_drain/read_address[1]$_DFFE_PP_/D (DFFHQNx1_ASAP7_75t_L)
+By the estimate of the layout (wires, clock tree and port buffers) synthesis
+meets the clock with 12 ps to spare. The timing report, with ideal clocks,
+wires by fan-out and no repair, has a worst slack of -110 ps. All of the
+worst endpoints start at the ``m_axis_tready`` port and pass 11 gates of
+``cfr_drain`` to its read address (``u_drain/read_address[1]``), arriving
+at 964 ps against a required time of about 854 ps.
 
 The output stream leaves 445 ps of the period to the block, so this path
 must be cut in the RTL by registering ``m_axis_tready`` in the skid buffer
@@ -95,11 +87,14 @@ Open
 ----
 
 - ``cfr_sequencer`` reads its three-entry buffer arrays with two-bit
-  pointers (warning SV-276 at lines 135, 207, 245 and 331), so the RTL
+  pointers (a warning of synthesis at lines 135, 207, 245 and 331), so the RTL
   gives an unknown value at index 3. The equivalence check against the RTL
   then ends with no answer after its budget. With arrays of four entries
   the same check passes in 19 s, so the RTL must size or guard these
   arrays.
-- Four nets drive 16 or more register data pins (FLOW-045, such as the one
-  to ``read_select_q``). Synthesis leaves their buffers to layout.
+- Four nets drive 16 or more register data pins, such as the one to
+  ``read_select_q``. Synthesis leaves their buffers to layout.
 - Hold is not timed by synthesis.
+
+Both RTL findings were fixed afterwards, as the record ``rtl-fix-1``
+describes.
