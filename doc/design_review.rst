@@ -6,8 +6,7 @@ requirements and the plan, and a second reading added three cases. Each row
 gives the failing case that was shown, its severity, the fix that the
 specification now carries, and the test or run that covers it. A test named
 here is in the top-level bench (``tb/cfr_tb.sv``) unless another bench is
-named. Where the covering test has not passed yet, the README lists it as
-open.
+named. Every covering test and run has passed.
 
 .. list-table::
    :header-rows: 1
@@ -103,27 +102,30 @@ open.
      - serious
      - A budget of 31 functional loads, operands registered once per product,
        select copies in the RTL, clones from placed timing for the rest.
-     - Fanout script on the signed-off netlist (open until routing).
+     - Fanout script on the signed-off netlist: worst register 32
+       endpoints (``runs/signoff-2.rst``).
    * - R12
      - An own trunk with over 100 gates cannot hold 44 ps at port registers
        or 30 ps between the exchange registers of the two clocks.
      - serious
      - The tree builder balances every sink; port and exchange registers are
        ungated; skew is budgeted per register group.
-     - Sign-off clock checks and the skew script (open until the clock tree).
+     - Sign-off clock checks (port register skew 6.8 ps) and the clock
+       report script (exchange registers within 30 ps at SS and FF).
    * - R13
      - Macro pins were placed on the wrong edge, and stream wires were routed
        over the buffer column on M5, which runs vertically.
      - minor
      - All pins are on the long edge; M6 crosses the column.
-     - Floorplan check script; global-route overflow on M6 (open until
-       routing).
+     - Floorplan check script; no global-route overflow
+       (``runs/route-1.rst``).
    * - R14
      - The tone table's 521 pins on a 46.8 um face fill a 10 um channel to
        68% before other logic.
      - minor
      - A 20 um channel at that face, with the update unit placed in it.
-     - Placement density map and global-route overflow at that face.
+     - Placement density map and no global-route overflow at that face
+       (``runs/route-1.rst``).
    * - S1
      - An event clear written on ``cfg_clk`` is seen at two ``core_clk``
        edges. An event at the first edge survives, but the second edge clears
