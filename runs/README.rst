@@ -14,6 +14,7 @@ place-1    placement   0       0         -13   0         n/a  n/a         48,929
 route-1    GDS         +22.6   0         +7.3  0         0    16,975      55,252
 signoff-1  sign-off    +29.2   0         +7.7  0         0    16,975      55,252
 signoff-2  sign-off    +29.2   0         +7.7  0         0    16,975      55,252
+signoff-3  sign-off    +29.2   0         +7.7  0         0    16,975      55,252
 =========  ==========  ======  ========  ====  ========  ===  ==========  ======
 
 At synthesis, WNS and TNS are timed with ideal clocks and wires by fan-out,
