@@ -56,3 +56,8 @@ The project checks on the same build::
 
 The record check compared the run's figures with ``runs/signoff.csv``
 and passed. The figures are those of the table in ``signoff-2``.
+
+A release run of the command on the same build (``signoff run
+signoff/cfr.toml --release``), in which nothing may be open, also ended::
+
+   SIGNOFF PASS cfr: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
