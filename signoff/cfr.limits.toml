@@ -71,3 +71,9 @@ max = 39000
 [[goal]]
 figure = "bench_iterations"
 min = 6
+
+# Outline frozen with the RTL: 161.946 x 190.080 um die at 53% starting utilization, aspect 1.18
+[[goal]]
+figure = "die_area_um2"
+min = 30782
+max = 30783
