@@ -190,9 +190,9 @@ CLOCK_DB ?= $(B)/6_cts.odb
 CLOCK_SPEF ?=
 CLOCK_CORNERS := ss ff
 
-.PHONY: checks vt-mix fanout clock-report scan-shift xcheck checks-test
+.PHONY: checks vt-mix fanout clock-report scan-shift xcheck abstract-check checks-test
 
-checks: vt-mix fanout clock-report scan-shift xcheck
+checks: vt-mix fanout clock-report scan-shift xcheck abstract-check
 
 vt-mix: $(CHECK_DEF)
 	@python3 scripts/check_vt_mix.py $(CHECK_DEF)
@@ -222,6 +222,11 @@ scan-shift: $(CHECK_NETLIST)
 
 xcheck: $(B)/1_synth.v
 	@SIM=$(SIM) bash tools/xcheck.sh $(B)/1_synth.v $(CHECKS_DIR)/xcheck
+
+# Compare the abstract with the final DEF, the GDS and the pin order
+abstract-check: $(B)/cfr.lef $(B)/9_final.def $(B)/9_final.gds
+	@python3 scripts/check_abstract.py --lef $(B)/cfr.lef --def $(B)/9_final.def --gds $(B)/9_final.gds \
+	    --pin-order flow/pin_order.txt --layer-map $(PLATFORM_DIR)/KLayout/asap7.lyt
 
 checks-test:
 	@echo "checks-test: tests of the project checks"
