@@ -306,14 +306,35 @@ $(B)/cfr_ff.lib: $(STAMPS)/views.sum
 HANDOFF := $(B)/handoff
 .PHONY: handoff signoff signoff-run
 
-handoff: $(B)/9_final.gds $(B)/cfr_ss.lib $(B)/cfr_ff.lib $(B)/cfr.lef
+# Hand-off constraints, one session for each mode and corner
+# Each resolves the reference registers of the port budgets to their clock arrival at that corner, so that the
+# constraints stand alone at the macro's pins.
+HANDOFF_SDC_DIR := $(B)/handoff_sdc
+HANDOFF_MODES := func shift
+HANDOFF_CORNERS := ss ff
+HANDOFF_SDCS := $(foreach mode,$(HANDOFF_MODES),\
+                  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_SDC_DIR)/cfr_$(mode)_$(corner).sdc))
+.PHONY: handoff-sdc
+handoff-sdc: $(HANDOFF_SDCS)
+
+$(HANDOFF_SDC_DIR)/cfr_%.sdc: $(B)/9_final.odb $(B)/9_final.spef flow/handoff_sdc.tcl flow/settings.tcl \
+                              constraints/func.sdc constraints/shift.sdc
+	@mkdir -p $(HANDOFF_SDC_DIR) $(LOGS)
+	@SDC=constraints/$(word 1,$(subst _, ,$*)).sdc HANDOFF_CORNER=$(word 2,$(subst _, ,$*)) HANDOFF_SDC=$@ \
+	    $(PNR_RUN) $(LOGS)/handoff_sdc_$*.log flow/handoff_sdc.tcl > /dev/null 2>&1 || \
+	    { tail -n 30 $(LOGS)/handoff_sdc_$*.log; echo "handoff-sdc: FAIL, see $(LOGS)/handoff_sdc_$*.log"; exit 1; }
+	@grep '^handoff_sdc: wrote' $(LOGS)/handoff_sdc_$*.log
+
+handoff: $(B)/9_final.gds $(B)/cfr_ss.lib $(B)/cfr_ff.lib $(B)/cfr.lef $(HANDOFF_SDCS)
 	@mkdir -p $(HANDOFF)
 	@cp $(B)/9_final.gds $(HANDOFF)/cfr.gds
 	@cp $(B)/cfr.lef $(B)/cfr_ss.lib $(B)/cfr_ff.lib $(HANDOFF)/
 	@cp $(B)/9_final.v $(HANDOFF)/cfr.v
 	@cp $(B)/9_final.spef $(HANDOFF)/cfr.spef
-	@cp constraints/func.sdc constraints/shift.sdc flow/pin_order.txt $(HANDOFF)/
-	@echo "handoff: $(HANDOFF) holds GDS, LEF, Liberty at ss and ff, netlist, SPEF, SDC and the pin order"
+	@rm -f $(HANDOFF)/func.sdc $(HANDOFF)/shift.sdc
+	@cp $(HANDOFF_SDCS) flow/pin_order.txt $(HANDOFF)/
+	@echo "handoff: $(HANDOFF) holds GDS, LEF, Liberty at ss and ff, netlist, SPEF, SDC of both modes at ss and ff" \
+	      "and the pin order"
 
 # Rebuild every result from an empty build folder, then run the sign-off command and the project checks
 signoff:
