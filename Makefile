@@ -192,7 +192,7 @@ CLOCK_CORNERS := ss ff
 
 .PHONY: checks vt-mix fanout clock-report scan-shift xcheck abstract-check checks-test
 
-checks: vt-mix fanout clock-report scan-shift xcheck abstract-check
+checks: vt-mix fanout clock-report scan-shift xcheck abstract-check handoff-sdc-check
 
 vt-mix: $(CHECK_DEF)
 	@python3 scripts/check_vt_mix.py $(CHECK_DEF)
@@ -335,6 +335,30 @@ handoff: $(B)/9_final.gds $(B)/cfr_ss.lib $(B)/cfr_ff.lib $(B)/cfr.lef $(HANDOFF
 	@cp $(HANDOFF_SDCS) flow/pin_order.txt $(HANDOFF)/
 	@echo "handoff: $(HANDOFF) holds GDS, LEF, Liberty at ss and ff, netlist, SPEF, SDC of both modes at ss and ff" \
 	      "and the pin order"
+
+# Port slacks with each hand-off SDC against the working constraints, each in a session of its own on the final
+# netlist with its parasitics
+HANDOFF_CHECK_DIR := $(CHECKS_DIR)/handoff_sdc
+.PHONY: handoff-sdc-check
+handoff-sdc-check: $(HANDOFF_SDCS) $(B)/9_final.v $(B)/9_final.spef flow/port_timing.tcl
+	@mkdir -p $(HANDOFF_CHECK_DIR) $(LOGS)
+	@failed=""; \
+	for mode in $(HANDOFF_MODES); do for corner in $(HANDOFF_CORNERS); do \
+	    name=$${mode}_$$corner; \
+	    for session in working handoff; do \
+	        sdc=constraints/$$mode.sdc; [ $$session = handoff ] && sdc=$(HANDOFF_SDC_DIR)/cfr_$$name.sdc; \
+	        report=$(HANDOFF_CHECK_DIR)/$${name}_$$session.txt; rm -f $$report; \
+	        PORT_CORNER=$$corner PORT_SESSION=$$session PORT_SDC=$$sdc PORT_REPORT=$$report \
+	            $(PNR_RUN) $(LOGS)/handoff_check_$${name}_$$session.log flow/port_timing.tcl > /dev/null 2>&1 || \
+	            { tail -n 5 $(LOGS)/handoff_check_$${name}_$$session.log; \
+	              echo "handoff-sdc-check: $$session session failed at $$name"; }; \
+	    done; \
+	    python3 scripts/check_handoff_sdc.py --working $(HANDOFF_CHECK_DIR)/$${name}_working.txt \
+	        --handoff $(HANDOFF_CHECK_DIR)/$${name}_handoff.txt --sdc $(HANDOFF_SDC_DIR)/cfr_$$name.sdc \
+	        --label "$$mode $$corner" || failed="$$failed $$name"; \
+	done; done; \
+	if [ -n "$$failed" ]; then echo "handoff-sdc-check: FAIL at$$failed"; exit 1; fi; \
+	echo "handoff-sdc-check: PASS"
 
 # Rebuild every result from an empty build folder, then run the sign-off command and the project checks
 signoff:
