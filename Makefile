@@ -192,7 +192,7 @@ CLOCK_CORNERS := ss ff
 
 .PHONY: checks vt-mix fanout clock-report scan-shift xcheck abstract-check checks-test
 
-checks: vt-mix fanout clock-report scan-shift xcheck abstract-check handoff-sdc-check
+checks: vt-mix fanout clock-report scan-shift xcheck abstract-check handoff-sdc-check liberty-check
 
 vt-mix: $(CHECK_DEF)
 	@python3 scripts/check_vt_mix.py $(CHECK_DEF)
@@ -359,6 +359,33 @@ handoff-sdc-check: $(HANDOFF_SDCS) $(B)/9_final.v $(B)/9_final.spef flow/port_ti
 	done; done; \
 	if [ -n "$$failed" ]; then echo "handoff-sdc-check: FAIL at$$failed"; exit 1; fi; \
 	echo "handoff-sdc-check: PASS"
+
+# Timing models against the final layout, each corner in two sessions: the layout flat and the model in a wrapper,
+# both under the functional hand-off SDC of that corner
+LIBERTY_CHECK_DIR := $(CHECKS_DIR)/liberty
+.PHONY: liberty-check
+LIBERTY_MODELS ?= $(B)
+liberty-check: $(B)/cfr_ss.lib $(B)/cfr_ff.lib $(HANDOFF_SDC_DIR)/cfr_func_ss.sdc $(HANDOFF_SDC_DIR)/cfr_func_ff.sdc \
+               $(B)/9_final.v $(B)/9_final.spef flow/port_timing.tcl
+	@mkdir -p $(LIBERTY_CHECK_DIR) $(LOGS)
+	@python3 scripts/check_liberty.py wrapper $(B)/9_final.v $(LIBERTY_CHECK_DIR)/wrapper.v
+	@failed=""; \
+	for corner in $(HANDOFF_CORNERS); do \
+	    model=$(LIBERTY_MODELS)/cfr_$$corner.lib; \
+	    for session in layout model; do \
+	        report=$(LIBERTY_CHECK_DIR)/$${corner}_$$session.txt; rm -f $$report; \
+	        PORT_CORNER=$$corner PORT_SESSION=$$session PORT_SDC=$(HANDOFF_SDC_DIR)/cfr_func_$$corner.sdc \
+	            PORT_MODEL=$$model PORT_WRAPPER=$(LIBERTY_CHECK_DIR)/wrapper.v PORT_REPORT=$$report \
+	            $(PNR_RUN) $(LOGS)/liberty_check_$${corner}_$$session.log flow/port_timing.tcl > /dev/null 2>&1 || \
+	            { tail -n 5 $(LOGS)/liberty_check_$${corner}_$$session.log; \
+	              echo "liberty-check: $$session session failed at $$corner"; }; \
+	    done; \
+	    python3 scripts/check_liberty.py compare --layout $(LIBERTY_CHECK_DIR)/$${corner}_layout.txt \
+	        --model $(LIBERTY_CHECK_DIR)/$${corner}_model.txt --liberty $$model --label $$corner || \
+	        failed="$$failed $$corner"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "liberty-check: FAIL at$$failed"; exit 1; fi; \
+	echo "liberty-check: PASS"
 
 # Rebuild every result from an empty build folder, then run the sign-off command and the project checks
 signoff:
