@@ -92,3 +92,152 @@ proc report_utilization {label} {
     puts [format "%s: %d cells, %.1f um2 of cells, utilization %.1f %%" $label $cells $area [expr {100 * $utilization}]]
     return $utilization
 }
+
+# Read the scan chain of each flip-flop from the chain list
+proc scan_chain_map {} {
+    global report_dir
+    set chain_of [dict create]
+    if {![file exists $report_dir/scan_chains.txt]} {
+        return $chain_of
+    }
+    set stream [open $report_dir/scan_chains.txt]
+    set chain ""
+    foreach line [split [read $stream] \n] {
+        if {[regexp {^chain (\d+) } $line - number]} {
+            set chain $number
+        } elseif {$chain ne "" && [string trim $line] ne "" && ![string match #* $line]} {
+            dict set chain_of [string map {\\ {}} [string trim $line]] $chain
+        }
+    }
+    close $stream
+    return $chain_of
+}
+
+# Name the class of a hold path by its ends: ports, scan shift by chain, SRAM pins, or the clocks it joins
+proc hold_class {path_end chain_of} {
+    global macro_masters
+    set end [get_property $path_end endpoint]
+    set start [get_property $path_end startpoint]
+    set end_name [get_full_name $end]
+    set start_name [get_full_name $start]
+    set start_clock [get_property $path_end startpoint_clock]
+    set end_clock [get_property $path_end endpoint_clock]
+    set start_clock [expr {$start_clock eq "" ? "" : [get_name $start_clock]}]
+    set end_clock [expr {$end_clock eq "" ? "" : [get_name $end_clock]}]
+    set end_cell [expr {[string first / $end_name] < 0 ? "" : [get_property [get_property $end instance] ref_name]}]
+    set start_cell [expr {[string first / $start_name] < 0 ? "" : [get_property [get_property $start instance] ref_name]}]
+    if {$end_cell eq ""} {
+        return "output ports"
+    } elseif {$start_cell eq ""} {
+        return "input ports"
+    } elseif {[regexp {/SI$} $end_name]} {
+        set owner [string map {\\ {}} [get_full_name [get_property $end instance]]]
+        return "scan shift, chain [expr {[dict exists $chain_of $owner] ? [dict get $chain_of $owner] : {?}}]"
+    } elseif {$end_cell in $macro_masters} {
+        return "SRAM inputs"
+    } elseif {$start_cell in $macro_masters} {
+        return "SRAM outputs"
+    } elseif {$start_clock ne $end_clock} {
+        return "between core_clk and cfg_clk"
+    }
+    return "functional $end_clock"
+}
+
+# Sort the endpoints that miss hold by margin at either corner into classes, as {pin {class slack}}
+proc hold_endpoint_classes {margin} {
+    set chain_of [scan_chain_map]
+    set classes [dict create]
+    foreach path_end [find_timing_paths -path_delay min -scenes {ss ff} -group_path_count 200000 \
+                          -endpoint_path_count 1 -slack_max $margin] {
+        set name [string map {\\ {}} [get_full_name [get_property $path_end endpoint]]]
+        dict set classes $name [list [hold_class $path_end $chain_of] [get_property $path_end slack]]
+    }
+    return $classes
+}
+
+# Write the endpoints that miss hold by class, with the hold buffers that lead to them
+# A buffer counts for the class of the first listed endpoint in its fan-out. Repair keeps a little more than its
+# margin, so a buffer whose endpoints were all above the margin counts for the class of its first endpoint's worst
+# hold path. Buffers named in old_buffers, a dict, were there before and are left out.
+proc report_hold_classes {file_name label classes margin {old_buffers {}}} {
+    set chain_of [scan_chain_map]
+    set buffers [dict create]
+    set near 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![string match hold* [$inst getName]] || [dict exists $old_buffers [$inst getName]]} continue
+        set class ""
+        set ends [get_fanout -from [get_pins [$inst getName]/Y] -endpoints_only -flat]
+        foreach pin $ends {
+            set name [string map {\\ {}} [get_full_name $pin]]
+            if {[dict exists $classes $name]} {
+                set class [lindex [dict get $classes $name] 0]
+                break
+            }
+        }
+        if {$class eq "" && [llength $ends] > 0} {
+            set path_end [lindex [find_timing_paths -path_delay min -scenes {ss ff} -to [lindex $ends 0]] 0]
+            set class [hold_class $path_end $chain_of]
+            incr near
+        }
+        if {$class eq ""} {
+            set class "no endpoint"
+        }
+        dict incr buffers $class
+    }
+    set table [dict create]
+    dict for {pin entry} $classes {
+        lassign $entry class slack
+        dict lappend table $class $slack
+    }
+    set stream [open $file_name w]
+    puts $stream "# Endpoints under $margin ps of hold slack at ss or ff, $label, and the hold buffers behind them"
+    puts $stream [format "%-34s %9s %12s %14s %8s" class endpoints "worst (ps)" "deficit (ps)" buffers]
+    set total 0
+    foreach class [lsort [dict keys [dict merge $table $buffers]]] {
+        set slacks [expr {[dict exists $table $class] ? [dict get $table $class] : {}}]
+        set worst [expr {[llength $slacks] ? [format %.1f [tcl::mathfunc::min {*}$slacks]] : "-"}]
+        set deficit 0.0
+        foreach slack $slacks {
+            set deficit [expr {$deficit + $margin - $slack}]
+        }
+        set count [expr {[dict exists $buffers $class] ? [dict get $buffers $class] : 0}]
+        incr total $count
+        puts $stream [format "%-34s %9d %12s %14.0f %8d" $class [llength $slacks] $worst $deficit $count]
+    }
+    puts $stream [format "%-34s %9d %12s %14s %8d" total [dict size $classes] "" "" $total]
+    puts $stream "$near of the buffers lead only to endpoints that were above the margin"
+    close $stream
+}
+
+# Name the hold buffers that stand now, as a dict
+proc hold_buffer_names {} {
+    set names [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[string match hold* [$inst getName]]} {
+            dict set names [$inst getName] 1
+        }
+    }
+    return $names
+}
+
+# Remove buffers, inverters and tie cells left driving nothing, and their nets
+proc remove_idle_buffers {} {
+    set removed 0
+    set found 1
+    while {$found} {
+        set found 0
+        foreach inst [[ord::get_db_block] getInsts] {
+            if {![regexp {^(BUF|INV|TIE)} [[$inst getMaster] getName]]} continue
+            set output [lindex [lmap iterm [$inst getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]
+            set net [$output getNet]
+            if {$net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0)} continue
+            odb::dbInst_destroy $inst
+            if {$net ne "NULL"} {
+                odb::dbNet_destroy $net
+            }
+            incr removed
+            set found 1
+        }
+    }
+    return $removed
+}

@@ -14,12 +14,6 @@ estimate_parasitics -placement
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# Buffer the ports, since sign-off wants a buffer between each port and its logic
-# The last flip-flop of a scan chain drives its scan_out port and its functional loads from one pin.
-buffer_ports -inputs -outputs
-detailed_placement
-estimate_parasitics -placement
-
 # Take the SRAM clock pins off core_clk
 # The tree builder would put the SRAMs on a macro tree of their own, clocked well before the registers that talk to
 # them, so they are hung on the register tree once it stands.
@@ -105,6 +99,7 @@ if {[llength $leaf_nets] == 0} {
 # Fed from the same net as that leaf, the SRAM sees its clock at about the time its registers do.
 set sram_clock_buffer BUFx12f_ASAP7_75t_L
 set sram_index 0
+set sram_buffers {}
 foreach iterm $sram_clock_pins {
     lassign [$iterm getAvgXY] found pin_x pin_y
     set best ""
@@ -120,14 +115,18 @@ foreach iterm $sram_clock_pins {
     set parent [[lindex [lmap pin [$best getITerms] {expr {[$pin isInputSignal] ? $pin : [continue]}}] 0] getNet]
     set sram_pin [get_pins [[$iterm getInst] getName]/$sram_clock_pin]
     connect_pin [$parent getName] $sram_pin
-    insert_buffer -buffer_cell $sram_clock_buffer -load_pins $sram_pin \
+    set sram_buffer [insert_buffer -buffer_cell $sram_clock_buffer -load_pins $sram_pin \
         -location [list [expr {$pin_x / double($dbu)}] [expr {$pin_y / double($dbu)}]] \
-        -buffer_name clkbuf_sram_$sram_index -net_name clknet_sram_$sram_index
+        -buffer_name clkbuf_sram_$sram_index -net_name clknet_sram_$sram_index]
+    lappend sram_buffers [list [sta::sta_to_db_inst $sram_buffer] [$iterm getInst]]
     puts [format "cts: %s/%s fed from %s beside %s, %.1f um away" [[$iterm getInst] getName] $sram_clock_pin \
         [$parent getName] [$best getName] [expr {$best_distance / double($dbu)}]]
     incr sram_index
 }
 detailed_placement
+
+# Put each scan chain in leaf order
+source $flow_dir/scan_reorder.tcl
 
 # Time the tree, and set the port budgets against its mean arrival
 # The constraints are read again with the tree marked as built, so that they name reference pins.
@@ -325,10 +324,94 @@ if {$gap > 0} {
         $delay_count $trim [exchange_gap ss]]
 }
 
-# Repair setup at the slow corner and hold at the fast one
 set hold_margin 8
+
+# Clock each SRAM early enough for hold at its inputs, by feeding its clock buffer from a net higher up the tree
+# An SRAM needs 50 ps of hold on every input, and fed beside a leaf it would take most of the hold buffers of the
+# block. Its inputs and outputs have hundreds of ps of setup to spare, and an early clock helps its read paths.
+set sram_hold_aim [expr {$hold_margin + 4}]
+set sram_setup_floor 100
+proc sram_input_slacks {inst} {
+    set hold 1e9
+    set setup 1e9
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL" || [[$iterm getMTerm] getName] eq $::sram_clock_pin} {
+            continue
+        }
+        set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+        set hold [expr {min($hold, [get_property $pin slack_min])}]
+        set setup [expr {min($setup, [get_property $pin slack_max])}]
+    }
+    return [list $hold $setup]
+}
+# Find where a net's load pin lies nearest to a pin, leaving out one instance
+# The SRAM's clock buffer goes there, so that the trunk net it taps gets a short stub and no long wire.
+proc nearest_load_location {net pin skip} {
+    lassign [$pin getAvgXY] - pin_x pin_y
+    set best ""
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal] || [$iterm getInst] eq $skip} continue
+        lassign [$iterm getAvgXY] - x y
+        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+        if {$best eq "" || $distance < [lindex $best 0]} {
+            set best [list $distance $x $y]
+        }
+    }
+    return [lrange $best 1 2]
+}
+proc net_input_of_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set inst [$iterm getInst]
+            if {![string match BUF* [[$inst getMaster] getName]]} {
+                return ""
+            }
+            return [[$inst findITerm A] getNet]
+        }
+    }
+    return ""
+}
+foreach entry $sram_buffers {
+    lassign $entry buffer sram
+    set input [$buffer findITerm A]
+    set clock_pin [$sram findITerm $sram_clock_pin]
+    lassign [sram_input_slacks $sram] hold setup
+    set start_hold $hold
+    set best [list $hold $setup 0 [$input getNet] [$buffer getLocation]]
+    set levels 0
+    while {$hold < $sram_hold_aim} {
+        set net [net_input_of_driver [$input getNet]]
+        if {$net eq "" || $net eq "NULL" || [llength [$net getBTerms]] > 0} break
+        $input disconnect
+        $input connect $net
+        $buffer setLocation {*}[nearest_load_location $net $clock_pin $buffer]
+        estimate_parasitics -placement
+        lassign [sram_input_slacks $sram] hold setup
+        incr levels
+        if {$setup < $sram_setup_floor} break
+        if {$hold > [lindex $best 0]} {
+            set best [list $hold $setup $levels $net [$buffer getLocation]]
+        }
+    }
+
+    # Keep the level that gave the most hold slack
+    lassign $best hold setup levels net location
+    if {[$input getNet] ne $net} {
+        $input disconnect
+        $input connect $net
+        $buffer setLocation {*}$location
+        estimate_parasitics -placement
+    }
+    puts [format "cts: %s clocked %d levels up from %s, input hold %.1f to %.1f ps at ff, input setup %.1f ps at ss" \
+        [$sram getName] $levels [$net getName] $start_hold $hold $setup]
+}
+
+# Repair setup at the slow corner and hold at the fast one
+set old_buffers [hold_buffer_names]
 repair_timing -setup -setup_margin $setup_margin
+set hold_classes [hold_endpoint_classes $hold_margin]
 repair_timing -hold -hold_margin $hold_margin
+report_hold_classes $report_dir/cts_hold_classes.txt "after the tree" $hold_classes $hold_margin $old_buffers
 detailed_placement
 check_placement -verbose -report_file_name $report_dir/cts_check.txt
 estimate_parasitics -placement

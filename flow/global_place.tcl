@@ -11,6 +11,10 @@ set_parasitics
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use [concat $dont_use_cells $slvt_cells]
 
+# Buffer the ports, since sign-off wants a buffer between each port and its logic
+# The scan ports join logic only when the chains are stitched, which buffers them then.
+buffer_ports -inputs -outputs
+
 # Place by timing, with ideal clocks
 global_placement -timing_driven -density $place_density -random_seed $place_seed
 puts "global place: first placement done in [expr {[clock seconds] - $start}] s"

@@ -55,13 +55,13 @@ puts "global route: $overflow gcell edges over capacity, $full_edges full or ove
 estimate_parasitics -global_routing
 set routed [report_slack "routed"]
 
-# Repair slew, load, setup and hold on the routes, then legalize and route again what changed
-set hold_margin 8
+# Repair slew, load and setup on the routes, then legalize and route again what changed
+# Hold is left to the ECO stage, which times extracted wires. Global-route estimates read hold about 10 ps worse
+# than extraction, and repair on them took over a thousand buffers that the routed layout did not need.
 repair_design
 if {[worst_negative_slack -max -scene ss] < 0} {
     repair_timing -setup
 }
-repair_timing -hold -hold_margin $hold_margin
 global_route -start_incremental
 detailed_placement
 set overflow [route_and_count -end_incremental]
@@ -69,7 +69,10 @@ check_placement -verbose -report_file_name $report_dir/groute_check.txt
 estimate_parasitics -global_routing
 set repaired [report_slack "repaired"]
 
-# Report
+# Report, with the hold endpoints under the margin that the ECO stage will repair
+set hold_margin 8
+report_hold_classes $report_dir/groute_hold_classes.txt "on global routes" [hold_endpoint_classes $hold_margin] \
+    $hold_margin [hold_buffer_names]
 lassign [cell_summary] cells cell_area
 set utilization [report_utilization "global route"]
 report_checks -path_delay max -scenes ss -group_path_count 10 -fields {slew capacitance fanout} \

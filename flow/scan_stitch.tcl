@@ -137,6 +137,24 @@ proc port_net {name} {
     }
     return $net
 }
+# Step back from a port's net to the input of its port buffer, where the port has one
+# Synthesis ties all scan outputs to one constant net, so each port buffer gets an input net of its own.
+proc port_buffer_input {net} {
+    global block
+    lassign [net_driver $net] kind driver
+    if {$kind ne "iterm" || [llength [$net getITerms]] != 1 || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
+        return $net
+    }
+    set input [[$driver getInst] findITerm A]
+    set shared [$input getNet]
+    if {[llength [$shared getITerms]] + [llength [$shared getBTerms]] <= 2} {
+        return $shared
+    }
+    $input disconnect
+    set own [odb::dbNet_create $block "[$net getName]_buffered"]
+    $input connect $own
+    return $own
+}
 proc output_net {inst} {
     global block
     set iterm [$inst findITerm QN]
@@ -162,7 +180,7 @@ foreach entry $chains {
         [$inst findITerm SI] connect $previous
         set previous [output_net $inst]
     }
-    set out_net [port_net "scan_out\[$chain\]"]
+    set out_net [port_buffer_input [port_net "scan_out\[$chain\]"]]
     remove_constant_driver $out_net
     set last [[lindex $flops end] findITerm QN]
     if {[$last getNet] ne "NULL"} {
@@ -190,3 +208,12 @@ foreach entry $chains {
 }
 close $report
 puts "scan stitch: wrote $report_dir/scan_chains.txt"
+puts "scan stitch: removed [remove_idle_buffers] cells that drove nothing"
+
+# Buffer the scan inputs, which had no loads when the other ports were buffered
+set before [llength [[ord::get_db_block] getInsts]]
+buffer_ports -inputs
+set added [expr {[llength [[ord::get_db_block] getInsts]] - $before}]
+if {$added != $scan_chains_core + $scan_chains_cfg} {
+    fail "scan stitch: buffering the scan inputs added $added cells, not one for each chain"
+}
