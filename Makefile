@@ -238,15 +238,17 @@ checks-test:
 CTS_INPUTS := $(B)/5_place.odb flow/cts.tcl $(FLOW_COMMON)
 GROUTE_INPUTS := $(B)/6_cts.odb flow/global_route.tcl $(FLOW_COMMON)
 ROUTE_INPUTS := $(B)/7_groute.odb flow/detail_route.tcl $(FLOW_COMMON)
-FINISH_INPUTS := $(B)/8_route.odb flow/finish.tcl flow/picture.tcl $(FLOW_COMMON)
+ECO_INPUTS := $(B)/8_route.odb flow/eco.tcl constraints/shift.sdc $(FLOW_COMMON)
+FINISH_INPUTS := $(B)/8_eco.odb flow/finish.tcl flow/picture.tcl $(FLOW_COMMON)
 GDS_INPUTS := $(B)/9_final.def flow/gds.py
 VIEWS_INPUTS := $(B)/9_final.odb $(B)/9_final.spef flow/views.tcl flow/settings.tcl $(SDC)
 
-.PHONY: cts groute route finish gds views
+.PHONY: cts groute route eco finish gds views
 
 cts: $(B)/6_cts.odb
 groute: $(B)/7_groute.odb
 route: $(B)/8_route.odb
+eco: $(B)/8_eco.odb
 finish: $(B)/9_final.odb
 gds: $(B)/9_final.gds
 views: $(B)/cfr_ss.lib $(B)/cfr_ff.lib $(B)/cfr.lef
@@ -268,6 +270,12 @@ $(STAMPS)/route.sum: $(ROUTE_INPUTS) FORCE
 
 $(B)/8_route.odb: $(STAMPS)/route.sum
 	$(call layout_stage,8_route,detail_route.tcl)
+
+$(STAMPS)/eco.sum: $(ECO_INPUTS) FORCE
+	$(stamp)
+
+$(B)/8_eco.odb: $(STAMPS)/eco.sum
+	$(call layout_stage,8_eco,eco.tcl)
 
 $(STAMPS)/finish.sum: $(FINISH_INPUTS) FORCE
 	$(stamp)

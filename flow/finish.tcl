@@ -2,7 +2,7 @@
 
 source [file join [file dirname [info script]] common.tcl]
 set start [clock seconds]
-read_db $build_dir/8_route.odb
+read_db $build_dir/8_eco.odb
 puts "finish: read $build_dir/8_route.odb"
 
 # Set timing, with the tree built
