@@ -235,7 +235,7 @@ checks-test:
 # ---------------------------------------------------------------------------------------------------------------------
 # Clock tree, routing, final checks, GDS and hand-off views
 
-CTS_INPUTS := $(B)/5_place.odb flow/cts.tcl $(FLOW_COMMON)
+CTS_INPUTS := $(B)/5_place.odb flow/cts.tcl flow/scan_reorder.tcl $(FLOW_COMMON)
 GROUTE_INPUTS := $(B)/6_cts.odb flow/global_route.tcl $(FLOW_COMMON)
 ROUTE_INPUTS := $(B)/7_groute.odb flow/detail_route.tcl $(FLOW_COMMON)
 ECO_INPUTS := $(B)/8_route.odb flow/eco.tcl constraints/shift.sdc $(FLOW_COMMON)

@@ -134,7 +134,8 @@ proc hold_class {path_end chain_of} {
         set owner [string map {\\ {}} [get_full_name [get_property $end instance]]]
         return "scan shift, chain [expr {[dict exists $chain_of $owner] ? [dict get $chain_of $owner] : {?}}]"
     } elseif {$end_cell in $macro_masters} {
-        return "SRAM inputs"
+        regsub {[./]u_macro$} [get_full_name [get_property $end instance]] {} owner
+        return "SRAM inputs, $owner"
     } elseif {$start_cell in $macro_masters} {
         return "SRAM outputs"
     } elseif {$start_clock ne $end_clock} {

@@ -291,20 +291,24 @@ while {$delay_count < 12} {
     add_delay_buffer
 }
 
-# Trim the gap with one more buffer of the size that comes closest, or none
-# A BUFx4 stage takes about 24 ps at ss, and the other sizes 14 to 24 ps in its place.
+# Trim the gap with one more buffer of the size that comes closest at both corners, or none
+# A BUFx4 stage takes about 24 ps at ss, and the other sizes 14 to 24 ps in its place. The trees scale apart
+# between the corners, so the trim keeps the larger of the two gaps small and not the slow one alone.
+proc exchange_error {} {
+    return [expr {max(abs([exchange_gap ss]), abs([exchange_gap ff]))}]
+}
 if {$gap > 0} {
     set db [ord::get_db]
-    set trial [sta::sta_to_db_inst [add_delay_buffer]]
     set best_size ""
-    set best_gap $gap
+    set best_error [exchange_error]
+    set trial [sta::sta_to_db_inst [add_delay_buffer]]
     foreach size {BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12f} {
         $trial swapMaster [$db findMaster ${size}_ASAP7_75t_L]
         estimate_parasitics -placement
-        set trial_gap [exchange_gap ss]
-        if {abs($trial_gap) < abs($best_gap)} {
+        set trial_error [exchange_error]
+        if {$trial_error < $best_error} {
             set best_size $size
-            set best_gap $trial_gap
+            set best_error $trial_error
         }
     }
     if {$best_size eq ""} {
@@ -320,8 +324,8 @@ if {$gap > 0} {
     detailed_placement
     estimate_parasitics -placement
     set trim [expr {$best_size eq "" ? "none kept to trim" : "the last one $best_size"}]
-    puts [format "cts: cfg_clk %d buffers behind its port, %s, exchange registers %.1f ps apart at ss" \
-        $delay_count $trim [exchange_gap ss]]
+    puts [format "cts: cfg_clk %d buffers behind its port, %s, exchange registers %.1f ps apart at ss, %.1f ps at ff" \
+        $delay_count $trim [exchange_gap ss] [exchange_gap ff]]
 }
 
 set hold_margin 8
@@ -329,7 +333,7 @@ set hold_margin 8
 # Clock each SRAM early enough for hold at its inputs, by feeding its clock buffer from a net higher up the tree
 # An SRAM needs 50 ps of hold on every input, and fed beside a leaf it would take most of the hold buffers of the
 # block. Its inputs and outputs have hundreds of ps of setup to spare, and an early clock helps its read paths.
-set sram_hold_aim [expr {$hold_margin + 4}]
+set sram_hold_aim [expr {$hold_margin + 16}]
 set sram_setup_floor 100
 proc sram_input_slacks {inst} {
     set hold 1e9
@@ -410,7 +414,9 @@ foreach entry $sram_buffers {
 set old_buffers [hold_buffer_names]
 repair_timing -setup -setup_margin $setup_margin
 set hold_classes [hold_endpoint_classes $hold_margin]
+unset_dont_use {HB*xp67_ASAP7_75t_L}
 repair_timing -hold -hold_margin $hold_margin
+set_dont_use {HB*xp67_ASAP7_75t_L}
 report_hold_classes $report_dir/cts_hold_classes.txt "after the tree" $hold_classes $hold_margin $old_buffers
 detailed_placement
 check_placement -verbose -report_file_name $report_dir/cts_check.txt

@@ -3,7 +3,7 @@
 source [file join [file dirname [info script]] common.tcl]
 set start [clock seconds]
 read_db $build_dir/8_eco.odb
-puts "finish: read $build_dir/8_route.odb"
+puts "finish: read $build_dir/8_eco.odb"
 
 # Set timing, with the tree built
 set ::clock_tree_built 1
