@@ -59,6 +59,40 @@ write_timing_model -library_name cfr_$corner -cell_name cfr $build_dir/cfr_$corn
 puts "views: wrote $build_dir/cfr_$corner.lib"
 if {$corner eq "ss"} {
     write_abstract_lef -bloat_occupied_layers $build_dir/cfr.lef
-    puts "views: wrote $build_dir/cfr.lef"
+
+    # Remove the M9 obstruction, leaving the supply stripes as pins alone
+    # The writer obstructs every occupied layer over the whole die and has no choice of layer, so the M9 rectangles
+    # are taken out here to let the chip connect to the stripes and route between them.
+    set stream [open $build_dir/cfr.lef]
+    set lines [split [read -nonewline $stream] \n]
+    close $stream
+    set kept {}
+    set in_obs 0
+    set in_m9 0
+    set removed 0
+    foreach line $lines {
+        set words [regexp -all -inline {\S+} $line]
+        if {$words eq "OBS"} {
+            set in_obs 1
+        } elseif {$in_obs && $words eq "END"} {
+            set in_obs 0
+            set in_m9 0
+        } elseif {$in_obs && [lindex $words 0] eq "LAYER"} {
+            set in_m9 [expr {[lindex $words 1] eq "M9"}]
+        }
+        if {$in_m9} {
+            incr removed
+            continue
+        }
+        lappend kept $line
+    }
+    if {$in_obs} {
+        puts "Error: $build_dir/cfr.lef ends inside its OBS block"
+        exit 1
+    }
+    set stream [open $build_dir/cfr.lef w]
+    puts $stream [join $kept \n]
+    close $stream
+    puts "views: wrote $build_dir/cfr.lef, $removed M9 obstruction lines removed"
 }
 puts "views: done in [expr {[clock seconds] - $start}] s"
