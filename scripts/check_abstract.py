@@ -239,39 +239,70 @@ def orient(rect, place, orientation):
 
 
 def read_vias(lines, where):
+    """Read the metal layers of each via, and the metal rectangles of those made by a rule or by rectangles."""
     vias = {}
     for number, words in statements(lines, "VIAS", where):
         at = f"{where}:{number}"
         if words[0] != "-" or len(words) < 3:
             raise ParseError(f"{at}: cannot parse the via '{' '.join(words[:6])}'")
-        layers, index = set(), 2
+        layers, rects, rule, polygon, index = set(), {}, {}, False, 2
         while index < len(words) - 1:
             if words[index] != "+":
                 raise ParseError(f"{at}: cannot parse the via {words[1]} at '{words[index]}'")
             keyword = words[index + 1]
             if keyword == "LAYERS":
-                layers.update((words[index + 2], words[index + 4]))
+                rule["layers"] = (words[index + 2], words[index + 4])
+                layers.update(rule["layers"])
                 index += 5
             elif keyword == "RECT":
-                layers.add(words[index + 2])
-                index += 3
+                layer = words[index + 2]
+                low, index = point(words, index + 3, at)
+                high, index = point(words, index, at)
+                layers.add(layer)
+                rects.setdefault(layer, []).append(normal(*low, *high))
             elif keyword == "POLYGON":
                 layers.add(words[index + 2])
+                polygon = True
                 index += 3
-            elif keyword in ("VIARULE", "CUTSIZE", "CUTSPACING", "ENCLOSURE", "ROWCOL", "ORIGIN", "OFFSET",
-                             "PATTERN", "MASK"):
+            elif keyword in ("CUTSIZE", "CUTSPACING", "ROWCOL", "ORIGIN"):
+                rule[keyword] = [to_int(word, at) for word in words[index + 2:index + 4]]
+                index += 4
+            elif keyword in ("ENCLOSURE", "OFFSET"):
+                rule[keyword] = [to_int(word, at) for word in words[index + 2:index + 6]]
+                index += 6
+            elif keyword in ("VIARULE", "PATTERN", "MASK"):
                 index += 2
             else:
                 raise ParseError(f"{at}: cannot parse the via {words[1]} at '+ {keyword}'")
             while index < len(words) - 1 and words[index] != "+":
                 index += 1
-        vias[words[1]] = {layer for layer in layers if METAL.match(layer) or layer == "Pad"}
+
+        # Size the metal of a rule via from its cut array, enclosures and offsets
+        # An odd cut array is rounded outward by half a unit, which only widens the metal.
+        if "layers" in rule:
+            if not {"CUTSIZE", "CUTSPACING", "ROWCOL"} <= set(rule):
+                raise ParseError(f"{at}: the via {words[1]} lacks its cut size, spacing or rows and columns")
+            (cut_x, cut_y), (space_x, space_y), (rows, columns) = rule["CUTSIZE"], rule["CUTSPACING"], rule["ROWCOL"]
+            enclosure = rule.get("ENCLOSURE", [0, 0, 0, 0])
+            offset = rule.get("OFFSET", [0, 0, 0, 0])
+            origin_x, origin_y = rule.get("ORIGIN", [0, 0])
+            span_x = columns * cut_x + (columns - 1) * space_x
+            span_y = rows * cut_y + (rows - 1) * space_y
+            for side, layer in enumerate(rule["layers"]):
+                grow_x, grow_y = enclosure[2 * side:2 * side + 2]
+                shift_x, shift_y = offset[2 * side] + origin_x, offset[2 * side + 1] + origin_y
+                rects.setdefault(layer, []).append(
+                    (shift_x - (span_x + 1) // 2 - grow_x, shift_y - (span_y + 1) // 2 - grow_y,
+                     shift_x + (span_x + 1) // 2 + grow_x, shift_y + (span_y + 1) // 2 + grow_y))
+        metal = {layer for layer in layers if METAL.match(layer) or layer == "Pad"}
+        known = None if polygon else {layer: rects[layer] for layer in metal if layer in rects}
+        vias[words[1]] = {"layers": metal, "rects": known}
     return vias
 
 
 def via_layers(name, vias, where):
     if name in vias:
-        return vias[name]
+        return vias[name]["layers"]
     match = TECH_VIA.match(name)
     if match:
         upper = "Pad" if match.group(2) == "Pad" else f"M{match.group(2)}"
@@ -339,8 +370,11 @@ def read_pins(lines, where, declared):
     return pins
 
 
-def read_wiring(words, index, at, vias, special, layers, stripes):
-    """Read one wiring statement from words[index] (ROUTED, NEW, ...) to the next '+' or ';'."""
+def read_wiring(words, index, at, vias, special, layers, net):
+    """Read one wiring statement from words[index] (ROUTED, NEW, ...) to the next '+' or ';'.
+
+    For a special net, the wires, rectangles and placed vias are kept in net for their geometry.
+    """
     layer = words[index + 1]
     index += 2
     width = None
@@ -363,14 +397,18 @@ def read_wiring(words, index, at, vias, special, layers, stripes):
         if word == "(":
             current, index = point(words, index, at, previous)
             if special and previous is not None and width is not None:
-                stripes.append((layer, previous, current, width))
+                net["stripes"].append((layer, previous, current, width))
             previous = current
         elif word == "RECT":
             corners, index = index + 1, index + 7
             if words[corners] != "(" or words[corners + 5] != ")":
                 raise ParseError(f"{at}: cannot parse the RECT at '{' '.join(words[corners:corners + 6])}'")
-            for value in words[corners + 1:corners + 5]:
-                to_int(value, at)
+            values = [to_int(value, at) for value in words[corners + 1:corners + 5]]
+            if special:
+                if previous is None:
+                    raise ParseError(f"{at}: RECT on {layer} before any point")
+                net["rects"].append((layer, normal(values[0] + previous[0], values[1] + previous[1],
+                                                   values[2] + previous[0], values[3] + previous[1])))
         elif word == "VIRTUAL":
             previous, index = point(words, index + 1, at, previous)
         elif word == "MASK":
@@ -381,23 +419,32 @@ def read_wiring(words, index, at, vias, special, layers, stripes):
             return index
         else:
             layers.update(via_layers(word, vias, at))
+            if previous is None:
+                raise ParseError(f"{at}: via {word} before any point")
             index += 1
+            orientation, array = "N", (1, 1, 0, 0)
             if words[index] in ORIENTS:
+                orientation = words[index]
                 index += 1
             if special and words[index] == "DO":
+                if words[index + 2] != "BY" or words[index + 4] != "STEP":
+                    raise ParseError(f"{at}: cannot parse the via array at '{' '.join(words[index:index + 7])}'")
+                array = tuple(to_int(words[index + offset], at) for offset in (1, 3, 5, 6))
                 index += 7
+            if special:
+                net["vias"].append((word, previous, orientation, array))
     return index
 
 
 def read_nets(lines, section, where, declared, vias):
-    """Read the routing layers of every net, and the stripes of the special nets."""
+    """Read the routing layers of every net, and the wires, rectangles and vias of the special nets."""
     special = section == "SPECIALNETS"
     layers, nets = set(), {}
     for number, words in statements(lines, section, where):
         at = f"{where}:{number}"
         if words[0] != "-" or len(words) < 3:
             raise ParseError(f"{at}: cannot parse the net '{' '.join(words[:6])}'")
-        net = {"use": "SIGNAL", "stripes": []}
+        net = {"use": "SIGNAL", "stripes": [], "rects": [], "vias": []}
         index = 2
         while words[index] == "(":
             close = words.index(")", index)
@@ -407,9 +454,9 @@ def read_nets(lines, section, where, declared, vias):
             keyword = words[index + 1] if word == "+" else word
             if keyword in ("ROUTED", "FIXED", "COVER", "NEW", "NOSHIELD"):
                 start = index + 1 if word == "+" else index
-                index = read_wiring(words, start, at, vias, special, layers, net["stripes"])
+                index = read_wiring(words, start, at, vias, special, layers, net)
             elif word == "+" and keyword == "SHIELD" and special:
-                index = read_wiring(words, index + 2, at, vias, special, layers, net["stripes"])
+                index = read_wiring(words, index + 2, at, vias, special, layers, net)
             elif word == "+" and keyword == "USE":
                 net["use"] = words[index + 2]
                 index += 3
@@ -417,9 +464,11 @@ def read_nets(lines, section, where, declared, vias):
                                              "ESTCAP", "VOLTAGE", "SHIELDNET"):
                 index += 3
             elif word == "+" and keyword == "RECT" and special:
-                layers.add(words[index + 2])
-                _, index = point(words, index + 3, at)
-                _, index = point(words, index, at)
+                layer = words[index + 2]
+                layers.add(layer)
+                low, index = point(words, index + 3, at)
+                high, index = point(words, index, at)
+                net["rects"].append((layer, normal(*low, *high)))
             else:
                 raise ParseError(f"{at}: cannot parse the net {words[1]} at '{' '.join(words[index:index + 3])}'")
         nets[words[1]] = net
@@ -429,8 +478,9 @@ def read_nets(lines, section, where, declared, vias):
 
 
 def read_def(path):
-    """Read the outline, vias, pins and routed layers of a DEF."""
-    design = {"name": None, "unit": None, "die": None, "pins": None, "nets": {}, "layers": set(), "stripes": {}}
+    """Read the outline, vias, pins, special nets and routed layers of a DEF."""
+    design = {"name": None, "unit": None, "die": None, "pins": None, "nets": {}, "layers": set(),
+              "signal_layers": set(), "vias": {}}
     vias = {}
     with open(path) as stream:
         lines = enumerate(stream, 1)
@@ -477,7 +527,7 @@ def read_def(path):
             elif keyword in SKIPPED_STATEMENTS:
                 pass
             elif keyword == "VIAS" and len(statement) == 3:
-                vias = read_vias(lines, path)
+                vias = design["vias"] = read_vias(lines, path)
             elif keyword == "PINS" and len(statement) == 3:
                 design["pins"] = read_pins(lines, path, to_int(statement[1], at))
             elif keyword in ("SPECIALNETS", "NETS") and len(statement) == 3:
@@ -485,6 +535,8 @@ def read_def(path):
                 design["layers"] |= layers
                 if keyword == "SPECIALNETS":
                     design["nets"] = nets
+                else:
+                    design["signal_layers"] = layers
             elif statement == ["END", "DESIGN"]:
                 break
             else:
@@ -495,6 +547,43 @@ def read_def(path):
         if design[field] is None:
             raise ParseError(f"{path}: no {field.upper() if field != 'name' else 'DESIGN'} found")
     return design
+
+
+def special_shapes(design, where):
+    """Turn the special nets' wires, rectangles and vias into rectangles on each layer.
+
+    Special wires end flush at their points, unlike the routed nets, which extend by half their width. A via of the
+    technology has no metal given in the DEF, so its layers are returned as holding shapes of unknown extent.
+    """
+    wires, shapes, unknown = {}, {}, {}
+    for name, net in design["nets"].items():
+        for layer, (x1, y1), (x2, y2), width in net["stripes"]:
+            half = width // 2
+            if x1 == x2:
+                rect = (x1 - half, min(y1, y2), x1 + half, max(y1, y2))
+            elif y1 == y2:
+                rect = (min(x1, x2), y1 - half, max(x1, x2), y1 + half)
+            else:
+                raise ParseError(f"{where}: net {name} has a diagonal wire on {layer}")
+            wires.setdefault(name, []).append((layer, rect))
+            shapes.setdefault(layer, []).append(rect)
+        for layer, rect in net["rects"]:
+            shapes.setdefault(layer, []).append(rect)
+
+        # Place the metal of each via, and of a via array by its bounding box
+        for via, place, orientation, (count_x, count_y, step_x, step_y) in net["vias"]:
+            rects = design["vias"].get(via, {}).get("rects")
+            if rects is None:
+                for layer in via_layers(via, design["vias"], where):
+                    unknown.setdefault(layer, set()).add(via)
+                continue
+            reach_x, reach_y = (count_x - 1) * step_x, (count_y - 1) * step_y
+            for layer, boxes in rects.items():
+                for box in boxes:
+                    x1, y1, x2, y2 = orient(box, place, orientation)
+                    shapes.setdefault(layer, []).append((x1 + min(0, reach_x), y1 + min(0, reach_y),
+                                                         x2 + max(0, reach_x), y2 + max(0, reach_y)))
+    return wires, shapes, unknown
 
 
 # Pin order
@@ -562,7 +651,19 @@ def read_gds(path, mapping, unit):
     def box(rect, what):
         return (units(rect.left, what), units(rect.bottom, what), units(rect.right, what), units(rect.top, what))
 
-    gds = {"top": top.name, "extent": box(top.bbox(), "the extent"), "outline": [], "pins": {}, "labels": {}}
+    def drawn(name):
+        """Return the top cell's shapes on a layer through the hierarchy, and the GDS units in a DEF unit."""
+        if name not in mapping:
+            raise ParseError(f"the layer map has no GDS layer for {name}")
+        per_unit = 1 / scale
+        if per_unit != per_unit.to_integral_value():
+            raise ParseError(f"{path}: a DEF unit is not a whole number of GDS units")
+        index = layout.find_layer(*mapping[name])
+        region = db.Region() if index is None else db.Region(top.begin_shapes_rec(index))
+        return region, int(per_unit)
+
+    gds = {"top": top.name, "extent": box(top.bbox(), "the extent"), "outline": [], "pins": {}, "labels": {},
+           "drawn": drawn}
     if "DIEAREA" in mapping:
         index = layout.find_layer(*mapping["DIEAREA"])
         if index is not None:
@@ -613,7 +714,7 @@ def shapes_text(rects, unit):
     return ", ".join(f"{layer} {rect_text(rect, unit)}" for layer, rect in sorted(rects))
 
 
-def compare(lef, design, gds, order, directions, stripes_by_net, problems):
+def compare(lef, design, gds, order, directions, stripes_by_net, special, unknown, problems):
     unit = design["unit"]
     die = design["die"]
     width, height = die[2] - die[0], die[3] - die[1]
@@ -744,14 +845,15 @@ def compare(lef, design, gds, order, directions, stripes_by_net, problems):
             f"{len(def_rects)}, M9 stripes {len(stripes)}, GDS {len(gds_rects)}")
 
     # Obstructions on every routed layer
+    # A layer that holds pins of the abstract alone may stay open, so that the chip can connect to the pins there and
+    # route between them. Every other layer must be obstructed over the die, but for its pins.
     used = sorted((layer for layer in design["layers"] if METAL.match(layer)), key=lambda layer: int(layer[1:]))
     die_region = db.Region(db.Box(*die))
-    openings, whole = [], []
+    openings, whole, pins_alone = [], [], []
     for layer in used:
         covered = db.Region()
         for rect in lef["obs"].get(layer, []):
             covered.insert(db.Box(*rect))
-        bare = die_region - covered
         pins = db.Region()
         for pin in lef["pins"].values():
             for other, rect in pin["rects"]:
@@ -759,17 +861,47 @@ def compare(lef, design, gds, order, directions, stripes_by_net, problems):
                     pins.insert(db.Box(*rect))
         if not covered.is_empty() and not (covered - die_region).is_empty():
             report("obstructions", f"{layer}: LEF OBS reaches outside the die")
-        if bare.is_empty():
-            whole.append(layer)
-        elif (bare - pins).is_empty():
-            openings.append(layer)
+
+        # Find the shapes that are not pins of the abstract
+        others = []
+        if layer in design["signal_layers"]:
+            others.append("routed nets")
+        if layer in unknown:
+            others.append(f"vias of unknown metal ({' '.join(sorted(unknown[layer]))})")
+        if not others:
+            wires = db.Region()
+            for rect in special.get(layer, []):
+                wires.insert(db.Box(*rect))
+            if not (wires - pins).is_empty():
+                others.append("special net shapes off the pins")
+            drawn, per_unit = gds["drawn"](layer)
+            if not (drawn - pins.transformed(db.ICplxTrans(per_unit))).is_empty():
+                others.append("GDS shapes off the pins")
+
+        # Check the layer by its rule
+        if others:
+            bare = die_region - covered
+            if bare.is_empty():
+                whole.append(layer)
+            elif (bare - pins).is_empty():
+                openings.append(layer)
+            else:
+                uncovered = (bare - pins).merged()
+                report("obstructions", f"{layer}: LEF OBS leaves {uncovered.count()} area(s) of the die open, such "
+                                       f"as {rect_text(box_of(uncovered), unit)}, on a layer with "
+                                       f"{' and '.join(others)}")
         else:
-            uncovered = (bare - pins).merged()
-            report("obstructions", f"{layer}: LEF OBS leaves {uncovered.count()} area(s) of the die open, such as "
-                                   f"{rect_text(box_of(uncovered), unit)}")
+            blocked = (covered & pins).merged()
+            if blocked.is_empty():
+                pins_alone.append(layer if covered.is_empty() else f"{layer} (with OBS off the pins)")
+            else:
+                report("obstructions", f"{layer}: LEF OBS covers {blocked.count()} pin area(s), such as "
+                                       f"{rect_text(box_of(blocked), unit)}, on a layer that holds pins alone")
     extra = sorted(set(lef["obs"]) - set(used))
-    say(f"obstructions: routed layers {' '.join(used)}, OBS over the whole die on {' '.join(whole) or 'none'}"
+    say("obstructions (the die under OBS but for the pins on a layer with other shapes, no OBS on a pin on a layer "
+        f"of pins alone): routed layers {' '.join(used)}, OBS over the whole die on {' '.join(whole) or 'none'}"
         + (f", over all but the pins on {' '.join(openings)}" if openings else "")
+        + (f", pins alone on {' '.join(pins_alone)}" if pins_alone else "")
         + (f", also OBS on {' '.join(extra)}" if extra else ""))
     if not used:
         report("obstructions", "the DEF routes on no metal layer")
@@ -816,23 +948,11 @@ def main():
         say(f"pin order {args.pin_order}: {len(order)} pins, "
             + ", ".join(f"{edge} {start_side} to {end}" for edge, (start_side, end) in sorted(directions.items())))
 
-        # Turn the special nets' M9 wires into rectangles
-        # Special wires end flush at their points, unlike the routed nets, which extend by half their width.
-        stripes = {}
-        for name, net in design["nets"].items():
-            for layer, (x1, y1), (x2, y2), width in net["stripes"]:
-                if layer != "M9":
-                    continue
-                half = width // 2
-                if x1 == x2:
-                    rect = (x1 - half, min(y1, y2), x1 + half, max(y1, y2))
-                elif y1 == y2:
-                    rect = (min(x1, x2), y1 - half, max(x1, x2), y1 + half)
-                else:
-                    raise ParseError(f"{args.def_path}: net {name} has a diagonal wire on {layer}")
-                stripes.setdefault(name, []).append((layer, rect))
+        # Turn the special nets into rectangles, and keep their M9 wires for the supply pins
+        wires, special, unknown = special_shapes(design, args.def_path)
+        stripes = {name: [shape for shape in shapes if shape[0] == "M9"] for name, shapes in wires.items()}
 
-        compare(lef, design, gds, order, directions, stripes, problems)
+        compare(lef, design, gds, order, directions, stripes, special, unknown, problems)
     except (ParseError, OSError, RuntimeError) as error:
         say(f"FAIL cannot run: {error}")
         return 1

@@ -28,7 +28,7 @@ def microns(value):
     return f"{value / 1000:g}"
 
 
-def lef_text():
+def lef_text(obstructed=METALS[:-1]):
     lines = ["# abstract of a small block", "VERSION 5.8 ;", 'BUSBITCHARS "[]" ;', 'DIVIDERCHAR "/" ;',
              "UNITS", "    DATABASE MICRONS 1000 ;", "END UNITS", "", "MACRO cfr", "  FOREIGN cfr 0 0 ;",
              "  CLASS BLOCK ;", f"  SIZE {microns(DIE[2])} BY {microns(DIE[3])} ;"]
@@ -41,7 +41,7 @@ def lef_text():
         lines += ["        RECT  " + " ".join(microns(value) for value in rect) + " ;" for rect in rects]
         lines += ["    END", f"  END {name}"]
     lines.append("  OBS")
-    for layer in METALS:
+    for layer in obstructed:
         lines += [f"    LAYER {layer} ;", "     RECT  0 0 " + " ".join(microns(value) for value in DIE[2:]) + " ;"]
     lines += ["  END", "END cfr", "END LIBRARY"]
     return "\n".join(lines) + "\n"
@@ -106,7 +106,7 @@ def layer_map_text():
             f"   <layer-map>layer_map({';'.join(names)})</layer-map>\n  </lefdef>\n </reader-options>\n</technology>\n")
 
 
-def write_gds(path, signals=SIGNALS):
+def write_gds(path, signals=SIGNALS, drawn=()):
     layout = db.Layout()
     layout.dbu = 0.00025
     top = layout.create_cell("cfr")
@@ -125,16 +125,18 @@ def write_gds(path, signals=SIGNALS):
             top.shapes(layout.layer(number, 0)).insert(box(rect))
         x, y = (rects[0][0] + rects[0][2]) // 2, (rects[0][1] + rects[0][3]) // 2
         top.shapes(layout.layer(number, 2)).insert(db.Text(name, db.Trans(x * scale, y * scale)))
+    for layer, rect in drawn:
+        top.shapes(layout.layer(GDS_LAYERS[layer], 0)).insert(box(rect))
     layout.write(str(path))
 
 
-def run_check(tmp_path, lef=None, layout=None, order=None):
+def run_check(tmp_path, lef=None, layout=None, order=None, drawn=()):
     paths = {name: tmp_path / name for name in ("cfr.lef", "cfr.def", "cfr.gds", "pin_order.txt", "map.lyt")}
     paths["cfr.lef"].write_text(lef or lef_text())
     paths["cfr.def"].write_text(layout or def_text())
     paths["pin_order.txt"].write_text(order or pin_order_text())
     paths["map.lyt"].write_text(layer_map_text())
-    write_gds(paths["cfr.gds"])
+    write_gds(paths["cfr.gds"], drawn=drawn)
     result = subprocess.run([sys.executable, str(ROOT / "scripts" / "check_abstract.py"),
                              "--lef", paths["cfr.lef"], "--def", paths["cfr.def"], "--gds", paths["cfr.gds"],
                              "--pin-order", paths["pin_order.txt"], "--layer-map", paths["map.lyt"]],
@@ -147,7 +149,8 @@ def test_consistent_block_passes(tmp_path):
     result = run_check(tmp_path)
     assert result.returncode == 0
     assert "check_abstract: PASS outline, 5 pins" in result.stdout
-    assert "routed layers M1 M2 M3 M4 M5 M6 M7 M8 M9, OBS over the whole die on M1 M2 M3" in result.stdout
+    assert ("routed layers M1 M2 M3 M4 M5 M6 M7 M8 M9, OBS over the whole die on M1 M2 M3 M4 M5 M6 M7 M8, "
+            "pins alone on M9\n") in result.stdout
     assert "supply VDD: POWER, 2 LEF rectangles on M9, DEF pin 2, M9 stripes 2, GDS 2" in result.stdout
 
 
@@ -209,3 +212,43 @@ def test_supply_stripe_off_pin_fails(tmp_path):
     result = run_check(tmp_path, layout=layout)
     assert result.returncode == 1
     assert "supplies: VSS: DEF special net M9 stripes lacks LEF M9 (9 1 10.6 15)" in result.stdout
+
+
+def test_m9_obstruction_over_supply_fails(tmp_path):
+    result = run_check(tmp_path, lef=lef_text(obstructed=METALS))
+    assert result.returncode == 1
+    assert ("obstructions: M9: LEF OBS covers 3 pin area(s), such as (4 1 5.6 15), on a layer that holds pins alone"
+            in result.stdout)
+    assert "check_abstract: FAIL 1 differences (obstructions 1)" in result.stdout
+
+
+def test_m9_obstruction_between_stripes_passes(tmp_path):
+    text = lef_text().replace("  END\nEND cfr", "    LAYER M9 ;\n     RECT  6 1 8 15 ;\n  END\nEND cfr")
+    result = run_check(tmp_path, lef=text)
+    assert result.returncode == 0
+    assert "pins alone on M9 (with OBS off the pins)" in result.stdout
+
+
+@pytest.mark.parametrize("old, new, drawn, reason", [
+    ("VIA45 ;", "VIA45\n      NEW M9 ( 12000 5000 ) ( 13000 * ) ;", (), "routed nets"),
+    ("( 4800 5000 ) via8_9_big",
+     "( 4800 5000 ) via8_9_big\n      NEW M9 400 + SHAPE STRIPE ( 12000 3000 ) ( 13000 3000 )", (),
+     "special net shapes off the pins"),
+    ("( 4800 5000 ) via8_9_big", "( 5550 5000 ) via8_9_big", (), "special net shapes off the pins"),
+    ("( 4800 5000 ) via8_9_big", "( 4800 5000 ) VIA89", (), "vias of unknown metal (VIA89)"),
+    ("", "", [("M9", (12000, 3000, 13000, 3400))], "GDS shapes off the pins"),
+])
+def test_non_pin_shape_on_open_m9_fails(tmp_path, old, new, drawn, reason):
+    layout = def_text()
+    assert old in layout
+    result = run_check(tmp_path, layout=layout.replace(old, new, 1) if old else layout, drawn=drawn)
+    assert result.returncode == 1
+    assert "obstructions: M9: LEF OBS leaves 1 area(s) of the die open, such as" in result.stdout
+    assert f"on a layer with {reason}\n" in result.stdout
+
+
+def test_via_flush_with_stripe_edge_passes(tmp_path):
+    layout = def_text().replace("( 4800 5000 ) via8_9_big", "( 5523 5000 ) via8_9_big", 1)
+    result = run_check(tmp_path, layout=layout)
+    assert result.returncode == 0
+    assert "pins alone on M9\n" in result.stdout
