@@ -241,7 +241,7 @@ ROUTE_INPUTS := $(B)/7_groute.odb flow/detail_route.tcl $(FLOW_COMMON)
 ECO_INPUTS := $(B)/8_route.odb flow/eco.tcl constraints/shift.sdc $(FLOW_COMMON)
 FINISH_INPUTS := $(B)/8_eco.odb flow/finish.tcl flow/picture.tcl $(FLOW_COMMON)
 GDS_INPUTS := $(B)/9_final.def flow/gds.py
-VIEWS_INPUTS := $(B)/9_final.odb $(B)/9_final.spef flow/views.tcl flow/settings.tcl $(SDC)
+VIEWS_INPUTS := $(B)/9_final.odb $(B)/9_final.spef flow/views.tcl flow/corner.tcl flow/settings.tcl $(SDC)
 
 .PHONY: cts groute route eco finish gds views
 
@@ -325,8 +325,8 @@ HANDOFF_SDCS := $(foreach mode,$(HANDOFF_MODES),\
 .PHONY: handoff-sdc
 handoff-sdc: $(HANDOFF_SDCS)
 
-$(HANDOFF_SDC_DIR)/cfr_%.sdc: $(B)/9_final.odb $(B)/9_final.spef flow/handoff_sdc.tcl flow/settings.tcl \
-                              constraints/func.sdc constraints/shift.sdc
+$(HANDOFF_SDC_DIR)/cfr_%.sdc: $(B)/9_final.odb $(B)/9_final.spef flow/handoff_sdc.tcl flow/corner.tcl \
+                              flow/settings.tcl constraints/func.sdc constraints/shift.sdc
 	@mkdir -p $(HANDOFF_SDC_DIR) $(LOGS)
 	@SDC=constraints/$(word 1,$(subst _, ,$*)).sdc HANDOFF_CORNER=$(word 2,$(subst _, ,$*)) HANDOFF_SDC=$@ \
 	    $(PNR_RUN) $(LOGS)/handoff_sdc_$*.log flow/handoff_sdc.tcl > /dev/null 2>&1 || \
@@ -348,7 +348,7 @@ handoff: $(B)/9_final.gds $(B)/cfr_ss.lib $(B)/cfr_ff.lib $(B)/cfr.lef $(HANDOFF
 # netlist with its parasitics
 HANDOFF_CHECK_DIR := $(CHECKS_DIR)/handoff_sdc
 .PHONY: handoff-sdc-check
-handoff-sdc-check: $(HANDOFF_SDCS) $(B)/9_final.v $(B)/9_final.spef flow/port_timing.tcl
+handoff-sdc-check: $(HANDOFF_SDCS) $(B)/9_final.v $(B)/9_final.spef flow/port_timing.tcl flow/corner.tcl
 	@mkdir -p $(HANDOFF_CHECK_DIR) $(LOGS)
 	@failed=""; \
 	for mode in $(HANDOFF_MODES); do for corner in $(HANDOFF_CORNERS); do \
@@ -374,7 +374,7 @@ LIBERTY_CHECK_DIR := $(CHECKS_DIR)/liberty
 .PHONY: liberty-check
 LIBERTY_MODELS ?= $(B)
 liberty-check: $(B)/cfr_ss.lib $(B)/cfr_ff.lib $(HANDOFF_SDC_DIR)/cfr_func_ss.sdc $(HANDOFF_SDC_DIR)/cfr_func_ff.sdc \
-               $(B)/9_final.v $(B)/9_final.spef flow/port_timing.tcl
+               $(B)/9_final.v $(B)/9_final.spef flow/port_timing.tcl flow/corner.tcl
 	@mkdir -p $(LIBERTY_CHECK_DIR) $(LOGS)
 	@python3 scripts/check_liberty.py wrapper $(B)/9_final.v $(LIBERTY_CHECK_DIR)/wrapper.v
 	@failed=""; \

@@ -1,12 +1,9 @@
 # CFR hand-off constraints
 
+source [file join [file dirname [info script]] corner.tcl]
+
 # Check the environment
-foreach name {BUILD_DIR PLATFORM_DIR THREADS SDC HANDOFF_CORNER HANDOFF_SDC} {
-    if {![info exists ::env($name)] || $::env($name) eq ""} {
-        puts "Error: the environment variable $name is not set"
-        exit 1
-    }
-}
+check_environment {BUILD_DIR PLATFORM_DIR THREADS SDC HANDOFF_CORNER HANDOFF_SDC}
 set corner $::env(HANDOFF_CORNER)
 if {$corner ni {ss ff}} {
     puts "Error: HANDOFF_CORNER is $corner, not ss or ff"
@@ -29,17 +26,7 @@ proc fail {message} {
 set layout $build_dir/9_final.odb
 set parasitics $build_dir/9_final.spef
 read_db $layout
-set tag [string toupper $corner]
-set lib_dir $platform_dir/lib/NLDM
-foreach vt $cell_vts {
-    foreach group {INVBUF_%s_%s_nldm_220122.lib.gz AO_%s_%s_nldm_211120.lib.gz OA_%s_%s_nldm_211120.lib.gz
-                   SIMPLE_%s_%s_nldm_211120.lib.gz SEQ_%s_%s_nldm_220123.lib} {
-        read_liberty $lib_dir/asap7sc7p5t_[format $group ${vt}VT $tag]
-    }
-}
-foreach macro $macro_masters {
-    read_liberty $lib_dir/$macro.lib
-}
+read_corner_liberty $corner
 
 # Read the working constraints as sign-off reads them, with the tree built and propagated
 unset -nocomplain ::env(SCAN_EN_FREE)

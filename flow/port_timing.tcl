@@ -1,12 +1,9 @@
 # CFR port timing
 
+source [file join [file dirname [info script]] corner.tcl]
+
 # Check the environment
-foreach name {BUILD_DIR PLATFORM_DIR THREADS PORT_CORNER PORT_SESSION PORT_SDC PORT_REPORT} {
-    if {![info exists ::env($name)] || $::env($name) eq ""} {
-        puts "Error: the environment variable $name is not set"
-        exit 1
-    }
-}
+check_environment {BUILD_DIR PLATFORM_DIR THREADS PORT_CORNER PORT_SESSION PORT_SDC PORT_REPORT}
 set corner $::env(PORT_CORNER)
 set session $::env(PORT_SESSION)
 set build_dir [file normalize $::env(BUILD_DIR)]
@@ -29,15 +26,8 @@ if {![file exists $::env(PORT_SDC)]} {
     fail "no file $::env(PORT_SDC)"
 }
 
-# Read the Liberty of one corner
-set tag [string toupper $corner]
-set lib_dir $platform_dir/lib/NLDM
-foreach vt $cell_vts {
-    foreach group {INVBUF_%s_%s_nldm_220122.lib.gz AO_%s_%s_nldm_211120.lib.gz OA_%s_%s_nldm_211120.lib.gz
-                   SIMPLE_%s_%s_nldm_211120.lib.gz SEQ_%s_%s_nldm_220123.lib} {
-        read_liberty $lib_dir/asap7sc7p5t_[format $group ${vt}VT $tag]
-    }
-}
+# Read the Liberty of one corner, leaving out the SRAMs where the timing model stands in for the layout
+read_corner_liberty $corner [expr {$session ne "model"}]
 
 # Read the final netlist with its parasitics, or the timing model in a wrapper of one instance
 if {$session eq "model"} {
@@ -55,9 +45,6 @@ if {$session eq "model"} {
     }
     set design "model $::env(PORT_MODEL)"
 } else {
-    foreach macro $macro_masters {
-        read_liberty $lib_dir/$macro.lib
-    }
     read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
     foreach vt $cell_vts {
         read_lef $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef

@@ -1,12 +1,9 @@
 # CFR clock tree report
 
+source [file join [file dirname [info script]] corner.tcl]
+
 # Check the environment
-foreach name {BUILD_DIR PLATFORM_DIR SDC CLOCK_DB CORNER} {
-    if {![info exists ::env($name)] || $::env($name) eq ""} {
-        puts "Error: the environment variable $name is not set"
-        exit 1
-    }
-}
+check_environment {BUILD_DIR PLATFORM_DIR SDC CLOCK_DB CORNER}
 set flow_dir [file normalize [file dirname [info script]]]
 set build_dir [file normalize $::env(BUILD_DIR)]
 set platform_dir $::env(PLATFORM_DIR)
@@ -46,18 +43,7 @@ foreach vt $cell_vts {
 foreach macro $macro_masters {
     read_lef $platform_dir/lef/$macro.lef
 }
-set tag [string toupper $corner]
-set lib_dir $platform_dir/lib/NLDM
-foreach vt $cell_vts {
-    foreach group {INVBUF_%s_%s_nldm_220122.lib.gz AO_%s_%s_nldm_211120.lib.gz OA_%s_%s_nldm_211120.lib.gz
-                   SIMPLE_%s_%s_nldm_211120.lib.gz SEQ_%s_%s_nldm_220123.lib} {
-        read_liberty $lib_dir/asap7sc7p5t_[format $group ${vt}VT $tag]
-    }
-}
-# The SRAMs have a typical view only
-foreach macro $macro_masters {
-    read_liberty $lib_dir/$macro.lib
-}
+read_corner_liberty $corner
 
 # Read the design after the clock tree, with the functional constraints
 if {![file exists $::env(CLOCK_DB)]} {

@@ -1,12 +1,9 @@
 # CFR abstract and timing views
 
+source [file join [file dirname [info script]] corner.tcl]
+
 # Check the environment
-foreach name {BUILD_DIR PLATFORM_DIR THREADS SDC VIEW_CORNER} {
-    if {![info exists ::env($name)] || $::env($name) eq ""} {
-        puts "Error: the environment variable $name is not set"
-        exit 1
-    }
-}
+check_environment {BUILD_DIR PLATFORM_DIR THREADS SDC VIEW_CORNER}
 set corner $::env(VIEW_CORNER)
 if {$corner ni {ss ff}} {
     puts "Error: VIEW_CORNER is $corner, not ss or ff"
@@ -22,17 +19,7 @@ set start [clock seconds]
 # With both corners loaded, the fast view would take the slow corner's clock-to-output and hide hold at the top.
 read_db $build_dir/9_final.odb
 puts "views: read $build_dir/9_final.odb"
-set tag [string toupper $corner]
-set lib_dir $platform_dir/lib/NLDM
-foreach vt $cell_vts {
-    foreach group {INVBUF_%s_%s_nldm_220122.lib.gz AO_%s_%s_nldm_211120.lib.gz OA_%s_%s_nldm_211120.lib.gz
-                   SIMPLE_%s_%s_nldm_211120.lib.gz SEQ_%s_%s_nldm_220123.lib} {
-        read_liberty $lib_dir/asap7sc7p5t_[format $group ${vt}VT $tag]
-    }
-}
-foreach macro $macro_masters {
-    read_liberty $lib_dir/$macro.lib
-}
+read_corner_liberty $corner
 
 # Read the constraints without their driving cells, with scan_en free as in the layout stages
 # write_timing_model would count the outside driver of each port, clocks too, into every arc.
