@@ -6,7 +6,7 @@ import re
 import sys
 from pathlib import Path
 
-from port_report import GROUPS, ReportError, difference, group_of, read_report
+from port_report import GROUPS, ReportError, difference, group_of, print_problems, read_report
 
 # The hand-off values are written to 0.001 ps and both sessions time the same netlist and parasitics
 DEFAULT_TOLERANCE = 0.01
@@ -93,10 +93,7 @@ def main():
     for group, row in rows.items():
         print(f"{group:<16} {row['ports']:>5} {format_value(row['setup']):>11} {format_value(row['hold']):>10} "
               f"{row['largest']:>24.4f}")
-    for problem in problems[:40]:
-        print(f"handoff-sdc: FAIL {args.label}: {problem}")
-    if len(problems) > 40:
-        print(f"handoff-sdc: FAIL {args.label}: and {len(problems) - 40} more")
+    print_problems(f"handoff-sdc: FAIL {args.label}:", problems)
     if problems:
         return 1
     count = sum(row["ports"] for row in rows.values())

@@ -6,7 +6,7 @@ import re
 import sys
 from pathlib import Path
 
-from port_report import GROUPS, ReportError, group_of, read_report
+from port_report import GROUPS, ReportError, group_of, print_problems, read_report
 
 # The model's tables are interpolated between their slew and load points, and its pin capacitance stands in for the
 # port net. That keeps it within 1 ps of the layout; the tolerance is twice that and a quarter of the hold uncertainty.
@@ -152,10 +152,7 @@ def main():
     print(f"{'Group':<16} {'Ports':>5} {'Arcs':>5} {'Largest (ps)':>13}  Where")
     for group, row in rows.items():
         print(f"{group:<16} {row['ports']:>5} {row['arcs']:>5} {row['largest']:>+13.2f}  {row['where']}")
-    for problem in problems[:40]:
-        print(f"check_liberty: FAIL {args.label}: {problem}")
-    if len(problems) > 40:
-        print(f"check_liberty: FAIL {args.label}: and {len(problems) - 40} more")
+    print_problems(f"check_liberty: FAIL {args.label}:", problems)
     if problems:
         return 1
     arcs = sum(row["arcs"] for row in rows.values())

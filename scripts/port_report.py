@@ -69,3 +69,11 @@ def difference(first, second):
     if first is None or second is None:
         return float("inf")
     return abs(first - second)
+
+
+def print_problems(prefix, problems, limit=40):
+    """Print the first problems after the prefix, and how many more there are."""
+    for problem in problems[:limit]:
+        print(f"{prefix} {problem}")
+    if len(problems) > limit:
+        print(f"{prefix} and {len(problems) - limit} more")
