@@ -165,18 +165,26 @@ chains 0 to 6 on ``core_clk`` and chain 7 on ``cfg_clk``.
    and threads each stripe down its west half and up its east half, so that a
    chain starts and ends near its pins on the north edge.
 #. The constant driver of each ``scan_out`` bit is removed, and the last
-   flip-flop of the chain drives the port.
+   flip-flop of the chain drives the port's buffer. The ``scan_in`` ports,
+   which had no loads when the other ports were buffered, get their buffers
+   now.
+#. After the clock tree, ``flow/scan_reorder.tcl`` traces each chain from its
+   ``scan_in`` and stitches it again a clock leaf at a time, keeping its first
+   and last flip-flop. Neighbours then share a leaf buffer, so most shift
+   paths see little skew and need no hold buffer.
 
 Chains on one clock differ in length by one flip-flop at most. The cfg_clk
 chain holds only the register side and is much shorter. Each SDFH shifts
 QN = !SI, so a chain of N flip-flops inverts its data N times. The chain list,
 with lengths and the order from ``scan_in`` to ``scan_out``, is written to
-``build/cfr/reports/scan_chains.txt``.
+``build/cfr/reports/scan_chains.txt`` by the stitch and again by the reorder.
 
 Placement
 ---------
 
-Global placement is timing-driven at a target density of 0.62, with ideal
+Every port gets a buffer before global placement, because sign-off wants
+one between each port and its logic, so placed timing sees the final port
+paths. Global placement is timing-driven at a target density of 0.62, with ideal
 clocks and the functional constraints, ``scan_en`` left free so that shift
 paths are timed too. The placement stage then repairs slew, capacitance and
 fanout (which also gives ``scan_en`` its buffer tree), legalizes, and repairs
@@ -239,37 +247,47 @@ Clock tree and routing
 ----------------------
 
 You run the stages after placement through the Makefile as well.
-``make cts``, ``make groute``, ``make route`` and ``make finish`` write
-``6_cts.odb`` to ``9_final.odb``, and ``make gds`` and ``make views`` write
-the hand-off files from the final layout. Each stage stops without its
+``make cts``, ``make groute``, ``make route``, ``make eco`` and
+``make finish`` write ``6_cts.odb`` to ``9_final.odb``, and ``make gds`` and
+``make views`` write the hand-off files from the final layout. Each stage stops without its
 checkpoint when one of its checks fails.
 
-**Clock tree.** ``flow/cts.tcl`` first puts a buffer on every port, because
-sign-off wants one between each port and its logic. It then takes the nine
-SRAM clock pins off ``core_clk`` and builds both trees from LVT buffers
+**Clock tree.** ``flow/cts.tcl`` takes the nine SRAM clock pins off
+``core_clk`` and builds both trees from LVT buffers
 (BUFx4 to BUFx12f, a BUFx12f at the root), with clusters of at most 24 sinks
 within 30 um and a slew aim of 60 ps. Every level but the nets at the
 registers gets the builder's non-default rule of double spacing, and the
 trunks are routed on M5 to M7. Left on the tree, the SRAMs would get a
-macro tree of their own and see their clock well before their registers.
-Each SRAM is driven instead by a BUFx12f of its own beside its pin, fed from
-the net that feeds the nearest ungated leaf buffer, which puts it within
-about 10 ps of the registers.
+macro tree of their own, clocked about 50 ps after the far registers. Each
+SRAM is driven instead by a BUFx12f of its own, first fed from the net that
+feeds the nearest ungated leaf buffer. The SRAM views ask for 50 ps of hold
+on every input, while the SRAMs' inputs and outputs have hundreds of ps of
+setup to spare. The stage therefore moves each SRAM's buffer up the tree a
+level at a time, beside the nearest load of the tapped net, and keeps the
+level that gives the most hold at the SRAM's inputs, up to 16 ps over the
+margin, as long as their setup stays above 100 ps. The SRAMs then see their
+clock about 90 ps before the registers at SS.
 
 The cfg_clk tree has a fortieth of the sinks of core_clk and comes out about
 100 ps earlier, while the registers that exchange data between the clocks
 must see them within 30 ps of each other. The stage adds BUFx4 delay
-buffers behind the cfg_clk port one at a time, and sizes the last one, until
-the mean arrivals of the two groups of exchange registers agree at SS. The
-constraints are then read again with the tree marked as built, so that the
-port budgets count from a reference pin at the mean arrival, and the stage
-repairs setup at SS and hold at FF with a margin of 8 ps.
+buffers behind the cfg_clk port one at a time while the gap at SS shrinks,
+and sizes the last one so that the larger of the gaps at SS and FF is
+smallest. The constraints are then read again with the tree marked as
+built, so that the port budgets count from a reference pin at the mean
+arrival, the scan chains are put in leaf order, and the stage repairs setup
+at SS and hold at both corners with a margin of 8 ps. Hold repair may use
+the kit's hold-buffer cells (HB1xp67 to HB4xp67) here, which the flow bars
+everywhere else. Every input path needs about 15 ps of delay for hold,
+because the port budgets' minimum of 0 counts from the early arrival at the
+reference register, and one such cell gives it.
 
 **Global route.** Signals use M2 to M7. The router keeps 15 % of M2 to M5
 and 10 % of M6 and M7 for detailed routing, because the straps already take
 much of M6 and M7, and the edges east of the symbol buffer column overflowed
-with more held back. After a repair of slew, setup and hold on the routes,
-what moved is routed again. The stage stops if the usage of any gcell edge
+with more held back. After a repair of slew and setup on the routes, what
+moved is routed again. Hold is not repaired here, because global-route
+estimates read hold about 10 ps worse than the extracted layout. The stage stops if the usage of any gcell edge
 in ``groute_congestion.rpt`` exceeds its capacity, or if setup misses by more
 than 5 ps. The report lists edges that are just full as well, and these do
 not stop it.
@@ -278,6 +296,16 @@ not stop it.
 routing, so that the router sees the decaps' M1 and keeps clear of it. The
 taps stay where the floorplan put them. The stage stops on any violation
 that the router leaves.
+
+**ECO.** ``flow/eco.tcl`` extracts the routed layout and times setup at SS
+and hold at FF, with ``scan_en`` free and in each mode. Where anything
+fails, it repairs with sizing before buffering and LVT before SLVT, pads
+only the failing hold endpoints up to the 8 ps margin, and routes again
+only the nets that changed, with the clock wires held. It then extracts and
+times again, and stops on any routing violation or failing path. On a
+layout with nothing to fix it writes ``8_eco.odb`` as a copy of the routed
+one. ``reports/eco.txt`` lists every change with the endpoint that asked
+for it.
 
 **Final checks.** ``flow/finish.tcl`` checks the placement, that no row has
 an empty site, the routing rules afresh, the antenna rules and that no
@@ -300,7 +328,10 @@ session of its own for each corner, because with both corners loaded the
 fast view takes the slow clock-to-output. It reads the constraints without
 their ``set_driving_cell`` lines, since the timing model would count the
 outside driver into every arc, and the extracted parasitics. The SS session
-also writes the abstract ``cfr.lef``.
+also writes the abstract ``cfr.lef``, which obstructs M1 to M8 over the
+whole die and leaves M9 to the supply pins. ``flow/handoff_sdc.tcl`` writes
+stand-alone constraints for each mode and corner, with every port budget
+resolved to a number from the final layout.
 
 The limits that these stages are held to:
 
@@ -313,7 +344,7 @@ Port registers                  within 5 % of the period or 30 ps of their
 Exchange registers              within 30 ps of each other, both clocks
                                 together
 Clock-pin slew                  60 ps at typical
-Hold margin in repair           8 ps
+Hold margin in repair           8 ps, at the tree and in the ECO
 Global route                    no gcell edge over capacity
 Detailed route                  no violation
 ==============================  =============================================
@@ -327,9 +358,13 @@ cts.txt                    latency, skew and port registers' offset of each
                            clock at SS and FF, exchange registers, clock-pin
                            slew, timing before and after repair
 cts_skew.txt, _latency     the timer's clock skew and latency reports
+cts_hold_classes.txt       endpoints under the hold margin by class, with the
+                           hold buffers behind each class
 groute.txt                 timing before and after repair, overflow
+groute_hold_classes.txt    endpoints under the hold margin on global routes
 groute_congestion.rpt      gcell edges that are full or over capacity, if any
 route_drc.rpt              violations that the router left
+eco.txt                    timing before and after the ECO, every change
 final.txt                  timing on extracted wires, violations, fill
 final_setup.txt, _hold     worst paths at SS and FF
 route.png                  layout picture

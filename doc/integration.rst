@@ -1,50 +1,104 @@
 Integrating the CFR engine
 ==========================
 
-The engine is delivered as a hard macro for each of the 16 transmit chains.
-``make handoff`` writes the views into ``build/cfr/handoff``:
+The engine is delivered as a hard macro, one instance for each of the 16
+transmit chains. It is 161.946 x 190.080 um, takes its supplies on M9, has
+its signal pins on the west and north edges, and is timed at the chip level
+through its two Liberty models. ``make handoff`` writes the views into
+``build/cfr/handoff``. The release record in ``runs/`` gives the SHA-256 of
+every file, so that you can tell which build you received.
 
-===================  ==========================================================
-File                 Content
-===================  ==========================================================
-``cfr.gds``          layout, with the SRAMs as black boxes of the platform
-``cfr.lef``          abstract: outline, pins, obstructions
-``cfr_ss.lib``       timing model at SS, 0.63 V, 100 C
-``cfr_ff.lib``       timing model at FF, for hold
-``cfr.v``            final netlist, with the scan chains
-``cfr.spef``         parasitics of the final layout
-``func.sdc``         constraints of the functional mode
-``shift.sdc``        constraints of scan shift
-``pin_order.txt``    edge, layer and order of every pin
-===================  ==========================================================
+=======================  ======================================================
+File                     Content
+=======================  ======================================================
+``cfr.gds``              layout, with the SRAMs as empty cells of the platform
+``cfr.lef``              abstract: outline, pins, obstructions
+``cfr_ss.lib``           timing model at SS (0.63 V, 100 C), for setup
+``cfr_ff.lib``           timing model at FF, for hold
+``cfr.v``                final netlist, with the scan chains
+``cfr.spef``             parasitics of the final layout
+``cfr_func_ss.sdc``      boundary constraints, functional mode, SS
+``cfr_func_ff.sdc``      boundary constraints, functional mode, FF
+``cfr_shift_ss.sdc``     boundary constraints, scan shift, SS
+``cfr_shift_ff.sdc``     boundary constraints, scan shift, FF
+``pin_order.txt``        edge, layer and order of every signal pin
+=======================  ======================================================
 
 Each timing model is written in a session that holds its corner alone, from
-constraints without the driving cells of the ports, so that the chip's own
-drivers are timed once.
+constraints without the ports' driving cells, so that the chip's own drivers
+are timed once. The models hold the clock insertion delay in their arcs, so
+you must time them with propagated clocks. With an ideal clock the timer
+moves the edge to the registers inside the model by the model's clock-tree
+arc, and the insertion delay counts twice.
 
 Placement
 ---------
 
-The macro is 161.9 x 190.1 um. Place it with the west edge toward the data
-spine: both streams use the west edge, on M4 and M6, input stream in the
-north half and output stream in the south half, each in bit order. Clocks,
-resets, AXI4-Lite, the interrupt and scan use the north edge on M5 and M7.
-Signals inside the macro use M2 to M7, so the chip can route over it on M8
-and M9 only where the supply mesh leaves room.
+Place the macro with its west edge toward the data spine. Both streams use
+the west edge, on M4 and M6, the input stream in the north half and the
+output stream in the south half, each in bit order. Clocks, resets,
+AXI4-Lite, the interrupt and scan use the north edge on M5 and M7.
+``pin_order.txt`` lists the west edge from north to south and the north edge
+from west to east, in the macro's own frame.
+
+==============  =============================================================
+Orientation     Effect on the pins
+==============  =============================================================
+R0              as listed: streams on the west edge, the rest on the north
+MY              streams on the east edge in the listed order, the north pins
+                in reverse order, for a spine east of the macro
+MX              streams on the west edge in reverse order, the north pins on
+                the south edge in the listed order
+R180            streams on the east edge in reverse order, the north pins on
+                the south edge in reverse order
+==============  =============================================================
+
+All four orientations leave the models and the port budgets unchanged. The
+budgets assume about 20 um of wire to the modulator and about 60 um across
+the spine, so the stream edge must face the spine. Under MY and R180 the M9
+supply stripes move as well, so the instance must be placed where they meet
+the chip's mesh (see Power).
+
+Leave 2 um round the macro free of the chip's cells, as the block leaves
+round its own SRAMs, and 10 um along the pin edges, so that the wires to
+262 pins on the west edge and 128 on the north edge can leave without a
+detour. The macro's own cells keep 2.16 um inside its outline on every side.
+
+The abstract obstructs M1 to M8 over the whole die, so the chip may route
+over the macro on M9 only. The M9 supply stripes are pins, and signal wires
+on M9 must keep clear of them (see Power).
 
 Clocks
 ------
 
 ``cfg_clk`` must be ``core_clk`` divided by two in the chip's clock unit,
 with every rising edge of ``cfg_clk`` on a rising edge of ``core_clk``. Paths
-between the two clocks inside the macro have no synchronizers. The macro's
-constraints allow 10 ps between the arrivals of the two clocks at its pins,
-and add that to the uncertainty of every path between them. The chip's clock
-plan must hold the two pins of every instance within 10 ps of each other,
-and the chip's timing must check it at all 16 instances.
+between the two clocks inside the macro have no synchronizers.
 
-The clock tree inside the macro has about 230 ps of insertion delay at SS
-on both clocks. The Liberty models carry it in their arcs.
+The macro's constraints allow 10 ps between the arrivals of the two clocks at
+its pins, and add that to the uncertainty of every path between them. The
+chip's clock plan must hold the two pins of every instance within 10 ps of
+each other, and the chip's timing must check it: at SS and at FF, for each of
+the 16 instances, take the early and the late rising arrival at its
+``core_clk`` pin and at its ``cfg_clk`` pin for the same source edge, and fail
+if the two early or the two late arrivals differ by more than 10 ps.
+
+The clock trees inside the macro add this insertion delay from the pin to
+the registers (``report_clocks`` in ``make checks``, on the build of the
+release, mean of the early and late arrival):
+
+==========  ======  ==========  ==========  ==========  ============
+Clock       Corner  Registers   Min (ps)    Mean (ps)   Max (ps)
+==========  ======  ==========  ==========  ==========  ============
+core_clk    SS      8,980       220.7       228.8       240.1
+cfg_clk     SS      234         231.3       233.0       234.4
+core_clk    FF      8,980       130.4       137.4       147.0
+cfg_clk     FF      234         136.6       138.7       139.9
+==========  ======  ==========  ==========  ==========  ============
+
+The nine SRAMs are clocked ahead of the registers, 84.5 to 179.2 ps after the
+pin at SS and 58.8 to 108.2 ps at FF, because their views ask for 50 ps of
+hold on every input.
 
 Resets
 ------
@@ -59,7 +113,7 @@ Port budgets
 ------------
 
 The macro was closed against these budgets, counted from the mean clock
-arrival at its registers:
+arrival at its registers. Minimum delays are 0.
 
 ===================  =========  ==========  ====================================
 Ports                Clock      Delay (ps)  Outside driver and load
@@ -72,28 +126,100 @@ Ports                Clock      Delay (ps)  Outside driver and load
 ``scan_*``           core_clk   445         chain 7 on cfg_clk, 980
 ===================  =========  ==========  ====================================
 
-Every port has a buffer inside the macro, and every port register is ungated.
+Every port has a buffer inside the macro, and every port register is
+ungated. The hand-off constraints restate each budget as a number at each
+corner, counted from the clock edge at the macro's pins: the budget plus the
+arrival at the reference register for inputs, and less it for outputs. They
+source nothing and name no pin inside the macro. ``make handoff-sdc-check``
+shows that they give the port slacks of the working constraints within
+0.01 ps on the flat layout, with the reconvergence credit off on both sides.
+With that credit on, as in sign-off, output slacks inside the macro are up
+to 10.7 ps (core_clk) and 25.4 ps (cfg_clk) better than the hand-off
+constraints give at SS, because the reference register shares part of the
+tree with the launching one. The hand-off constraints are therefore the
+stricter of the two.
+
+Timing models
+-------------
+
+``make liberty-check`` times the flat layout with its parasitics and the
+Liberty model of the same corner, each at a boundary with the hand-off
+constraints, and compares every arc of every port group (setup and hold at
+the inputs, clock to output at the outputs, both early and late). It fails on
+an arc that differs by more than 2 ps, on a port that the model lacks and on
+a line that it cannot read.
+
+==========  =====  ==========  ==============
+Corner      Ports  Arcs        Largest (ps)
+==========  =====  ==========  ==============
+SS          388    760         0.95
+FF          388    760         0.31
+==========  =====  ==========  ==============
+
+The model's tables are sampled at fixed slews and loads and interpolated
+between them, and the model's pin capacitance stands in for the port net
+that the flat layout times. These differences stay under 1 ps on this
+layout. The 2 ps tolerance is twice that and a quarter of the 8 ps hold
+uncertainty, so an error inside it is covered by margin that the chip
+already carries, while a table error of a few percent shows at once (a 5%
+scaling of one table moved its arc by 19 ps). The eight inputs that the
+macro does not read (``s_axil_awaddr[1:0]``, ``s_axil_araddr[1:0]`` and
+``s_axil_wstrb``) have no arcs in either.
 
 Power
 -----
 
-VDD and VSS reach the macro on its M9 mesh, which is also its supply pins.
-At the workload of the bench the macro draws about 68.6 mW, of which
-52.7 mW is in the SRAMs, and its own static drop is 1.50% with the sign-off
-command's feed points. The specification allows 3% per rail. The chip's grid
-and the macro share that limit, because their drops add, so the chip's
-share up to the macro's pins is about 1.5%.
+VDD and VSS reach the macro on its M9 mesh, which is also its supply pins:
+vertical stripes 1.6 um wide from y = 2.151 to 187.929 um, with VSS centred
+at x = 6.16 + 21.6 k um (k = 0 to 7) and VDD at x = 9.36 + 21.6 k um
+(k = 0 to 6), in the macro's frame. Connect the chip's M9 grid by overlapping
+these stripes at the same x and width. Signal wires on M9 fit in the 16.8 um
+between a VDD stripe and the next VSS stripe, and at the edges, but not in
+the 1.6 um gap inside a VSS and VDD pair.
+
+=================================  ===========  ==================================
+Figure                             Value        Source
+=================================  ===========  ==================================
+Power at the bench workload        68.09 mW     sign-off, ``power``
+of it in the SRAMs                 52.74 mW     sign-off, from the macro powers
+of it in the clock network         3.06 mW      sign-off, ``power``
+Leakage                            1.22 mW      sign-off, ``power``
+Static drop at the workload        1.42 %       sign-off, ``ir``, fed on its pins
+Limit per rail                     3 %          specification
+Share left to the chip's grid      1.58 %       3 % less the macro's own drop
+=================================  ===========  ==================================
+
+The macro's drop is measured with ideal supplies on its own M9 pins. The
+chip's grid and the macro share the 3% limit, because their drops add, so the
+chip's grid may drop at most 1.58% (11 mV at 0.7 V) from the bumps to the
+macro's pins at the workload.
 
 Scan
 ----
 
-Eight chains run from ``scan_in[i]`` to ``scan_out[i]``, seven on
-``core_clk`` of about 1,280 flip-flops each and one on ``cfg_clk`` of 234.
-``scan_en`` selects shift in every flip-flop and opens every clock gate.
-Shift runs at 200 MHz on both clocks.
+Eight chains run from ``scan_in[i]`` to ``scan_out[i]``. ``scan_en`` selects
+shift in every scan flip-flop and opens every clock gate. Shift runs at
+200 MHz on both clocks (``cfr_shift_*.sdc``).
+
+=====  ==========  ============  ===================================
+Chain  Clock       Flip-flops    Data at ``scan_out``
+=====  ==========  ============  ===================================
+0      core_clk    1,282         as shifted in
+1-6    core_clk    1,283 each    inverted
+7      cfg_clk     234           as shifted in
+=====  ==========  ============  ===================================
+
+Each scan flip-flop shifts QN = !SI, so a chain of N flip-flops inverts its
+data N times: the chains of odd length deliver the complement of what was
+shifted in. ``make checks`` shifts a pattern through every chain of the
+final netlist and compares it at the output.
 
 Estimates
 ---------
 
-The SRAM views are typical only. Timing into and out of the SRAMs carries a
-10% derate, and every slack, the power and the drop rest on those views.
+The SRAM views are typical only, and sign-off derates them by 10% at both
+corners. These figures rest on them and are estimates: every setup and hold
+slack on a path into or out of an SRAM, the SRAMs' clock advance above, the
+power in the SRAMs and therefore the total power, and the static drop. The
+Liberty models' arcs do not pass through the SRAMs, because every port
+path starts or ends at a flip-flop.

@@ -2,16 +2,16 @@ name,figure,value
 cfr,bench_iterations,6
 cfr,bench_scaler_stall_cycles,0
 cfr,bench_symbol_cycles,33288
-cfr,cell_area_um2,8301.09
+cfr,cell_area_um2,7952.89
 cfr,core_area_um2,29280.6
 cfr,die_area_um2,30782.7
 cfr,excepted_endpoints,0
 cfr,exceptions,2
-cfr,hold_slack_ns,0.007672
+cfr,hold_slack_ns,0.005958
 cfr,period_ns,0.889
-cfr,power_mw,68.6058
-cfr,setup_slack_ns,0.029229
+cfr,power_mw,68.0908
+cfr,setup_slack_ns,0.036524
 cfr,symbol_cycles_uncontended,33288
 cfr,synth_cells,48143
 cfr,timed_endpoints,38866
-cfr,wire_length_um,338950
+cfr,wire_length_um,326320
