@@ -147,14 +147,14 @@ Liberty model of the same corner, each at a boundary with the hand-off
 constraints, and compares every arc of every port group (setup and hold at
 the inputs, clock to output at the outputs, both early and late). It fails on
 an arc that differs by more than 2 ps, on a port that the model lacks and on
-a line that it cannot read.
+a line that it cannot read. On the build of the release run it gave:
 
-==========  =====  ==========  ==============
-Corner      Ports  Arcs        Largest (ps)
-==========  =====  ==========  ==============
-SS          388    760         0.95
-FF          388    760         0.31
-==========  =====  ==========  ==============
+==========  =====  ==========  ==============  ==============================
+Corner      Ports  Arcs        Largest (ps)    Arc
+==========  =====  ==========  ==============  ==============================
+SS          388    760         0.95            ``s_axil_awaddr[4]`` setup
+FF          388    760         0.86            ``s_axil_awaddr[4]`` setup
+==========  =====  ==========  ==============  ==============================
 
 The model's tables are sampled at fixed slews and loads and interpolated
 between them, and the model's pin capacitance stands in for the port net

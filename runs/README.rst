@@ -6,19 +6,20 @@ record beside this file. Times are in ps at the SS corner. Every figure
 rests on the SRAMs' typical-only timing views, so every slack is an
 estimate until sign-off.
 
-=========  ==========  ======  ========  ====  ========  ===  ==========  ======
-Run        Stage       WNS     TNS       Hold  Overflow  DRC  Area (um2)  Cells
-=========  ==========  ======  ========  ====  ========  ===  ==========  ======
-synth-1    synthesis   -110    -26,776   n/a   n/a       n/a  15,256.7    47,581
-place-1    placement   0       0         -13   0         n/a  n/a         48,929
-route-1    GDS         +22.6   0         +7.3  0         0    16,975      55,252
-signoff-1  sign-off    +29.2   0         +7.7  0         0    16,975      55,252
-signoff-2  sign-off    +29.2   0         +7.7  0         0    16,975      55,252
-signoff-3  sign-off    +29.2   0         +7.7  0         0    16,975      55,252
-route-2    placement   0       0         -13   0         n/a  n/a         49,720
-hold-1     GDS         +24.4   0         +7.1  0         0    16,627      51,556
-signoff-4  sign-off    +36.5   0         +6.0  0         0    16,627      51,556
-=========  ==========  ======  ========  ====  ========  ===  ==========  ======
+===========  ==========  ======  ========  ====  ========  ===  ==========  ======
+Run          Stage       WNS     TNS       Hold  Overflow  DRC  Area (um2)  Cells
+===========  ==========  ======  ========  ====  ========  ===  ==========  ======
+synth-1      synthesis   -110    -26,776   n/a   n/a       n/a  15,256.7    47,581
+place-1      placement   0       0         -13   0         n/a  n/a         48,929
+route-1      GDS         +22.6   0         +7.3  0         0    16,975      55,252
+signoff-1    sign-off    +29.2   0         +7.7  0         0    16,975      55,252
+signoff-2    sign-off    +29.2   0         +7.7  0         0    16,975      55,252
+signoff-3    sign-off    +29.2   0         +7.7  0         0    16,975      55,252
+route-2      placement   0       0         -13   0         n/a  n/a         49,720
+hold-1       GDS         +24.4   0         +7.1  0         0    16,627      51,556
+signoff-4    sign-off    +36.5   0         +6.0  0         0    16,627      51,556
+release-1.0  sign-off    +36.5   0         +6.0  0         0    16,627      51,556
+===========  ==========  ======  ========  ====  ========  ===  ==========  ======
 
 At synthesis, WNS and TNS are timed with ideal clocks and wires by fan-out,
 before any repair. Area and cells include the nine SRAMs (8,483.1 um2 of
@@ -30,6 +31,7 @@ sign-off rows time the extracted layout at each corner; the others are the
 flow's own estimates. ``fanout-1`` and ``rtl-fix-1`` record the changes that
 followed the first routed layout. ``hold-1`` records the hold repair fixed at
 its causes and the ECO stage, ``route-2`` the reading of the tightest routing
-spot, and ``signoff-4`` the sign-off of that layout from an empty build
-folder, which the release record ``release-1.0`` also holds. ``checks-1``
+spot, ``signoff-4`` the sign-off of that layout from an empty build
+folder, and ``release-1.0`` the release run, which repeats it on the
+release commit. ``checks-1``
 records the checks of the hand-off views, each seen to fail once.
