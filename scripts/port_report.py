@@ -6,7 +6,8 @@ from pathlib import Path
 GROUPS = (
     ("input stream", re.compile(r"^s_axis_")),
     ("output stream", re.compile(r"^m_axis_")),
-    ("AXI4-Lite", re.compile(r"^(s_axil_|irq$)")),
+    ("AXI4-Lite", re.compile(r"^s_axil_")),
+    ("irq", re.compile(r"^irq$")),
     ("resets", re.compile(r"^(core_rst_n|cfg_rst_n)$")),
     ("scan", re.compile(r"^scan_(in|en|out)\b")),
 )
