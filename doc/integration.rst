@@ -31,6 +31,18 @@ you must time them with propagated clocks. With an ideal clock the timer
 moves the edge to the registers inside the model by the model's clock-tree
 arc, and the insertion delay counts twice.
 
+One layout gives the same bytes in every hand-off file, whatever folder,
+host or time it is built in, so you can compare two deliveries by their
+SHA-256 alone. The constraints name the layout and parasitics they were
+written from by file name and SHA-256, not by path. The netlist and the
+parasitics are copied as the final stage writes them, which is without a
+path and with an empty SPEF date. After the copy, ``make handoff`` runs
+``scripts/check_handoff_location.py``, which fails if any of the eleven
+files holds the build or repository folder, any other absolute path, a date,
+a time of day, a GDS time stamp, or the user or host name of the build.
+Note that the LEF, Liberty and SPEF files name the router's version, so a
+build with another version differs in that line.
+
 Placement
 ---------
 

@@ -6,20 +6,21 @@ record beside this file. Times are in ps at the SS corner. Every figure
 rests on the SRAMs' typical-only timing views, so every slack is an
 estimate until sign-off.
 
-===========  ==========  ======  ========  ====  ========  ===  ==========  ======
-Run          Stage       WNS     TNS       Hold  Overflow  DRC  Area (um2)  Cells
-===========  ==========  ======  ========  ====  ========  ===  ==========  ======
-synth-1      synthesis   -110    -26,776   n/a   n/a       n/a  15,256.7    47,581
-place-1      placement   0       0         -13   0         n/a  n/a         48,929
-route-1      GDS         +22.6   0         +7.3  0         0    16,975      55,252
-signoff-1    sign-off    +29.2   0         +7.7  0         0    16,975      55,252
-signoff-2    sign-off    +29.2   0         +7.7  0         0    16,975      55,252
-signoff-3    sign-off    +29.2   0         +7.7  0         0    16,975      55,252
-route-2      placement   0       0         -13   0         n/a  n/a         49,720
-hold-1       GDS         +24.4   0         +7.1  0         0    16,627      51,556
-signoff-4    sign-off    +36.5   0         +6.0  0         0    16,627      51,556
-release-1.0  sign-off    +36.5   0         +6.0  0         0    16,627      51,556
-===========  ==========  ======  ========  ====  ========  ===  ==========  ======
+==================  ==========  ======  ========  ====  ========  ===  ==========  ======
+Run                 Stage       WNS     TNS       Hold  Overflow  DRC  Area (um2)  Cells
+==================  ==========  ======  ========  ====  ========  ===  ==========  ======
+synth-1             synthesis   -110    -26,776   n/a   n/a       n/a  15,256.7    47,581
+place-1             placement   0       0         -13   0         n/a  n/a         48,929
+route-1             GDS         +22.6   0         +7.3  0         0    16,975      55,252
+signoff-1           sign-off    +29.2   0         +7.7  0         0    16,975      55,252
+signoff-2           sign-off    +29.2   0         +7.7  0         0    16,975      55,252
+signoff-3           sign-off    +29.2   0         +7.7  0         0    16,975      55,252
+route-2             placement   0       0         -13   0         n/a  n/a         49,720
+hold-1              GDS         +24.4   0         +7.1  0         0    16,627      51,556
+signoff-4           sign-off    +36.5   0         +6.0  0         0    16,627      51,556
+release-1.0         sign-off    +36.5   0         +6.0  0         0    16,627      51,556
+handoff-location-1  hand-off    +24.4   0         +7.1  0         0    16,627      51,556
+==================  ==========  ======  ========  ====  ========  ===  ==========  ======
 
 At synthesis, WNS and TNS are timed with ideal clocks and wires by fan-out,
 before any repair. Area and cells include the nine SRAMs (8,483.1 um2 of

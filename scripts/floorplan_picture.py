@@ -1,0 +1,334 @@
+#!/usr/bin/env python3
+"""CFR floorplan picture"""
+
+import argparse
+import os
+import re
+import sys
+
+import klayout.db as db
+import klayout.lay as lay
+
+NAME = "floorplan_picture"
+
+# Roles of the SRAMs, by the instance names of the floorplan document
+MACRO_LABELS = {
+    "u_symbol_buffer_0": ("SB0", "buffer"),
+    "u_symbol_buffer_1": ("SB1", "buffer"),
+    "u_symbol_buffer_2": ("SB2", "buffer"),
+    "u_bank_0": ("B0", "bank"),
+    "u_bank_1": ("B1", "bank"),
+    "u_bank_2": ("B2", "bank"),
+    "u_bank_3": ("B3", "bank"),
+    "u_twiddle_table": ("twiddle", "twiddle"),
+    "u_tone_table": ("tones", "tones"),
+}
+
+# Pin groups, first match wins
+PIN_GROUPS = [
+    (r"s_axis_", "s_axis in"),
+    (r"m_axis_", "m_axis out"),
+    (r"s_axil_(aw|w|b)", "s_axil write"),
+    (r"s_axil_(ar|r)", "s_axil read"),
+    (r"(core|cfg)_(clk|rst_n)$", "clk, rst"),
+    (r"irq$", "irq"),
+    (r"scan_", "scan"),
+]
+
+# Layer numbers, fill colour, frame colour and dither pattern (0 solid, 1 hollow)
+# Every text takes the view's one text colour, and a text layer's frame colour only paints the origin mark, so
+# each text layer has the colour of what lies under its texts.
+STYLES = {
+    "die": (1, None, 0x202020, 1),
+    "core": (2, None, 0x9a9a9a, 1),
+    "cells": (3, 0xd3d9e0, 0xd3d9e0, 0),
+    "buffer": (4, 0x8fb3e0, 0x3f6fae, 0),
+    "bank": (5, 0xf2b477, 0xb06a20, 0),
+    "twiddle": (6, 0x93cf9c, 0x3d8c4f, 0),
+    "tones": (7, 0xc3a8e0, 0x6f4f99, 0),
+    "pins": (8, 0xc62828, 0xc62828, 0),
+    "bars": (9, 0x202020, 0x202020, 0),
+    "buffer text": (14, None, 0x8fb3e0, 1),
+    "bank text": (15, None, 0xf2b477, 1),
+    "twiddle text": (16, None, 0x93cf9c, 1),
+    "tones text": (17, None, 0xc3a8e0, 1),
+    "text": (18, None, 0xffffff, 1),
+}
+TEXT_COLOUR = "#1a1a1a"
+CHARACTER_WIDTH = 0.8
+
+TURNED = {"E", "W", "FE", "FW"}
+FILL = re.compile(r"^(FILLER|DECAP|TAPCELL)")
+MACRO_MASTER = re.compile(r"^fake(ram|regfile)")
+
+
+def say(message):
+    print(f"{NAME}: {message}", flush=True)
+
+
+def fail(message):
+    print(f"{NAME}: FAIL, {message}", flush=True)
+    sys.exit(1)
+
+
+def read_sizes(lef_dir):
+    sizes = {}
+    for name in sorted(os.listdir(lef_dir)):
+        if not name.endswith(".lef"):
+            continue
+        macro = None
+        with open(os.path.join(lef_dir, name)) as stream:
+            for line in stream:
+                words = line.split()
+                if len(words) >= 2 and words[0] == "MACRO":
+                    macro = words[1]
+                elif macro and len(words) >= 4 and words[0] == "SIZE" and words[2] == "BY":
+                    sizes[macro] = (float(words[1]), float(words[3]))
+    return sizes
+
+
+def read_def(path):
+    """Die, rows, components and pins of a DEF, up to its nets."""
+    design = {"units": None, "die": None, "rows": [], "components": [], "pins": []}
+    section = None
+    pin = None
+    with open(path) as stream:
+        for line in stream:
+            words = line.split()
+            if not words:
+                continue
+            head = words[0]
+            if head in ("SPECIALNETS", "NETS"):
+                break
+            if head == "UNITS":
+                design["units"] = int(words[3])
+            elif head == "DIEAREA":
+                numbers = [int(word) for word in words if re.fullmatch(r"-?\d+", word)]
+                design["die"] = numbers[:4]
+            elif head == "ROW":
+                design["rows"].append((int(words[3]), int(words[4]), int(words[7]), int(words[11])))
+            elif head in ("COMPONENTS", "PINS"):
+                section = head
+            elif head == "END":
+                section = None
+            elif section == "COMPONENTS" and head == "-":
+                match = re.search(r"\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \) (\w+)", line)
+                if not match:
+                    fail(f"unplaced component: {line.strip()}")
+                design["components"].append((words[1], words[2], int(match.group(1)), int(match.group(2)),
+                                             match.group(3)))
+            elif section == "PINS":
+                if head == "-":
+                    pin = {"name": words[1], "rect": None, "place": None, "layer": None}
+                    design["pins"].append(pin)
+                elif head == "+" and len(words) > 1 and words[1] == "LAYER" and pin["rect"] is None:
+                    numbers = [int(word) for word in words if re.fullmatch(r"-?\d+", word)]
+                    pin["layer"] = words[2]
+                    pin["rect"] = numbers[:4]
+                elif head == "+" and len(words) > 1 and words[1] in ("PLACED", "FIXED"):
+                    pin["place"] = (int(words[3]), int(words[4]), words[6])
+    if design["units"] is None or design["die"] is None:
+        fail(f"{path} has no UNITS or DIEAREA")
+    return design
+
+
+def pin_group(name):
+    for pattern, group in PIN_GROUPS:
+        if re.match(pattern, name):
+            return group
+    return "other"
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Draw the floorplan of a placed or routed DEF.")
+    parser.add_argument("--def", dest="def_path", required=True)
+    parser.add_argument("--platform", default=os.environ.get("PLATFORM_DIR", ""))
+    parser.add_argument("--out", required=True)
+    parser.add_argument("--width", type=int, default=800)
+    args = parser.parse_args()
+
+    # Read the sizes of the masters and the placed design
+    lef_dir = os.path.join(args.platform, "lef")
+    if not os.path.isdir(lef_dir):
+        fail(f"no LEF folder {lef_dir}: set PLATFORM_DIR or give --platform")
+    if not os.path.isfile(args.def_path):
+        fail(f"{args.def_path} does not exist")
+    sizes = read_sizes(lef_dir)
+    design = read_def(args.def_path)
+    scale = 1.0 / design["units"]
+    say(f"read {args.def_path}: {len(design['components'])} components, {len(design['pins'])} pins")
+
+    layout = db.Layout()
+    layout.dbu = 0.001
+    top = layout.create_cell("cfr")
+    layers = {name: layout.layer(style[0], 0) for name, style in STYLES.items()}
+
+    def box(x1, y1, x2, y2):
+        return db.Box(int(round(x1 * 1000)), int(round(y1 * 1000)), int(round(x2 * 1000)), int(round(y2 * 1000)))
+
+    # Draw the die and the core, which the rows span
+    die = tuple(value * scale for value in design["die"])
+    top.shapes(layers["die"]).insert(box(*die))
+    if not design["rows"]:
+        fail("the DEF has no rows, so the core is unknown")
+    heights = sorted({row[1] for row in design["rows"]})
+    pitch = heights[1] - heights[0] if len(heights) > 1 else 0
+    core = (min(row[0] for row in design["rows"]) * scale, heights[0] * scale,
+            max(row[0] + row[2] * row[3] for row in design["rows"]) * scale, (heights[-1] + pitch) * scale)
+    top.shapes(layers["core"]).insert(box(*core))
+
+    # Draw the logic cells and the SRAMs, leaving out fill, decaps and taps
+    cells = db.Region()
+    found = {}
+    missing = set()
+    for name, master, x, y, orient in design["components"]:
+        if FILL.match(master):
+            continue
+        if master not in sizes:
+            missing.add(master)
+            continue
+        width, height = sizes[master]
+        if orient in TURNED:
+            width, height = height, width
+        shape = box(x * scale, y * scale, x * scale + width, y * scale + height)
+        if MACRO_MASTER.match(master):
+            instance = name.split(".")[0]
+            if instance not in MACRO_LABELS:
+                fail(f"SRAM {name} has no role")
+            label, role = MACRO_LABELS[instance]
+            if label in found:
+                fail(f"two SRAMs for {label}")
+            found[label] = (shape, role)
+            top.shapes(layers[role]).insert(shape)
+        else:
+            cells.insert(shape)
+    if missing:
+        fail(f"no LEF size for {len(missing)} masters, such as {', '.join(sorted(missing)[:5])}")
+    absent = [label for label, _ in MACRO_LABELS.values() if label not in found]
+    if absent:
+        fail(f"no instance found for {', '.join(absent)}")
+    top.shapes(layers["cells"]).insert(cells.merged())
+    say(f"drew {cells.count()} logic cells and {len(found)} SRAMs")
+
+    # Label the SRAMs, along their length where a label does not fit across
+    texts = []
+    for label, (shape, role) in found.items():
+        width = shape.width() / 1000
+        size = min(6.0, (width - 1.5) / (len(label) * CHARACTER_WIDTH))
+        vertical = size < 4.0
+        if vertical:
+            size = min(6.0, (width - 1.5) / 1.2)
+        texts.append((label, size, shape.center().x / 1000, shape.center().y / 1000, vertical, f"{role} text"))
+
+    # Map a place along an edge and a distance out of the die to the layout
+    def edge_box(edge, along_from, along_to, away_from, away_to):
+        if edge == "west":
+            return box(die[0] - away_to, along_from, die[0] - away_from, along_to)
+        if edge == "east":
+            return box(die[2] + away_from, along_from, die[2] + away_to, along_to)
+        if edge == "north":
+            return box(along_from, die[3] + away_from, along_to, die[3] + away_to)
+        return box(along_from, die[1] - away_to, along_to, die[1] - away_from)
+
+    # Draw the signal pins as ticks out of their edge, longer than life so that they show
+    runs = {"west": [], "north": [], "east": [], "south": []}
+    tick = 2.4
+    for pin in design["pins"]:
+        if pin["rect"] is None or pin["place"] is None:
+            fail(f"pin {pin['name']} has no shape or place")
+        if pin["layer"] in ("M8", "M9"):
+            continue
+        x, y = pin["place"][0] * scale, pin["place"][1] * scale
+        half = max(abs(value) for value in pin["rect"]) * scale / 2
+        if abs(x - die[0]) < 1:
+            edge, position = "west", y
+        elif abs(x - die[2]) < 1:
+            edge, position = "east", y
+        elif abs(y - die[3]) < 1:
+            edge, position = "north", x
+        elif abs(y - die[1]) < 1:
+            edge, position = "south", x
+        else:
+            fail(f"pin {pin['name']} is on no edge")
+        top.shapes(layers["pins"]).insert(edge_box(edge, position - half, position + half, -0.5, tick))
+        runs[edge].append((position, pin_group(pin["name"])))
+
+    # Label each run of one group along an edge under a bar
+    # Labels wider than their run are placed last, in the first row out from the edge where they touch no other
+    # label, with a leader down to their bar.
+    text_size = 3.6
+    gap = 1.2
+    depth = {edge: 0.0 for edge in runs}
+    for edge, pins in runs.items():
+        pins.sort()
+        groups = []
+        for position, group in pins:
+            if groups and groups[-1][0] == group:
+                groups[-1][2] = position
+            else:
+                groups.append([group, position, position])
+        rows = []
+        for group, start, end in sorted(groups, key=lambda item: (len(item[0]) * CHARACTER_WIDTH * text_size >
+                                                                 item[2] - item[1], item[1])):
+            length = len(group) * CHARACTER_WIDTH * text_size
+            middle = (start + end) / 2
+            low, high = middle - length / 2, middle + length / 2
+            row = next((index for index, taken in enumerate(rows)
+                        if all(high + gap < other_low or low > other_high + gap for other_low, other_high in taken)),
+                       len(rows))
+            if row == len(rows):
+                rows.append([])
+            rows[row].append((low, high))
+            offset = tick + 3.2 + text_size / 2 + row * (text_size + gap)
+            depth[edge] = max(depth[edge], offset + text_size / 2 + gap)
+            top.shapes(layers["bars"]).insert(edge_box(edge, start - 0.15, end + 0.15, tick + 0.3, tick + 0.6))
+            if row:
+                leader = edge_box(edge, middle - 0.12, middle + 0.12, tick + 0.6, offset - text_size / 2 - 0.3)
+                top.shapes(layers["bars"]).insert(leader)
+            centre = edge_box(edge, middle, middle, offset, offset).center()
+            texts.append((group, text_size, centre.x / 1000, centre.y / 1000, edge in ("west", "east"), "text"))
+            say(f"{edge} edge: {group}, {start:.1f} to {end:.1f} um, label row {row}")
+
+    # Frame the die with room for the pin labels
+    margin = 1.0
+    target = db.DBox(die[0] - max(depth["west"], tick) - margin, die[1] - max(depth["south"], tick) - margin,
+                     die[2] + max(depth["east"], tick) + margin, die[3] + max(depth["north"], tick) + margin)
+    height = int(round(args.width * target.height() / target.width()))
+    pixel = target.width() / args.width
+
+    # Write each text nine times, half a pixel apart, because the view strokes text one pixel wide
+    for text, size, x, y, vertical, layer in texts:
+        for dx in (-0.5, 0, 0.5):
+            for dy in (-0.5, 0, 0.5):
+                shape = db.DText(text, db.DTrans(1 if vertical else 0, False, x + dx * pixel, y + dy * pixel))
+                shape.size = size
+                shape.halign = db.HAlign.HAlignCenter
+                shape.valign = db.VAlign.VAlignCenter
+                top.shapes(layers[layer]).insert(shape)
+
+    # Set up an offscreen view with the layer styles
+    view = lay.LayoutView()
+    for key, value in (("background-color", "#ffffff"), ("grid-visible", "false"), ("grid-show-ruler", "false"),
+                       ("cell-box-visible", "false"), ("text-visible", "true"), ("text-font", "2"),
+                       ("apply-text-trans", "true"), ("text-color", TEXT_COLOUR)):
+        view.set_config(key, value)
+    index = view.show_layout(layout, False)
+    view.clear_layers()
+    for name, (number, fill, frame, dither) in STYLES.items():
+        properties = lay.LayerPropertiesNode()
+        properties.source = f"{number}/0@{index + 1}"
+        properties.dither_pattern = dither
+        properties.frame_color = frame
+        properties.fill_color = fill if fill is not None else frame
+        properties.width = 2 if name in ("die", "core") else 1
+        view.insert_layer(view.end_layers(), properties)
+    view.max_hier()
+
+    # Save the picture
+    view.zoom_box(target)
+    view.save_image_with_options(args.out, args.width, height, 0, 1, 0, target, False)
+    say(f"wrote {args.out}, {args.width} x {height} px")
+
+
+if __name__ == "__main__":
+    main()
