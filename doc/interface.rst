@@ -93,6 +93,9 @@ Offset   Name                Access  Reset     Content
 0x010    ``IRQ_ENABLE``      RW      0         [1:0], one bit for each event
 0x014    ``THRESHOLD``       RW      0x4000    [15:0] T, unsigned
 0x018    ``ITERATIONS``      RW      6         [2:0]; 7 runs as 6
+0x01C    ``STEP_SCALE``      RW      0x4000    [15:0] step scale s,
+                                               unsigned Q2.14 (release 1.1;
+                                               unmapped in 1.0)
 0x020    ``SYMBOL_COUNT``    RO      0         [15:0] symbols sent, wraps
 0x024    ``FRAMING_COUNT``   RO      0         [15:0] framing errors,
                                                saturates at 65,535
@@ -170,8 +173,8 @@ are taken. The response is held until ``BREADY`` or ``RREADY``.
 - A write of ``CONTROL`` while a symbol is being processed: RUN changes at
   once, and the effect on ingest follows the stopping rule of the
   specification.
-- A write of ``THRESHOLD`` or ``ITERATIONS`` while symbols are in flight:
-  each symbol keeps the settings captured at its first beat.
+- A write of ``THRESHOLD``, ``ITERATIONS`` or ``STEP_SCALE`` while symbols
+  are in flight: each symbol keeps the settings captured at its first beat.
 - Unmapped offsets: reads return zero with SLVERR, and writes have no effect
   and complete with SLVERR.
 - Writes to read-only registers have no effect and complete with OKAY.

@@ -10,6 +10,10 @@ added. It is one flat ASAP7 hard macro, top module ``cfr``, clocked by
 document, and the bit-exact arithmetic is implemented by the reference model
 in ``model/cfr_model.py``.
 
+This is release 1.1. It adds the step scale ``STEP_SCALE`` to release 1.0 and
+changes nothing else at the ports; `Changes from release 1.0`_ lists the
+differences.
+
 Normal operation
 ----------------
 
@@ -21,8 +25,8 @@ arrival order. Each symbol is processed on its own: it starts from a zero
 cancellation vector, a zero direction and no previous gradient, so the output
 for a symbol never depends on the symbols before it.
 
-The settings that a symbol uses (threshold and iteration count) are captured
-when its first beat is accepted. A setting written later takes effect from the
+The settings that a symbol uses (threshold, iteration count and step scale)
+are captured when its first beat is accepted. A setting written later takes effect from the
 next symbol whose first beat is accepted after the write.
 
 Iterations
@@ -217,26 +221,60 @@ For iteration ``i`` and tones ``t`` = 0 to 63:
    d[t]  = g[t] if i == 1 else sat(g[t] + rnd(beta*d_prev[t], 14), 18)
    delta = sum of d.re**2 + d.im**2
    mu    = div(rho, delta)
-   C[t]  = sat(C_prev[t] - rnd(mu*d[t], 14), 18)   (C_prev = 0 when i == 1)
+   mu_s  = min(rnd(mu*s, 14), 65535)               (s: the symbol's STEP_SCALE)
+   C[t]  = sat(C_prev[t] - rnd(mu_s*d[t], 14), 18)   (C_prev = 0 when i == 1)
    rho_prev = rho
 
-The step and the ratio are computed by one shared sequential divider. Then
-all four banks are cleared, and ``sat(C[t], 17)`` is written to position
+The step and the ratio are computed by one shared sequential divider. The
+scaled step ``mu_s`` is formed on the update's multiplier while the banks are
+cleared, so it adds no cycle. At the reset value ``s`` = 0x4000 (1.0),
+``mu_s`` equals ``mu`` and the engine is bit-identical to release 1.0; at
+``s`` = 0 the cancellation vector stays zero and every output sample equals
+its input sample. Then all four banks are cleared, and ``sat(C[t], 17)`` is written to position
 ``rev(k[t])`` for ``t`` = 0 to 63 in order, which is the IFFT's input.
 
 **Operating range.** The step ``mu`` is exact for isolated peaks, where the
 tone kernel of one peak does not reach the others. When many samples lie
-above the threshold, the kernels add in phase and the step overshoots. The
-model shows a peak growing from 21,861 to 24,552 in one iteration with 37.5%
-of samples above the threshold. Set the threshold so that a few percent of
-samples exceed it at the input. The workload of the bench has 2% above it,
-and six iterations lower the peak-to-average power ratio of its four symbols
-by 2.2 to 2.8 dB.
+above the threshold, the kernels add in phase and the full step overshoots.
+The model shows a peak growing from 21,861 to 24,552 in one iteration with
+37.5% of samples above the threshold. At the full step (``s`` = 0x4000), set
+the threshold so that a few percent of samples exceed it at the input. The
+workload of the bench has 2% above it, and six iterations lower the
+peak-to-average power ratio of its four symbols by 2.2 to 2.8 dB.
+
+For thresholds with up to 37.5% of samples above, set ``STEP_SCALE`` to
+0x0C00 (0.1875). In the model's high-clip case (the bench workload's four
+symbols with the threshold 0x1FBC, which 37.5% of their samples exceed, six
+iterations), each symbol's output peak exceeds its input peak by 24,075 to
+25,375 at ``s`` = 0x4000, and every scale down to 0x1400 still grows all
+four; at 0x1000 two still grow. From
+0x0F00 down none grows, and at 0x0C00 the four peaks fall by 990 to 2,286.
+The smaller step costs reduction at low clip rates: on the bench workload at
+its own threshold (2% of samples above), the four peaks fall by 4,487 to
+5,822 (PAPR by 2.2 to 2.8 dB) at 0x4000, and by 1,445 to 2,253 (0.6 to 0.9 dB)
+at 0x0C00. Keep 0x4000 where a few percent of samples exceed the threshold,
+and lower the scale for high clip rates. The model gives these figures
+(``eco/gen_cases.py`` and the patched model's tests for the high-clip case).
+
+Software tells release 1.1 from 1.0 by reading 0x01C after reset: 1.1
+answers OKAY with 0x4000, 1.0 answers SLVERR. ``ID`` is the same in both.
 
 **Duplicate indices.** Two tones with one index gather the same gradient and
 so always hold equal ``C`` and ``d``. They count twice in ``rho`` and
 ``delta``, and the bank holds their common value. The mask has the
 butterfly marked once.
+
+Changes from release 1.0
+------------------------
+
+- ``STEP_SCALE`` at 0x01C is new (interface document, Registers). In release
+  1.0 the offset is unmapped: a write has no effect and a read returns zero,
+  both with SLVERR. In 1.1 both answer OKAY.
+- The update uses ``mu_s`` in place of ``mu`` (Update). At the reset value of
+  ``STEP_SCALE`` both streams and every other register behave as in 1.0, and
+  the cycle count of a symbol is unchanged.
+- Each symbol captures ``STEP_SCALE`` at its first beat with the threshold
+  and the iteration count (Normal operation).
 
 Tone table
 ----------
