@@ -7,7 +7,21 @@ THREADS ?= 8
 FLOW_HOME ?= /opt/orfs/flow
 MUTANTS ?= 1
 
+# VARIANT=step_scale builds release 1.1, the step-scale ECO on the 1.0 layout, in a build folder of its own from a
+# patched copy of the sources (eco/eco.mk)
+VARIANT ?=
+ifeq ($(VARIANT),)
 BUILD_DIR := build/cfr
+DESIGN := design.json
+SIGNOFF_NAME := cfr
+else ifeq ($(VARIANT),step_scale)
+BUILD_DIR := build/cfr_step_scale
+DESIGN := $(BUILD_DIR)/src/design.json
+SIGNOFF_NAME := cfr_step_scale
+else
+$(error VARIANT must be empty or step_scale)
+endif
+SIGNOFF_CONFIG := signoff/$(SIGNOFF_NAME).toml
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 SDC := constraints/func.sdc
 export BUILD_DIR PLATFORM_DIR THREADS SDC
@@ -16,15 +30,15 @@ B := $(BUILD_DIR)
 STAMPS := $(B)/stamps
 LOGS := $(B)/logs
 
-# RTL as design.json lists it
-design_field = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["$(1)"] or []))' 2>/dev/null)
+# RTL as the design description lists it
+design_field = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN)"))["$(1)"] or []))' 2>/dev/null)
 RTL_FILES := $(call design_field,files)
 RTL_INCLUDE := $(call design_field,inc)
 export RTL_INCLUDE
 
 # Stage inputs
 FLOW_COMMON := flow/common.tcl flow/settings.tcl $(SDC) tools/tools.mk
-SYNTH_INPUTS := design.json $(RTL_FILES) tools/synth.tcl tools/tools.mk $(SDC)
+SYNTH_INPUTS := $(DESIGN) $(RTL_FILES) tools/synth.tcl tools/tools.mk $(SDC)
 FLOORPLAN_INPUTS := $(B)/1_synth.v flow/floorplan.tcl flow/scan_swap.tcl flow/pin_order.txt $(FLOW_COMMON)
 POWER_INPUTS := $(B)/2_floorplan.odb flow/power.tcl $(FLOW_COMMON)
 GPLACE_INPUTS := $(B)/3_power.odb flow/global_place.tcl flow/clone_registers.tcl flow/scan_stitch.tcl $(FLOW_COMMON)
@@ -45,12 +59,13 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-# Run a layout stage and keep its log
+# Run a layout stage and keep its log; a script without a folder is one of flow/
+stage_script = $(if $(findstring /,$(1)),$(1),flow/$(1))
 define layout_stage
-	@echo "$(1): running flow/$(2)"
-	@$(PNR_RUN) $(LOGS)/$(1).log flow/$(2) > /dev/null 2>&1 || \
+	@echo "$(1): running $(call stage_script,$(2))"
+	@$(PNR_RUN) $(LOGS)/$(1).log $(call stage_script,$(2)) > /dev/null 2>&1 || \
 	    { tail -n 30 $(LOGS)/$(1).log; echo "$(1): FAIL, see $(LOGS)/$(1).log"; exit 1; }
-	@test -s $@ || { echo "$(1): FAIL, flow/$(2) wrote no $@"; exit 1; }
+	@test -s $@ || { echo "$(1): FAIL, $(call stage_script,$(2)) wrote no $@"; exit 1; }
 	@echo "$(1): done"
 endef
 
@@ -61,7 +76,7 @@ $(STAMPS)/synth.sum: $(SYNTH_INPUTS) FORCE
 	$(stamp)
 
 $(B)/1_synth.v: $(STAMPS)/synth.sum
-	@test -n "$(RTL_FILES)" || { echo "synth: FAIL, design.json lists no RTL"; exit 1; }
+	@test -n "$(RTL_FILES)" || { echo "synth: FAIL, $(DESIGN) lists no RTL"; exit 1; }
 	@echo "synth: $(words $(RTL_FILES)) files"
 	@rm -rf $(B)/synth_stages
 	@$(SYNTH_RUN) $(TOP) $(RTL_FILES) > $(LOGS)/1_synth.log 2>&1 || \
@@ -70,6 +85,8 @@ $(B)/1_synth.v: $(STAMPS)/synth.sum
 	@cat $(B)/reports/synth_units.txt
 
 # Floorplan, power grid, global placement, placement
+# Release 1.0 builds these stages; the step-scale ECO starts from the 1.0 final database instead (eco/eco.mk).
+ifeq ($(VARIANT),)
 floorplan: $(B)/2_floorplan.odb
 power: $(B)/3_power.odb
 gplace: $(B)/4_gplace.odb
@@ -101,11 +118,13 @@ $(B)/5_place.odb: $(STAMPS)/place.sum
 
 $(B)/5_place.def $(B)/5_place.v: $(B)/5_place.odb
 
+endif
+
 # Tests and continuous integration
 test: ci
 
 # Run every step, skip those that need the layout when the flow failed, and count the results
-CI_STEPS := ci-function ci-model ci-tests ci-transform ci-flow ci-checks equiv early floorplan-check
+CI_STEPS := ci-function ci-model ci-tests ci-transform ci-step-scale ci-flow ci-checks equiv early floorplan-check
 CI_AFTER_FLOW := ci-checks equiv early floorplan-check
 ci: tools-check
 	@passed=0; failed=0; failures=""; flow=ok; \
@@ -253,6 +272,7 @@ finish: $(B)/9_final.odb
 gds: $(B)/9_final.gds
 views: $(B)/cfr_ss.lib $(B)/cfr_ff.lib $(B)/cfr.lef
 
+ifeq ($(VARIANT),)
 $(STAMPS)/cts.sum: $(CTS_INPUTS) FORCE
 	$(stamp)
 
@@ -276,6 +296,10 @@ $(STAMPS)/eco.sum: $(ECO_INPUTS) FORCE
 
 $(B)/8_eco.odb: $(STAMPS)/eco.sum
 	$(call layout_stage,8_eco,eco.tcl)
+
+else
+include eco/eco.mk
+endif
 
 $(STAMPS)/finish.sum: $(FINISH_INPUTS) FORCE
 	$(stamp)
@@ -341,6 +365,7 @@ handoff: $(B)/9_final.gds $(B)/cfr_ss.lib $(B)/cfr_ff.lib $(B)/cfr.lef $(HANDOFF
 	@cp $(B)/9_final.spef $(HANDOFF)/cfr.spef
 	@rm -f $(HANDOFF)/func.sdc $(HANDOFF)/shift.sdc
 	@cp $(HANDOFF_SDCS) flow/pin_order.txt $(HANDOFF)/
+	@python3 scripts/check_handoff_location.py --handoff $(HANDOFF) --build $(B)
 	@echo "handoff: $(HANDOFF) holds GDS, LEF, Liberty at ss and ff, netlist, SPEF, SDC of both modes at ss and ff" \
 	      "and the pin order"
 
@@ -395,23 +420,52 @@ liberty-check: $(B)/cfr_ss.lib $(B)/cfr_ff.lib $(HANDOFF_SDC_DIR)/cfr_func_ss.sd
 	if [ -n "$$failed" ]; then echo "liberty-check: FAIL at$$failed"; exit 1; fi; \
 	echo "liberty-check: PASS"
 
-# Rebuild every result from an empty build folder, then run the sign-off command and the project checks
+# Rebuild every result from empty build folders: release 1.0 and its sign-off, then the step-scale ECO of release 1.1
+# on the new 1.0 layout and its sign-off. Each part runs whatever the other gave, and the target fails if either does.
+ECO_DIR := build/cfr_step_scale
 signoff:
-	rm -rf $(B)
-	$(MAKE) --no-print-directory handoff
-	$(MAKE) --no-print-directory signoff-run
+	rm -rf build/cfr $(ECO_DIR)
+	@status=0; \
+	{ $(MAKE) --no-print-directory handoff && $(MAKE) --no-print-directory signoff-run; } || \
+	    { echo "signoff: release 1.0 FAIL"; status=1; }; \
+	{ $(MAKE) --no-print-directory step-scale && $(MAKE) --no-print-directory VARIANT=step_scale signoff-run; } || \
+	    { echo "signoff: release 1.1 (step-scale ECO) FAIL"; status=1; }; \
+	exit $$status
 
 signoff-run:
 	@status=0; \
-	signoff run signoff/cfr.toml -j $(THREADS) --out build/signoff/cfr || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out build/signoff/$(SIGNOFF_NAME) || status=1; \
 	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(B)/9_final.v || status=1; \
 	$(MAKE) --no-print-directory checks CLOCK_DB=$(B)/9_final.odb CLOCK_SPEF=$(B)/9_final.spef || status=1; \
 	exit $$status
 
-# The small routed picture that the README shows
+# Release 1.1: the patched copy of the sources, then the ECO build and its hand-off files
+.PHONY: step-scale step-scale-src ci-step-scale
+step-scale-src:
+	@python3 eco/make_copy.py --out $(ECO_DIR)/src
+
+step-scale: step-scale-src
+	@$(MAKE) --no-print-directory handoff
+	@$(MAKE) --no-print-directory VARIANT=step_scale handoff
+
+# The step-scale bench cases, from the patched model (eco/cases is committed)
+.PHONY: step-scale-cases
+step-scale-cases: step-scale-src
+	@python3 eco/gen_cases.py --model $(ECO_DIR)/src/model
+
+# The sources of release 1.1 in CI: the patched model's tests, and the lock, design and bench checks of its sign-off
+ci-step-scale: step-scale-src
+	@echo "ci-step-scale: tests of the patched model, and signoff --only lock,design,bench on the patched copy"
+	@python3 -m pytest -q -p no:cacheprovider $(ECO_DIR)/src/model/
+	@signoff run signoff/cfr_step_scale.toml --only lock,design,bench -j $(THREADS) --out build/signoff/ci-step-scale
+
+# The floorplan picture that the README shows, from the DEF of any build folder
+PICTURE_DEF ?= $(B)/9_final.def
+PICTURE_PNG ?= doc/layout.png
 .PHONY: picture
-picture: $(B)/9_final.def flow/picture.tcl
-	@QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(B)/9_final.def PICTURE_PNG=doc/layout.png PICTURE_WIRES=1 PICTURE_WIDTH=480 \
-	    openroad -no_init -exit flow/picture.tcl > $(LOGS)/picture.log 2>&1 || \
+picture: $(PICTURE_DEF) scripts/floorplan_picture.py
+	@mkdir -p $(LOGS)
+	@python3 scripts/floorplan_picture.py --def $(PICTURE_DEF) --platform $(PLATFORM_DIR) --out $(PICTURE_PNG) \
+	    > $(LOGS)/picture.log 2>&1 || \
 	    { tail -n 20 $(LOGS)/picture.log; echo "picture: FAIL, see $(LOGS)/picture.log"; exit 1; }
-	@echo "picture: wrote doc/layout.png"
+	@echo "picture: wrote $(PICTURE_PNG) from $(PICTURE_DEF)"

@@ -1,0 +1,1024 @@
+fa71f19420fefc660edaf2f0f65ef84f
+f335ec53e0aa0bbbf51fe580fb5de10b
+130d02f8fe5112effea921040694df83
+fee8ed60145e096d02230e8e0d4f19fd
+1340d69a12a2eeec05732317e6c8f9ca
+188bde65f2a911f9dfe40f1006bcf65b
+f25df6efed99ddcbee921c010642f8d1
+052f1f680a7b2047fa3ef141f0850f11
+17d4e78c292cefee32f0141a16b50806
+d3c000dcdfb803b7fe46db5a0af0e4ae
+f295f726d00be181f9a7fb6003adf525
+0b7b06f6e625fdcbd6d90268f5e51667
+26fe14fd16bf098b1d0e08782a0f089e
+dbd3022bf3060836f4b520610891239e
+27abfb5922fe0c30f25b0483d7b50609
+055ddcf3f95a0881fa68380c01910ae3
+2cc6f7d30c0205bfc0f600a6ed64f6ca
+1a270c3d10a40d62fa580a49eb69eeae
+0a781b83fe7c0194e785deb01a05faf6
+e30207d9038a065ff40e0481d6910b34
+fbac0286fd71393efdcf1248f08df8a2
+fc890d77f59324690813268e00b4edc3
+d7a3fb9ceb2e0c860c3bfd8917950739
+ef1fc6300c4b09e01581fb90f15bd4cd
+e73ce4c9e0e7f971e29823bee0dfe0fe
+19a6130c2c7dff060830e38df8dcf41c
+d5e9eda70350f937f02a0a1ed5a40489
+f35fed9ddb20cfb0f08ae14ee7a1f744
+133a011b14f0ecc001faff7cfd28130b
+ebece3f4d7a1e9f008cfdbf71b6ee9b9
+0b27f8b8d87aec81dbd023df08e11422
+e8aae834fb121529ea7d0f7afcd60e41
+0a320d39e28500e3fbff0283ef28dfb6
+119301061b7718e1024b121124861695
+060b19810ba52cc00e6c2ce5e94902d6
+1880e54ce4a2e8d1f3ebe1642645fc89
+09d80581ef09dd4bdf930ec00146fbe3
+073e1130ff16da49f118d26809fd3054
+e48eeeb50b36f29325ffd5250513d7f5
+0eba1f72fc77f61a0064cd2ffe92e656
+f758f833face0ca219df23b21aaa138b
+31e6215817f712ecfbbfea9106f6019e
+07d41080fd281827f109f2f70dccdfeb
+fae2e50112c50018e8141d0de9951b1f
+e7322957dd1804f4cf600474cbcff884
+f0fa121dfd5ff45604e9c4f4f2abfedc
+13731286fe46f1a223d3f27a1e150666
+0053eba10a25fac6118ce4a321bcf8c4
+10c83643190bfee513b0d6ad063dde73
+3202e8442c9112940f5607d6008f0cc0
+0b580ba91664ecc0fc321fd7132913c5
+fa6c0052ed6e01a7ef06f7ede5451281
+f8780b95e9fa005e0111019f1d13026f
+e87d3233ffef1ea203dafb7df9f6fcb0
+10ac00ba1460ea7b03baf07defaa1bd0
+f928e7391f7415caedaa1c69e46b0c0e
+ef08e184fe15f4d21f0b0784ebd4e1aa
+24d611cff8a1e1bfe3d311bd09eb18be
+0237095fe443061fd918f24cf719201e
+f5ff1d3511b9fe60150ae2811c6de118
+f7f91b9307fafa831131ee99e8f1179d
+208aeadc121e23b409381cc90c701390
+fb2b16470a5c16ff1d0e07481cf8d4a9
+f2ee2882f432fad4114af38e0d021988
+eca3f7dde3a90071f024215807be29da
+0315157f2420cbe107fcd007e26a0e15
+10a5f3850083220707c008e6028b0176
+cb68eb89dbd00419fbdb27fc0fa207c5
+17b2de73efcaf2a2f1e80e20ea70f672
+127ffe0df732075edd6304020ce901e1
+e8cdcd8ff01800fb056e1d4f0341eee1
+fec0eb26efc002f60179073a11d1f585
+033ce6130e6de8d4fd0b1db8ed73ecd6
+16320daaf861dab4ecab044804663da5
+e91c1329f95a25960405f6b20406f85f
+0821eaa3258f0c3bdfcfffdedf86eb1c
+d35b0d980353d4570f0edad3c225e8d9
+1dc108e61d90188b1c9ce3301788fc78
+c6701c98fa7e29fa03ae1fceeadcf31f
+0bdf01f71719f9bc01a503f0e1e51522
+e10311bdff5d12250057fb2ee94700c3
+d8b13652e567fe2b022fe7d3f464f48d
+de431633072429ae38c4ef440e7219f2
+f2c6e135112cd1233cbe11f311a1f7f1
+1c300e8e078add57f5bbddb500da1fa0
+09ef244303a10080f5cdf8d6f7de01b0
+00f022f40f8b11322528ef7c2ba718b1
+e9ff0c740532ee9bebd908a8daf01a07
+fcee03f1f47becbf0873c0e8f7f3f3b3
+1310f8292773e420e82c1ae9ed821200
+f0c5e399e438eb45ecba0fcbd60c2e92
+fbdc22bffe26066f177e0b013166f978
+efe32fdc120937671523fda1e98d160a
+30ba0499e2a3f579ca4f07a3f787fca9
+1bb806ad2c1cdf190398d2680df61a45
+10c0ee971dc018baffa4fb83fb9ed805
+192018ac1db5e0621eebf0170079fce1
+cbe501d1eebddfc4097cdd931f2a1473
+fe3cededf9bdf5360a39fb6bdebf07fa
+de8e14a6ddc9f9e2d6f00633fac9fd96
+fa6c1bcdf2900d5806c2de5aec0304e6
+ef4ef833fbb9042c03e61a500ff8091d
+293f190d0fe5095d0d380874f9d70de0
+eb200a24fabfe539e00e009110f51dc1
+e9cbf8d4162fe73202db0666c5062689
+fbd527410a5b030511800830fc731ab2
+e30027eeffaf1302085de7f4edca08f2
+1565094d111ac5fd1206bba9074ef7cb
+f201ed171bc8de9502adf39bed521a63
+0dcf15bcf6b5f061062dd5e4fcd1eaeb
+fc37f1e11923f44a0e2c16aa0f6a1b32
+ffdbfd782003f458fa1a11e0defa2257
+f5b5fc2cfa2324410b27e77fea79ddab
+0a34cd6e030922da068835371550e25b
+d3e51ce2080bef701fb407f10b48f0b0
+d147f8c321e60823166cfa48d7912130
+13af1da6052c1646fbf706b4c58ce8d8
+228f00d50cde06e5fc31e60f13c3ff59
+190d22a8db96f6a9e668f7741714f234
+11ad084c0bb9fcbcfd40d96f1ee212f0
+0d791fde033201a8f2b7fbecfcf3f2be
+02e6061514fafa4dff52e133f75c0f0a
+fe430754e367df7ffc51faeafe0e04b7
+1f10264805d20b8c1accddcb2fca087e
+15e1fe3c0d1ffc29ff7714f514631536
+f01c09bce7b90f8a1ac21092246e1953
+0b83ffbed14a0635de40e5b60d48e526
+0437168c1919005bfd1ee89e0c7be685
+16e41051e5d022f7d5af1f34da461a1f
+f7c2e01901e3e0f3fa19ecc41d6afe90
+edb3db5ad2ea0d0ef79416bbef8eea02
+fd182268043f18ac189f26752c5f05f6
+f69f08b8f12bf6fdffe6d3c0f41ef8c2
+1358091ed43f288cde5d0f4d0ec8ff4c
+dcde03db113608e0e86105d8fc7be8d5
+d11af52ce24ee11e2b8deaaeddac0a40
+1e271610f241fc9c028c0bfa2b080b4e
+0916f46ae0d6039bf18aeaff09e0079c
+1a5fd8ec0c16e31af05c274d22f00a6a
+ec6ff5e8eca016fa08961010f6fc0021
+e97d10e4e527f6fe014ae9131ed0e923
+183ff720f74d3020036a0162f7ece936
+0b2be98904ebdcb0fa4aff54215cf414
+fd7af8030d45155d023f1030fde1fab9
+120e1db72d242093f8ed25d1d343097c
+26d5faccfd8dce66e43f11eaf9422f62
+04262a1c178408990f6cffa306bb2c5b
+edf70ea1e8f4f73f281c20b634c432b0
+184a184cfad6fd2811c5cea30b490109
+2163daf3118fe1e2e9d5053325490b23
+db51fc35f22e0bdaf12f0761db37f22c
+faa13dac0c1e2cbc17350bb908fdffe1
+030f0753de730a1cef710bdbefcd1677
+233c156821510eae14080cad226d1acb
+e639fbf8d6c406910e33febc25cff8f4
+0300013601061383d4650e99e4ca00f3
+c22bf92ae45803a406a81e4ff9910d45
+d05afa7406cf19561f6501cee2cff3b1
+34a51f5926a70fd7036b1ddbe7b6003d
+f27e1f20ffccf8f8f521f873fca42468
+f23f1cdbfbc71760f4fdeb27facb0871
+f58addff0de0f90a1a1815e4e77704eb
+f19f0d4de0370d61f3b4e5f913dae362
+1a0c01ea24a1f76a0a9dfdb6ee25f466
+fe7fe7671f8125c3f7621a36f78e0b6d
+0085f35c04f9de5f2dcf0093fa2ee337
+ffe3e8a1d6cce709e378f39c1f770a11
+032d001009f3d6530229f72701660d19
+144806701e9c03f7036ee7faf1e1f3e6
+0b161a4b01cdee6b25d5f30023391089
+1cf21319fd2d0ae3f522d52a100eed71
+0fbf0627ee7ffdf5ea3bf3fc1782fbfd
+e9deea77f05be611030701ee06880705
+fe642beaedebe646158ddf58206aff75
+1fc3e99e0565f0e2d07eeb3de4622298
+0863e7c9f588f70df58520d00a1af191
+094f1e2aeafff3aed537cd14fc5500cb
+cc09e8a92d2afd2920db1306f64ef459
+0ff30074f96ffb6afe8b01ddccdc2172
+cdd4e20d0a0c1454e3482ab2f316eca3
+eb58f8d5f715fc9b29f8ed34d585fa9c
+ea9ad4470e38df2f300606703419e425
+f5dff34304fcdfddffbdf768dd150d59
+2148f2232470e8fa1c66077905b10d34
+21df0f9de99d25dad2c4f35c012fe7c1
+fab5de50000ac51b095afb191d7f0516
+ed451b93e55b0d81f57ef620040900cc
+0aab02871d0f0c62042401b0ee1a0704
+dfc70de2fdfa052b231c041e0d71f9e7
+ede03981f8650b2106d2d1defd3ef5f5
+e65cf09311f6dae016b6ebc1ef6f141a
+f864ecf4e74bfdf4fd7aff75f9ad03c7
+e822d860fac8d295fdb0f3bdfc34f27e
+dfaf05ccf23806cefac6e3bdf55fdf7e
+e3fbedab02b804d8eb051911c4dc0386
+108206e5fd43d55efac8f478ef95fddb
+fa40f87ee081e6b7ea3d097d03003e0a
+f680092ecf4903def216f00d19acec15
+0491ea20e6ade4000aa1f6a220730c1a
+f4641f4fff4f1293f0a4f05f0e82e916
+02d8241affab106d0229e5e6e5a7f825
+1a0a153002b70fdeee90f63a02ba03a7
+ff660597d87508cb09d0f5f72843f8bc
+ffd9fbcf22f4face01b3158f0d000aa3
+fafe1c15d75c050bf04b13ede8dc252a
+dddefaf60e240e8af38dea6b0150f72b
+19f8ef2e042cfe7116052473e19903bc
+f641ef320e7be4dbe5a115e507b1183c
+32dd10c702c9e55d24acf0a7ff711710
+1e20df0a1c81e6240454f58a41ba050c
+0920fcf7f3f90ae4ffe122f90459159e
+0e4eeaf217bc191be777025ff593e1f0
+f3dc0536fa56eca0059e066ffe8bf720
+0a7d2e8b1b7e228cedc2dde6d9b4fc39
+0751e4a4ffd511b8fe14f6340200e05b
+03dffd3a05b6e804eb44e36ce2d8e167
+097cd0380b0eef570d7efb551960f12d
+ed66122915efcd46fc42dfdbda0bf291
+060cdc15ec3c01b7f610f182fc590c9f
+095deffc006bfce5e8370020edb7d3eb
+09c0e051f31bf51ff3641fdd0e8f0e59
+16f0278b048fef03ee9aec83f391fba8
+07bd0759faf2f126f2f0ed9b144b1c0a
+15dc1aeb025ff114e42b043be2171a1d
+021ac85fe990ef72183feb09342010a0
+f2f6dcf23826e71f288915261578d77a
+e328fef7f4a0188021f11217e8eb0e87
+f6bc191cf6e81bf1057217cd13d2f38a
+ec502728edf237001510d3c9007de152
+e704f28edb6ff6930087360f1c7d0d84
+095701faf6d3ed35ff17dde9fb87149e
+fb2c011df016fa87de1cf54e01c8e76b
+dc72140cebca1a26edadf895e5c100ca
+057c0b95f2221de910af06b8fddef15f
+f4a5e5ee17aded790962f1051b86f318
+ceed0596fbc90d5b221d08e8deaaf784
+2107027be571f6f8db91e438fa5feac2
+01e2fb36142d04ef193f277a157e1726
+14b10d7b16cbd759fd21fd7d031022c7
+f519ea200a3400473ec91183181f213b
+112604ff2508e4d50e92f3e61c79fe05
+18ffd89f236cf19b00a2f4fcd031faa4
+2ba6eae3f1250319047e257c2ae707ab
+fb84f73d08d513cdf6b305de2371e1ef
+db390beaf1910f7b0dec222fe6650fc2
+15b50374f137e4ba0e34f7911eb60aba
+ff02ef510b2adb21082bcba50a03069b
+da2d01e203eb25d22b56f9b72650cb9a
+fe06d8c92170c9c4ef031badb91e14a7
+085705be0aaaede8f61a00e4e78c2502
+f623fe04f103ea75f153e39cf3b2e8a1
+168219f2030e0f8ef735eefbfbf21465
+297af15cf31927f3ff6a037a1d8fc9f0
+fa45236407260bb7f3e32914203722d5
+0c07048ff0bff3030f3de620f8fbffd7
+28e718780b77f33ce507e56a1d160ea0
+112c131cf8671cfef4faff750f3c0a01
+0b1ad74807a4d030de09e639ea65ee69
+0db5dea40b55c2be0140e4d9feb5fffe
+fa97d9ed1a46feff09391cc9fd960351
+db9b14aafd7addfdf6e4fcf9e17001db
+031adcf2f911e7b6fe00f41cde3c206f
+08b504bb0c480e5815650bed1d1fee36
+dafa1cafe7472fefffe6f34a06dee085
+fccc1bea0f15ed35fae2fef1dfcf0808
+ef07fff6f1181cc71c1dece50cca1381
+efffea0d0b50fb1014b7006f1050cfbd
+f28df4a5f6090985f1dcf590e1eafb98
+daa5e3d0f10b0d7d053c12b5fb41d932
+1ca4f69619e9008a166b0813fa7bfe18
+03cb14bc2f8d07a8ece1f9e2edc0e98d
+f8d014d925e2f9882978ed1bdee1109d
+053fd28122bdfce10dc200b2ffb30313
+c13ee03dee0ffd3d395f17250466df2e
+f43f0c36dee01abf00a31f440ed00d05
+e43417fdef52fec00933e56f0119e3a1
+27fa09e01f35ff8de3e6fdb8e51021f1
+eaf0d6d8dd73e767f526e019fe0ee3cc
+2bd70461193b15d1f28cf083fd10d222
+e521041ef7bc01581a73264f23b50cd6
+fed0f32d4133eefc1fa7d678e501fdd4
+04d51d74ef0e0a330f7a24b8026303bd
+f762005d24e20d6208edf9b0fc341ef1
+0b34f4eae2e6f115030e170f00bd01fe
+05d1f2fc0ec403be1cdeec4e2277f927
+035e257cf6fe0d32f6a8070f144ef00a
+df1d0839ec401acdffdff4a1e9f20a15
+1f1109810adeec76eadeff530637f848
+e24102b112b714c6ef68f07ccea90dfa
+f2cfce8fdfab0468f7a8ffc0f0d0d05c
+f057ec96d1b2018fd2a0ff79fabbde2e
+f21104b31638f650f29608c6d849ed70
+02d12760da1b1bff3077f74f284d1de9
+e387f23507790dcf08bb11412012ea9e
+10ea248516e6f9532bf9f4fd040c1c60
+d92205b1fbcdfedde479e025e68de486
+2ccfffc620c1d76c156207fef1412f8a
+f232ff43210cf73c298bd707168bf7a1
+0166fff718d3fcf12088dedf1172d6a5
+0098f5a42e59fca5fb8704e4cca20b63
+084419b514ef3373f0f1141ddf04e265
+e0c51a50f6b30d3e1f2d161a01f9267f
+fefddcf306a3f8d8f6fcfdabf9cdf72d
+eba8237efed60f4919b10ec6fade039a
+fbef10bbffc6fe8004a40b60ff5b17c0
+efe6f5a7bdf7f8a3117a0795245e2511
+f3dcf486eeb9ba3efc49de542c4af98b
+f198e4a7ee3814a5e6d9f601e2b505ad
+0ddfdba1076eda531fe311a90b2be40c
+14c713fd1294e3fd0affd7c2292ff95e
+ed43ff6b1c98e1e20d00f8dae63b2249
+217ce4981273ffe0fae01118f4f00aaf
+f5d11fe701761886fc0ff464f67bec64
+2ec3efa00c0a04dfe7871facfdd8084a
+e2d135540ca42a48f982f1b8f6250241
+f6cfef49144e2964ff5f0681dd4cde66
+ea5a2e4cfcae114202a725b1e2690801
+f2f901900f54f2b713e3e1acff5325c9
+ff08139fee460cb91808e57d060ecf05
+15a31cf809c407ccdb05f21e041c13c4
+2974e8d22add00970715246be5810a06
+274b24771642174f0702052b20671620
+23b1010213b50837ffee21760885086c
+01621ce3e48b0cccf140d6411c1508db
+fdc3f4991becfa292682ed1f143dd1ff
+08fb154a0ea9ff7d2a49f78619510c98
+fd2ef66efb34e2aade3aff0df14d0ea2
+0110f26cfe1d0f78f5dd27e3eea62121
+fb63eecbf828063ff7732348f9490b33
+e27bd581ff51ee95064410bb08ebfc1d
+e3e9e6dbdfe21e1ffcb33117d5e50915
+3849f6e9f53d0a11f61c35752b73f508
+f4970b011d01d57cf1cbdcf9f5a318fc
+262cf705f72de199d8fcf1d3e90602e1
+ff3df5ad32d6f096f071e997e0ce0e46
+11d2eaea010301180e8b0478f7afdfa1
+0cdcfa91180ff643f49d0e7c03e412fc
+e6ab001110b3fab01016e4bbf100e51c
+1f710d9805dedff0fec5e177ee17ff7e
+dedac66ada0fdfafe025043309f614d2
+03d72b65ef4bf215e7bdd6ebeb0eddbd
+ef28dcea04b3d005fb36e0d0f2450764
+dcea10d4015fe6c72efef4d81711157e
+f7b5c85a020be82ff0c3fc6ad303f911
+f7630c300c35f90b1de9f36b11b9f908
+f4b2ce1cfda7fa8ce0b4fbded8d6df2b
+f54c34c6eff81be4dc6c0cb6dc47fc25
+fd3cee3207b8f3c20924ec3dfb810233
+1898dcaf0b8df429dbb20d30ded1fe05
+d56de418dcced99602f63e410e1127d9
+1532ecc2f4820098e9dffae6eb1212f7
+f796f1d4f901d404f711e9a112d6dda5
+e4411cc1057f0fd91a4706b8f86417b0
+cfbeda88e0c8d2ae14dbe82c0f150624
+1ea0188537ef03c916f01c12e6610883
+f0f0ec590e2ad4b8149be6340289223c
+f2fa0974f579f605306e085a1d34005c
+fd5601fb2356fce50d44086d062c2039
+fa4a0fda0c6302b60875fe66e24907a2
+fa0bc2703b52ff512efe017f03d2f3d0
+e4f71361fb0a0073246115c0f560eccd
+16cb1669fc301311171cdb2e19acf110
+ea59edf3db5a018ee2282362139f1421
+09a5145e09100115116d068bf6ff03f5
+e6eafd68d217f845169cee8a34b70882
+053eee1702b8dae9162107f919470f38
+eaf6f758e1c80cb3dd9afe6efbfe0152
+049f074c1c61e78eed71f027d283f1fc
+d3a0d89fdc70f4e109bdf8eafe250082
+012a13c506b307d21a831fa3067f08bd
+2caafb60fabe27140e86103f1d0ffedb
+d5f70e54cf00042fd5f10a091c8e02f7
+13d214cbff3437910dcf0c7df5a4f08c
+07dff8fe21640fffe6510658fd82ffc6
+f005e0951c0c08f7053712cad112e43a
+d99af043fde9fd6203881f1ae6ba0bbe
+fb68d5b52c22ea1e21bffeedea6ffbc6
+e5dce24a1f9dfcff2380e1e0ec33c97f
+0c51ecbb1d2cec640ed00db1eb5befdf
+077e0abe0ea9f6c4093508a7fa750dff
+fb5715ab148a07e6fa270d9cf9f529a1
+fb44f721e8622903f1e2f7a4e0fde130
+3ca1d7da1270eb71ed221be20bf90006
+febad58f24d3f6dd1e31fe471e71e52e
+f0461c8ef245d0531b3ee8360312f3b7
+f7fc1a7ce1ad1254f76ee5631bd71976
+ffc2de7e1b54062a03ca1371eb3dffc4
+ff951cd9f5752616e9ae17e9f25eeaa7
+23d81adff613fd54d62fe71edfab090c
+f5f2ed62e5f1f745d900e84d15c7f1cc
+fde8fbab2163004620c50756f1ccfef8
+dc06f062de730eeeff0d154b04e2f6cc
+0459eb62e44ae5630b750f52087e1144
+f4ae0231d7190148f73b11bc2540059b
+df53f931dca8de1aef2fe7c70aef0edf
+d7710633f21018b622af0e6cfa1ffa76
+16d0020feb58faf2e0dae8cb05c6f6c8
+0515008431d8232bec511fc1d2f7f8c9
+f17e05b70656064911e40998f9f50923
+2e01e0fc0444d399f18ac836e667dcb3
+0f46f979ed4ffb37de3b1ca726950b03
+01b4d96afa3cdf91ee4002fef097137a
+0351e1d4f28ce79af967e8bd070be0af
+f1c72c1ade6b097f0e480fae261eff12
+0bfb0456fa2803b7d1a8f2dae38e21eb
+f86602c0e425046f2c9510ed3184fdf0
+01660dce03ae455bfd60f8fd144feed0
+1b84f210015302b709e20c5f07d1ce94
+f64c17280b49f049eff4d0090663f9d4
+c6580ac0e459eb1f2034f34afe6eff57
+f23d2527e424162704f8023cfca11eca
+28bef8800cc9115d037c0d2f10d20ba1
+3515f53a2c9bf488f799f96001c1eb14
+258f1c2de3aa04e6e304e9da157bfde2
+fadcf6a021e9f4a5ee6413f80b110973
+e9080fb7d9a40fcb00a619a2dd2c31de
+2353ef4ef7f5eaf7f4f407b31f45f713
+1e3514e70814dfeced54d315088b0c83
+218a13fc1d50fcf2cef10481e2f91176
+c7dff32fd4b4310a3192e65a1f2feef7
+20fa1b8b1414ff1a14c8081f1d55ce58
+ee67e3501020e38509c9c5dd00a903f8
+18e7eac320d3f27cf0442edbd9210c9d
+0db0fdd2e2be1d04ed15e048fa5ed6f1
+09cf2b490220093cd52500430b05f348
+09150ab702b11568f1a1eddad287fcf4
+11721c5df2b2f8f614e2fec7347c0e3e
+eaebf68303fdea1e1f2208de22f71949
+e357e64af878c95b0c4de30dfbfd1b9d
+fa9806c1ed92fb0a103e0dfbff4bf631
+e5fd101fe9820c370796f31b1dae1c18
+0209f5360687065e1caaf3cc0687d816
+0da60a351b7ef893fe1eee9dfd6afa4f
+f585fca8dd52ff49060cfc9203bafcbe
+f77a0a1b0dd4fed621b70ccb2ed90ba0
+f9b6fab7f2f9327e00d31cb9ecf912bc
+f848dc44eb590d03ff8e08651906caf0
+f6c6048910ce037624fc0bff0c4cf58f
+1ab1f1600512fce6e8f80eecf76409bc
+0a3406601f440993e24219e9ddb00d3c
+206a164a110d0017fe94ec8ceed2ff01
+0c44dfdb0703024ef3d01c770cdb1388
+1620ff2517641a49e6030d22e72df5a0
+fd96f8f001b22032e90f0b5de64ad891
+efea0e5b12f4f8761d2202fe03b7052a
+fd2beaf50562fa631cb7209c02f91a5b
+f4ef2052f5deea28eef20360f8b42002
+1c1d140df97f263f05b0e842060cff2c
+161a04ec1ca4ebc3eddcea0f07a1e8fa
+fdfd05c7fa34f8f01716cfce0a40f262
+0431f6a5161fe8e4071afc4c0b79f85c
+18f80b2f14f02c73f0fc05f4e58f0281
+0370275ef031f330f403f49cfa1ce4d0
+1eebffeaf932e9dfd02cd9f00d722ba5
+f6c4e7d13406fdf3d90b0d17b201f2f1
+d94f059aeba4021219fadb32fbc9df41
+0dd9f4a0fefaf214ec3a1b0fdd8b07a6
+1c34221419f0fd64f8e1e9650bf90ce9
+fa47f8ef0846df55f961ea67e86f0664
+0153043312a4f70810ac0c7408271f43
+eb14efc8e6cced7915e3ff4504cf0939
+0fbcfc5e055e109601ca1deb19b50ee3
+d6f8e8f8fddded91047f0dcef4bc02f9
+027ff297febae5340a06db7eec21f7ab
+1f32f118e493109ded761ed10fd0ede6
+f83e24cf1083e81f155505e02c142349
+dff90044de2114ac00a2012bf84f1973
+f5a11eb3152012f0fe000a06f7aff807
+df13160611a50280fbdff54fc6ea11c1
+fcb21fecf437375b140e06aff525fc50
+fe33fbf3d74f04d8ec2e0524145ffc1d
+fc2bfd4718b8149811fdfc8f10f1ed77
+14f6faea1cc2e17b05f827d6e80717ac
+efb01f190631f2b1f314e630f9042712
+e06617e7fb1320421ef8f411f3d0ef80
+0650f7b4ea2404d5f146257b007c20b8
+ea2ae91ff69d16b0f21001e1fdfef335
+ed5021c701bc2a4cf02b1893dbf5d922
+e8a922f7ef54e60f2090e707018c1da6
+0bf02719129434ea1f5ce2b92358fd66
+ef9eebc5238201770ab4012eea0fe108
+1846efd00a52de692caaf87004920e33
+0728f2f4e1001ad1edae11eb2847f043
+e0961597d05af70efb0b13fe133c093c
+e84714eff654f5ee1574f3771a2f230a
+20f109792bbc04d4f822ee3fd9a0fd3e
+0e4e21c11c7a09ed0e07fa0d047e01bb
+d9460da613a92e300abf0fbdf5d709e5
+e2d00e79fb700ad017aa12a5e1b402cb
+1e9f013217c410d0dc51f7e2dcf7fc6c
+07d7139b029713890a402820f9040c75
+fa400625e951231118cb0ffc362f1604
+f2efeb8d11b90d362896f85c1c07dc97
+fdd3f540040c16a4ee0c06b0e73fdc18
+f2c0f4860591f0ecf56a1ccee5830981
+fb11eaff1270ff11026df30eecf505c7
+fafceba0152305ad0230ff0adf9ed135
+20292130ed43103307e4d7790efee12f
+e24bf49cf86e1f61e8d106c11982e50c
+f72ff188ea27e88ce65b1abfccfd126f
+e661f890f856d8fcfe67ed6200a407e3
+09a526aff751234503ae0a11fc5310b9
+e0e406010e4c172d1983153e07e507f1
+2264feafe60e03c50a3b0af410190edc
+f3cb1b1a2edd1a4900dd0c100edcfa09
+05292177f29212d80c67dc87e4d5f84a
+155ef1ccfac5ebb8f180fd1e1664f8d7
+ff034e51f59516f2e9bd00f503541c4f
+0cc0ce2ff774eaf8e90a02a1ea742313
+eb27ed1bf384d84312b4085c242900e0
+21940bab07d113dff38317daebd60ede
+f4ff06dbd662edbaf07b0ac21ccf1b88
+12f000e923c00d7d1777237a26cd049b
+dc04e1540966ded006f9f926eccb1dce
+0470d231e108e3eae4fd0bb8e430f752
+f2d5e63319a71d3605da0a21fecde3fe
+e26e0db4f371f67522f40f540057ee67
+0055eb5bf9500947133a10420f171b38
+fccbf525fab5da0ffca5ef6b0a48f715
+016ce80dfb5df2f4f7d8e8d9f8aaeaf8
+250d19751b60f5cee438f3dee821fd51
+deb00112ed4e00131962f0961734fe49
+210bfd2a0ca30464fa500ea6fe3e0f7b
+003accebf7d2ce68d6d50c8ced1b0783
+f9d2186ae36c18840c1f296e0f4220a5
+216ee8dc2199ebccf8c0d0130dc8e7d9
+203cf66706a7150be9a81d1de216f054
+24110bfffdd82c97f878102c29c3fb09
+fde0daddfc890277df901edef9d8ef4d
+1b680851058dfb41f6f4159cf0fb0f2a
+fd5ae8a60e8dd3de12bc21f620192dd9
+f4d6f09dfcd5e9901c97e4b7019714da
+184afdf80396d87f00c0e43915f5d952
+1d91288005a10206021bf382067a2486
+0bbf0880f27c1a57dba20a6f13510b69
+db36e1cdec92edc421fe0d000e210424
+f0dc118c0234f71d032cea4a092dfb96
+e2db0fc6f26707bd0952e8fce6a1e675
+eac5fe3ffda3f443eef9fb7bf2501c1e
+038ae85ff6d3161d106017d9eb31edff
+02e6220e2123197c15d8fcbb2732f6d6
+dc4813ba0d1809ba1d13dadce0e7dd00
+f2b6309e006531b42674f6d5165efc9e
+ebe2f4b70b99f80ee88a0723d656002e
+05733d03f20720f2fd60ec92eae3fd1f
+fa390842fba2ff81092a008112430f91
+e9b1f4aed311072629b8eee4343cff28
+215ce374182bebfb0ebe1ceb19d7f591
+edf8ff44de7de3a503f1f4191c1d159c
+0997ffecff56e1fc0720db8e0e47f0f8
+fc32004de3f1e0e3e747e7d5031e073c
+29c22333200420bc0cf6245409d21ff2
+15cff778fd9ef849e212f3a1fd950a3d
+00d4ecf8e523e20f1ff0e5f132a4f308
+f6510b26f7f30fb5f11fe7d71570dd60
+18b3f66d1109119b11fd2154f48e0c44
+dec50bccdc4f1a70f7f809021ff4f13a
+0480f9e10bbbdb5105a305b9ee8a1080
+18731139053df9b8facfe669fe9713df
+1d7bf70304c2194de9d80f7606f9f0ea
+09660e88068b0f9ef6c61622033410cc
+04cce49d0046076cff04f676ff49e3f5
+118bdfb81492d9671c9707de1ab50636
+f4b7d897151ee1acf75edaeaf24bdabd
+0071f7af00330aa3fdf917a5e4c7fd52
+dc13fc63da020055e368eb5cf9b9e020
+f18b1892f7efecb3faedcca5e9b8e3e1
+1d3d255a11a6ecda0bc104d300732174
+13e5089f149515b70363eb5d0d6f265c
+288bf7ebf119ffdbeecae5a90a2ac0f4
+f51fee89fcbb04acde22140e0c6f0d72
+045ae258fd35dd86fc1d031ee927fd11
+04241f6c1e7bfe7affe1d1bef776e226
+eb680749efe7f9201c95e7120ab603de
+2171ff782876085704eafa4bfd51ed7d
+f1a000cdf18512f0df1036b9ed822761
+f204fca3261723101eb337c1f35e1483
+f19720690079faebf926e080e376f0b2
+ea80fe46f257ca74fafaeab1e80c16e0
+e220ffa9e54510462424ee3221a61140
+ef6104c3ff90013cf38811ccf44ce2d9
+00a4ed932e41f5ab1a9703aae4ea2aba
+e9bedeed0b1e00c31a3807d5fcb5de9a
+e0522567f325094bfb9ff264e924eb48
+fe0ee31701c11067226c0a5a0444123f
+f11af9ecfff907fffde020270c40e271
+02d8011bf904f522000c06f4e84a2823
+0e6b00e6fb420680cf44fe69fa34e66c
+f7a7f7ac201ce00129d8e74bf8791671
+fb1afc4b114e04520a1be6180815d00f
+0053f61f1045f00b158800e9e6b90e45
+157d18f5157cfcb91c121fc91fc50e92
+0b161d5f188ff680326dd91d1e5a2696
+04f302baed9cf3afef10ff9a0f60fa53
+1780f5f2059d0f1be18b0993f1be215b
+fb6bfe8320baed610c5bf35dfc26d8b5
+096d19731cda13981b48e84cf73a0226
+2bad077afe41fbf4f0930e5ffe9606cb
+e5d4e94bffb8fff7f877df531b5df75d
+14fff489095cfcb20ec40e57e840e641
+0905072d1229027efc05e2d7109feb2e
+d69bea1afe7cdcd623f5e4110a36f7a5
+ce541545f85d05022885ee50f704e524
+fc0d363ee35301d8051bcfb6104f0021
+d47a267f0d0325a8f8221c92dda91692
+207526b6e3a834e4ea31f7e0ecf9166c
+24b7ec8c45852370fc7a2457fcd0e0a1
+fe020a42e7baffeedd9bfb97ec4006ef
+0871f8c50a4ef622fcb60118f8f9f0a4
+fb5b109f23a604e8167917de06082a81
+091efc8b0988f20422ede2b7f730f533
+042af127dd441ea50792134634bdfd9e
+1d6bfa5e07c5294eea582d350921eb4d
+09d0133530b5db580771fe7ef7580ec0
+ce91290504e130fe02caf09ae5280f80
+287f0cce23f7f4d014fa0503d6e6fe0d
+e4fb473e1509296314b5e02c227a041e
+e0530e9e00abe13b24d0002fe7381ea8
+fdfb07341e2ef5b91949ea8003912111
+e05d128c032cece71fece342fa95f34d
+0ac3f3e4f160fd0eeceef164e9bb07fc
+0e93f1e5e1c3f96d0985ea4226a0e565
+efef026fd101e941eacffccb27c0ec0b
+0885f456d9f2e3a3e488e7dff9dd2508
+22aee1e9017af235f26ffcdc25a1dc1f
+08b1f23d2dfbe758e3f9fa07d52e0b41
+08a90ff3ed8d0cd40aa4104b050ffe01
+da5600efef620a02f38eccbd0748ea62
+f57de55e154b0eca0b420cccec7adcf6
+0d9c04a60ff808f2fccdec48d10fd7b5
+ee90f8010b9800de0ad306b721d005e5
+fe78f1781c0319091fb8f598d268d85c
+2a320934075afe230c84fbc625f9ec4e
+0a5efd3ae6d1e81cfd48e11022c5f2cf
+f1070304f317fe37bbb60459e93216d6
+e86601f9d3fbfe5bf99cef33ebe1e58f
+df191bc5f372d1e3eaf2f7a1f3291f28
+1798fc5aee56e1110638f35a03d535ae
+043208cffa1c0237d356ff04ee1c0475
+fb6901fdfc8eeff71d09e4712b8df7f2
+dba30698220b114222450f30e67309a0
+1741e626eefff2bcf624102cfe8102ea
+f8c314880df0d586fc36f706f4cb19ca
+23b8e229f96e0e5efadcdfe1096af84d
+030b00abf11cfc53f6ab03f91b7cd679
+00b610c30dd70088e4a7e216ee7df306
+0ab5004ef805f3e8eecdfc04e4411324
+dad7d7d7efe601a7034ce31d0d16d686
+0c79f9c4d2db094de60b34b3f31400c2
+f1522bf00d251e57ffdeffb71713fe3e
+103b1cd21ebd11c6f6c9eb6bcf6309d0
+d786e492f1a90a5e34a5f8df2153e72c
+114d2a500c2e2d77f7203377f8d00693
+d2460ebb0043f9bc1314e4bff8f807f1
+103b0ab5e21bfedaff2b0d0cf8961164
+e98afa3de9ecee81ea21ec9019cd1073
+fe41e3e208b220072d48f6b901ddd792
+fa1fede3f99418ccf60f40fb1265f06c
+e64a100f0fd9f5173e19024a0acc0e56
+fdf00205f86807f5f2cd0118fcd70ebb
+1187fb5a0c4e04060be8d34df9b9d951
+0f4015c9ee7d2a64e3150c88058fdf35
+107d24d9167ff4171530cc701e45ed0f
+e9b62bf0f80807a9e7b3ff19e1bb1898
+24f63c3af8762e37fa0eec8e0424112e
+0565206301023012011411600f8cfeb2
+01d402fbc98803f5ffb11ba1335e1e5c
+d48c257ee850e514e83af626015f16e2
+f5bb2062e30c10a00728fb60f4832911
+0ca11b4e0ed0defae8fbc21f0157f2df
+d44213100e320ae6eec5ed0ccb9b04bd
+058aec51fab5dbcaf2e3f7d1d36a0e6c
+0db6ef82004e2620006121b500dc077b
+193eecc8fc92e994e878d85814e6c768
+04a8ce8d0ff8d67bdb41f249d5bff6de
+210cf9a6224deee02749f4941144e527
+268af376fc60f972d8e2156f02a31a7c
+f64efb421e75fe97eacbedf0eebeeb21
+fa960187ea981077110510e5f63cfeb2
+d817e890f368ff7af211166604950771
+10a9e9dce3f503230be80805f712f77c
+d357ffd60535d8b11392ea5b2b7ae5d8
+f9d01641ed240e4f159804a3ecb42610
+0e3df265fface3c7e4afdc5a000ae53b
+2cd30949089df9c21ce5fac8190e0cfa
+2351e6940b052426eec219512b15fc8f
+0d00e30bfb9909d7f1ab0a04f6d9dc68
+129eee9df2990aa9fb1e05382376deb8
+f1091ea2fbaaf945e8d0e563f26ee6ee
+0865fa77fff6f0410b2c081203781ee8
+17331d77234d1f2cffe92ae6f9782702
+da240068e9061a4101d135b300721f12
+e7941dc7cc7df24117a8fb9516861ce7
+0ce60b4c342e1a8bf274f916fd05feb0
+f508fccf08be09612cfd00e4e236fe79
+120efce004880fdbeebe1e6b1f73f63c
+f4ef044f0d94fce3f5aaf854d04a149f
+0707176517481c5117f0ddfc0de9c64d
+f794fa09ed29039007a01db4fb401bc4
+f41ef6c7f832f339002df72118ccff66
+fd43cde7065714ad1979fa48fa1be3f1
+2c8802a508411e81e9fc22db0201c857
+f8d10c25d872e599e4320bfd0f9621b1
+09801b92faf0052be394f445fc5b1c8d
+0c63d5b60e84cbf70989dfb1ffa1f75b
+0513eaf4fca1f682f3c411a100980c18
+06271551f11d050e015c1fd209f602cb
+12ea35ba021dfcf90d10e1701d352685
+0274fad6f9b613fde98908130996055e
+eb86215e1ce2ef602a790199fa3c1312
+fed70427dbf9fad514dfdbe11cfe09df
+dbdc10d4fe3c06ae0b950fcc13a2ff94
+00e3e0a1ea98e31610d3f83dfaab1d62
+f5ae0a0ef3052c7c09272d0722d9f48e
+f89ce425f00ae3fcfe9fdca70143f7b2
+1896fcee1290f9cbfe25ffaf0207db0a
+f32d28b9e1bbf91bd665fde8ebdd256f
+04510b9be5380fb6142900ea1d270dad
+ef71e490e03c00c306bb2350286f20a9
+0f070066f414eadd073ee3fe1933dd42
+c20d0f50e2ab0077f7daf10703ab0403
+03b907bb0549ede0230b0da7feaa1403
+0609063e1bf60c9fee610a38e73f2614
+1313f879faa5fc3ef4f40d0ff72df6c1
+dded1ae22061f5fcff5ef2b0f4cd11e4
+17da243b10df103000c5dc5dc9f1f40e
+f4b5f34de2700728f4680f3714870cd3
+dcb8e689ebb9dc700d1f06fa109c0b35
+30950093020d1162089b0c73fe1f02bb
+de8e115200672477ed1315d11f4df90c
+dfc212d2089502353305103ee58e0ede
+e9d80a1210fc0e2bfae2dfaaf28802a9
+04ccdd74f15bfb01fe251160d91ae365
+014714590fa6f9e8c98a20bcef9a25f2
+de89e80af50703a718010d64e2a5154e
+f0c2f4ac151207aa09c71cbeff9efc3d
+ebd6fcacc570fc4deb850331e4a70353
+e237f51cfbf5191afca40948110df4f4
+cfe52110e7671dfd117af702f1dedfc0
+fc5af6611281e81de571e36bca2df58b
+019b19b6f6b0056d11dcfd0204af0b35
+e5ec1f5e1bf61c19f5b1f02bf019f4f5
+025ff1571357fa51221eef6ee30efd7c
+eb3a054bfbc100f8041c017c06abedf6
+fc99fcf2ebe7111212fb1d7e0a33163f
+06b70b59304713511ada370310961e80
+dff00edff0e6f72602d1ece3ec6d053d
+1c1d22c214a8efa8da8ee2f6d7ec0c53
+ebdce1f01bdc1d961216f3d5f3b9f872
+f168d986f79a088704772d61ee5be644
+ea1f03c4e31008531020dd730a93d255
+07abf943079af20e22460a6d295df743
+e38a09ea21c90d8a1b060d00fd11211d
+dbcbc24a0c0a110e08c7163fdda7e86c
+fbd0e7f31b12e81516dc24bdcf6ff380
+320ff92aefb9f7b4e4db0be811f318fb
+de9dfbf30bb3247ced68ef83f14fde8b
+fb57ff8dd03ad48013ebfdd81519e819
+e58b16ac1ff0fc0b0430d3affc5c1fb5
+29cef6ed029e11c10adcfd87f2d6d6c4
+f6300a08fb3efb52e269107502981457
+2650e20cf661061d0643139c13121324
+dda5e2912977f901170a1bb1111eeaf3
+e7672843dd26edd4e70bf8f7d1061ad4
+0a70fce612270c8deb00efa9dbdefd41
+ef501ae4e03df209ee5f0c09fd48159f
+ef490f890264cd073c32e38c1fb61cfe
+0ab80f43d83de88c0673d00727011daf
+093e0db50987e2ab0d9cde4bfd76f7bb
+25cff1793cb2f806ff88e399f3cbf734
+0805f1790c54f03d0b05e55cf818dbfa
+09d403710303ffc90d80190616a713ac
+ff2d1bfeed832036e480e91ffe65e961
+fce00f6a050bf8cd1be0df45056ff103
+0fd1f8c7d257194a0d5f1cd03a220576
+d2cdf66beb88f6eaf930f4ef15ba00fb
+e7b5e84fe84703f624b60e1c104ee303
+24bb356b14600273d5f3060bd4c016de
+030bf9d8e789022c04240a6524ad24dd
+e3d0ceec0f12eaabf8d8fa80f453fba0
+f7bcff6c0be701a00b4d2887e52bf974
+ed13d6d0f420f9e70722f7beef280853
+0d7acb72d055f1e3f7051b532033e66d
+204ae0b20724193ee1a014d70a8be2d1
+f1abf225f935f0dacb941336e3a4f528
+0c2adcc70f8124d005b725bae5010315
+dfffe458f108cc680a43028008a5ecac
+2f3122d2e6b21c2320a512fa28ab1410
+e00904f9f900f52afc4200a239bc18bf
+219f02e607c61818f71d2a98de001948
+de2916310b1f1379fe02feda06410890
+e85e2ce4fce72ece1816f3a5eb88db87
+12ee04620f70ef9f1397051aff982763
+e8d1f176f4b2f2400f47ebc21cf8f3d4
+e62616a2e013f3f32205f813161e0553
+fab1f3aa0c02f6aee07b1cb2f3611fab
+e654e71beb3bdd7416b21dcce7a33a6c
+20b0fd40f5de0d48e70d08ae1701eee1
+ec2119231e32f7adfed20375ede216db
+eacf0c06fb3c00fa2a6af17a008b033e
+07930ab610fbfeb605d6ee9c04e70863
+f26cf0801e590b0118f40278f698ef39
+f6f30d89e665e681cc2bdb7dd29ce930
+23f40b562903f3470aa1f1b0f2b30e45
+20c5ed280889f746e2b2f495f9c1fe4e
+0fc01ca91237ffaff72d22a604981776
+148aeb331a51fe56db2fd9c0d814036c
+ca84f613f839f9ce0d8022baf9eef33e
+00d6fa15064de4a20333de31dd8f0434
+0c7df7bf03dfddf7fa04061cfb990d6f
+f99dfd73fbdb2e1d0b5400e410f402c7
+1accfd8024090b5121dc10040b85d626
+cd2bff4fe9f407241f1df5a924a5049f
+f3c9f9c9ff8f04b10f970de1f5c5f307
+2add0a691934eeccd03be3a9d1b5f5b9
+01a22975d5cce7c0d787f189fc9216bf
+f60de2110c3de992e530f648f9862577
+02451ed20ae2148006301961df870720
+fb6a0afe0b033914e3bff85ee840ecf5
+fde20153e23ce95900c4f044f87de6f6
+186bfd153562fa6b161209a013d11298
+e5aee44acf81ddbdf047fc76f95e13bd
+186c176f162ff581f464e9b2fcdeeb2f
+e60400f90a86fd9eff56cfcaf168fa0f
+f80a02c107d31cd3201d3424f42a0049
+05ab18f708623aec176e077016b8004d
+2140db180785cdcffd86eecb0319e4f3
+f6d903780af50b970b8b1ef619f61bc8
+15c71f6b147af3ac1630d9e3fd64f583
+09292806f9b018b9ffb4e15611c4eefb
+ea2e06c9e699df18eef5ed2f0c2f1b30
+fa49fffbfc7fe11f0ba1e992f12d0265
+00fc2b4fecdf17ec0994022320261c46
+f2be0dbce6f131f9f9f728cc0daa0d60
+0140df75167b0357e23013aae2d40c6c
+003efa3bf4d40646f6b504a2e0b9e388
+175cdcdef577fe7ddd8af193fc9ae3a1
+f472219a0646f28e15950a171d9cfcf2
+e3271ed9f36c2071011de028eb75053c
+faf2090df0bbeaf80397f3d50bb4fce0
+f7e60987faf706d800fbedfef27104a6
+0cf3df0c03c0b956ee1bd3a808f4f2b5
+e7b5f70d035afd151f9c0f78f2c0146f
+06e7ee14faa9fb8c0b1ff67226f8eb49
+fc84150c2b70ed21eb3a01d0cac50488
+eea1da5b21e7df661b311789e57c3163
+fdde166beb3ff05209d50debf8d21d1e
+e296fc50f6941c02e744054dff71053e
+fe9f2babdaaaf8c8f30af3f1e217fb1b
+f7980ce5f05a1282e699d68d12070192
+0cd2d95df84a122df9ceff8befafd59f
+267e01b3272be439f97b1cbd0917fdc1
+0c50f47c0d0106e71a2ef02307b017b5
+286d064113a00f52011d0bfa205fd9df
+1dad07210ba0f87addfe16bce6a52205
+2d0dede1138eebb10f02085b24c023ea
+1ff203b1ffc506fbf1f6ed6f0ba5ded9
+fd9df9c0e3e9ee0cfdddf027322d0285
+f7310906ff03045cede4e661edd2e3af
+f4e3d460dae8e86efecafc1c079afd8c
+0ec9eeb007dad15600ca1033104b0c5e
+1eeb110622a429740f9ce078ffc3ea2c
+0c551092e96ae5fe05ff060a215cf7a5
+1092052704c919f2f8f8eded19551430
+08eaee8a0e5fdfbef1cb0bdcef24f6a7
+00a809b30752233419e8efc70e28fb0b
+dcb7deaedd87059efd011cd808b0eb19
+00bd0bee139beb2e2b2fdd2414ffea39
+ea06f83613bf1be6f6dce7f5e258e8cb
+1c2f1ca030720ac249eb06c306b6dd07
+1c011f9be5071a2aeb14ece319661767
+17e5ff8d0126fbe2f4c0ee541ed0e39d
+123f23e7f294230b0f6cf6711880fe22
+1888ea15088503fce3b6245e1ef30b89
+f819e7361460e2f4fdae0effd94e167d
+113a024f1293e1b61f9601131470099d
+f9440471e3610ccbfdb8fdb21079162d
+1933fedc181c1684e408269bf63df9d4
+e9f41574eb41df79edffd797eb220b99
+ebfd043a0b74320a3299079810e1f084
+0d811391e86ee3232a7be10c2dc3f733
+e9f10c3ed506315ce687d9492041d876
+0f841e110bf400c5ee8c077bed45f09b
+0fec04310efb23c42ea328c813012d9d
+0bc60a0eefd60e77e9ab0c4e257e03f6
+f92aeb5afbd82663f5a50883e916e90f
+f7b62127012b0283048ce30e0ddad1d4
+f2abfb36dea4fa7c020eefd8f9be0376
+1ad004792ef0fa65014d13fc0c7e12c6
+1a85023d0b5add10dc31ce52cc46faad
+129d04e21402231d042e01250db7f198
+29b1ebb4f799d0e3de6bff7ff9980202
+1462efa50c9a210a007f1fc116851743
+1ad00a50edc4f595dfc91d580af8f477
+0a8725e513fc1075fb3f0b51fe973729
+0ccdecadfd481a38fa7516aa04c30977
+07c209ebe9f211aef93ae88e087cd52d
+ffa3f675ebe70d7cfb79f71b2254e141
+2adaf28626a00fc0feb01442fc20fcd9
+d2e80af8169f0acf08740061f632e4b4
+f6ac19c2e43d205610a2076fec4f1403
+e695de1efb3c2d8fff2217dd0bf9de86
+01f1f3cce7aad79cf2e8149bf184057f
+1110e45b2d14fe9ffb86f1caf2c7fc3b
+0a76e2d00ed0f45b299c297d08580592
+2c250ca3ed3817c1ef900e2f2012fc72
+23de0e2a1b4bfa9aded0eaf602c0fb07
+1629d62fe61403f4fbdd121812cd024e
+017b138c05f9ea9bdf1cf50b0695ef89
+fecd0594eae109f3fda2d7b0fc71f6dd
+f302f329f206e810c1f709f0d871f7a1
+2817fda60959f8201a8302a40d132116
+f63c1400f99714c0f454dbfc1015d25a
+048d1881f59af8b61238d619204ee40e
+faa1f31d3290d093f9dd19acd9ee3441
+fded1311d90af6badfd4f90de36f2613
+0df2fc8fe3b2e841e9f9fc5f01610c20
+102027afd91525dbe3d7000b28670a6b
+04d11a85fdba07d4e512f630fbb4fa0c
+ed480eec0d65fa600d6bef71fd320f3a
+f17cf834049dfef011d9f6eff9df042c
+dd4806d9e2251d7cf01415f2e3c8eecd
+0c832224fadfebd62329ec0124fb0d25
+2205f3ef0c27ecb7df6fe5b6ef7e09c0
+c790fc9df4a8e870ef8dee9f0b15fe58
+df46e856123016ca3aca1871cac502ba
+1695e3aaee1118be04b718b82b40e978
+f433fb72f7d915b6d80412e0e19ce05b
+f622f45a00c8cbebfb61c6cbf87ce923
+122021beee151fad000cd26bf726db4c
+e81ee7f0ef0ee49de9a8ee911c54eb37
+f911359fff7c2f3e0a16eefae536f570
+1c98fc681120e0cce8cbe4fdf3dbe944
+ff63073305f2f425266efaab18482c48
+061103edf104067bfadaf1ab18fae4a8
+f8e2112b11a51a39f3a9e8a7ee1fef9d
+e90cf819ea17f0b207771346f8d7fc79
+d9d804490d5d094c11631894fd55285e
+20b723e1f9d21e2eff221b87e2590b01
+0d00fb8e3df42119283c1c1e29831595
+f8b11a04d67af7b708fe18b901790ff6
+241b1eb507841590e8d20d5c145126a1
+f674eb671f93f2c32433122713f02492
+046adb151fe50ac80fd81feaed06faa1
+0a9110641963ff0616a60299fe41f584
+03bbf672f966f9d90c4aeb2b0cd3f620
+0a551431f0ebd80eecae06210ca9138e
+ec6115110307c83e00eec7a6fea0274b
+f3b20899e1700a98094719d8fd5725ba
+054413071280f32118f0136928801dbc
+d877183b1f43eef902470dbfd42d422c
+22ebe801eaa5e89bfac5ce35e34af013
+12f920a4f930e8d8e819ec4a23d9fb71
+2579fe13e04b393ce404f23a09d2f099
+0b900b90f573db65c7b1051d0a8ff413
+fe43eb570af10f8d1e4b0be707a821a1
+e09b0882f02ce8baeef8ef34f965ea4e
+08ca0823ebc5fc6a0d50df3cfc3ef0b7
+1218f9a9f97dfd59e2c419820b642071
+fc65e4dbe7f5e1c51fadefcc2a81f314
+fae414f7f7d81443e811d88d0852e454
+fffee93807cb1ef0fcd11b41ee9fe35b
+eab9de04060ae0fb14c20095fcabfe7c
+e729e0f1dbd4e5dcfbce06320605f91d
+e22cf5b9fe2bfd7721d2085105f0ff85
+e88e039bec3a045b0e39f62b0c8df8dc
+d340ecd7e60610a82514f6bf1118dd02
+07acf51cf0fafaaee960f961f38aee75
+1ff9d784f90cfd7ffe72139c0d7eed40
+fc470f3814c60166f9d713df111c0f77
+fb9bf7d6e6b42483fb4116d2f154fba4
+fcca1bafd7560da4e6d3113305cc0345
+0b84e45dc473f4fbd8f8166522721ae8
+f6ad01a932df151502a31fe1f2dc12c6
+0cebde6dffa601b9fb84fa11e42edeb2
+f4a8007304f0d8b9f37bf85ef856fbe2
+f18801bc0d8ef6e2029ad743edd7fa62
+e0880844f774f997f77ee8a6dfa2eb63
+02170b1bfc7314c1ef2eeefdddfcf0ce
+0c75dffbcd2afbd1caf00622fb8af861
+1742ffbf1264f9ddfe2bea9606c1da20
+3486fe10f9c313adea08144e18d00a18
+e9fdf631075f270bdfee1568f3f9f10e
+1ddd19911ef01e3518b4f9e2f651d82a
+044cfaa1183c2bb415951e1d0b180c28
+0d26ededf0990babd8af0408f344d59f
+174bd88f05aabbb8159a0a570c4218fc
+15aed682fe25fce7de0c1a6e193d163b
+c72fea0ed5c6e441e54b051ae3d9ebc0
+f5bff1d4ef18e248edd7f6efe92a09ae
+ce6a197af5a30c8924401a3709b70eb5
+0222127b0fbddc531a5ae9e5f6f62731
+083af149ff2216d51f98e1a71c56eb18
+f340fb47ee18e054d6832067f9010097
+e1341f6be0951a2f10cfe379facd0f0b
+08c6e701e9a404ef16b334ad2a1a082e
+1a720e0302b30eafe6721c0a0d0420eb
+0c2911792720144fdeee1a7ad83a0637
+ff1f2022dff0f4b3ed8bdd44ec280d5b
+fdb7e531082b096afd3110950d9b06e0
+0f29e715024cf64df751251ff1ed1290
+e7c2027e0624d6ac05e4c1dfff3ed6ad
+0cd50202089d021f0963f081fcc408ba
+ce161c2b02631ceb13b6078df863e849
+1a57015f1f380da70e98f685fa101065
+ead3d060074dd65fd7e114dabf65f37e
+f79cfe9bcd540e32d7110a6ff7c91ef8
+1e83e5580ee6284305b6262bee57d3f6
+159cea0fee04d5fdf4d8f8983f9602fc
+f68312eceed5f4bee18d16d9de250f74
+ecfdfa7adec0e8b101d7eefe27702b9a
+0fd2e85000a2efd9fb790404e906f654
+ffcc022b03f7010f04c9fd4f23b800d0
+04bb058cfcc40d0efe16efd4e8ede9d3
+05ee11e0f0eb1cf507390d3f25a1f499
+fb53f97bf9cf098ff359361dfe0e2794
+1581fdfcfd97eb740d43032409a0197b
+ffd30219ff4415490129dcce23b8dc8f
+dca90bcaeefe0a57ee3e14fee5b5f7f4
+ea52f38ef05bfb6d0b6417b3f46d1c0e
+002b244deb860d00182412df1ba81804
+202bed63fff9ff94f51b0c580d1411d7
+3277f1b3f941ef810f82067e33c20f8e
+f31bf473e354116cdc5b0960229ce799

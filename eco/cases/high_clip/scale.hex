@@ -1,0 +1,4 @@
+0c00
+0c00
+0c00
+0c00

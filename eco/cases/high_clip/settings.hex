@@ -1,0 +1,2 @@
+1fbc
+6

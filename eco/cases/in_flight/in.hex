@@ -1,0 +1,768 @@
+f312f4e920dafdc91214f415f5f2f5f2
+ed7fee38dfb50a27ff68e7c30041e876
+0f71014a02991634fbe61b9bfea0dbe2
+fe3ff1e517c512100206116705fb1265
+1261d52813c6eac206bf2263e2f5fb90
+1e06e599f382106ee2ed12af0bcefd07
+eee5f0cfe6e9e0d3ead11d9e08920023
+07de1cff0d421cd4fd37f6a4f387098a
+113dec1528eaeed339b312311a280eb3
+d2da0707e1f30218ff76de0e08d4e7eb
+f34bf4c6cf5ae68df73201e9fefe02dc
+0e60032ce4dffd32d5a709a4f6d11213
+25c714f210e3098b246e089b358e0d78
+db22fef3f11106a3f43123ba0da921e2
+2008f6281ea106d8f748010edad706ef
+005adab4f2f70300f6c43790ff1c08c2
+2859f711083f09ccc15d00bdec2ff73b
+1a0d0f7f13f90ab3fb9e0574eb19e8f9
+09441bba025404dfe760e0871329fde0
+e6a80712ff70fe58f7c0fe6bdb210a59
+fa14022df9614073f7fc15d3f495f80a
+f5bd0b17ea541f5dff882590fc7aed71
+d00efa97ee3308150da7f71714ad02d4
+f447c7f70c5b035811a8f5e3e606d69d
+f1c9e553e281fd1bdd9624e7e528e107
+1a800f0a2ea4f87dff24e33ff5bff71a
+d4ccebf2feb6f7d0ef1c06a2d29d0070
+f30ce92dd930cff7f2cee9a4ed72fc8d
+1ad305cf11ddf3f5fd0f0073fe110eba
+e70ae425d92ceecf03f9e3b31c08edc5
+0ba3fa6bd9e2ee88e2fd25e306341415
+f12ee3f0025d0d64eb270d9aff1411b2
+10c00840e481027ffb21038af18ede1a
+0e5100921bb71bc2fedc148524bd12ad
+02f9165e0ecd2bf2187c2ba0ea83ff11
+152ef059e588f5b5f5a2e7c6263efe11
+0ce205caf85cdd37e41009fafcc1f79f
+0ef112950115d653ef76d5fa08d538e2
+e4bdeeca1139f1172975cfeb0941d57a
+0f421ddafd98f46607ccd17c0207ebda
+f370f642f92a08620ef4269a1462157a
+2e592a42176112a6fef6e61b024905fa
+0d1607a4fdcc1711e934f0920854df3a
+f1fee89b0cde010aeb791e07ee47151b
+e7b028cfe2b3ff70d5d0082dcba101ad
+ee3612cef40cf19cff9ebfa7f089007c
+12b30e62f705f3332038f7a122000794
+fe3beb990a17fd060c9fefd51f23fc79
+056b38bb0f7efc291460db3c0455e913
+33eaed4e31f01e151558060e01f10979
+0d190ed21321efdcf1831b040b220c71
+f0c4f979ecf7fd71f437f3c5e89b0e8c
+f6b90ceee746fb6102b101fa17cd0287
+ed913347fd5b2079026ef7fcfdbdfde3
+129f013b1569f721fefdfeecf0d81dc2
+0065ec532494144debf81a0fe1220a74
+ee25e16d0081f4891d7e0a81ec32e8ba
+30aa18410030e2c0e4e005cf074712c9
+06a40888e8b2048dd39de8dbf77d176d
+fa4a16600e1afbe51227e7671bfce537
+f4ff17440431f727107fef81eeff13cd
+2b0fe484139b23f0091722440d3317f3
+fe6f14a70bf21df71d9209b1253dcc43
+fed42985fc39f3fb0c55ebb20a6c133c
+f07bfb34e37c00caec231fe206b42d3f
+fe5717d82290cc4707fcccafe7ec0cbe
+0c95f466ff4f27620e1308faff7c0161
+cc91e9e6d9150961f7c12d37123f03c7
+13b6e1e3f6fef564ff8d0cfced0ff5ab
+143df81af16503a3d54a04ad0a43fff4
+e403d3ecf142fda20a0b1a3704eef171
+0340f386f0fb071bf98fffa70b64f305
+0285f04210f3e5d6fb9c15a9e8fcecd0
+0d541781f907dc85f3ab09db07884ba1
+e8e0196dfc9b299709bef9c9fe8b02e3
+02d3e78d1e150e48e301023be68beea9
+d4f20f640791d91e1084de5fc1dfe3b2
+17bb0b5819b40a7b1ab5de5814ad02d8
+c7441d00f68726e604121d89ea70fad4
+0fb9091317a3fbb5008903d9e5d116f9
+de7f110ffff30f79018af948eaa003bf
+cb2934f8e55800520c93ee6ef6d0fa81
+e070136906e7289b4497eb740fc214b1
+ea7bdc241017d5313cd614d21834f5d6
+1af1110d0557e384f933ddf5fa0d15a5
+0c5b23e5099dfa76f526f7a1fa3e039f
+00331d7707ed088a21ace9f427161bd4
+ebce0bc70f82f2fdf198074ce12e13c7
+f8cffb88f189ea1b0ca5bf03f5c1ef3d
+0b72f78b2ad5e89ae6c41878ebb50799
+f0ebe3c0e6c7e711ee5a0693ca5925b6
+02531e86003d05aa138a0d462fcdfbea
+f6442bc10ee53c5211e2084fee1016ee
+372f075de72ef507c4b40875f70ffd3d
+1acffcf02952de9404ffd5e812411b4a
+0f58f2b9202d181b01e6fbd6fc1bd566
+1c520bcf1ab5dfa3179feff0fc8efbe6
+c9410494ed9ae49a0813e4791e2f0f51
+0047ed00fb08f8b90d32faabe14a05ce
+e57d1223e33df915db9c0d88fc1d00d0
+fc521a3aef8b152d084fea84f6980ae6
+f32ef8befd4503a0010617b00dd90446
+26c01b760e220f2f134e0f9a02f211ec
+e2c40dccfef0e777e575fdc3101e1ae7
+ee56fdc8163ae69301720a2dbd3a2cc1
+fe1121ec0d72ff4311b902eeff7b1cf5
+e8542b3306e7109a0e43e558f09503e3
+13a104150f48c27b1012bae5064ffb94
+f161ee581794daa104dbf763f2a01cdb
+0e4118d8f340ee85fec5ced0f8f6ec35
+f960f39914f8f4c60b2418d3113c1cf0
+fee300402509f2b900a4102fdce02545
+fa06fc23f7191ad2063ce5faebc3e1d1
+0acdc42002f718f5033e324f128fec4f
+d32419f00112f6f41aba07be0df6e353
+c6a6f1ef14fd03091222fdfed6eb2256
+0f60216c03ef1a27fbe601b1c5fbe035
+224d06460c0904affd30e1470ddbff4e
+208c2072df0ef874e3c2f6fc19e0f3e2
+0e31098b0836ffe4f9b0de041d2d1260
+0b991a19063bf925f690f638fe4af225
+048f0a1916640686fdc3e6dff2990d40
+00260d9ee455e3f4f828f58efb66fd29
+1fd9242c05e310b8190eddea2ec906e5
+15d0ffe70b71f672fe5512af136b11d6
+faa50678f1f408e91e6e08d827b91b82
+1218fdc2d9f90534deb3e4f50b55e259
+06a41672120501fdf8a9eadf1093e58c
+1e030dbcee57228fd358258bd9751fd7
+f3e2e54dfef2e9d1fc0eeed41f46fbef
+f22ad7a5d66c0d58fa4b1816f047e9c2
+024b22f800ed17391ab6241132f80297
+f807fed6f3c0ef23fe5fcffffa69f7a6
+0de506b0d58324e5e48813190d9dff12
+d84102100a430702e3fd0541fa33ea5b
+d4b9f662e390e4612e1beabcddc908f3
+1b6917cceff3066afc070fef2aba0748
+0098f83ee3ff00dffdfbe9640b020667
+157fe13207c7e505f39326b622901013
+ed1af4fce95e1351046e074ff5a1fff7
+eca30fa0e539f0daf8f8ec7a1952eb6c
+0e8efb28f27d2d81002601f9f657f1bc
+0566ed89ffd1dd41ffd004071f03fc07
+0450fc57103b1c55fc7209a2fd7ff874
+09f02036283f1ba0f5db2127cee002ee
+2d53fcd5ffb4c842e2600edaf72537e6
+fd1428270c5300a81084fec60bab3112
+f52d109de6cffc37256128613a9e3a6c
+17e91deafa5903f50ccad70f0a6a0485
+1d42d8461074da1feb5affb725630ef5
+db60fb51f5060eadf70c060edc18ef2c
+fb603af90af8277f14fa027e0785f875
+01e504efe1120b0af4ac06dff4740f86
+2017171e1e390ef8108a0ce31cfb1745
+e925f5f8d6bfffb4119cfd3e2a03fbd0
+044403de069217bad5281395e4bc021f
+c501fccfec5704840ccc1991fa020b02
+d02ff7600c2c18001cb5fd56dd5ef151
+32fa24222c300df502d21828e066faea
+ed561862012ef57af57bf2def5d623cf
+f62c1a9ff9cc158ef4e3f1bcf8aa08c3
+f869dc1f10b3fb3015f7117ce96a0171
+f5c30b6ae57b0a3bf50cef211050e603
+1164fbed21b3f5260bb7022df18afc5e
+ff5ded2b2299243ff78119baf0150a40
+003ef2aa080ceb0528340272f44de3a1
+fee6ebf1dd7ee8f2e74ff8a91a9a045f
+fe7f03b508a5da1d082ffe90013916f1
+144500b2153c09c50197f3a4f6abfcd6
+069f140a03adf7062b85f6c527fd05e6
+1b001594fd36070ff2e6d3fd0da3e6f4
+06080be7f569ff24f35ef3d411a7025d
+f2aff03eeeb5ea82fe2cfd3c021e05b2
+017a2d1ff4ceec7d107ce5e31c4901b1
+1bafef1b0382f967d74eedcbe9ab2287
+070dea11f42cf9d7fa671fa60b22ee58
+0b0a18d7e427f09ad4b3cc00040c0288
+ca97e9d62d74fe9b1e66122ff742edda
+106a0018f50ef2f4f719fc61c6ac23f7
+d17ee126060516d2dfa229c7f4ecebc1
+efcbf68bf7f4f57e24bae854d5e7f893
+f0f2d0d30ae9dedb2f1402573738e03e
+ed81f58cfd0de84802d6fceee9400bea
+1f40f0b61a7feb9a1a5f0294063203e4
+1a5b0a2ae28d202aced2f46f03a9e8c7
+fe54e064ff0fc5900c06fc4f1c1f033b
+f4401b45e85a0e90f1c9f72907910682
+08cafd8d16b50ef5018b0269ef130050
+e13413ea01f505ea22caffa61031f549
+e86b3490f65f02bf0abccce1f9f9f674
+e63ef5df0e41e4d91425ed9ef27b141b
+f53ef0afe9dc00280124fef7f6d8fdfa
+ecb8d727001ad29300d5fab2fe53fca6
+e6f20bc1fcb602faff1de83df331e4cd
+ee9eede30771040de8201835c6cc0e8a
+13fafc5ef7a8d3f9f293fbd5f007fe66
+f650ff8be351e5aeef6b08780a1b3a99
+f5100803d30cffd6f76cf1661704f5f1
+0194eee4e82de8a80a9cf6e91cd60bc0
+fd8b15d503cc0d85f4ebf1d30fa5eb4d
+09181f4805380a7900e2ec8de81bfa32
+15751637febe144df5b3fb040c400915
+ff7204a9d90d0bba0837f8f0259ef55b
+fccdffc31b4afd2ffd7a19b60d850f09
+f3f61d8ada8a0518f4090d39e82b21b4
+e04801ae0f920e17f2f0e7c5fa6df690
+12cfe9fa07a6fabe1af51ec3e39605ca
+f6d2edd10e36e1c3e5fb1383009912d4
+367210e2fa5fe7031bbeeb52ffd512da
+15f5e34a1735eadf01edfd62461f06b7
+06e30453f32c0a92fe0019f4fcc8144d
+11c0f0d514d017bae6be051bf5f3e921
+fc58097efc7fee1a00a101bd0154fb52
+06ea30961a0f1d2ce881d795d888f9da
+0207d9e3fdbb0e2d0179f82bff5ae5e7
+054802d0fec1ea72edd5e04ce906d6f0
+0ed1ccc608d2ef8c045ffe5718d8f69b
+ece811600fd2d467fe40e2f8e1faee47
+018fdae7ee49fa12fbe4f31f01b90c70
+13aeee5e0548fb7eed07fc30ee31d8f6
+0ac6e6c3f8c0f712f5b01e6814fc074f
+18ce243e0959ec2bf0f5e6cff199fff7
+026a0177f7b9f4eaf0caf93d10ea1b1c
+11241add0723f240f51e036aea7c18c4
+0881c32decd8efa21769eb6c30b10c7c
+f504dba63db8e25e29380e8617bbd0f4
+e91ffa8eff790f5d24410f95e4ca0f9d
+f7e1172bf7581112012716370f28f81a
+e85b2b27ebcd3914164fd6f103dbe96a
+f01bf04be8fbfb11fe6c39ac122e0db0
+ffa700e9f1adeede0188e4f0fe371665
+fc5bfc37f60bf91ae32dfb00fe3beb49
+dea01307e89914bdeaa6f648e56e0048
+06890382eee61b3705ef0833facff34f
+f78ee9251b45eb4e06c0f18e1617ef6c
+c9a70543f26e0ab61ebd0c76e12d00c8
+19a00729ea5cfefbe14ced65f9bdf198
+057efd7c16e30f6d1b7324e00fb5114b
+105f0d711870d8d1fcdaffeb03131e2f
+f651ef06075c04123cbf0fe9143b209a
+11aa04ec2694e09f0e36f2991c9e0050
+1c35de2f1c47f8e9fae5f589d14efad2
+2ca0f4cff7da056d03451fd22b1c0503
+faf5f1cf08e60d97f56a008b1e4ce453
+dc770dd4f6900ec113341b24e7db0aed
+160b009fef3be4ad0c7bf34b1ebe0381
+06e9f5ce0da5e0b002aac52306d001a0
+d7e00054ff95263b2a5df9332a79c48a
+0a8edb371f8ac00de7241704b7b51c3a
+06a0032d09aef0c9f9510201f25f24dc
+f569fb0aeef8e9c2f56ce08af895e6c3
+1160135202e1118ff446eb50f9ec081e
+2458eeb6f33e22f200d2fb36170dc13a
+fc57211605a50c19f58725bf1ff21c5e
+0ed60535eb75f71f0a30e76efb11fd99
+2adc17a20cecf854e840e838247d0be4
+10940f03f5511a94f5b0ff330d6806b4
+10bbd33f0b14d189d991e82beb19ef39
+09dcdf060cd3c6a0036ce45ffb4cf74f
+fc2ddd3511ddfbbc05e31892001f025c
+da0c156efdd6e3e6f9edff82e694055f
+024fe1faf4b1efd3fcb4f18ddeb01797
+0abf016f087506cf11eb0b171ebdef65
+d6d02038e4d82e2d0499f50b0b28e755
+ff67184d029bef39f83eff75e6f9087c
+ed8ff670f19418011854f57a0f6017bc
+f05ceff90c1000731994fa0011d6c603
+f3c5f95df8260690f72cf296e40ffbbe
+e070e58aefca0fc80a15149c05bedf4b
+167dfb1218e600c514ce0774fc8cfea1
+ff9e0c3a2aa80213ed8f0004ea7ef1de
+f60911a72101f86d2eecead4e4b10e8a
+06cfcea2261ef4af110901fe0436ffbb
+be35e132f27dfdeb3c2018b90255e91a
+f35a0b8ae4a218b3055c1ed20b0906c8
+eca91734f408f9a2071ee331fda1ead2
+21db082d1a84fb6fde8000c5e4ae226e
+e697d17edde6df61f98edd90fd1bea5b
+291efc321b601789f799f8fbfbe8d30b
+e0ac0109f59a04e91aef2a93238b0730
+023cf3224923e3a11cd6d962dd6803d5
+01a917baefe60b720ddf25bdfb570a9d
+ff48f977238f0ac50341ff69faea1b87
+0a52f451e72ff4cafdc51ab1fcc601c3
+ffa8f6f5099607531d22ee8921cff7c3
+fe512166f8460aa2f84905590f03f1b0
+e251febdeb9c1b5effd4f5d2ea1c060f
+2345089b1344f3b5ed9108f504e7f26a
+e5e30659129d1762ed56f620d0601269
+f521d027df440702f052fcc6ec8fcf57
+f62feec4d19403fec95a0074f59bdd6f
+f478ff7e0e7af730ee71058edb93e9d1
+04172cafdfbc17b63060f58e2c211a0e
+e0daf3f807ab16f00fca09b72041ea0f
+13081e51177af8752efef8e8074712ef
+e96f061cfdc4fd53e099e337e9ede90d
+2d0f00ce1f15d86e0896088cf1bb315c
+f7daff8c183dfa3f25fdd35315f6f16e
+06040190133df5321b1bdcab1c47d95e
+fa60f6602e44fd7bff44ffeed1cc0a7f
+06f31ddf14c235edf034129bd9e1e281
+ddb11227f6ed0be322a311ac01fc1f24
+0406e0ec0751f66cfa3aff1cfd11f70a
+f2471e77fa820dfd0e491240f8b1084f
+fc99112af8040095000c1029066f1a97
+ee21fb86bc14fa440b8106902212227a
+eda3f6c3ebc5b34a00b5d2572de2fa87
+f3ccec3af77e1269ee33f6f1e3970858
+1048e08e0eb5dd0d17070fa9fe69eebb
+0db309f10b23e4f80c01dce826bcf6ce
+f0f903691b80e1dc0b03ff30e71a237a
+28e4e55d0ebefda0f35c0eaef5550f32
+f3ab22b804ac1747fab4f3d3f911ed87
+3693f3980dac007ae6ca1827fa0708a7
+de2e38e30e5726c4fb9bf4c6fb6709ea
+f77bf7151a3a2b0002750410d9fae564
+e8cc2d8a02a9121901a82086d99405db
+f180fc8c0772f68f1206eb1ffebe2772
+074f15dcee310b701549e0330848c999
+0f661c9e0575026edac5efb80b2f13c5
+2756f03c2a4b028c0bb01de5e5300bbb
+2ae224a61f16113d0846fbda1e2e0fc2
+23dc06e91595070c02071f8307970eeb
+faa725feeaf31090f213d2c9176407dc
+f8d3f0cf1536f8002a26e67e0f73d411
+0a5b12d80d3603b626effc601b430775
+fb4af886fd2de371e031f803f06d07b8
+f9fdf692f5d30a45f76e2585f0482158
+faddf96f000807f9fcdc1cb9fb230f1c
+e230d281031ceb6e05e70dc1000bffa8
+e4d3e6a9de751bf6f5be333bd1890869
+3158fb4af7dc0ce3ff4e37392db2fb8e
+edec02d2184bd9f3f409df50f45a15ab
+22fefa0af850ea4be0a9f37cebf6f99f
+034cf6283960ef9ff228eddcde590ddd
+0f4df26bff2902310c4f02e1f64ae66b
+0751f3aa171af7c1fb95121406581434
+e83afdb1117ff9851026ecf2f0a7e7a0
+18ce0f3f0a49e58f00a8e142ebdbff8f
+dc70bdd9e14ae2a4ea1504d204120cb6
+07702c32eb40f49ee7c4da60ee24d955
+eb75dc200bc5d351ffb8e35ff46406ab
+e2e311700196e98d3311f55f166d149c
+f3a0c8770153eb76ee56020ed6d8f811
+f5ed075f08f2f2171acbf4ee0c88ffac
+f2b3ca3afb89f7aee196f919d907dbfc
+f2f32cc2f3af1c0ee13711b9e011fc91
+025bedc90930f96f0617ed72f36efaeb
+14a1dd4308e0f676d8920ed2e257f9a6
+d7efe22dd8f7d44b09de3c3a0fef2ad1
+1609ed3fef9701a1e040fcb0f1471291
+f443edccf776d4a7fb31ec23114ce0ac
+e20c1809009d0d1c17a00ec6fb3d17c2
+cab9d9d6da7fcdd31306e65e0e140ba8
+1ffb1654404a0b351c5e1c94e5f40374
+f614ee1d0dc2dc8611e2eac300231b96
+f2610e55f5fcf2d72d46075b1d0502cd
+00a102ec1d13f8ec0d4a02da091a221b
+f71a0c9a091803a905a70446e7cf0ee9
+f995b76f3cf90050349107f5041eefb9
+e81c1a85005ffd52258d14faf687ebf0
+1e68175b064f189d16d4db3a13e6f37b
+f27ff181de6404cae01222e71450122a
+0b700f36044c0033095b0b39f75c0535
+e826fe0ecedff8a91497f00737430b09
+06ccea3600c0d9651493019b1bdd07f2
+ec69f2f7e8e60bf5e3e700befe42fefc
+08ab04f11925e69cef0ff6ffd709f56f
+da96d6d2e5f0f794ffccf774f829feb1
+096814cd06000ef41adb2062052a01f3
+29c7fea8f96627cd0a040ccf2306f884
+d71911efc5ee04ebd44c0a061b2b080f
+10f2104afaf03be50a390bc5fb7aecfc
+051ef7521fdd0d6fe5c306f0fc61fb1b
+ef4de3271d3508e006e60d17cc39e24d
+deaaf049fac0fd61065b20a2f0af0b01
+0379dbdb3284eb9a190efd6fe4b8ffae
+e333e7f518c0032e1c4cde1fec1cc464
+042ef40f1520ea3d156109ffeedef2f8
+0b2208210592f2c0059308f00196131b
+f73f155d127900dff8e808b0fc712cc0
+f915f9cfeeb32f4ffd1cfa95e3eedf59
+3f1ed9d30a0ce777edfe1e7d0e6c057f
+0044dca0253eef78167dfae52313ecb0
+f1f11a63f2a9cda719cae04dfaf9f79f
+f62f1640d87c0bdcf899e8aa26101947
+fa40e0761bfe08810ed013d8f39702cd
+fce81f6ff3b02241f170153cf882e9b0
+1deb15dbf85bf753d6c7e743dd070e94
+001ceee0ee59f099df19e6e01297f4bc
+fddaf4e91e16fb7a1a370888f47902f3
+da4cf430dc900e05fcbc1a5303dafbb5
+0295ea8be921e05e0ca207a004a910cc
+ee9bfdf0d91efc53fbbc0d6123330543
+e396f5b3ddd6e25cf241eaaf07ed0a42
+dd34043ff9860d1c1d860b6dfad1f8c9
+11a10533edcff93fe722eb61028d019b
+0d48fca13648256fe6c6237bcf6bf9ff
+f5f0039e025f027204f30fd4f2d60e1c
+2b07e2490953d64dea6fc7c2e283dc83
+0daaf9afefb8f60be49d14d01f6407ac
+04ffdb4efdade5ecedb1019af1c8103d
+0495e263f461ef47fb14f07c079ddf28
+f1e12a86e007008005cf10ef1ec50451
+0a2706bbf8c70935d49af146e31422c8
+0028025ae9b802932c93132d316afd37
+06b1104008704a4bf53afb341110f1a0
+147ff843025304b70c21082203eecb4e
+f3481c8c0db7f594f44bc96a053bf5c7
+c29a0e26e38eeea6249cefe0fc4bfbe6
+f4172696ec1c10db09e3fd75ff081c0b
+2833f8150b6b0ffaff740f4f08af144b
+36a3ef1f29cbf253f69bfb63055fe9e2
+22cf1ce0e79002a1e4fee68515aafc0b
+f770fb8b216af8c1f1d70e9109060411
+eb851219e2f60d72021011f8da682da5
+20aff8e9f97fee5af779019319d7f5f9
+11520ccafeeadec1f275d6150e990e48
+1f650e8619faf601d08e0a6fe0e11736
+c4d0ebead4dd37992c4de7d61b4cea24
+208214951814fcce1b6707251ad2c3ca
+f03ae8220c5fe6c10665c77f00fa0050
+1714f26425c3f594f26a2933db7d0cec
+089efd31e45e229af06be127f480d6bc
+08012623fd1f0dc8d0a801840812ec3b
+04c70b6c04af121ffc33f40fd72afe46
+0ec81538f120023310cc02e531e11168
+eda6f1e20348f132217610ad208a0d4b
+ed0ee8b9fcefcb57030ce1adfc1616c7
+fb030bd9eabbfe770d720d07fcdff642
+ea7b1131eb370da30bf7f12925d51aa1
+0220f7e803f608081881f36807dfd93a
+09b903391ce2fe000143f49dfc76f9e0
+fd83f8dedda3fe4606e5002b0596f8e6
+f6a00645066f01a71b310de430cc099d
+fdbefb27f1d03b1104662289f6840d2d
+fdd6de7cea490be7fb2a03a817f1c723
+f91709fd0c860427226b0c81152bf615
+143ff4eaffd3f78fe4e10965f49310af
+08fffa75180a02e3e234162cdf830bec
+1bfc12eb105a047f05e8f592f6adfdd0
+0e3be59c0a4e0565f2c415e709860b14
+12ea005913901fe4e76a0eaee72cf486
+fea301c6fa341a61e8b8084eebc4dace
+f216090e0e96f2051544fdd0052d0bd5
+f978ef5800eaf7f31aac27a1039c20d5
+eb972453f28bea2cf072fb0ff8e11f91
+18ab0e04f66c1bf7094aea8a03220744
+192007211fb4f0c2ed50e7fb0861e530
+ffcf0caa0129f96f184dcd1a06e4f0fb
+01def22d0df0ea6f0a34036b0e01ff0c
+1cd511390e8a25a5ec6500f8ee56026d
+00d823fcee9df061f3f5fb2afa48f068
+1ce5fd49f76ce974d00edc65113e2fc8
+f264ebab37defd3ce04e09c1ae9decce
+df35032ced8b0123175edcd6fbcee668
+0b91f7c104e9f2b1f2df17bbdd7b0208
+1e901edd1990ff52f98eeb770d180f69
+f8b3f7410324e1fcf9dbef54eb8a04c0
+ff9c02791204f499100d088d0a591b68
+f3c5ed8fe71ee476180a01af06260d4a
+08b9019109b810c7022c1ae41f6a152a
+d744e12eff89f20607d8102ceb91ff3b
+06fdf61f0339e20907d1de44ec03f679
+1a42f6ede7080f83ef2f17000f09ee74
+f7ee1eb70da4e63b120108a1238629d5
+e331f5b8d5871814fca00a76fe67155b
+f2861d4111a209d7fa3d0da5fa0dfa2e
+df2e18fe1582ff1d0125efeec8461435
+f9e9224dfa173b7119a50926f46aff58
+0523f939d9a0fff7e7400cb60df00276
+f782fc0e1a3f16490ac5fe7c0cbcf36c
+12adfb0b185fe23708cb2d2fe27e1655
+eecf1a6702cbf77ef1cfea0600182abe
+ddf012bffab91ccf1f75f8ddefedeb55
+0d37f9eeed7404e9f2092437029620ba
+e8ebeddafc1a0ff7f34203c3ff22fa88
+f00b20e10b582bdff06e1505d300de14
+efab1f20efcce3fb1d0dedd3feef1e2b
+0c57268e165b369d1a24e5c6213b00d3
+f6c8edd924b507b60a49000fe847dc83
+11e2ef950962e00f2d4ff653081f081a
+0f0ff21adea11427ebb50e9626fff032
+eac6165dd92dedd5f60e109d13960df9
+ea6b145cfae4f98512cbf1a81965256e
+21110b262ac6089af50af2bdd38df934
+11851f321bc3050e0886f50a052403bf
+e1ac0fe01772345808e10a6df21300e6
+e599110bf8430f06114d0e7ce6e2fafb
+183202501515112de24ef584dff6f929
+0a171fa7ffe313d50bf22854fd681032
+fb160532eecd202711ec068132001af9
+f4eeec01161b120a2429fb850f35d89e
+fff6f8eaffe41a11ead20506e8c3d935
+ed24f6cc03fdee8df9a8166be98b08cc
+fee0f3a414580d48043ded9fedc8fbed
+f765f33019a7058005d6fc93e014ceae
+1d7c2493eb6a0b310b0ad4f20d5ce937
+e50ff82df9a11e63e8d705191af6ea5e
+f6c6f05bf096e7bbe7c61eb3cac816f6
+e3f8f99ef758e1c3fcdaf084fd1808e4
+045e2682f8ae228a088a073afa0608d4
+e24807a50a1e1abd1c310f650bca0428
+1e7402deeb1b001b0f67094813030bb7
+f34e1a9435e41a9c0d0908191027feac
+043f1bd7eadb12d009cce881e551fb2f
+11baee3dfc50e87cee8dfecc17b4fcbb
+fa0b4af9f94d19faf0ddfd07fc981605
+09bdcc09f4d3f11eef4e03f0ef89185f
+ed4bf2d5f787da891210043f2277fced
+1ecd0b4d05c0159bf20015e0e80c0b80
+eb88038dceafeaa5f67f0b9c243e1e65
+12b4071426a7153a1685225121840507
+e06edd7509b4dc5608f2f9b1f0ec1d6c
+05fccd6de7cde19ee68b0c44e41bf78b
+f15ceb8219e322eb09410f61ff8de362
+e98c0742f64ef7d8215208f1fefaebe6
+ff72ee52f7b70d2a10161216112e0ee7
+fb90fbc5fbe7d9de0050efe10b07ff41
+01a1ea87fccefc03fb2fece9f9d3ed11
+243d199218d2fb2de47cfb00eaaefeb1
+de4dff97f427ffc5178eefdc131bfcb5
+1d26fc0b079d0416f91a0f8af77b0ec1
+03adcc4cf44bce83d5270873f22604aa
+f7e71906e4ef1d1605f42a700b121c30
+1c59ee691dcdeeadfc73cfba0ca2e642
+21f9fd9708ee14d6f03a2084e75ef714
+20a70b96fd282bdff5070fe628170443
+fc30d1d2f87f006adb732142f3f0ecc1
+1cba0600090ef69ff7d01655f12e0d3e
+fbcdecdd0826d4bf119322a92027302b
+f1aff46afbf6ea831af1ded1040d13f9
+14e6fa16ff99d5ee01d8e4bf12d3d934
+21d7253b0c29f80a0406f337080928bc
+058a0689f22b17fee33104e7158c0a78
+dc0ede0ce92dea0e1faa10380dce0468
+efd10d6f0485f929021deab5084efc11
+e35e0d01f5fd049009ece886e189dfb2
+eeac0702fd6df730f3c5f7daf6e91c03
+042ee92df9b114040ee316fdee44f1b4
+02291bc125b313ce1b5df50e252df4fb
+dd2d0ea70f2007051d16dec4e129da18
+ef59321f0214334924fff4ae10cbfbfd
+f093f3db0ac1fab9e5f1037dd3dcf95d
+0a473bc9fa7e20bffe98eaf4eaeff93d
+03c20ebcfd0104a30b6a027e15b80eed
+eb8ff902d82c0d9329caf21c3a8002bd
+1ae7e31a11e8ebaa0e611d971839f683
+f045fe21e0b6e25900eeefd0193913cc
+0c82000001fae69204bcdad60992ebc6
+ffae02f3e4b1e913e87bed5706750582
+2522241a1f38241f0c2d277f0a6620e8
+1858fb74f7f3fd6be4d0ec91fe690310
+0280ed48e83be63f23f2e9a83e18f0cb
+f41f0b8df93f0f6cee52e9710f4edf9a
+0f5ffc2307ea131a111c2160f35a0d38
+e3680cbcdadc1facf8ce0b70211bf53a
+0039fbf00e73de0105c103e1f09c0c48
+10e40d870299fbe9ffdee750fbe5113d
+1d54f8ce05a11580ed8b0ec806bff0d5
+052b0b80fc290cd2f6a30c9807a10c25
+01d0e30900f4064cff45fb92023ce501
+098fdb3d0bbad69a19a30d1714e409f9
+f56ad72912dbd993f518db34f318e16a
+001cf60a03dc0bf204dc10b9e52df6f5
+db61fc6ed89dfc73e9bfec790371e02b
+ea4411eafa0eece7f903d2a5e3f7e8d8
+18ef22fa0971e77e0b7802bcfbbf1f5a
+10e9fb6c0a0911c201efec94132b249e
+2cb9f9d3f1effe09ec07e9e80c12bef2
+f418e6edfeb00223e313132c0f270f64
+0936dfd500d7d5fdfd12068eea47fd4f
+05c222741e3dfd64ff4fcb25f870e39c
+ee03032ff3b3fcc71b7eeb730b1202fd
+1db0feb927900bc007340133fcf0edf2
+f6810049ef9c1192d9d834d9ea8125fe
+fafafe1c288928591ee33d16f79f15c9
+f4a81b43fdf4f55ff7cede1bea9ef065
+f1dcfaeff377c39ef514ed2fe8d81886
+e2c40440e9ca0ed32380e7a020db131d
+f85f045c05820509f4a3153cf3c7e132
+03acf6db2e25fb14107807dbe11130ab
+e94ce12107c705071ae80750feb2de6d
+e60520b7f1e608c9f73ef50fe9e0eec9
+007ee33700dc0e6f235d0ad509ba0d28
+f09afcc9007404bcff7d1b26103ce685
+02b604d6f3a7f6bbf8070c49e45c2a3d
+0b97023700e0028bcc96fb24f5f4ef3f
+faacf9662205e328266ee797ed911245
+f6be01350c3b056b05ece41608b1d372
+0189f5a9117cf0561ae2fb84e86808ef
+0ce51a9f1451fac91add1f9d1f850fdf
+048a1e761551f3f93931d71f1c2027db
+086c07d3f171f48be70b03f0088f0071
+1387f580038f0916dfca06c2ec912779
+fa57fc0123f7ee1f0b1ff504f99ada5b
+09c41b481d4d0f65174fe30aee7ffed0
+24f2076cfeb9fdf3f7f307a6037a03bd
+e2eee6f3fe0cfa5df787dbd6167df14f
+1410f6bd089df9b40e430c19e650ea3a
+072702bb173a05e40426e9a013c9edf4
+db28eb41fe58dd932408e96e08e5f909
+d07d137cfab7062b23f4eee3f839e773
+f9923680e3da031705f9c9840ca8f740
+d71a21ed0c711d0bf8c316b0ded5144e
+1df22850e4443ae6eee3f4f6f1e51122
+24e8effc47fe270bfd9d2661fbb2ddc1
+fdb905f4ea080320e234fdd2ec34080b
+0da5fa3f0af8f3e2feb30347fd1deefb
+006c10e6285509f5157d131a071d28c3
+0c28f8d80335f5fb1c3feb87f7f2f2c3
+03e1f8ffe1e01a79082d0af5362dfa42
+1c7e002303242d9ced7c2b4b0ad5f045
+0b9a128833aee2410653034ff9460e21
+d1b62b9d08e6313f0354f5a0e306126a
+23f007b6211af10a11350028d3b2fe83
+e80449200e0a2ba316bde290263d008c
+e6430da8033ae3721e370311ea7e222d
+f42f09be1869f8bc1762ef9501bc206b
+e2a31ad704f3edb22282e3fbf7e3fa14
+0ef2f648f4baff0eee16f0a1ebfb0ad0
+09b2f489e1a8fa190955ee772735eb65
+ea04fab9cec8ea4ee889fe6e2135ec5c
+05eff2a6d52eddd5e130e790f4e4211f
+1de3e7600145f748f6aaf8802899da9d
+0be8eebe300be549e2c6fb2ed0770a1e
+08a514beee420a2f09c711280657021a
+da8dffa4f52509daf438cc440334eec7
+f705e7b316c10c9210cf0934ed90da4a
+0461073b09510ac9f6afea95d1a6d880
+ed1cf475105cfdcd0c0303c517eb0513
+ff7fec7019fd15d81eccf3c0d043d4b8
+2de10bbb0ac9fdcb11bcf85e2c18e8b2
+0823fed5e5c5eb9bfeb1e26a24c7f2b9
+f3ebfd46f206f72fba5d00dfea67179f
+e6d101d2d7a4fe67faede963eb02de3a
+def221ddef14d322e935f5b8f2951cd2
+11c0fafcee26e37f0cb8f3b507a43985
+09120a7efb6504d8d6770095f0910070
+f941003affdcf3d11ff7e2802d11f773
+df8c0410256515d229a51615ea37035a
+1219ef5be908f163f5da0b4a020f04e0
+fabb0eae0ab6d561f83ff14bf4bd1781
+21e9e42afd3211cbfe1ee3cf0967f4b2
+036b036bf110fc16f9b507c11d1dda51
+fb1511b610ea067feedee69af285fa17
+1161fd22f4baf624ee9dfac1e66d0b1c
+e023d8a3fe3705280466e98e0e27d775
+04f9fa5cca3d0a14e8583c92f1da06c6
+f2172cf904cf1f63f9b6ffb219260119
+0dfe189519a8130cf193f142cf940b86
+d533dea0f99d064b3c9ef824229ce54c
+123c24b0114f2c3efe3d39f2f6c5077a
+d54e0f04f9e2fc030ed9e98dfa9a095c
+0fef04e1e2f7ffcef9980f2ef9e51163
+e812f71ee5b0f0e7e8e2f2fb14580d07
+fadee61e026f1dd92920fb200734dc75
+fc03ed8efb761b10f4c640320b16f2e8
+e6c807f30d49ee393e5d008510ee0b1b
+fdbefe63fc8f04aff5690165fc180da3
+1002f8a40b3405290583d7a8f485da8f
+1217100de79326a6df930713027dd95c
+178a2a5215c9f5280b47ced421f1eb68
+e9432d4ef49c028ae696f6cee0e71a66
+2a063e18fc2f2da9fc48f1500afa16b5
+05ff1dc9fd952bc3fd820b7c0d0aff07
+04e40181cbd3fb8c0068169738d21ce2
+d76f2577ea7eeb72e740f6a2fd6415ed
+f9cb277dde5e0ecc0672fc18fb57283b
+0e7517c10dabddf5e237be8f01aef859
+d9d217c50ba6066cec64eb29cb1500fa
+0961ea71fbbdd441f7f6ef86df481392
+0d80f1b6062e24a103451e6e02a20516
+1837ef740006ec18ef49d6a314f3c719
+087bd690161cda3dda6af71ed36efac8
+20f9fd141f43f0d7263ff1d80ef5ea13
+288bf1d8fc05fa31d8ce14c10805178b
+f5a8f9fd2070fadbeaeaf25eeca5ef90
+faae0186ef920a0f181b06f8f91ffd24
+d917ed40f62201c5f04615bd01a20611
+0cb6ec8de85f01f609130636efbbfad0
+d16bfdf5082cdac016a6f123262eeb15
+fc371985f052117813ab042ce6f2254d
+0ee9f1effdadea0ce6a3e15604ece46f
+269e08260bcdf7101a3ffb5d144f0e16
+20fde22b05e22367f13c1bbe2796fc6c
+0d22e0d0fb7c04d6e98e0999f499de8d
+1129f1d1f60c10d8f89d02ad1b45d810
+f0361e12fed0faa4ed71ec39f0bcec75
+03b0fab6fb25f3cf08ae077503af1b87
+13fb1aa623081d35fd3126e8f2d92503
+dc65f95be8cd1f5204ca3707016b1624
+e4952133c9e2ed7d1554fa5918381992
+0c8c0cca314d1dbdf409f706fceb00d4
+f898ff8908540db0299e0577e430fee5
+10e0fe5d06f30c5bf13118382042f4f7
+f49501600c63fa17f187f455cd5d142e
+0422179314e317ae1b36d50c0d7fbf14
+fc50f356e813feed069c197301b01a7c
+f42ff87ffe04f5b20181f66e1ae0f941
+fb8ed4bf00df1b591e21fd18fc5fe45c
+329c02d7058916c7e80c20780862ccff
+fad60edfd9fde0f5e5870557148724c6
+0cec14e8fea402f5e589f3e4fe901c6d
+0394d85c08bdcadb08cde52a0000f94c
+0458ec5afbd9f53ff49309b1fe260cbe
+071311f0f36205e304991ce10af8fc8e
+16d839b705b8ffd20d40e5a71dad25af
+025efe4dfcba1515f07509990d040ae3
+e85c1eac1732ecfb29860487fdb51716
+fb4b06fadc01f9c6137cda131a9d0ad3
+dea10e81067705ee0b5515520cf4042d
+fc3ce599ee3be9b6114bfb7bf5372078
+f89e0b0df3022e4806b12d1a1c62f170
+fad8e77af885e5d8005fdd340201fb94
+1329fdad0eceffcf00f10181fff4d85d
+efca2255e01df43ad1e8ff50eb1f26c2
+fe310776e20b0d021091045e12a70e02
+f6d3e883e69e0343093e229e292b1fbc
+0f1dff44f58ded2d0402ea1c16a1e0e4
+c2321378e6ba07f9f569f394003204e3
+0036037c0406f0c323e80e54f9930f11
+040309851749085bede002b8e9b1216e
+0986f712f871028cf9ff08b0f9c2f116
+db4613381b86f182f984f8d9ecbc115a
+16221db80d270f5f00f9dc91ca94f2af
+fb05f4a5e8100683f7360d64166305f4
+dafaeb78e875e1310ea50217155a08d9
+30a6012603ae142807db0b3ffe9fff0a
+dc7c1300014d1ff1ed6a0f541b70f678
+d6601368fcdd047d34130d66e8a20dde
+e988098d0dd6105eff58e5fdf78103d4
+0580d55df207f87afd250cd3da69e1a8
+042a0d5411cafa49cf0a27adf2101f3b
+e6f8efabf41bfe7115a20786e6e314a9
+f0b7f7f611c2096c0a7d1b65088b0221
+e704f852c0920174e5fb05aae30c01f0
+e2b2f787fb0012f8fff80af910c3f2ce
+cf0e1f98eae723c7195dfd39f7ffeb61
+023ff7e30fcfef10e9dee81bd00fee9e
+01171043f67e02970deb003f09960e4b
+ec971eb61d851b99f649f88fee64f400
+ffa5f76d0fccfa062007eb8ee79a0198
+f086011ff5aa02fefd7706d50657f05f
+f73f0300f10f1203117e1f430975183a
+09900691319f1255215036010dd62007
+e5db0d06f627f7ed02f5f518ef5507ed
+1bb1266d104bf165d7c6e156da940b2a
+eb96de7819f81fcb0a0dfa8aedadfcfe
+f33bdb6bf288032404542ea2f1c1e753
+ea4907a3e691081108b2dcec07bdd9f6
+09e4f87f0358effe1a970c3c1f61f9f9
+e251064720b306a31c3b079c03e922bc
+dbcfbd680e660b34077b12c9d923e4c7
+f9b0ecfc17fbec7b16ea26e2cfa3f3af
+320bf9f1f018f582e2970bd610ae1bb4
+df44015a086023e2e8f5ef70ed59e19d
+f9a1fccccca1d02d10a6ff3d175bf0fc
+e89f162323e9fb1505e9d114f9981bcc
+27a2f76502c20b600aeafa01f64ad99d
+f1a70979fd20fb6de50b0716fca00dac
+29dbe7f8f5e40229072310491539111e
+dae2e1d62e64f8fe17fe1b220f01f1a2
+e9ed2a2fdeabef7ce7bffbb4cebc1a67
+0b8dfc43141106d4edf2ea74dc9bfe17
+f7961bffe528f5bbee1b0c1b00e015e9
+ec24113e0750cc4d41b7de1a2049163d
+0c8a112fd8ede4690708cffd281a228a

@@ -1,0 +1,768 @@
+f24ef3031f79fcb41386f521f9f8f57c
+f172e851dfa00697fc0be8b0fcefe7ba
+0f0a0434036e1354ffdc1e5104fbdf66
+fc1bf1f21696156705730f78079e12b3
+1538d3191313e70805c624d0e44ffc92
+18a3e1c6f08e1343e2c114bd0d6efdb2
+f26ef3f6ed1fdd70ebd81aca04ebfb75
+04611e1c0a4e2112fd0bf6fbf2590d15
+11dbeb2e27ceef9336c9143219b00c99
+d5fdffcae2f2fe9dfde2dce205ede83e
+f431f5c5ce7ee9def2d903670015fc90
+0c2a08fce657fda1da220431f6e31063
+29970e0d1407072823a607e434cf0daf
+ddbf01e0f0a20840f0b129660c0822ec
+248af70124c6086cf372ff5ad79d07ff
+ff2ad786f0da048cfa173b5500e40938
+2b66f80a0a010c23be1700daec11f3db
+1cac0cc612420a7ef8a10949e9cdeacb
+05531ae1ff0c0401e415df9013e7fda4
+e5c705b4ff1202dafb3e013cdbb1075a
+fa6bfe56f98d3940f5e816a6f31afa5f
+fb7a0b54f28122fb03dc2632fd64ec68
+d38df9dcef3f07610d34fb6d143b0506
+f1b0c6f60a2207b21134f7d4eaffd6df
+ed02e5ede1beff60e08127b1e255ded6
+1b3b11ac2cf4f84bff6be125f796f690
+d007ea43ff91f591efb506f0d0bb031c
+f5d5e8edda28cd92f2cbe9efeadcfdb6
+1a8900eb112cf2a2fb020339fd7611b0
+ea8de633d9feea9803a3e1371d30ebaa
+0bc2f830dd32ed58e19822d804a215ba
+f48ae8bf000f1134ea8e117cfe4910f0
+0e290a41e03f028bf94d007bf699dfda
+0d64ffa31c2d176800dc13e224f613f4
+048c168b0e862dfc15b82ffce81303d5
+198ceb3ee361eecff27ee4d126e4fd4a
+0f7e0706f41cdf7fdd9c0cd9fe99f8ca
+0da41311ff2fd87aebbfd36109413592
+e4c7f153105ef01e2a83cfdc08b6d54a
+13a321a1ff0af7310436cafb012be9c2
+f4f0f854f6db085e121a25ae18f41376
+306727e41a351337fc2fe4f904a20767
+0d94095bfe5118cfee1af49e0819dd6f
+f6eaec1c0c9301c7e3c71b1eeead1742
+e8a52dd2df7101fbd1180400c891fe06
+f18111f9f6d5f066fceebe1bf219026b
+10fc13f0f884f48120f8f43e1f690448
+fdd5ee5a0a9cf8490e6de8961f3cfde4
+0ae038a51457fd9515b6d79d04b2e7e7
+3602ea6031da1c5f11f7080a0053087d
+0e150f5713c4ecf1f3ea1b990fe90e48
+ee07004becde012af629f653e7e712d2
+fa220f05e78bfc650261ff561a09044e
+e7fb31fafea21e28fe4df53bf7f9fc67
+0fe1033815b6f19c04b8fb4fefa51daa
+fb27ea32254f1378ef801a69e0de0f97
+eb95e2f3ff8cf57420ad0821ebd6e45d
+2dc7158002a9e6cae620096504c512e1
+058a0a3ee72d0046d7bbeb4ef7ec182c
+f3ed1a0210d6fb8d1791e39c1fb4e926
+f68418960a02f8cf14b9f001e8a214ed
+2552e816101426620784200b0d3e1504
+fbdc15110f5717011f95084320c1d10c
+f8172864fa6ff6ec0f34edc10829168a
+ec09fa5de0bc023bed9c202d05912abf
+01a8168924d8cce80c51cc6ae81508fe
+0d17f4d301a0246f0c1708ce0243035b
+c951e83fd9a208e7fba12e300e3d04d0
+17abe1dbf323f3bcfae30bfbef46f676
+1160f743f3a707cadbd605b30d49fddc
+e889d48ff173004907a51c230699ef23
+fabdf389efe507cbfbb502b809caf4f3
+01b1ea930c14e851fdba17ceea88ed6c
+0dec1235f773dc27f1fe080908264206
+eb0616f1fd282a360701fa24fedfff0c
+06b3ea8a247110bae50602dfe50febc5
+d12f0d6300eed7160f40dc0dc32ee520
+1e2c09be1a990eb51d70e2171a40009f
+c5051d65fc312a13034f2009ea8ffa2a
+0e8c074c1682fc23010802b0e0ea132b
+db6b108101610e1103ccf9f3eaf90468
+d2bf309ce2d2004c0877f0c6f4eafac4
+e0f213e8074a2cc93a8eefc40e561434
+e989da550f98d0ef400512ef16a3f3ab
+1c290e4705c8dfa6f9acdd9ffc5f1941
+104e237308ecfba6f719fb80fd0d03bc
+00241b900e1f0a6c2155ed1729e71e78
+e69e0bb10df7f3ccf1380b4dd8e51319
+faeef9eaefd2eab80cddbff9f727f134
+126bf6b42cd2e605e50719e8ec340761
+edade34ae389ed23ecaf0b7fcf202849
+fc861eb9fd54029d14680de02e1ffac5
+f4722bcf0fc63cb215cf04e3ed7a16f8
+38ed03dbe742f030c2e1084ff698fcd1
+1c8800e12eaee061043ed3620dfe19c7
+1281f1291fae195f0300fe2afe32d7a9
+1bc30f941c66e46f197ef065fe2ff91e
+cc230800e77be4630568e16d21500e35
+fd54ecdefb66f35a0aacf8cbe18f0999
+e4181101df8afb8adbbb0b3ffb5300bf
+fe291994edcd134e0481ea55f4f605b7
+f354fbfefc0c01d90043154b11040825
+29051b730f65115410650dffff4f101f
+e9100998fbebe53ce12efbc2108119a1
+ede9fea611bbe976045508e9c7c825a9
+fd2f27b20c8100ce11ef049102771fd3
+e64d2997032511de0fa7e355f24f0465
+119f04b30ef4c34d0d91bf1905c5fc8b
+f6a7ecbe1630dafa00bdf3fced541aaf
+0c2418f9f150ee59ff4ad041fffdeb01
+fb7af418187df58a0e2b15a2101f1b17
+ff0e0106218df44dfc2c10a3dcae23f2
+f6f8fb01f4871ae1085ae654eda9e19c
+0e9ac5f005e5177e061e30f51592eb68
+d1af197603f8f4351a4a09ae0c45e8ae
+ccb6f4bf196607121502fdced64121c1
+116a1fcd04d3121ef93c0476c718e543
+1eb60372064d0759f92de2f80d6f04f2
+20602212df8cf68ce3f7f7101879ee2f
+0af50631074cfbc7fb51db0a1e4d16d4
+0e191a9607a1f78bf748fba7fc94f35b
+07160b2517f80226fd72e238f3f91137
+ffdf07abe10be23cf66efa9efcb3009f
+1ddf274f0abd0f381d8cddf730790636
+168bff180a9bf232ff0f0fd5110b15cc
+f8150acfefff0e301da70ce229331c64
+0fc50025d7b80614dd62e4220a3de506
+013b123d10dafbd4f801e9c00d02e595
+1bc613b1ee2420cad6b222aed95422c8
+fc24e2f70380e6bbf8c4e88d1a35fa3a
+f004dba6d3390a88f81316eaf498eaad
+fdf52400057317801f54248531b606be
+f9e9030ff3e5eef2fc26d017f3c8fab0
+0ecb094ed52328dce6ad0f0a11e6fd05
+dad904140e60035ce1ee03e6f860ea11
+d3c6f5c4e0c5e3cb2b09eadddb300d68
+181e17f7f0eb02e8ff5c0fa52cae0810
+045cf9f3e2ee0034f941e4af067f05f8
+1338dd730907e5e1f25828ee22cd10a9
+f032f4e3eff113cb0780076ff292fc3b
+e95d1072e67df3befc19ec4a1964eb7f
+1068fa75f50630f104be0333f7c6edfe
+083fefc802dadff3fd97ffac1d82f769
+0215f69f103718bbfa79102efb7cfa95
+079622792cec1e4afa131ed1cca3044f
+29aafb2efdbdcb22e46411daf5a83233
+ffb22831148105d50fe7027e086e358e
+f3a00e8feb95fd312237237e2fd52e47
+17631c7cf919012a0eb1d3d6095d03d0
+1f0fd6201320ddc1efb3044328fd0d15
+dd7cfd20f615105df4fe072fdbd4eefc
+f9bb3ae00bf02a5613f40575061cf944
+ff8903e4e2dd0ba2f78c0a78f28410a3
+228a14021e430dae0f910fcf1bf11af0
+e6a0f774d5ad07a00f90fde228e8f5fd
+042c0497037917b6d20211aee350feef
+c2cef9eceb4806500c8f1888f83807b8
+cdd8f80c05b8156a21de004ce4e3f249
+354f221f2aa81196023c1a05e35dfd6d
+edd41a5e020df7e7f68ff49ff9b8207b
+f3d81aebfc4c18bdf9b4ef31f8eb064c
+f9bcde580cd1faa0145a164de9850350
+f4ae0fdadf150ca1f0c4e6f712bde53c
+1112fd4421abf7db0b130130f206f7d1
+fd15ebbf1f73239ffb76178af3740974
+ff7ff40f049be7af27f603d4f6b6e458
+01c0ebbed975e76fe659f59a1e3007ce
+fe7aff2c0b87d8b706f6fc8a02f413fe
+1a00027415ef0c600179f2cdf430f645
+085c1c28014ef4c228e1f5862d630a04
+1b721259fa4d04a2f2e9d23a0fc7ec5a
+07320c48f2980118eff4f49d13fa01d2
+edb5ea1fede4ec840201007d03df01c9
+013c2ee3f108e8f710bae79b1db60395
+1bdfebf10515f766d41ce9c9e6ff216d
+0a2ce87cf2a0fa56f8f020ef0a89edcb
+0de0165ae6b9f370d1ecd098042000a4
+c996ee202cdffc9123550feefa9cee02
+10f10120f6d6f343f866fc14c969269d
+d000dff10bad1987e2ff2bb7f236ed35
+eea2f64ef510f7d723bbebf3d3f7f65f
+eb89d1420a4ede2a2f4c03943676e2b3
+f1a9f522fdc9e54200e8fb96e5380cbd
+214ef1001f6eeb79185e005b03cc038b
+1bf10902df841e8bd29af8ba07c5eb29
+fd22e0b1ffa4c20c096cfa8f1e260696
+f34e1c88e9180ec7f39ef713051906d0
+0783feff1a390f2406b60043f0c500c8
+e07a11a8fdfa030822ce023a1046f6b1
+ea8b3752f60305cb09a0d114fc28fc1a
+e06cf3380b5ae2f6151decf9f3aa128c
+f62beea3e571fb320223fd95f7f5ffe6
+e9b3d771ff2ed1e4ff31faaf0043fc23
+e70c0a77f9bc00cc00e4e5f5f309e5ac
+ea05ef3107aa04c2e76019a1c8200e20
+11bb0159f6f1d4b8f8c6f555eefcfbec
+f785fc96e611e2aef0dc0a6f0c603e09
+f77804a7d234ff3df6c5f299154ef6c2
+027ff224e645e7ea09d9f74f21790aa6
+f7b914de00360f42f3cff3240f97ee9c
+09801f9004c30890009fed69e601fa5e
+19cf173001a4116beda9f7a605dc0924
+fe70038ad78b07ab099ef5b92608f7b2
+0150fb481f8bfc9afea61af30fbf0d10
+f6341ca9dd6a0566f54e125ae7ee24dd
+e09bfc9d0e980de7f143ea14fc12f58d
+17b6ec6208f4fcfb171f22b2df83069f
+fa97e9710ca9e148e4211508051713bb
+34a2133dfface8621ba9ee21ff3912a8
+181fe29c1726e925ffc2fceb400008c3
+0746013bf7980842fe3819a2fd0c153b
+1282ec0213831892e427058cf264e659
+fedd062302e0ee6cffc00392fee6f6da
+071233e01c7421b3ed4adbddd8e2fa55
+0638de0ffec30dfcfea7f4dbfeb1e541
+09c8019a02bdea1ce9f9e0a1e75eda60
+0cf9d007094eef350292fc26161cf3cf
+e94910c51421cd8801efe0f6e0e4f342
+0520dbebee7efd03fafdf2f0fc030e66
+1430f1d005caff60e41ffc83ec9cd553
+0815e3b8f6f4f5bcf7321d1a100e0898
+190425a00724ea86ee8ce85ef45dfe9c
+05010692fa12f347f589ef1211551a7c
+15441c670751f341efd90417ecc717da
+0517c5dfee4aed4c1a12e9702fa310ac
+f01cdca23b23e5c72b6d12591908d380
+e6dbfa8cfac71227210f0f1de0b80f37
+fac61cb1fb7817ba0488134c119ef131
+e6522ca5e9e138f91388d1170240e504
+eacef211e47ff9ff00a4380e13400e72
+030effbaf190ee7901bfe34dff57156d
+fab501d5f71df735e29ff298fea5e7f6
+df6d10c6ec831c90f014f87ae633fe89
+08f50841f2881c75070e0977f9c8f07a
+f6e1ea0516aeee2e0615f0da18acf157
+c6eb089df3cd0dae1eec086ce1c3fc74
+1d44044ee769fe7bdf1ee8bff6b1ebfd
+03b4fcb616950db418b627b712791206
+0eb30cdb148ad59bffaefcb403401e97
+f89eec8f0b6806093dfb122416e32121
+0f8105672354e9970ec9f7541ce0fd50
+1ddeda521fcdf4dbfb92f06fd0fbf339
+2cc8f3d8f3ae03c9047923e62d860864
+f7e0f5d2092310fbf934fe222344e2bc
+db8f0c4df449129913dd20f6e83b0d1b
+1136fdc8ec21e5c70a7cf6371c9d037b
+0320f72c0ce0dad1062ec42808bc0034
+d7a5fd7e01ed25362c2df8b2257bccb4
+07e6d9d01cd4c7a7eb951944bee6121a
+048d072c0a3eec8bf6f400c8ed2c25fa
+f511f7f7eefae525f72fe14ff90fec18
+11fe189705440ef5fa33ea4afbed0cab
+25bdebe2ef622686fe28fe661a15c3e8
+f7671f0a04d20923f8642bfe225b1f7a
+0d140a39ef39f50f0d76e524f99f000b
+27801445063ef46ce3cde60b1efc0fc1
+0f1f0fa2f6171803f4fdfbeb0c020798
+0e74d285098bcf93dc30e5e9eb59ece4
+0c9de0a00e28c5a80239e33cfafcf935
+fbc9dbf41200fbce0538199afff302d9
+d86c176bfe6ae3d5fa50fdfee5bb04de
+026de100f31cefcbfcf1f2c0de2d18dc
+09a3032c0891063911a6089a1f6cee5a
+d7a62072e3932d6f03adf3290a53e6c3
+ff3d16fc04d9ee58f8ebff42e6fd0909
+ed9cf8c4efa41ad619fbf77310e1171b
+f0bff05f0bf5ffa51898f9de1294c80a
+f3dffa6df897088bf85ef279e549fb44
+e10be631f0a311450992142a045ede1d
+14d2fa1c17b5000915a20792fe15fe5e
+007d0ce82a650428eddafeffe9e3f06a
+f7001254228cf7e52e10ea52e5690cd9
+0631ce3325d8f6f9128f01150387ffd3
+c1b0e289f1efffa639fc1c08037be76b
+f1a00b87e2c818af037b1c960b990851
+e9f1188af35bf9e00768e401fd3fe8f8
+235907981ae0fc06dda4febce1ac23af
+e695d087dc79df6bf794ddb5fe28e6fa
+2956fbb01b5517a3f523f8fef961d322
+e1aa014df5fc03971ced2b7624fd0830
+ffd0f44b4428e79e1ad3d93cdee6030c
+02e51791eec209f40b0d2677faf30a3d
+fa23f781229b08e402e6ff95f9781d36
+09adf7a6e4f5f346fe07197dfb160257
+ff35f4ae0a73085f1d41edeb21acf916
+ff0c2104f7de0ac7f7c2078f0ef2f018
+e11600b6ec491b0bffeff645e919079d
+2138092c1068f2bcef9a082606e2f4e0
+e3cb06b410c9184ded89f590d157114a
+f481d01ee1070321f077fc98eb14d110
+f40bee74d21d01c7cbbfff62f4b7e01a
+f691009d118bf693ef1205c8da38eab2
+03382bf7de96189c311bf6482ce21ba0
+e0c4f43409051513107b09c820a3e973
+147320411911f90a30f4f86d075e14e6
+e65e066cfb1efc5adf18e249ea3de93d
+2cc6ff822092d6420bd80910f23f3304
+f831fd8a19e1f7f725cbd39f1492f385
+078b02161514f7101c03dcef1c0fd706
+fc03f65e30bafde8ff250052d11e0bb3
+06481cc012de37b3ef9613d3d9ffe008
+dd0415baf5e70ca3221f12cb02fb2147
+0259dfe9073bf8effa04fe5ffb8ef61f
+f18a1f36f9a90f030d851332f7fd072e
+fd320f97fba900cc007510f703ad1a3b
+ef89fb7ebbfbfa1a0bfc06c8222922b4
+efbef992ed23b9aaffbdd4742e14f911
+f30feb76f5861514eb04f828e30a0739
+0e13e1c30db5dce916781006fccded3c
+0e850c610b09e6690c18dda62653f972
+f10b03981a6ce31c09fcfd15e7792235
+28cbe3da117cfff0f30a129af47b0eda
+f532222a05bd162dfb12f4a7f63cee38
+368af5b40ac102d1e63818a1fd0d082a
+df2237e70e052896fb08f56afc730a67
+f605f54f19832ba402a70640dab6e37a
+e7df2f7f018d105601ff20c1d9620747
+f293fb920899f5011420e878001928c2
+061312dcedcb0b4b14cae1e208b9c876
+10031c72061a01f5dbe4f0bd0a7a13fd
+26fceec62ac802380dec1d41e73f0a9e
+2a1027d21cf913ec0880fd521f970fb9
+22280411156d04a402361f8c074b1044
+fad3245ce9690d74f33fd289186808ad
+fb3bf0b51724f7802936e53e0f4fd32f
+0a8d125e0f5001e5291afaba1cd806ad
+fa76f93bfcb9e2f8e0bdf9d7efb109ef
+fc56f7b7f5f60b25f69c24d5f0ca2221
+f9e7f8abfd3b08e7fb7d1e34fc220f72
+e257d2b50509eb6605cf0e5b0034ff5e
+e5ece61fdd1a1b14f7653414d1370a06
+356cfc6bf7d60b90fbb436643039fbf1
+eff903c31a6adbc5f4f4dec2f4bb164c
+23cafa2ef80beb15de6bf659ecb5fa2c
+032cf88038abf11ff34aed77de380ee0
+116ff2f9ffc601f30cb50216f8f0e659
+0820f47e1701fc15fa3c13b205e31436
+e962fd5112a2f9951004eda3f140e657
+18f60f2e0921e4b8ffc9e048eb3eff21
+e140c1ece1d6e2eee8cf03a4055d0d8e
+078e2c41ed24f613e87ed852f09fd8ec
+eb15dce60bedd3dbff18e5d4f3010793
+e1d512e20258eada34b5f522160e14f9
+f367c7ce0040e7feeda1fdd8d6d9f741
+f7eb06c70ba1f3761a58f4280aedfded
+f2f9c877fb88f680e0bff970d882db0e
+f2f32ef4f0c71973e18a0fcfe1cffc38
+011defa80b08faa20667ed64f4dffe1e
+125fdb7a07e5f49dda770e5ce099f98d
+d5e7e1a9d94ed2c608083be10e2a2b53
+16a8ea9fefd6ffbae372fbdaf069123d
+f2ebedcef8a5d408f9fbeb671218df3c
+e12018ba00160dd21a5b0e74f9b41758
+c9d9d94ed9b4cc321386e5ba10390c2e
+202a166b3fc10af51d331c98e67b0370
+f243ede40f75da68141beaf1006a1d9e
+f13b0d9ff604f30130a207cd1c29033c
+00bd03511e09f9aa0cb502d808012242
+f97e09ed09f7022e05460357e7980c69
+f936bac63f9300af35f208410441f129
+e9a4199bff04fddd27f713abf85deb19
+1de618c1064b17361849dab81815f428
+f326efb0e0740564e12224b713ca136a
+0aa20e01049afeae08f10b4df60505a0
+e8b9fd54cd5bf8ec1448ef763751091e
+0a82e90703f3d8dd1541012e1cdd0788
+ef26f449e7740cece1e6013aff7ffdd0
+07f3062c1a3ee822eee8f6d3d899f611
+d90cd47ae3a6f5af01c2f7d9f8cbff16
+07cb148504ce0fcd19d2208e05cd012d
+2b94fccbfb9f26f40a9e0c5c219cf774
+d763104cc6cc05d4d1bd0a7b18ee062e
+112010b9f9573bf8093c0cc5fae9ec55
+06c8f71b1fe00cc1e5e9059afd5dfb1d
+ee20e4671c390a8403bc0e56ccd8e277
+dc24f038fc99fd8e077f1f62ec3a0a7f
+02cbda9130d8e94817fbfdace472ff99
+e209e7e51a03046b1bf7df14e909c635
+0689f1b01651ea2a13c50ac4edccf0c0
+09bd08a00505f1a403fa07b7ff4112d4
+fa6714191488013ffa7a09cbfdca2c5a
+f8befaa9edc92d8cfaddf9aee384dff5
+3befda5d096ae7ccedde1f940e2006f5
+ffd6db0026e4ef5d17f1fa232064ed2a
+f24618f9f1c9cd5f1763e039f959f4c7
+f71d15bddb000bfbfa75e8592643189f
+fafbe0501bf107151002135af498025b
+fcff1ebbf26d23d9f0d51415f9eae8b2
+1f001638f9d8f745d8d4e7a1de900c8a
+fdf6eeaded10ef86dcf9e58511dbf562
+fc84f6221d9efbf81ba106ecf32201c9
+db64f310dd090d75fdd1173f052ff967
+037deb36e9d0e1fd0be2075104650ea0
+ee90ffc5d83dfd18fca60c65245403eb
+e259f55adbcee045f157e90a092e0b1b
+dd0604f0f7d50f531e800c6cfb57f953
+12650635ec67fa83e4c7e9f70400fedb
+0bddfdff3612255ae6452372ce28faec
+f54103af01aa024205a30e57f2fa0db1
+2c4de2fe063cd53ee957c603e330dc26
+0d96f9bdef33f8f2e4ac16a722d507cb
+0240db0cfc73e658edd60391f1851079
+0325e3f0f23aefbdf9faf1f50573e0cb
+f2782aefde3102fa06a41171213d04fb
+09cf0602f878082bd196f227e22c227e
+fed50212e97604f42cf814413010fd6f
+061a0fc207c24676f82afa45131af0fc
+1515f84e02a306880adb083603facca7
+f20d1bad0da2f5f5f585ce110555f6f5
+c08c0cf0e3ebed522379ef63faa5fd57
+f50c25fdeaaf12e1085d0043fbed1bf8
+28b3f76a0cdc0dadfee20cad09bf1270
+35c7ee82295bef89f6eefb310468eafe
+22da1c0be75902efe4b9e77e155bfe22
+f896f9642197f6e9f1c30df109d7020a
+e93c11a5e3630bd3019d14d6d94830b6
+2192f7b6f93bed7ff758025f1883f7bb
+125b0c5cfe31de1eef68d3ca0d380ce5
+1fd90cf61924f6b8cfab0ae5e1cb14f8
+c394ede8d5dc346c2d13e60e1b0dea3c
+1f47163e1517fc7c1b6e06411abdc69a
+f0d8e6760c17e71806b2c7cc02c900f3
+173ef2e1264cf5b4f1432ba2da970d02
+07fbfdcae45823e4f0c0e240f40dd88f
+081c2a79fd1d0cacd129ff2e085bebfb
+068b0b7003d61431f944f0d0d5aefe68
+0fba170ef18400451205027534510f5f
+eb38f48a03faf1c622d81015213d10b1
+ed3dea6ffc6bcc13050ce3b3fbd519d2
+fafb0d2deb2e00ba0de90c4cfe5ff5ee
+ec2a10ffebbf0d5f09bdf39e243e1c61
+028ff865059e08681823f40a064fda37
+0a2106cd1b62fd1b00c7f09dfd7cf8f0
+fddef83adeb7ff6708dc00160666f984
+f76606d608db01531c5f103332f00b04
+fa6ffb32f1a43c4504db2401f2db0ee5
+fe46dc94ea090c55fc4605a6199bc7ef
+f7b508110d78055721720cd01217f3a4
+168cf48f007ef70be3af0b0af3c20ff1
+070bfb4118a3039be27315c5dee50ca9
+1c5d12ba0fea055e03caf55ff471fcc7
+0bf9e3c20c5b0623f64117e609f90ad6
+11e4004b14551e7ce798107be55df608
+ffe30063faf91de0e71a085fe8c0d9db
+f09406d80f19f2191496ffd204d5093a
+f901ee9a006df7b419d227c200b91fc9
+ed50260ff254e9e3efb8fbd6f923211d
+1a4e0e0ff73a1cce07d0e7b3036305ac
+18ff063f212af19ced30eb370788e5e9
+ff6c0c3100c9f92b1ad0d05307f2f30f
+020cf4f50bf0ec39079601050e4dfede
+1dfe0e900eea26a5ec86021cee4900c8
+02f223e3f09eef40f317f970fa7beefc
+1eb2ff05f55de943d221dcb213142edf
+f3f8ed1237b6fd9de09109c8b518f0e9
+dfb2038fee6a02ed1844dc19fab4e3c1
+0b0bf89903d4f360f31418a3e02702ea
+1f841f9f18dffe7ffa57ea360cf20f11
+fa19f9b902f6e233f89fec9bed98045c
+0013026a1258f46a1279074e0c0a1b2d
+f50bef79e918e5391923013907a50cee
+0ac3016d081c106e01f11b0e2065164d
+d611e340002ff0ee08140ddeededfef7
+07a3f604025de35f0888ddefeb75f6c2
+1a70f7fde7840f2eee4617930f8dee90
+f73b21370b7ae66f109f066d230629a7
+e3c5f455d73315c2fc3e0ac1fd7a180b
+f2951d27128409eefb790cd0fa22f972
+df3e1aa3160901a501f3f1aac8581436
+fa42212ef98a3b62190e0aeaf4d400ff
+0341fa42d96301b9e56c0bc10c5e00c4
+f612fb2b18fb159d0b8100c20b20f458
+12b3fa8e1880e0fc0a0f2b46e45a16b2
+ef0c1aa0046ef7f5f161ea58fe922992
+df3d11dbfee81d3320e8f9aaeec1ec09
+09cdfa60ed4104f1f42925d902262147
+e9b7ee3cfa4912ddf20f044bfdabfaa3
+ef16200f0ba02c57f0a1145ed4bedbbe
+ee2a1d6bf1dae28c1e82eca6fc701c13
+0ed6281c16b234bb1d31e57a230a01c0
+f4eaec6d24ec05360b1efdadeac7ddac
+148fec260affdf982d9ef8290738085e
+0df4f2cde15613e4ec100e0e25efee18
+e9cc170dd61aeed9f8490f1a14fc0d0b
+ea4613ecfa58f85a120ff1d41a9b25bb
+20350a2329960838f655f081d4b9f7b8
+11541d501b29023709d3f52006740378
+e1cc0e6d17c132c10b7909f7f4e70127
+e6451005f8560cfe10eb0ef2e6f2fbe7
+18ae026f157d12ede34ef665e0ecf944
+08f42027fe5f15820b4e2811fe450edc
+fa6a05f8edba2120117206c630d9197f
+f30eeb7d14530f812582f9ec11a5d9ea
+00fbf786008418beebb60366e80cd7e6
+ef52f6700486f010fa2b1a25ec230a70
+fd34f3ab15190da50430ef45edb8fc95
+f98af38f198505f4036afe9fdd1ed0bb
+1f1b2510eba30c53098ad40e0dd9e8bc
+e472f849f9521e70e87504821b15e8ce
+f93bee68f0bfe6dce7841faacb4a1829
+e27df9d4f905e130fcacf095fd060835
+06862523f82c217a0881071ef8b7094b
+e33305a40b2c1abc1ae713c70cb60704
+20a50242ea5202210c420991116709d5
+f2dd1a8636c51a650b1109360f13fe54
+034d1a7ceabd11290b60e63fe523fa39
+132fef96fbe1e7d6ed9cfcb2174dfb58
+fa6d45daf9d317b0eee1fd9cfcb216a2
+0882cc28f6d9f09ff04b0306ed5f1605
+edecf301f6c8da40126b05b82207fd2f
+1d400b9c04fa1613f16c1424e9130cdb
+ec6f027bce75ea9df2db0b9f20631ad7
+0eda0aa01bab0fd3156c242f28ce0977
+d992dd21027be1c10c04f216f3981a0d
+05ced052e57be3f3e2bf1445e567f68c
+f4bfe3881ad41f930c1f0608fd11e1ec
+e6a80dcfebd5f6b02025126709a6e92d
+0175f1ddf3f90a44105f072214f219a1
+fce6f75cfa88dcbbfd44f1530ddff6cd
+0474ea65fb71f510f869e795f9baecdb
+1f941b9d16e6f2f5e85cf246ee2ffc50
+e2f7fe8df1b903e31b08f50f187b0425
+208bfa5408f502c9fb630d89fdde0aa9
+0a11c7f8f7abcd0ed0290bd8f2c203f1
+f8d01d0be6a017c8099b2bbd0aa0229a
+27f6e6af1fabea19fbe4cd9d13cbe886
+2089fd1a0824125aedd81ff8ea69f650
+23a407bc02502cf3f3c60ffc261b001c
+f98ecdb7fed6008be32d25b2f223eee5
+1d8904c80157f42ef3881a5df1450b47
+ffcaed281105d48b12781e6020f1341b
+f46aee4bfc38f1661534eb9efd60113c
+18dcfc280718d0f202dae5cc12d9dd0e
+1e7a26c0085bf954ff6df68d03d32cf0
+065e0c9ff2c41e99e1ce03f4132d0c0e
+d9a8da30ede2ed69236111060f33ff74
+ef040e750a29f746ff35f230fccb0060
+e19e15c6ee7b045507b7e312e0dce209
+eff00384fb85f5faeda9f9d6f4d8223d
+0445e5d2f7b2146e0c881d46efadf369
+fdd5268227fb16ed17aff2d81e6bf3fd
+da8312c0089e07a9200cdd98e037de5c
+f4ec394f02693097264ff0db181a0187
+e76dedec0b1bf9ebe59f018ed32ef9a4
+0b1a3e25f0941e3bffcbf014e97ffc62
+ffb30d20019101540f07fdcb1d801000
+eab5f973cd5f0443268eea35363601b2
+186be37516d0efbf0e3a1bdc1ae3f63e
+ef17fae1da11ddc205dded5c19ae0f32
+0a1b058c0546e2780591d8a00db9ef92
+fa240188e123ea3aef2ae4d807290273
+28f420c121e21c8d0b2a29a308b12120
+1aebf4fef8dffb47e4a1ec86014c058d
+00f3ee04ee72dfb824b8e78f3a5fee88
+f743078af78e12ffedd6e65d0d71de1b
+13b6fe410c1b14370d732406f343088e
+df0d0501dddc190cfb5704aa1fa3f3dd
+04e6fc250ed8e11b03f60b15ec770bdd
+15b70bff077bfec8fb62eab1fa461284
+2439f623070012cbeb12118405cdf11d
+0828083504b01111f2ee15d60643122e
+0816e4d601010dfafcee00a7fbeae0b0
+0fecdeba1454dcd218280f2b1a4e0b24
+f157d66115b5de4df6c6d6afebe9d74f
+086af9ef01f00d540200178de73bfb09
+da76f7a2dcfdfefce621f1d2018ce4e2
+ef001522f64cf106f4c2d5d0e1b0e7cd
+178624d70bb8ec770a8101b7fd0e1b2e
+198704d0134e142d028cedb8102d26f6
+2c120200f39c0177ec2ce4690a19c16b
+f0a3ebe2fb7e0764e057104b10420e73
+06dfe028faa8d317ffca024be870fb5a
+03d6251a1f94fc52fd35cb8bfecfe5ff
+e9280401f1ebf61022efe36404b9047c
+1faa02e01d4209a3fd12fc580305ebc6
+f28601a7f480106ddd0c3409e7912ce3
+f520051624b025231d2431fff4aa0e05
+e9852002f4d5f2e0fc1cd832eb19f65b
+f064fc2bf4d0c295f935e89ce9ba166d
+e1860354e5740f892492e5ec22081381
+e9b0ff73016d0084fba31777f90de005
+05edfbfb2af7f78812bf03efde263246
+e452db5607d4016818930160ff31df29
+e64d212cf6cf0bfbfe5af336e8d5e5b4
+faf6e8ea0082109322a307cb067c0aa9
+ea7bfe1dff04062d03101f820f32eb8e
+020e00b8fa94f8c903760569e42126dc
+15a1f93efb8d03f0c4b504faf73fe843
+f755fb542e8be8bb2e08ec35f25b14cb
+fa2600010d05062d0f2de59009b7cdcc
+05b7f3ae18b9f2721536fde8e6640e5f
+14571cdd135a02c31beb1eda20370499
+072c14b91f17f18c30a0dbb818ab2a9c
+035f01a5e90ff72df4ec09b20d24fbf2
+1a3af8ad06fc0ef6dded092ef57a2287
+fee7f8232569f34009c4f871f6c7da74
+07ab187c1fa0161b190eee80f2fafc56
+29c40454fca7f61af4020688ff2e05b1
+e279ebeafa6800caf7dade8f1b29f2f3
+1563f2c309be00e813080d3defa7e6da
+03dd00eb13f30195fe3bed210bb6ea42
+d062ea31f2f0dca323feea270f51fe87
+d0fd1670fa63031d25b8ec4cf189e55f
+f9653585dea301ee0535c87f15e0fb6b
+cf72244f0a621e35f6fe1beddacf1635
+227f2d9de7413a17ea73f8fde9fd19c3
+18bcee30366c2089012f20fb032ee215
+01610720ec0bfec7e054fdd6f0770a0e
+0bd4f8f0090bf2d6fd7401acf7dcf229
+fc430e1e2462024315af17200c0d2bf6
+09b7fd9702c0ee6321d1e721f73af95d
+0273f6bedbb7196e01160b6436f80207
+1d99f8e008b72dc7ee772ad905d6e94c
+110c143033c7dbf4056304cef9d20f60
+cfad255005482b58056cf1bde896150d
+26dd103f2157f79d134b04e7d918ff30
+eb073bd311fe29e2185fe1f82652010c
+ea6a0f180a6ddc241b830184ea251a2e
+f6cc0be62078f83919cfe94ef8f9253b
+ec4d112e04d2ed8620bfe344fd29f2b2
+0efff718f63002a9ea62f41cec7d08fd
+0ac2eeaee214fea40489e9a523caded5
+ef13ff7bd469e73febf302aa1ef2ed8e
+0d0cf1d6d675e071e03be20ef9b420d8
+27c5eac80568f5e8ef3ff98e280ed9b5
+080ceae3379deb5ce2c40101cd540e0d
+10751526ed6d0b1806e5155300c500b9
+d7070421f46f0b01f070c368044fe93d
+f95ee4480f59134b0f100cb2ef93d9b1
+05d10687121a0bcef84cf0bad19bd4c6
+ea1efc5606d4fd9809e206fc19730d23
+fd31edc21c95169f1e62f11cce06d98e
+2f020e1b059f012e0ee3fde82be6e8af
+07a1fd20ed4de745fe92e57421defca9
+eda803c9f1310049c111fffaea3e11cd
+e5ac0821d174ffb0f929eabce965e263
+dc0f1cf1edefd07ceea3f455fa481eee
+0e04fbb3edefdcc60b02f5ab04703c6c
+05490a5ef83a01f6d68bfa08ec980297
+fb5301fa0178f16321e9e5af2f96f7c2
+dd1d077e26370e7b26a30eb5e66e0ada
+1228e97ae6c8f363f1a50c03fd1602ba
+f803115a0869d364fc75f1ccf8551725
+2559e195fcd20e68fe48dd7e0bb8f249
+025202d7f2f1fab8fdc4052c21a4d877
+fda612c50a04ff0ee408e314ecf8f8a3
+1476f596f93ef077ee9df720e8cd1141
+dcdfd64ef6d502e0ffe9e9d00bcbd0a8
+0a6cfd2fcc7210cfe48432b0f1b2ff2e
+ef532c1b03d11d6bfd9004871b8dfd12
+15251ecb1e9815b9ede8e662cde00b4f
+d3a4dcccf3a008633e36fa8a2552e004
+19eb289d135e2e29f6533bb0f84a0b7c
+d5e9136dfc3cfaca109be28cf9710642
+0fb90400e8230022fc000da4fbbc1294
+ec73fc15e6c2f6a1eaf3f308120c0ab6
+fd91eb3005af22de23a7fa740775d9b4
+f6ddeea1fca01853fc113b940c27f4c4
+eb100bf60f2aef2a3c55ffe10d4608a4
+fff402e1fe9f062ef7500900ff851a15
+101afcc10d0f05fd0682d41af4d2dab3
+0c450fb5ee662797e5080a200279de10
+15342a6a173af3141220d1601bf4ec8b
+ea21335efccc047bebd7f613e4be1fc1
+1f97313ef4052e35fe41f24f06f01378
+054a24da011f2a5dfd8911a50d9cfde3
+f9fafc8dcde4f9a006bf1492315e22ba
+d52f2a3be6f3e578ea9ff809fe231899
+f3882026e0bf1409040cf991f619286f
+09a8169710f9da2ce5d7c808faa5f72c
+cc9816be0e700cc1f6f8e712ca000024
+0a09eceff800d5d1f963f254d97e0dda
+0a9ceb6a02e62380fbae1d5c025206d4
+1886ed500285ec30ed25d8210e0cc2f0
+0341cf690f8fd60fdaa5f93ad2baf9df
+1bd203cb17faef89259ee9c81530e6ea
+2a78ec4c05e302c5d76c1a5ffcdf170e
+fa22f8451bbcfd39e7deed76ecbee4a1
+f55e02f0ece30ef117d30e6cfc59f9e1
+e1f3eda9f0790380ed9b1437028c09b1
+10cbe88fe3d4074c088c082efbf0f3e0
+d7d5f880084ada0e1283ee512a9ae3bd
+fd041effed6c123314610862eaec244a
+0b90efd4fe74eb87ebc2da570b79e5d8
+2ffa082308d1fc1d19cdfc85148e048b
+24f3df3f07f82624eabc19282d61f898
+0f4ae373fae30970eef710e9f664db34
+12caf009efc80d70fc040065268ddd3a
+f3ef2072fc21fc63ecf7ec91fa41e861
+074ffa950304f2e507ce065efffe1faa
+13e818bf234818f002c22990f897242f
+da47f7aeec441b2104753980fd21212e
+e69b2395c3ceef2016a0f9001b6d1425
+09d70a2135851f85eff1fb4cfc6907c4
+f940f81806c804f82cc409d1df23fd11
+0d1702c2015b0875e7791b1521870046
+efd100a80c7ff76efa52f5ddca1f1832
+0875140416b21a8f1ab6decb1415c831
+f3fef50ef072fe69043a1ee4f4cf1ace
+f3fcf8baf932f46dff08f9cb12840122
+fb92cf5eff8c159d1ebbfd74febde8b0
+3202011c00f81a07e23b22580921c823
+f8780e40dedadea4e3fd092f0f2829d8
+0482187cfb7909b4e602f76cf8981a0a
+0b7cdcab0876c1a90930dd3eff95fe05
+018ae7a2fdd7fb7feed90c01fece0c41
+101c166cf8df08f102281e7c01c7f9dd
+1851375402d7fe230e64e303246d22d4
+05020295f6b91250e8f605e010570d7f
+eb57213e1933f14b2ac3fb10fdc80e74
+0292023ad9d6f6420c3ed9971dd70a1b
+db20155b0b35048310eb09bc0e72fae7
+04fce60ee952e7510d6df61bf5d621c0
+f98f08d1ee2e31c103422d6c237fef8a
+fe75e946f432e5f2fe7dd968072df4be
+14dff8df118afbb50019fd8d0212d7ab
+f1092d75da3cf8b7d515fd3bee7b223f
+09260a84e7b809f8137efc431e2f107c
+ec8fe48ce34b00ad051e228e27502286
+0ac803c8f6d6f4a10d91ea2115d9dac6
+c37f0e22e286ff17f45af296009007e8
+0126076d07bcf26c24950c95fb9d0e7e
+00a40ae1142d0b15f0e0050feb972252
+0bd3f513fefffc5df89a1445f524fd67
+d7b01b1a1979fa2c00d8fa34f18b16d1
+165d21fd16fa061dfc4bd6cdc23af189
+f61cf0e4ea710988024212b3146c1294
+dd6feafaee2ede500dcd0d6513100b41
+2ba2fb9c02c212df090e0acdfaf2065d
+d9c810fdfb4420d9eb651bd91b0bf70b
+da10111a087f0004367c0b54e67c11c9
+ea0e0a030d030b23fc64e94ef0ec082d
+029ed72cf5e0fdb7fdf10ea8db6de503
+04dc0ffc12bcf3bccded263aea2b2097
+e2c3ebc6f62404b815100d28e6911bab
+eca4ef66101d033c0dde17c60419f932
+ecdbf970c0fa02cce3c8087be3220050
+e39bf529fa601433fe1307ea1371f144
+cf81265ff074205f182af4eef54fe291
+fc97f5e504d9ecc6dec4e23ac68cf320
+085a1441f8dafe1f0c86fb720afc088f
+e5731e6720521caef757ed6ded3bf44f
+050df77a0c6502281fc2ee82e55ef4e3
+ec770a0af9580190ff87040c0a11f3dd
+002afe05eb9d0f4f0d031663076f1578
+0c3208be367313de1cdb36b3102e1d8f
+e6371351ee1cfabb0150ec55f198ffd4
+1a1e27ec178aecb9da14e01fdbab1126
+ea6fe06d1a3b23340f8ff564ed11f938
+f436da97f11906f402602fb3f141e62d
+ed990410eb850b730a8be1eb09eed592
+057cfd51051cf6c922860d2a2175fa40
+e78c03ef262404912176072f06951c63
+df43cabc109c159d07111829d9e0eea9
+f686e3321c6becf6179424edcf4aee40
+2d00f7b3f3a3f3b4ec4310970f1a1bf9
+dbfefd9f093122b3ec6ff02eec57e033
+ff760106d5e7db28181000521877ed13
+e3200e5c234efd2401c9d8f2f60d1a58
+242ef8b7003d0bc009e4fb5af164d62b
+f45e0dad029cf9ede7200becf9b4168b
+27bde521eee70653071c08e218c00cc5
+d89adb223264f939193426a510c9f110
+e4342848db44f078e793ff34c7ef1b1f
+061ffcc50df207baef1ce9dbdf79fd2a
+f6b117dfe0a2f649f01e0b0101e910a6
+ef9f11660149c9f63044dfc31c2e1870
+05bc0ed0d51fe7d20b72d01f27631eab

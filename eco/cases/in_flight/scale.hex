@@ -1,0 +1,3 @@
+2000
+0c00
+6000

@@ -1,0 +1,3 @@
+00060000
+00060000
+00060000

@@ -1,0 +1,256 @@
+f312f4e920dafdc91214f415f5f2f5f2
+ed7fee38dfb50a27ff68e7c30041e876
+0f71014a02991634fbe61b9bfea0dbe2
+fe3ff1e517c512100206116705fb1265
+1261d52813c6eac206bf2263e2f5fb90
+1e06e599f382106ee2ed12af0bcefd07
+eee5f0cfe6e9e0d3ead11d9e08920023
+07de1cff0d421cd4fd37f6a4f387098a
+113dec1528eaeed339b312311a280eb3
+d2da0707e1f30218ff76de0e08d4e7eb
+f34bf4c6cf5ae68df73201e9fefe02dc
+0e60032ce4dffd32d5a709a4f6d11213
+25c714f210e3098b246e089b358e0d78
+db22fef3f11106a3f43123ba0da921e2
+2008f6281ea106d8f748010edad706ef
+005adab4f2f70300f6c43790ff1c08c2
+2859f711083f09ccc15d00bdec2ff73b
+1a0d0f7f13f90ab3fb9e0574eb19e8f9
+09441bba025404dfe760e0871329fde0
+e6a80712ff70fe58f7c0fe6bdb210a59
+fa14022df9614073f7fc15d3f495f80a
+f5bd0b17ea541f5dff882590fc7aed71
+d00efa97ee3308150da7f71714ad02d4
+f447c7f70c5b035811a8f5e3e606d69d
+f1c9e553e281fd1bdd9624e7e528e107
+1a800f0a2ea4f87dff24e33ff5bff71a
+d4ccebf2feb6f7d0ef1c06a2d29d0070
+f30ce92dd930cff7f2cee9a4ed72fc8d
+1ad305cf11ddf3f5fd0f0073fe110eba
+e70ae425d92ceecf03f9e3b31c08edc5
+0ba3fa6bd9e2ee88e2fd25e306341415
+f12ee3f0025d0d64eb270d9aff1411b2
+10c00840e481027ffb21038af18ede1a
+0e5100921bb71bc2fedc148524bd12ad
+02f9165e0ecd2bf2187c2ba0ea83ff11
+152ef059e588f5b5f5a2e7c6263efe11
+0ce205caf85cdd37e41009fafcc1f79f
+0ef112950115d653ef76d5fa08d538e2
+e4bdeeca1139f1172975cfeb0941d57a
+0f421ddafd98f46607ccd17c0207ebda
+f370f642f92a08620ef4269a1462157a
+2e592a42176112a6fef6e61b024905fa
+0d1607a4fdcc1711e934f0920854df3a
+f1fee89b0cde010aeb791e07ee47151b
+e7b028cfe2b3ff70d5d0082dcba101ad
+ee3612cef40cf19cff9ebfa7f089007c
+12b30e62f705f3332038f7a122000794
+fe3beb990a17fd060c9fefd51f23fc79
+056b38bb0f7efc291460db3c0455e913
+33eaed4e31f01e151558060e01f10979
+0d190ed21321efdcf1831b040b220c71
+f0c4f979ecf7fd71f437f3c5e89b0e8c
+f6b90ceee746fb6102b101fa17cd0287
+ed913347fd5b2079026ef7fcfdbdfde3
+129f013b1569f721fefdfeecf0d81dc2
+0065ec532494144debf81a0fe1220a74
+ee25e16d0081f4891d7e0a81ec32e8ba
+30aa18410030e2c0e4e005cf074712c9
+06a40888e8b2048dd39de8dbf77d176d
+fa4a16600e1afbe51227e7671bfce537
+f4ff17440431f727107fef81eeff13cd
+2b0fe484139b23f0091722440d3317f3
+fe6f14a70bf21df71d9209b1253dcc43
+fed42985fc39f3fb0c55ebb20a6c133c
+f07bfb34e37c00caec231fe206b42d3f
+fe5717d82290cc4707fcccafe7ec0cbe
+0c95f466ff4f27620e1308faff7c0161
+cc91e9e6d9150961f7c12d37123f03c7
+13b6e1e3f6fef564ff8d0cfced0ff5ab
+143df81af16503a3d54a04ad0a43fff4
+e403d3ecf142fda20a0b1a3704eef171
+0340f386f0fb071bf98fffa70b64f305
+0285f04210f3e5d6fb9c15a9e8fcecd0
+0d541781f907dc85f3ab09db07884ba1
+e8e0196dfc9b299709bef9c9fe8b02e3
+02d3e78d1e150e48e301023be68beea9
+d4f20f640791d91e1084de5fc1dfe3b2
+17bb0b5819b40a7b1ab5de5814ad02d8
+c7441d00f68726e604121d89ea70fad4
+0fb9091317a3fbb5008903d9e5d116f9
+de7f110ffff30f79018af948eaa003bf
+cb2934f8e55800520c93ee6ef6d0fa81
+e070136906e7289b4497eb740fc214b1
+ea7bdc241017d5313cd614d21834f5d6
+1af1110d0557e384f933ddf5fa0d15a5
+0c5b23e5099dfa76f526f7a1fa3e039f
+00331d7707ed088a21ace9f427161bd4
+ebce0bc70f82f2fdf198074ce12e13c7
+f8cffb88f189ea1b0ca5bf03f5c1ef3d
+0b72f78b2ad5e89ae6c41878ebb50799
+f0ebe3c0e6c7e711ee5a0693ca5925b6
+02531e86003d05aa138a0d462fcdfbea
+f6442bc10ee53c5211e2084fee1016ee
+372f075de72ef507c4b40875f70ffd3d
+1acffcf02952de9404ffd5e812411b4a
+0f58f2b9202d181b01e6fbd6fc1bd566
+1c520bcf1ab5dfa3179feff0fc8efbe6
+c9410494ed9ae49a0813e4791e2f0f51
+0047ed00fb08f8b90d32faabe14a05ce
+e57d1223e33df915db9c0d88fc1d00d0
+fc521a3aef8b152d084fea84f6980ae6
+f32ef8befd4503a0010617b00dd90446
+26c01b760e220f2f134e0f9a02f211ec
+e2c40dccfef0e777e575fdc3101e1ae7
+ee56fdc8163ae69301720a2dbd3a2cc1
+fe1121ec0d72ff4311b902eeff7b1cf5
+e8542b3306e7109a0e43e558f09503e3
+13a104150f48c27b1012bae5064ffb94
+f161ee581794daa104dbf763f2a01cdb
+0e4118d8f340ee85fec5ced0f8f6ec35
+f960f39914f8f4c60b2418d3113c1cf0
+fee300402509f2b900a4102fdce02545
+fa06fc23f7191ad2063ce5faebc3e1d1
+0acdc42002f718f5033e324f128fec4f
+d32419f00112f6f41aba07be0df6e353
+c6a6f1ef14fd03091222fdfed6eb2256
+0f60216c03ef1a27fbe601b1c5fbe035
+224d06460c0904affd30e1470ddbff4e
+208c2072df0ef874e3c2f6fc19e0f3e2
+0e31098b0836ffe4f9b0de041d2d1260
+0b991a19063bf925f690f638fe4af225
+048f0a1916640686fdc3e6dff2990d40
+00260d9ee455e3f4f828f58efb66fd29
+1fd9242c05e310b8190eddea2ec906e5
+15d0ffe70b71f672fe5512af136b11d6
+faa50678f1f408e91e6e08d827b91b82
+1218fdc2d9f90534deb3e4f50b55e259
+06a41672120501fdf8a9eadf1093e58c
+1e030dbcee57228fd358258bd9751fd7
+f3e2e54dfef2e9d1fc0eeed41f46fbef
+f22ad7a5d66c0d58fa4b1816f047e9c2
+024b22f800ed17391ab6241132f80297
+f807fed6f3c0ef23fe5fcffffa69f7a6
+0de506b0d58324e5e48813190d9dff12
+d84102100a430702e3fd0541fa33ea5b
+d4b9f662e390e4612e1beabcddc908f3
+1b6917cceff3066afc070fef2aba0748
+0098f83ee3ff00dffdfbe9640b020667
+157fe13207c7e505f39326b622901013
+ed1af4fce95e1351046e074ff5a1fff7
+eca30fa0e539f0daf8f8ec7a1952eb6c
+0e8efb28f27d2d81002601f9f657f1bc
+0566ed89ffd1dd41ffd004071f03fc07
+0450fc57103b1c55fc7209a2fd7ff874
+09f02036283f1ba0f5db2127cee002ee
+2d53fcd5ffb4c842e2600edaf72537e6
+fd1428270c5300a81084fec60bab3112
+f52d109de6cffc37256128613a9e3a6c
+17e91deafa5903f50ccad70f0a6a0485
+1d42d8461074da1feb5affb725630ef5
+db60fb51f5060eadf70c060edc18ef2c
+fb603af90af8277f14fa027e0785f875
+01e504efe1120b0af4ac06dff4740f86
+2017171e1e390ef8108a0ce31cfb1745
+e925f5f8d6bfffb4119cfd3e2a03fbd0
+044403de069217bad5281395e4bc021f
+c501fccfec5704840ccc1991fa020b02
+d02ff7600c2c18001cb5fd56dd5ef151
+32fa24222c300df502d21828e066faea
+ed561862012ef57af57bf2def5d623cf
+f62c1a9ff9cc158ef4e3f1bcf8aa08c3
+f869dc1f10b3fb3015f7117ce96a0171
+f5c30b6ae57b0a3bf50cef211050e603
+1164fbed21b3f5260bb7022df18afc5e
+ff5ded2b2299243ff78119baf0150a40
+003ef2aa080ceb0528340272f44de3a1
+fee6ebf1dd7ee8f2e74ff8a91a9a045f
+fe7f03b508a5da1d082ffe90013916f1
+144500b2153c09c50197f3a4f6abfcd6
+069f140a03adf7062b85f6c527fd05e6
+1b001594fd36070ff2e6d3fd0da3e6f4
+06080be7f569ff24f35ef3d411a7025d
+f2aff03eeeb5ea82fe2cfd3c021e05b2
+017a2d1ff4ceec7d107ce5e31c4901b1
+1bafef1b0382f967d74eedcbe9ab2287
+070dea11f42cf9d7fa671fa60b22ee58
+0b0a18d7e427f09ad4b3cc00040c0288
+ca97e9d62d74fe9b1e66122ff742edda
+106a0018f50ef2f4f719fc61c6ac23f7
+d17ee126060516d2dfa229c7f4ecebc1
+efcbf68bf7f4f57e24bae854d5e7f893
+f0f2d0d30ae9dedb2f1402573738e03e
+ed81f58cfd0de84802d6fceee9400bea
+1f40f0b61a7feb9a1a5f0294063203e4
+1a5b0a2ae28d202aced2f46f03a9e8c7
+fe54e064ff0fc5900c06fc4f1c1f033b
+f4401b45e85a0e90f1c9f72907910682
+08cafd8d16b50ef5018b0269ef130050
+e13413ea01f505ea22caffa61031f549
+e86b3490f65f02bf0abccce1f9f9f674
+e63ef5df0e41e4d91425ed9ef27b141b
+f53ef0afe9dc00280124fef7f6d8fdfa
+ecb8d727001ad29300d5fab2fe53fca6
+e6f20bc1fcb602faff1de83df331e4cd
+ee9eede30771040de8201835c6cc0e8a
+13fafc5ef7a8d3f9f293fbd5f007fe66
+f650ff8be351e5aeef6b08780a1b3a99
+f5100803d30cffd6f76cf1661704f5f1
+0194eee4e82de8a80a9cf6e91cd60bc0
+fd8b15d503cc0d85f4ebf1d30fa5eb4d
+09181f4805380a7900e2ec8de81bfa32
+15751637febe144df5b3fb040c400915
+ff7204a9d90d0bba0837f8f0259ef55b
+fccdffc31b4afd2ffd7a19b60d850f09
+f3f61d8ada8a0518f4090d39e82b21b4
+e04801ae0f920e17f2f0e7c5fa6df690
+12cfe9fa07a6fabe1af51ec3e39605ca
+f6d2edd10e36e1c3e5fb1383009912d4
+367210e2fa5fe7031bbeeb52ffd512da
+15f5e34a1735eadf01edfd62461f06b7
+06e30453f32c0a92fe0019f4fcc8144d
+11c0f0d514d017bae6be051bf5f3e921
+fc58097efc7fee1a00a101bd0154fb52
+06ea30961a0f1d2ce881d795d888f9da
+0207d9e3fdbb0e2d0179f82bff5ae5e7
+054802d0fec1ea72edd5e04ce906d6f0
+0ed1ccc608d2ef8c045ffe5718d8f69b
+ece811600fd2d467fe40e2f8e1faee47
+018fdae7ee49fa12fbe4f31f01b90c70
+13aeee5e0548fb7eed07fc30ee31d8f6
+0ac6e6c3f8c0f712f5b01e6814fc074f
+18ce243e0959ec2bf0f5e6cff199fff7
+026a0177f7b9f4eaf0caf93d10ea1b1c
+11241add0723f240f51e036aea7c18c4
+0881c32decd8efa21769eb6c30b10c7c
+f504dba63db8e25e29380e8617bbd0f4
+e91ffa8eff790f5d24410f95e4ca0f9d
+f7e1172bf7581112012716370f28f81a
+e85b2b27ebcd3914164fd6f103dbe96a
+f01bf04be8fbfb11fe6c39ac122e0db0
+ffa700e9f1adeede0188e4f0fe371665
+fc5bfc37f60bf91ae32dfb00fe3beb49
+dea01307e89914bdeaa6f648e56e0048
+06890382eee61b3705ef0833facff34f
+f78ee9251b45eb4e06c0f18e1617ef6c
+c9a70543f26e0ab61ebd0c76e12d00c8
+19a00729ea5cfefbe14ced65f9bdf198
+057efd7c16e30f6d1b7324e00fb5114b
+105f0d711870d8d1fcdaffeb03131e2f
+f651ef06075c04123cbf0fe9143b209a
+11aa04ec2694e09f0e36f2991c9e0050
+1c35de2f1c47f8e9fae5f589d14efad2
+2ca0f4cff7da056d03451fd22b1c0503
+faf5f1cf08e60d97f56a008b1e4ce453
+dc770dd4f6900ec113341b24e7db0aed
+160b009fef3be4ad0c7bf34b1ebe0381
+06e9f5ce0da5e0b002aac52306d001a0
+d7e00054ff95263b2a5df9332a79c48a
+0a8edb371f8ac00de7241704b7b51c3a
+06a0032d09aef0c9f9510201f25f24dc
+f569fb0aeef8e9c2f56ce08af895e6c3
+1160135202e1118ff446eb50f9ec081e
+2458eeb6f33e22f200d2fb36170dc13a
+fc57211605a50c19f58725bf1ff21c5e
+0ed60535eb75f71f0a30e76efb11fd99
+2adc17a20cecf854e840e838247d0be4

@@ -1,0 +1,256 @@
+7fff80008000013680008000044c7fff
+44fd927710fd8000cc7355c3538a87c0
+800080007f267fff449610e480008000
+5ed480000d9080007fff800017483813
+a3f2907d7fff3a34da76fd0af6737fff
+7fff80007fff80008f03800080008000
+85188000f3cb8f6b0b10fecfe6c8dafa
+ec96e0655bf3402580007c497fff7fff
+800011fe7fffedf07fff7fff4188cfea
+80007fff7fff7fff800075c6900b8000
+80005cc17fff80007fff800080008000
+7fff80009b0e44ec80008000fe2c7fff
+f4bf759d7fffa67080007fff84497e1f
+ccad9d337fff7fff40e78abe7fff4eef
+80007fff80006b257fff7fff54488000
+0e6e7fff81467fff800080004e41768e
+24a4bfc4dea280007fff7d879d3c6fae
+7fff57c0ddfab8af80008000f7ff7fff
+7fff7fff7fff7fff7fff80007fffe589
+a3f87fff109ed776a4fa5aa67fff7fff
+7fff7fffb10c7fff35f4ee1c80002e2f
+8000800080008000d4747fff2a362f7c
+7fff7fff800044e9f67380007fffcaa3
+8000800080007fffa2ed7fff31278000
+7fff7fff8000800018948000b70d7fff
+40a57fff7fff7fff2715800080008000
+8000751d80006eec8000d9b68000f7c0
+80009b82728ee19c800008fb7fffc468
+80007fff8000a2b4423e8000f5dc8000
+8000800080007750eb1ac8297fff4640
+80001fcf9f0480007fff7fff29188000
+80008000cc5580008000800080007fff
+7fffb5c5de81800080009c9080009578
+7fff506d7fff800080002a3780007fff
+8000d97a80003aa48000800080007fff
+80007fffbeeb7fff0e317fff80008000
+6f538000800080007fff80000c3bdd28
+f809c5f07fff80005a1ae7397af28000
+dcc8800008f97fff3b1457ac80007fff
+192d80008000b07c80007fff9aa67fff
+e6ad6362d3677fff63ac7fff7fff7fff
+80000d457fff4fcb045ae7d780008000
+ee1436074db51efe3ec37fffe46a5607
+80007fff7fff3fd27fff7fff8000f55e
+7fff874b80007fffbf3080000caa8000
+80005382a1e97fff7fff7fff7fff8000
+7fffe1637fff88c37fff74d7461f7fff
+7fff617b7fff7fff8000800021ecb056
+59457fffd93e371c800028e47fffd607
+7fff7fff9813fcea2c2380007fff2417
+80008546da6d7fff5fce80008b111de0
+37c90d33cc3a80007fff800080008000
+7fff7fff80007fff800000f716ec1123
+e510ed23800027e85a735c6210227fff
+7fff57e280007fff80007fff7fff7fff
+8000db538000049316427fff5da77fff
+26c8014399867ffff3df7fff7fff1d81
+85407fff800080008000800049278000
+800065f080007d4b8dc5800091431517
+e1207fff7fffa71659b87fff80008000
+e9027fff8000f6c6f4a3cdf67fffa9e8
+4366d9cd80007fff311a7fffaf977fff
+8000800080007fffe6207fff75458000
+89c525c13ca980007fff4e22b5797fff
+7fff49097fff7fff8000e52442e77fff
+7fff7fff5d40a8c480007fffb9977fff
+7fff80007fff5b2d8000230fac09aa0c
+d948795dd77d083e650f7fff7fff7fff
+26a580007fff7fff7fff5f7db1bb8000
+7fffe502994f80008000f0852807f4d3
+800080007fff4711e99b7fff80004e76
+7fff800080001cb07fff3a6f18951d41
+7fff7dd77fff800080007fff7fff40b9
+7fff7fff7fff7fff3b5d559780007fff
+7fffce2b7fffe8c77fffa8397fff8000
+800081e78000800093b24b4c7fff7fff
+5d4775437fff7fff7fff7fff18cfb038
+80006230453780007fff8000bf1b8000
+ba032da08c407fff8000cf9880008000
+66185dae7fff800047c3d54b7fff0953
+70268000800080008000de790293344d
+80007fffceaa7fff9b28eeaf7fff7fff
+8eec7fff7fff90837fff8000faf57fff
+80007fff80007fffae168000c04c730e
+80007fff7fff7fff7fffe441ed488000
+7fff7fff7fffad617fff8000c3557fff
+ae9e7fff80007fffadcb4df97fff8000
+7fff1d84800074dd7fff0ab57fff4ec9
+80008e23adb9800080006240e5d97fff
+80007fff2d5f7fff7fff80007fff6172
+7fff7fff7fff80007fff12ec80009def
+559001b47fff7fff80000ef340467fff
+c8137f5d57ba909c2320489c80008000
+7fff18027fff6385648280000e32be9b
+f71c8000800078a77fff7fff7fffc6d5
+7fffcf8e7fffe67ab82e80007fff8000
+ad46cf0b800080007fff7fff80007fff
+909980007fffb5cd7fff7fffa9bd7fff
+7fff80007fff276ebbd9a2b68000f8a9
+200980007fff012e80006e12f5fb8000
+72817fff604880007fffcae2e379bb30
+7fff80005cddcf46800080007fff8000
+800080008000d1fe06ad7fff15865c14
+80008000ca96e8a9316d80008000a945
+7fff8000692380008000386d800063dc
+7fff84e6431ea96c354e80003fba9fe9
+8f40144e7fffe03649007fff80004517
+5a8180008a6ebc65851e800080007fff
+a47e7ffffdfedb277fffc9227fff3344
+80000c6957fb5a42acac800080007fff
+80007fffcf1aff1f7fff7fff7fff7222
+5582f9d07fffceea7fff80007fffc719
+787a7fff6db13bb7eb658000a9448b33
+8000800052e27fff8000e004271eb323
+7fff1453800080007fff9d97c1b820d2
+83e680007fff800054df80003e467fff
+eb577fff80007fff7ffffb7848e9a38d
+897d7fff7fff365a7fff80001e158000
+80007fff5c7d80009f4a8000f0fc7fff
+7fff80007fff4690c502830580008000
+7fffd702075880007fff48ce7fff7fff
+8000eb298c017fff8000465218907300
+80007fff800076d07fffe4ad77868000
+5bab80008038705a8000dd8a8000e957
+7fffaa4b2b8b8000da1e47b180008000
+147e1119f6a67fffd05580008000fcc4
+9ebf800080007fff8000ca31d4e98000
+f7377fff7fff7fff4ee47fff7fffabde
+4172800092687f2a95ca8000800013a5
+8000b38b8000a07c3e377fff5e6e8000
+5e5c9a5fe9157fff29762285a0981255
+e896b1c97fff1a81ff018d3afee28000
+800074b1800010b37fff80003c8f7fff
+091a7fff7fff40638000800080008000
+2465ff638000091a76aa8000030ea791
+800080006ed0b02a7fff7fff7fff8000
+7fff454bd7dc7f377fff7fff80007f17
+8000a835a5ce56cc7fff7fff7fff6688
+57ed814a37c6900f800080007fff8000
+8000cf4e800080007fff9f147fff8000
+7fff8000b1ac80006ef8b1697fff7fff
+d867fb098bc580007fffc8aa7fff7fff
+d7b4800080007fffc7827fff7fff42b7
+8000ec41800093a17fff800034b18000
+8000800080007fff7fff7fff19fa8000
+7fff7fff7fff80002d8d800080a70beb
+8000014b205f7fffe90980007fff8000
+59671697800080000a1b7fffbc777fff
+8000ceb2d2a78000800080007fff679a
+d8235b219db501237fff80009fb57fff
+26917fff383c95368000969586ac8000
+d664c2718d907fff9d0d8000c33e8000
+e8c87fff800046038000c67adde28000
+3b4bf0bc721b8000800080008af47fff
+7fff8000786507c298785637e9797fff
+7fff7fff75b0446580008000f9268000
+8000b5cea02e8000ce047fff62947fff
+7fffe42a5325029d80007fff80007fff
+8000efb97fff7fff567c8000d7d88000
+7fff80008000ea1d800080008000935f
+7fff645efc7f80008000d099bf658000
+80007523800080007fff036880007fff
+447e80007fff7fff80007fff7fffdd84
+7e7593648000fe7804aea3306e7ec508
+800028917fffb7ca80006cd080008000
+80002eb7e74e80007b22b9bb0cd48400
+4c337fff7fff2f305b8d8b12b710a151
+7fff800080007554cc6980ca800030d0
+8000e6eb91348000fd05a8e87fff8000
+dca6800080008000567993388f1863ad
+8000f329800080001bda7fff1c004ca9
+2180800080007fff7fff7ffffd02254d
+7fff7fff800080008000c07f8000ba9e
+d1a67fff01147df98000b21039e47fff
+5af413d6f4c880000c95e0db8000bf2e
+6d1c8000800027637fff7fff7fff2025
+80007fff1b3e7fff41781431c3b3f8d0
+8d0c45d0a4547fff6b507fff2396216c
+9316c332f11d80007fff7fff80007fff
+7fff7fff80007fff3700f5c83caf8000
+7fffb56a7fff80008000efa97fff7fff
+7fff55969d197fff4aad26080c324957
+8000613e7fff324f11f58a43a9eb2135
+18e38000aae27fff7fff7fffd4647fff
+bb0c7fff7fff7fffd6737fff23a2b5c0
+eb6ae81c3c547fff1c05800080008000
+7fff876f8000800015aa4d778000cd92
+7fff96a9b19434588000fbf47fff8000
+7fff7fff685c800080007fff80007fff
+eddf24a1cade46f6800080003ddc8000
+4e837fff80007fff8db237348000565e
+7ffff1bc4f047fff8000934a4f00d66b
+ca5e800080004a9f7fff324780003fc2
+80007fff4c9fe554800080005cc58000
+ced78fccb7c412167fff8000800006da
+7fff80000c588a7180005e177fff8000
+80007fffe0ef7fff800052d280007fff
+87667933534e7fff7fffde432fc7bb31
+80007fffd2b77fff424b8000f7843712
+37ff7fff7fff7fff7fff8000bb2f8000
+7fff7fff31a1b5fc414d800080007fff
+f361d58760ff80007fff33b1e1437fff
+7fff7fff8bb37fff97e1213b7fff4308
+80000073dc8321217fff7fff06d27fff
+c5f77fff8000e0167fff58c47fff7fff
+7fff7fff7fff82f18000800096a17fff
+963bebe7593480007fff80007fff4f46
+3df77fff7fff7fff7fffeeb333ee8000
+5b193484e99a80007fff7fffd7fa7fff
+800080007fff7fff38145c287fffb9d9
+7fff7fffe3d47fff7fff7fff7fff8000
+4d6ab1ad37b37fff80007fff7fff02e7
+80007fff7fa5f1727fff80007fff8000
+7fff8000c1ab8000a2e380008000f11f
+7fff80004db37fff31437fff7fff7fff
+80007fff09cd34345e35e809a6498000
+7fffaa7f2bde76cf4c5ed04380007fff
+8000a5d8a0971d93c9c87fffbe9f8000
+72387fff7fffd5a199ed800021c37fff
+8d73800080007baf6f28523640d98879
+4721f5c380007fff131a1d487fff8000
+7fff06ae7fff80008000d96580007fff
+224c43a180007fff953b7fff3adc7fff
+7fff3f831aaf2a12353d7fff8000f1c1
+78ef800080007fff80007fff7fff8000
+800089bf7fff8fb97fff7fff7fff8000
+c46f7fff7ffff4cf652b800080008000
+fc3980008000800080005d2b7fff5f98
+7fffbb227fff14447fff7fff7fff37bc
+9677800099e48dc704e07fff7fff7fff
+80009cd83ff6e0837fff05c12aeb7fff
+7fff2f966c767fff8bfd0bad7fff8000
+80008000f07980008000800020348000
+1be93b1d7fffa8707fff8aaa0f6f10a5
+5bba8f8a7fff80007fff80002acc8000
+32bc8e0687aae2b34f027fff58877fff
+0115c7bfba136b278000eb006ba98000
+77657fffc4ee8000427bb7b980002855
+7fffd79d7fff29f08e8de88a7fff7fff
+80007fffcced8d4a7fff8eaa93138000
+7fffdb4c9f0f80008000b10a39c56e46
+ec367fff80000f9a8000217d7fff7fff
+98e180001b758000621c80007fff8000
+7fff80008000ebd06b6d7fff3d558b0e
+8000d1e011797792800065087fff463a
+7fff7fffc9aae55280008000800067a5
+8000ede5a92244bd8000bdef80007587
+7fff7fff8000839c7fff25cb7ffff2a4
+3c6c7fff7fff489c8000800080007fff
+7fff800080007fff7fffcbe27fff5aac
+80007fff9cf4508df625665e999f8000
+1020800080007fff8000c572dbf544fc
+800080005465cff834487fffe06a8000
+7fff7fff7fffe92f8000800080008000
+8ca380007fff8000b39cfb91800095f2
+7fff7fff7fffa9877fff7fff7fff7fff

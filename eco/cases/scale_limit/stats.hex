@@ -1,0 +1,1 @@
+000605e6

@@ -1,0 +1,512 @@
+e749261402daf2ed1244d5f5fca6f79f
+f2bfe8f103cfe688f036f340df131049
+eae5fee80c6ce8ea3fccef2c1a8bfc8b
+149a174efb302e65c0a114d6cbf80158
+fab1f3fadfd0ec26f331f33d0888fb65
+2e1ce4ad105deba6f1ff0da702980c65
+27691b941bae0855fa2703dc13d90002
+00080ccd142c03aafa60003df940130e
+f576063f10a90260056df513f0fd0063
+edd90d63160ee6943ce0fcd604cc05c4
+ee831751e7d7e99f1ae9e33521ed2374
+022d00e5059c0c39028bf551fd0cf97d
+ed5c1707f3810c22f7b5f42d005cf6ac
+02ccf080ff52ffcd05e4ef85f061ee3d
+1db9fd750e8dfe4308b21a60189f0dd1
+df0914dfe9ee14a6effde61eff3ee685
+f54c31d428360c1a34340e62022b11f4
+50cdee0c1352ee4af5f9c86cedd902df
+110dfe3f0271f17fc2ee1cc312e2fe36
+d48a1649d1d627fe0677ec99f93003c5
+f662e3ceedfbf7dafbfc19d9118deb9b
+14ae0fda0c9efdffeb601764e26825ec
+e9c80b5bdc4b1922ff030d720c180545
+07bfec0fdcc5d3a1f7cefff31f15142c
+13b609b9067d0d43e7260089f3f00828
+13bde9ea1163de3f182af02920cbf98d
+de4afc131075f31828fad77a102fe83d
+f22e0d21ff1afa871fa3fe5a0229f7c0
+11b81a2f08f7f5ee0cdee7f506530568
+f862281605d2e77c154cfe24168b317d
+36e9f5c1efe02094cc2e08fef1b415ea
+feb205d5f3ffd4a2caab1276f8c911b1
+fb7b0707058d1428fb66ea41fb1e06a5
+be29f864f782cf523a890c0004401264
+0cd0f7e9f5c71088f9f0f82f02790b48
+ea82d4a31ed405460b264ef8e973170b
+cb6efbfa07fc13f301a21040e360f7c4
+03d00e5015652b190ee21c97c424f734
+04f5fb80f1b409e3d5d3f733ed5eef4d
+0b6ffaa7f51ff67819e5e9641fc5e6fe
+f986eb6f13bef36cf9c2fe61fe9dfb52
+fe3a04380599f76327ebfb671432f78c
+f86d16800abdfa880a8ff0f3f25e078f
+12c001bafe1b05012166e998315cfa9c
+eed6f390f28bcda102e5f28cffccfee5
+12ad1a7f0f94f9482523d743312808af
+fc8b10d0167b1e2d0a32f74af539ec0b
+e1580b94e82f02e4db6fe117e74aecfe
+edabed19ecd6fefc2a890e5304b0ff45
+faedffe4042e023609fe025e1af3fc9d
+fe0fdc89eab8f5cfffdb1c7cfad4103c
+281f02eb104c167305b7fc2e1317e3f4
+ec6c1bdd02ade8cee229f2b70a6bf64e
+eace05fd198efbdb01f5f42fb8fb2822
+0c33d6211655faa8f529149eef280016
+fcfcebbff46afe48fa230c5cde8df280
+032cfe14e7f00efaf077ecf62055dce9
+136ed6a3fd83dc6e0730ff8c0364f23b
+1e11f683fdfdd2aac781de81fe0af662
+1f580c140688f4b007e5fae7046d09a9
+0cb80710f0ae1fa8d7920c8812f50aae
+eac90975f1fed072eed6f1d9f14dfe90
+ecc40dbeefca0030f83cf444f2eb2993
+112f057af3d8256fe030f3b6e821e088
+f918f580e924ed0cf99ef431126fe383
+0d521527283205941fe0037d0d9d1268
+11df10270159fec7e35ffe77ebdc0a7b
+e03df438f06f049ffc23cd83f97de971
+0f8e0155dda80640e3cb3307fbfcf693
+c225efd5d3d00891fb1d02a10b7520a2
+15d50d18cb75085bdb33370df757fb1f
+f2962287f85212f9facfe82d16bd220d
+e32001fc033414660eecfbf9033be2e1
+0b2d1bb902301260056ede50e2efe8a2
+04b90fb4e1bb15c8d78f03e607eff3a9
+14a7054a0008ec900412f72b0bd80d5c
+fbbaf089067c05f5dd740e18f63412e7
+098704f30caf1186117808dff2baed09
+0be2bc7a180efc501777273f0ddf1113
+fed2f013e89a014716041164269edd24
+1ee2e2e70f08f2e0ec1a09b0fd86fc80
+06401125014d28ffe24c22b8f91a0a4d
+fdbbc374fc0e07db1b8715a20178e84d
+2b55f97e0b49d45dfd9721bb2803107a
+f5f00ad40d1b0b18f346f31cede10cdb
+0700064402380f9000f1004cffa1f98d
+e295dd84f879f497045a10d8f961fa5a
+fbcd1e2ce93cf916dca4f2f2e84f0648
+1664f80f17cbf4ac070ccd0cf013dea2
+e9c6f658cb40f5c31470122a33771585
+f50bf0d6e8a9fc3cfbcae85b1f46e0b4
+fdd7e87fff84f6c3e638fd69de93fa64
+16d71358e3021e10de511c41fb89e86b
+f2351e4d00440eb0f4d0fcb8073623c8
+0b29130511f2220a295ef8960e9dda6d
+0d8c27f10d2b007ce96ee26ff6830fb4
+1589e83c0b6f3578eaf71beee995ee68
+0b5c00840f04f9b306be0d5c06eaf991
+fbc617b3e2a9fb8cc4adf3d9e88df698
+022404870edd0461019af5fbebb8205f
+fac8e7abea85efd70f56ed4515d3d894
+0e9c0311ee6501c20578f8401c42fe78
+2141f25c0162e28c07d3fc642090f585
+3ceefd142482f4a00dac01322cb22012
+f846f0370c490258da15f0e4ed5ae36a
+fbfaf8ac02d707d117b30b4afe71f6f5
+1846f9fff73c10dccd6d15dce16ffc72
+0fd4d903fc0fee13f27c279d0cb01790
+e7a6f75ce078e6800acbf2f40e59f939
+31970c3fecf107d4eeaef6e41f70f91b
+e3771dadf7111048fed304281296035c
+1105ff8de9bd1fdd061dfa4712b006e9
+f6bef2a501db094ee34a10b3f974d798
+f57c069a1346daff089e0521eb5626d7
+ed9e1d83fb46062e25940a320165152d
+eba30997ea840f32119c1028211432a2
+0aa7e579df5c1548f203ffcdf853dae7
+e07c0d61e1d8174510e71f2339d9fb0e
+0e2cecf8131d1f8603431b5bf1a504f4
+2446f93a2e87024df0b80990e441ea89
+1660e0cc0fb301aef3d9fc06f8edf480
+dfd61ba5f8df1694f5f21fecf0adf1d6
+032b1be0dac8ff2f0d5bc9db0de3fe62
+0367f852f274063adc4b0c8208d6fcf0
+e20f14aeec140382f217ea52f454fa08
+176f1036f6f0fb7ef249e7d4e97af1d1
+fdab1051df0c0632e0d4173617e61de9
+ee8915eef5ad08d802ff04b402071e5f
+17940b660da5101ae117f5cde6ddef3e
+212e16cc0235000fe33f062ee8581700
+081efadbfa6c1ed9fcf514711fa60786
+2ec6eacd217ae91a026c05f7fe450148
+fac506aff7f8fb690d3bfe9b2044fb62
+0d85f42af0f0f828f26f05ef0811141c
+0fc00476f85e279de001192e0009f7ed
+ef74e95f0aa6f0ecbfed03b3cb12f854
+d72117e3e1a820ba284ef99ff3e0f059
+e80701cb105bfd310198f9d90832ee44
+f2900984f534fce11b8febeae03408e4
+d73a0ca609d604baed8afcdd064fec96
+e6680172ec91d0dff768002cb0082d0a
+40bc114828e1054ee92bfb87fabc1cae
+ede90287ffff1e8afd77f72e01f6e8fa
+fd0b1125fda7fe3feb0be0d3e8c5e1b4
+eaf6d8b9ddf6e990d4eaf779e0b4fcf7
+00b5de31091ff6ff2851f0650e8ae593
+0ca61107f567f08bd47906ecfd61e1d8
+eb362a210e57ff5bfdb6d6f3e15623db
+fd86064bfbdefc4106fff100fbf7f043
+f589ccc617a7e5340ef2f655fc011125
+16ba0853116ded870f591101f0f7e974
+2a3a0fad114324c9e84f029210151f14
+d9e6060efd651727e3eaf528dab3d49b
+01f0f87cd547e599023ce8b10599f10a
+f47122270adc002af26fcdee0203f3ba
+ecd0d841e4b51f85f6392769ed0ffbb7
+eda30d9b1bc0099532081d1410ce0019
+1af702ddfaa5f25f0532f3a2fc8e0385
+0f3cd76b00d40851fe840a821f94083e
+f998081dfc0ef06a0fce0cb11343e375
+18ab1ad1097707c5f995e36affdc127f
+0e13eae11ed313de326a034e21abf0ef
+f25ccae1ee1dce68f5e700fc0e83ebbc
+1ec828af0668e8ec086fcc60fa23f38b
+0d31120e10221197f048f2081889fa96
+187306171c25127101441150e25b19f6
+0844f7e50d34e7fde7e5d268fd20d627
+e89ddd18f715fae50b911893f46d0d8d
+ee1400eefbccf668ec061f94ef710d6a
+0ed80326f7951e3313d50f09f4930608
+fdf60719fc17dc371c89041242f51268
+f73a0d990e18f3cc1f91cd1d072df957
+0396062cee2a0ca6f7e7065502dd086e
+f82e2236d04afaf4da00ca0001dbd89d
+fb76008a09a33a7efc0a1b3c037a11ea
+d53407fdd540ffa102820c87f955e5ba
+2404eb5110ca01d8e43bea01f31b030d
+ee22f40701b0d9b4dc63032ad904edcf
+f92a384f086427b01277e2c5f903fa8a
+e747f263febce561102e17ae0210236e
+17a60c3915c5f52c0158ef39e8f40789
+212e505906c6f7fe0c5cf0dd1d9a18c4
+e91ff18707ba12d9dcf4f693f4162f53
+f632074eec27fa4009f703dbe5b2e090
+1c95ff1510b5f1cbef45f7ec068a183c
+fb98e19702acf094f585f65af4cef7fa
+ff5aca510146006b069616c7fde6f50c
+d4d9ef9dd84cf0ffe69dfc79fc79d04e
+fbc90dadf2b3e30115a51a44f3a22c0f
+19190892183de07c0ee4d2cb28f01246
+fd97fb200b56d2200840ff17eb34116b
+45811901014d08c2fde00b7921d137d8
+074af101188df8df0534f21e2184e88a
+024338500305f9e623eef20815ce137d
+f9501566d5021d39f236ff5a13a70cb0
+fd4c0ae8f7180445e2ba11e602dd2328
+1525efbf105d0fb8eed51ac1dcaffbf9
+fa9efae607f2fafc07a317830bda1dcf
+06930e030a9112853411e99516aedc13
+0e2a079b0198195bfdaff9de19cdf371
+f98af55ff8b601e1e96838f6f62915be
+f72f0b9d3269f0890a43e936df170a54
+e964e8dd0719de51335e180a071b2168
+ffe4f9433551067ae252fe80c503066d
+324319cb29c3095733fd162ff108fe21
+2121fdcd2280d1f3ebf2e1e81af92032
+f0aa15901aa924741b49ec72f5ccf208
+e956e9f9f6e9e2d41841faacff97f063
+e07f124be8381908262be06422f7f13d
+d0ff0f5bf0e0f7441e3bfc900cb6e4ea
+fb870ddf05142df30db8091df1e01ea8
+10b1f772ff62daf220770618166bee2a
+f303e062f79af4e1eb27fc1f16272213
+fd74d813fffdd79dfad82b7adad805d6
+12a9cedeff94e34d0089e7121046fd81
+10a3157b207ef1fa12e718750dbdf652
+0c81e1f3fc6f175807cf1afc03182869
+297c1f49046edbbff53ef22a2024edf5
+f63beaa70a55018bd2c6e02ce21f0c0a
+234dffeb1396d37816f5ea99f39aec7a
+1489082dfa4b428f047c05f73052f460
+f8e2ff120d77f101f86a2508ff6404bb
+0339161c03e700d015c8e308fc290985
+e954fdf3df69fba5e039f5c20321feac
+e1bd085aed500294f06aecbbe279ee68
+ea4d1c68e3ea02120492db5d00a1ed88
+13ae08390843235ef38a255af3bb1196
+09820edbecf702530a5412841a7e14a3
+e3d218f6f0db242d0b5e0199214709e1
+e74bf6880ab1f3bc465bc2021c1cc65d
+0ffe08c1fef8db9af1ec1322f1a2154f
+f1d1e1bee581f8ac24edffaa2ad12b28
+df15dcd5c6c1f1b605e20ca0323ee0c4
+ff9610b81a692f9f06ab07d4f48ff2ba
+030b071cdb67fb86f660e0f6fd74cf93
+0ed1ff3d0e5cf2eee06df4a8fe390d19
+20be15ea025d0b5b029cfe58fcfaf9a2
+01fafc66170bed90ebe9f33504640d3e
+00a30f6af510f5860fa9ea7cfdf1fe51
+06741353089023d6e64be82cf248eb9c
+0e7aff4c07690fbe274006371f84ed1d
+0dc1075d384ce7dbf596eb58ed96f63e
+f64606920f4feb8811090a3ce8132a78
+2e0520d721661b72152af07b001afd13
+3555007907402342dfad0cb611560080
+f6620d2500510edbeee310540a77eb33
+f566fdc01124e17ffb52faecdfec2798
+0041e2a4d8f9ee92ea8ff99af313f702
+20ab1ea117f41a2bfbaf068a0a4c03a5
+066ad9f9ff09246ff0bc076105cce3c6
+06271217226d1296ff6706c4eaf9da42
+f45ef87d0fe1fd32e7f5f684dcd1f6ca
+04901e632123053f0eb11d5fd9771bdd
+18342232152a0081cdfff2a8d92c1b86
+ff650a4208600652043be04cec5eff2a
+0d10fc4cfc4001d7c84005a0e455f4a7
+106e01b8ff9fe123ff9e0e5ff298f445
+38f0eb740a39141fb35901ccda5c1d21
+f86b1089fbf615ef01411ec10c6ad7eb
+fb1b16f2dec515a2020217141a1c34f1
+f57301aa0d8f250afa3cfc1dfa56e240
+0cefff8505d9f41ef44b0890e926007a
+f9ddf87a074f04d8f443e083eea8eeac
+2048fe9311b60b11fc3f29d7fcb9fe2e
+ff7018c430e7f6191c79f9c5fc6f1610
+fe64118bf7aa094f2377f0d71ae20c86
+0ae1cc9b27f40b89fb5927baef63019b
+08741c76e90ed6a5ffadf3a000a7fd59
+0c46003e235729ddfc3dfb4b04900d01
+ed3b00f7d50ce8f7073cf8eb0405e744
+e1de0210e017f256ec9afc440db21609
+f8fe15abf47311a0154512a703911442
+fff8da1500b4dda0f097e6cbf772fd62
+135aeba8fc7ef44016ea175b196bfe81
+f1341a6700c8ed2f02d2cda10c68f0b0
+f3cc0200d9ff0114e7abce3c042ce02c
+f33f0a7e2adcf82303c2d391d368e127
+fc15e25bc5eb253cf9bb26e30dc8fba6
+c57006c4005effe01983ed371160dcba
+ff14ed98ffc5053a24331ab201de004e
+0243166b17780c1cf7100354e86f0c50
+f191d23af499e7c80dbcf6a00aa6f1d1
+032eea011c5bff651c3a0e9ffeabff6d
+00a13050eab20e40eb86d58efb91c589
+03e6e653e01fefd7eb6901c201f9226d
+2797000ef3caffcde7361ddd10ea05c9
+f380dc8efea4e4a00d7ef3e62699085f
+202d0e9e1670fb0a061d06c4f6b2f848
+fd4d0601132a20fd010af9440e29ff92
+f736149b28b511a81166fae2e1ece51c
+e7deeda9136418b805b70519e018f925
+e22ffdcaead0050917aa111ef38bf308
+fffbef0612fb11f4115f02e30d02f03d
+052ae4be0d03eeb614d5118ff69e0268
+eeeffcf40b051cf5eeea049dfe59e1b6
+ed9400441e67f96717b1129fd05f0cf0
+16ba05fc044b05cafbeaf54ef5d1f147
+0c100df5f2f4091607202cb617bd2f2e
+103dfb710f703ef1fc59346416380ffc
+0907ffb4f6380b6b007d03b8facce923
+fa99e14cf692e9d605d81b1421ba04f9
+fa6dffcce786ebdf1a181bbe14cd31d2
+19e6d9c1fec016fbec3124ce167e09d3
+06330348fada0995e9d9feb9f63fdfb8
+ef71f0700337f6f4f023fa48f5c0f33c
+1954d8f00199e639095205a4ef3a0494
+e4881fd6e8e4e767059bf5772cd8f662
+022af323051a003f0f90046ef8322f58
+14f0c9f70717db960f830e2911bffa76
+1559eaf61f87ec460aaa035b1808f698
+efa0fe7c0d84059709082fa4ee1a1fde
+e86c076019682d44185c39c3025916de
+c38f0513ea43c46703b8f26bcc571d99
+29ab035f00bd3136ef9ee3e3f40bf09c
+ecd6f7071f9feeed1ed501590cabda85
+151224f0fcec0d9b069be42700bbffcf
+eeff02241e571e780a4cf9fe0641f8c8
+e6cd24d4ed1b2251fd56d2c6dc20bdae
+198405bbc6a73f46d3fe2a0902b60762
+f170e8cf024bf26af2e21e34160efa9d
+004b0f790e5c09a23fd31cbc141c24de
+f59b077be50efe75e1d2fe8b037e0287
+0d97fe6cf45b116fff220acc02060d34
+1d95f68d164aefa3ec4f1f6b02870b51
+d567fd0af6ace68c15ecdaeb0a1a07f6
+0826da9f178cd9861c3510bbfac906dc
+09a30d511dd9f50d19d8fc2200d11174
+e9b5e583dcf702ea1af5185e2645103c
+f61f3acb2085f1aa0587d3e5fe3fe37f
+e377015ff3cdf7090941d510de4a198f
+ebe0039bf104114b092504ab0c4be3eb
+f7a40e070671f899edf5dd34e353fa2c
+126adf520ffb05edf2cd16ffddfdf6f3
+f931f93902dfc66bfe32080f06d41b7c
+effc211703300a8409c6e03ff4f7041d
+f207e5440640f393f73e2770ebf61d9a
+f4f0107ff53bff611b961796fbe624aa
+ec730d60d3a81aee08d6e4872923e76f
+350e0a51eda32dbadba322460260fda0
+d05fe810f771e6f00f8409292a0cfbd6
+fc3a0a55f1a1e39024b90e0809022b9f
+0a1420680ff511b9d404d7e2e9a1f192
+f74814260bd2385f09a72152e6c20939
+f9ae0b4ffc19229e3e5b187c2ad5f7f1
+0a5bf94c0291dd2ff32feab010b304ad
+f7dd06a4fe4f04471e65f9ae0321fdf5
+e5bb0615e92cfaeffd360a5a1f630cf0
+de75fac8ee740d53f2012d00d570265f
+df611d7cf252feaf1cd8f4c90a27ffa5
+03250fc5e704010306b0f843072d109f
+e547292b03a10b6412f3ecb016f301f0
+f1a1e06be53fde23185ee2740b0404b1
+14de05a809b40957d080fbfdea7bed63
+2056dd721fe7feceedac1f0adf3b07f9
+f64405bbf035f1daff2f0d6a07d90551
+246ce209043af4990f85274b1bbf2bb0
+fccb0b9e0653f2efe9e3e1930889effd
+0f04025c049d24b803c51c3cf136fe9a
+ef790e191a64d3daebaceb07f8f40a29
+013e05fd202215642b34f701d5cc0a05
+31461901f9230ad2d77b1864078a0724
+11340649e72cf2cdf82bcedb139dfc11
+fbf0fdf2eaaae515f10ceddf2f1bf8ed
+d85af9bcda6d13920916f7effbd7fc86
+ea2fffc8dc2111c4fde91b2f119bf274
+eb40f283e289f6910ee5faef0fe5fef8
+eae1012afd8ac4a1fe8aecee026404e8
+fc9b10c7ea27f7afe84debf5e330213d
+1733efb9158314a811be070c0aaaf71a
+fc55f172f526110fdd8a2d6801b00129
+eb1aec04fe78f8c7f3d30f4bda070317
+1eb3124313d2047ffc9d2226f53b1420
+f376f6cb068102e61d55fbec161f14df
+facbf6060f67123e0a451421ff57f0b4
+e9f40b8c0fb0031420240eeffecffdf3
+16440cb028cdec041bfd0b88f0892adf
+1ac2064f17eddf07f3e5ee3604fa1164
+c134200808f9da64f8f8e7cfda10256b
+0437000d187909edfd77f2c5c76f1133
+ec6a1269056911e31b9e0011f430f1b5
+ec8df4ded9851502e4c32044063a0a97
+eebdfaede38de424edef20b3e7691f92
+f8eadefb07d0cdd8d6c6e453ebdf1104
+d642ee610f63e52b37240fa3e8320b0b
+2125f823f57b0e98f79013db05070a0e
+f663075a0adfd21a037109880e211407
+f893036afd8efb5b123fe089023717de
+068716773eb519661f6109f5ff19f186
+fc160289f01018c51e71e572f83eeab4
+12222672efefeb53ddaee14d1d84e390
+1251080913b8012e010200d1ed6a2778
+f3a3ff030039f447f3ac21e60e532cae
+11bfef9f06e120b0f5dfe926d598e328
+0b301bc014fd1c8d0ab71a241c87e06d
+0cacf826143e0d3308bbfac9f0810cbb
+db7115d70ec0dd4129fef2831daaeeaa
+fbd523011abdfa2813e2da26de9e25eb
+f718013907aef2710e2a038dfbda040d
+03e33106f65006a8f27dd243f3df0d35
+07f0f07a0e7ef6f41053ed650e04e3d8
+eb75ec8616f4db0e0f311374ff9b30ad
+0460123a13b41a5f1824128ce80af932
+2359ebcc0855e709e5f80b93fdf21fb7
+e59ffd50f4f2f0edee82118ff4cb13fd
+44a0fe5923f821321a2002530727f8dd
+e8930eece9f0f3aee4a2fac519f4f520
+0ab9f355ee87f6a1ff16e9f9f754f749
+c632309cccfbfccdeea61c4318872a00
+1bd1054423fd108c0239f2afda8e0d3e
+0d8cf9ef13e8f96afc21f97af7120bfc
+1f2dcc1417940df0f439fce3f8f0c585
+f27ff169f272f22fee320397f45cf6d1
+0a20c279f931273e198d3b6d176be9a6
+144a2a31e5551d9de9381af1166ff44d
+03cbcbe7033ef6f4dd071dfdfd58112b
+fec90130f3b0e07aebcefeeae4b20a57
+0780e41ee6f30f49e005fcb4fd92f15a
+ede511aa0ad5f5e61920fe58149be9b5
+eb78eaff0c49f3790e5c0630ef432099
+040b2f64fcf9070d1657d914fd07dd82
+1901003c1b301acdeead0e1e092e12b5
+e0fffc7c22aae8110ed0f1b0d7d9fd07
+0ca4f2410f6f238c1762ff37fd6de797
+e95d16c40e2d02cf025d2be2ea73088c
+1ea8ea7aea7bda2d059edcbf0a271502
+2b7df5dbfe01da9ff3fe037121e307d4
+0440063efc480cc7f642e689279ffe9b
+feaa145f07d32178f2a7fc70e4dbd812
+0fcc0a58e87ffb17c98ef4c9e1f907d1
+24c1e88b09140d6d060602c31623f4c8
+0641152a030bf4d5d2c3f435f65eee4b
+f627fb22fdbbfc2e0ac3ee48fe9c020c
+e8ceeb16fc76e442fecffabeee570851
+f7e7f18ae09c111a1a17fbc81fd9e292
+139619e236f5eab31667dba10294e498
+f711f332f292143ceee12433f53525e2
+edddd8d8ebace97b0325e541f747e348
+0289f7d8fcc51273e06029c0ffe9f34b
+d61b00fb1aa715841ba4f7ebdf38f7e3
+0687f1460b1feea8fb3cecbcde9bd985
+11010770e13a02b2159c10a6157c1012
+1f92f4660770e416dc72e9d9278e057d
+e718e110e68ff571ffe7f20def3cee84
+d8e6dc3cad28ff3dfda6fb5b2d32e1bf
+4c04f4f215cdfbf2f753007f0dfadad1
+cbc4eae70b2206f807720009189cfd20
+fe0fe805bc13f2e6f2671490e71eefda
+f8280942f357fc31d639fb341364036c
+d81c1a4c049114a201b923e4dccf1c7d
+ef51fc600025007f0f441233e5061c0a
+0058ebb203fdf82f0bc22e0006f52e53
+efead757e0400ad1082810120962f0f2
+1cbc2455202b0115059d0d0a1176f410
+f5b9fc8002cb01f025b2f7340a5b1d1c
+1c22e44913bdebc4f76ee0cd0e29dffa
+fd55f1a8f939fe83fd2c04adf379ebc8
+fccef14efd500d48fc16067d0da3f8e0
+07ba00e3ed550ad2088c0c0c057de7a6
+fee912241868036b2888137b27911abb
+f5ad10cce4730eeb22d0f49928a8044f
+0d9914f740aa120f1358fe7cf9c1f825
+189d0c921c89243313121bfffa8b1099
+ef5622f4f772325bdc6b25eee09b0782
+03e2e816f7b406bcf18416e6fc821483
+f0b7fdb61653f0bb0ba3f008e831ecf5
+02b302ea05270d9afd39e281fa7ae2a2
+071bf3a0edc3fe970a6112d2fce5fca0
+fc3fe7b90586ff4bf6750c9c230f09b7
+ecadfacc14020b1a3d1df31af7a4d898
+f3e7e152ec2105e6250002d12dffef88
+f8e513090925147c0e6f0e1912dde08b
+f806206f1b44ebbe0cc2d99fdd9f0b64
+ffd0ea1c04d1f20e1b5009091b8f16d2
+eea8e1e1202105fe04d1047bdd8a0275
+e79cdfd00c1910ea12e43979f477e461
+09c0164e03b5f5a91daefc4cf2741624
+2dbb1e4420df36bdff3b0df91860f657
+0ac229b2e8680ecc270cce753207e930
+e0f0ec0cf5bdec74e3ccf1cb14bbf6cf
+fbd11123f99d0dd1160e0e33eee70c91
+db77ed21f91afd82cacc181ad78510f0
+07911021fc51e5ce1a46f558f494035a
+084ef98d27f80ac303260463fa511c96
+16e6f7fbfaccd2400583fe86039df1a2
+f5972464d640039cf708136d1a974881
+014c071dfa46f1cdec66d5571079ef5d
+028e0efcd00d0d38e946e6fdebfbfa57
+d5a2dba4ceeaef80c72df97319b2ea57
+eeda0657fa24e89efa62e900c373ee12
+02a019440bf7fb34fa2add050195fe19
+ff4ff6a5deb61725e6450dc2e44efc24
+0465ea9deaf8e80f08a0215b2c961fbf
+1163065d0f9c2e2be5d6ef59f811dd99
+01d7e901ff5bf6d1e8b4fcc1e4b5dd0c
+ffa2f7d5fcdce1c0ebd9e466f0f8f274
+02cf0b010d7cf74c21bef07f14faf932
+f503d71a2a4ddcbf0a0cfe4cec631769
+fde9fc4bdd3bf75e1886f51306e2e242
+0d382174ff02fd84fcc9fb651e9f0f27
+efb8f2ccedbd0c35047cf02b12d3034d
+f7fbbf66ec30dd19098f0770013fe7bb
+fe01fc360422f1da07ce242f1e880d2f
+f4d1dcbdfa63fc9f1a0314e1f74e166b
+fff4f099ca55ee73d64e04b6141cf64d
+f945f221f79a226eff8afbb40873e309
+efc3f35f152bfc07f4f20809ea8fe642
+06c2030fe5db212bf5fd1d7fe70a000e
+f70018491869ed810c44e3660fb8f99a
+0ce3e649045df4c21d90e25f0993f8b4
+fc60cce00142f911df381277eda9f250
+11c60bcaf0380a76fe4ff2b20697d246
+e931e4cd01c40be5f6fcf0b60387e8fd

@@ -1,0 +1,512 @@
+e7b82b2f01d3ffe509c5dff7f1a9f960
+e7a4deb7f99de01af8c1f6b1e82416fd
+f4c003e911cff3a938dbe9bb1420ea70
+1c462619fbd42deabfbb10fad04a044a
+ee8aefb3e7aced78f628f8b6082c0441
+350af40e11d1f4d1f91c13c3fc18134c
+24eb146e1cae164ff6800b2416c8015e
+008421d919991b87025704dffaba060b
+f4a60408075f0600ffd9f3a1ec670092
+edde050508f1dd042f12f9590a4b0430
+e6061eefda65ef6d1d69d7ed23921613
+0f1e061a0a9408fb0507fc6a0a0a0078
+dfc323edf6101f6cfbf1ece900cef933
+0a8ffb00020a0363fd67f453e025e3bc
+26e9023e078b01bc077d1a471f3823fd
+d17e1a00db5b1cd3f23ce40e11fdd871
+f5842bc11df1124b2eea073300130df3
+4a92ebd21128e56efd7dccdff506f949
+188f05a604bfe793d07d0d6a1eed03a3
+de5b1d24d22e2387fc00e7fefb1e0a87
+e9a0d772edb505fbff7428e913ebf011
+1f5d19e40703f15ee90d0e0ede401e7f
+d81b07bfd8641ae105c0039217cf035e
+0c07f0f2dcfed3d60a8c04c5289c18d2
+0ff108f20eec14d5e48fff10eea2ffea
+18fbe0270b7dcc382ac7f38030430511
+e912fda12658f2f12d15dbd61505e8ae
+ebba0fb5f670f0681bccfc170044048f
+0c1e11020889ff1718f6ebd609e504e9
+f75028260a1adcf512b8f3a618f62117
+2c56f93ef4c4188ad6c80634e66e1f1b
+098308810392d9aad9121cf7fe941d21
+fc780094fd42139e0390e9070446070f
+c0f1f065fe33d37a36a8258b0cd01940
+0acf0815ff1d12730bcbfa530134119a
+e575d3761bb4fa0904344655e74b22e1
+cb1af27b00461699ffbb0f28df13f1b9
+ffbb07701fd01bf113842198c6dbfb49
+0671f611f6de1177e819fe05ee43f03a
+06be0c28f8b2009e1b09eb1f26cae750
+f4e1dc4713d6f5fd0123fea8f518f38a
+0b6609f0fb4eee1b1d7d104d1cb20cb3
+ef601078111bfcbf0851ea5bf0a80719
+0c920309f63705232707eba53222fa5d
+eacde4f10156cb340e4afb28fc1afcd0
+21a41cc91434f3c52630cf0930a0080d
+fe0005f71cc920120262f4fff1c9dfa9
+d7fd0616e4ba059bd9f1e8eee3dfec99
+f0e4e61fdda4f79e2ab1107d02e0fadf
+fbf7f4ec07ccfd96ff56039b25f100c1
+05e6d7f3edaaf823ff9b2119eb8a08cf
+27b1fd6c21bf157704affcf517a8e017
+fc910f300859e430f09ff58a02a1f71b
+f73803dd1a340158e905f39cc1841991
+0e87d00710f1f84fefab16aae7ba007d
+f54cdde5f4680341fbfe0db9e5d3e9fe
+0583f116da29080fed5fef4e1f5bcdae
+2426dbd60f99d351ff1bf79500e8f3f7
+2fcaebbd06a9d606c57edb22fca0ef93
+271a0aa30e23f7c30655036c0a5b0913
+12630aace6062e2acc2414b9123d0301
+ef51196df08ed228efffe99ffc3501a6
+f0330828f353fee0f3d7ea43f36521f9
+19bf02d6f3781fc3dc6beffee411e043
+fcd4eccee0abe157f889f8ec1f74e4e1
+18331a7e2f1305361cfaf41812131146
+1876170702a90201dfe1fdd9ec650095
+dcc00760f38c0b15f84ec353f7e9ee38
+19090aecc4b105d1dd163419fe2ffd98
+bd51f141d7f3ff8aeee4f9b719062a4b
+06e10c82c56101cff64030dcf781fc2d
+ff0127f7f9fb15c5ee79ea8716f72266
+e2870356fcad0aea14d1ed990c07e622
+06051a760a9b0894f9ebd445dc29dee6
+01b22514d4551725d6b90545fbcc03db
+0a7407fcf5b6ea6f05eae5b51a540e1e
+f2d8e9000063013cd4740bcdef3a0e51
+fa6602e80f3602e2174f0737e44cf196
+0ed5c25022ae00592bc3217116271048
+00a1f814e34c00eb0a3a09a31bb5dc71
+1ff5d9bc1310f44de12d10e2fd02fd84
+ff261723023519f1e12d1db7e701110b
+f596c279f1b20b521d450b9f091ce5ad
+1c5aeeb30cefd42b02e41e0d23c70857
+f96008de1774fec4ed9de857dafafbc0
+0762fd560b310e6203c7fd3ef62e0019
+ed61e105f3e7fd0307491bf8ffa7efb4
+f334206ae73ffc5bcff9f3d9eb9b0e7c
+1435f9fa164efffc106fd58ce8bddc70
+f109f382da41ef7910e305ab330f0c98
+ee5df015e1fbf3abff13dced1a0edb31
+f41adf2aff67fbd0e4420622dec9fc25
+21910d28e80e1cfae864126af82adb42
+e9852358fb061b3fef0bfdc60d181310
+0ce0222b1363243f342afa4f1225df3b
+09fe2714087d000ce487e729f37420ec
+10bfe428fe6d2e7ce52b156af000e763
+05500c2019e1fe9913890d0002a90019
+fcd310afdbf5ffc0c2f9f402ec19ee49
+f26516281269ff270ce7f60febd02bce
+fcf0e084e71af7b410e4e7a511a9d4f8
+03100f39db19fb7c072bf99825e500da
+1dc9e71904b8e116081e063e25b102c1
+27a1fb47185ee6af075802dd1c8f27fd
+f2f9f0cf02b6fdd2e09aef1aed72e6b1
+020303820e681a521bf30ecf02fef8a6
+0e79fafbfc020aa1cf131f04d94dffe8
+0445dee2fc8ff1c4f5742c3e03a5289a
+e288f262ccfdde880bdcf4830c63fcd8
+2772f4b5ef110b02f38cff1d2ed2f9f1
+daa21483f8700c6ef6cf1852fa5efe21
+0b1106d4edbb1ac8050ceb13058d028e
+0705ec8106b9096adebc163df3fbdee9
+f88eff7e1ceee117045b090fe89f1ebc
+e7872477f6250b9320c81e92026d1ce1
+e0a007acf4c81adb187b0b9e10603712
+0f27d128dbd4156df2c40786fbe3c666
+e6140a7deba9139406a62600296b0066
+1df4dc4e0fba26a9f45b2623f112fd63
+2c63fc4535fc0546ed9704cee383e1f5
+17f5dc331274071ff08ffa14fd40e2fa
+e6a3255dfb1c1a53f8982592eba7fb5e
+05071fdbd6cd0aeffcbdcac91044fa39
+fed5ea4ff62c0a1cdbd40a7bfd3ef770
+e55f1375e8c70f39f64e0169f71df3e3
+2e5c1422f7110902edf4e02cf1aee8bc
+066c1b51de2e06e9dd94225929c7205d
+eb40180cf52017c5fc2af66401171add
+17e6151506bc053bea7ffa8feb0deae0
+24c81a47f8630849d2180383ecf52784
+fe59015bfdd41b0904c9108c208d01e3
+2fb4e5381847fad0ffd309faf81700b7
+06271750f6bf0b6c13610d6a3294f4e8
+0d1afd37f1d1f228fbedf93713d11776
+1a1315b4e89725f8d0821c52070108e3
+e5dceac20553f40fc3d6062cd2980750
+d7940d75dc4a18a727b9fecbfb4bf409
+d8500bf80292fcf2fed6facc0257f08b
+f96e15b303f3ffdd26d4df13e7700968
+ddd1fed803150242e648f7affaffe9b7
+e7770ab9e1dfd3f7f47d0a0ec32f277b
+3a7e148519ecfe21f32afe9b09262f93
+eb8d0be7ffab1d31f1befbf50358f781
+f54c0abcfce70bccf4ece459e2f7e1ae
+fa75d942e000c8ddca3bf0d2dd6efd97
+0107d7e50cee037025e8ecc51122eef4
+104518dbfaebe897deac0551ff8bd4db
+e4f821d3090f01acfb16cb7be61a2486
+fa210de7ed62f69e060ef8cdfaa0eeba
+0299c90024f0e2550c6af474025a1a87
+117e046f11cbdfa50c6517dae7f4f6b1
+2e7d161c0f3b2b8feb24000912bb1c62
+f3a503300f7c0d61e2d0eeefde5bd94a
+fac9fa3bdb47e56a0798ee480a76f175
+f1a32ee20edaff89f830c06b01bff695
+ed26d58be4d31f52fd2e2ebfe7220019
+f1d801d21aa8fc672fa118cb1f2f0676
+1fa704700a9cecf90a36fb8bf00d03df
+1203d494f97b0962f97909e725011358
+f5610e5a069fee5521c008911c0dd7af
+255a259d211b0272fd6be02ff72220d5
+1057f7571fe41b1d3a6901412401f4ef
+e9b6cec6f3c1cf4df2d80d530e94fdaa
+19aa12e20846e568141acebef0bdf617
+08ca15330fb90acff976f4902172f242
+23c80edf2a181a30ffb1ff09dc9a111f
+0866f2fb15c4ddcde780d6ebf56ada6e
+e2cbdfc1f6bdf3cf0e0b14edf48f10c2
+eea40d1efc41f984eeb6253aeaaa1e18
+10e700c302193204150d15c4f64e0300
+ee9e07daffa7de211e6f063f373a0cb8
+fecb00eb0f28e730231cc8fbfc47f559
+0be40fa6ec9116c7eec1000f0c960467
+f24c184ad3aef8fae519c8680252cc4b
+fa99ffd904d638dcf19d1eb00741167f
+ce0e0878db7cfd4504ae0863e4fbe154
+3051e76b158c0bd1e76ee911fe1fff18
+e14ef2f9ff24d9a3d5b903dccc9be39c
+fceb33c7070c2f3f133edc91fac4f2ab
+f31bed870239e7950d231828fce81620
+0f96115115d6efb00c8de6c6fc5c0066
+25214b6a0a61fe6c1714f7a31e49221f
+e93bf09e0c3b1336d465f7d8f0d925aa
+fd20f62def66ef3a07c5f8eedefcdd7d
+1b91fc17187bedfdeec2f66302a60a9b
+f74ddce9f05af604f6deee90fc0deffd
+0470c66f0e5901460d5f1bc203bbed4d
+d972f713dd3af393ec8ef537fe85c853
+faf90e8bfe43dd5b21261b43f7bd359e
+1dbcf75d0f64dfc60aadea0628171f87
+0257f59511a2cd41019afac2edab1184
+3ee90db3fb6f0ed0012005371f011ecf
+09e6f9d423b3fb020477ed8222e2e067
+ffdb340c053ef5f2328ef3530e6e146d
+0298158cc7ef1612e41af72f21f80f7a
+f5b70682fce40e94e7d61f0f0020243d
+1b58e8d11b2718d2f1302814db44fba2
+edb8ffc7f67ef7a205681bfc07961d52
+19bb17be0b2a1c3a2056dbc812a4d8c6
+1248025706151c4dfd80f4d41d44e6fe
+ecbcf8daf8de029fec893c19f4a813aa
+016011b22015f45b0fe2e483e9760a46
+e1aae33606f5d3b3205710bc09c121f7
+03baf67b2e651ba8e2e303a6bd21fd07
+2bd01cc2239afcc1278713d5ee00f646
+2c6905170ddcdbcee309d5682099200b
+f1ba22a41bb725c10ea7e5f8f9d1e852
+e96de4acf7b3d9db2af7f1650bf2f70d
+d4d61ae7d91027e823b8dfcf2838ec35
+cf390ffce3e1f53d1c2df924131ed8c3
+f861001b05c015ca0696fd0cedae2c4f
+0a27fbf0ed9adfb41c11fe89130ada43
+f46fdda7e74ff153e751f115234722dd
+fa24d7080224d08901f32f5de5bcff53
+023bdf020449db700d6fd35d11780463
+144819701f4aecd0197f148f0593fb3b
+031bd338f1aa1a7405b624d30d4b33eb
+24b11940fd43ca07f6c5f8cc21adea79
+e47ae6740a3900a9d652ddd4dc8d17b5
+2866fdae0e5fc90b25d6e416fbcbe051
+11090a620a443601048dffbd2cfdfe0a
+fb57ed050412e2c3fc242d7401b410a7
+f0c81ddc118bf9d215dfed78f38a1610
+e7a3f970d6e20715e887fa15faba0643
+d6ecff28ee3500d3f4b100e3e594f189
+f1de192ce5defd8e00d9dc4dfd90efb4
+1134043c13a7201ef41734ffe7b51fa1
+0b4f082bed68f88917021015252c1680
+e402145ef1a4239f0724076e1ec00f21
+ec11eeaa1420f3ea33ecdc0b0c0bd1cf
+00fd1336f95ce49cf27609e7e58915ce
+f286d480e3f1f4701f5a048923df22ca
+e89ce414c817fdf102d2101b3052e2cf
+01ca0af51f2927f7fd3a1325f1e9f3e6
+0aa70793d982fcadf6c5dfa2fbb0db78
+0e57027b0a5cfda5d1ecff9300910799
+233516b9089a0ee1fc1300ccee3cfcba
+0dc5068f1160e786d8e3f27cfcca12ff
+f90c0de2edc8f80ffe22d233f5caf53b
+0bb107e9020b2302e5e7edd0f380e10a
+060d03100cf80e7a2cee08e6235ceb7e
+143b15912e2fee07eedce3dceb2ef862
+fd7907de167def9f033e0925e06f28eb
+38071f9a1f441c590724fb02fa7b056e
+32820aa901ac22c2e0980f2213940659
+efd7145cf681102de6c1ff1512dbea4b
+f437f8261eebe111026bebebd13b178c
+ffb1e489e57de6c2f3e2fc5bf59cf45c
+2388212115541b93fd0cfd69014909cf
+0246dc48f923285ee80519f10d7fe547
+0e4313e12c0d1ce7feff0562df64e6a0
+f4dffa4d112efa73e841f8b8de98e4e8
+03ae2cad2180044411dc1563dfd62d63
+163025752a3d0176d4b3f31cccdd1a04
+009506050b3702261085d858ed7c0453
+10d5fd56099d0e54cb5f143de371f10b
+11f5fda7fd55e8b2faca1ba0e3e7fdd0
+2df8ef73120410a1c16af9c5ddb0157b
+fca51340f8b32305091a1df90f92d5c3
+fbc71202e51729e2fdd42fc219d9336f
+ed99051f11202602021802baf887e38d
+1143fb83fe4cf59fed9809eee05e0150
+04e004f708bf0a41edb7de18f840eddc
+1758fd0f261113c001131ce7f470f085
+f70e22d3280ffc091e5805c6ef7218ba
+f82914d9fc3f12452cd6e6c01fdb0972
+088bd9032b3f1945ffe625e1eb77f6e2
+fea11030e144e83bf80e08c0f7d001a6
+0c6505691965246ffaacfcf4050707d3
+f2d0022bc968e52ffc24ec2605e2e588
+e14f0727e63ef50ceefd02e619601ba8
+fa6c2083fd880fbe1bb40dd4f817170e
+0108dcc700c1d8bfea21d8a0fa73018c
+0741e52cfd6e010b29d521cc177dfb10
+f89d1797fe49ed300617cf5b1b08e98b
+dd6b02cece180a50eee2d60f03e0e1ec
+f5e805521b9800d2068bd05ae12ad477
+069fd4ecca2a0a06f6362a1e0c70fbc3
+c8e613ff05adf94723e2ec6e247ef074
+f934ef19057c0dd82e8f15de010b00f1
+08870e5823080d06fcfd0581e923078d
+df0cd6f7f9e5f1351e81f4430c14e4f7
+0646e7f92203f7442a0f06b8fb50fd0f
+002b2855daeb18d4eb40d65006cbbfa1
+0728db5ee7f2e5c6f4e707b30fe4191a
+2fb1fb8df8f8f6ccec892bf3121a176b
+f750e6bffce4e3ff055ef5d4298310a5
+22fc14942469fa8909ee0013f571fe43
+f934f94a193229eff792fd6bfb0afdf6
+fa9e15692961102d2324fd1be7fdd5eb
+e9aaefe1179e1ef903d606ece7aa00e5
+d9f3ef03db870c8123191dd5f9fdef3f
+0e92dd2e1b9910bd111f111019ddebc8
+07dde77b06daec6711062291f4b107aa
+f527053b0dad2214e1b405d1024becdc
+ed19015b23c6fe9d17cc1508c3f60f06
+0a6400e4f8f311b9f18ff4fbf4b3e822
+11fb0bd1ff7e101a176d36da134e26de
+10a1f7e20e103b1cfd2d2a781de10abc
+0c83fc9af8b918990d02077103c8dd59
+0528d1c3f309e590fb48303921a10c67
+0437fbc1dac9e67c0fd6185a207c2dc5
+12a2e84b043515b4e26a246a14200bd2
+11adf9c8fa9f069ee615eb2ce911df39
+edc5f03a05b7f1a3f1a5fb60ff9fe3e1
+2699dbd6fe23e26f036bfbbfecae0b90
+ddbc0857e575e473075dfe6e386bf4eb
+0605f914f791045c107a03c4fd8d219d
+1d6bbf41ff55d158065508441b87facf
+1ce2de691961e0840bb103782606f439
+f8b20ae41223fa47ff372496f0d41cf5
+e5140236130126591ac73331037d23ec
+c12d0013e139ca6107a4f233dab31375
+319a04c4023720e5e6acd680eebce662
+e4a4fefc1fe2fadd277710341487ed6a
+1368297bf3ab0c800adbd186030af37b
+f8d0fd8a1640145b0304f8940d4df8a6
+ea371e84f268132efbc9da02e53bce75
+208b1191d8763001e317119efefc03e1
+fbdfe4e5f2d6f984e8f62736212305b5
+fa4922551efc060843171d6e165227ec
+fb330156e48bf191de07f28ff5e40ef0
+09fb0c41ed950f77f66014d2ff6e18f5
+1d19f13d1866f00ff5a212230d340df3
+d282ecacf9e3d1ac0e5be16efb33080a
+11e0e13e1b3add3b29f31836059e0f8c
+0f2313822d44e84d1610f1b1006c1619
+e5e7d62dcffb02d40a39237916461c8b
+f675423c2920efab0d9fd45304dadea6
+dc6bfb87f5e1e8b0050fcb69d3001cb0
+e3b20c5bf677169d0866fe2e022fe4b6
+e9f60959109dff4af5a6e0ebd3c5f15f
+1966d092095cedf1e4ae0ed9cd38fc71
+f3c8fcb00935dadffb1211b1052c11c1
+f407260a093703270c40d943ebb70158
+e8fee1c10371f366ec4229b5e5f42388
+f5e3121ffa3ef97316dd0910ea2a1d58
+f6c30f4ddf7812870329d555231edb9e
+248e07a6f1692b44d8cc2451f60809c3
+d3d0e81df9e1f02a138c02ff200deb02
+02660cabeed4e74f177810ae02832b2b
+021b20a907371ee2d1e3d940f146e87c
+f62017f510bf31ff0a411e26dd67073a
+fbaa098af25e1e9538a6109f2c5bf8ac
+0d9ff64005f7dafdf218df5711dbfd36
+032a0a310d990876288af7050893f120
+d73e088ae451053dfe2c0ffa1ff913ad
+d89808cfeeef142ffe562676d596194e
+e5c21e05ed460b901782e31c0873f930
+fd560c6de60cfe800cac031111e80070
+d314362efbf70d1114d9e704156d1332
+f431d96fe4c9d8f01e6cdb540272f9fb
+184710b6072f1711d3c3f8cafae0ecb0
+229cdb1e3597f760ee6d1e9ed524ffe9
+ee961100e79ef4f603390fb200fe163a
+2094e627f4bdfa1e0f1a251128792849
+ef5404cb0d2cef44eb8bd6c005f1eb96
+08110023fdd62b4404cf2d22e2f5fc5b
+e17315cc165ad229f166ee21fdec134d
+0850fcb4185a0e4f210df362caee0fdd
+2595146df7d01da0d5872ca30b9e04bc
+0e930634e496f0ce02fbde10122200f1
+f3d6003cde0ce4e2df6fec732bb2005b
+cad1f7f1df0c17610c94f4f4f141f85e
+e93af626e66416930e571f0a0cf0e8e9
+e59ef45cd5f0f282002e065c09b9055a
+e9cfffc60ac8de0e0bfdefda033b010c
+f33e0849dcacf0fadd63f70bda4d173e
+12a4ee720f851e2d15540b960d69fd3e
+043ef590f8251513da53376c00adfcd5
+ee44e82bfa77f1e0dfc7ffc5d267018f
+1b190eb71f6ffe0cfe2d2c17eba71836
+066afc2110820b8f29a8edee165f0e36
+f530ee34000b186a02381a4c117be864
+ea860cc416cc109f21f11475f99af48c
+17d10a6e229ce4981f82080af4e728b5
+1765fdba00a2e18aebf5f1b20d080f1c
+d2d92374fcb9d9cbeeafefbeeb782900
+0704f8f129ac0509f3cdf0d7c2bf120e
+e54d2394f85919e52606fe33f7b6f250
+f59ffc1be14b1bf2e71a11520bce0025
+ef0cfc79d951ec31f4b625a2f4e92310
+e726db8dfc94d5e0d3d7e918f33c0805
+d59df26e0ecfe65648e6176fe92011bf
+2327f5bbdedd1199f431108215a505cb
+ffde13560be7d044fc72152a1aee1c48
+031e07820c6df0fa0977dc57f4cf2c21
+f78029b23401207a2620082a058af597
+fa4f0da3e88d22252067e6affa1af612
+0fbc21c2f5dbe9b2e29ee4422135e6e4
+00ba00db0dd0fef409460d30ec252f8c
+00c30330fd37f7b2f96526cc0e662e57
+1d3cdaafff4e0df1f4b2f173eca5ee52
+10f325221a211e130335287a21b8eb27
+0732fcb70d5503000200033be85d2035
+d58616b30d4ad68929d1ea242191ff36
+ec771fe922fd0a801bfde440d0ca1add
+fd73f9d50600e0d41238048bfa440a70
+fd142529fe9907e2f4a3ddfbf11f14df
+1227e9fa07fbfa4a1601eac11284d89b
+eecad2c814eece1108272678078c31bc
+0dff24e919e0101419591205ed690224
+22cef51211d8e834dc97ffd3f26929ca
+e5e0ecd7f98be2dae5f71276e6ad1948
+445202892dfb225a1eb104a4fe02f836
+f4430b94efeaf0e6dba0f5cc1275f35b
+0709f295eaab017d033eeb45fb71f2f4
+d9da2571da5af241ea7c1d3019171f84
+260311411fcd0cfffeb7fa75dbd21e73
+1a50f3610e4bf8eef1ecfcb7087f148a
+2886d13e28ae0006eda2f5e6f16fc6ce
+f4c5ed89fb9ff5c4eb49022aeb71fd53
+184ecdae040d2b5b2570341f188adbdf
+226e34e1e82c25d0dda818581ea4f943
+f474ce7f02150642df65250cfb221012
+08f30226f188dec6f05ffd7be4b50716
+1086e47beb570e3fe73efcb70c14f2f1
+f8551c7a0fe4fbf51435fe001bcdeb55
+f126ee801d2bed340d10fba2e51a1f83
+0c6634450614044819b4d1aafbbee0b4
+2131168823fb2260f0a0ff3c09200944
+d8b701431fd5ee2508f1f061d7510691
+098af39015ef2954255efb8efb1fe010
+dc0b1f860b4d05a8fcbf2b4be41305d2
+27c9e46fe455d3691017d4a509bb1819
+2fcef7b6074cd49ae4cb04d128910535
+0ab60246f4e2076bee8ce0c014dd06fe
+fbde192f13b41c71fc09f738f89ace98
+094d1c15e87cff7dd456ea7fd9280ed3
+1698e76409a31a8e00f006951450f493
+fb1508c4026bea0adc6aea99e6abe387
+f00af860f6bcf8c20706e8d4fd93f9bf
+e0c2e679f974f3da10cd0516f64a035d
+fad2f071e17506501a28fbc324b3e028
+120e1d2b34c8ed1d0bd8d64af968e477
+f473fbe9031b10ca000b2087f7fe28bc
+ed7ecc49ef4ae02f04d6d4feef52ddd2
+f55dff85023f1a25edeb311e03f0f020
+dbadfae422bd1b8f1df9e791d3b0ea8e
+020ee5800cc3e88104a0e9efe31cc782
+0f9f09f8dcf80794201f1fc12193169e
+2c99f3040c00dcd3d52ae07921870644
+e84cd0cfd7c1efcefea9f5430250ed1c
+defee60acdde0005feeeff592409df9b
+4634ee5e0a09f994fe6ef6c00802dd6d
+c6e6e3e0075b0cb50762fd8022b1ed71
+1465e8e0cb06f7acf9e40c3ae6bade31
+eadbf966f370f959d9b1020c1c250328
+d2f9203df1c9219012bf2df5e9cb154a
+f896f96cfab401beffac169deaf1209e
+f32bdb82ff04f4bd0340329905942c34
+f041f02aecae12770d06fee1f6e0de5c
+27ce1b341998045d002a13bf1446fc93
+e90d062bf9f103782445ed8c129617a9
+1cd5e076199df658ffdae0a40ea0d2fe
+f818f0e0f197fa20ffd80ecdf310f8b7
+f2b9f66cf54c1c8cfc62ff631742e79f
+0e5af8e3e835f44efd9d0cbcf51ff0bd
+018c14080eea081f1ed81984334822bc
+e99319e8e30111fc1fe2ec0c21fd0024
+114a0de636690f4d12fcfee4f7b4f70e
+05c00ce114ca1d9b1b4d1f910aee16cb
+f71322d5f83f2b6adbf11e87d5b40889
+fb8bdbfcf17b07e1f1131b1c051916f3
+df90f35b0ea2f022165ffab0eb2ee6d9
+0bd8fdabfe77fe91f58adab9f35ee092
+fe0bf1b7ea5ff8f7110c0c810c7bfc6a
+f9ade2100b5f02d3011d0bac21790463
+dfc5f67f0a78fef23960f568f580d66d
+e9bdd6afe5d5ffb82f510bea2ebe0069
+fe7414c60f7b0e63049209b80c85d8d9
+eb8013401731e9c70b74d11ed2940c8c
+05f4dc081154efd0280815ef1ecf073f
+f3b0ee8b1ec8fb8004b4fd32dc860bdd
+e85bce0009590a920aca347ff8e6e434
+077a14050497fa0524f60a53f2ce169c
+2d0e0af91dbf2e1ff4c01fe7154efe34
+0c8a2e7ae1500f141ecdd5b629cef14c
+ec2af0baf9c8f176da89ed71170af145
+02ed056604740cc3080a145fe0411209
+d9aeeaa2f131ff6ed08f2566d9b5102c
+0e1d1163f6b1ee6f174ef55301c402a1
+0dfff39c27a5109dfd931412f9aa1e1c
+1080f50efe8cde2502ff035a05d8ec80
+046e2568d3130066f52321b10db94a73
+10f908dfea1ef301cdedd64d1fbcfcfb
+008c17abddf210eddd9ddea3ddd8efcd
+d9dbe264d19df572cf20f66114fceac6
+eb3c0d64ed52ec72f11bf09bc945f4f2
+081a26ef0df8050cee06d0caf89ffa82
+01f0e7a7dc8d11f4e01f165cdfd4ff0b
+0610ee3ae120e37405db203b3298210c
+226e126307672c42d3abe428f90ed878
+061de097ffc4e6e6df7dfb58ec27ee3a
+f940088bfa8edd86e2c0da52e852ee3b
+05741bd40a9cf52b1c6fe29a0c3f046a
+e8bbd2e521bae1fa09600314f1fd1f77
+f45ffd05d53ef5331019f4a5fb1fdc4a
+10f62353f935ee4dfab1f24a1a3916da
+e978f1c9ebcb19d40fbaeb5c2300fb97
+fc9ec816e577c934059405850172e74d
+ff82fc3711b8e80a00a21d9e18e82310
+edaceda3f8e0f86b28b01163f6551b42
+000bf86cd15efb94cc70fa830e2ff81c
+e7f6f540fb3120350c5304f1fff1e6d0
+e7b7fce71d2ffd20fc50f6fee20ae333
+12470701e7af1a88f4781a4fdc770249
+f8b819001f52f4aa13cde5401c82ff21
+0a8de3b70990ee0f2446ee5a0d17fd9a
+006cd4460a02f514dafa1691ddf70406
+219b15f3fe0b123a0939eaf51132d0e5
+e19aeae010020c30f378e94efa55e529

@@ -1,0 +1,2 @@
+2000
+2000

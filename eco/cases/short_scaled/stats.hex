@@ -1,0 +1,2 @@
+00010052
+0001005a

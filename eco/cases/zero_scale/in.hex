@@ -1,0 +1,256 @@
+10940f03f5511a94f5b0ff330d6806b4
+10bbd33f0b14d189d991e82beb19ef39
+09dcdf060cd3c6a0036ce45ffb4cf74f
+fc2ddd3511ddfbbc05e31892001f025c
+da0c156efdd6e3e6f9edff82e694055f
+024fe1faf4b1efd3fcb4f18ddeb01797
+0abf016f087506cf11eb0b171ebdef65
+d6d02038e4d82e2d0499f50b0b28e755
+ff67184d029bef39f83eff75e6f9087c
+ed8ff670f19418011854f57a0f6017bc
+f05ceff90c1000731994fa0011d6c603
+f3c5f95df8260690f72cf296e40ffbbe
+e070e58aefca0fc80a15149c05bedf4b
+167dfb1218e600c514ce0774fc8cfea1
+ff9e0c3a2aa80213ed8f0004ea7ef1de
+f60911a72101f86d2eecead4e4b10e8a
+06cfcea2261ef4af110901fe0436ffbb
+be35e132f27dfdeb3c2018b90255e91a
+f35a0b8ae4a218b3055c1ed20b0906c8
+eca91734f408f9a2071ee331fda1ead2
+21db082d1a84fb6fde8000c5e4ae226e
+e697d17edde6df61f98edd90fd1bea5b
+291efc321b601789f799f8fbfbe8d30b
+e0ac0109f59a04e91aef2a93238b0730
+023cf3224923e3a11cd6d962dd6803d5
+01a917baefe60b720ddf25bdfb570a9d
+ff48f977238f0ac50341ff69faea1b87
+0a52f451e72ff4cafdc51ab1fcc601c3
+ffa8f6f5099607531d22ee8921cff7c3
+fe512166f8460aa2f84905590f03f1b0
+e251febdeb9c1b5effd4f5d2ea1c060f
+2345089b1344f3b5ed9108f504e7f26a
+e5e30659129d1762ed56f620d0601269
+f521d027df440702f052fcc6ec8fcf57
+f62feec4d19403fec95a0074f59bdd6f
+f478ff7e0e7af730ee71058edb93e9d1
+04172cafdfbc17b63060f58e2c211a0e
+e0daf3f807ab16f00fca09b72041ea0f
+13081e51177af8752efef8e8074712ef
+e96f061cfdc4fd53e099e337e9ede90d
+2d0f00ce1f15d86e0896088cf1bb315c
+f7daff8c183dfa3f25fdd35315f6f16e
+06040190133df5321b1bdcab1c47d95e
+fa60f6602e44fd7bff44ffeed1cc0a7f
+06f31ddf14c235edf034129bd9e1e281
+ddb11227f6ed0be322a311ac01fc1f24
+0406e0ec0751f66cfa3aff1cfd11f70a
+f2471e77fa820dfd0e491240f8b1084f
+fc99112af8040095000c1029066f1a97
+ee21fb86bc14fa440b8106902212227a
+eda3f6c3ebc5b34a00b5d2572de2fa87
+f3ccec3af77e1269ee33f6f1e3970858
+1048e08e0eb5dd0d17070fa9fe69eebb
+0db309f10b23e4f80c01dce826bcf6ce
+f0f903691b80e1dc0b03ff30e71a237a
+28e4e55d0ebefda0f35c0eaef5550f32
+f3ab22b804ac1747fab4f3d3f911ed87
+3693f3980dac007ae6ca1827fa0708a7
+de2e38e30e5726c4fb9bf4c6fb6709ea
+f77bf7151a3a2b0002750410d9fae564
+e8cc2d8a02a9121901a82086d99405db
+f180fc8c0772f68f1206eb1ffebe2772
+074f15dcee310b701549e0330848c999
+0f661c9e0575026edac5efb80b2f13c5
+2756f03c2a4b028c0bb01de5e5300bbb
+2ae224a61f16113d0846fbda1e2e0fc2
+23dc06e91595070c02071f8307970eeb
+faa725feeaf31090f213d2c9176407dc
+f8d3f0cf1536f8002a26e67e0f73d411
+0a5b12d80d3603b626effc601b430775
+fb4af886fd2de371e031f803f06d07b8
+f9fdf692f5d30a45f76e2585f0482158
+faddf96f000807f9fcdc1cb9fb230f1c
+e230d281031ceb6e05e70dc1000bffa8
+e4d3e6a9de751bf6f5be333bd1890869
+3158fb4af7dc0ce3ff4e37392db2fb8e
+edec02d2184bd9f3f409df50f45a15ab
+22fefa0af850ea4be0a9f37cebf6f99f
+034cf6283960ef9ff228eddcde590ddd
+0f4df26bff2902310c4f02e1f64ae66b
+0751f3aa171af7c1fb95121406581434
+e83afdb1117ff9851026ecf2f0a7e7a0
+18ce0f3f0a49e58f00a8e142ebdbff8f
+dc70bdd9e14ae2a4ea1504d204120cb6
+07702c32eb40f49ee7c4da60ee24d955
+eb75dc200bc5d351ffb8e35ff46406ab
+e2e311700196e98d3311f55f166d149c
+f3a0c8770153eb76ee56020ed6d8f811
+f5ed075f08f2f2171acbf4ee0c88ffac
+f2b3ca3afb89f7aee196f919d907dbfc
+f2f32cc2f3af1c0ee13711b9e011fc91
+025bedc90930f96f0617ed72f36efaeb
+14a1dd4308e0f676d8920ed2e257f9a6
+d7efe22dd8f7d44b09de3c3a0fef2ad1
+1609ed3fef9701a1e040fcb0f1471291
+f443edccf776d4a7fb31ec23114ce0ac
+e20c1809009d0d1c17a00ec6fb3d17c2
+cab9d9d6da7fcdd31306e65e0e140ba8
+1ffb1654404a0b351c5e1c94e5f40374
+f614ee1d0dc2dc8611e2eac300231b96
+f2610e55f5fcf2d72d46075b1d0502cd
+00a102ec1d13f8ec0d4a02da091a221b
+f71a0c9a091803a905a70446e7cf0ee9
+f995b76f3cf90050349107f5041eefb9
+e81c1a85005ffd52258d14faf687ebf0
+1e68175b064f189d16d4db3a13e6f37b
+f27ff181de6404cae01222e71450122a
+0b700f36044c0033095b0b39f75c0535
+e826fe0ecedff8a91497f00737430b09
+06ccea3600c0d9651493019b1bdd07f2
+ec69f2f7e8e60bf5e3e700befe42fefc
+08ab04f11925e69cef0ff6ffd709f56f
+da96d6d2e5f0f794ffccf774f829feb1
+096814cd06000ef41adb2062052a01f3
+29c7fea8f96627cd0a040ccf2306f884
+d71911efc5ee04ebd44c0a061b2b080f
+10f2104afaf03be50a390bc5fb7aecfc
+051ef7521fdd0d6fe5c306f0fc61fb1b
+ef4de3271d3508e006e60d17cc39e24d
+deaaf049fac0fd61065b20a2f0af0b01
+0379dbdb3284eb9a190efd6fe4b8ffae
+e333e7f518c0032e1c4cde1fec1cc464
+042ef40f1520ea3d156109ffeedef2f8
+0b2208210592f2c0059308f00196131b
+f73f155d127900dff8e808b0fc712cc0
+f915f9cfeeb32f4ffd1cfa95e3eedf59
+3f1ed9d30a0ce777edfe1e7d0e6c057f
+0044dca0253eef78167dfae52313ecb0
+f1f11a63f2a9cda719cae04dfaf9f79f
+f62f1640d87c0bdcf899e8aa26101947
+fa40e0761bfe08810ed013d8f39702cd
+fce81f6ff3b02241f170153cf882e9b0
+1deb15dbf85bf753d6c7e743dd070e94
+001ceee0ee59f099df19e6e01297f4bc
+fddaf4e91e16fb7a1a370888f47902f3
+da4cf430dc900e05fcbc1a5303dafbb5
+0295ea8be921e05e0ca207a004a910cc
+ee9bfdf0d91efc53fbbc0d6123330543
+e396f5b3ddd6e25cf241eaaf07ed0a42
+dd34043ff9860d1c1d860b6dfad1f8c9
+11a10533edcff93fe722eb61028d019b
+0d48fca13648256fe6c6237bcf6bf9ff
+f5f0039e025f027204f30fd4f2d60e1c
+2b07e2490953d64dea6fc7c2e283dc83
+0daaf9afefb8f60be49d14d01f6407ac
+04ffdb4efdade5ecedb1019af1c8103d
+0495e263f461ef47fb14f07c079ddf28
+f1e12a86e007008005cf10ef1ec50451
+0a2706bbf8c70935d49af146e31422c8
+0028025ae9b802932c93132d316afd37
+06b1104008704a4bf53afb341110f1a0
+147ff843025304b70c21082203eecb4e
+f3481c8c0db7f594f44bc96a053bf5c7
+c29a0e26e38eeea6249cefe0fc4bfbe6
+f4172696ec1c10db09e3fd75ff081c0b
+2833f8150b6b0ffaff740f4f08af144b
+36a3ef1f29cbf253f69bfb63055fe9e2
+22cf1ce0e79002a1e4fee68515aafc0b
+f770fb8b216af8c1f1d70e9109060411
+eb851219e2f60d72021011f8da682da5
+20aff8e9f97fee5af779019319d7f5f9
+11520ccafeeadec1f275d6150e990e48
+1f650e8619faf601d08e0a6fe0e11736
+c4d0ebead4dd37992c4de7d61b4cea24
+208214951814fcce1b6707251ad2c3ca
+f03ae8220c5fe6c10665c77f00fa0050
+1714f26425c3f594f26a2933db7d0cec
+089efd31e45e229af06be127f480d6bc
+08012623fd1f0dc8d0a801840812ec3b
+04c70b6c04af121ffc33f40fd72afe46
+0ec81538f120023310cc02e531e11168
+eda6f1e20348f132217610ad208a0d4b
+ed0ee8b9fcefcb57030ce1adfc1616c7
+fb030bd9eabbfe770d720d07fcdff642
+ea7b1131eb370da30bf7f12925d51aa1
+0220f7e803f608081881f36807dfd93a
+09b903391ce2fe000143f49dfc76f9e0
+fd83f8dedda3fe4606e5002b0596f8e6
+f6a00645066f01a71b310de430cc099d
+fdbefb27f1d03b1104662289f6840d2d
+fdd6de7cea490be7fb2a03a817f1c723
+f91709fd0c860427226b0c81152bf615
+143ff4eaffd3f78fe4e10965f49310af
+08fffa75180a02e3e234162cdf830bec
+1bfc12eb105a047f05e8f592f6adfdd0
+0e3be59c0a4e0565f2c415e709860b14
+12ea005913901fe4e76a0eaee72cf486
+fea301c6fa341a61e8b8084eebc4dace
+f216090e0e96f2051544fdd0052d0bd5
+f978ef5800eaf7f31aac27a1039c20d5
+eb972453f28bea2cf072fb0ff8e11f91
+18ab0e04f66c1bf7094aea8a03220744
+192007211fb4f0c2ed50e7fb0861e530
+ffcf0caa0129f96f184dcd1a06e4f0fb
+01def22d0df0ea6f0a34036b0e01ff0c
+1cd511390e8a25a5ec6500f8ee56026d
+00d823fcee9df061f3f5fb2afa48f068
+1ce5fd49f76ce974d00edc65113e2fc8
+f264ebab37defd3ce04e09c1ae9decce
+df35032ced8b0123175edcd6fbcee668
+0b91f7c104e9f2b1f2df17bbdd7b0208
+1e901edd1990ff52f98eeb770d180f69
+f8b3f7410324e1fcf9dbef54eb8a04c0
+ff9c02791204f499100d088d0a591b68
+f3c5ed8fe71ee476180a01af06260d4a
+08b9019109b810c7022c1ae41f6a152a
+d744e12eff89f20607d8102ceb91ff3b
+06fdf61f0339e20907d1de44ec03f679
+1a42f6ede7080f83ef2f17000f09ee74
+f7ee1eb70da4e63b120108a1238629d5
+e331f5b8d5871814fca00a76fe67155b
+f2861d4111a209d7fa3d0da5fa0dfa2e
+df2e18fe1582ff1d0125efeec8461435
+f9e9224dfa173b7119a50926f46aff58
+0523f939d9a0fff7e7400cb60df00276
+f782fc0e1a3f16490ac5fe7c0cbcf36c
+12adfb0b185fe23708cb2d2fe27e1655
+eecf1a6702cbf77ef1cfea0600182abe
+ddf012bffab91ccf1f75f8ddefedeb55
+0d37f9eeed7404e9f2092437029620ba
+e8ebeddafc1a0ff7f34203c3ff22fa88
+f00b20e10b582bdff06e1505d300de14
+efab1f20efcce3fb1d0dedd3feef1e2b
+0c57268e165b369d1a24e5c6213b00d3
+f6c8edd924b507b60a49000fe847dc83
+11e2ef950962e00f2d4ff653081f081a
+0f0ff21adea11427ebb50e9626fff032
+eac6165dd92dedd5f60e109d13960df9
+ea6b145cfae4f98512cbf1a81965256e
+21110b262ac6089af50af2bdd38df934
+11851f321bc3050e0886f50a052403bf
+e1ac0fe01772345808e10a6df21300e6
+e599110bf8430f06114d0e7ce6e2fafb
+183202501515112de24ef584dff6f929
+0a171fa7ffe313d50bf22854fd681032
+fb160532eecd202711ec068132001af9
+f4eeec01161b120a2429fb850f35d89e
+fff6f8eaffe41a11ead20506e8c3d935
+ed24f6cc03fdee8df9a8166be98b08cc
+fee0f3a414580d48043ded9fedc8fbed
+f765f33019a7058005d6fc93e014ceae
+1d7c2493eb6a0b310b0ad4f20d5ce937
+e50ff82df9a11e63e8d705191af6ea5e
+f6c6f05bf096e7bbe7c61eb3cac816f6
+e3f8f99ef758e1c3fcdaf084fd1808e4
+045e2682f8ae228a088a073afa0608d4
+e24807a50a1e1abd1c310f650bca0428
+1e7402deeb1b001b0f67094813030bb7
+f34e1a9435e41a9c0d0908191027feac
+043f1bd7eadb12d009cce881e551fb2f
+11baee3dfc50e87cee8dfecc17b4fcbb
+fa0b4af9f94d19faf0ddfd07fc981605
+09bdcc09f4d3f11eef4e03f0ef89185f
+ed4bf2d5f787da891210043f2277fced
+1ecd0b4d05c0159bf20015e0e80c0b80
+eb88038dceafeaa5f67f0b9c243e1e65

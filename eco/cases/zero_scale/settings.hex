@@ -1,0 +1,2 @@
+3f7c
+6
