@@ -152,3 +152,173 @@ named. Every covering test and run has passed.
        uncertainty of paths between the clocks, and makes it an integration
        requirement.
      - Constraints of the ``func`` mode; timing sign-off.
+
+Release 1.1: the step-scale ECO
+-------------------------------
+
+The plan of the step-scale change was read for faults by one reviewer (rows
+E1 to E3). The detailed design of the ECO (``doc/step_scale_eco.rst``:
+patch, schedule, ECO stages and sign-off configuration) was then read by one
+fresh reviewer before the patch was written (rows C1 to C15). Each row gives
+the case, its severity, the fix and what covers it. The covering runs are
+named in ``runs/eco-1.rst`` and ``runs/release-1.1.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - Offset 0x01C is unmapped in 1.0: a write answers SLVERR, and the 1.0
+       bench probes exactly that offset. In 1.1 the write answers OKAY and
+       sets the scale to 3.99994, so the probe fails and later symbols take
+       four times the step.
+     - medium
+     - 0x01C changes from SLVERR to OKAY (specification, Changes from
+       release 1.0); the bit-identical claim covers the streams and the other
+       registers; the bench's unmapped probe moves to a word that stays
+       unmapped.
+     - Run ``registers`` of the patched bench: reset value, width,
+       read-back, and the moved probe.
+   * - E2
+     - The timing ECO stage of 1.0 makes every resized cell movable and
+       legalizes them, so an upsized start cell moves and the frozen
+       placement check fails.
+     - medium
+     - The ECO's repair (``eco/flow/repair.tcl``) marks every start cell
+       dont_touch, so that only new cells are sized and only new buffers are
+       added, and legalizes with every start cell locked; it stops if a start
+       cell changed.
+     - Frozen check of the ECO's sign-off (placement: 0 changes).
+   * - E3
+     - The 1.0 stages read and write fixed file names in ``build/cfr``, so an
+       ECO run there would replace the layout that 1.0's sign-off judges.
+     - medium
+     - The ECO builds in ``build/cfr_step_scale`` from a copy of the 1.0
+       final database (``make step-scale``, ``VARIANT=step_scale``).
+     - ``make signoff`` signs off 1.0 (with its record check) and then the
+       ECO, whose frozen check reads the copied start.
+   * - C1
+     - The design called the scale load of ``word_part_q[D_PART]`` "last in
+       its chain", which reads as the lowest priority. A patch mux on the old
+       next state is then unequal to the RTL where ``word_load_q[4]`` and the
+       end of the step division meet, a state that is never reached, and the
+       register-by-register equivalence check fails there.
+     - high
+     - The RTL writes the scale load after the tone-word loads, so it takes
+       priority, as the patch's mux does; the design says so.
+     - Equivalence of the spliced netlist against the patched RTL before
+       routing (``make VARIANT=step_scale splice-equiv``), and of the final
+       netlist (``make equiv``, sign-off equiv).
+   * - C2
+     - Pointer value 3 of the new per-buffer register was undefined on read
+       and write; the equivalence check compares the final netlist with the
+       patched RTL's synthesis, where an X gives no freedom.
+     - high
+     - The read uses the threshold's selection (3 reads entry 2), and the
+       write decodes 0 to 2 only, in the RTL and the patch alike.
+     - As C1.
+   * - C3
+     - Not every changed register and its next state was listed (the read
+       data, ``rresp[1]``, ``bresp[1]``), nor the reset term of each new
+       select, and there was no check ahead of layout.
+     - medium
+     - Every changed register is a ``d``/``dnew`` pair in
+       ``eco/logic/taps.tcl`` and a mux in ``eco/logic``; the spliced netlist
+       is proved equal to the patched RTL before routing.
+     - ``splice-equiv``; it was seen to fail on a patch with the scale load
+       below the tone-word loads (``runs/eco-1.rst``).
+   * - C4
+     - Every leaf net near the new flip-flops already has the tree's 24
+       sinks; the nearest leaf would take 35 to 50.
+     - medium
+     - At most 4 new sinks a leaf and 26 sinks in all, over the leaves that
+       clock the unit's registers of that clock; the splice report lists the
+       sinks of every leaf it touched.
+     - ``make clock-report`` and the sign-off clocks check on the ECO build.
+   * - C5
+     - ``process_ptr[1]`` drives 25 endpoints, and the patch's selection adds
+       18, over the limit of 32.
+     - medium
+     - The patch reads a new copy of the register (tap kind ``clone``).
+     - ``make fanout`` on the ECO netlist (it failed at 43 before the copy).
+   * - C6
+     - A bound on added cells from the patch's size alone leaves out hold,
+       slew and tap buffers.
+     - medium
+     - The bound is twice the patch's synthesized cell count (the patch's
+       cells and one buffer or delay cell for each), set before the run.
+     - Goal ``cells_added`` of the ECO's sign-off.
+   * - C7
+     - The fill cells under new cells cannot be named before placement, and
+       a new fill run could reuse start names elsewhere.
+     - medium
+     - The frozen check does not count fill (seen on a trial); start fill
+       goes back under its own names where its sites are free, and new fill
+       takes prefixes of its own.
+     - Frozen check (placement: 0 changes); finish stage: no row left
+       unfilled.
+   * - C8
+     - The record check has no row for the new configuration, and the lock
+       check does not require the ECO's configuration to include the locked
+       limits.
+     - medium
+     - The ECO's figures are recorded with ``--record``; a project test
+       checks that both configurations include the limits.
+     - Record check of the ECO's sign-off; ``tests/test_signoff_configs.py``
+       (seen failing on a configuration without the include).
+   * - C9
+     - The new muxes and the new loads on start nets sit on paths with 29 ps
+       of setup slack, which only buffers may mend.
+     - medium
+     - Every tapped register output gets a buffer beside the register, so
+       its start net takes one small load; the scan share of a chain goes in
+       next to the new flip-flops.
+     - Before and after timing of the repair stage (``runs/eco-1.rst``);
+       sign-off slack.
+   * - C10
+     - The route step held no clock wires and named no scan-enable nets.
+     - low
+     - Clock wires are held except the leaf nets that took new sinks and any
+       net that a violation names; the stage fails on any other clock-wire
+       change; the splice report names the scan-enable net of each share.
+     - Route stage report (``reports/eco_route.txt``).
+   * - C11
+     - The bench plan missed that the scale is read at every step division,
+       long after capture, and the reset cases.
+     - medium
+     - The ``step_scale`` run writes the register while symbols are in the
+       three buffers with three scales, and the reset tests check the
+       register after each reset.
+     - Patched bench runs ``step_scale``, ``cfg_reset``, ``reset_sweep``;
+       mutants on the patched RTL.
+   * - C12
+     - All 82 new ``core_clk`` flip-flops in one chain lengthen it by 6.4%.
+     - low
+     - Each new flip-flop goes to the nearest chain of its clock with room
+       for twice an equal share.
+     - ``make scan-shift`` on the ECO build with its new chain list.
+   * - C13
+     - Nothing checked that the start is the released layout.
+     - low
+     - The start is copied only if its netlist and DEF match
+       ``eco/start.sha256`` (the netlist digest of release 1.0).
+     - ``make step-scale``.
+   * - C14
+     - The stated scale costs peak reduction at low clip rates, and one
+       figure was wrong (262,136, not 262,140).
+     - low
+     - The specification gives both scales with their figures, and how
+       software tells 1.1 from 1.0.
+     - Patched model tests.
+   * - C15
+     - The design left out the make target, the project checks on the ECO
+       build, the records, the README and CI time.
+     - low
+     - ``make step-scale``; ``make VARIANT=step_scale checks``;
+       ``runs/eco-1.rst``; README; ``ci-step-scale``.
+     - ``runs/release-1.1.rst``.

@@ -20,6 +20,7 @@ hold-1              GDS         +24.4   0         +7.1  0         0    16,627   
 signoff-4           sign-off    +36.5   0         +6.0  0         0    16,627      51,556
 release-1.0         sign-off    +36.5   0         +6.0  0         0    16,627      51,556
 handoff-location-1  hand-off    +24.4   0         +7.1  0         0    16,627      51,556
+eco-1               ECO, sign.  +29.1   0         +5.9  0         0    16,696      52,043
 ==================  ==========  ======  ========  ====  ========  ===  ==========  ======
 
 At synthesis, WNS and TNS are timed with ideal clocks and wires by fan-out,
@@ -35,4 +36,7 @@ its causes and the ECO stage, ``route-2`` the reading of the tightest routing
 spot, ``signoff-4`` the sign-off of that layout from an empty build
 folder, and ``release-1.0`` the release run, which repeats it on the
 release commit. ``checks-1``
-records the checks of the hand-off views, each seen to fail once.
+records the checks of the hand-off views, each seen to fail once, and
+``handoff-location-1`` the hand-off files built in two folders. ``eco-1``
+records the step-scale ECO of release 1.1 on the 1.0 layout and its
+sign-off (the ``cfr_step_scale`` configuration).

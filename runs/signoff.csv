@@ -15,3 +15,20 @@ cfr,symbol_cycles_uncontended,33288
 cfr,synth_cells,48143
 cfr,timed_endpoints,38866
 cfr,wire_length_um,326320
+cfr_step_scale,bench_high_clip_growth,-990
+cfr_step_scale,bench_iterations,6
+cfr_step_scale,bench_scaler_stall_cycles,0
+cfr_step_scale,bench_symbol_cycles,33288
+cfr_step_scale,cell_area_um2,8021.3
+cfr_step_scale,core_area_um2,29280.6
+cfr_step_scale,die_area_um2,30782.7
+cfr_step_scale,excepted_endpoints,0
+cfr_step_scale,exceptions,2
+cfr_step_scale,hold_slack_ns,0.005912
+cfr_step_scale,period_ns,0.889
+cfr_step_scale,power_mw,68.259
+cfr_step_scale,setup_slack_ns,0.029111
+cfr_step_scale,symbol_cycles_uncontended,33288
+cfr_step_scale,synth_cells,48610
+cfr_step_scale,timed_endpoints,39262
+cfr_step_scale,wire_length_um,335411
