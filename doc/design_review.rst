@@ -230,15 +230,18 @@ named in ``runs/eco-1.rst`` and ``runs/release-1.1.rst``.
      - Every changed register is a ``d``/``dnew`` pair in
        ``eco/logic/taps.tcl`` and a mux in ``eco/logic``; the spliced netlist
        is proved equal to the patched RTL before routing.
-     - ``splice-equiv``; it was seen to fail on a patch with the scale load
-       below the tone-word loads (``runs/eco-1.rst``).
+     - ``splice-equiv``; it failed on a patch whose coefficient load differs
+       from the RTL only in a state never reached, and on a patch without the
+       65,535 limit (``runs/eco-1.rst``).
    * - C4
      - Every leaf net near the new flip-flops already has the tree's 24
        sinks; the nearest leaf would take 35 to 50.
      - medium
-     - At most 4 new sinks a leaf and 26 sinks in all, over the leaves that
-       clock the unit's registers of that clock; the splice report lists the
-       sinks of every leaf it touched.
+     - At most 6 new sinks a leaf and 30 sinks in all, over the leaves of
+       the clock's tree ahead of the clock gates, each new flip-flop beside
+       the nearest sink of its leaf; the splice report lists the sinks of
+       every leaf it touched. A sign-off trial with leaves chosen by unit
+       showed a clock slew of 63 ps at TT, over the 60 ps limit.
      - ``make clock-report`` and the sign-off clocks check on the ECO build.
    * - C5
      - ``process_ptr[1]`` drives 25 endpoints, and the patch's selection adds
