@@ -4,8 +4,11 @@ Integrating the CFR engine
 The engine is delivered as a hard macro, one instance for each of the 16
 transmit chains. It is 161.946 x 190.080 um, takes its supplies on M9, has
 its signal pins on the west and north edges, and is timed at the chip level
-through its two Liberty models. ``make handoff`` writes the views into
-``build/cfr/handoff``. The release record in ``runs/`` gives the SHA-256 of
+through its two Liberty models. This page describes release 1.1, the
+step-scale ECO on the 1.0 layout, and `Changes from release 1.0`_ lists what
+differs for integration. ``make step-scale`` writes the views of 1.1 into
+``build/cfr_step_scale/handoff`` (``make handoff`` those of 1.0 into
+``build/cfr/handoff``). The release records in ``runs/`` give the SHA-256 of
 every file, so that you can tell which build you received.
 
 =======================  ======================================================
@@ -102,14 +105,14 @@ release, mean of the early and late arrival):
 ==========  ======  ==========  ==========  ==========  ============
 Clock       Corner  Registers   Min (ps)    Mean (ps)   Max (ps)
 ==========  ======  ==========  ==========  ==========  ============
-core_clk    SS      8,980       220.7       228.8       240.1
-cfg_clk     SS      234         231.3       233.0       234.4
-core_clk    FF      8,980       130.4       137.4       147.0
-cfg_clk     FF      234         136.6       138.7       139.9
+core_clk    SS      9,063       220.7       229.0       240.5
+cfg_clk     SS      250         231.8       234.3       237.6
+core_clk    FF      9,063       130.4       137.5       146.9
+cfg_clk     FF      250         137.0       139.5       141.8
 ==========  ======  ==========  ==========  ==========  ============
 
-The nine SRAMs are clocked ahead of the registers, 84.5 to 179.2 ps after the
-pin at SS and 58.8 to 108.2 ps at FF, because their views ask for 50 ps of
+The nine SRAMs are clocked ahead of the registers, 84.4 to 179.1 ps after the
+pin at SS and 58.7 to 108.2 ps at FF, because their views ask for 50 ps of
 hold on every input.
 
 Resets
@@ -159,7 +162,9 @@ Liberty model of the same corner, each at a boundary with the hand-off
 constraints, and compares every arc of every port group (setup and hold at
 the inputs, clock to output at the outputs, both early and late). It fails on
 an arc that differs by more than 2 ps, on a port that the model lacks and on
-a line that it cannot read. On the build of the release run it gave:
+a line that it cannot read. On the 1.1 build of ``runs/eco-1.rst`` it passed
+with every arc of 388 ports within 2.0 ps at both corners; on the 1.0
+release build it gave:
 
 ==========  =====  ==========  ==============  ==============================
 Corner      Ports  Arcs        Largest (ps)    Arc
@@ -190,11 +195,11 @@ between a VDD stripe and the next VSS stripe, and at the edges, but not in
 the 1.6 um gap inside a VSS and VDD pair.
 
 =================================  ===========  ==================================
-Figure                             Value        Source
+Figure (1.1, ``runs/eco-1.rst``)   Value        Source
 =================================  ===========  ==================================
-Power at the bench workload        68.09 mW     sign-off, ``power``
+Power at the bench workload        68.26 mW     sign-off, ``power`` (1.0: 68.09)
 of it in the SRAMs                 52.74 mW     sign-off, from the macro powers
-of it in the clock network         3.06 mW      sign-off, ``power``
+of it in the clock network         3.09 mW      sign-off, ``power``
 Leakage                            1.22 mW      sign-off, ``power``
 Static drop at the workload        1.42 %       sign-off, ``ir``, fed on its pins
 Limit per rail                     3 %          specification
@@ -213,18 +218,54 @@ Eight chains run from ``scan_in[i]`` to ``scan_out[i]``. ``scan_en`` selects
 shift in every scan flip-flop and opens every clock gate. Shift runs at
 200 MHz on both clocks (``cfr_shift_*.sdc``).
 
-=====  ==========  ============  ===================================
-Chain  Clock       Flip-flops    Data at ``scan_out``
-=====  ==========  ============  ===================================
-0      core_clk    1,282         as shifted in
-1-6    core_clk    1,283 each    inverted
-7      cfg_clk     234           as shifted in
-=====  ==========  ============  ===================================
+=====  ==========  ============  ============  ===================================
+Chain  Clock       1.1           1.0           Data at ``scan_out`` in 1.1
+=====  ==========  ============  ============  ===================================
+0      core_clk    1,282         1,282         as shifted in
+1      core_clk    1,283         1,283         inverted
+2      core_clk    1,301         1,283         inverted
+3      core_clk    1,307         1,283         inverted
+4      core_clk    1,307         1,283         inverted
+5      core_clk    1,300         1,283         as shifted in
+6      core_clk    1,283         1,283         inverted
+7      cfg_clk     250           234           as shifted in
+=====  ==========  ============  ============  ===================================
 
-Each scan flip-flop shifts QN = !SI, so a chain of N flip-flops inverts its
-data N times: the chains of odd length deliver the complement of what was
-shifted in. ``make checks`` shifts a pattern through every chain of the
-final netlist and compares it at the output.
+Each scan flip-flop shifts QN = !SI, and some chain paths hold inverters of
+their own, so what ``scan_out`` delivers follows the inversions that
+``make checks`` traces in the final netlist (``runs/eco-1.rst`` lists them),
+not the chain length alone. ``make checks`` shifts a pattern through every
+chain of the final netlist and compares it at the output. The chain list of
+a build is ``reports/scan_chains.txt`` in its folder.
+
+Changes from release 1.0
+------------------------
+
+Release 1.1 keeps the outline, every pin, the pin order, the supply pins and
+the port budgets of 1.0, so a 1.0 instance is replaced in place. What
+differs:
+
+- ``STEP_SCALE`` at 0x01C (interface document, Registers); 1.0 answers
+  SLVERR there.
+- Scan: chains 2 to 5 and 7 are longer (table above); ``scan_out[5]`` now
+  delivers the pattern as shifted in, where 1.0's chain 5 inverted it.
+- Timing models: of 1,178 arcs, 75 moved by more than 2 ps at SS and 57 at
+  FF (``scripts/compare_liberty.py``), all on ``cfg_clk``. The largest:
+
+  =======================================  ============  ============
+  Arc                                      SS (ps)       FF (ps)
+  =======================================  ============  ============
+  ``cfg_clk`` minimum period               +100.4        +42.6
+  ``scan_en`` setup to ``cfg_clk``         +22.8         +14.6
+  ``s_axil_awaddr[2]`` setup               +15.6         +8.2
+  ``s_axil_rdata[0]`` clock to output      +13.9         +7.2
+  =======================================  ============  ============
+
+  Re-time the chip with the 1.1 models; the port budgets still hold inside
+  the macro (sign-off of 1.1).
+- Clock insertion delay: within 1.3 ps of 1.0 on ``core_clk`` and 1.3 ps
+  higher on ``cfg_clk`` at SS (means above).
+- Power at the workload: 68.26 mW against 68.09 mW.
 
 Estimates
 ---------

@@ -186,4 +186,16 @@ Scan
 ``scan_en`` selects shift in every scan flip-flop and opens every clock
 gate. Chains 0 to 6 are on ``core_clk`` and chain 7 on ``cfg_clk``. In the
 RTL ``scan_out`` is driven low, and the chains are stitched after placement.
-Chain lengths and order are written by the flow into the build folder.
+Chain lengths and order are written by the flow into the build folder; the
+integration notes give them for 1.1 and 1.0.
+
+Changes from release 1.0
+------------------------
+
+- ``STEP_SCALE`` at 0x01C is new. In 1.0 the offset is unmapped: reads
+  return zero and writes have no effect, both with SLVERR. In 1.1 both
+  answer OKAY, the register resets to 0x4000 with the other settings on
+  ``cfg_rst_n``, and a core reset leaves it.
+- Scan chains 2 to 5 and 7 hold the flip-flops that 1.1 adds (1,301, 1,307,
+  1,307, 1,300 and 250 against 1,283 and 234).
+- Ports, their timing budgets and every other register are as in 1.0.

@@ -119,20 +119,15 @@ Changed and new registers
 Each changed register's new next state is its old one under a mux, with the
 condition below taking priority; the reset term is part of each condition.
 
-=============================  ================================================
-Register                       New next state
-=============================  ================================================
-``u_registers.s_axil_rdata``   ``cfg_reset_n_q && ar_held && !read_started &&
-[15:0]                         read_address == 7 ? step_scale : old``
-``u_registers.s_axil_rresp``   same condition ``? 0 : old`` (OKAY)
-[1]
-``u_registers.s_axil_bresp``   ``cfg_reset_n_q && aw_held && w_held &&
-[1]                            !write_started && write_address == 7 ? 0 :
-                               old``
-``u_gradient.word_part_q[4]``  ``state_q == MU && done ? {2'b00, s} : old``
-``u_gradient.coefficient_q``   ``scale_q[1] ? (|scaled_re_q[19:16] ? 16'hffff :
-[0], [1]                       scaled_re_q[15:0]) : old``
-=============================  ================================================
+- ``u_registers.s_axil_rdata[15:0]``: ``step_scale`` when ``cfg_reset_n_q &&
+  ar_held && !read_started && read_address == 7``, else the old next state.
+- ``u_registers.s_axil_rresp[1]``: 0 (OKAY) under the same condition.
+- ``u_registers.s_axil_bresp[1]``: 0 (OKAY) when ``cfg_reset_n_q && aw_held
+  && w_held && !write_started && write_address == 7``.
+- ``u_gradient.word_part_q[4]``: ``{2'b00, s}`` when ``state_q == MU`` and the
+  divider's ``done``.
+- ``u_gradient.coefficient_q[0]`` and ``[1]``: when ``scale_q[1]``, 0xFFFF if
+  any of ``scaled_re_q[19:16]`` is set, else ``scaled_re_q[15:0]``.
 
 New registers: ``u_registers.step_scale`` (16, ``cfg_clk``, reset 0x4000 by
 ``cfg_reset_n_q``, written at word 7), ``u_sequencer.step_scale_delayed`` (2
