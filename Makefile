@@ -462,10 +462,13 @@ ci-step-scale: step-scale-src
 # The floorplan picture that the README shows, from the DEF of any build folder
 PICTURE_DEF ?= $(B)/9_final.def
 PICTURE_PNG ?= doc/layout.png
+# the ECO's picture draws the cells that it added against its start in their own colour
+PICTURE_START ?= $(if $(VARIANT),$(B)/0_start.def)
 .PHONY: picture
 picture: $(PICTURE_DEF) scripts/floorplan_picture.py
 	@mkdir -p $(LOGS)
 	@python3 scripts/floorplan_picture.py --def $(PICTURE_DEF) --platform $(PLATFORM_DIR) --out $(PICTURE_PNG) \
+	    $(if $(PICTURE_START),--start $(PICTURE_START)) \
 	    > $(LOGS)/picture.log 2>&1 || \
 	    { tail -n 20 $(LOGS)/picture.log; echo "picture: FAIL, see $(LOGS)/picture.log"; exit 1; }
 	@echo "picture: wrote $(PICTURE_PNG) from $(PICTURE_DEF)"

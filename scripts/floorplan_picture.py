@@ -42,6 +42,7 @@ STYLES = {
     "die": (1, None, 0x202020, 1),
     "core": (2, None, 0x9a9a9a, 1),
     "cells": (3, 0xd3d9e0, 0xd3d9e0, 0),
+    "new cells": (10, 0xd81b60, 0xd81b60, 0),
     "buffer": (4, 0x8fb3e0, 0x3f6fae, 0),
     "bank": (5, 0xf2b477, 0xb06a20, 0),
     "twiddle": (6, 0x93cf9c, 0x3d8c4f, 0),
@@ -145,6 +146,7 @@ def main():
     parser.add_argument("--platform", default=os.environ.get("PLATFORM_DIR", ""))
     parser.add_argument("--out", required=True)
     parser.add_argument("--width", type=int, default=800)
+    parser.add_argument("--start", help="DEF of an ECO's start: the cells that it lacks are drawn in their own colour")
     args = parser.parse_args()
 
     # Read the sizes of the masters and the placed design
@@ -155,6 +157,11 @@ def main():
         fail(f"{args.def_path} does not exist")
     sizes = read_sizes(lef_dir)
     design = read_def(args.def_path)
+    start_names = None
+    if args.start:
+        if not os.path.isfile(args.start):
+            fail(f"{args.start} does not exist")
+        start_names = {component[0] for component in read_def(args.start)["components"]}
     scale = 1.0 / design["units"]
     say(f"read {args.def_path}: {len(design['components'])} components, {len(design['pins'])} pins")
 
@@ -179,6 +186,7 @@ def main():
 
     # Draw the logic cells and the SRAMs, leaving out fill, decaps and taps
     cells = db.Region()
+    new_cells = db.Region()
     found = {}
     missing = set()
     for name, master, x, y, orient in design["components"]:
@@ -200,6 +208,8 @@ def main():
                 fail(f"two SRAMs for {label}")
             found[label] = (shape, role)
             top.shapes(layers[role]).insert(shape)
+        elif start_names is not None and name not in start_names:
+            new_cells.insert(shape)
         else:
             cells.insert(shape)
     if missing:
@@ -208,7 +218,8 @@ def main():
     if absent:
         fail(f"no instance found for {', '.join(absent)}")
     top.shapes(layers["cells"]).insert(cells.merged())
-    say(f"drew {cells.count()} logic cells and {len(found)} SRAMs")
+    top.shapes(layers["new cells"]).insert(new_cells.merged())
+    say(f"drew {cells.count()} logic cells, {new_cells.count()} of them new against the start, and {len(found)} SRAMs")
 
     # Label the SRAMs, along their length where a label does not fit across
     texts = []
