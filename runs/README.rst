@@ -21,6 +21,7 @@ signoff-4           sign-off    +36.5   0         +6.0  0         0    16,627   
 release-1.0         sign-off    +36.5   0         +6.0  0         0    16,627      51,556
 handoff-location-1  hand-off    +24.4   0         +7.1  0         0    16,627      51,556
 eco-1               ECO, sign.  +29.1   0         +5.9  0         0    16,696      52,043
+release-1.1         sign-off    +29.1   0         +5.9  0         0    16,696      52,043
 ==================  ==========  ======  ========  ====  ========  ===  ==========  ======
 
 At synthesis, WNS and TNS are timed with ideal clocks and wires by fan-out,
@@ -39,4 +40,5 @@ release commit. ``checks-1``
 records the checks of the hand-off views, each seen to fail once, and
 ``handoff-location-1`` the hand-off files built in two folders. ``eco-1``
 records the step-scale ECO of release 1.1 on the 1.0 layout and its
-sign-off (the ``cfr_step_scale`` configuration).
+sign-off (the ``cfr_step_scale`` configuration), and ``release-1.1`` its
+release run, which also signs off 1.0 again.

@@ -63,7 +63,7 @@ hold, func, FF                 +6.0      +5.9      ``u_registers.table_rdata[67]
 hold, func, SS                 +10.5     +10.5
 clock skew                     20.8      20.6
 port skew                      8.8       8.7
-clock slew at a sink, TT       n/a       32.7
+clock slew at a sink, TT       28.4      32.7
 power at the workload (mW)     68.09     68.26
 static drop                    1.42 %    1.42 %
 cell area (um2)                7,952.9   8,021.3
@@ -77,7 +77,8 @@ before and +8.2 ps after, and 49 pins over the slew limit before (the patch
 logic as synthesized drove 32 mux selects from one inverter) and 0 after.
 The worst setup path of 1.1 starts at ``state_q[2]``, whose QN now also
 drives the buffer of its tap. The release 1.0 record gives no clock slew at
-the sinks (n/a).
+the sinks; the 28.4 ps is from the sign-off of 1.0 in the release run of 1.1
+(``runs/release-1.1.rst``), on the same 1.0 layout.
 
 Scan chains
 -----------
