@@ -121,8 +121,10 @@ Unit                    Commands and signals
 ``cfr_gradient``        ``load_start``, ``load_done`` (reads the 64 tone words,
                         keeps the indices, rebuilds ``mask[255:0]``);
                         ``update_start``, ``first`` (iteration 1),
-                        ``update_done``; tone table ``tt_ce``, ``tt_we``,
-                        ``tt_addr[5:0]``, ``tt_wdata[255:0]``,
+                        ``step_scale[15:0]`` (1.1: the sequencer's
+                        ``update_scale``, the scale of the symbol in
+                        process), ``update_done``; tone table ``tt_ce``,
+                        ``tt_we``, ``tt_addr[5:0]``, ``tt_wdata[255:0]``,
                         ``tt_rdata[255:0]``
 ``cfr_ingest``          from the sequencer ``accept`` (a new symbol may
                         start: RUN and the ingest buffer free); to it
@@ -131,8 +133,9 @@ Unit                    Commands and signals
                         ``symbol_abort`` (framing error), ``in_symbol``
 ``cfr_drain``           from the sequencer ``go`` (the drain buffer is done);
                         to it ``symbol_sent`` (beat 256 transferred)
-``cfr_registers``       to the core ``run``, ``threshold``, ``iterations``
-                        (cfg registers); from the core ``busy``, ``stopped``,
+``cfr_registers``       to the core ``run``, ``threshold``, ``iterations``,
+                        ``step_scale`` (1.1) (cfg registers); from the core
+                        ``busy``, ``stopped``,
                         counters, ``symbol_done`` and ``framing`` event pulses
 ======================  =========================================================
 
