@@ -211,9 +211,36 @@ puts "scan stitch: wrote $report_dir/scan_chains.txt"
 puts "scan stitch: removed [remove_idle_buffers] cells that drove nothing"
 
 # Buffer the scan inputs, which had no loads when the other ports were buffered
-set before [llength [[ord::get_db_block] getInsts]]
+# Timing-driven global placement may also have taken out port buffers on other inputs; they get theirs again here.
+set block [ord::get_db_block]
+set before [dict create]
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] 1
+}
 buffer_ports -inputs
-set added [expr {[llength [[ord::get_db_block] getInsts]] - $before}]
-if {$added != $scan_chains_core + $scan_chains_cfg} {
-    fail "scan stitch: buffering the scan inputs added $added cells, not one for each chain"
+set scan_buffers 0
+set other_ports {}
+foreach inst [$block getInsts] {
+    if {[dict exists $before [$inst getName]]} {
+        continue
+    }
+    set port ""
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+            foreach bterm [[$iterm getNet] getBTerms] {
+                set port [$bterm getName]
+            }
+        }
+    }
+    if {[string match {scan_in\[*\]} $port]} {
+        incr scan_buffers
+    } else {
+        lappend other_ports $port
+    }
+}
+if {$scan_buffers != $scan_chains_core + $scan_chains_cfg} {
+    fail "scan stitch: buffering the scan inputs added $scan_buffers buffers on them, not one for each chain"
+}
+if {[llength $other_ports] > 0} {
+    puts "scan stitch: [llength $other_ports] other inputs buffered again: [join $other_ports {, }]"
 }
