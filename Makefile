@@ -8,8 +8,12 @@ FLOW_HOME ?= /opt/orfs/flow
 MUTANTS ?= 1
 
 # VARIANT=step_scale builds release 1.1, the step-scale ECO on the 1.0 layout, in a build folder of its own from a
-# patched copy of the sources (eco/eco.mk)
+# patched copy of the sources (eco/eco.mk). VARIANT=1g25 builds the 1.25 GHz grade of release 1.2: the whole flow
+# from a copy of the 1.1 sources with its own clocks (grade/patch), and the grade's layout settings (grade/settings.tcl).
 VARIANT ?=
+CONSTRAINTS := constraints
+FLOW_SETTINGS :=
+HANDOFF_NAME := cfr
 ifeq ($(VARIANT),)
 BUILD_DIR := build/cfr
 DESIGN := design.json
@@ -18,13 +22,21 @@ else ifeq ($(VARIANT),step_scale)
 BUILD_DIR := build/cfr_step_scale
 DESIGN := $(BUILD_DIR)/src/design.json
 SIGNOFF_NAME := cfr_step_scale
+else ifeq ($(VARIANT),1g25)
+BUILD_DIR := build/cfr_1g25
+DESIGN := $(BUILD_DIR)/src/design.json
+SIGNOFF_NAME := cfr_1g25
+CONSTRAINTS := $(BUILD_DIR)/src/constraints
+FLOW_SETTINGS := grade/settings.tcl
+HANDOFF_NAME := cfr_1g25
 else
-$(error VARIANT must be empty or step_scale)
+$(error VARIANT must be empty, step_scale or 1g25)
 endif
 SIGNOFF_CONFIG := signoff/$(SIGNOFF_NAME).toml
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
-SDC := constraints/func.sdc
-export BUILD_DIR PLATFORM_DIR THREADS SDC
+SDC := $(CONSTRAINTS)/func.sdc
+SHIFT_SDC := $(CONSTRAINTS)/shift.sdc
+export BUILD_DIR PLATFORM_DIR THREADS SDC FLOW_SETTINGS
 
 B := $(BUILD_DIR)
 STAMPS := $(B)/stamps
@@ -37,7 +49,7 @@ RTL_INCLUDE := $(call design_field,inc)
 export RTL_INCLUDE
 
 # Stage inputs
-FLOW_COMMON := flow/common.tcl flow/settings.tcl $(SDC) tools/tools.mk
+FLOW_COMMON := flow/common.tcl flow/settings.tcl $(FLOW_SETTINGS) $(SDC) tools/tools.mk
 SYNTH_INPUTS := $(DESIGN) $(RTL_FILES) tools/synth.tcl tools/tools.mk $(SDC)
 FLOORPLAN_INPUTS := $(B)/1_synth.v flow/floorplan.tcl flow/scan_swap.tcl flow/pin_order.txt $(FLOW_COMMON)
 POWER_INPUTS := $(B)/2_floorplan.odb flow/power.tcl $(FLOW_COMMON)
@@ -85,8 +97,9 @@ $(B)/1_synth.v: $(STAMPS)/synth.sum
 	@cat $(B)/reports/synth_units.txt
 
 # Floorplan, power grid, global placement, placement
-# Release 1.0 builds these stages; the step-scale ECO starts from the 1.0 final database instead (eco/eco.mk).
-ifeq ($(VARIANT),)
+# Release 1.0 and the grade build these stages; the step-scale ECO starts from the 1.0 final database instead
+# (eco/eco.mk).
+ifneq ($(VARIANT),step_scale)
 floorplan: $(B)/2_floorplan.odb
 power: $(B)/3_power.odb
 gplace: $(B)/4_gplace.odb
@@ -116,6 +129,7 @@ $(STAMPS)/place.sum: $(PLACE_INPUTS) FORCE
 $(B)/5_place.odb: $(STAMPS)/place.sum
 	$(call layout_stage,5_place,place.tcl)
 
+$(B)/4_gplace.def: $(B)/4_gplace.odb
 $(B)/5_place.def $(B)/5_place.v: $(B)/5_place.odb
 
 endif
@@ -124,7 +138,8 @@ endif
 test: ci
 
 # Run every step, skip those that need the layout when the flow failed, and count the results
-CI_STEPS := ci-function ci-model ci-tests ci-transform ci-step-scale ci-flow ci-checks equiv early floorplan-check
+CI_STEPS := ci-function ci-model ci-tests ci-transform ci-step-scale ci-grade ci-flow ci-checks equiv early \
+            floorplan-check
 CI_AFTER_FLOW := ci-checks equiv early floorplan-check
 ci: tools-check
 	@passed=0; failed=0; failures=""; flow=ok; \
@@ -185,9 +200,10 @@ equiv: $(EQUIV_NETLIST)
 	    --threads $(THREADS) --budget $(EQUIV_BUDGET) $(RTL_FILES)
 
 # Constraints and taps on the placed design
-early: $(B)/5_place.def
-	@echo "early: signoff --early $(B)/5_place.def"
-	@signoff run signoff/cfr.toml --early $(B)/5_place.def -j $(THREADS)
+EARLY_DEF ?= $(B)/5_place.def
+early: $(EARLY_DEF)
+	@echo "early: signoff --early $(EARLY_DEF)"
+	@signoff run $(SIGNOFF_CONFIG) --early $(EARLY_DEF) -j $(THREADS) --out build/signoff/early_$(SIGNOFF_NAME)
 
 floorplan-check: $(B)/5_place.odb
 	@echo "floorplan-check: scripts/check_floorplan.py"
@@ -242,10 +258,12 @@ scan-shift: $(CHECK_NETLIST)
 xcheck: $(B)/1_synth.v
 	@SIM=$(SIM) bash tools/xcheck.sh $(B)/1_synth.v $(CHECKS_DIR)/xcheck
 
-# Compare the abstract with the final DEF, the GDS and the pin order
+# Compare the abstract with the final DEF, the GDS and the pin order, and the grade's with the 1.1 abstract
+ABSTRACT_REFERENCE := $(if $(filter 1g25,$(VARIANT)),build/cfr_step_scale/cfr.lef)
 abstract-check: $(B)/cfr.lef $(B)/9_final.def $(B)/9_final.gds
 	@python3 scripts/check_abstract.py --lef $(B)/cfr.lef --def $(B)/9_final.def --gds $(B)/9_final.gds \
-	    --pin-order flow/pin_order.txt --layer-map $(PLATFORM_DIR)/KLayout/asap7.lyt
+	    --pin-order flow/pin_order.txt --layer-map $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	    $(if $(ABSTRACT_REFERENCE),--same-pins-as $(ABSTRACT_REFERENCE))
 
 checks-test:
 	@echo "checks-test: tests of the project checks"
@@ -257,7 +275,7 @@ checks-test:
 CTS_INPUTS := $(B)/5_place.odb flow/cts.tcl flow/scan_reorder.tcl $(FLOW_COMMON)
 GROUTE_INPUTS := $(B)/6_cts.odb flow/global_route.tcl $(FLOW_COMMON)
 ROUTE_INPUTS := $(B)/7_groute.odb flow/detail_route.tcl $(FLOW_COMMON)
-ECO_INPUTS := $(B)/8_route.odb flow/eco.tcl constraints/shift.sdc $(FLOW_COMMON)
+ECO_INPUTS := $(B)/8_route.odb flow/eco.tcl $(SHIFT_SDC) $(FLOW_COMMON)
 FINISH_INPUTS := $(B)/8_eco.odb flow/finish.tcl flow/picture.tcl $(FLOW_COMMON)
 GDS_INPUTS := $(B)/9_final.def flow/gds.py
 VIEWS_INPUTS := $(B)/9_final.odb $(B)/9_final.spef flow/views.tcl flow/corner.tcl flow/settings.tcl $(SDC)
@@ -272,7 +290,7 @@ finish: $(B)/9_final.odb
 gds: $(B)/9_final.gds
 views: $(B)/cfr_ss.lib $(B)/cfr_ff.lib $(B)/cfr.lef
 
-ifeq ($(VARIANT),)
+ifneq ($(VARIANT),step_scale)
 $(STAMPS)/cts.sum: $(CTS_INPUTS) FORCE
 	$(stamp)
 
@@ -350,22 +368,30 @@ HANDOFF_SDCS := $(foreach mode,$(HANDOFF_MODES),\
 handoff-sdc: $(HANDOFF_SDCS)
 
 $(HANDOFF_SDC_DIR)/cfr_%.sdc: $(B)/9_final.odb $(B)/9_final.spef flow/handoff_sdc.tcl flow/corner.tcl \
-                              flow/settings.tcl constraints/func.sdc constraints/shift.sdc
+                              flow/settings.tcl $(SDC) $(SHIFT_SDC)
 	@mkdir -p $(HANDOFF_SDC_DIR) $(LOGS)
-	@SDC=constraints/$(word 1,$(subst _, ,$*)).sdc HANDOFF_CORNER=$(word 2,$(subst _, ,$*)) HANDOFF_SDC=$@ \
+	@SDC=$(CONSTRAINTS)/$(word 1,$(subst _, ,$*)).sdc HANDOFF_CORNER=$(word 2,$(subst _, ,$*)) HANDOFF_SDC=$@ \
 	    $(PNR_RUN) $(LOGS)/handoff_sdc_$*.log flow/handoff_sdc.tcl > /dev/null 2>&1 || \
 	    { tail -n 30 $(LOGS)/handoff_sdc_$*.log; echo "handoff-sdc: FAIL, see $(LOGS)/handoff_sdc_$*.log"; exit 1; }
 	@grep '^handoff_sdc: wrote' $(LOGS)/handoff_sdc_$*.log
 
+# The files take the name of the part (cfr, or cfr_1g25 for the grade); the cell in them is cfr in every part.
+H := $(HANDOFF_NAME)
+HANDOFF_FILES := $(H).gds $(H).lef $(H)_ss.lib $(H)_ff.lib $(H).v $(H).spef \
+                 $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(H)_$(mode)_$(corner).sdc)) \
+                 pin_order.txt
 handoff: $(B)/9_final.gds $(B)/cfr_ss.lib $(B)/cfr_ff.lib $(B)/cfr.lef $(HANDOFF_SDCS)
 	@mkdir -p $(HANDOFF)
-	@cp $(B)/9_final.gds $(HANDOFF)/cfr.gds
-	@cp $(B)/cfr.lef $(B)/cfr_ss.lib $(B)/cfr_ff.lib $(HANDOFF)/
-	@cp $(B)/9_final.v $(HANDOFF)/cfr.v
-	@cp $(B)/9_final.spef $(HANDOFF)/cfr.spef
+	@cp $(B)/9_final.gds $(HANDOFF)/$(H).gds
+	@cp $(B)/cfr.lef $(HANDOFF)/$(H).lef
+	@cp $(B)/cfr_ss.lib $(HANDOFF)/$(H)_ss.lib
+	@cp $(B)/cfr_ff.lib $(HANDOFF)/$(H)_ff.lib
+	@cp $(B)/9_final.v $(HANDOFF)/$(H).v
+	@cp $(B)/9_final.spef $(HANDOFF)/$(H).spef
 	@rm -f $(HANDOFF)/func.sdc $(HANDOFF)/shift.sdc
-	@cp $(HANDOFF_SDCS) flow/pin_order.txt $(HANDOFF)/
-	@python3 scripts/check_handoff_location.py --handoff $(HANDOFF) --build $(B)
+	@for sdc in $(HANDOFF_SDCS); do cp $$sdc $(HANDOFF)/$(H)_$${sdc##*/cfr_}; done
+	@cp flow/pin_order.txt $(HANDOFF)/
+	@python3 scripts/check_handoff_location.py --handoff $(HANDOFF) --build $(B) --files $(HANDOFF_FILES)
 	@echo "handoff: $(HANDOFF) holds GDS, LEF, Liberty at ss and ff, netlist, SPEF, SDC of both modes at ss and ff" \
 	      "and the pin order"
 
@@ -379,7 +405,7 @@ handoff-sdc-check: $(HANDOFF_SDCS) $(B)/9_final.v $(B)/9_final.spef flow/port_ti
 	for mode in $(HANDOFF_MODES); do for corner in $(HANDOFF_CORNERS); do \
 	    name=$${mode}_$$corner; \
 	    for session in working handoff; do \
-	        sdc=constraints/$$mode.sdc; [ $$session = handoff ] && sdc=$(HANDOFF_SDC_DIR)/cfr_$$name.sdc; \
+	        sdc=$(CONSTRAINTS)/$$mode.sdc; [ $$session = handoff ] && sdc=$(HANDOFF_SDC_DIR)/cfr_$$name.sdc; \
 	        report=$(HANDOFF_CHECK_DIR)/$${name}_$$session.txt; rm -f $$report; \
 	        PORT_CORNER=$$corner PORT_SESSION=$$session PORT_SDC=$$sdc PORT_REPORT=$$report \
 	            $(PNR_RUN) $(LOGS)/handoff_check_$${name}_$$session.log flow/port_timing.tcl > /dev/null 2>&1 || \
@@ -421,15 +447,18 @@ liberty-check: $(B)/cfr_ss.lib $(B)/cfr_ff.lib $(HANDOFF_SDC_DIR)/cfr_func_ss.sd
 	echo "liberty-check: PASS"
 
 # Rebuild every result from empty build folders: release 1.0 and its sign-off, then the step-scale ECO of release 1.1
-# on the new 1.0 layout and its sign-off. Each part runs whatever the other gave, and the target fails if either does.
+# on the new 1.0 layout and its sign-off, then the 1.25 GHz grade of release 1.2 and its sign-off, whose frozen
+# check reads the new 1.1 layout. Each part runs whatever the others gave, and the target fails if any does.
 ECO_DIR := build/cfr_step_scale
 signoff:
-	rm -rf build/cfr $(ECO_DIR)
+	rm -rf build/cfr $(ECO_DIR) build/cfr_1g25
 	@status=0; \
 	{ $(MAKE) --no-print-directory handoff && $(MAKE) --no-print-directory signoff-run; } || \
 	    { echo "signoff: release 1.0 FAIL"; status=1; }; \
 	{ $(MAKE) --no-print-directory step-scale && $(MAKE) --no-print-directory VARIANT=step_scale signoff-run; } || \
 	    { echo "signoff: release 1.1 (step-scale ECO) FAIL"; status=1; }; \
+	{ $(MAKE) --no-print-directory grade && $(MAKE) --no-print-directory VARIANT=1g25 signoff-run; } || \
+	    { echo "signoff: release 1.2 (1.25 GHz grade) FAIL"; status=1; }; \
 	exit $$status
 
 signoff-run:
@@ -459,11 +488,30 @@ ci-step-scale: step-scale-src
 	@python3 -m pytest -q -p no:cacheprovider $(ECO_DIR)/src/model/
 	@signoff run signoff/cfr_step_scale.toml --only lock,design,bench -j $(THREADS) --out build/signoff/ci-step-scale
 
+# Release 1.2, the 1.25 GHz grade: the copy of the 1.1 sources with the grade's clocks, then the whole flow and the
+# hand-off files in build/cfr_1g25
+GRADE_DIR := build/cfr_1g25
+.PHONY: grade grade-src
+grade-src:
+	@python3 eco/make_copy.py --out $(GRADE_DIR)/src --also-copy constraints --also-patch grade/patch/clocks.patch \
+	    --also-patch grade/patch/scan_en.patch \
+	    --label grade-src
+
+grade: grade-src
+	@$(MAKE) --no-print-directory VARIANT=1g25 handoff
+
+# The grade in CI: the lock and design checks of its configuration, and its constraints read with --early on its own
+# global placement
+ci-grade: grade-src
+	@echo "ci-grade: signoff --only lock,design of the grade, and --early on its global placement"
+	@signoff run signoff/cfr_1g25.toml --only lock,design -j $(THREADS) --out build/signoff/ci-grade
+	@$(MAKE) --no-print-directory VARIANT=1g25 early EARLY_DEF=$(GRADE_DIR)/4_gplace.def
+
 # The floorplan picture that the README shows, from the DEF of any build folder
 PICTURE_DEF ?= $(B)/9_final.def
 PICTURE_PNG ?= doc/layout.png
 # the ECO's picture draws the cells that it added against its start in their own colour
-PICTURE_START ?= $(if $(VARIANT),$(B)/0_start.def)
+PICTURE_START ?= $(if $(filter step_scale,$(VARIANT)),$(B)/0_start.def)
 .PHONY: picture
 picture: $(PICTURE_DEF) scripts/floorplan_picture.py
 	@mkdir -p $(LOGS)

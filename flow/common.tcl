@@ -14,6 +14,10 @@ set report_dir $build_dir/reports
 file mkdir $report_dir
 set_thread_count $::env(THREADS)
 source $flow_dir/settings.tcl
+# A grade's own settings file, named by FLOW_SETTINGS, changes some of them; release 1.0 names none
+if {[info exists ::env(FLOW_SETTINGS)] && $::env(FLOW_SETTINGS) ne ""} {
+    source $::env(FLOW_SETTINGS)
+}
 
 # Stop a stage with a message
 proc fail {message} {
