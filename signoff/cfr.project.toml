@@ -1,16 +1,9 @@
-# CFR engine sign-off settings that follow the implementation, shared by release 1.0 (cfr.toml) and the
-# step-scale ECO of release 1.1 (cfr_step_scale.toml)
+# CFR engine sign-off settings that follow the implementation, shared by release 1.0 (cfr.toml), the step-scale ECO
+# of release 1.1 (cfr_step_scale.toml) and the 1.25 GHz grade of release 1.2 (cfr_1g25.toml)
 
 related_clocks = [["core_clk", "cfg_clk"]]
 
-# Modes
-[[mode]]
-name = "func"
-sdc = ["constraints/func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/shift.sdc"]
+# The modes are each configuration's own, since they name the constraints of its clocks.
 
 # SRAMs, with the project's own models in place of the platform's
 [[macro]]

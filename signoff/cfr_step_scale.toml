@@ -5,6 +5,15 @@
 include = ["signoff/cfr.limits.toml", "signoff/cfr.project.toml"]
 design = "build/cfr_step_scale/src/design.json"
 
+# Modes, with the constraints at 1.125 GHz
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
 [files]
 synth = "build/cfr_step_scale/1_synth.v"
 def = "build/cfr_step_scale/9_final.def"

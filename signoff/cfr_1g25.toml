@@ -1,0 +1,28 @@
+# CFR engine sign-off, release 1.2: the 1.25 GHz grade of the release 1.1 function, in the release 1.1 footprint
+# The layout, the synthesized reference and the design point at the grade's build folder and its copy of the 1.1
+# sources, which make grade writes (eco/make_copy.py with grade/patch): the copy's design.json changes only the
+# clocks, and its constraints hold the grade's clocks.
+
+include = ["signoff/cfr_1g25.limits.toml", "signoff/cfr.project.toml"]
+design = "build/cfr_1g25/src/design.json"
+
+# Modes, with the grade's constraints: func at 800 and 1,600 ps, shift at 5 ns as in every release
+[[mode]]
+name = "func"
+sdc = ["build/cfr_1g25/src/constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["build/cfr_1g25/src/constraints/shift.sdc"]
+
+[files]
+synth = "build/cfr_1g25/1_synth.v"
+def = "build/cfr_1g25/9_final.def"
+gds = "build/cfr_1g25/9_final.gds"
+
+# The grade is a new layout in the slot of release 1.1: its ports, pin shapes, pin order and die outline are those of
+# the 1.1 final layout, which make signoff builds first. The cells, the macro places and the wires are the grade's own.
+[frozen]
+start = "build/cfr_step_scale/9_final.def"
+keep = ["ports", "pins", "pin_order", "outline"]
+reason = "the grade replaces release 1.1 in the same slot of the chip floorplan, so it keeps the 1.1 abstract's ports, pins and outline"
