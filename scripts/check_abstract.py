@@ -907,6 +907,30 @@ def compare(lef, design, gds, order, directions, stripes_by_net, special, unknow
         report("obstructions", "the DEF routes on no metal layer")
 
 
+def compare_pins(lef, reference, unit, problems):
+    """Hold the abstract's outline and pins to those of another part's abstract, exactly."""
+    def report(message):
+        problems.setdefault("same pins", []).append(message)
+
+    for key in ("macro", "size", "origin", "foreign", "class"):
+        if lef[key] != reference[key]:
+            report(f"{key} is {lef[key]}, the reference has {reference[key]}")
+    for name in sorted(set(lef["pins"]) | set(reference["pins"])):
+        if name not in lef["pins"]:
+            report(f"{name} is missing from the abstract")
+            continue
+        if name not in reference["pins"]:
+            report(f"{name} is not in the reference")
+            continue
+        pin, other = lef["pins"][name], reference["pins"][name]
+        for key in ("direction", "use"):
+            if pin.get(key) != other.get(key):
+                report(f"{name}: {key} {pin.get(key)}, the reference {other.get(key)}")
+        if sorted(pin["rects"]) != sorted(other["rects"]):
+            report(f"{name}: {shapes_text(pin['rects'], unit)} and the reference's "
+                   f"{shapes_text(other['rects'], unit)} differ")
+
+
 def box_of(region):
     first = next(iter(region.each()))
     rect = first.bbox()
@@ -923,6 +947,8 @@ def main():
     parser.add_argument("--gds", type=Path, default=build_dir / "9_final.gds")
     parser.add_argument("--pin-order", type=Path, default=ROOT / "flow" / "pin_order.txt")
     parser.add_argument("--layer-map", type=Path, default=platform_dir / "KLayout" / "asap7.lyt")
+    parser.add_argument("--same-pins-as", type=Path,
+                        help="abstract of another part whose outline and pins this one must keep exactly")
     args = parser.parse_args()
     start = time.time()
 
@@ -953,6 +979,14 @@ def main():
         stripes = {name: [shape for shape in shapes if shape[0] == "M9"] for name, shapes in wires.items()}
 
         compare(lef, design, gds, order, directions, stripes, special, unknown, problems)
+
+        # Hold the pins to those of the other part
+        if args.same_pins_as:
+            if not args.same_pins_as.is_file():
+                raise ParseError(f"{args.same_pins_as} does not exist")
+            reference = read_lef(args.same_pins_as, unit)
+            say(f"reference LEF {args.same_pins_as}: {reference['macro']}, {len(reference['pins'])} pins")
+            compare_pins(lef, reference, unit, problems)
     except (ParseError, OSError, RuntimeError) as error:
         say(f"FAIL cannot run: {error}")
         return 1
@@ -973,7 +1007,8 @@ def main():
         say(f"FAIL {total} differences ({summary}), exact to 1 database unit ({microns(1, unit)} um), "
             f"in {elapsed:.0f} s")
         return 1
-    say(f"PASS outline, {len(lef['pins'])} pins, supplies and obstructions agree, exact to 1 database unit "
+    same = f", outline and pins equal to {args.same_pins_as}'s" if args.same_pins_as else ""
+    say(f"PASS outline, {len(lef['pins'])} pins, supplies and obstructions agree{same}, exact to 1 database unit "
         f"({microns(1, unit)} um), in {elapsed:.0f} s")
     return 0
 

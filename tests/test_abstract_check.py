@@ -130,16 +130,20 @@ def write_gds(path, signals=SIGNALS, drawn=()):
     layout.write(str(path))
 
 
-def run_check(tmp_path, lef=None, layout=None, order=None, drawn=()):
+def run_check(tmp_path, lef=None, layout=None, order=None, drawn=(), reference=None):
     paths = {name: tmp_path / name for name in ("cfr.lef", "cfr.def", "cfr.gds", "pin_order.txt", "map.lyt")}
     paths["cfr.lef"].write_text(lef or lef_text())
     paths["cfr.def"].write_text(layout or def_text())
     paths["pin_order.txt"].write_text(order or pin_order_text())
     paths["map.lyt"].write_text(layer_map_text())
     write_gds(paths["cfr.gds"], drawn=drawn)
+    options = []
+    if reference is not None:
+        (tmp_path / "reference.lef").write_text(reference)
+        options = ["--same-pins-as", tmp_path / "reference.lef"]
     result = subprocess.run([sys.executable, str(ROOT / "scripts" / "check_abstract.py"),
                              "--lef", paths["cfr.lef"], "--def", paths["cfr.def"], "--gds", paths["cfr.gds"],
-                             "--pin-order", paths["pin_order.txt"], "--layer-map", paths["map.lyt"]],
+                             "--pin-order", paths["pin_order.txt"], "--layer-map", paths["map.lyt"], *options],
                             capture_output=True, text=True, timeout=60, check=False)
     print(result.stdout, result.stderr)
     return result
@@ -252,3 +256,36 @@ def test_via_flush_with_stripe_edge_passes(tmp_path):
     result = run_check(tmp_path, layout=layout)
     assert result.returncode == 0
     assert "pins alone on M9\n" in result.stdout
+
+
+def test_same_pins_as_an_equal_reference_passes(tmp_path):
+    result = run_check(tmp_path, reference=lef_text(obstructed=METALS[:4]))
+    assert result.returncode == 0
+    assert "outline and pins equal to" in result.stdout
+
+
+def test_pin_moved_against_the_reference_fails(tmp_path):
+    reference = lef_text().replace("RECT  8 15.916 8.024 16 ;", "RECT  8.048 15.916 8.072 16 ;")
+    assert reference != lef_text()
+    result = run_check(tmp_path, reference=reference)
+    assert result.returncode == 1
+    assert "same pins: c: M5 (8 15.916 8.024 16) and the reference's M5 (8.048 15.916 8.072 16) differ" in result.stdout
+
+
+def test_other_outline_in_the_reference_fails(tmp_path):
+    result = run_check(tmp_path, reference=lef_text().replace("SIZE 20 BY 16 ;", "SIZE 20 BY 16.2 ;"))
+    assert result.returncode == 1
+    assert "same pins: size is (20000, 16000), the reference has (20000, 16200)" in result.stdout
+
+
+def test_missing_reference_fails(tmp_path):
+    paths = tmp_path / "absent.lef"
+    result = run_check(tmp_path, reference=None)
+    assert result.returncode == 0
+    missing = subprocess.run([sys.executable, str(ROOT / "scripts" / "check_abstract.py"), "--lef", tmp_path / "cfr.lef",
+                              "--def", tmp_path / "cfr.def", "--gds", tmp_path / "cfr.gds", "--pin-order",
+                              tmp_path / "pin_order.txt", "--layer-map", tmp_path / "map.lyt", "--same-pins-as", paths],
+                             capture_output=True, text=True, timeout=60, check=False)
+    print(missing.stdout)
+    assert missing.returncode == 1
+    assert "check_abstract: FAIL cannot run:" in missing.stdout
