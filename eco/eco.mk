@@ -48,7 +48,8 @@ $(PATCH_DIR)/patch.tcl: $(PATCH_DIR)/1_synth.v $(B)/1_synth.v eco/patch_netlist.
 	@python3 eco/patch_netlist.py --netlist $(PATCH_DIR)/1_synth.v --reference $(B)/1_synth.v --out $@
 
 # Splice, route, repair
-$(STAMPS)/splice.sum: $(B)/0_start.odb $(PATCH_DIR)/patch.tcl eco/flow/splice.tcl eco/logic/taps.tcl $(ECO_COMMON) FORCE
+$(STAMPS)/splice.sum: $(B)/0_start.odb $(B)/reports/start_scan_chains.txt $(PATCH_DIR)/patch.tcl eco/flow/splice.tcl \
+                     eco/logic/taps.tcl $(ECO_COMMON) FORCE
 	$(stamp)
 
 $(B)/1_splice.odb: $(STAMPS)/splice.sum
@@ -77,3 +78,4 @@ $(STAMPS)/eco_repair.sum: $(B)/2_route.odb eco/flow/repair.tcl constraints/shift
 $(B)/8_eco.odb: $(STAMPS)/eco_repair.sum
 	$(call layout_stage,8_eco,eco/flow/repair.tcl)
 $(B)/1_splice.v $(B)/1_splice_cells.txt $(B)/1_splice_nets.txt: $(B)/1_splice.odb
+$(B)/reports/start_scan_chains.txt: $(B)/0_start.odb

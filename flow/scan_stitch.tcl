@@ -167,7 +167,9 @@ proc output_net {inst} {
 }
 
 # Stitch each chain from scan_in[i] to scan_out[i]
-set report [open $report_dir/scan_chains.txt w]
+# The list has a name of its own, because the tree stage writes the chains again in leaf order as scan_chains.txt,
+# and a rerun of this stage that leaves the placement as it was must not overwrite that.
+set report [open $report_dir/scan_chains_stitched.txt w]
 puts $report "# Scan chains, written by flow/scan_stitch.tcl in shift order from scan_in to scan_out"
 puts $report "# chain clock length scan_in scan_out inversions"
 foreach entry $chains {
@@ -207,7 +209,7 @@ foreach entry $chains {
     puts "scan stitch: chain $chain on $clock, $length flip-flops"
 }
 close $report
-puts "scan stitch: wrote $report_dir/scan_chains.txt"
+puts "scan stitch: wrote $report_dir/scan_chains_stitched.txt"
 puts "scan stitch: removed [remove_idle_buffers] cells that drove nothing"
 
 # Buffer the scan inputs, which had no loads when the other ports were buffered

@@ -465,7 +465,7 @@ def main():
     parser = argparse.ArgumentParser(description="Check the placed design against the floorplan and scan plan.")
     parser.add_argument("--def", dest="def_file", default=build / "5_place.def", type=Path)
     parser.add_argument("--report", default=build / "reports" / "floorplan.json", type=Path)
-    parser.add_argument("--chains", default=build / "reports" / "scan_chains.txt", type=Path)
+    parser.add_argument("--chains", default=build / "reports" / "scan_chains_stitched.txt", type=Path)
     parser.add_argument("--settings", default=ROOT / "flow" / "settings.tcl", type=Path)
     parser.add_argument("--pin-order", default=ROOT / "flow" / "pin_order.txt", type=Path)
     parser.add_argument("--lef-dir", default=platform / "lef", type=Path)
