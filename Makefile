@@ -36,7 +36,7 @@ SIGNOFF_CONFIG := signoff/$(SIGNOFF_NAME).toml
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 SDC := $(CONSTRAINTS)/func.sdc
 SHIFT_SDC := $(CONSTRAINTS)/shift.sdc
-export BUILD_DIR PLATFORM_DIR THREADS SDC FLOW_SETTINGS
+export BUILD_DIR PLATFORM_DIR THREADS SDC SHIFT_SDC FLOW_SETTINGS
 
 B := $(BUILD_DIR)
 STAMPS := $(B)/stamps
@@ -235,19 +235,22 @@ vt-mix: $(CHECK_DEF)
 fanout: $(CHECK_NETLIST)
 	@python3 scripts/check_fanout.py $(CHECK_NETLIST)
 
-# One layout tool session for each corner, so that each reads a single Liberty corner
+# One layout tool session for each corner and mode, so that each reads a single Liberty corner
+CLOCK_MODES := func shift
 clock-report: $(CLOCK_DB)
 	@mkdir -p $(LOGS)
 	@failed=""; \
-	for corner in $(CLOCK_CORNERS); do \
-	    echo "clock-report: $(CLOCK_DB) at $$corner"; \
-	    CLOCK_DB=$(CLOCK_DB) CORNER=$$corner SPEF=$(CLOCK_SPEF) \
-	        $(PNR_RUN) $(LOGS)/clocks_$$corner.log flow/report_clocks.tcl > /dev/null 2>&1; status=$$?; \
-	    grep -E '^(report_clocks: |Group |all |SRAM |ports: |exchange )' $(LOGS)/clocks_$$corner.log || true; \
-	    if [ $$status -ne 0 ] || ! grep -q "^report_clocks: PASS at $$corner" $(LOGS)/clocks_$$corner.log; then \
-	        failed="$$failed $$corner"; \
+	for mode in $(CLOCK_MODES); do for corner in $(CLOCK_CORNERS); do \
+	    echo "clock-report: $(CLOCK_DB) at $$corner in $$mode mode"; \
+	    sdc=$(SDC); [ $$mode = shift ] && sdc=$(SHIFT_SDC); \
+	    CLOCK_DB=$(CLOCK_DB) CORNER=$$corner CLOCK_MODE=$$mode SDC=$$sdc SPEF=$(CLOCK_SPEF) \
+	        $(PNR_RUN) $(LOGS)/clocks_$${mode}_$$corner.log flow/report_clocks.tcl > /dev/null 2>&1; status=$$?; \
+	    grep -E '^(report_clocks: |Group |all |SRAM |ports: |exchange )' $(LOGS)/clocks_$${mode}_$$corner.log || true; \
+	    if [ $$status -ne 0 ] || \
+	       ! grep -q "^report_clocks: PASS at $$corner in $$mode mode" $(LOGS)/clocks_$${mode}_$$corner.log; then \
+	        failed="$$failed $$mode/$$corner"; \
 	    fi; \
-	done; \
+	done; done; \
 	if [ -n "$$failed" ]; then echo "clock-report: FAIL at$$failed, see $(LOGS)/clocks_*.log"; exit 1; fi; \
 	echo "clock-report: PASS"
 
@@ -342,12 +345,12 @@ $(STAMPS)/views.sum: $(VIEWS_INPUTS) FORCE
 
 $(B)/cfr_ss.lib $(B)/cfr.lef &: $(STAMPS)/views.sum
 	@echo "views: writing the ss view and the abstract"
-	@VIEW_CORNER=ss $(PNR_RUN) $(LOGS)/views_ss.log flow/views.tcl > /dev/null 2>&1 || \
+	@VIEW_CORNER=ss VIEW_LIBRARY=$(HANDOFF_NAME) $(PNR_RUN) $(LOGS)/views_ss.log flow/views.tcl > /dev/null 2>&1 || \
 	    { tail -n 30 $(LOGS)/views_ss.log; echo "views: FAIL, see $(LOGS)/views_ss.log"; exit 1; }
 
 $(B)/cfr_ff.lib: $(STAMPS)/views.sum
 	@echo "views: writing the ff view"
-	@VIEW_CORNER=ff $(PNR_RUN) $(LOGS)/views_ff.log flow/views.tcl > /dev/null 2>&1 || \
+	@VIEW_CORNER=ff VIEW_LIBRARY=$(HANDOFF_NAME) $(PNR_RUN) $(LOGS)/views_ff.log flow/views.tcl > /dev/null 2>&1 || \
 	    { tail -n 30 $(LOGS)/views_ff.log; echo "views: FAIL, see $(LOGS)/views_ff.log"; exit 1; }
 
 # ---------------------------------------------------------------------------------------------------------------------
@@ -377,10 +380,12 @@ $(HANDOFF_SDC_DIR)/cfr_%.sdc: $(B)/9_final.odb $(B)/9_final.spef flow/handoff_sd
 
 # The files take the name of the part (cfr, or cfr_1g25 for the grade); the cell in them is cfr in every part.
 H := $(HANDOFF_NAME)
+PIN_ORDER_NAME := $(if $(filter cfr,$(H)),pin_order.txt,$(H)_pin_order.txt)
 HANDOFF_FILES := $(H).gds $(H).lef $(H)_ss.lib $(H)_ff.lib $(H).v $(H).spef \
                  $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(H)_$(mode)_$(corner).sdc)) \
-                 pin_order.txt
+                 $(PIN_ORDER_NAME)
 handoff: $(B)/9_final.gds $(B)/cfr_ss.lib $(B)/cfr_ff.lib $(B)/cfr.lef $(HANDOFF_SDCS)
+	@rm -rf $(HANDOFF)
 	@mkdir -p $(HANDOFF)
 	@cp $(B)/9_final.gds $(HANDOFF)/$(H).gds
 	@cp $(B)/cfr.lef $(HANDOFF)/$(H).lef
@@ -388,9 +393,8 @@ handoff: $(B)/9_final.gds $(B)/cfr_ss.lib $(B)/cfr_ff.lib $(B)/cfr.lef $(HANDOFF
 	@cp $(B)/cfr_ff.lib $(HANDOFF)/$(H)_ff.lib
 	@cp $(B)/9_final.v $(HANDOFF)/$(H).v
 	@cp $(B)/9_final.spef $(HANDOFF)/$(H).spef
-	@rm -f $(HANDOFF)/func.sdc $(HANDOFF)/shift.sdc
 	@for sdc in $(HANDOFF_SDCS); do cp $$sdc $(HANDOFF)/$(H)_$${sdc##*/cfr_}; done
-	@cp flow/pin_order.txt $(HANDOFF)/
+	@cp flow/pin_order.txt $(HANDOFF)/$(PIN_ORDER_NAME)
 	@python3 scripts/check_handoff_location.py --handoff $(HANDOFF) --build $(B) --files $(HANDOFF_FILES)
 	@echo "handoff: $(HANDOFF) holds GDS, LEF, Liberty at ss and ff, netlist, SPEF, SDC of both modes at ss and ff" \
 	      "and the pin order"
@@ -457,9 +461,19 @@ signoff:
 	    { echo "signoff: release 1.0 FAIL"; status=1; }; \
 	{ $(MAKE) --no-print-directory step-scale && $(MAKE) --no-print-directory VARIANT=step_scale signoff-run; } || \
 	    { echo "signoff: release 1.1 (step-scale ECO) FAIL"; status=1; }; \
+	$(MAKE) --no-print-directory release-digests || status=1; \
 	{ $(MAKE) --no-print-directory grade && $(MAKE) --no-print-directory VARIANT=1g25 signoff-run; } || \
 	    { echo "signoff: release 1.2 (1.25 GHz grade) FAIL"; status=1; }; \
 	exit $$status
+
+# The rebuilt hand-off files of 1.0 and 1.1 against their release records
+.PHONY: release-digests
+release-digests:
+	@mkdir -p $(LOGS)
+	@sha256sum --strict -c runs/release-digests.sha256 > $(LOGS)/release_digests.log 2>&1; status=$$?; \
+	grep -v ': OK$$' $(LOGS)/release_digests.log; \
+	if [ $$status -ne 0 ]; then echo "release-digests: FAIL, see $(LOGS)/release_digests.log"; exit 1; fi; \
+	echo "release-digests: PASS, $$(grep -c ': OK$$' $(LOGS)/release_digests.log) files equal to their release records"
 
 signoff-run:
 	@status=0; \

@@ -54,6 +54,9 @@ foreach corner {ss ff} {
 # Time scan shift paths too, so that they get hold repair
 set ::env(SCAN_EN_FREE) 1
 
+# Mark the layout stages' own view, which a grade's constraints may relax where no sign-off mode times a path
+set ::env(LAYOUT_STAGE) 1
+
 # Set wire parasitics, with clock nets on M5, where they are routed, and resistance on the M8 and M9 mesh
 proc set_parasitics {} {
     source $::platform_dir/setRC.tcl

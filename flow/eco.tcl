@@ -6,6 +6,9 @@ read_db $build_dir/8_route.odb
 puts "eco: read $build_dir/8_route.odb"
 set block [ord::get_db_block]
 set shift_sdc [file join [file dirname $flow_dir] constraints shift.sdc]
+if {[info exists ::env(SHIFT_SDC)] && $::env(SHIFT_SDC) ne ""} {
+    set shift_sdc $::env(SHIFT_SDC)
+}
 set spef_file $build_dir/8_eco.spef
 
 # Extract the routed wires and read them for each corner
@@ -33,10 +36,15 @@ proc endpoints_under {delay scene limit} {
 }
 
 # Measure setup at ss and hold at ff under the constraints in force
+# Hold under the floor counts as failing; a grade's settings may raise it above 0 to leave room for the finish
+if {![info exists eco_hold_floor]} {
+    set eco_hold_floor 0
+}
 proc measure {} {
     dict create setup [worst_slack -max -scene ss] tns [total_negative_slack -max -scene ss] \
         setup_failing [dict size [endpoints_under max ss 0]] hold [worst_slack -min -scene ff] \
-        hold_tns [total_negative_slack -min -scene ff] hold_failing [dict size [endpoints_under min ff 0]]
+        hold_tns [total_negative_slack -min -scene ff] \
+        hold_failing [dict size [endpoints_under min ff $::eco_hold_floor]]
 }
 
 # Time both modes, and leave the working constraints in force
@@ -231,7 +239,7 @@ if {$setup_failing > 0} {
 # Repair hold at ff to the margin of the earlier stages
 # Ends that already meet the margin are left alone, because by default the repair pads them too, which on the routed
 # block took seventeen times the buffers.
-if {$hold_failing > 0 || [worst_slack -min -scene ff] < 0} {
+if {$hold_failing > 0 || [worst_slack -min -scene ff] < $eco_hold_floor} {
     repair_timing -hold -hold_margin $hold_margin -hold_missed_only -skip_cell_moves
     note_step "hold repair"
 }
@@ -241,7 +249,7 @@ if {$hold_failing > 0 || [worst_slack -min -scene ff] < 0} {
 set hold_buffer BUFx2_ASAP7_75t_L
 set added 0
 for {set round 0} {$round < 4} {incr round} {
-    set left [endpoints_under min ff 0]
+    set left [endpoints_under min ff $eco_hold_floor]
     if {[dict size $left] == 0} break
     dict for {pin slack} $left {
         if {[string first / $pin] < 0} continue

@@ -26,6 +26,27 @@ source $flow_dir/clone_registers.tcl
 # Stitch the scan chains by location
 source $flow_dir/scan_stitch.tcl
 
+# Put each port buffer beside its pin, where a grade's settings ask for it
+# The timing model stands in for the net between a pin and its buffer with a lumped pin load, which drifts from the
+# flat layout as that net grows.
+if {[info exists port_buffers_at_pins] && $port_buffers_at_pins} {
+    set moved 0
+    foreach bterm [$block getBTerms] {
+        set net [$bterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] != 1} {
+            continue
+        }
+        set inst [[lindex [$net getITerms] 0] getInst]
+        if {![string match BUF* [[$inst getMaster] getName]]} {
+            continue
+        }
+        set box [$bterm getBBox]
+        place_at $inst [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+        incr moved
+    }
+    puts "global place: $moved port buffers put beside their pins"
+}
+
 # Check the constraints on the stitched netlist
 estimate_parasitics -placement
 check_setup -verbose > $report_dir/global_place_check_setup.txt

@@ -42,7 +42,12 @@ set_propagated_clock [all_clocks]
 read_spef $build_dir/9_final.spef
 
 # Write the timing view, and the abstract once, from the slow session
-write_timing_model -library_name cfr_$corner -cell_name cfr $build_dir/cfr_$corner.lib
+# The library takes the part's name (VIEW_LIBRARY, cfr by default); the cell is cfr in every part
+set library cfr
+if {[info exists ::env(VIEW_LIBRARY)] && $::env(VIEW_LIBRARY) ne ""} {
+    set library $::env(VIEW_LIBRARY)
+}
+write_timing_model -library_name ${library}_$corner -cell_name cfr $build_dir/cfr_$corner.lib
 puts "views: wrote $build_dir/cfr_$corner.lib"
 if {$corner eq "ss"} {
     write_abstract_lef -bloat_occupied_layers $build_dir/cfr.lef
