@@ -337,17 +337,36 @@ def clock_layout(tmp_path, cfg_delays=0, ready_delays=0):
     return tmp_path / "6_cts.odb"
 
 
-def run_clock_report(tmp_path, database):
+def run_clock_report(tmp_path, database, mode="func"):
     environment = dict(os.environ, PLATFORM_DIR=str(PLATFORM), BUILD_DIR=str(tmp_path), THREADS="2",
-                       SDC=str(tmp_path / "design.sdc"), CLOCK_DB=str(database), CORNER="ss")
+                       SDC=str(tmp_path / "design.sdc"), CLOCK_DB=str(database), CORNER="ss", CLOCK_MODE=mode)
     return run([*make_variable("PNR_RUN"), tmp_path / "clocks.log", "flow/report_clocks.tcl"], env=environment)
 
 
 def test_clock_report_passes(tmp_path):
     result = run_clock_report(tmp_path, clock_layout(tmp_path))
     assert result.returncode == 0
-    assert "report_clocks: PASS at ss" in result.stdout
-    assert "clock-tree slew is not checked" in result.stdout
+    assert "report_clocks: PASS at ss in func mode" in result.stdout
+    assert "report_clocks: core_clk slew on 8 tree pins, worst" in result.stdout
+    assert "no limit in the constraints" in result.stdout
+
+
+def test_clock_report_shift_mode_measures_slew_through_open_gates(tmp_path):
+    database = clock_layout(tmp_path)
+    with open(tmp_path / "design.sdc", "a") as stream:
+        stream.write("set_case_analysis 1 [get_ports scan_en]\n")
+    result = run_clock_report(tmp_path, database, mode="shift")
+    assert result.returncode == 0
+    assert "at ss in shift mode" in result.stdout
+    assert "report_clocks: core_clk slew on 8 tree pins, worst" in result.stdout
+    assert "exchange skew" not in result.stdout
+    assert "report_clocks: PASS at ss in shift mode" in result.stdout
+
+
+def test_clock_report_unknown_mode_fails(tmp_path):
+    result = run_clock_report(tmp_path, clock_layout(tmp_path), mode="capture")
+    assert result.returncode == 1
+    assert "CLOCK_MODE is 'capture'" in result.stdout
 
 
 def test_clock_report_exchange_skew_fails(tmp_path):
