@@ -15,6 +15,23 @@ cfr,symbol_cycles_uncontended,33288
 cfr,synth_cells,48143
 cfr,timed_endpoints,38866
 cfr,wire_length_um,326320
+cfr_1g25,bench_high_clip_growth,-990
+cfr_1g25,bench_iterations,6
+cfr_1g25,bench_scaler_stall_cycles,0
+cfr_1g25,bench_symbol_cycles,33288
+cfr_1g25,cell_area_um2,8317.35
+cfr_1g25,core_area_um2,29280.6
+cfr_1g25,die_area_um2,30782.7
+cfr_1g25,excepted_endpoints,0
+cfr_1g25,exceptions,2
+cfr_1g25,hold_slack_ns,0.007314
+cfr_1g25,period_ns,0.8
+cfr_1g25,power_mw,76.2049
+cfr_1g25,setup_slack_ns,0.019277
+cfr_1g25,symbol_cycles_uncontended,33288
+cfr_1g25,synth_cells,51799
+cfr_1g25,timed_endpoints,39254
+cfr_1g25,wire_length_um,341546
 cfr_step_scale,bench_high_clip_growth,-990
 cfr_step_scale,bench_iterations,6
 cfr_step_scale,bench_scaler_stall_cycles,0
