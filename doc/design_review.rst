@@ -325,3 +325,153 @@ named in ``runs/eco-1.rst`` and ``runs/release-1.1.rst``.
      - ``make step-scale``; ``make VARIANT=step_scale checks``;
        ``runs/eco-1.rst``; README; ``ci-step-scale``.
      - ``runs/release-1.1.rst``.
+
+Release 1.2: the 1.25 GHz grade
+-------------------------------
+
+The plan of the grade was read for faults by one reviewer (rows G1 to G4).
+The detailed plan (``doc/speed_grade.rst``: budgets, SLVT rule, power and
+supply, the floorplan decision from the first placement at 800 ps, the flow
+changes and the sign-off configuration) was then read by one fresh reviewer
+(rows R1 to R10). That review came after the first two runs of the grade
+(place-g1 and place-g2 in ``runs/grade-1.rst``), which had already changed
+the stitching check and put a false path on ``scan_en`` into the layout's
+view; it read those changes too, and every later flow change followed it.
+The covering runs are in ``runs/grade-1.rst`` and ``runs/release-1.2.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - The grade keeps the slot and the M9 supply pins but draws more
+       current, so a chip grid built for 1.1 plus the grade's own drop can
+       pass 3% while the grade's own check passes.
+     - high
+     - The integration notes give the grade's own drop, its current per
+       rail and the chip's share at its power; the plan says whether the
+       grade meets the 1.07% that keeps 1.1's grid usable (it does, 0.60%).
+     - The grade's ``ir`` check; the power table of the integration notes.
+   * - G2
+     - A grade-only setting in the shared floorplan or tree settings changes
+       1.0's final DEF, so 1.1 can no longer start from it.
+     - medium
+     - Grade settings live in ``grade/`` and behind ``VARIANT=1g25`` and
+       ``FLOW_SETTINGS``; every shared script change keeps its default.
+     - ``make signoff`` from a clean checkout: ``eco/start.sha256`` matches,
+       and ``make release-digests`` finds 22 hand-off files of 1.0 and 1.1
+       equal to their release records.
+   * - G3
+     - The period also lives in ``design.json`` and in the sign-off modes,
+       which the shared settings held without variables.
+     - medium
+     - The grade's copy of ``design.json`` changes only the clocks; each
+       configuration has its own modes.
+     - The grade's ``power`` check (workload at 0.8 ns and 1.6 ns) and
+       ``sdc`` check.
+   * - G4
+     - 1.0's four hand-off SDC files cannot keep their 1.0 release digests.
+     - low
+     - Each file has its reference: 1.0's seven other files the 1.0 record,
+       its SDC files the 1.0 rebuild in the 1.1 record, 1.1's files the 1.1
+       record (``runs/release-digests.sha256``).
+     - ``make release-digests``; ``runs/release-1.2.rst``.
+   * - R1
+     - The timing views are written with ``scan_en`` free, so the layout's
+       false path on ``scan_en`` took its setup arcs out of the grade's
+       Liberty models (198 setup arcs against 1.1's 200), and the Liberty
+       check would have failed.
+     - high
+     - The relaxation is taken only where ``LAYOUT_STAGE`` is set, which the
+       layout stages set and the views do not.
+     - Both grade models have 200 setup arcs, ``scan_en`` to both clocks;
+       ``make VARIANT=1g25 liberty-check`` passes.
+   * - R2
+     - A false path leaves the ``scan_en`` network with no setup bound at
+       all, and comes close to a blanket exception.
+     - medium
+     - A multicycle of six ``core_clk`` or three ``cfg_clk`` cycles (4.8 ns,
+       inside the 5 ns shift cycle), hold at its usual edge (``-end``).
+       Proof that no mode times these paths: the functional constraints hold
+       ``scan_en`` at 0 and the shift constraints at 1 by case analysis.
+     - The timing ECO times the routed layout with the multicycle and fails
+       on any miss; the grade's ``scan_en`` setup arc is 319 ps at SS in its
+       model.
+   * - R3
+     - The plan gave up a drop-in supply because the mesh was taken to be
+       part of the slot, and it estimated the drop by clock ratio (1.6%)
+       instead of by power (1.73%).
+     - medium
+     - Only the M9 stripes are pins; the grade's M5, M7 and M8 straps are at
+       half pitch, and the estimate is by power.
+     - The grade's ``ir`` check: 1.71% with 1.1's grid, 0.60% with its own;
+       ``abstract-check`` against the 1.1 abstract passes.
+   * - R4
+     - The integration notes were planned for the supply alone, though the
+       clock arrivals, the scan chains and their inversions, every Liberty
+       arc and the library names change.
+     - medium
+     - The integration notes describe the grade beside 1.1; the models are
+       ``cfr_1g25_ss`` and ``cfr_1g25_ff`` and the pin order is
+       ``cfr_1g25_pin_order.txt``.
+     - The grade's hand-off set and ``check_handoff_location``; the
+       integration notes' tables.
+   * - R5
+     - The plan claimed clock slew measured at every tree pin at each corner
+       and mode, but the clock report measured slew only under a limit that
+       the constraints never set, and in the functional mode alone.
+     - medium
+     - The clock report measures and prints the worst slew over every tree
+       pin and over the flip-flops at SS and FF, in both modes (gates opened
+       in shift mode); it judges against a limit only where the constraints
+       give one.
+     - ``make VARIANT=1g25 clock-report`` (four sessions); tests of the
+       shift mode and of a limit that fails.
+   * - R6
+     - Nothing checked that the rewritten hand-off step kept the 1.0 and
+       1.1 release digests, and the grade had no record rows.
+     - low
+     - ``make release-digests`` in ``make signoff``; the grade's figures
+       recorded with ``--record``.
+     - ``make release-digests``, seen failing on one changed digest; the
+       grade's ``record`` check.
+   * - R7
+     - The plan cited a run record and a review section that did not yet
+       exist, one figure had drifted, and the SRAM slacks were not marked as
+       estimates.
+     - low
+     - ``runs/grade-1.rst`` and this section; the figures are from the
+       named runs; estimates are marked.
+     - This section and ``runs/grade-1.rst``.
+   * - R8
+     - The plan said the ECO repairs hold with delay cells and that the SLVT
+       steps stop at 35%; the ECO uses LVT buffers and the steps fail at the
+       end.
+     - low
+     - The plan states what the flow does.
+     - ``reports/eco.txt`` of the grade; the Vt-mix check.
+   * - R9
+     - The timing ECO read the repository's shift constraints, not the
+       grade's; the views, the clock report, the port timing and the
+       floorplan check read ``flow/settings.tcl`` alone; CI ran no bench or
+       equivalence of the grade.
+     - low
+     - The ECO reads ``SHIFT_SDC`` from the Makefile. The other scripts use
+       no setting that the grade changes (grid, port buffers, ECO floor), so
+       they stay as they are. CI keeps the grade to ``lock``, ``design`` and
+       ``--early``; its bench and equivalence run in ``make signoff``.
+     - The grade's ``reports/eco.txt`` (shift mode row);
+       ``runs/release-1.2.rst``.
+   * - R10
+     - A new test compared each mode's clocks with the limits, which the
+       sign-off command's ``sdc`` check already does.
+     - low
+     - The test was removed; the test that each configuration includes its
+       limits stays, since the lock check reads only the configuration named
+       after them.
+     - ``tests/test_signoff_configs.py``.

@@ -22,6 +22,12 @@ release-1.0         sign-off    +36.5   0         +6.0  0         0    16,627   
 handoff-location-1  hand-off    +24.4   0         +7.1  0         0    16,627      51,556
 eco-1               ECO, sign.  +29.1   0         +5.9  0         0    16,696      52,043
 release-1.1         sign-off    +29.1   0         +5.9  0         0    16,696      52,043
+grade-1 (place-g1)  global rt.  -22.4   -776.2    +1.1  0         n/a  17,130      56,991
+grade-1 (place-g2)  sign-off    +24.8   0         +0.5  0         0    16,968      54,448
+grade-1 (grade-3)   ECO         failed  n/a       -434  0         n/a  n/a         n/a
+grade-1 (grade-4)   sign-off    +26.2   0         +7.2  0         0    16,993      55,158
+grade-1 (trial-1)   GDS         +16.7   0         -1.0  0         0    16,990      55,114
+grade-1 (grade-5)   sign-off    +19.3   0         +7.3  0         0    16,992      55,140
 ==================  ==========  ======  ========  ====  ========  ===  ==========  ======
 
 At synthesis, WNS and TNS are timed with ideal clocks and wires by fan-out,
@@ -41,4 +47,7 @@ records the checks of the hand-off views, each seen to fail once, and
 ``handoff-location-1`` the hand-off files built in two folders. ``eco-1``
 records the step-scale ECO of release 1.1 on the 1.0 layout and its
 sign-off (the ``cfr_step_scale`` configuration), and ``release-1.1`` its
-release run, which also signs off 1.0 again.
+release run, which also signs off 1.0 again. ``grade-1`` records the six
+builds of the 1.25 GHz grade of release 1.2 (the ``cfr_1g25`` configuration,
+timed at 800 ps), from the first placement on 1.1's floorplan to the layout
+that was signed off.
