@@ -176,8 +176,11 @@ chains 0 to 6 on ``core_clk`` and chain 7 on ``cfg_clk``.
 Chains on one clock differ in length by one flip-flop at most. The cfg_clk
 chain holds only the register side and is much shorter. Each SDFH shifts
 QN = !SI, so a chain of N flip-flops inverts its data N times. The chain list,
-with lengths and the order from ``scan_in`` to ``scan_out``, is written to
-``build/cfr/reports/scan_chains.txt`` by the stitch and again by the reorder.
+with lengths and the order from ``scan_in`` to ``scan_out``, is written by
+the stitch to ``build/cfr/reports/scan_chains_stitched.txt`` and by the
+reorder, in leaf order, to ``build/cfr/reports/scan_chains.txt``. The two
+names keep a rerun of global placement that leaves its checkpoint as it was
+from overwriting the leaf-order list.
 
 Placement
 ---------
@@ -208,7 +211,7 @@ place_setup.txt            worst setup paths at SS
 place_histogram.txt        setup slack histogram
 place_congestion.rpt       gcells over capacity in a trial global route
 place.png                  layout picture
-scan_chains.txt            chains in shift order
+scan_chains_stitched.txt   chains in shift order, as stitched
 floorplan.json             areas, core, die, utilization, pin channels
 =========================  ===================================================
 
@@ -369,3 +372,26 @@ final.txt                  timing on extracted wires, violations, fill
 final_setup.txt, _hold     worst paths at SS and FF
 route.png                  layout picture
 =========================  ===================================================
+
+The 1.25 GHz grade
+------------------
+
+The grade (Release 1.2: the 1.25 GHz grade) keeps this floorplan: the same
+outline, pins, macro places, channels and taps. Its first placement at
+800 ps showed no SRAM path and no macro channel that limits the clock, so
+no macro moved. These settings of ``grade/settings.tcl`` differ:
+
+========================  ===================  ===================
+Setting                   1.0 and 1.1          Grade
+========================  ===================  ===================
+M5 strap pitch            5.4 um               2.7 um
+M7 and M8 strap pitch     21.6 um              10.8 um
+Port buffers              placed with logic    beside their pins
+Hold floor of the ECO     0 ps                 5 ps
+========================  ===================  ===================
+
+With 1.0's grid the grade's own static drop was 1.71%, above the 1.07% that
+a chip grid built for 1.1 leaves it at the grade's power bound. With its own
+grid it is 0.60% on each rail, so the grade meets the 1.07% and a chip that
+keeps 1.1's grid stays within the 3%. The M9 stripes, which are the supply
+pins, are the same as 1.1's.

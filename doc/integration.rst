@@ -6,7 +6,8 @@ transmit chains. It is 161.946 x 190.080 um, takes its supplies on M9, has
 its signal pins on the west and north edges, and is timed at the chip level
 through its two Liberty models. This page describes release 1.1, the
 step-scale ECO on the 1.0 layout, and `Changes from release 1.0`_ lists what
-differs for integration. ``make step-scale`` writes the views of 1.1 into
+differs for integration. Release 1.2 adds a second part in the same slot,
+the 1.25 GHz grade, which `The 1.25 GHz grade`_ describes beside 1.1. ``make step-scale`` writes the views of 1.1 into
 ``build/cfr_step_scale/handoff`` (``make handoff`` those of 1.0 into
 ``build/cfr/handoff``). The release records in ``runs/`` give the SHA-256 of
 every file, so that you can tell which build you received.
@@ -266,6 +267,109 @@ differs:
 - Clock insertion delay: within 1.3 ps of 1.0 on ``core_clk`` and 1.3 ps
   higher on ``cfg_clk`` at SS (means above).
 - Power at the workload: 68.26 mW against 68.09 mW.
+
+The 1.25 GHz grade
+------------------
+
+The grade is the 1.1 function closed at 1.25 GHz (``core_clk`` 800 ps,
+``cfg_clk`` 1,600 ps, shift still 5 ns). It keeps 1.1's outline, every pin
+shape, the pin order and the M9 supply pins, so its abstract is 1.1's and an
+instance takes either part in place. Its cell is ``cfr`` too, so swap the
+part by its files, not by the instance's master. ``make grade`` writes them
+into ``build/cfr_1g25/handoff``:
+
+===============================  ================================================
+File                             Content
+===============================  ================================================
+``cfr_1g25.gds``                 layout
+``cfr_1g25.lef``                 abstract, byte-identical to 1.1's ``cfr.lef``
+``cfr_1g25_ss.lib``              timing model at SS, library ``cfr_1g25_ss``
+``cfr_1g25_ff.lib``              timing model at FF, library ``cfr_1g25_ff``
+``cfr_1g25.v``                   final netlist, with the scan chains
+``cfr_1g25.spef``                parasitics of the final layout
+``cfr_1g25_func_ss.sdc``, ...    boundary constraints of each mode and corner
+``cfr_1g25_pin_order.txt``       pin order, the same as 1.1's
+===============================  ================================================
+
+The port budgets above hold in picoseconds, so the macro's share of each
+cycle shrinks: 418 ps inside for ``s_axis_*``, 328 ps for ``m_axis_*``
+and ``core_rst_n``, 593 ps for ``s_axil_*``, ``cfg_rst_n`` and ``irq``. The
+10 ps rule between the two clock pins and the reset rules stay as they are.
+
+Clock insertion delay of the grade (``report_clocks`` on the grade's build):
+
+==========  ======  ==========  ==========  ==========  ============
+Clock       Corner  Registers   Min (ps)    Mean (ps)   Max (ps)
+==========  ======  ==========  ==========  ==========  ============
+core_clk    SS      9,061       223.8       231.4       242.6
+cfg_clk     SS      250         218.7       221.6       223.0
+core_clk    FF      9,061       131.6       139.3       151.8
+cfg_clk     FF      250         128.3       130.9       133.1
+==========  ======  ==========  ==========  ==========  ============
+
+The SRAMs are clocked 87.8 to 186.3 ps after the pin at SS and 61.2 to
+117.3 ps at FF. The clock reaches the flip-flops with a slew of at most
+44.3 ps at SS; the SRAM clock pins see up to 72.2 ps (SB0).
+
+Supply. Sign-off measures the grade's own static drop with ideal supplies on
+its M9 pins, and its internal grid is denser than 1.1's (M5, M7 and M8 at
+half the pitch), so its drop is lower although it draws more current:
+
+===================================  ============  ============
+Figure                               Grade         1.1
+===================================  ============  ============
+Power at the bench workload          76.20 mW      68.26 mW
+of it in the SRAMs                   58.54 mW      52.74 mW
+of it in the clock network           3.53 mW       3.09 mW
+Leakage                              1.23 mW       1.22 mW
+Current per rail (power / 0.7 V)     108.9 mA      97.5 mA
+Static drop, VDD and VSS             0.60 %        1.42 %
+Share left to the chip's grid        2.40 %        1.58 %
+===================================  ============  ============
+
+The grade's own drop is below the 1.07% that keeps a chip grid built for
+1.1 usable: that grid drops about 1.76% at the grade's 76.20 mW, and about
+1.93% at the grade's power bound of 83.4 mW, so the sum stays at or below
+2.53% of the 3%. A chip built for 1.1 needs no change to its grid.
+
+Scan. The chains are new, and so are their inversions; regenerate the
+tester's patterns for the grade:
+
+=====  ==========  ============  ============  ===================================
+Chain  Clock       Grade         1.1           Data at ``scan_out`` in the grade
+=====  ==========  ============  ============  ===================================
+0      core_clk    1,294         1,282         as shifted in
+1      core_clk    1,294         1,283         as shifted in (1.1: inverted)
+2      core_clk    1,295         1,301         inverted
+3      core_clk    1,294         1,307         as shifted in (1.1: inverted)
+4      core_clk    1,295         1,307         inverted
+5      core_clk    1,294         1,300         as shifted in
+6      core_clk    1,295         1,283         inverted
+7      cfg_clk     250           250           as shifted in
+=====  ==========  ============  ============  ===================================
+
+Timing models. Of 1,178 arcs, 1,160 moved by more than 2 ps against 1.1 at
+SS and 1,131 at FF (``scripts/compare_liberty.py``), so re-time the chip
+with the grade's models. The port buffers now stand beside their pins, so
+the wire from a pin to its first flip-flop lies inside the arc instead of in
+the pin's load: the input pin capacitances fell (``s_axis_tdata`` at most
+1.74 fF against 10.23 fF) and some setup arcs grew. The largest moves at SS:
+
+=========================================  ============
+Arc                                        SS (ps)
+=========================================  ============
+``scan_en`` setup to ``core_clk``          +194.4
+``s_axis_tdata[12]`` setup                 +88.6
+``s_axil_rdata[9]`` clock to output        -122.2
+``core_clk`` minimum period                -85.1
+``m_axis_tready`` setup                    -80.6
+``cfg_clk`` minimum period                 -65.3
+=========================================  ============
+
+``scan_en`` now needs 319 ps of setup at SS: the grade bounds its network by
+the 5 ns shift cycle rather than by the functional period, since no mode
+switches it at speed. The models agree with the flat layout within 0.53 ps
+at SS and 0.34 ps at FF.
 
 Estimates
 ---------
