@@ -28,6 +28,7 @@ grade-1 (grade-3)   ECO         failed  n/a       -434  0         n/a  n/a      
 grade-1 (grade-4)   sign-off    +26.2   0         +7.2  0         0    16,993      55,158
 grade-1 (trial-1)   GDS         +16.7   0         -1.0  0         0    16,990      55,114
 grade-1 (grade-5)   sign-off    +19.3   0         +7.3  0         0    16,992      55,140
+release-1.2         sign-off    +19.3   0         +7.3  0         0    16,992      55,140
 ==================  ==========  ======  ========  ====  ========  ===  ==========  ======
 
 At synthesis, WNS and TNS are timed with ideal clocks and wires by fan-out,
@@ -50,4 +51,5 @@ sign-off (the ``cfr_step_scale`` configuration), and ``release-1.1`` its
 release run, which also signs off 1.0 again. ``grade-1`` records the six
 builds of the 1.25 GHz grade of release 1.2 (the ``cfr_1g25`` configuration,
 timed at 800 ps), from the first placement on 1.1's floorplan to the layout
-that was signed off.
+that was signed off, and ``release-1.2`` the release run, which signs off
+1.0, 1.1 and the grade (its row gives the grade's figures).
