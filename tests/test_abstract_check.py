@@ -130,7 +130,7 @@ def write_gds(path, signals=SIGNALS, drawn=()):
     layout.write(str(path))
 
 
-def run_check(tmp_path, lef=None, layout=None, order=None, drawn=(), reference=None):
+def run_check(tmp_path, lef=None, layout=None, order=None, drawn=(), reference=None, reference_file=None):
     paths = {name: tmp_path / name for name in ("cfr.lef", "cfr.def", "cfr.gds", "pin_order.txt", "map.lyt")}
     paths["cfr.lef"].write_text(lef or lef_text())
     paths["cfr.def"].write_text(layout or def_text())
@@ -139,8 +139,10 @@ def run_check(tmp_path, lef=None, layout=None, order=None, drawn=(), reference=N
     write_gds(paths["cfr.gds"], drawn=drawn)
     options = []
     if reference is not None:
-        (tmp_path / "reference.lef").write_text(reference)
-        options = ["--same-pins-as", tmp_path / "reference.lef"]
+        reference_file = tmp_path / "reference.lef"
+        reference_file.write_text(reference)
+    if reference_file is not None:
+        options = ["--same-pins-as", reference_file]
     result = subprocess.run([sys.executable, str(ROOT / "scripts" / "check_abstract.py"),
                              "--lef", paths["cfr.lef"], "--def", paths["cfr.def"], "--gds", paths["cfr.gds"],
                              "--pin-order", paths["pin_order.txt"], "--layer-map", paths["map.lyt"], *options],
@@ -279,13 +281,6 @@ def test_other_outline_in_the_reference_fails(tmp_path):
 
 
 def test_missing_reference_fails(tmp_path):
-    paths = tmp_path / "absent.lef"
-    result = run_check(tmp_path, reference=None)
-    assert result.returncode == 0
-    missing = subprocess.run([sys.executable, str(ROOT / "scripts" / "check_abstract.py"), "--lef", tmp_path / "cfr.lef",
-                              "--def", tmp_path / "cfr.def", "--gds", tmp_path / "cfr.gds", "--pin-order",
-                              tmp_path / "pin_order.txt", "--layer-map", tmp_path / "map.lyt", "--same-pins-as", paths],
-                             capture_output=True, text=True, timeout=60, check=False)
-    print(missing.stdout)
-    assert missing.returncode == 1
-    assert "check_abstract: FAIL cannot run:" in missing.stdout
+    result = run_check(tmp_path, reference_file=tmp_path / "absent.lef")
+    assert result.returncode == 1
+    assert "check_abstract: FAIL cannot run:" in result.stdout
