@@ -160,8 +160,9 @@ CI
 
 ``.ci/run`` with an empty home in a fresh clone of d139731 (the release
 commit and its sign-off record, before the documents): "ci: 11 passed, 0
-failed" in 9 min 27 s, with ``ci-grade`` at 120 s. The landing head is run
-again as the last step.
+failed" in 9 min 27 s, with ``ci-grade`` at 120 s. Again in a fresh clone
+of bdf5f5a (every commit of the release but this record's CI lines): "ci: 11
+passed, 0 failed" in 8 min 21 s, with ``ci-grade`` at 105 s.
 
 Not run
 -------
