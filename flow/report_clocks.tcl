@@ -175,6 +175,52 @@ if {$mode eq "func"} {
     if {[llength $sram_latencies] == 0} {
         fail "no SRAM clock pin found"
     }
+
+    # Each SRAM: its clock arrival, the cell that drives its clock pin, and the hold cells at its inputs
+    # A hold cell is one that hold repair added (hold*, eco_hold*) on the buffer chain that drives an input pin.
+    proc hold_cells_before {iterm} {
+        set found [dict create]
+        set pending [list $iterm]
+        while {[llength $pending] > 0} {
+            set pending [lassign $pending pin]
+            set net [$pin getNet]
+            if {$net eq "NULL"} continue
+            foreach driver [$net getITerms] {
+                if {![$driver isOutputSignal]} continue
+                set inst [$driver getInst]
+                if {![regexp {^(hold|eco_hold)} [$inst getName]] || [dict exists $found [$inst getName]]} continue
+                dict set found [$inst getName] 1
+                foreach input [$inst getITerms] {
+                    if {[$input isInputSignal]} {
+                        lappend pending $input
+                    }
+                }
+            }
+        }
+        return [dict keys $found]
+    }
+    foreach pin [lsort -command {apply {{a b} {string compare [get_full_name $a] [get_full_name $b]}}} $srams] {
+        set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+        set hold_cells [dict create]
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ne "clk"} {
+                foreach name [hold_cells_before $iterm] {
+                    dict set hold_cells $name 1
+                }
+            }
+        }
+        set driver "none"
+        set net [[$inst findITerm clk] getNet]
+        if {$net ne "NULL"} {
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal]} {
+                    set driver "[[$iterm getInst] getName] ([[[$iterm getInst] getMaster] getName])"
+                }
+            }
+        }
+        say [format "SRAM %s: clock arrival %.1f ps, clock pin driven by %s, %d hold cells at its inputs" \
+                 [$inst getName] [latency $pin] $driver [dict size $hold_cells]]
+    }
     lassign [stats $sram_latencies] count low mean high
     lappend rows [list "SRAM clock pins" core_clk $count $low $mean $high]
 
