@@ -249,3 +249,44 @@ proc remove_idle_buffers {} {
     }
     return $removed
 }
+
+# Check every clock-tree pin against the clock-path slew limit of the constraints, where they give one
+# With an SRAM aim, the clock pins of SRAMs behind a gate are held to that aim instead.
+proc check_clock_slew {{sram_aim ""}} {
+    global macro_masters
+    set stream [open $::env(SDC)]
+    set lines [lsearch -all -inline -regexp [split [read $stream] \n] {^\s*set_max_transition\s.*-clock_path}]
+    close $stream
+    foreach line $lines {
+        if {![regexp {\s([0-9.]+)\s+\[all_clocks\]} $line - limit]} {
+            fail "cannot read the clock-path slew limit in: [string trim $line]"
+        }
+        foreach clock {core_clk cfg_clk} {
+            set worst 0.0
+            set worst_pin ""
+            set over 0
+            foreach pin [get_fanout -from [get_ports $clock] -flat] {
+                if {[get_property $pin is_port]} continue
+                set slew [get_property $pin slew_max]
+                set bound $limit
+                if {$sram_aim ne "" && [get_property [get_property $pin instance] ref_name] in $macro_masters} {
+                    set bound $sram_aim
+                }
+                if {$slew > $bound} {
+                    incr over
+                    puts [format "Warning: %s slew %.1f ps over %s ps" [get_full_name $pin] $slew $bound]
+                }
+                if {$slew > $worst} {
+                    set worst $slew
+                    set worst_pin [get_full_name $pin]
+                }
+            }
+            puts [format "clock slew: %s tree worst %.1f ps at %s, limit %s ps%s, %d pins over" $clock $worst \
+                $worst_pin $limit [expr {$sram_aim eq "" ? "" : " (gated SRAM pins $sram_aim ps)"}] $over]
+            if {$over > 0} {
+                fail "$over pins of the $clock tree are over the clock-path slew limit"
+            }
+        }
+    }
+}
+

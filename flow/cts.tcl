@@ -19,16 +19,39 @@ set dbu [$block getDbUnitsPerMicron]
 # them, so they are hung on the register tree once it stands.
 set sram_clock_pin clk
 set sram_clock_pins {}
+set sram_gates [dict create]
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
     set iterm [$inst findITerm $sram_clock_pin]
+
+    # Where a gate drives the SRAM's clock (sram_clock_gate), take the gate's clock input off core_clk instead
+    # The gate is then the SRAM's tap cell, and the macro pin stays on its output.
+    if {[info exists sram_clock_gate]} {
+        set gate ""
+        foreach pin [[$iterm getNet] getITerms] {
+            if {[$pin isOutputSignal]} {
+                set gate [$pin getInst]
+            }
+        }
+        if {$gate eq "" || [[$gate getMaster] getName] ne $sram_clock_gate} {
+            fail "[$inst getName]/$sram_clock_pin is not driven by a $sram_clock_gate"
+        }
+        set gate_clock [$gate findITerm CLK]
+        if {[$gate_clock getNet] eq "NULL" || [[$gate_clock getNet] getName] ne "core_clk"} {
+            fail "[$gate getName]/CLK is not on core_clk"
+        }
+        $gate_clock disconnect
+        dict set sram_gates [$inst getName] $gate
+        lappend sram_clock_pins $iterm
+        continue
+    }
     if {[[$iterm getNet] getName] ne "core_clk"} {
         fail "[$inst getName]/$sram_clock_pin is on [[$iterm getNet] getName], not core_clk"
     }
     $iterm disconnect
     lappend sram_clock_pins $iterm
 }
-puts "cts: [llength $sram_clock_pins] SRAM clock pins taken off core_clk"
+puts "cts: [llength $sram_clock_pins] SRAM clock pins taken off core_clk, [dict size $sram_gates] of them through their gates"
 
 # Build the trees from LVT buffers, with a slew aim under the 60 ps that sign-off allows at typical
 # The builder's rule of double spacing goes on every level but the nets at the registers.
@@ -113,6 +136,19 @@ foreach iterm $sram_clock_pins {
         }
     }
     set parent [[lindex [lmap pin [$best getITerms] {expr {[$pin isInputSignal] ? $pin : [continue]}}] 0] getNet]
+
+    # Hang a gated SRAM by its gate, placed where the tap buffer would go
+    set sram_name [[$iterm getInst] getName]
+    if {[dict exists $sram_gates $sram_name]} {
+        set gate [dict get $sram_gates $sram_name]
+        [$gate findITerm CLK] connect $parent
+        $gate setLocation $pin_x $pin_y
+        $gate setPlacementStatus PLACED
+        lappend sram_buffers [list $gate [$iterm getInst]]
+        puts [format "cts: %s/%s gated by %s, fed from %s beside %s, %.1f um away" $sram_name $sram_clock_pin \
+            [$gate getName] [$parent getName] [$best getName] [expr {$best_distance / double($dbu)}]]
+        continue
+    }
     set sram_pin [get_pins [[$iterm getInst] getName]/$sram_clock_pin]
     connect_pin [$parent getName] $sram_pin
     set sram_buffer [insert_buffer -buffer_cell $sram_clock_buffer -load_pins $sram_pin \
@@ -263,6 +299,180 @@ proc exchange_gap {corner} {
     return [expr {[lindex $means 0] - [lindex $means 1]}]
 }
 
+set hold_margin 8
+
+# Clock each SRAM early enough for hold at its inputs, by feeding its clock buffer from a net higher up the tree
+# An SRAM needs 50 ps of hold on every input, and fed beside a leaf it would take most of the hold buffers of the
+# block. Its inputs and outputs have hundreds of ps of setup to spare, and an early clock helps its read paths.
+set sram_hold_aim [expr {$hold_margin + 16}]
+set sram_setup_floor 100
+proc sram_input_slacks {inst {gate ""}} {
+    set hold 1e9
+    set setup 1e9
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL" || [[$iterm getMTerm] getName] eq $::sram_clock_pin} {
+            continue
+        }
+        set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+        set hold [expr {min($hold, [get_property $pin slack_min])}]
+        set setup [expr {min($setup, [get_property $pin slack_max])}]
+    }
+
+    # Count a gate's enable too, which its early clock shortens
+    # Its test enable is left out: both modes hold scan_en constant, and the layout times it only for hold.
+    if {$gate ne ""} {
+        set setup [expr {min($setup, [get_property [get_pins [$gate getName]/ENA] slack_max])}]
+    }
+    return [list $hold $setup]
+}
+# Find where a net's load pin lies nearest to a pin, leaving out one instance
+# The SRAM's clock buffer goes there, so that the trunk net it taps gets a short stub and no long wire.
+proc nearest_load_location {net pin skip} {
+    lassign [$pin getAvgXY] - pin_x pin_y
+    set best ""
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal] || [$iterm getInst] eq $skip} continue
+        lassign [$iterm getAvgXY] - x y
+        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+        if {$best eq "" || $distance < [lindex $best 0]} {
+            set best [list $distance $x $y]
+        }
+    }
+    return [lrange $best 1 2]
+}
+proc net_input_of_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set inst [$iterm getInst]
+            if {![string match BUF* [[$inst getMaster] getName]]} {
+                return ""
+            }
+            return [[$inst findITerm A] getNet]
+        }
+    }
+    return ""
+}
+# Read the arrival aims of gated SRAMs at this stage, as {sram {ss ff}}
+# The slew aims of a gated SRAM's tap are an estimate's. On the long SRAM taps the estimate reads over twice the
+# extracted slew (SB0 in 1.0: 194 ps at this stage, 85 ps routed), so the SRAM pin's aim is 250 ps here, and the
+# clock-path limit holds from global route on. The tapped tree net may go to 75 ps, under the limit.
+set sram_aims [dict create]
+set sram_slew_aim 250
+set tap_slew_aim 75
+if {[info exists sram_arrival_aims]} {
+    create_ndr -name sram_clock -width {M1:M3 0.036 M4:M5 0.048 M6:M7 0.064 M8:M9 0.08} \
+        -spacing {M1:M3 0.036 M4:M5 0.048 M6:M7 0.064 M8:M9 0.08}
+    set stream [open $sram_arrival_aims]
+    foreach line [split [read $stream] \n] {
+        if {[string match #* $line] || [string trim $line] eq ""} continue
+        if {[llength $line] != 6 || ![string is double -strict [lindex $line 4]]} {
+            fail "cannot read the line '$line' of $sram_arrival_aims"
+        }
+        dict set sram_aims [lindex $line 0] [lrange $line 4 5]
+    }
+    close $stream
+    puts "cts: arrival aims for [dict size $sram_aims] SRAMs from $sram_arrival_aims"
+}
+
+# Measure a gated SRAM's tap: input hold and setup, its clock pin's arrival at both corners and slew, and the worst
+# slew on the tree net that the gate taps
+proc measure_tap {gate sram} {
+    estimate_parasitics -placement
+    lassign [sram_input_slacks $sram $gate] hold setup
+    set pin [get_pins [$sram getName]/$::sram_clock_pin]
+    set ss [lindex [dict values [clock_latencies core_clk ss [list $pin]]] 0]
+    set ff [lindex [dict values [clock_latencies core_clk ff [list $pin]]] 0]
+    if {$ss eq "" || $ff eq ""} {
+        fail "no clock arrival at [$sram getName]/$::sram_clock_pin"
+    }
+    set tree_slew 0.0
+    foreach iterm [[[$gate findITerm CLK] getNet] getITerms] {
+        if {[$iterm isInputSignal]} {
+            set load [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+            set tree_slew [expr {max($tree_slew, [get_property $load slew_max])}]
+        }
+    }
+    return [list $hold $setup $ss $ff [get_property $pin slew_max] $tree_slew]
+}
+
+# Aim a gated SRAM's clock at its arrival aims, by the tree net its gate taps and the gate's place
+# The candidates are the nets from the first tap up the tree and, on each, places from the net's load nearest the
+# SRAM halfway to the SRAM's clock pin: three on the first two levels and only that load further up, where a stub
+# would load a trunk net and delay every register under it. Kept is the one nearest the aims at both corners among those with the setup floor, the tree's slew aim
+# on the tapped net, the slew aim at the SRAM pin, and hold at least the margin and a half or the best there is.
+proc aim_sram_tap {gate sram aims} {
+    global sram_setup_floor sram_slew_aim tap_slew_aim hold_margin sram_clock_pin
+    set input [$gate findITerm CLK]
+    set clock_pin [$sram findITerm $sram_clock_pin]
+    lassign [$clock_pin getAvgXY] - pin_x pin_y
+    set net [$input getNet]
+    set candidates {}
+    for {set level 0} {$level < 8} {incr level} {
+        lassign [nearest_load_location $net $clock_pin $gate] load_x load_y
+        foreach fraction [expr {$level < 2 ? {0.0 0.25 0.5} : {0.0}}] {
+            set x [expr {round($load_x + ($pin_x - $load_x) * $fraction)}]
+            set y [expr {round($load_y + ($pin_y - $load_y) * $fraction)}]
+            $input disconnect
+            $input connect $net
+            $gate setLocation $x $y
+            set measures [measure_tap $gate $sram]
+            lappend candidates [list $level $fraction $net $x $y {*}$measures]
+            lassign $measures hold setup ss ff slew tree_slew
+            puts [format "cts: %s tap %d levels up, %.2f of the way: arrival %.1f ps at ss, %.1f ps at ff, slew\
+                %.1f ps, tapped net %.1f ps, hold %.1f ps, setup %.1f ps" [$sram getName] $level $fraction $ss $ff \
+                $slew $tree_slew $hold $setup]
+        }
+        set next [net_input_of_driver $net]
+        if {$next eq "" || $next eq "NULL" || [llength [$next getBTerms]] > 0} break
+        set net $next
+    }
+    lassign $aims aim_ss aim_ff
+
+    # Keep the candidates with setup and slew, then those with hold, then the one nearest the aims
+    set pool [lmap entry $candidates {
+        lassign $entry - - - - - hold setup ss ff slew tree_slew
+        expr {$setup >= $sram_setup_floor && $slew <= $sram_slew_aim && $tree_slew <= $tap_slew_aim ? \
+            $entry : [continue]}
+    }]
+    if {[llength $pool] == 0} {
+        fail [format "no tap of %s keeps %.0f ps of setup, %.0f ps of slew at the SRAM and %.0f ps on the tree" \
+            [$sram getName] $sram_setup_floor $sram_slew_aim $tap_slew_aim]
+    }
+    set best_hold [tcl::mathfunc::max {*}[lmap entry $pool {lindex $entry 5}]]
+    set hold_need [expr {min(1.5 * $hold_margin, $best_hold)}]
+    set best ""
+    foreach entry $pool {
+        lassign $entry - - - - - hold setup ss ff slew
+        if {$hold < $hold_need} continue
+        set error [expr {abs($ss - $aim_ss) + abs($ff - $aim_ff)}]
+        if {$best eq "" || $error < [lindex $best 0]} {
+            set best [list $error $entry]
+        }
+    }
+    lassign [lindex $best 1] level fraction net x y hold setup ss ff slew tree_slew
+    $input disconnect
+    $input connect $net
+    $gate setLocation $x $y
+
+    # Route the gated net at double width and spacing, to halve the resistance of the long SRAM taps
+    assign_ndr -ndr sram_clock -net [[[$gate findITerm GCLK] getNet] getName]
+    estimate_parasitics -placement
+    puts [format "cts: %s gated %d levels up from %s, %.2f of the way to its pin, %d taps tried:\
+        arrival %.1f ps at ss (aim %.1f), %.1f ps at ff (aim %.1f), slew %.1f ps (tapped net %.1f ps),\
+        input hold %.1f ps at ff, input and enable setup %.1f ps at ss" [$sram getName] $level [$net getName] \
+        $fraction [llength $candidates] $ss $aim_ss $ff $aim_ff $slew $tree_slew $hold $setup]
+}
+
+# Aim the gated SRAMs' clocks before the cfg_clk tree is trimmed, since their taps load the core_clk tree
+foreach entry $sram_buffers {
+    lassign $entry gate sram
+    if {![dict exists $sram_gates [$sram getName]]} continue
+    if {![dict exists $sram_aims [$sram getName]]} {
+        fail "no arrival aim for the gated [$sram getName]"
+    }
+    aim_sram_tap $gate $sram [dict get $sram_aims [$sram getName]]
+}
+
 # Delay the cfg_clk tree to meet core_clk at the exchange registers, a buffer at a time behind its port
 # The two trees are built apart, and cfg_clk, with a fortieth of the sinks, comes out about 100 ps early. A buffer
 # goes in while the gap at ss is over half of what the last one took off.
@@ -328,55 +538,9 @@ if {$gap > 0} {
         $delay_count $trim [exchange_gap ss] [exchange_gap ff]]
 }
 
-set hold_margin 8
-
-# Clock each SRAM early enough for hold at its inputs, by feeding its clock buffer from a net higher up the tree
-# An SRAM needs 50 ps of hold on every input, and fed beside a leaf it would take most of the hold buffers of the
-# block. Its inputs and outputs have hundreds of ps of setup to spare, and an early clock helps its read paths.
-set sram_hold_aim [expr {$hold_margin + 16}]
-set sram_setup_floor 100
-proc sram_input_slacks {inst} {
-    set hold 1e9
-    set setup 1e9
-    foreach iterm [$inst getITerms] {
-        if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL" || [[$iterm getMTerm] getName] eq $::sram_clock_pin} {
-            continue
-        }
-        set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
-        set hold [expr {min($hold, [get_property $pin slack_min])}]
-        set setup [expr {min($setup, [get_property $pin slack_max])}]
-    }
-    return [list $hold $setup]
-}
-# Find where a net's load pin lies nearest to a pin, leaving out one instance
-# The SRAM's clock buffer goes there, so that the trunk net it taps gets a short stub and no long wire.
-proc nearest_load_location {net pin skip} {
-    lassign [$pin getAvgXY] - pin_x pin_y
-    set best ""
-    foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal] || [$iterm getInst] eq $skip} continue
-        lassign [$iterm getAvgXY] - x y
-        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-        if {$best eq "" || $distance < [lindex $best 0]} {
-            set best [list $distance $x $y]
-        }
-    }
-    return [lrange $best 1 2]
-}
-proc net_input_of_driver {net} {
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            set inst [$iterm getInst]
-            if {![string match BUF* [[$inst getMaster] getName]]} {
-                return ""
-            }
-            return [[$inst findITerm A] getNet]
-        }
-    }
-    return ""
-}
 foreach entry $sram_buffers {
     lassign $entry buffer sram
+    if {[dict exists $sram_gates [$sram getName]]} continue
     set input [$buffer findITerm A]
     set clock_pin [$sram findITerm $sram_clock_pin]
     lassign [sram_input_slacks $sram] hold setup
@@ -463,6 +627,10 @@ puts $report [format "after repair: setup %.1f ps, TNS %.1f ps at ss, hold %.1f 
 puts $report [format "cells %d, cell area %.1f um2, utilization %.1f %%" $cells $cell_area [expr {100 * $utilization}]]
 close $report
 puts [format "cts: largest clock-pin slew %.1f ps at ss" $worst_slew]
+
+# Check every clock-tree pin at ss against the clock-path slew limit of the constraints, where they give one
+# A gated SRAM's clock pin is held to the estimate's aim here, and to the limit from global route on.
+check_clock_slew $sram_slew_aim
 
 # Write the checkpoint and its DEF
 write_db $build_dir/6_cts.odb

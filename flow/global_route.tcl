@@ -97,6 +97,9 @@ if {[lindex $repaired 0] < -5.0} {
     fail [format "setup misses by %.1f ps after global route" [expr {-[lindex $repaired 0]}]]
 }
 
+# Check every clock-tree pin against the clock-path slew limit of the constraints, with global-route wires
+check_clock_slew
+
 # Write the checkpoint
 write_db $build_dir/7_groute.odb
 puts "global route: wrote $build_dir/7_groute.odb in [expr {[clock seconds] - $start}] s"
