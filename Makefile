@@ -10,9 +10,12 @@ MUTANTS ?= 1
 # VARIANT=step_scale builds release 1.1, the step-scale ECO on the 1.0 layout, in a build folder of its own from a
 # patched copy of the sources (eco/eco.mk). VARIANT=1g25 builds the 1.25 GHz grade of release 1.2: the whole flow
 # from a copy of the 1.1 sources with its own clocks (grade/patch), and the grade's layout settings (grade/settings.tcl).
+# VARIANT=low_power builds the low-power part of release 1.3: the whole flow from a copy of the 1.1 sources with the
+# SRAM clocks gated (low_power/patch), and the part's layout settings (low_power/settings.tcl).
 VARIANT ?=
 CONSTRAINTS := constraints
 FLOW_SETTINGS :=
+CTS_DATA :=
 HANDOFF_NAME := cfr
 ifeq ($(VARIANT),)
 BUILD_DIR := build/cfr
@@ -29,8 +32,16 @@ SIGNOFF_NAME := cfr_1g25
 CONSTRAINTS := $(BUILD_DIR)/src/constraints
 FLOW_SETTINGS := grade/settings.tcl
 HANDOFF_NAME := cfr_1g25
+else ifeq ($(VARIANT),low_power)
+BUILD_DIR := build/cfr_low_power
+DESIGN := $(BUILD_DIR)/src/design.json
+SIGNOFF_NAME := cfr_low_power
+CONSTRAINTS := $(BUILD_DIR)/src/constraints
+FLOW_SETTINGS := low_power/settings.tcl
+CTS_DATA := low_power/sram_reference.txt
+HANDOFF_NAME := cfr_low_power
 else
-$(error VARIANT must be empty, step_scale or 1g25)
+$(error VARIANT must be empty, step_scale, 1g25 or low_power)
 endif
 SIGNOFF_CONFIG := signoff/$(SIGNOFF_NAME).toml
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
@@ -138,7 +149,7 @@ endif
 test: ci
 
 # Run every step, skip those that need the layout when the flow failed, and count the results
-CI_STEPS := ci-function ci-model ci-tests ci-transform ci-step-scale ci-grade ci-flow ci-checks equiv early \
+CI_STEPS := ci-function ci-model ci-tests ci-transform ci-step-scale ci-grade ci-low-power ci-flow ci-checks equiv early \
             floorplan-check
 CI_AFTER_FLOW := ci-checks equiv early floorplan-check
 ci: tools-check
@@ -227,7 +238,8 @@ CLOCK_CORNERS := ss ff
 
 .PHONY: checks vt-mix fanout clock-report scan-shift xcheck abstract-check checks-test
 
-checks: vt-mix fanout clock-report scan-shift xcheck abstract-check handoff-sdc-check liberty-check
+checks: vt-mix fanout clock-report scan-shift xcheck abstract-check handoff-sdc-check liberty-check \
+        $(if $(filter low_power,$(VARIANT)),sram-arrival)
 
 vt-mix: $(CHECK_DEF)
 	@python3 scripts/check_vt_mix.py $(CHECK_DEF)
@@ -244,6 +256,7 @@ clock-report: $(CLOCK_DB)
 	    echo "clock-report: $(CLOCK_DB) at $$corner in $$mode mode"; \
 	    sdc=$(SDC); [ $$mode = shift ] && sdc=$(SHIFT_SDC); \
 	    CLOCK_DB=$(CLOCK_DB) CORNER=$$corner CLOCK_MODE=$$mode SDC=$$sdc SPEF=$(CLOCK_SPEF) \
+	    CLOCK_REPORT=$(if $(CLOCK_REPORT_SUFFIX),$(B)/reports/clocks$(CLOCK_REPORT_SUFFIX)_$${mode}_$$corner.txt) \
 	        $(PNR_RUN) $(LOGS)/clocks_$${mode}_$$corner.log flow/report_clocks.tcl > /dev/null 2>&1; status=$$?; \
 	    grep -E '^(report_clocks: |Group |all |SRAM |ports: |exchange )' $(LOGS)/clocks_$${mode}_$$corner.log || true; \
 	    if [ $$status -ne 0 ] || \
@@ -261,12 +274,22 @@ scan-shift: $(CHECK_NETLIST)
 xcheck: $(B)/1_synth.v
 	@SIM=$(SIM) bash tools/xcheck.sh $(B)/1_synth.v $(CHECKS_DIR)/xcheck
 
-# Compare the abstract with the final DEF, the GDS and the pin order, and the grade's with the 1.1 abstract
-ABSTRACT_REFERENCE := $(if $(filter 1g25,$(VARIANT)),build/cfr_step_scale/cfr.lef)
+# Compare the abstract with the final DEF, the GDS and the pin order, and those of the grade and the low-power part
+# with the 1.1 abstract
+ABSTRACT_REFERENCE := $(if $(filter 1g25 low_power,$(VARIANT)),build/cfr_step_scale/cfr.lef)
 abstract-check: $(B)/cfr.lef $(B)/9_final.def $(B)/9_final.gds
 	@python3 scripts/check_abstract.py --lef $(B)/cfr.lef --def $(B)/9_final.def --gds $(B)/9_final.gds \
 	    --pin-order flow/pin_order.txt --layer-map $(PLATFORM_DIR)/KLayout/asap7.lyt \
 	    $(if $(ABSTRACT_REFERENCE),--same-pins-as $(ABSTRACT_REFERENCE))
+
+# The low-power part's SRAM clock arrivals and hold cells against release 1.1's, from the functional clock reports
+SRAM_REFERENCE := low_power/sram_reference.txt
+.PHONY: sram-arrival
+sram-arrival:
+	@test -s $(B)/reports/clocks_ss.txt -a -s $(B)/reports/clocks_ff.txt || \
+	    { echo "sram-arrival: FAIL no functional clock reports in $(B)/reports, run make clock-report first"; exit 1; }
+	@python3 scripts/sram_reference.py compare --reference $(SRAM_REFERENCE) --ss $(B)/reports/clocks_ss.txt \
+	    --ff $(B)/reports/clocks_ff.txt
 
 checks-test:
 	@echo "checks-test: tests of the project checks"
@@ -275,7 +298,7 @@ checks-test:
 # ---------------------------------------------------------------------------------------------------------------------
 # Clock tree, routing, final checks, GDS and hand-off views
 
-CTS_INPUTS := $(B)/5_place.odb flow/cts.tcl flow/scan_reorder.tcl $(FLOW_COMMON)
+CTS_INPUTS := $(B)/5_place.odb flow/cts.tcl flow/scan_reorder.tcl $(CTS_DATA) $(FLOW_COMMON)
 GROUTE_INPUTS := $(B)/6_cts.odb flow/global_route.tcl $(FLOW_COMMON)
 ROUTE_INPUTS := $(B)/7_groute.odb flow/detail_route.tcl $(FLOW_COMMON)
 ECO_INPUTS := $(B)/8_route.odb flow/eco.tcl $(SHIFT_SDC) $(FLOW_COMMON)
@@ -455,7 +478,7 @@ liberty-check: $(B)/cfr_ss.lib $(B)/cfr_ff.lib $(HANDOFF_SDC_DIR)/cfr_func_ss.sd
 # check reads the new 1.1 layout. Each part runs whatever the others gave, and the target fails if any does.
 ECO_DIR := build/cfr_step_scale
 signoff:
-	rm -rf build/cfr $(ECO_DIR) build/cfr_1g25
+	rm -rf build/cfr $(ECO_DIR) build/cfr_1g25 build/cfr_low_power
 	@status=0; \
 	{ $(MAKE) --no-print-directory handoff && $(MAKE) --no-print-directory signoff-run; } || \
 	    { echo "signoff: release 1.0 FAIL"; status=1; }; \
@@ -464,20 +487,33 @@ signoff:
 	$(MAKE) --no-print-directory release-digests || status=1; \
 	{ $(MAKE) --no-print-directory grade && $(MAKE) --no-print-directory VARIANT=1g25 signoff-run; } || \
 	    { echo "signoff: release 1.2 (1.25 GHz grade) FAIL"; status=1; }; \
+	$(MAKE) --no-print-directory release-digests-1g25 || status=1; \
+	{ $(MAKE) --no-print-directory low-power && $(MAKE) --no-print-directory VARIANT=low_power signoff-run; } || \
+	    { echo "signoff: release 1.3 (low-power part) FAIL"; status=1; }; \
 	exit $$status
 
 # The rebuilt hand-off files of 1.0 and 1.1 against their release records
-.PHONY: release-digests
-release-digests:
+# and the rebuilt hand-off files of 1.2
+.PHONY: release-digests release-digests-1g25
+define check_digests
 	@mkdir -p $(LOGS)
-	@sha256sum --strict -c runs/release-digests.sha256 > $(LOGS)/release_digests.log 2>&1; status=$$?; \
-	grep -v ': OK$$' $(LOGS)/release_digests.log; \
-	if [ $$status -ne 0 ]; then echo "release-digests: FAIL, see $(LOGS)/release_digests.log"; exit 1; fi; \
-	echo "release-digests: PASS, $$(grep -c ': OK$$' $(LOGS)/release_digests.log) files equal to their release records"
+	@sha256sum --strict -c $(1) > $(LOGS)/$(2).log 2>&1; status=$$?; \
+	grep -v ': OK$$' $(LOGS)/$(2).log; \
+	if [ $$status -ne 0 ]; then echo "$(subst _,-,$(2)): FAIL, see $(LOGS)/$(2).log"; exit 1; fi; \
+	echo "$(subst _,-,$(2)): PASS, $$(grep -c ': OK$$' $(LOGS)/$(2).log) files equal to their release records"
+endef
+release-digests:
+	$(call check_digests,runs/release-digests.sha256,release_digests)
+
+release-digests-1g25:
+	$(call check_digests,runs/release-digests-1g25.sha256,release_digests_1g25)
 
 signoff-run:
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out build/signoff/$(SIGNOFF_NAME) || status=1; \
+	if [ "$(VARIANT)" = low_power ]; then \
+	    python3 scripts/check_sram_gating.py --signoff build/signoff/$(SIGNOFF_NAME) || status=1; \
+	fi; \
 	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(B)/9_final.v || status=1; \
 	$(MAKE) --no-print-directory checks CLOCK_DB=$(B)/9_final.odb CLOCK_SPEF=$(B)/9_final.spef || status=1; \
 	exit $$status
@@ -534,3 +570,34 @@ picture: $(PICTURE_DEF) scripts/floorplan_picture.py
 	    > $(LOGS)/picture.log 2>&1 || \
 	    { tail -n 20 $(LOGS)/picture.log; echo "picture: FAIL, see $(LOGS)/picture.log"; exit 1; }
 	@echo "picture: wrote $(PICTURE_PNG) from $(PICTURE_DEF)"
+
+# Release 1.3, the low-power part: the copy of the 1.1 sources with the SRAM clocks gated and the clock slew limit
+# in its constraints, then the whole flow and the hand-off files in build/cfr_low_power
+LOW_POWER_DIR := build/cfr_low_power
+.PHONY: low-power low-power-src ci-low-power low-power-reference
+low-power-src:
+	@python3 eco/make_copy.py --out $(LOW_POWER_DIR)/src --also-copy constraints \
+	    --also-patch low_power/patch/sram_gates.patch --also-patch low_power/patch/clock_slew.patch \
+	    --also-patch low_power/patch/scan_en.patch \
+	    --label low-power-src
+
+low-power: low-power-src
+	@$(MAKE) --no-print-directory VARIANT=low_power handoff
+
+# The part in CI: the lock, design and bench checks of its configuration, and its constraints read with --early on
+# its own global placement
+ci-low-power: low-power-src
+	@echo "ci-low-power: signoff --only lock,design,bench of the low-power part, and --early on its global placement"
+	@signoff run signoff/cfr_low_power.toml --only lock,design,bench -j $(THREADS) --out build/signoff/ci-low-power
+	@$(MAKE) --no-print-directory VARIANT=low_power early EARLY_DEF=$(LOW_POWER_DIR)/4_gplace.def
+
+# The part's SRAM reference: 1.1's final clock reports, and the 1.0 tree stage's that 1.1 was built on
+# Run after make signoff has built 1.0 and 1.1; the output is committed.
+low-power-reference:
+	@$(MAKE) --no-print-directory VARIANT=step_scale clock-report CLOCK_DB=$(ECO_DIR)/9_final.odb \
+	    CLOCK_SPEF=$(ECO_DIR)/9_final.spef CLOCK_MODES=func
+	@$(MAKE) --no-print-directory clock-report CLOCK_DB=build/cfr/6_cts.odb CLOCK_MODES=func \
+	    CLOCK_REPORT_SUFFIX=_tree
+	@python3 scripts/sram_reference.py write --final-ss $(ECO_DIR)/reports/clocks_ss.txt \
+	    --final-ff $(ECO_DIR)/reports/clocks_ff.txt --tree-ss build/cfr/reports/clocks_tree_func_ss.txt \
+	    --tree-ff build/cfr/reports/clocks_tree_func_ff.txt --out $(SRAM_REFERENCE)

@@ -1,0 +1,29 @@
+# CFR engine sign-off, release 1.3: the low-power part, the release 1.1 function with the SRAM clocks gated, in the
+# release 1.1 footprint
+# The layout, the synthesized reference and the design point at the part's build folder and its copy of the 1.1
+# sources, which make low-power writes (eco/make_copy.py with low_power/patch): the copy's RTL gates each SRAM's
+# clock, and its constraints add the clock slew limit.
+
+include = ["signoff/cfr_low_power.limits.toml", "signoff/cfr.project.toml"]
+design = "build/cfr_low_power/src/design.json"
+
+# Modes, with the part's constraints: func at 889 and 1,778 ps, shift at 5 ns, both with 88 ps on clock paths
+[[mode]]
+name = "func"
+sdc = ["build/cfr_low_power/src/constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["build/cfr_low_power/src/constraints/shift.sdc"]
+
+[files]
+synth = "build/cfr_low_power/1_synth.v"
+def = "build/cfr_low_power/9_final.def"
+gds = "build/cfr_low_power/9_final.gds"
+
+# The part is a new layout in the slot of release 1.1: its ports, pin shapes, pin order and die outline are those of
+# the 1.1 final layout, which make signoff builds first. The cells, the macro places and the wires are the part's own.
+[frozen]
+start = "build/cfr_step_scale/9_final.def"
+keep = ["ports", "pins", "pin_order", "outline"]
+reason = "the low-power part replaces release 1.1 in the same slot of the chip floorplan, so it keeps the 1.1 abstract's ports, pins and outline"
