@@ -354,10 +354,11 @@ proc net_input_of_driver {net} {
 }
 # Read the arrival aims of gated SRAMs at this stage, as {sram {ss ff}}
 # The slew aims of a gated SRAM's tap are an estimate's. On the long SRAM taps the estimate reads over twice the
-# extracted slew (SB0 in 1.0: 194 ps at this stage, 85 ps routed), so the SRAM pin's aim is 250 ps here, and the
-# clock-path limit holds from global route on. The tapped tree net may go to 75 ps, under the limit.
+# extracted slew (SB0 in 1.0: 194 ps at this stage, 85 ps routed; in the part 215 ps, 94 ps routed at double
+# width), so the SRAM pin's aim is 180 ps here, and the clock-path limit holds from global route on. The tapped tree
+# net may go to 75 ps, under the limit.
 set sram_aims [dict create]
-set sram_slew_aim 250
+set sram_slew_aim 180
 set tap_slew_aim 75
 if {[info exists sram_arrival_aims]} {
     create_ndr -name sram_clock -width {M1:M3 0.036 M4:M5 0.048 M6:M7 0.064 M8:M9 0.08} \
@@ -399,9 +400,9 @@ proc measure_tap {gate sram} {
 # The candidates are the nets from the first tap up the tree and, on each, places from the net's load nearest the
 # SRAM halfway to the SRAM's clock pin: three on the first two levels and only that load further up, where a stub
 # would load a trunk net and delay every register under it. Kept is the one nearest the aims at both corners among those with the setup floor, the tree's slew aim
-# on the tapped net, the slew aim at the SRAM pin, and hold at least the margin and a half or the best there is.
+# on the tapped net, the slew aim at the SRAM pin, and hold at the aim of the ungated search or the best there is.
 proc aim_sram_tap {gate sram aims} {
-    global sram_setup_floor sram_slew_aim tap_slew_aim hold_margin sram_clock_pin
+    global sram_setup_floor sram_slew_aim tap_slew_aim sram_hold_aim sram_clock_pin
     set input [$gate findITerm CLK]
     set clock_pin [$sram findITerm $sram_clock_pin]
     lassign [$clock_pin getAvgXY] - pin_x pin_y
@@ -439,7 +440,7 @@ proc aim_sram_tap {gate sram aims} {
             [$sram getName] $sram_setup_floor $sram_slew_aim $tap_slew_aim]
     }
     set best_hold [tcl::mathfunc::max {*}[lmap entry $pool {lindex $entry 5}]]
-    set hold_need [expr {min(1.5 * $hold_margin, $best_hold)}]
+    set hold_need [expr {min($sram_hold_aim, $best_hold)}]
     set best ""
     foreach entry $pool {
         lassign $entry - - - - - hold setup ss ff slew

@@ -3,11 +3,15 @@
 
     sram_reference.py write --final-ss R --final-ff R --tree-ss R --tree-ff R --out FILE
     sram_reference.py compare --reference FILE --ss R --ff R [--window 5]
+    sram_reference.py calibrate --reference FILE --tree-log LOG --ss R --ff R --out FILE
 
 Each R is a functional-mode clock report (flow/report_clocks.tcl), whose SRAM lines give each SRAM's clock arrival
 and the hold cells at its inputs. 'write' keeps a reference part's final arrivals and hold cells, and its arrivals
 at the tree stage, which the tree stage of a new part aims at. 'compare' fails where an SRAM's final arrival at
 either corner lies more than the window from the reference, or where it has more hold cells at its inputs.
+'calibrate' moves the tree-stage aims by the gap between a built part's tree-stage estimate of each SRAM's arrival
+(its tree stage's log) and its final arrival, so that the next build aims its estimate at the reference's final
+arrival.
 """
 
 import argparse
@@ -57,6 +61,41 @@ def read_reference(path):
     if len(rows) != 9:
         fail("%s gives %d SRAMs, not 9" % (path, len(rows)))
     return rows
+
+
+TREE = re.compile(r"^cts: (\S+) gated .* arrival (-?[0-9.]+) ps at ss \(aim [0-9.]+\), (-?[0-9.]+) ps at ff")
+
+
+def calibrate(args):
+    reference = read_reference(args.reference)
+    final = {"ss": read_report(args.ss), "ff": read_report(args.ff)}
+    estimate = {}
+    with open(args.tree_log) as stream:
+        for line in stream:
+            match = TREE.match(line.strip())
+            if match:
+                estimate[match.group(1)] = {"ss": float(match.group(2)), "ff": float(match.group(3))}
+    if set(estimate) != set(reference):
+        fail("%s gives tree-stage arrivals for %d SRAMs, not the reference's 9" % (args.tree_log, len(estimate)))
+    with open(args.reference) as stream:
+        header = [line for line in stream if line.startswith("#")]
+    with open(args.out, "w") as stream:
+        stream.writelines(header[:-1])
+        stream.write("# Tree-stage aims moved by scripts/sram_reference.py calibrate, by the gap between the tree-stage\n")
+        stream.write("# estimate and the final arrival of each SRAM in %s and %s; do not edit\n" % (
+            args.tree_log, args.ss))
+        stream.write(header[-1])
+        for sram, row in sorted(reference.items()):
+            aims = {}
+            for corner in ("ss", "ff"):
+                gap = final[corner][sram][0] - estimate[sram][corner]
+                aims[corner] = row["final_" + corner] - gap
+                print("sram_reference: %s at %s: estimate %.1f ps, final %.1f ps, aim %.1f ps" % (
+                    sram, corner, estimate[sram][corner], final[corner][sram][0], aims[corner]))
+            stream.write("%-26s %9.1f %9.1f %10d %9.1f %9.1f\n" % (
+                sram, row["final_ss"], row["final_ff"], row["hold_cells"], aims["ss"], aims["ff"]))
+    print("sram_reference: wrote %s" % args.out)
+    return 0
 
 
 def write(args):
@@ -117,8 +156,11 @@ def main():
     comparer.add_argument("--ss", required=True)
     comparer.add_argument("--ff", required=True)
     comparer.add_argument("--window", type=float, default=5.0)
+    calibrator = commands.add_parser("calibrate")
+    for name in ("--reference", "--tree-log", "--ss", "--ff", "--out"):
+        calibrator.add_argument(name, required=True)
     args = parser.parse_args()
-    return write(args) if args.command == "write" else compare(args)
+    return {"write": write, "compare": compare, "calibrate": calibrate}[args.command](args)
 
 
 if __name__ == "__main__":
