@@ -360,6 +360,7 @@ proc net_input_of_driver {net} {
 set sram_aims [dict create]
 set sram_slew_aim 180
 set tap_slew_aim 75
+set tap_delay_aim 3
 if {[info exists sram_arrival_aims]} {
     create_ndr -name sram_clock -width {M1:M3 0.036 M4:M5 0.048 M6:M7 0.064 M8:M9 0.08} \
         -spacing {M1:M3 0.036 M4:M5 0.048 M6:M7 0.064 M8:M9 0.08}
@@ -387,22 +388,27 @@ proc measure_tap {gate sram} {
         fail "no clock arrival at [$sram getName]/$::sram_clock_pin"
     }
     set tree_slew 0.0
+    set tree_arrival 0.0
     foreach iterm [[[$gate findITerm CLK] getNet] getITerms] {
         if {[$iterm isInputSignal]} {
             set load [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
             set tree_slew [expr {max($tree_slew, [get_property $load slew_max])}]
+            if {[$iterm getInst] ne $gate} {
+                set tree_arrival [expr {max($tree_arrival, [get_property $load arrival_max_rise])}]
+            }
         }
     }
-    return [list $hold $setup $ss $ff [get_property $pin slew_max] $tree_slew]
+    return [list $hold $setup $ss $ff [get_property $pin slew_max] $tree_slew $tree_arrival]
 }
 
 # Aim a gated SRAM's clock at its arrival aims, by the tree net its gate taps and the gate's place
-# The candidates are the nets from the first tap up the tree and, on each, places from the net's load nearest the
-# SRAM halfway to the SRAM's clock pin: three on the first two levels and only that load further up, where a stub
-# would load a trunk net and delay every register under it. Kept is the one nearest the aims at both corners among those with the setup floor, the tree's slew aim
-# on the tapped net, the slew aim at the SRAM pin, and hold at the aim of the ungated search or the best there is.
+# The candidates are the nets from the first tap up the tree and, on each, three places from the net's load nearest
+# the SRAM halfway to the SRAM's clock pin. A stub toward the SRAM loads the tapped net and delays every register
+# under it, so a place is kept only while the net's other loads see at most 3 ps more than with the gate at the
+# load. Kept is the one nearest the aims at both corners among those with the setup floor, the slew aims on the
+# tapped net and at the SRAM pin, and hold at the aim of the ungated search or the best there is.
 proc aim_sram_tap {gate sram aims} {
-    global sram_setup_floor sram_slew_aim tap_slew_aim sram_hold_aim sram_clock_pin
+    global sram_setup_floor sram_slew_aim tap_slew_aim tap_delay_aim sram_hold_aim sram_clock_pin
     set input [$gate findITerm CLK]
     set clock_pin [$sram findITerm $sram_clock_pin]
     lassign [$clock_pin getAvgXY] - pin_x pin_y
@@ -410,18 +416,23 @@ proc aim_sram_tap {gate sram aims} {
     set candidates {}
     for {set level 0} {$level < 8} {incr level} {
         lassign [nearest_load_location $net $clock_pin $gate] load_x load_y
-        foreach fraction [expr {$level < 2 ? {0.0 0.25 0.5} : {0.0}}] {
+        set base_arrival ""
+        foreach fraction {0.0 0.25 0.5} {
             set x [expr {round($load_x + ($pin_x - $load_x) * $fraction)}]
             set y [expr {round($load_y + ($pin_y - $load_y) * $fraction)}]
             $input disconnect
             $input connect $net
             $gate setLocation $x $y
             set measures [measure_tap $gate $sram]
-            lappend candidates [list $level $fraction $net $x $y {*}$measures]
-            lassign $measures hold setup ss ff slew tree_slew
+            lassign $measures hold setup ss ff slew tree_slew tree_arrival
+            if {$base_arrival eq ""} {
+                set base_arrival $tree_arrival
+            }
+            set tree_delay [expr {$tree_arrival - $base_arrival}]
+            lappend candidates [list $level $fraction $net $x $y {*}[lrange $measures 0 5] $tree_delay]
             puts [format "cts: %s tap %d levels up, %.2f of the way: arrival %.1f ps at ss, %.1f ps at ff, slew\
-                %.1f ps, tapped net %.1f ps, hold %.1f ps, setup %.1f ps" [$sram getName] $level $fraction $ss $ff \
-                $slew $tree_slew $hold $setup]
+                %.1f ps, tapped net %.1f ps and %.1f ps later, hold %.1f ps, setup %.1f ps" [$sram getName] $level \
+                $fraction $ss $ff $slew $tree_slew $tree_delay $hold $setup]
         }
         set next [net_input_of_driver $net]
         if {$next eq "" || $next eq "NULL" || [llength [$next getBTerms]] > 0} break
@@ -431,9 +442,9 @@ proc aim_sram_tap {gate sram aims} {
 
     # Keep the candidates with setup and slew, then those with hold, then the one nearest the aims
     set pool [lmap entry $candidates {
-        lassign $entry - - - - - hold setup ss ff slew tree_slew
-        expr {$setup >= $sram_setup_floor && $slew <= $sram_slew_aim && $tree_slew <= $tap_slew_aim ? \
-            $entry : [continue]}
+        lassign $entry - - - - - hold setup ss ff slew tree_slew tree_delay
+        expr {$setup >= $sram_setup_floor && $slew <= $sram_slew_aim && $tree_slew <= $tap_slew_aim && \
+            $tree_delay <= $tap_delay_aim ? $entry : [continue]}
     }]
     if {[llength $pool] == 0} {
         fail [format "no tap of %s keeps %.0f ps of setup, %.0f ps of slew at the SRAM and %.0f ps on the tree" \
