@@ -97,6 +97,7 @@ set clocks {}
 set uncertainty {}
 set derates {}
 set cases {}
+set slews {}
 set drivers [dict create]
 set loads [dict create]
 set budgets [dict create]
@@ -116,6 +117,8 @@ foreach line $lines {
         lappend derates $line
     } elseif {[regexp {^set_case_analysis } $line]} {
         lappend cases $line
+    } elseif {[regexp {^set_max_transition -clock_path \S+ \[get_clocks \{\w+\}\]$} $line]} {
+        lappend slews $line
     } elseif {[regexp {^set_driving_cell (.*) \[get_ports \{([^\}]+)\}\]$} $line - options port]} {
         dict lappend drivers $options $port
     } elseif {[regexp {^set_load (.*) \[get_ports \{([^\}]+)\}\]$} $line - options port]} {
@@ -201,6 +204,12 @@ dict for {cells heads} $by_cell {
         puts $out "    $head \[get_lib_cells {$cells}\]"
     }
     puts $out "}"
+}
+
+# Carry the clock-path slew limit over where the working constraints give one
+if {[llength $slews]} {
+    puts $out "\n# Clock slew"
+    puts $out [join $slews \n]
 }
 
 puts $out "\n# Case analysis of the mode"
