@@ -32,6 +32,23 @@ cfr_1g25,symbol_cycles_uncontended,33288
 cfr_1g25,synth_cells,51799
 cfr_1g25,timed_endpoints,39254
 cfr_1g25,wire_length_um,341546
+cfr_low_power,bench_high_clip_growth,-990
+cfr_low_power,bench_iterations,6
+cfr_low_power,bench_scaler_stall_cycles,0
+cfr_low_power,bench_symbol_cycles,33288
+cfr_low_power,cell_area_um2,8018.43
+cfr_low_power,core_area_um2,29280.6
+cfr_low_power,die_area_um2,30782.7
+cfr_low_power,excepted_endpoints,0
+cfr_low_power,exceptions,2
+cfr_low_power,hold_slack_ns,0.007855
+cfr_low_power,period_ns,0.889
+cfr_low_power,power_mw,49.9842
+cfr_low_power,setup_slack_ns,0.022688
+cfr_low_power,symbol_cycles_uncontended,33288
+cfr_low_power,synth_cells,48319
+cfr_low_power,timed_endpoints,39280
+cfr_low_power,wire_length_um,326035
 cfr_step_scale,bench_high_clip_growth,-990
 cfr_step_scale,bench_iterations,6
 cfr_step_scale,bench_scaler_stall_cycles,0
