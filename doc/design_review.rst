@@ -475,3 +475,141 @@ The covering runs are in ``runs/grade-1.rst`` and ``runs/release-1.2.rst``.
        limits stays, since the lock check reads only the configuration named
        after them.
      - ``tests/test_signoff_configs.py``.
+
+Release 1.3: the low-power part
+-------------------------------
+
+The plan of the part was read for faults by one reviewer (rows L1 to L5).
+The detailed plan (``doc/low_power.rst``: the measured power and enabled
+cycles, the estimate, the gate chosen from the views, the RTL change, the
+tap plan, the clock slew limit and the flow outline) and the RTL change it
+holds were then read by one fresh reviewer before the patch and the flow
+changes were written (rows S1 to S8). The covering runs are in
+``runs/low-power-1.rst`` and ``runs/release-1.3.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - L1
+     - The existing gate (ICGx1) cannot drive an SRAM clock pin: about
+       290 ps of transition into 25 fF at SS against the macro's 227 ps,
+       and the flow may not resize a gate.
+     - high
+     - The SRAM gates are ICGx8DC, chosen in the RTL from the views
+       (``scripts/gate_choice.py``: 36.2 ps and 40.9 ps into 25 fF at SS).
+     - Sign-off ``electrical``; the clock report at every SRAM clock pin.
+   * - L2
+     - SB0 has no earlier tap, so a gate in series with its tap buffer
+       would break its hold.
+     - medium
+     - The gate is the SRAM's tap cell: its clock input goes where the tap
+       buffer went, and no buffer is added.
+     - The clock report's SRAM lines (driver, arrival, hold cells) against
+       1.1 (``make VARIANT=low_power sram-arrival``).
+   * - L3
+     - The power breakdown was wrong, and a 57 mW bound would not test the
+       gating.
+     - medium
+     - 1.1's power measured by part and each SRAM's enabled cycles counted
+       (run record power-1); bound 54.0 mW.
+     - Sign-off ``power`` and its goal.
+   * - L4
+     - The clock-path slew limit had no value, and 60 ps fails the
+       existing tree.
+     - medium
+     - 88 ps in both modes' constraints of the part; the tree and
+       global-route stages check it, and the clock report judges every
+       tree pin at SS and FF in both modes.
+     - ``make VARIANT=low_power clock-report``; the check failing on a tree
+       that breaks it (run record low-power-1).
+   * - L5
+     - The power target was not locked.
+     - low
+     - ``signoff/cfr_low_power.limits.toml`` in the lock, included by the
+       part's configuration.
+     - Sign-off ``lock`` in CI.
+   * - S1
+     - The gate drives the long wire that 1.1's tap buffer drove to SB0
+       (11.3 fF, about 1.33 kOhm in 1.1's parasitics). Timed with that
+       wire, ICGx8DC gives 92.5 ps at SS, over the 88 ps limit; the plan's
+       40 to 55 ps came from lumped loads without wire resistance.
+     - high
+     - The gated SRAM nets are routed at double width and spacing, the tap
+       search keeps the gated pin's and the tapped net's slew to aims, and
+       the global-route stage checks every tree pin against the limit with
+       its wires.
+     - Global-route stage: worst 78.7 ps at SB0; the final clock report at
+       SS and FF in both modes.
+   * - S2
+     - The 54.0 mW bound passes a twiddle gate that never closes
+       (53.66 mW) and nearly passes four open bank gates; nothing else
+       shows that a gate closes.
+     - medium
+     - ``scripts/check_sram_gating.py`` on the part's sign-off run: each
+       SRAM's clock edges in the workload equal its enabled cycles within
+       0.5% of the cycles. ``make signoff`` runs it.
+     - Fails on 1.1's sign-off run (every SRAM clocked in all 162,117
+       cycles) and in ``tests/test_sram_checks.py``; passes on the part.
+   * - S3
+     - The 5 ps arrival window cannot be met by choosing a level: the
+       tree is rebuilt, levels step by about 24 ps, and 1.1's arrivals came
+       out of a hold search.
+     - medium
+     - The tree stage aims each gate at 1.1's arrival at that stage (same
+       estimated wires), over the nets up the tree and three places on the
+       two lowest levels; the final arrivals and hold cells are compared
+       with 1.1's and a miss is listed, not hidden.
+     - ``make VARIANT=low_power sram-arrival`` (see the release record for
+       its result).
+   * - S4
+     - ``scan_en`` to the test enables of the early-clocked gates is a new
+       path in the layout's view, about 85 ps short at the functional
+       period with the gate's 99 ps setup.
+     - medium
+     - A multicycle to the 5 ns shift cycle (six ``core_clk`` cycles, hold
+       at its edge, ``-end``) from ``scan_en`` to the nine SRAM gates' test
+       enables, in the branch that only the layout stages take. Proof that
+       no mode times these paths: the functional constraints hold
+       ``scan_en`` at 0 and the shift constraints at 1 by case analysis. The
+       tap search leaves the test enable out of its setup floor.
+     - The timing ECO's mode rows; sign-off ``slack`` and ``exceptions``,
+       which see no such exception.
+   * - S5
+     - The plan listed a surviving gate-open mutant in ``signoff/pending``,
+       but the gate's enable is a cell connection that the mutant set does
+       not change, and sign-off sets such survivors aside.
+     - low
+     - Paragraph dropped; S2's check covers a gate left open.
+     - Sign-off ``mutants`` of the part.
+   * - S6
+     - The plan argued from the bench that no logic uses SRAM read data
+       after an idle cycle, though the bench simulator is two-state; reset
+       and scan behaviour were left unstated.
+     - low
+     - The argument is withdrawn: read data after an idle cycle is now the
+       last word read instead of 1.1's model's unknown, and no four-state
+       run over the workload was made (listed as open). The integration
+       notes state what the SRAMs see in reset, idle cycles and shift, and
+       that the tables must be loaded again after scan test.
+     - Integration notes, section The low-power part.
+   * - S7
+     - ``scripts/run_bench.sh`` takes cell models from ``tb/cells``, which
+       holds only ICGx1, so it cannot simulate the part's RTL.
+     - low
+     - Left as it is: neither CI nor ``make signoff`` runs it, and the
+       sign-off bench needs no model for kit cells.
+     - Sign-off ``bench`` of the part.
+   * - S8
+     - Small faults: 52.0 against 51.6 mW, the gate's input capacitance
+       (5.75 fF at SS, 6.80 at FF), the enable budget counted from the SRAM
+       pin rather than the gate's clock pin, and the source of the mean
+       register arrival.
+     - low
+     - The plan's text is corrected.
+     - ``doc/low_power.rst``.

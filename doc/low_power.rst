@@ -53,12 +53,15 @@ Symbol buffers 1-2  2,560 each  1.6%      2 x 3.03   5.96
 All nine            566,848     38.9%     27.23      16.65
 ==================  ==========  ========  =========  ===========
 
-Estimate: 68.26 - 16.65 = 51.6 mW. The nine gates take the place of the
-nine tap buffers, which draw 0.023 mW each in 1.1; a gate's clock input
-toggles every cycle as the buffer's did and its output only in enabled
-cycles, so the gates change the figure by well under 0.2 mW. The part comes
-to about 51.6 to 51.8 mW against the bound of 54.0 mW. The bound fails if
-the bank gates never close (2.9 mW) or the symbol buffers' do not (8.9 mW).
+Estimate: 68.26 - 16.65 = 51.6 mW against the bound of 54.0 mW. The nine
+gates take the place of the nine tap buffers, which draw 0.023 mW each in
+1.1; a gate's clock pin costs 0.3 to 2.3 fJ an edge, so the gates change the
+figure by a few microwatts. The bound alone does not prove every gate: a
+twiddle gate that never closed would still pass (53.7 mW), and four open
+bank gates would miss by 0.5 mW. The part's sign-off run is therefore also
+checked SRAM by SRAM (``scripts/check_sram_gating.py``): the clock edges that
+each SRAM sees in the workload must equal its enabled cycles within 0.5% of
+the cycles.
 
 The gate
 --------
@@ -75,16 +78,18 @@ Cell                 C in (fF)   SS delay / transition (ps),   FF delay / transi
 ===================  ==========  ============================  ============================
 ICGx1 (existing)     2.1         143.6 / 290.6 (194.3 / 405.4)  66.7 / 133.2 (89.5 / 185.6)
 ICGx4                2.1         58.5 / 77.8 (71.3 / 106.5)     30.8 / 36.9 (36.7 / 50.1)
-ICGx6p67DC           5.7         38.7 / 47.8 (46.4 / 64.9)      20.1 / 22.7 (23.6 / 30.5)
-ICGx8DC (chosen)     5.7         36.2 / 40.9 (42.7 / 55.0)      19.2 / 19.4 (22.2 / 26.0)
+ICGx6p67DC           5.8         38.7 / 47.8 (46.4 / 64.9)      20.1 / 22.7 (23.6 / 30.5)
+ICGx8DC (chosen)     5.8         36.2 / 40.9 (42.7 / 55.0)      19.2 / 19.4 (22.2 / 26.0)
 BUFx12f (1.1's tap)  2.3         34.6 / 32.2 (39.1 / 42.6)      19.9 / 17.5 (22.1 / 22.9)
 ===================  ==========  ============================  ============================
 
 ICGx8DC is within 1.6 ps of the tap buffer's delay at SS and 0.7 ps at FF,
 and its transition stays under the 88 ps clock slew limit with 10 fF of
 wire. ICGx1 breaks the macro's 227 ps limit; ICGx4 would put about 24 ps
-of delay on each SRAM's clock at SS against 1.1. The gate puts 5.7 fF on the
-tree net it taps, against the buffer's 2.3 fF.
+of delay on each SRAM's clock at SS against 1.1. The gate puts 5.75 fF (SS)
+to 6.80 fF (FF) on the tree net it taps, against the buffer's 2.3 fF. These
+figures are lumped loads without wire resistance; on a long tap the wire
+sets the slew (see Clock slew limit).
 
 The RTL change
 --------------
@@ -120,9 +125,9 @@ cycles, six iterations and the high-clip figure at most 0.
 Each SRAM enable is a registered unit enable behind one multiplexer level
 (for the twiddle table, the choice between the register block and the
 transform unit). The gate's latch takes the enable while the clock is low,
-so the enable has the cycle less the gate's early clock (the SRAMs are
-clocked 50 to 145 ps before the registers at SS, below) and the latch's
-setup. The chip enable reaches the macro's own pin in the same cycle, and
+so the enable has the cycle less the gate's early clock (the gate's clock
+pin sees the edge about 36 ps before its SRAM, which itself is clocked 50 to
+145 ps before the registers at SS) and the latch's setup of about 99 ps. The chip enable reaches the macro's own pin in the same cycle, and
 the tree stage already keeps every SRAM input, the chip enable included,
 at 100 ps of setup or more; the part adds the gate's enable to that floor.
 If placed timing shows an enable late,
@@ -135,17 +140,24 @@ What each SRAM sees
 - Enabled cycle (``ce`` high at the rising edge): a clock edge, as in 1.1.
 - Idle cycle (``ce`` low): no edge. The clock pin stays low. The macro
   writes nothing, as in 1.1 where ``ce`` low blocked the write. Its read data
-  holds the last word read, where 1.1's model gave an unknown after an idle
-  edge; no logic uses read data after an idle cycle, since that was unknown
-  in 1.1 and the bench passed.
+  holds the last word read, where 1.1's model went unknown after an idle
+  edge. The bench runs two-state, so it does not prove that no logic uses
+  read data after an idle cycle; no four-state run over the workload was
+  made.
 - Shift (``scan_en`` high): the gate is open, so every SRAM sees every edge,
   exactly as in 1.1. The SRAMs are not on the chains; their chip enables
-  follow whatever the shifted registers hold, as in 1.1.
+  follow whatever the shifted registers hold, so shifting can write the
+  tables, and the twiddle and tone tables must be loaded again after scan
+  test, as in 1.1.
+- Reset: the chip enables are registers with a synchronous reset, so before
+  the first reset edge a gate may pass an edge with unknown enables, as
+  1.1's SRAMs saw every edge. While ``core_rst_n`` is held the enables are
+  low and the SRAMs see no edge. A reset of ``core_clk`` alone leaves the
+  tables' contents as they were.
 
-Mutants: a mutant that keeps a gate open (enable forced high) changes power,
-not function, and the locked bench cannot kill it. Where the sign-off's
-mutant set draws one and it survives, it is listed in ``signoff/pending``
-with that reason.
+A mutant that only keeps a gate open changes power, not function. The
+gate's enable is a connection of a kit cell, which the sign-off's mutant set
+does not change, so the gating check above covers that fault.
 
 Tap plan and clock arrival
 --------------------------
@@ -176,18 +188,38 @@ Tone table           122.8    80.2     24
 Twiddle table        84.4     58.7     0
 ===================  =======  =======  ==========================
 
-The registers' mean arrival is 229.0 ps at SS. The part's tree is built
-anew on a new placement, so the level that 1.0's hold search chose gives
-no fixed arrival. The part's tree stage therefore aims each SRAM at 1.1's
-arrival: for each SRAM it tries the nets from the nearest leaf's driver up
-the tree and, on each, the gate at the load locations nearest the SRAM pin,
-and keeps the tap whose arrival at SS is nearest 1.1's, among those that
-keep the SRAM's input hold at FF no worse than the aim of 1.0's search and
-its input setup and the gate's enable setup over 100 ps. The targets are
-``low_power/sram_arrivals.txt``, written from 1.1's clock report. The part's
-clock report prints each SRAM's arrival at SS and FF and its hold cells, and
-fails where an arrival is more than 5 ps from 1.1's or an SRAM has more hold
-cells at its inputs than in 1.1.
+The registers' mean arrival in the same report is 229.0 ps at SS. The
+part's tree is built anew on a new placement, so the level that 1.0's hold
+search chose gives no fixed arrival, and a tree level is about 24 ps. The
+part's tree stage therefore aims each gate at an arrival at that stage. For
+each SRAM it tries the nets from the nearest leaf's driver up the tree, and
+on each net the gate at the net's load nearest the SRAM and a quarter and
+half of the way from there to the SRAM pin. A stub toward the SRAM loads
+the tapped net and delays every register under it, so a place is kept only
+while the net's other loads see at most 3 ps more than with the gate at
+the load. Among the taps with input and enable setup of 100 ps or more,
+the tapped net under 75 ps and the SRAM pin under 180 ps of estimated slew,
+and input hold at FF at the ungated search's aim of 24 ps (or the best there
+is), the one whose arrivals at SS and FF lie nearest the aims is kept.
+
+The aims are 1.1's final arrivals moved by the gap between the estimate at
+the tree stage and the routed arrival that each SRAM showed in the part's
+first build, because that gap ran from -52 to +14 ps by tap. The aims and
+1.1's figures are in ``low_power/sram_reference.txt`` (``make
+low-power-reference``, then ``scripts/sram_reference.py calibrate``). The
+part's check ``sram-arrival`` compares its final clock reports with 1.1's
+and fails where an arrival is more than 5 ps away at SS or FF, or an SRAM
+has more hold cells at its inputs. The run record low-power-1 gives what
+three builds reached.
+
+The gates are clocked before the registers, so ``scan_en``, which the
+layout's view leaves free for hold repair, reaches their test enables about
+85 ps late at the functional period. Both modes hold ``scan_en`` constant by
+case analysis, so no mode times these paths. The part's functional
+constraints bound them by the 5 ns shift cycle (a multicycle of six
+``core_clk`` cycles, hold at its edge) in the branch that only the layout
+stages take; the views, the hand-off constraints and sign-off do not see
+it.
 
 Clock slew limit
 ----------------
@@ -195,22 +227,25 @@ Clock slew limit
 The part's constraints in both modes hold every clock path to 88 ps of
 transition (``set_max_transition -clock_path 88 [all_clocks]``), a tenth of
 the ``core_clk`` period (review item L4). 1.1 reads up to 84.9 ps at SB0's
-clock pin at SS, which its tap buffer drives over a long wire; with the
-gate beside its tap the SRAM pins should read about 40 to 55 ps. The tree
-stage builds to its own 60 ps aim and fails if any clock-tree pin is over
-the constraints' limit at SS; the clock report measures every tree pin, the
-gated SRAM nets included, at SS and FF in both modes against the same
-limit, and ``make signoff`` fails on any pin over it. The check is shown
-failing once on a tree that breaks it.
+clock pin at SS, which its tap buffer drives over a long wire, and the gate
+in the buffer's place would read about 92.5 ps there. The gated SRAM nets
+are therefore routed at double width and spacing, which halves their
+resistance. The tree stage builds to its own 60 ps aim and fails if any
+clock-tree pin is over the limit at SS, with the gated SRAM pins held to
+the 250 ps aim of the estimate there; the global-route stage checks every
+tree pin against the limit with its wires. The clock report measures every
+tree pin, the gated SRAM nets included, at SS and FF in both modes against
+the same limit, and ``make signoff`` fails on any pin over it. The hand-off
+constraints carry the limit to your clock at the macro's pins.
 
 Flow
 ----
 
 - ``build/cfr_low_power`` from its own copy of the 1.1 sources
   (``eco/make_copy.py`` with the 1.1 patches, then
-  ``low_power/patch/sram_gates.patch`` and
-  ``low_power/patch/clock_slew.patch`` for the constraints), with 1.1's
-  clocks.
+  ``low_power/patch/sram_gates.patch``, then
+  ``low_power/patch/clock_slew.patch`` and ``low_power/patch/scan_en.patch``
+  for the constraints), with 1.1's clocks.
 - ``VARIANT=low_power`` names the folder, the constraints, the hand-off
   names and ``low_power/settings.tcl`` in ``FLOW_SETTINGS``. The tree
   stage's gate taps run only where the settings name the SRAM gate cell;
@@ -226,10 +261,8 @@ Flow
 Risks
 -----
 
-- The gate taps the tree at a higher level with 5.7 fF instead of 2.3 fF;
-  the tap net's other loads see about 1 ps more.
+- The gate puts 5.75 fF on its tap net instead of 2.3 fF; the tap net's
+  other loads see a little more delay and slew.
 - Estimated wires at the tree stage against extracted ones at the end: the
   5 ps arrival window may not hold after routing; the final clock report
   decides.
-- The 88 ps limit now binds the SRAM nets that 1.1 left at 84.9 ps; a tap
-  far from its SRAM could break it.
