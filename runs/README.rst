@@ -29,6 +29,13 @@ grade-1 (grade-4)   sign-off    +26.2   0         +7.2  0         0    16,993   
 grade-1 (trial-1)   GDS         +16.7   0         -1.0  0         0    16,990      55,114
 grade-1 (grade-5)   sign-off    +19.3   0         +7.3  0         0    16,992      55,140
 release-1.2         sign-off    +19.3   0         +7.3  0         0    16,992      55,140
+power-1             power       n/a     n/a       n/a   n/a       n/a  n/a         n/a
+low-power-1 (tr-1)  tree        -84.5   -2,379    +8.2  n/a       n/a  n/a         51,414
+low-power-1 (tr-2)  global rt.  +17.2   0         +2.5  0         n/a  n/a         51,237
+low-power-1 (tr-3)  global rt.  +12.2   0         -15.6 0         n/a  n/a         n/a
+low-power-1 (lp-1)  sign-off    +23.9   0         +6.5  0         0    16,763      52,916
+low-power-1 (lp-2)  GDS         n/a     n/a       n/a   0         n/a  n/a         n/a
+low-power-1 (lp-3)  sign-off    +22.7   0         +7.9  0         0    16,693      52,498
 ==================  ==========  ======  ========  ====  ========  ===  ==========  ======
 
 At synthesis, WNS and TNS are timed with ideal clocks and wires by fan-out,
@@ -52,4 +59,9 @@ release run, which also signs off 1.0 again. ``grade-1`` records the six
 builds of the 1.25 GHz grade of release 1.2 (the ``cfr_1g25`` configuration,
 timed at 800 ps), from the first placement on 1.1's floorplan to the layout
 that was signed off, and ``release-1.2`` the release run, which signs off
-1.0, 1.1 and the grade (its row gives the grade's figures).
+1.0, 1.1 and the grade (its row gives the grade's figures). ``power-1``
+breaks 1.1's power down and counts each SRAM's enabled cycles in the
+workload, and ``low-power-1`` records the builds of the low-power part of
+release 1.3 (the ``cfr_low_power`` configuration, SRAM clocks gated), from
+the first tree to the layout that was signed off.
+
