@@ -371,6 +371,114 @@ the 5 ns shift cycle rather than by the functional period, since no mode
 switches it at speed. The models agree with the flat layout within 0.53 ps
 at SS and 0.34 ps at FF.
 
+The low-power part
+------------------
+
+The low-power part of release 1.3 is the 1.1 function at 1.125 GHz with
+each SRAM's clock gated by its chip enable. It keeps 1.1's outline, every
+pin shape, the pin order and the M9 supply pins, and its cell is ``cfr``, so
+an instance takes it in place of 1.1 by its files. ``make low-power``
+writes them into ``build/cfr_low_power/handoff``:
+
+===================================  ================================================
+File                                 Content
+===================================  ================================================
+``cfr_low_power.gds``                layout
+``cfr_low_power.lef``                abstract, pins and outline equal to 1.1's
+``cfr_low_power_ss.lib``             timing model at SS, library ``cfr_low_power_ss``
+``cfr_low_power_ff.lib``             timing model at FF, library ``cfr_low_power_ff``
+``cfr_low_power.v``                  final netlist, with the scan chains
+``cfr_low_power.spef``               parasitics of the final layout
+``cfr_low_power_func_ss.sdc``, ...   boundary constraints of each mode and corner
+``cfr_low_power_pin_order.txt``      pin order, the same as 1.1's
+===================================  ================================================
+
+Ports, port budgets, resets and the 10 ps rule between the clock pins are
+1.1's. The part's constraints hold every clock path to 88 ps of transition
+in both modes, and the hand-off constraints carry that limit to your clock
+at the macro's pins.
+
+SRAMs. Each SRAM sees a clock edge only in a cycle with its chip enable
+high. In an idle cycle its clock pin stays low, it writes nothing and its
+read data holds the last word read. In shift (``scan_en`` high) every gate
+is open, so the SRAMs see every edge as in 1.1; their chip enables then
+follow the shifted registers, so load the twiddle and tone tables again
+after scan test, as for 1.1. While ``core_rst_n`` is held the chip enables
+are low and the SRAMs see no edge; before the first reset edge they may see
+edges, as every SRAM did in 1.1. The gates are clocked ahead of the
+registers, so ``scan_en`` must settle within the shift cycle before the
+first capture edge, as the timing model's ``scan_en`` setup states.
+
+Clock insertion delay of the part (``report_clocks`` on the part's build):
+
+==========  ======  ==========  ==========  ==========  ============
+Clock       Corner  Registers   Min (ps)    Mean (ps)   Max (ps)
+==========  ======  ==========  ==========  ==========  ============
+core_clk    SS      9,063       224.8       236.8       259.9
+cfg_clk     SS      250         264.4       266.0       267.6
+core_clk    FF      9,063       132.7       142.6       156.6
+cfg_clk     FF      250         155.5       157.7       159.7
+==========  ======  ==========  ==========  ==========  ============
+
+The SRAMs are clocked 90.7 to 170.0 ps after the pin at SS and 60.1 to
+105.9 ps at FF (1.1: 84.4 to 179.1 and 58.7 to 108.2 ps), each through its
+own gate. The worst slew on the tree is 73.6 ps at SS, at the tone table's
+clock pin, under the 88 ps limit.
+
+Supply. The part draws less than 1.1 at the same drop:
+
+===================================  ============  ============
+Figure                               Part          1.1
+===================================  ============  ============
+Power at the bench workload          49.98 mW      68.26 mW
+of it in the SRAMs                   35.98 mW      52.74 mW
+of that on the SRAM clock pins       10.58 mW      27.23 mW
+of it in the clock network           3.00 mW       3.09 mW
+Leakage                              1.22 mW       1.22 mW
+Current per rail (power / 0.7 V)     71.4 mA       97.5 mA
+Static drop, VDD                     1.42 %        1.42 %
+Share left to the chip's grid        1.58 %        1.58 %
+===================================  ============  ============
+
+The SRAM figure holds the 24.00 mW of fixed macro power that the
+specification adds to each instance, whatever the design does, so the
+gating takes 16.65 mW off its clock pins and leaves the rest. A chip grid
+built for 1.1 drops less with the part, since it carries 27% less current.
+
+Scan. The chains are new; regenerate the tester's patterns for the part:
+
+=====  ==========  ============  ============  ===================================
+Chain  Clock       Part          1.1           Data at ``scan_out`` in the part
+=====  ==========  ============  ============  ===================================
+0      core_clk    1,294         1,282         as shifted in
+1      core_clk    1,295         1,283         inverted
+2      core_clk    1,295         1,301         inverted
+3      core_clk    1,294         1,307         as shifted in (1.1: inverted)
+4      core_clk    1,295         1,307         inverted
+5      core_clk    1,295         1,300         inverted (1.1: as shifted in)
+6      core_clk    1,295         1,283         inverted
+7      cfg_clk     250           250           as shifted in
+=====  ==========  ============  ============  ===================================
+
+Timing models. Of 1,178 arcs, 1,092 moved by more than 2 ps against 1.1 at
+SS and 1,025 at FF (``scripts/compare_liberty.py``), so re-time the chip
+with the part's models. The cfg_clk tree is trimmed to meet core_clk at the
+exchange registers, and it now sits 31.7 ps later than 1.1's at SS, which
+moves the ``s_axil_*`` arcs. The largest moves at SS:
+
+=========================================  ============
+Arc                                        SS (ps)
+=========================================  ============
+``scan_en`` setup to ``core_clk``          +100.4
+``s_axil_rdata[1]`` clock to output        +87.6
+``s_axis_tdata[110]`` setup                +76.9
+``m_axis_tready`` setup                    -73.1
+=========================================  ============
+
+``scan_en`` now also reaches the SRAM gates, which are clocked ahead of the
+registers, so its setup grew by about 100 ps. The models agree with the
+flat layout within 2 ps at both corners (``make liberty-check``).
+
 Estimates
 ---------
 
