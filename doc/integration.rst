@@ -436,7 +436,7 @@ of that on the SRAM clock pins       10.58 mW      27.23 mW
 of it in the clock network           3.00 mW       3.09 mW
 Leakage                              1.22 mW       1.22 mW
 Current per rail (power / 0.7 V)     71.4 mA       97.5 mA
-Static drop, VDD                     1.42 %        1.42 %
+Static drop, VDD and VSS             1.36, 1.42 %  1.42 %
 Share left to the chip's grid        1.58 %        1.58 %
 ===================================  ============  ============
 

@@ -41,17 +41,17 @@ The rest: registers, logic, their wires    12.36      18.1%
 Enabled cycles in the workload, the share of cycles with the chip enable
 high, and what gating saves (clock-pin power times the disabled share):
 
-==================  ==========  ========  =========  ===========
-SRAM                Enabled     Share     Clock pin  Saving (mW)
-==================  ==========  ========  =========  ===========
-Bank 0 to 3         about       76%       4 x 3.03   2.87
+==================  ============  ========  =========  ===========
+SRAM                Enabled       Share     Clock pin  Saving (mW)
+==================  ============  ========  =========  ===========
+Bank 0 to 3         about         76%       4 x 3.03   2.87
                     123,700 each
-Twiddle table       52,480      32.4%     3.03       2.05
-Tone table          9,536       5.9%      3.03       2.85
-Symbol buffer 0     5,120       3.2%      3.03       2.93
-Symbol buffers 1-2  2,560 each  1.6%      2 x 3.03   5.96
-All nine            566,848     38.9%     27.23      16.65
-==================  ==========  ========  =========  ===========
+Twiddle table       52,480        32.4%     3.03       2.05
+Tone table          9,536         5.9%      3.03       2.85
+Symbol buffer 0     5,120         3.2%      3.03       2.93
+Symbol buffers 1-2  2,560 each    1.6%      2 x 3.03   5.96
+All nine            566,848       38.9%     27.23      16.65
+==================  ============  ========  =========  ===========
 
 Estimate: 68.26 - 16.65 = 51.6 mW against the bound of 54.0 mW. The nine
 gates take the place of the nine tap buffers, which draw 0.023 mW each in
@@ -72,16 +72,16 @@ The flow may not resize a clock gate, so the gate is chosen in the RTL.
 clock-to-output arc into 25 fF (and 35 fF, for 10 fF of wire), at 20, 40 and
 60 ps input transition:
 
-===================  ==========  ============================  ============================
-Cell                 C in (fF)   SS delay / transition (ps),   FF delay / transition (ps),
-                                 25 fF, 40 ps in (35 fF)       25 fF, 40 ps in (35 fF)
-===================  ==========  ============================  ============================
-ICGx1 (existing)     2.1         143.6 / 290.6 (194.3 / 405.4)  66.7 / 133.2 (89.5 / 185.6)
-ICGx4                2.1         58.5 / 77.8 (71.3 / 106.5)     30.8 / 36.9 (36.7 / 50.1)
-ICGx6p67DC           5.8         38.7 / 47.8 (46.4 / 64.9)      20.1 / 22.7 (23.6 / 30.5)
-ICGx8DC (chosen)     5.8         36.2 / 40.9 (42.7 / 55.0)      19.2 / 19.4 (22.2 / 26.0)
-BUFx12f (1.1's tap)  2.3         34.6 / 32.2 (39.1 / 42.6)      19.9 / 17.5 (22.1 / 22.9)
-===================  ==========  ============================  ============================
+===================  ==========  ==============================  ============================
+Cell                 C in (fF)   SS delay / transition (ps),     FF delay / transition (ps),
+                                 25 fF, 40 ps in (35 fF)         25 fF, 40 ps in (35 fF)
+===================  ==========  ==============================  ============================
+ICGx1 (existing)     2.1         143.6 / 290.6 (194.3 / 405.4)   66.7 / 133.2 (89.5 / 185.6)
+ICGx4                2.1         58.5 / 77.8 (71.3 / 106.5)      30.8 / 36.9 (36.7 / 50.1)
+ICGx6p67DC           5.8         38.7 / 47.8 (46.4 / 64.9)       20.1 / 22.7 (23.6 / 30.5)
+ICGx8DC (chosen)     5.8         36.2 / 40.9 (42.7 / 55.0)       19.2 / 19.4 (22.2 / 26.0)
+BUFx12f (1.1's tap)  2.3         34.6 / 32.2 (39.1 / 42.6)       19.9 / 17.5 (22.1 / 22.9)
+===================  ==========  ==============================  ============================
 
 ICGx8DC is within 1.6 ps of the tap buffer's delay at SS and 0.7 ps at FF,
 and its transition stays under the 88 ps clock slew limit with 10 fF of

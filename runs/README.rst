@@ -6,37 +6,37 @@ record beside this file. Times are in ps at the SS corner. Every figure
 rests on the SRAMs' typical-only timing views, so every slack is an
 estimate until sign-off.
 
-==================  ==========  ======  ========  ====  ========  ===  ==========  ======
-Run                 Stage       WNS     TNS       Hold  Overflow  DRC  Area (um2)  Cells
-==================  ==========  ======  ========  ====  ========  ===  ==========  ======
-synth-1             synthesis   -110    -26,776   n/a   n/a       n/a  15,256.7    47,581
-place-1             placement   0       0         -13   0         n/a  n/a         48,929
-route-1             GDS         +22.6   0         +7.3  0         0    16,975      55,252
-signoff-1           sign-off    +29.2   0         +7.7  0         0    16,975      55,252
-signoff-2           sign-off    +29.2   0         +7.7  0         0    16,975      55,252
-signoff-3           sign-off    +29.2   0         +7.7  0         0    16,975      55,252
-route-2             placement   0       0         -13   0         n/a  n/a         49,720
-hold-1              GDS         +24.4   0         +7.1  0         0    16,627      51,556
-signoff-4           sign-off    +36.5   0         +6.0  0         0    16,627      51,556
-release-1.0         sign-off    +36.5   0         +6.0  0         0    16,627      51,556
-handoff-location-1  hand-off    +24.4   0         +7.1  0         0    16,627      51,556
-eco-1               ECO, sign.  +29.1   0         +5.9  0         0    16,696      52,043
-release-1.1         sign-off    +29.1   0         +5.9  0         0    16,696      52,043
-grade-1 (place-g1)  global rt.  -22.4   -776.2    +1.1  0         n/a  17,130      56,991
-grade-1 (place-g2)  sign-off    +24.8   0         +0.5  0         0    16,968      54,448
-grade-1 (grade-3)   ECO         failed  n/a       -434  0         n/a  n/a         n/a
-grade-1 (grade-4)   sign-off    +26.2   0         +7.2  0         0    16,993      55,158
-grade-1 (trial-1)   GDS         +16.7   0         -1.0  0         0    16,990      55,114
-grade-1 (grade-5)   sign-off    +19.3   0         +7.3  0         0    16,992      55,140
-release-1.2         sign-off    +19.3   0         +7.3  0         0    16,992      55,140
-power-1             power       n/a     n/a       n/a   n/a       n/a  n/a         n/a
-low-power-1 (tr-1)  tree        -84.5   -2,379    +8.2  n/a       n/a  n/a         51,414
-low-power-1 (tr-2)  global rt.  +17.2   0         +2.5  0         n/a  n/a         51,237
-low-power-1 (tr-3)  global rt.  +12.2   0         -15.6 0         n/a  n/a         n/a
-low-power-1 (lp-1)  sign-off    +23.9   0         +6.5  0         0    16,763      52,916
-low-power-1 (lp-2)  GDS         n/a     n/a       n/a   0         n/a  n/a         n/a
-low-power-1 (lp-3)  sign-off    +22.7   0         +7.9  0         0    16,693      52,498
-==================  ==========  ======  ========  ====  ========  ===  ==========  ======
+==================  ==========  ======  ========  =====  ========  ===  ==========  ======
+Run                 Stage       WNS     TNS       Hold   Overflow  DRC  Area (um2)  Cells
+==================  ==========  ======  ========  =====  ========  ===  ==========  ======
+synth-1             synthesis   -110    -26,776   n/a    n/a       n/a  15,256.7    47,581
+place-1             placement   0       0         -13    0         n/a  n/a         48,929
+route-1             GDS         +22.6   0         +7.3   0         0    16,975      55,252
+signoff-1           sign-off    +29.2   0         +7.7   0         0    16,975      55,252
+signoff-2           sign-off    +29.2   0         +7.7   0         0    16,975      55,252
+signoff-3           sign-off    +29.2   0         +7.7   0         0    16,975      55,252
+route-2             placement   0       0         -13    0         n/a  n/a         49,720
+hold-1              GDS         +24.4   0         +7.1   0         0    16,627      51,556
+signoff-4           sign-off    +36.5   0         +6.0   0         0    16,627      51,556
+release-1.0         sign-off    +36.5   0         +6.0   0         0    16,627      51,556
+handoff-location-1  hand-off    +24.4   0         +7.1   0         0    16,627      51,556
+eco-1               ECO, sign.  +29.1   0         +5.9   0         0    16,696      52,043
+release-1.1         sign-off    +29.1   0         +5.9   0         0    16,696      52,043
+grade-1 (place-g1)  global rt.  -22.4   -776.2    +1.1   0         n/a  17,130      56,991
+grade-1 (place-g2)  sign-off    +24.8   0         +0.5   0         0    16,968      54,448
+grade-1 (grade-3)   ECO         failed  n/a       -434   0         n/a  n/a         n/a
+grade-1 (grade-4)   sign-off    +26.2   0         +7.2   0         0    16,993      55,158
+grade-1 (trial-1)   GDS         +16.7   0         -1.0   0         0    16,990      55,114
+grade-1 (grade-5)   sign-off    +19.3   0         +7.3   0         0    16,992      55,140
+release-1.2         sign-off    +19.3   0         +7.3   0         0    16,992      55,140
+power-1             power       n/a     n/a       n/a    n/a       n/a  n/a         n/a
+low-power-1 (tr-1)  tree        -84.5   -2,379    +8.2   n/a       n/a  n/a         51,414
+low-power-1 (tr-2)  global rt.  +17.2   0         +2.5   0         n/a  n/a         51,237
+low-power-1 (tr-3)  global rt.  +12.2   0         -15.6  0         n/a  n/a         n/a
+low-power-1 (lp-1)  sign-off    +23.9   0         +6.5   0         0    16,763      52,916
+low-power-1 (lp-2)  GDS         n/a     n/a       n/a    0         n/a  n/a         n/a
+low-power-1 (lp-3)  sign-off    +22.7   0         +7.9   0         0    16,693      52,498
+==================  ==========  ======  ========  =====  ========  ===  ==========  ======
 
 At synthesis, WNS and TNS are timed with ideal clocks and wires by fan-out,
 before any repair. Area and cells include the nine SRAMs (8,483.1 um2 of
