@@ -17,7 +17,6 @@ mkdir -p "$work"
 
 # Build the cell models and trace the chains
 bash "$root/tb/scan/cell_models.sh" "$work/cells" || { echo "scan_shift: FAIL no cell models"; exit 1; }
-bash "$root/tools/more_clock_gates.sh" "$netlist" "$work/cells" || { echo "scan_shift: FAIL no cell models"; exit 1; }
 trace=0
 python3 "$root/tb/scan/trace_chains.py" "$netlist" "$chains" "$work/plusargs.txt" || trace=$?
 if [ ! -s "$work/plusargs.txt" ]; then
@@ -29,7 +28,7 @@ fi
 echo "scan_shift: simulating $netlist, log in $work/sim.log"
 status=0
 timeout 1800 "${SIM:-poppy}" sim --threads "$threads" --seed 1 -nospecify --top cfr_scan_tb \
-  "$root/tb/scan/cfr_scan_tb.sv" "$netlist" "$work/cells/cells.v" "$work/cells/clock_gates.v" "$work/cells/more_clock_gates.v" \
+  "$root/tb/scan/cfr_scan_tb.sv" "$netlist" "$work/cells/cells.v" "$work/cells/clock_gates.v" \
   "$work/cells/physical.v" "$root"/tb/macros/*.sv -f "$work/plusargs.txt" > "$work/sim.log" 2>&1 || status=$?
 grep '^scan_shift: chain .* \(PASS\|FAIL\)\|scan_shift: chain [0-9]*, cycle' "$work/sim.log" || true
 summary=$(grep -E '^scan_shift: [0-9]+ passed, [0-9]+ failed$' "$work/sim.log" | tail -n 1 || true)

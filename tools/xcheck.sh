@@ -15,13 +15,12 @@ mkdir -p "$work"
 
 # Build the cell models
 bash "$root/tb/scan/cell_models.sh" "$work/cells" || { echo "xcheck: FAIL no cell models"; exit 1; }
-bash "$root/tools/more_clock_gates.sh" "$netlist" "$work/cells" || { echo "xcheck: FAIL no cell models"; exit 1; }
 
 # Start from all-X, with the kit's functions and the project's SRAM models
 echo "xcheck: simulating $netlist, log in $work/sim.log"
 status=0
 timeout 1800 "${SIM:-poppy}" sim --threads "$threads" --seed 1 -nospecify --top cfr_xcheck_tb \
-  "$root/tb/xcheck/cfr_xcheck_tb.sv" "$netlist" "$work/cells/cells.v" "$work/cells/clock_gates.v" "$work/cells/more_clock_gates.v" \
+  "$root/tb/xcheck/cfr_xcheck_tb.sv" "$netlist" "$work/cells/cells.v" "$work/cells/clock_gates.v" \
   "$work/cells/physical.v" "$root"/tb/macros/*.sv "$@" > "$work/sim.log" 2>&1 || status=$?
 grep '^xcheck: ' "$work/sim.log" | grep -vE '^xcheck: [0-9]+ passed' || true
 summary=$(grep -E '^xcheck: [0-9]+ passed, [0-9]+ failed$' "$work/sim.log" | tail -n 1 || true)
