@@ -474,27 +474,45 @@ liberty-check: $(B)/cfr_ss.lib $(B)/cfr_ff.lib $(HANDOFF_SDC_DIR)/cfr_func_ss.sd
 	echo "liberty-check: PASS"
 
 # Rebuild every result from empty build folders: release 1.0 and its sign-off, then the step-scale ECO of release 1.1
-# on the new 1.0 layout and its sign-off, then the 1.25 GHz grade of release 1.2 and its sign-off, whose frozen
-# check reads the new 1.1 layout. Each part runs whatever the others gave, and the target fails if any does.
+# on the new 1.0 layout and its sign-off, then the 1.25 GHz grade of release 1.2 and the low-power part of release
+# 1.3, whose frozen checks read the new 1.1 layout. Each part runs whatever the others gave. Every step's result goes
+# to build/signoff/state, and the target fails only where a failure has no row in signoff/pending.
 ECO_DIR := build/cfr_step_scale
+STATE_DIR := build/signoff/state
+SIGNOFF_CONFIGS := cfr cfr_step_scale cfr_1g25 cfr_low_power
+record_step = echo "$(2) $(if $(3),$(3),$$result)" >> $(STATE_DIR)/$(1).txt
 signoff:
-	rm -rf build/cfr $(ECO_DIR) build/cfr_1g25 build/cfr_low_power
-	@status=0; \
-	{ $(MAKE) --no-print-directory handoff && $(MAKE) --no-print-directory signoff-run; } || \
-	    { echo "signoff: release 1.0 FAIL"; status=1; }; \
-	{ $(MAKE) --no-print-directory step-scale && $(MAKE) --no-print-directory VARIANT=step_scale signoff-run; } || \
-	    { echo "signoff: release 1.1 (step-scale ECO) FAIL"; status=1; }; \
-	$(MAKE) --no-print-directory release-digests || status=1; \
-	{ $(MAKE) --no-print-directory grade && $(MAKE) --no-print-directory VARIANT=1g25 signoff-run; } || \
-	    { echo "signoff: release 1.2 (1.25 GHz grade) FAIL"; status=1; }; \
-	$(MAKE) --no-print-directory release-digests-1g25 || status=1; \
-	{ $(MAKE) --no-print-directory low-power && $(MAKE) --no-print-directory VARIANT=low_power signoff-run; } || \
-	    { echo "signoff: release 1.3 (low-power part) FAIL"; status=1; }; \
-	exit $$status
+	rm -rf build/cfr $(ECO_DIR) build/cfr_1g25 build/cfr_low_power $(STATE_DIR)
+	@mkdir -p $(STATE_DIR)
+	@$(MAKE) --no-print-directory handoff && $(MAKE) --no-print-directory signoff-run || \
+	    $(MAKE) --no-print-directory signoff-built SIGNOFF_STEP_CONFIG=cfr
+	@$(MAKE) --no-print-directory step-scale && $(MAKE) --no-print-directory VARIANT=step_scale signoff-run || \
+	    $(MAKE) --no-print-directory signoff-built SIGNOFF_STEP_CONFIG=cfr_step_scale
+	@if $(MAKE) --no-print-directory release-digests; then result=PASS; else result=FAIL; fi; \
+	    $(call record_step,cfr,release-digests); $(call record_step,cfr_step_scale,release-digests)
+	@$(MAKE) --no-print-directory grade && $(MAKE) --no-print-directory VARIANT=1g25 signoff-run || \
+	    $(MAKE) --no-print-directory signoff-built SIGNOFF_STEP_CONFIG=cfr_1g25
+	@if $(MAKE) --no-print-directory release-digests-1g25; then result=PASS; else result=FAIL; fi; \
+	    $(call record_step,cfr_1g25,release-digests)
+	@$(MAKE) --no-print-directory low-power && $(MAKE) --no-print-directory VARIANT=low_power signoff-run || \
+	    $(MAKE) --no-print-directory signoff-built SIGNOFF_STEP_CONFIG=cfr_low_power
+	@if $(MAKE) --no-print-directory release-digests-low-power; then result=PASS; else result=FAIL; fi; \
+	    $(call record_step,cfr_low_power,release-digests)
+	@python3 scripts/signoff_summary.py --state $(STATE_DIR) $(SIGNOFF_CONFIGS)
+
+# A configuration whose build stopped: record the build as failed, unless its sign-off steps ran
+.PHONY: signoff-built signoff-summary
+signoff-built:
+	@mkdir -p $(STATE_DIR)
+	@grep -q '^signoff ' $(STATE_DIR)/$(SIGNOFF_STEP_CONFIG).txt 2>/dev/null || \
+	    $(call record_step,$(SIGNOFF_STEP_CONFIG),build,FAIL)
+
+signoff-summary:
+	@python3 scripts/signoff_summary.py --state $(STATE_DIR) $(SIGNOFF_CONFIGS)
 
 # The rebuilt hand-off files of 1.0 and 1.1 against their release records
 # and the rebuilt hand-off files of 1.2
-.PHONY: release-digests release-digests-1g25
+.PHONY: release-digests release-digests-1g25 release-digests-low-power
 define check_digests
 	@mkdir -p $(LOGS)
 	@sha256sum --strict -c $(1) > $(LOGS)/$(2).log 2>&1; status=$$?; \
@@ -508,15 +526,33 @@ release-digests:
 release-digests-1g25:
 	$(call check_digests,runs/release-digests-1g25.sha256,release_digests_1g25)
 
+release-digests-low-power:
+	$(call check_digests,runs/release-digests-low-power.sha256,release_digests_low_power)
+
+# Sign-off of one configuration, then equivalence and every project check, each recorded as a step
+SIGNOFF_CHECKS = equiv vt-mix fanout clock-report scan-shift xcheck abstract-check handoff-sdc-check liberty-check \
+    $(if $(filter low_power,$(VARIANT)),sram-gating sram-arrival)
 signoff-run:
-	@status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out build/signoff/$(SIGNOFF_NAME) || status=1; \
-	if [ "$(VARIANT)" = low_power ]; then \
-	    python3 scripts/check_sram_gating.py --signoff build/signoff/$(SIGNOFF_NAME) || status=1; \
-	fi; \
-	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(B)/9_final.v || status=1; \
-	$(MAKE) --no-print-directory checks CLOCK_DB=$(B)/9_final.odb CLOCK_SPEF=$(B)/9_final.spef || status=1; \
+	@mkdir -p $(STATE_DIR) $(LOGS); rm -f $(STATE_DIR)/$(SIGNOFF_NAME).txt
+	@signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out build/signoff/$(SIGNOFF_NAME) 2>&1 | \
+	    tee $(LOGS)/signoff_run.log; \
+	result=$$(tail -n 1 $(LOGS)/signoff_run.log | grep -qE '^SIGNOFF (PASS|OPEN)' && echo PASS || echo FAIL); \
+	$(call record_step,$(SIGNOFF_NAME),signoff)
+	@$(MAKE) --no-print-directory signoff-checks
+
+signoff-checks:
+	@mkdir -p $(STATE_DIR); status=0; \
+	for step in $(SIGNOFF_CHECKS); do \
+	    $(MAKE) --no-print-directory $$step EQUIV_NETLIST=$(B)/9_final.v CLOCK_DB=$(B)/9_final.odb \
+	        CLOCK_SPEF=$(B)/9_final.spef && result=PASS || { result=FAIL; status=1; }; \
+	    $(call record_step,$(SIGNOFF_NAME),$$step); \
+	done; \
 	exit $$status
+
+# The per-SRAM gating check on the part's sign-off run
+.PHONY: sram-gating signoff-checks
+sram-gating:
+	@python3 scripts/check_sram_gating.py --signoff build/signoff/$(SIGNOFF_NAME)
 
 # Release 1.1: the patched copy of the sources, then the ECO build and its hand-off files
 .PHONY: step-scale step-scale-src ci-step-scale

@@ -394,3 +394,64 @@ def test_clock_report_clock_slew_fails(tmp_path):
     result = run_clock_report(tmp_path, database)
     assert result.returncode == 1
     assert "report_clocks: FAIL" in result.stdout and "of the core_clk tree have a slew over 1 ps" in result.stdout
+
+
+# State of each configuration after make signoff
+def run_summary(tmp_path, steps, pending):
+    state = tmp_path / "state"
+    state.mkdir()
+    for config, lines in steps.items():
+        (state / (config + ".txt")).write_text("".join("%s %s\n" % line for line in lines))
+    (tmp_path / "pending").write_text(pending)
+    return run([sys.executable, str(ROOT / "scripts/signoff_summary.py"), "--state", str(state),
+                "--pending", str(tmp_path / "pending"), *steps])
+
+
+def test_summary_passes(tmp_path):
+    result = run_summary(tmp_path, {"cfr": [("signoff", "PASS"), ("equiv", "PASS")]}, "")
+    assert result.returncode == 0
+    assert "signoff: cfr PASS" in result.stdout
+
+
+def test_summary_listed_failure_is_open(tmp_path):
+    result = run_summary(tmp_path, {"part": [("signoff", "PASS"), ("sram-arrival", "FAIL")]},
+                         "part/sram-arrival  arrival window missed\n")
+    assert result.returncode == 0
+    assert "signoff: part open" in result.stdout
+
+
+def test_summary_unlisted_failure_fails(tmp_path):
+    result = run_summary(tmp_path, {"part": [("signoff", "PASS"), ("sram-arrival", "FAIL"), ("xcheck", "FAIL")]},
+                         "part/sram-arrival  arrival window missed\n")
+    assert result.returncode == 1
+    assert "signoff: part FAIL, not listed in" in result.stdout
+
+
+def test_summary_signoff_row_does_not_cover_a_project_step(tmp_path):
+    result = run_summary(tmp_path, {"part": [("signoff", "PASS"), ("equiv", "FAIL")]}, "part:equiv  a row of sign-off\n")
+    assert result.returncode == 1
+
+
+def test_summary_stale_row_fails(tmp_path):
+    result = run_summary(tmp_path, {"part": [("signoff", "PASS"), ("sram-arrival", "PASS")]},
+                         "part/sram-arrival  arrival window missed\n")
+    assert result.returncode == 1
+    assert "has no failure under it" in result.stdout
+
+
+@pytest.mark.parametrize("text", ["signoff PASS\nequiv maybe\n", "signoff\n"])
+def test_summary_unreadable_state_fails(tmp_path, text):
+    state = tmp_path / "state"
+    state.mkdir()
+    (state / "cfr.txt").write_text(text)
+    (tmp_path / "pending").write_text("")
+    result = run([sys.executable, str(ROOT / "scripts/signoff_summary.py"), "--state", str(state),
+                  "--pending", str(tmp_path / "pending"), "cfr"])
+    assert result.returncode != 0
+
+
+def test_summary_missing_configuration_fails(tmp_path):
+    result = run_summary(tmp_path, {"cfr": [("signoff", "PASS")]}, "")
+    other = run([sys.executable, str(ROOT / "scripts/signoff_summary.py"), "--state", str(tmp_path / "state"),
+                 "--pending", str(tmp_path / "pending"), "cfr", "cfr_1g25"])
+    assert result.returncode == 0 and other.returncode == 1
