@@ -599,11 +599,12 @@ changes were written (rows S1 to S8). The covering runs are in
        that the tables must be loaded again after scan test.
      - Integration notes, section The low-power part.
    * - S7
-     - ``scripts/run_bench.sh`` takes cell models from ``tb/cells``, which
-       holds only ICGx1, so it cannot simulate the part's RTL.
+     - ``scripts/run_bench.sh`` took cell models from ``tb/cells``, which
+       holds only ICGx1, so it could not simulate the part's RTL.
      - low
-     - Left as it is: neither CI nor ``make signoff`` runs it, and the
-       sign-off bench needs no model for kit cells.
+     - Left as it was at first, because neither CI nor ``make signoff`` ran
+       it and the sign-off bench needs no model for kit cells. The runner
+       was removed after the release.
      - Sign-off ``bench`` of the part.
    * - S8
      - Small faults: 52.0 against 51.6 mW, the gate's input capacitance
