@@ -1,0 +1,30 @@
+# CFR engine sign-off, release 1.4: the low-power 1.25 GHz grade, the release 1.2 grade with the SRAM clocks gated,
+# in the release 1.1 footprint
+# The layout, the synthesized reference and the design point at the part's build folder and its copy of the 1.1
+# sources, which make grade-low-power writes (eco/make_copy.py with the grade's clock and scan_en patches, the SRAM
+# gating patch of release 1.3 and grade_low_power/patch): the copy's RTL gates each SRAM's clock, and its
+# constraints hold the grade's clocks and the 80 ps clock slew limit.
+
+include = ["signoff/cfr_1g25_low_power.limits.toml", "signoff/cfr.project.toml"]
+design = "build/cfr_1g25_low_power/src/design.json"
+
+# Modes, with the part's constraints: func at 800 and 1,600 ps, shift at 5 ns, both with 80 ps on clock paths
+[[mode]]
+name = "func"
+sdc = ["build/cfr_1g25_low_power/src/constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["build/cfr_1g25_low_power/src/constraints/shift.sdc"]
+
+[files]
+synth = "build/cfr_1g25_low_power/1_synth.v"
+def = "build/cfr_1g25_low_power/9_final.def"
+gds = "build/cfr_1g25_low_power/9_final.gds"
+
+# The part is a new layout in the slot of release 1.2: its ports, pin shapes, pin order and die outline are those of
+# the 1.2 final layout, which make signoff builds first. The cells, the macro places and the wires are the part's own.
+[frozen]
+start = "build/cfr_1g25/9_final.def"
+keep = ["ports", "pins", "pin_order", "outline"]
+reason = "the low-power grade replaces release 1.2 in the same slot of the chip floorplan, so it keeps the 1.2 abstract's ports, pins and outline"
