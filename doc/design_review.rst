@@ -267,8 +267,8 @@ named in ``runs/eco-1.rst`` and ``runs/release-1.1.rst``.
        unfilled.
    * - C8
      - The record check has no row for the new configuration, and the lock
-       check does not require the ECO's configuration to include the locked
-       limits.
+       check does not require the ECO's configuration to include the
+       specification's limits.
      - medium
      - The ECO's figures are recorded with ``--record``; a project test
        checks that both configurations include the limits.
@@ -529,10 +529,10 @@ changes were written (rows S1 to S8). The covering runs are in
      - ``make VARIANT=low_power clock-report``; the check failing on a tree
        that breaks it (run record low-power-1).
    * - L5
-     - The power target was not locked.
+     - The power target was not in the limits file.
      - low
-     - ``signoff/cfr_low_power.limits.toml`` in the lock, included by the
-       part's configuration.
+     - The part's limits file (``signoff/cfr_low_power.limits.toml``)
+       holds it, and the part's configuration includes that file.
      - Sign-off ``lock`` in CI.
    * - S1
      - The gate drives the long wire that 1.1's tap buffer drove to SB0

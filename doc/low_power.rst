@@ -119,7 +119,7 @@ and ``cfr.sv`` connects ``scan_en`` to ``test_enable`` of all nine. The
 enable is the chip enable itself, so no look-ahead register and no
 assertion of equality is needed. The wrapper's existing assertion on
 ``we`` and ``addr`` stays on the ungated clock. Nothing else changes: no
-port, cycle or latency. The locked bench must pass unchanged with 33,288
+port, cycle or latency. The testbench must pass unchanged with 33,288
 cycles, six iterations and the high-clip figure at most 0.
 
 Each SRAM enable is a registered unit enable behind one multiplexer level
@@ -253,10 +253,10 @@ Flow
   their release records, which ``make signoff`` checks.
 - The whole flow at 889 ps on 1.1's macro places and grid; scan, clock
   gating, fanout and SLVT rules as in 1.1; hold at FF with LVT or RVT.
-- ``signoff/cfr_low_power.toml`` includes the locked limits and the shared
-  project settings, names its modes with its own constraint copies, and has
-  ``[frozen]`` with 1.1's final DEF as start and ``keep = ["ports", "pins",
-  "pin_order", "outline"]``.
+- ``signoff/cfr_low_power.toml`` includes the specification's limits and
+  the shared project settings, names its modes with its own constraint
+  copies, and has ``[frozen]`` with 1.1's final DEF as start and
+  ``keep = ["ports", "pins", "pin_order", "outline"]``.
 
 Risks
 -----

@@ -208,16 +208,16 @@ when its start chains change.
 Sign-off configuration
 ----------------------
 
-``signoff/cfr_1g25.toml`` includes the locked ``signoff/cfr_1g25.limits.toml``
-and the shared project settings, names the grade's design, netlist, DEF and
-GDS, and has the modes ``func`` and ``shift`` with the grade's constraints.
-The modes moved out of the shared project settings into each configuration,
-since included files cannot override each other. Its ``[frozen]`` table
-takes the 1.1 final DEF as start and keeps ``ports``, ``pins``,
-``pin_order`` and ``outline``, so that the sign-off command proves the
-footprint. Its goals are the locked ones: power at most 83.4 mW, the kept die
-area, at most 39,000 uncontended cycles, six iterations and the high-clip
-figure at most 0.
+``signoff/cfr_1g25.toml`` includes the limits file
+``signoff/cfr_1g25.limits.toml`` and the shared project settings, names the
+grade's design, netlist, DEF and GDS, and has the modes ``func`` and
+``shift`` with the grade's constraints. The modes moved out of the shared
+project settings into each configuration, since included files cannot
+override each other. Its ``[frozen]`` table takes the 1.1 final DEF as start
+and keeps ``ports``, ``pins``, ``pin_order`` and ``outline``, so that the
+sign-off command proves the footprint. Its goals are the specification's:
+power at most 83.4 mW, the kept die area, at most 39,000 uncontended cycles,
+six iterations and the high-clip figure at most 0.
 
 ``make signoff`` builds and signs off 1.0, 1.1 and the grade, in that order,
 and fails if any fails. CI runs the grade's ``lock`` and ``design`` checks

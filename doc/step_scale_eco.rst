@@ -213,10 +213,10 @@ and then the ECO in ``build/cfr_step_scale`` (``VARIANT=step_scale``,
 Sign-off configuration
 ----------------------
 
-``signoff/cfr_step_scale.toml`` includes the locked limits and the shared
-project settings (``signoff/cfr.project.toml``), points ``design`` at the
-patched copy's ``design.json``, ``files.synth`` at the patched synthesis and
-the layout at the ECO folder, and adds:
+``signoff/cfr_step_scale.toml`` includes the specification's limits and the
+shared project settings (``signoff/cfr.project.toml``), points ``design`` at
+the patched copy's ``design.json``, ``files.synth`` at the patched synthesis
+and the layout at the ECO folder, and adds:
 
 - ``[frozen]``: start ``build/cfr_step_scale/0_start.def`` (the sign-off
   command's layout tool reads a DEF, not the router's newer database); keep
