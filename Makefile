@@ -11,7 +11,9 @@ MUTANTS ?= 1
 # patched copy of the sources (eco/eco.mk). VARIANT=1g25 builds the 1.25 GHz grade of release 1.2: the whole flow
 # from a copy of the 1.1 sources with its own clocks (grade/patch), and the grade's layout settings (grade/settings.tcl).
 # VARIANT=low_power builds the low-power part of release 1.3: the whole flow from a copy of the 1.1 sources with the
-# SRAM clocks gated (low_power/patch), and the part's layout settings (low_power/settings.tcl).
+# SRAM clocks gated (low_power/patch), and the part's layout settings (low_power/settings.tcl). VARIANT=1g25_low_power
+# builds the low-power 1.25 GHz grade of release 1.4: the grade's copy with the SRAM clocks gated as in 1.3, and its
+# own layout settings (grade_low_power/settings.tcl).
 VARIANT ?=
 CONSTRAINTS := constraints
 FLOW_SETTINGS :=
@@ -40,8 +42,15 @@ CONSTRAINTS := $(BUILD_DIR)/src/constraints
 FLOW_SETTINGS := low_power/settings.tcl
 CTS_DATA := low_power/sram_reference.txt
 HANDOFF_NAME := cfr_low_power
+else ifeq ($(VARIANT),1g25_low_power)
+BUILD_DIR := build/cfr_1g25_low_power
+DESIGN := $(BUILD_DIR)/src/design.json
+SIGNOFF_NAME := cfr_1g25_low_power
+CONSTRAINTS := $(BUILD_DIR)/src/constraints
+FLOW_SETTINGS := grade_low_power/settings.tcl
+HANDOFF_NAME := cfr_1g25_low_power
 else
-$(error VARIANT must be empty, step_scale, 1g25 or low_power)
+$(error VARIANT must be empty, step_scale, 1g25, low_power or 1g25_low_power)
 endif
 SIGNOFF_CONFIG := signoff/$(SIGNOFF_NAME).toml
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
@@ -276,7 +285,8 @@ xcheck: $(B)/1_synth.v
 
 # Compare the abstract with the final DEF, the GDS and the pin order, and those of the grade and the low-power part
 # with the 1.1 abstract
-ABSTRACT_REFERENCE := $(if $(filter 1g25 low_power,$(VARIANT)),build/cfr_step_scale/cfr.lef)
+ABSTRACT_REFERENCE := $(if $(filter 1g25 low_power,$(VARIANT)),build/cfr_step_scale/cfr.lef,$(if \
+    $(filter 1g25_low_power,$(VARIANT)),build/cfr_1g25/cfr.lef))
 abstract-check: $(B)/cfr.lef $(B)/9_final.def $(B)/9_final.gds
 	@python3 scripts/check_abstract.py --lef $(B)/cfr.lef --def $(B)/9_final.def --gds $(B)/9_final.gds \
 	    --pin-order flow/pin_order.txt --layer-map $(PLATFORM_DIR)/KLayout/asap7.lyt \
@@ -531,7 +541,7 @@ release-digests-low-power:
 
 # Sign-off of one configuration, then equivalence and every project check, each recorded as a step
 SIGNOFF_CHECKS = equiv vt-mix fanout clock-report scan-shift xcheck abstract-check handoff-sdc-check liberty-check \
-    $(if $(filter low_power,$(VARIANT)),sram-gating sram-arrival)
+    $(if $(filter low_power,$(VARIANT)),sram-gating sram-arrival) $(if $(filter 1g25_low_power,$(VARIANT)),sram-gating)
 signoff-run:
 	@mkdir -p $(STATE_DIR) $(LOGS); rm -f $(STATE_DIR)/$(SIGNOFF_NAME).txt
 	@signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out build/signoff/$(SIGNOFF_NAME) 2>&1 | \
@@ -637,3 +647,24 @@ low-power-reference:
 	@python3 scripts/sram_reference.py write --final-ss $(ECO_DIR)/reports/clocks_ss.txt \
 	    --final-ff $(ECO_DIR)/reports/clocks_ff.txt --tree-ss build/cfr/reports/clocks_tree_func_ss.txt \
 	    --tree-ff build/cfr/reports/clocks_tree_func_ff.txt --out $(SRAM_REFERENCE)
+
+# Release 1.4, the low-power 1.25 GHz grade: the grade's copy of the 1.1 sources with the SRAM clocks gated and the
+# 80 ps clock slew limit, then the whole flow and the hand-off files in build/cfr_1g25_low_power
+GRADE_LOW_POWER_DIR := build/cfr_1g25_low_power
+.PHONY: grade-low-power grade-low-power-src ci-grade-low-power
+grade-low-power-src:
+	@python3 eco/make_copy.py --out $(GRADE_LOW_POWER_DIR)/src --also-copy constraints \
+	    --also-patch grade/patch/clocks.patch --also-patch grade/patch/scan_en.patch \
+	    --also-patch low_power/patch/sram_gates.patch --also-patch grade_low_power/patch/clock_slew.patch \
+	    --label grade-low-power-src
+
+grade-low-power: grade-low-power-src
+	@$(MAKE) --no-print-directory VARIANT=1g25_low_power handoff
+
+# The part in CI: the lock, design and bench checks of its configuration, and its constraints read with --early on
+# its own global placement
+ci-grade-low-power: grade-low-power-src
+	@echo "ci-grade-low-power: signoff --only lock,design,bench of the low-power grade, and --early on its global placement"
+	@signoff run signoff/cfr_1g25_low_power.toml --only lock,design,bench -j $(THREADS) \
+	    --out build/signoff/ci-grade-low-power
+	@$(MAKE) --no-print-directory VARIANT=1g25_low_power early EARLY_DEF=$(GRADE_LOW_POWER_DIR)/4_gplace.def
