@@ -127,3 +127,121 @@ part's functional constraints, a tree that breaks the limit:
 The 1.0 tree stage rebuilt with the changed tree script in a scratch folder
 gave a database byte-identical to 1.0's (sha256 d20ed25e...), so the gated
 taps leave 1.0 as it was.
+
+Register skew at SS
+-------------------
+
+The part's core_clk register skew at SS is 35.1 ps in the clock report of
+the release build, against 19.7 ps in 1.1 and 18.8 ps in 1.2, whose tree
+was rebuilt without gates. The cause lies in the tap search of the tree
+stage. Four of the nine gates were hung on the one tree net
+``clknet_leaf_1_core_clk``, which feeds a third of the registers, and the
+gates' own clock pins delay every register under the nets they tap.
+
+.. code-block:: text
+
+   Group                        Clock       Pins      Min     Mean      Max     Skew
+   all registers                core_clk    9063    224.8    236.8    259.9     35.1
+
+The earliest register is ``u_peak.u_scaler.lane_q[6][0]`` under the
+``u_peak`` clock gate, at 224.8 ps (1.1: 224.1 ps). The latest are
+``u_ingest.beat[*]`` and ``u_ingest.dropping`` near (53, 108) um, at
+259.9 ps (1.1: 233.8 to 234.0 ps). Their clock passes ``clkbuf_0``,
+``clkbuf_leaf_0``, ``clkbuf_leaf_1``, ``clkbuf_3_1_0`` (BUFx4),
+``clkbuf_4_2_0``, ``clkbuf_5_3__f`` and ``clkbuf_leaf_49`` (BUFx4). The
+gates of bank 0, bank 1 and symbol buffers 1 and 2 all tap the output of
+``clkbuf_leaf_1``, 3 levels above their own leaf, and bank 2's taps the
+output of ``clkbuf_1_1_0``. The registers of the final layout, grouped by
+the branch below the tree's second level, read as follows at SS (ps, with
+the same registers in 1.1):
+
+==================  =====  =========  =====  ============  =====  ============
+Branch              Gates  Registers  1.3    1.3 range     1.1    1.1 range
+==================  =====  =========  =====  ============  =====  ============
+``clkbuf_leaf_1``   4      3139       246.0  240.7-259.9   231.3  224.3-240.5
+``clkbuf_1_1_0``    1      101        252.2  250.4-253.9   236.2  232.4-240.0
+``clkbuf_1_0_0``    0      885        233.6  230.4-238.8   234.1  231.3-238.0
+``u_peak`` gate     0      2309       229.0  224.8-234.9   225.0  220.7-229.4
+``u_transform``     0      2626       233.2  230.5-237.6   227.9  223.4-231.7
+==================  =====  =========  =====  ============  =====  ============
+
+The gates of symbol buffer 0 and the tone table tap ``clknet_0_core_clk``,
+and those of bank 3 and the twiddle table ``clknet_leaf_0_core_clk``. These
+two nets lie above every register, so their gates move the mean (236.8 ps
+against 229.0 ps) and hardly the skew.
+
+The tree stage was run again from the part's ``5_place.odb`` in a scratch
+folder with 4 threads, printing the register latencies at each step, and
+its database came out byte-identical to the release's (sha256
+``32061e38...``). Estimated wires, SS:
+
+=================================================  =====  ===========
+Tree stage                                         Skew   Latency
+=================================================  =====  ===========
+1.0, tap buffers beside the leaves                 16.0   229.9-245.9
+1.0, repaired                                      20.4   235.4-255.9
+part, tree built, no gate on the tree              11.8   223.1-234.8
+part, gates hung beside the leaves                 26.6   223.1-249.7
+part, taps aimed                                   36.1   240.1-276.2
+part, cfg_clk trimmed and repaired                 36.1   239.3-275.5
+part, repaired, gates taken off again              12.6   222.4-235.1
+=================================================  =====  ===========
+
+The tree built on the part's placement has less skew than 1.0's, and the
+cfg_clk delay chain (36.1 to 36.0 ps), repair (36.0 to 36.1 ps) and routing
+(36.1 ps estimated, 35.1 ps extracted) leave the skew as the taps set it.
+The double-width rule is not on the tree. It goes on the nine gate-to-SRAM
+nets only, and the tapped nets carry the tree builder's ``CTS_NDR_0`` as in
+1.1.
+
+With each gate alone on the repaired tree at its kept place, the tapped
+net's other loads see the following against the same gate at its nearest
+load (which the search compared with) and against no gate at all:
+
+==================  =================  ====  =========  ========  ==========
+Gate                Tapped net         Stub  Vs. load   Vs. none  Registers
+==================  =================  ====  =========  ========  ==========
+bank 0              ``clknet_leaf_1``  2.4   -0.1       +3.0      +3.6
+bank 1              ``clknet_leaf_1``  1.6   +0.1       +3.1      +3.9
+bank 2              ``clknet_1_1_0``   1.3   -0.2       +9.7      +11.3
+bank 3              ``clknet_leaf_0``  3.0   -0.4       +6.4      +3.2
+symbol buffer 0     ``clknet_0``       27.8  +1.7       +5.4      +7.1
+symbol buffer 1     ``clknet_leaf_1``  14.5  +1.5       +6.7      +5.0
+symbol buffer 2     ``clknet_leaf_1``  11.8  +1.1       +5.3      +4.0
+tone table          ``clknet_0``       25.0  -1.6       +3.7      +4.6
+twiddle table       ``clknet_leaf_0``  1.3   +0.1       +3.6      +3.7
+==================  =================  ====  =========  ========  ==========
+
+The stub is in um, the rest in ps, and the last column is the mean latency
+of the registers under the tapped net against no gate. Added in the order
+of the search, the gates take the skew from 12.6 ps to 16.3, 21.2, 21.3,
+27.5, 27.6, 29.8, 35.2, 35.2 and 36.1 ps. Taking any one of the four gates
+off ``clknet_leaf_1`` again gives 28.5 to 32.8 ps.
+
+The 3 ps limit missed this for three reasons. Its reference is the gate
+already on the net at the nearest load, so the gate's own clock pin is
+never counted. That pin is 5.75 fF at SS, 2.5 times the 2.26 fF input of
+the BUFx12f that taps 1.1's SRAMs, and costs 3.0 to 9.7 ps on its own.
+Each gate is also judged alone, with the gates aimed before it already in
+the reference, so the four on ``clknet_leaf_1`` add up unseen. Last, the
+limit reads arrival on the tapped net and not skew. A delay on the two nets
+above every register is harmless, while the same delay on a net above a
+third of them is skew.
+
+For a new part, the tree stage should take every gate off the tree before
+the search and keep the register skew at SS there as the reference. Each
+tap is then judged by the register skew with the gates aimed so far,
+instead of the tapped net's arrival against the gate at its load. This was
+tried in a scratch copy of the tree stage and is not enough alone. With a
+skew budget of 3, 6 or 8 ps over the reference the search kept the skew
+under 20 ps (13.7, 17.7 and 19.7 ps), but it moved the gates to the nets
+near the root and then stopped at symbol buffer 0, 1 or 2, where no tap met
+both the skew budget and the 75 ps slew aim of the tapped net. Nine
+5.75 fF pins do not fit on the trunk within both limits.
+The fix therefore also needs each gate to be driven from a BUFx12f placed
+at the tapped net's nearest load, as 1.1's tap buffers are, with the gate
+left beside its SRAM. The trunk then sees 1.1's load. In 1.0, raising the
+tap buffers, four of them onto one net, took the skew from 16.0 to
+20.2 ps. The buffer adds one stage to each SRAM's
+arrival, which the search can make up one level higher. This second part
+was not tried, and none of these changes went past the tree stage.
