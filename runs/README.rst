@@ -37,6 +37,7 @@ low-power-1 (lp-1)  sign-off    +23.9   0         +6.5   0         0    16,763  
 low-power-1 (lp-2)  GDS         n/a     n/a       n/a    0         n/a  n/a         n/a
 low-power-1 (lp-3)  sign-off    +22.7   0         +7.9   0         0    16,693      52,498
 release-1.3         sign-off    +22.7   0         +7.9   0         0    16,693      52,498
+power-2             power       n/a     n/a       n/a    n/a       n/a  n/a         n/a
 ==================  ==========  ======  ========  =====  ========  ===  ==========  ======
 
 At synthesis, WNS and TNS are timed with ideal clocks and wires by fan-out,
@@ -66,5 +67,7 @@ workload, and ``low-power-1`` records the builds of the low-power part of
 release 1.3 (the ``cfr_low_power`` configuration, SRAM clocks gated), from
 the first tree to the layout that was signed off, and ``release-1.3`` the
 release run, which signs off 1.0, 1.1, the grade and the part (its row gives
-the part's figures).
+the part's figures). ``power-2`` breaks the grade's power down beside
+1.1's, traces the logic share of the part's saving to the twiddle table's
+read data, and estimates a low-power part at 1.25 GHz.
 
