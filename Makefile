@@ -283,6 +283,12 @@ scan-shift: $(CHECK_NETLIST)
 xcheck: $(B)/1_synth.v
 	@SIM=$(SIM) bash tools/xcheck.sh $(B)/1_synth.v $(CHECKS_DIR)/xcheck
 
+# Four-state run of every bench run on the sources, with unknown values traced to the ports, SRAM pins and registers
+XPROP_DIR ?= $(CHECKS_DIR)/xprop
+.PHONY: xprop
+xprop:
+	@SIM=$(SIM) THREADS=$(THREADS) bash tools/xprop.sh $(DESIGN) $(XPROP_DIR)
+
 # Compare the abstract with the final DEF, the GDS and the pin order, and those of the grade and the low-power part
 # with the 1.1 abstract
 ABSTRACT_REFERENCE := $(if $(filter 1g25 low_power,$(VARIANT)),build/cfr_step_scale/cfr.lef,$(if \
