@@ -38,6 +38,7 @@ low-power-1 (lp-2)  GDS         n/a     n/a       n/a    0         n/a  n/a     
 low-power-1 (lp-3)  sign-off    +22.7   0         +7.9   0         0    16,693      52,498
 release-1.3         sign-off    +22.7   0         +7.9   0         0    16,693      52,498
 power-2             power       n/a     n/a       n/a    n/a       n/a  n/a         n/a
+xprop-1             simulation  n/a     n/a       n/a    n/a       n/a  n/a         n/a
 ==================  ==========  ======  ========  =====  ========  ===  ==========  ======
 
 At synthesis, WNS and TNS are timed with ideal clocks and wires by fan-out,
@@ -69,5 +70,8 @@ the first tree to the layout that was signed off, and ``release-1.3`` the
 release run, which signs off 1.0, 1.1, the grade and the part (its row gives
 the part's figures). ``power-2`` breaks the grade's power down beside
 1.1's, traces the logic share of the part's saving to the twiddle table's
-read data, and estimates a low-power part at 1.25 GHz.
+read data, and estimates a low-power part at 1.25 GHz. ``xprop-1`` runs
+1.1's testbench in four states and finds that no unknown read data of an
+idle SRAM reaches a port, an SRAM write or a register that is used, in 1.1
+or in 1.3.
 
