@@ -83,9 +83,10 @@ The RTL is 1.3's gating patch unchanged, so each SRAM sees what it sees in
 - Enabled cycle (``ce`` high at the rising edge): a clock edge.
 - Idle cycle (``ce`` low): no edge. The macro writes nothing and its read
   data holds the last word read, where the model of 1.1 and 1.2 goes
-  unknown after an idle edge. The run record xprop-1 gives a four-state
-  run of the workload on 1.1's RTL, which shows whether such an unknown
-  reaches a port or a register that is used.
+  unknown after an idle edge. A four-state run of the whole workload and
+  every other bench run on 1.1's RTL (run record xprop-1) found no such
+  unknown at a port, an SRAM pin, or a register that a valid or load flag
+  lets any logic read, so no logic depends on the held word.
 - Shift (``scan_en`` high): the gate is open, so every SRAM sees every
   edge, as in 1.2. Shifting can write the tables, which must be loaded
   again after scan test.
