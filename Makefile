@@ -297,6 +297,18 @@ abstract-check: $(B)/cfr.lef $(B)/9_final.def $(B)/9_final.gds
 	@python3 scripts/check_abstract.py --lef $(B)/cfr.lef --def $(B)/9_final.def --gds $(B)/9_final.gds \
 	    --pin-order flow/pin_order.txt --layer-map $(PLATFORM_DIR)/KLayout/asap7.lyt \
 	    $(if $(ABSTRACT_REFERENCE),--same-pins-as $(ABSTRACT_REFERENCE))
+ifeq ($(VARIANT),1g25_low_power)
+	@cmp $(B)/cfr.lef build/cfr_1g25/cfr.lef && echo "abstract-check: the LEF equals 1.2's byte for byte" || \
+	    { echo "abstract-check: FAIL the LEF differs from 1.2's build/cfr_1g25/cfr.lef"; exit 1; }
+	@python3 scripts/check_macro_places.py --def $(B)/9_final.def --reference build/cfr_1g25/9_final.def
+endif
+
+# The low-power grade's SRAM arrivals and hold cells, register skew and exchange offset beside 1.2's final reports
+.PHONY: sram-report
+sram-report:
+	@python3 scripts/sram_report.py --ss $(B)/reports/clocks_ss.txt --ff $(B)/reports/clocks_ff.txt \
+	    --reference-ss build/cfr_1g25/reports/clocks_ss.txt --reference-ff build/cfr_1g25/reports/clocks_ff.txt \
+	    --label 1.2
 
 # The low-power part's SRAM clock arrivals and hold cells against release 1.1's, from the functional clock reports
 SRAM_REFERENCE := low_power/sram_reference.txt
@@ -550,7 +562,7 @@ release-digests-low-power:
 
 # Sign-off of one configuration, then equivalence and every project check, each recorded as a step
 SIGNOFF_CHECKS = equiv vt-mix fanout clock-report scan-shift xcheck abstract-check handoff-sdc-check liberty-check \
-    $(if $(filter low_power,$(VARIANT)),sram-gating sram-arrival) $(if $(filter 1g25_low_power,$(VARIANT)),sram-gating)
+    $(if $(filter low_power,$(VARIANT)),sram-gating sram-arrival) $(if $(filter 1g25_low_power,$(VARIANT)),sram-gating sram-report)
 signoff-run:
 	@mkdir -p $(STATE_DIR) $(LOGS); rm -f $(STATE_DIR)/$(SIGNOFF_NAME).txt
 	@signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out build/signoff/$(SIGNOFF_NAME) 2>&1 | \

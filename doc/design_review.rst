@@ -614,3 +614,151 @@ changes were written (rows S1 to S8). The covering runs are in
      - low
      - The plan's text is corrected.
      - ``doc/low_power.rst``.
+
+Release 1.4: the low-power 1.25 GHz grade
+-----------------------------------------
+
+The plan of the part was read for faults by one reviewer (rows K1 to K4),
+and fixed. The detailed plan (``doc/low_power_grade.rst``: 1.2's power
+broken down, the logic share of 1.3's saving, the estimate, the gate and
+tap plan at 800 ps, the enable budget, the clock slew limit, ``scan_en``
+and the flow) was then read by one fresh reviewer before the tree stage's
+changes were written (rows V1 to V12). That reviewer also ran a scratch
+copy of the proposed tree stage on the part's first placement (taps 3 to
+4 levels up, 2 hold cells at bank 0, register skew 23.1 ps at SS after
+repair, at most 47.0 ps of estimated slew at the gates' clock pins). The
+covering runs are in ``runs/grade-low-power-1.rst`` and
+``runs/release-1.4.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - K1
+     - 1.3's ``scan_en`` patch bounds only the nine gates' test enables,
+       so at 800 ps the layout would time ``scan_en`` into every other
+       test enable, and it edits the same lines as the grade's patch.
+     - medium
+     - The part takes the grade's ``scan_en`` patch alone, whose six-cycle
+       bound covers the gates.
+     - ``make grade-low-power-src`` from a clean copy; the part's placement
+       and global-route timing with no SLVT.
+   * - K2
+     - A bound a little over the estimate tests neither each gate nor the
+       estimate's basis, and 1.43 mW of 1.3's saving had no cause.
+     - medium
+     - Bound 59.0 mW as the chip's budget; the logic share traced to the
+       twiddle table's read data (run record power-2); the per-SRAM
+       gating check in ``make signoff``.
+     - Sign-off ``power`` and its goal; ``make VARIANT=1g25_low_power
+       sram-gating``, which fails on 1.2's sign-off run.
+   * - K3
+     - The gate-enable budget was counted from the SRAM pin and without
+       uncertainty.
+     - low
+     - Budget restated from the gate's clock pin with the latch setup and
+       the uncertainty.
+     - The tree stage's enable setup at SS for every gate.
+   * - K4
+     - No sign-off mode times ``scan_en``, and the early gates lengthen its
+       Liberty setup arc.
+     - low
+     - The integration notes say that ``scan_en`` must be held at 0 in
+       functional mode and give its arc against 1.2's.
+     - The Liberty comparison against 1.2 in the integration notes.
+   * - V1
+     - The plan's slew cap and fit were made for gates that drive long
+       wires to the SRAM pins, not for gates beside the SRAMs behind tap
+       buffers, and the tree stage's cap applies by cell type.
+     - medium
+     - No estimate cap for the part: its tree stage holds every tree pin,
+       the gates' clock pins included, to the 80 ps limit.
+     - The part's tree-stage ``clock slew:`` lines; the clock report at SS
+       and FF in both modes.
+   * - V2
+     - A new cap in the shared tree stage would change 1.3's layout (its
+       tone-table tap was kept at 151.1 ps of estimate).
+     - medium
+     - Every new setting of the part lives in
+       ``grade_low_power/settings.tcl``; 1.3's gate-as-tap search is
+       unchanged.
+     - ``release-digests-low-power`` and ``release-digests-1g25`` in
+       ``make signoff``.
+   * - V3
+     - The hold search judges each tap alone, and later taps on the same
+       net take hold from earlier ones (bank 0 from 26.3 to 16.0 ps in
+       the trial); the plan quoted SS figures for an FF search.
+     - medium
+     - After the last tap every gated SRAM's hold is measured again, and
+       the search runs again from its tap for each one under the aim. A
+       gated tap stops below a net whose slew it would take over the
+       tapped-net aim of 75 ps (the first build of the part put seven taps
+       on one trunk net at 84.2 ps). The gate costs about 19 to 22 ps at
+       FF.
+     - The tree stage's ``after every tap`` lines and the hold cells at
+       each SRAM's inputs in the clock report.
+   * - V4
+     - The register-skew aim had no bound.
+     - medium
+     - The tree stage fails above 25 ps at SS (1.2's 21.4 ps there and a
+       few ps for the taps); the record sets the extracted skew beside
+       1.2's 18.8 ps.
+     - The tree-stage line ``register skew``; the record of the part.
+   * - V5
+     - The part's settings still named 1.3's gate-as-tap method without
+       aims, so its tree stage stopped.
+     - medium
+     - ``sram_gate_tap_buffer`` in the part's settings selects the
+       buffered taps.
+     - ``make grade-low-power`` reaching the hand-off files.
+   * - V6
+     - The double-width rule went on the gate's output, not on the long
+       net from the tap buffer to the gate.
+     - low
+     - The rule goes on each tap buffer's output net.
+     - The part's final DEF.
+   * - V7
+     - The estimate took the clock network down by 0.10 mW, where the
+       part keeps the tap buffers and adds the gates (about +0.09 mW).
+     - low
+     - Estimate restated as about 56.1 mW.
+     - Sign-off ``power``.
+   * - V8
+     - The enable budget used lp-3's gate-at-tap clock and took the
+       derate off the whole budget.
+     - low
+     - Restated from the part's own tree stage.
+     - The tree stage's enable setup at SS.
+   * - V9
+     - The abstract check compares pins, not the whole LEF, with 1.2's.
+     - low
+     - The part's abstract check also compares its LEF with 1.2's byte for
+       byte.
+     - ``make VARIANT=1g25_low_power abstract-check``, seen failing on an
+       edited copy.
+   * - V10
+     - ``[frozen]`` cannot keep the macro places, and the first placement
+       was not on record (15 gcells over capacity against 1.2's 2).
+     - low
+     - The abstract check compares the macro places with 1.2's final DEF;
+       the first placement is recorded.
+     - ``abstract-check``; the run record of the part.
+   * - V11
+     - The arrivals against 1.2 had no report.
+     - low
+     - ``make VARIANT=1g25_low_power sram-report`` sets each SRAM's
+       arrival and hold cells, the register skew and the exchange offset
+       beside 1.2's final clock reports.
+     - The record of the part.
+   * - V12
+     - The plan cited records and review items that did not yet exist and
+       two figures loosely (9,060 registers; +14.7 ps across two
+       layouts).
+     - low
+     - References made good; figures corrected.
+     - This section; the plan.

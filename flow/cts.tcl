@@ -137,8 +137,25 @@ foreach iterm $sram_clock_pins {
     }
     set parent [[lindex [lmap pin [$best getITerms] {expr {[$pin isInputSignal] ? $pin : [continue]}}] 0] getNet]
 
-    # Hang a gated SRAM by its gate, placed where the tap buffer would go
+    # Hang a gated SRAM by a tap buffer that drives its gate, the gate placed beside the SRAM (sram_gate_tap_buffer)
+    # The trunk then sees the buffer's 2.3 fF rather than the gate's 5.8 fF clock pin, which on four gates sharing one
+    # net raised the register skew of release 1.3 by 24 ps.
     set sram_name [[$iterm getInst] getName]
+    if {[dict exists $sram_gates $sram_name] && [info exists sram_gate_tap_buffer]} {
+        set gate [dict get $sram_gates $sram_name]
+        [$gate findITerm CLK] connect $parent
+        $gate setLocation $pin_x $pin_y
+        $gate setPlacementStatus PLACED
+        set gate_pin [get_pins [$gate getName]/CLK]
+        set sram_buffer [insert_buffer -buffer_cell $sram_gate_tap_buffer -load_pins $gate_pin \
+            -location [list [expr {$pin_x / double($dbu)}] [expr {$pin_y / double($dbu)}]] \
+            -buffer_name clkbuf_sram_$sram_index -net_name clknet_sram_$sram_index]
+        lappend sram_buffers [list [sta::sta_to_db_inst $sram_buffer] [$iterm getInst]]
+        puts [format "cts: %s/%s gated by %s behind a tap buffer, fed from %s beside %s, %.1f um away" $sram_name \
+            $sram_clock_pin [$gate getName] [$parent getName] [$best getName] [expr {$best_distance / double($dbu)}]]
+        incr sram_index
+        continue
+    }
     if {[dict exists $sram_gates $sram_name]} {
         set gate [dict get $sram_gates $sram_name]
         [$gate findITerm CLK] connect $parent
@@ -478,7 +495,7 @@ proc aim_sram_tap {gate sram aims} {
 # Aim the gated SRAMs' clocks before the cfg_clk tree is trimmed, since their taps load the core_clk tree
 foreach entry $sram_buffers {
     lassign $entry gate sram
-    if {![dict exists $sram_gates [$sram getName]]} continue
+    if {![dict exists $sram_gates [$sram getName]] || [info exists sram_gate_tap_buffer]} continue
     if {![dict exists $sram_aims [$sram getName]]} {
         fail "no arrival aim for the gated [$sram getName]"
     }
@@ -550,12 +567,25 @@ if {$gap > 0} {
         $delay_count $trim [exchange_gap ss] [exchange_gap ff]]
 }
 
-foreach entry $sram_buffers {
-    lassign $entry buffer sram
-    if {[dict exists $sram_gates [$sram getName]]} continue
+# Find the worst slew at the input pins of a net
+proc net_slew {net} {
+    set worst 0.0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+            set worst [expr {max($worst, [get_property $pin slew_max])}]
+        }
+    }
+    return $worst
+}
+
+# Walk an SRAM's tap buffer up the tree from its net until the SRAM's input hold reaches the aim, and keep the level
+# with the most hold; a gate behind the buffer adds its enable to the setup floor
+proc search_sram_tap {buffer sram gate} {
+    global sram_hold_aim sram_setup_floor sram_clock_pin
     set input [$buffer findITerm A]
-    set clock_pin [$sram findITerm $sram_clock_pin]
-    lassign [sram_input_slacks $sram] hold setup
+    set clock_pin [expr {$gate eq "" ? [$sram findITerm $sram_clock_pin] : [$gate findITerm CLK]}]
+    lassign [sram_input_slacks $sram $gate] hold setup
     set start_hold $hold
     set best [list $hold $setup 0 [$input getNet] [$buffer getLocation]]
     set levels 0
@@ -566,9 +596,16 @@ foreach entry $sram_buffers {
         $input connect $net
         $buffer setLocation {*}[nearest_load_location $net $clock_pin $buffer]
         estimate_parasitics -placement
-        lassign [sram_input_slacks $sram] hold setup
+        lassign [sram_input_slacks $sram $gate] hold setup
         incr levels
         if {$setup < $sram_setup_floor} break
+
+        # Stop below a net that a gated SRAM's tap would take over the tapped net's slew aim
+        if {$gate ne "" && [net_slew $net] > $::tap_slew_aim} {
+            puts [format "cts: %s stops below %s, whose slew its tap takes to %.1f ps" [$sram getName] \
+                [$net getName] [net_slew $net]]
+            break
+        }
         if {$hold > [lindex $best 0]} {
             set best [list $hold $setup $levels $net [$buffer getLocation]]
         }
@@ -584,6 +621,40 @@ foreach entry $sram_buffers {
     }
     puts [format "cts: %s clocked %d levels up from %s, input hold %.1f to %.1f ps at ff, input setup %.1f ps at ss" \
         [$sram getName] $levels [$net getName] $start_hold $hold $setup]
+}
+foreach entry $sram_buffers {
+    lassign $entry buffer sram
+    set gate ""
+    if {[dict exists $sram_gates [$sram getName]]} {
+        if {![info exists sram_gate_tap_buffer]} continue
+        set gate [dict get $sram_gates [$sram getName]]
+    }
+    search_sram_tap $buffer $sram $gate
+}
+
+# Search again from its tap for each gated SRAM whose hold the later taps took under the aim
+# Taps that share a net load it for one another, so a tap judged alone can lose hold to the next ones.
+if {[info exists sram_gate_tap_buffer]} {
+    foreach entry $sram_buffers {
+        lassign $entry buffer sram
+        set gate [dict get $sram_gates [$sram getName]]
+        lassign [sram_input_slacks $sram $gate] hold setup
+        puts [format "cts: %s after every tap: input hold %.1f ps at ff, input and enable setup %.1f ps at ss" \
+            [$sram getName] $hold $setup]
+        if {$hold < $sram_hold_aim} {
+            search_sram_tap $buffer $sram $gate
+        }
+    }
+
+    # Route the tap buffers' nets to the gates at double width and spacing, to halve their resistance
+    create_ndr -name sram_clock -width {M1:M3 0.036 M4:M5 0.048 M6:M7 0.064 M8:M9 0.08} \
+        -spacing {M1:M3 0.036 M4:M5 0.048 M6:M7 0.064 M8:M9 0.08}
+    foreach entry $sram_buffers {
+        lassign $entry buffer sram
+        assign_ndr -ndr sram_clock -net [[[$buffer findITerm Y] getNet] getName]
+    }
+    detailed_placement
+    estimate_parasitics -placement
 }
 
 # Repair setup at the slow corner and hold at the fast one
@@ -618,6 +689,7 @@ set utilization [report_utilization "cts"]
 set report [open $report_dir/cts.txt w]
 foreach corner {ss ff} {
     set trees [measure_trees $corner]
+    set trees_$corner $trees
     foreach clock {core_clk cfg_clk} {
         dict with trees $clock {
             set line [format "%s %s: %d registers, latency %.1f to %.1f ps, mean %.1f ps, skew %.1f ps" \
@@ -641,8 +713,24 @@ close $report
 puts [format "cts: largest clock-pin slew %.1f ps at ss" $worst_slew]
 
 # Check every clock-tree pin at ss against the clock-path slew limit of the constraints, where they give one
-# A gated SRAM's clock pin is held to the estimate's aim here, and to the limit from global route on.
-check_clock_slew $sram_slew_aim
+# A gated SRAM's clock pin at the end of a long tap is held to the estimate's aim here, and to the limit from global
+# route on; behind a tap buffer the gate drives a short net, and every pin is held to the limit.
+if {[info exists sram_gate_tap_buffer]} {
+    check_clock_slew
+} else {
+    check_clock_slew $sram_slew_aim
+}
+
+# Bound the register skew at ss, where the settings give a limit
+if {[info exists register_skew_limit]} {
+    dict with trees_ss core_clk {
+        set skew [expr {$max - $min}]
+    }
+    if {$skew > $register_skew_limit} {
+        fail [format "core_clk register skew %.1f ps at ss, over the limit of %.1f ps" $skew $register_skew_limit]
+    }
+    puts [format "cts: core_clk register skew %.1f ps at ss, limit %.1f ps" $skew $register_skew_limit]
+}
 
 # Write the checkpoint and its DEF
 write_db $build_dir/6_cts.odb
