@@ -61,11 +61,13 @@ not on a real SRAM's outputs, which would hold in an idle cycle.
 Estimate and bound
 ------------------
 
-1.2's 76.20 mW less 1.3's savings scaled by 1.25 / 1.125 (SRAMs 18.62 mW,
-logic 1.58 mW, clock network 0.10 mW) gives 55.9 mW; with the clock-pin
-saving from 1.2's own breakdown (18.51 mW) it gives 56.0 mW. Layout moved
-1.2's logic by 0.42 mW against 1.1's scaled, so the estimate is 55.4 to
-56.5 mW against the bound of 59.0 mW. Counting the SRAM saving alone gives
+1.2's 76.20 mW less 1.3's SRAM and logic savings scaled by 1.25 / 1.125
+(18.62 mW and 1.58 mW) gives 56.0 mW. The clock network does not fall as
+in 1.3, where the gates took the place of the tap buffers: the part keeps
+1.2's nine tap buffers (about 0.23 mW) and adds the nine gates (about
+0.09 mW at 800 ps), so the estimate is about 56.1 mW. Layout moved 1.2's
+logic by 0.42 mW against 1.1's scaled, so the estimate is 55.6 to 56.7 mW
+against the bound of 59.0 mW. Counting the SRAM saving alone gives
 57.6 mW.
 
 The bound does not prove every gate: one bank gate left open costs about
@@ -100,12 +102,11 @@ The gate is 1.3's ``ICGx8DC_ASAP7_75t_L`` in each SRAM wrapper. 1.3 made
 each gate the SRAM's tap cell: the gate's clock pin hung on a trunk net of
 the tree, up to 56 um from its SRAM. The run record low-power-1 (section
 Register skew at SS) shows that this is what raised 1.3's register skew at
-SS from 11.8 ps after the tree to 36.1 ps. The gate's clock pin is 5.75 fF,
-2.5 times the 2.26 fF of the ``BUFx12f`` that taps 1.1's and 1.2's SRAMs,
-and four of the nine gates hung on one net that clocks 3,139 of the 9,060
-registers (+14.7 ps there together). The tap search's 3 ps bound on the
-tapped net missed it, because its reference already held the gate's pin
-and each gate was judged alone.
+SS from 11.8 ps after the tree to 36.1 ps at its tree stage. The gate's
+clock pin is 5.75 fF, 2.5 times the 2.26 fF of the ``BUFx12f`` that taps
+1.1's and 1.2's SRAMs, four of the nine gates hung on one net that clocks
+3,139 of the 9,063 registers, and the tap search's 3 ps bound on the
+tapped net never counted the gate's own pin.
 
 The part therefore taps each SRAM as 1.0 to 1.2 do and puts the gate
 behind the tap:
@@ -119,50 +120,51 @@ behind the tap:
 - The tap is found by the hold search of 1.0 to 1.2: from the net that
   drives the SRAM's nearest leaf up the tree, the first net where the
   SRAM's input hold at FF reaches 24 ps (the hold margin and 16 ps) while
-  every input, the gate's enable included, keeps 100 ps of setup at SS. The
-  gate adds about 36 ps to the SRAM's arrival against 1.2, so the search
-  will often stop one level higher than in 1.2 (a level is about 24 ps).
-- The tree stage prints the register skew at SS before and after the taps
-  are hung. With 1.2's tap load on the trunk the part's skew should stay
-  near 1.2's 18.8 ps.
+  every input, the gate's enable included, keeps 100 ps of setup at SS. At
+  FF the gate adds about 19 to 22 ps to the SRAM's arrival against 1.2's
+  tap, about one level of the tree there.
+- Taps that share a net load it for one another, so after the last tap
+  every SRAM's hold is measured again and the search runs on from its tap
+  for each one under 24 ps. A gated tap never moves to a net whose
+  estimated slew it would take over 75 ps.
+- The tree stage fails if the register skew at SS after repair is over
+  25 ps (1.2's tree stage reads 21.4 ps).
 
 No arrival window is set. The record of the part reports each SRAM's
 arrival at SS and FF against 1.2's, the hold cells at its inputs, register
-skew at SS and the ``cfg_clk`` offset at the exchange registers.
+skew at SS and the offset of ``core_clk`` from ``cfg_clk`` at the exchange
+registers (``make VARIANT=1g25_low_power sram-report``).
 
 Enable budget
 -------------
 
-The gate's latch takes the enable while its clock is low, so the enable has
-the period less the gate's early clock, the latch's setup (about 99 ps at
-SS) and the 27 ps setup uncertainty. In 1.3's lp-3 the gate's clock pin saw
-the edge about 182 ps before the register mean; counted so, an enable has
-800 - 182 - 99 - 27 = 492 ps, or about 470 ps after the 5% late derate. The
-gate now stands behind a tap buffer beside its SRAM, so its clock pin sees
-the edge one gate delay (about 36 ps) before the SRAM's, not a buffer delay
-ahead of a long wire. The enable is a registered unit enable behind one
-multiplexer level, and the tree stage's setup floor of 100 ps counts the
-gate's enable pin with the SRAM's inputs.
+The gate's latch takes the enable while its clock is low, so an enable
+path has the period less the gate's early clock at its own clock pin, the
+latch's setup (about 99 ps at SS) and the 27 ps setup uncertainty, with
+the path's own delays derated by 5%. In 1.3's lp-3 the gate's clock pin
+saw the edge about 182 ps before the register mean, which leaves about
+490 ps. In the part the gate stands behind a tap buffer beside its SRAM,
+so its clock pin sees the edge one gate delay (about 36 ps at SS) before
+the SRAM's, and the budget is somewhat larger. The enable is a registered
+unit enable behind one multiplexer level, and the tree stage's setup floor
+of 100 ps counts the gate's enable pin with the SRAM's inputs. The part's
+first tree stage kept 150 to 355 ps of setup at SS on every SRAM input and
+enable.
 
 Clock slew limit
 ----------------
 
 The part's constraints in both modes hold every clock path to 80 ps of
 transition (``set_max_transition -clock_path 80 [all_clocks]``), a tenth of
-the ``core_clk`` period. 1.2 reads up to 72.2 ps at SB0's clock pin at SS.
-The tree stage builds to its 60 ps aim and checks every tree pin at SS
-against the limit, except the pins at the end of the long gated taps, which
-the estimate there reads too slow. On 1.3's lp-3, the nine SRAM pins' slew
-at SS routed and extracted followed the tree-stage estimate as
-
-    routed = 23.5 ps + 0.33 x estimate
-
-within 2 ps for all nine (estimates of 33 to 151 ps, routed 34 to 74 ps).
-The tree stage's cap for those pins is therefore 150 ps of estimate, which
-maps to about 73 ps routed and leaves 7 ps under the limit for the fit's
-error and the part's own wires. From global route on every tree pin is held
-to the limit with its wires. The clock report measures every tree pin at SS
-and FF in both modes, and ``make signoff`` fails on any pin over 80 ps.
+the ``core_clk`` period. 1.2 reads up to 72.2 ps at SB0's clock pin at SS,
+where its tap buffer drives a long wire into the 25 fF pin. In the part
+the long wire ends at the gate's 5.75 fF clock pin and the gate drives a
+short net into the SRAM, so no pin needs the estimate allowance that 1.3's
+long gated taps had. The tree stage builds to its 60 ps aim and holds every
+tree pin at SS, the gates' clock pins and the SRAM pins included, to the
+limit. From global route on every tree pin is held to the limit with its
+wires. The clock report measures every tree pin at SS and FF in both
+modes, and ``make signoff`` fails on any pin over 80 ps.
 
 ``scan_en``
 -----------
@@ -203,10 +205,14 @@ Flow
 Risks
 -----
 
-- The extra buffer stage puts each SRAM about a gate delay later than in
+- The first placement of the part reads 15 gcells over capacity by one
+  track in the trial route (1.2: 2), in a column near x = 30 um, and a
+  worse setup before repair (WNS -60.2 ps against -45.1 ps, both repaired
+  to 0). Global route judges it.
+- The gate puts each SRAM about a gate delay later than in
   1.2 for the same tap. Where no tap up the tree gives 24 ps of hold at
   100 ps of setup, the tap with the best hold is kept and hold repair adds
   cells at that SRAM's inputs, which the record reports.
-- The tap buffers' long nets carry the estimate's error. If global route
-  reads a gated tap over 80 ps, the tap buffer is upsized in the next build,
-  not the gate.
+- Several taps may share one trunk net, whose slew the estimate reads at up
+  to 75 ps at the tree stage. If global route reads it over 80 ps, the
+  tapped-net aim comes down in the next build.
