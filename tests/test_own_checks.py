@@ -455,3 +455,43 @@ def test_summary_missing_configuration_fails(tmp_path):
     other = run([sys.executable, str(ROOT / "scripts/signoff_summary.py"), "--state", str(tmp_path / "state"),
                  "--pending", str(tmp_path / "pending"), "cfr", "cfr_1g25"])
     assert result.returncode == 0 and other.returncode == 1
+
+
+# Macro places against a reference layout
+def macro_def(x):
+    return ("COMPONENTS 2 ;\n"
+            f"    - u_bank_0.u_macro fakeram7_256x34 + FIXED ( {x} 79920 ) FN ;\n"
+            "    - u_inv INVx1_ASAP7_75t_L + PLACED ( 100 200 ) N ;\n"
+            "END COMPONENTS\n")
+
+
+def run_macro_places(tmp_path, x, reference_x=88560):
+    (tmp_path / "part.def").write_text(macro_def(x))
+    (tmp_path / "reference.def").write_text(macro_def(reference_x))
+    return run([sys.executable, str(ROOT / "scripts/check_macro_places.py"), "--def", str(tmp_path / "part.def"),
+                "--reference", str(tmp_path / "reference.def")])
+
+
+def test_macro_places_equal_pass(tmp_path):
+    assert run_macro_places(tmp_path, 88560).returncode == 0
+
+
+def test_macro_places_moved_fails(tmp_path):
+    result = run_macro_places(tmp_path, 88500)
+    assert result.returncode == 1 and "1 macros differ" in result.stdout
+
+
+def test_macro_places_missing_reference_fails(tmp_path):
+    (tmp_path / "part.def").write_text(macro_def(88560))
+    result = run([sys.executable, str(ROOT / "scripts/check_macro_places.py"), "--def", str(tmp_path / "part.def"),
+                  "--reference", str(tmp_path / "missing.def")])
+    assert result.returncode == 1
+
+
+# SRAM report against a reference part
+def test_sram_report_without_sram_lines_fails(tmp_path):
+    report = tmp_path / "clocks.txt"
+    report.write_text("all registers                core_clk    9061    223.8    231.4    242.6     18.8\n")
+    result = run([sys.executable, str(ROOT / "scripts/sram_report.py"), "--ss", str(report), "--ff", str(report),
+                  "--reference-ss", str(report), "--reference-ff", str(report)])
+    assert result.returncode == 1 and "gives 0 SRAMs" in result.stdout
