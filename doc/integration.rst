@@ -479,6 +479,116 @@ Arc                                        SS (ps)
 registers, so its setup grew by about 100 ps. The models agree with the
 flat layout within 2 ps at both corners (``make liberty-check``).
 
+The low-power 1.25 GHz grade
+----------------------------
+
+The low-power grade of release 1.4 is the 1.25 GHz grade of release 1.2
+with each SRAM's clock gated by its chip enable, as in the low-power part.
+It keeps 1.2's outline, every pin shape, the pin order and the M9 supply
+pins, its LEF equals 1.2's byte for byte, and its cell is ``cfr``, so an
+instance takes it in place of 1.2 by its files. ``make grade-low-power``
+writes them into ``build/cfr_1g25_low_power/handoff``:
+
+=========================================  ===================================================
+File                                       Content
+=========================================  ===================================================
+``cfr_1g25_low_power.gds``                 layout
+``cfr_1g25_low_power.lef``                 abstract, equal to 1.2's
+``cfr_1g25_low_power_ss.lib``              timing model at SS, library ``cfr_1g25_low_power_ss``
+``cfr_1g25_low_power_ff.lib``              timing model at FF, library ``cfr_1g25_low_power_ff``
+``cfr_1g25_low_power.v``                   final netlist, with the scan chains
+``cfr_1g25_low_power.spef``                parasitics of the final layout
+``cfr_1g25_low_power_func_ss.sdc``, ...    boundary constraints of each mode and corner
+``cfr_1g25_low_power_pin_order.txt``       pin order, the same as 1.2's
+=========================================  ===================================================
+
+Ports, port budgets, resets, the 800 and 1,600 ps periods and the 10 ps
+rule between the clock pins are 1.2's. The part's constraints hold every
+clock path to 80 ps of transition in both modes, and the hand-off
+constraints carry that limit to your clock at the macro's pins.
+
+SRAMs. Each SRAM sees a clock edge only in a cycle with its chip enable
+high. In an idle cycle its clock pin stays low, it writes nothing and its
+read data holds the last word read. In shift (``scan_en`` high) every gate
+is open, so the SRAMs see every edge as in 1.2; load the twiddle and tone
+tables again after scan test. While ``core_rst_n`` is held the chip
+enables are low and the SRAMs see no edge.
+
+``scan_en`` must be held at 0 in functional mode. Neither mode of the
+macro times it, because it is held constant in each, and the SRAM gates are
+clocked ahead of the registers. Its setup arc to ``core_clk`` in the timing
+model is 522.2 ps at SS and 301.1 ps at FF (1.2: 319.1 and 204.0 ps), so a
+chip that times ``scan_en`` in functional mode would see a new violation
+at 800 ps.
+
+Clock insertion delay of the part (``report_clocks`` on the part's build):
+
+==========  ======  ==========  ==========  ==========  ============
+Clock       Corner  Registers   Min (ps)    Mean (ps)   Max (ps)
+==========  ======  ==========  ==========  ==========  ============
+core_clk    SS      9,060       229.6       235.7       244.6
+cfg_clk     SS      250         237.4       239.6       242.2
+core_clk    FF      9,060       131.6       141.2       150.4
+cfg_clk     FF      250         141.1       142.9       145.2
+==========  ======  ==========  ==========  ==========  ============
+
+The SRAMs are clocked 143.3 to 181.4 ps after the pin at SS and 88.2 to
+113.3 ps at FF (1.2: 87.8 to 186.3 and 61.2 to 117.3 ps), each through a
+tap buffer and its own gate. The worst slew on the tree is 69.3 ps at SS
+and 56.6 ps at FF, under the 80 ps limit. The cfg_clk tree sits 18.0 ps
+later than 1.2's at SS, because it is trimmed to meet core_clk at the
+exchange registers.
+
+Supply. The part draws 27% less than 1.2:
+
+===================================  ============  ============
+Figure                               Part          1.2
+===================================  ============  ============
+Power at the bench workload          55.85 mW      76.20 mW
+of it in the SRAMs                   39.92 mW      58.54 mW
+of that on the SRAM clock pins       11.76 mW      30.26 mW
+of it in the clock network           3.55 mW       3.53 mW
+Leakage                              1.23 mW       1.23 mW
+Current per rail (power / 0.7 V)     79.8 mA       108.9 mA
+Static drop, VDD and VSS             0.49, 0.51 %  0.60 %
+Share left to the chip's grid        2.49 %        2.40 %
+===================================  ============  ============
+
+A chip grid built for 1.1, which drops about 1.76% at 1.2's 76.20 mW,
+drops about 1.29% at the part's 55.85 mW and 1.37% at its 59.0 mW bound,
+so with the part's own drop the sum stays under 1.9% of the 3%.
+
+Scan. The chains are new; regenerate the tester's patterns for the part:
+
+=====  ==========  ============  ============  ===================================
+Chain  Clock       Part          1.2           Data at ``scan_out`` in the part
+=====  ==========  ============  ============  ===================================
+0      core_clk    1,294         1,294         as shifted in
+1      core_clk    1,294         1,294         as shifted in
+2      core_clk    1,294         1,295         as shifted in (1.2: inverted)
+3      core_clk    1,295         1,294         inverted (1.2: as shifted in)
+4      core_clk    1,294         1,295         as shifted in (1.2: inverted)
+5      core_clk    1,294         1,294         as shifted in
+6      core_clk    1,295         1,295         inverted
+7      cfg_clk     250           250           as shifted in
+=====  ==========  ============  ============  ===================================
+
+Timing models. Of 1,178 arcs, 1,119 moved by more than 2 ps against 1.2 at
+SS and 1,094 at FF (``scripts/compare_liberty.py``), so re-time the chip
+with the part's models. The largest moves at SS:
+
+=========================================  =======================
+Arc                                        SS (ps)
+=========================================  =======================
+``scan_en`` setup to ``core_clk``          +203.4 to +205.5
+``scan_en`` setup to ``cfg_clk``           +105.9 to +108.0
+``s_axil_rdata[9]`` clock to output        +16.3 to +90.5
+``s_axis_tdata[109]`` setup                -86.9 to -72.4
+=========================================  =======================
+
+The ``s_axil_*`` arcs follow the later cfg_clk tree. The models agree with
+the flat layout within 2 ps at both corners (``make liberty-check``).
+
 Estimates
 ---------
 
