@@ -32,6 +32,23 @@ cfr_1g25,symbol_cycles_uncontended,33288
 cfr_1g25,synth_cells,51799
 cfr_1g25,timed_endpoints,39254
 cfr_1g25,wire_length_um,341546
+cfr_1g25_low_power,bench_high_clip_growth,-990
+cfr_1g25_low_power,bench_iterations,6
+cfr_1g25_low_power,bench_scaler_stall_cycles,0
+cfr_1g25_low_power,bench_symbol_cycles,33288
+cfr_1g25_low_power,cell_area_um2,8237.22
+cfr_1g25_low_power,core_area_um2,29280.6
+cfr_1g25_low_power,die_area_um2,30782.7
+cfr_1g25_low_power,excepted_endpoints,0
+cfr_1g25_low_power,exceptions,2
+cfr_1g25_low_power,hold_slack_ns,0.007365
+cfr_1g25_low_power,period_ns,0.8
+cfr_1g25_low_power,power_mw,55.8545
+cfr_1g25_low_power,setup_slack_ns,0.025589
+cfr_1g25_low_power,symbol_cycles_uncontended,33288
+cfr_1g25_low_power,synth_cells,51065
+cfr_1g25_low_power,timed_endpoints,39268
+cfr_1g25_low_power,wire_length_um,341524
 cfr_low_power,bench_high_clip_growth,-990
 cfr_low_power,bench_iterations,6
 cfr_low_power,bench_scaler_stall_cycles,0
