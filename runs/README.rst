@@ -39,6 +39,12 @@ low-power-1 (lp-3)  sign-off    +22.7   0         +7.9   0         0    16,693  
 release-1.3         sign-off    +22.7   0         +7.9   0         0    16,693      52,498
 power-2             power       n/a     n/a       n/a    n/a       n/a  n/a         n/a
 xprop-1             simulation  n/a     n/a       n/a    n/a       n/a  n/a         n/a
+grade-low-power-1   placement   0       0         -13.2  15        n/a  n/a         53,150
+(place-1)
+grade-low-power-1   tree        +22.0   0         +8.5   n/a       n/a  n/a         54,190
+(glp-1)
+grade-low-power-1   sign-off    +25.6   0         +7.4   0         0    16,911      54,534
+(glp-2)
 ==================  ==========  ======  ========  =====  ========  ===  ==========  ======
 
 At synthesis, WNS and TNS are timed with ideal clocks and wires by fan-out,
@@ -73,5 +79,9 @@ the part's figures). ``power-2`` breaks the grade's power down beside
 read data, and estimates a low-power part at 1.25 GHz. ``xprop-1`` runs
 1.1's testbench in four states and finds that no unknown read data of an
 idle SRAM reaches a port, an SRAM write or a register that is used, in 1.1
-or in 1.3.
+or in 1.3. ``grade-low-power-1`` records the builds of the low-power 1.25 GHz
+grade of release 1.4 (the ``cfr_1g25_low_power`` configuration, timed at
+800 ps with the SRAM clocks gated), from the first placement to the layout
+that was signed off; its placement row counts the trial route's gcells over
+capacity.
 
