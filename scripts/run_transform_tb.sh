@@ -27,7 +27,7 @@ fi
 
 # Write a latch model for each clock-gate cell of the kit that the RTL uses
 mkdir -p "$build"
-cells=$(grep -ohE '\bICGx[0-9a-z]+_ASAP7_75t_[A-Z]+\b' "$rtl"/*.sv 2>/dev/null | sort -u || true)
+cells=$(grep -ohE '\bICGx[0-9A-Za-z]+_ASAP7_75t_[A-Z]+\b' "$rtl"/*.sv 2>/dev/null | sort -u || true)
 for cell in $cells; do
   cat > "$build/$cell.sv" <<MODEL
 // Clock-gate cell model for simulation, written by scripts/run_transform_tb.sh
