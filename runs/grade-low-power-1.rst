@@ -104,9 +104,22 @@ Hold cells at SRAM inputs                              8            146         
 The part's register skew is below both 1.2's and 1.3's, since each trunk
 net sees a tap buffer's pin, as in 1.2. The SRAM arrivals are not aimed at
 1.2's. Each tap is the lowest net that gives its SRAM 24 ps of hold at the
-tree stage, so the arrivals move from -10.6 to +64.3 ps at SS against 1.2,
-and only three SRAMs (bank 0, bank 1 and the tone table) need hold cells,
-eight in all against 1.2's 146 at SB1 and the tone table.
+tree stage, so the arrivals move from -10.6 to +64.3 ps at SS against 1.2.
+
+The clock report counts eight hold cells at bank 0, bank 1 and the tone
+table, against 1.2's 146 at SB1 and the tone table. None of them comes from
+the tree: they are four chains of two ``BUFx2`` on write-data pins (bank 0
+``wd_in``, two of bank 1's, one of the tone table's), already in the placed
+netlist (``5_place.v``), where the placement stage's setup repair also
+repaired hold at ideal clocks ("Inserted 42 hold buffers"). The paths start
+at the bank switch's ``gradient_data_select`` registers and at the gradient
+unit's ``write_part_q``. A scratch tree stage (glp-3) that searched every
+gated tap again after the tree stage's setup repair found every SRAM at
+27.8 ps of hold or more at that point, moved no tap and came out identical
+to glp-2, so that search was not kept. After the tree stage the worst
+input hold at FF is 34.1 ps at bank 0, 36.1 ps at bank 1 and 37.1 ps at
+the tone table (estimated wires), and no later stage added a cell at any
+SRAM input.
 
 Sign-off
 --------
@@ -152,8 +165,12 @@ Not done
 --------
 
 - One placement seed. The tree stage was judged on glp-1 and glp-2 alone.
-- Bank 3 and SB2 keep their lower tap, and the hold cells at bank 0,
-  bank 1 and the tone table were not moved into the tap search.
+- Bank 3 and SB2 keep their lower tap (23.0 and 22.8 ps of hold at the
+  tree stage, under the 24 ps aim), since a higher tap would take the
+  shared trunk net over 75 ps; hold repair added no cell at either.
+- The eight placement-stage hold buffers at bank 0, bank 1 and the tone
+  table stay; the placement stage is shared with 1.0 to 1.3, whose
+  hand-off files must stay as released.
 - The ``scan_en`` setup arc grew to 522.2 ps at SS (1.2: 319.1 ps), more
   than the plan's 420 ps; no mode times it, and the integration notes say
   that it must be held at 0 in functional mode.
