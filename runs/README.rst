@@ -45,6 +45,8 @@ grade-low-power-1   tree        +22.0   0         +8.5   n/a       n/a  n/a     
 (glp-1)
 grade-low-power-1   sign-off    +25.6   0         +7.4   0         0    16,911      54,534
 (glp-2)
+grade-low-power-1   tree        +18.5   0         +8.5   n/a       n/a  n/a         54,396
+(glp-3)
 ==================  ==========  ======  ========  =====  ========  ===  ==========  ======
 
 At synthesis, WNS and TNS are timed with ideal clocks and wires by fan-out,

@@ -19,10 +19,12 @@ glp-1        as the review tree, searched again after the       tree       +22.0
              last tap                                                                     84.2 ps, over 80 ps
 glp-2        a gated tap stops below a net whose slew it        sign-off   +25.6   +7.4   29 checks pass, record had
              would take over 75 ps                                                        no rows yet; 55.85 mW
+glp-3        glp-2, every gated tap searched again after the    tree       +18.5   +8.5   no tap moved, the same tree
+             tree stage's setup repair (scratch)                                          as glp-2; not kept
 ===========  =================================================  =========  ======  =====  ===========================
 
 Setup and hold are placement's after repair for place-1, the tree stage's
-estimate for glp-1 and sign-off's (extracted, SS and FF) for glp-2. The
+estimate for glp-1 and glp-3 and sign-off's (extracted, SS and FF) for glp-2. The
 review tree was a scratch copy of the tree stage that the plan's reviewer
 ran on place-1; its figures come from that review (Design review, section
 Release 1.4).
