@@ -160,7 +160,11 @@ the ``core_clk`` period. 1.2 reads up to 72.2 ps at SB0's clock pin at SS,
 where its tap buffer drives a long wire into the 25 fF pin. In the part
 the long wire ends at the gate's 5.75 fF clock pin and the gate drives a
 short net into the SRAM, so no pin needs the estimate allowance that 1.3's
-long gated taps had. The tree stage builds to its 60 ps aim and holds every
+long gated taps had. On 1.3's lp-3 the nine SRAM pins' routed slew at SS
+followed the tree stage's estimate as 23.5 ps + 0.33 x estimate, within
+2 ps for all nine, so a cap of 150 ps of estimate would have kept such a
+pin near 73 ps routed. The part has no such pin (review item V1), and the
+cap is not used. The tree stage builds to its 60 ps aim and holds every
 tree pin at SS, the gates' clock pins and the SRAM pins included, to the
 limit. From global route on every tree pin is held to the limit with its
 wires. The clock report measures every tree pin at SS and FF in both
