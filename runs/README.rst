@@ -47,6 +47,7 @@ grade-low-power-1   sign-off    +25.6   0         +7.4   0         0    16,911  
 (glp-2)
 grade-low-power-1   tree        +18.5   0         +8.5   n/a       n/a  n/a         54,396
 (glp-3)
+release-1.4         sign-off    +25.6   0         +7.4   0         0    16,911      54,534
 ==================  ==========  ======  ========  =====  ========  ===  ==========  ======
 
 At synthesis, WNS and TNS are timed with ideal clocks and wires by fan-out,
@@ -85,5 +86,7 @@ or in 1.3. ``grade-low-power-1`` records the builds of the low-power 1.25 GHz
 grade of release 1.4 (the ``cfr_1g25_low_power`` configuration, timed at
 800 ps with the SRAM clocks gated), from the first placement to the layout
 that was signed off; its placement row counts the trial route's gcells over
-capacity.
+capacity. ``release-1.4`` is the release run, which signs off 1.0, 1.1, the
+grade, the low-power part and the low-power grade (its row gives the
+low-power grade's figures).
 
