@@ -63,7 +63,18 @@ proc swap_failing_paths_to_slvt {} {
 }
 
 # Repair setup at the slow corner in LVT, then give SLVT to the paths that still fail
+# The repair also pads hold at ideal clocks. A scratch setting that no released build sets, place_hold_repair 0, takes
+# every hold check out for the repair alone, so that hold is left to the tree stage's repair against the built tree.
+set place_hold_off [expr {[info exists place_hold_repair] && !$place_hold_repair}]
+if {$place_hold_off} {
+    set_false_path -hold -from [all_clocks]
+}
 repair_timing -setup -setup_margin $setup_margin
+if {$place_hold_off} {
+    unset_path_exceptions -hold -from [all_clocks]
+    puts [format "place: hold checks taken out for the setup repair alone; worst hold now %.1f ps at ff" \
+        [worst_slack -min -scene ff]]
+}
 report_slack "after repair_timing in LVT"
 if {[worst_negative_slack -max -scene ss] < 0} {
     swap_failing_paths_to_slvt
