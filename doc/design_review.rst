@@ -762,3 +762,60 @@ covering runs are in ``runs/grade-low-power-1.rst`` and
      - low
      - References made good; figures corrected.
      - This section; the plan.
+
+Release 1.5: a compact outline of the low-power part
+----------------------------------------------------
+
+The plan of a compact outline of the 1.3 part was read for faults by one
+reviewer and showed one high, two medium and one low fault (rows C1 to C4),
+the first of which withdrew the plan, so release 1.5 changes no part.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - A smaller outline of the same netlist cannot start at 53%
+       utilization. 1.1's core of 157.14 x 185.76 um holds 6,797 um2 of
+       synthesized cells and 8,674 um2 of macros at exactly 53%, and the
+       compact core of 138 x 178 um would start the same netlist at 63%.
+       The whole saving would come from a denser start, which the
+       requirements fix at 53%.
+     - high
+     - The compact part (the 1.3 part in a smaller outline, die area at
+       most 26,000 um2) is withdrawn. An outline below 1.1's needs a
+       smaller netlist or smaller memories.
+     - None, no part is built.
+   * - C2
+     - A smaller die could spend the chip grid's share of the drop. The
+       plan kept 3% per rail for the macro's own drop and let the strap
+       pitches open as far as that drop allows. An own drop of 2.5% passes
+       sign-off, while the chip grid built for 1.1 adds about 1.2% at
+       50 mW.
+     - medium
+     - For any later change of outline, the own drop is held to the share
+       that the integration notes leave, 1.42% for 1.1's chip grid.
+     - None, the plan was withdrawn.
+   * - C3
+     - The plan named 1.4's tap arrangement wrongly. It gave each SRAM a
+       tap buffer of its own with the gate beside the SRAM and called that
+       1.4's method. At SB0, where 1.1 found no earlier tap, a gate in
+       series behind a tap buffer adds its own delay to the hold shortfall.
+     - medium
+     - For any later part with gated SRAM clocks, the plan names the
+       arrangement of each SRAM from the hold search, and the record
+       reports the hold cells at each SRAM's inputs.
+     - None.
+   * - C4
+     - The example core broke the die-area goal. The recorded 1.1 die
+       implies a core margin of about 2.29 um, not 2.16 um, so the
+       138 x 178 um core gives 26,033 um2, over the 26,000 um2 goal.
+     - low
+     - For any later outline, the core is sized from the die-area goal and
+       the margins read from the final DEF.
+     - None.

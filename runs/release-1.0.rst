@@ -102,8 +102,8 @@ The project checks on the same build::
 Figures against the README
 --------------------------
 
-Every figure of the README's table equals the run's, to the digit shown
-there.
+Every figure of the README's table at the release commit equals the run's,
+to the digit shown there.
 
 =============================  ================  ================
 Figure                         README            Release run

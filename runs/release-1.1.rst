@@ -61,11 +61,12 @@ pattern``, ``xcheck: PASS``, ``check_abstract: PASS`` (392 pins),
 ``check_handoff_location: PASS 11 files name no path, date, time, user or
 host``. For 1.1 also ``splice-equiv: PASS`` before routing.
 
-Figures against the README
---------------------------
+Figures against the release history
+-----------------------------------
 
-Sign-off figures of the ``make signoff`` run. The README's 1.1 column was
-written from ``runs/eco-1.rst``; this run gave the same values.
+Sign-off figures of the ``make signoff`` run. The 1.1 column of the Release
+history, section Release 1.1, was written from ``runs/eco-1.rst``; this run
+gave the same values.
 
 =============================  ==============  ==============
 Figure                         1.1             1.0

@@ -75,8 +75,8 @@ FF, func and shift), ``scan_shift: PASS, 8 chains shift their pattern``,
 between 1.1 and the grade ``release-digests: PASS, 22 files equal to their
 release records``.
 
-Figures against the README
---------------------------
+Figures against the release history
+-----------------------------------
 
 =============================  ==============  ==============  ==============
 Figure                         Grade           1.1             1.0
@@ -90,9 +90,10 @@ SLVT share                     0%              0%              0%
 Cells (Vt-mix count)           55,140          52,043          51,556
 =============================  ==============  ==============  ==============
 
-Each equals the README's table and the release build's reports. The grade's
-figures equal those of grade-5 in ``runs/grade-1.rst``, and its eleven
-hand-off files came out byte-identical to that working build's.
+Each equals the table of the Release history, section Release 1.2, and the
+release build's reports. The grade's figures equal those of grade-5 in
+``runs/grade-1.rst``, and its eleven hand-off files came out byte-identical
+to that working build's.
 
 Hand-off files
 --------------

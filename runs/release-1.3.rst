@@ -94,8 +94,8 @@ It failed on 14 items: every SRAM at SS and five at FF lie more than 5 ps
 from 1.1's arrival, with no SRAM having more hold cells than in 1.1. This is
 the listed miss of ``runs/low-power-1.rst``, with the same arrivals.
 
-Figures against the README
---------------------------
+Figures against the release history
+-----------------------------------
 
 =============================  ==============  ==============  ==============  ==============
 Figure                         Part            Grade           1.1             1.0
@@ -109,9 +109,10 @@ SLVT share                     0%              0%              0%              0
 Cells (Vt-mix count)           52,498          55,140          52,043          51,556
 =============================  ==============  ==============  ==============  ==============
 
-Each equals the README's table and the release build's reports. The part's
-figures equal those of lp-3 in ``runs/low-power-1.rst``, and its eleven
-hand-off files came out byte-identical to that working build's.
+Each equals the table of the Release history, section Release 1.3, and the
+release build's reports. The part's figures equal those of lp-3 in
+``runs/low-power-1.rst``, and its eleven hand-off files came out
+byte-identical to that working build's.
 
 Hand-off files
 --------------

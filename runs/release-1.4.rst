@@ -122,8 +122,8 @@ report against 1.2:
    sram_report: ss core_clk register skew 15.1 ps (1.2 18.8); at the exchange registers core_clk's mean less cfg_clk's -0.9 ps (1.2 14.3)
    sram_report: ff core_clk register skew 18.7 ps (1.2 20.2); at the exchange registers core_clk's mean less cfg_clk's 1.8 ps (1.2 10.0)
 
-Figures against the README
---------------------------
+Figures against the release history
+-----------------------------------
 
 =============================  ==============  ==============  ==============  ==============  ==============
 Figure                         1.4 part        1.3 part        Grade           1.1             1.0
@@ -137,10 +137,11 @@ SLVT share                     0%              0%              0%              0
 Cells (Vt-mix count)           54,534          52,498          55,140          52,043          51,556
 =============================  ==============  ==============  ==============  ==============  ==============
 
-Each equals the README's table and the release build's reports. The 1.4
-part's figures equal those of glp-2 in ``runs/grade-low-power-1.rst``, and
-its eleven hand-off files came out byte-identical to that working build's.
-The files of 1.0 to 1.3 equal their release records (44 files).
+Each equals the table of the Release history, section Release 1.4, and the
+release build's reports. The 1.4 part's figures equal those of glp-2 in
+``runs/grade-low-power-1.rst``, and its eleven hand-off files came out
+byte-identical to that working build's. The files of 1.0 to 1.3 equal their
+release records (44 files).
 
 Hand-off files
 --------------

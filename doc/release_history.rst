@@ -1,0 +1,448 @@
+Release history
+===============
+
+The CFR engine is a flat ASAP7 hard macro, top module ``cfr``, with nine
+SRAMs. Release 1.0 closed it at 1.125 GHz, and every later part keeps its
+footprint: the step-scale ECO of release 1.1, the 1.25 GHz grade of
+release 1.2, the low-power part of release 1.3 and the low-power 1.25 GHz
+grade of release 1.4. The floorplan pictures are ``doc/layout.png``
+(release 1.1), ``doc/layout_1g25.png`` (the grade),
+``doc/layout_low_power.png`` (the low-power part) and
+``doc/layout_1g25_low_power.png`` (the low-power grade), and the macros
+stand in the same places in all four.
+
+Release 1.4
+-----------
+
+Release 1.4 adds a fourth part of the macro, meant to replace 1.2 on chips
+whose clock plan gives the engines 1.25 GHz: the 1.2 grade (the 1.1
+function at 800 ps in the 1.1 footprint) with each SRAM's clock gated by
+its chip enable, as in 1.3. The RTL is 1.3's gating patch on the grade's
+copy. Each gate stands beside its SRAM, and a tap buffer of its own hangs
+it on the clock tree where the SRAM needs no hold cell, so the tree's
+trunk sees 1.2's tap load (``doc/low_power_grade.rst``,
+``runs/grade-low-power-1.rst``). 1.3 had made each gate the tap cell
+itself, which raised its register skew to 35.1 ps. ``make grade-low-power``
+builds the part in ``build/cfr_1g25_low_power`` from a copy of the 1.1
+sources with the patches of ``grade/``, ``low_power/`` and
+``grade_low_power/``, and ``signoff/cfr_1g25_low_power.toml`` signs it off.
+Releases 1.0 to 1.3 stay as they are: ``make signoff`` rebuilds them and
+checks their hand-off files against their release records.
+
+The release commit is ee78b3f. ``runs/release-1.4.rst`` holds the run
+that made the figures below: from a clean checkout with an empty build
+folder, ``make signoff`` rebuilt and signed off 1.0, 1.1, the grade, the
+low-power part and the low-power grade, each with the equivalence of its
+final netlist and every project check, and ended with PASS for four
+configurations and open for 1.3, whose one failure (its arrival window
+against 1.1) is listed in ``signoff/pending``; it exited 0. The release
+runs of the sign-off command (``--release``) passed on all five
+configurations. The part's figures and hand-off files equal those of build
+glp-2 (``runs/grade-low-power-1.rst``).
+
+=============================  ====================  ===========  ===========  ===========  ===========  ===========
+Target                         Specification         1.4 part     1.3 part     1.2 grade    1.1          1.0
+=============================  ====================  ===========  ===========  ===========  ===========  ===========
+``core_clk`` period            889 ps (grades 800)   800 ps       889 ps       800 ps       889 ps       889 ps
+Setup, SS                      met                   +25.6 ps     +22.7 ps     +19.3 ps     +29.1 ps     +36.5 ps
+Hold, FF                       met                   +7.4 ps      +7.9 ps      +7.3 ps      +5.9 ps      +6.0 ps
+Shift mode, 200 MHz            met                   +3.75 ns     +3.72 ns     +3.77 ns     +3.74 ns     +3.74 ns
+Symbol, without scaler waits   39,000 cycles         33,288       33,288       33,288       33,288       33,288
+Iterations per symbol          6                     6            6            6            6            6
+High-clip peak growth at       0 at most             -990         -990         -990         -990         n/a
+0x0C00
+Power, workload (estimate)     1.4 part 59.0 mW at   55.85 mW     49.98 mW     76.20 mW     68.26 mW     68.09 mW
+                               most
+of it in the SRAMs                                   39.92 mW     35.98 mW     58.54 mW     52.74 mW     n/a
+of that on their clock pins                          11.76 mW     10.58 mW     30.26 mW     27.23 mW     n/a
+SRAM edges only in enabled     every SRAM            9 of 9       9 of 9       0 of 9       0 of 9       n/a
+cycles
+SRAM arrival against 1.2, SS   reported              -10.6 to     n/a          n/a          n/a          n/a
+                                                     +64.3 ps
+Hold cells at SRAM inputs      reported              8            0            146          61           n/a
+Register skew, SS              reported              15.1 ps      35.1 ps      18.8 ps      19.7 ps      n/a
+Clock-tree slew, SS and FF     80 ps at most (1.4)   69.3, 56.6   73.6, 59.7   72.2, 63.0   84.9, 75.6   n/a
+                                                     ps           ps           ps           ps
+``scan_en`` setup arc, SS      reported              522.2 ps     n/a          319.1 ps     n/a          n/a
+Static IR drop, own            3% per rail           0.51%        1.42%        0.60%        1.42%        1.42%
+Footprint against 1.2          0 changes             0            n/a          n/a          n/a          n/a
+SLVT share                     35% at most           0%           0%           0%           0%           0%
+Register fanout                32 endpoints at most  32           32           32           32           32
+Die area                       30,782 to 30,783 um2  30,782.7     30,782.7     30,782.7     30,782.7     30,782.7
+                                                     um2          um2          um2          um2          um2
+Cells (Vt-mix count)                                 54,534       52,498       55,140       52,043       51,556
+DRC, LVS, router                                     0, clean, 0  0, clean, 0  0, clean, 0  0, clean, 0  0, clean, 0
+Mutants, coverage              85%, 70%; 90%         97%, 90%;    97%, 90%;    97%, 90%;    97%, 90%;    97%, 90%;
+                                                     100%         100%         100%         100%         100%
+=============================  ====================  ===========  ===========  ===========  ===========  ===========
+
+Every slack and the power rest on the SRAMs' typical-only views with a 10%
+derate, so they are estimates. The 1.3, 1.2, 1.1 and 1.0 columns are those
+of their release records and of the project's clock report on builds whose
+hand-off files equal those records; 1.2's SRAM clock pins are from run
+record power-2.
+
+Verdicts of the release run (``--release``):
+
+.. code-block:: text
+
+   SIGNOFF PASS cfr: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS cfr_step_scale: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS cfr_1g25: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS cfr_low_power: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS cfr_1g25_low_power: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Closed in this release:
+
+- The part at 800 ps with no SLVT cell, proved equal to its patched RTL and
+  signed off with its goals: power 55.85 mW against the bound of 59.0 mW,
+  the kept die area, 39,000 cycles, six iterations, the high-clip figure at
+  most 0.
+- Every SRAM sees a clock edge only in its enabled cycles in the workload
+  (``scripts/check_sram_gating.py`` on the sign-off run; it fails on 1.2).
+- The 80 ps clock-path limit in both modes' constraints, held by the tree
+  stage at every tree pin and by the clock report at SS and FF in both
+  modes.
+- Register skew at SS of 15.1 ps, below 1.2's 18.8 ps; the cause of 1.3's
+  35.1 ps is on record (``runs/low-power-1.rst``, Register skew at SS).
+- The footprint: no change of ports, pins, pin order or outline against
+  1.2's final layout, the LEF byte-identical to 1.2's and every macro where
+  1.2's stands.
+- From 1.3: the missed arrival window now stands in ``signoff/pending``
+  with its best figures and cause, and ``make signoff`` ends with one line
+  for each configuration (PASS, open where every failure is listed, or
+  FAIL) and fails only on an unlisted failure. A four-state run of the
+  whole workload on 1.1's RTL found no unknown read data of an idle SRAM at
+  a port, an SRAM pin or a register that is read (``runs/xprop-1.rst``),
+  so 1.3 and 1.4, which hold the last word there, change nothing that is
+  used. The scan cell models cover every clock-gate size, and the bench
+  runner without them is gone.
+
+What stays open, each with its reason:
+
+- The clock report counts eight hold cells at the inputs of bank 0,
+  bank 1 and the tone table (1.2: 146). The placement stage's repair put
+  them there at ideal clocks, before the tree; the tree stage and later
+  stages added none at any SRAM (``runs/grade-low-power-1.rst``). Bank 3
+  and SB2 stop one tree level under the 24 ps hold aim, because a higher
+  tap would take a shared trunk net over the 75 ps slew aim.
+- The ``scan_en`` setup arc grew to 522.2 ps at SS, more than the 420 ps
+  that the plan expected. No mode of the macro times it; the integration
+  notes say that it must be held at 0 in functional mode.
+- 1.3's arrival window against 1.1 stays missed and listed
+  (``signoff/pending``, ``cfr_low_power/sram-arrival``), so ``make
+  signoff`` reports 1.3 as open.
+- One placement seed; the first placement read 15 gcells over capacity by
+  one track in the trial route (none at global route).
+- All that stays open for 1.3, 1.2, 1.1 and 1.0 (below) stays open for the
+  part, except the clock slew limit and the unknown read data of idle
+  SRAMs.
+
+Release 1.3
+-----------
+
+Release 1.3 adds a third part of the macro, meant to replace 1.1 on the
+chip: the 1.1 function at 1.125 GHz in the 1.1 footprint, with each SRAM's
+clock gated by its chip enable. The SRAMs are enabled in 39% of the bench
+workload's macro-cycles, and their clock pins took 27.23 mW of 1.1's
+68.26 mW (``runs/power-1.rst``). Each SRAM wrapper now puts a strong clock
+gate (ICGx8DC, chosen from the views) in front of its macro, with ``scan_en``
+as its test enable, and the tree stage hangs that gate on the clock tree in
+place of 1.1's tap buffer (``doc/low_power.rst``, ``runs/low-power-1.rst``).
+``make low-power`` builds it in ``build/cfr_low_power`` from a copy of the
+1.1 sources with the patches and settings of ``low_power/``, and
+``signoff/cfr_low_power.toml`` signs it off. Releases 1.0 to 1.2 stay as
+they are: ``make signoff`` rebuilds them and checks their hand-off files
+against their release records.
+
+The release commit is 220154d. ``runs/release-1.3.rst`` holds the run
+that made the figures below: from a clean checkout with an empty build
+folder, ``make signoff`` rebuilt and signed off 1.0, 1.1, the grade and the
+part, each with the equivalence of its final netlist and every project
+check, and the release runs of the sign-off command (``--release``) passed
+on all four configurations. ``make signoff`` itself exited with an error,
+for the part's ``sram-arrival`` check alone (open, below). The part's
+figures and hand-off files equal those of build lp-3
+(``runs/low-power-1.rst``).
+
+=============================  ====================  =============  =============  =============  =============
+Target                         Specification         1.3 part       1.2 grade      1.1            1.0
+=============================  ====================  =============  =============  =============  =============
+``core_clk`` period            889 ps (grade 800)    889 ps         800 ps         889 ps         889 ps
+Setup, SS                      met                   +22.7 ps       +19.3 ps       +29.1 ps       +36.5 ps
+Hold, FF                       met                   +7.9 ps        +7.3 ps        +5.9 ps        +6.0 ps
+Shift mode, 200 MHz            met                   +3.72 ns       +3.77 ns       +3.74 ns       +3.74 ns
+Symbol, without scaler waits   39,000 cycles         33,288         33,288         33,288         33,288
+Iterations per symbol          6                     6              6              6              6
+High-clip peak growth at       0 at most             -990           -990           -990           n/a
+0x0C00
+Power, workload (estimate)     part 54.0 mW at       49.98 mW       76.20 mW       68.26 mW       68.09 mW
+                               most
+of it on the SRAM clock pins                         10.58 mW       n/a            27.23 mW       n/a
+SRAM edges only in enabled     every SRAM            9 of 9         n/a            0 of 9         n/a
+cycles
+SRAM clock arrival against     within 5 ps           0 of 9 at SS   n/a            n/a            n/a
+1.1                                                  (-43.8 to
+                                                     +46.2 ps)
+Hold cells at SRAM inputs      1.1's or fewer        0 at each      n/a            37 (SB0),      n/a
+                                                     SRAM                          24 (tone)
+Clock-tree slew, SS and FF     88 ps at most         73.6, 59.7     n/a            84.9, 75.6     n/a
+                               (part)                ps
+Static IR drop, own            3% per rail           1.42%          0.60%          1.42%          1.42%
+Footprint against 1.1          0 changes             0              0              n/a            n/a
+SLVT share                     35% at most           0%             0%             0%             0%
+Register fanout                32 endpoints at most  32             32             32             32
+Die area                       30,782 to 30,783 um2  30,782.7 um2   30,782.7 um2   30,782.7 um2   30,782.7 um2
+Utilization, routed                                  57.5%, 52,498  58.6%, 55,140  57.6%, 52,043  57.3%, 51,556
+                                                     cells          cells          cells          cells
+DRC, LVS, router                                     0, clean, 0    0, clean, 0    0, clean, 0    0, clean, 0
+Mutants, coverage              85%, 70%; 90%         97%, 90%;      97%, 90%;      97%, 90%;      97%, 90%;
+                                                     100%           100%           100%           100%
+=============================  ====================  =============  =============  =============  =============
+
+Every slack and the power rest on the SRAMs' typical-only views with a 10%
+derate, so they are estimates. The 1.2, 1.1 and 1.0 columns are those of
+their release records; 1.1's clock-tree slew and SRAM hold cells are the
+project's clock report on a 1.1 build whose hand-off files equal its
+release record.
+
+Verdicts of the release run (``--release``):
+
+.. code-block:: text
+
+   SIGNOFF PASS cfr: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS cfr_step_scale: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS cfr_1g25: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS cfr_low_power: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Closed in this release:
+
+- The part at 889 ps with no SLVT cell, proved equal to its patched RTL and
+  signed off with its goals: power 49.98 mW against the bound of 54.0 mW,
+  the kept die area, 39,000 cycles, six iterations, the high-clip figure at
+  most 0.
+- Every SRAM sees a clock edge only in its enabled cycles in the workload
+  (``scripts/check_sram_gating.py`` on the sign-off run; it fails on 1.1).
+- The 88 ps clock-path limit in both modes' constraints, checked in the
+  tree and global-route stages and by the clock report at SS and FF in both
+  modes; no SRAM input needs a hold cell.
+- The footprint: the frozen check finds no change of ports, pins, pin order
+  or outline against 1.1, and the part's LEF is byte-identical to 1.1's.
+
+What stays open, each with its reason:
+
+- The SRAM clock arrivals miss the 5 ps window against 1.1 on every SRAM at
+  SS (-43.8 to +46.2 ps) in all three builds that went to the end, so the
+  project check ``sram-arrival`` fails and ``make signoff`` exits with an
+  error for it. The tree is rebuilt, a tree level moves an arrival by about
+  24 ps and a place by 5 to 10 ps, the tree stage's estimate moved by -52
+  to +14 ps to the routed arrival by tap, and 1.1's geometry at SB0 and the
+  tone table would break the 88 ps limit with the gate
+  (``runs/low-power-1.rst``). The hold-cell count, which the window was to
+  protect, is met.
+- SRAM read data after an idle cycle is now the last word read instead of
+  the model's unknown; the bench runs two-state, and no four-state run over
+  the workload was made to show that no logic uses it.
+- Register skew at SS is 35.1 ps against 1.1's 19.7 ps, and the cfg_clk
+  tree sits 31.7 ps later, which moves the AXI4-Lite arcs of the timing
+  models (``doc/integration.rst``, The low-power part).
+- All that stays open for 1.2, 1.1 and 1.0 (below) stays open for the part,
+  except the clock slew limit, which the part now has.
+
+After the release commit, ``tb/scan/cell_models.sh`` was changed to write a
+model for every clock-gate size in the Liberty, ICGx8DC included, so the
+scan shift and reset runs of the part need no extra models. The bench
+runner ``scripts/run_bench.sh``, which had no model for ICGx8DC and which
+neither CI nor ``make signoff`` used, was removed. The testbench runs in the
+sign-off command's ``bench`` check.
+
+Release 1.2
+-----------
+
+Release 1.2 adds a second part of the macro: the 1.1 function, with
+``STEP_SCALE``, closed at 1.25 GHz (800 ps) for radio units whose clock
+plan gives the engines 1.25 GHz. It is a new implementation from the 1.1
+sources, not an ECO, and it fits the slot of 1.1: its outline, pin shapes
+and pin order are 1.1's, and its abstract is byte-identical to 1.1's
+(``doc/speed_grade.rst``, ``runs/grade-1.rst``). ``make grade`` builds it in
+``build/cfr_1g25`` from a copy of the 1.1 sources whose only change is the
+clocks, with the grade's own layout settings (``grade/``), and
+``signoff/cfr_1g25.toml`` signs it off. Releases 1.0 and 1.1 stay as they
+are: ``make signoff`` rebuilds both and checks their hand-off files against
+their release records.
+
+The release commit is 5dfc5fc. ``runs/release-1.2.rst`` holds the run that
+made the figures below: from a clean checkout with an empty build folder,
+``make signoff`` rebuilt and signed off 1.0, 1.1 and the grade, each with
+the equivalence of its final netlist and every project check, and the
+release runs of the sign-off command (``--release``) passed on all three
+configurations.
+
+=============================  ====================  ==============  ==============  ==============
+Target                         Specification         1.2 grade       1.1             1.0
+=============================  ====================  ==============  ==============  ==============
+``core_clk`` period            grade 800 ps, others  800 ps          889 ps          889 ps
+                               889 ps
+Setup, SS                      met                   +19.3 ps        +29.1 ps        +36.5 ps
+Hold, FF                       met                   +7.3 ps         +5.9 ps         +6.0 ps
+Shift mode, 200 MHz            met                   +3.77 ns        +3.74 ns        +3.74 ns
+Symbol, without scaler waits   39,000 cycles         33,288          33,288          33,288
+Iterations per symbol          6                     6               6               6
+High-clip peak growth at       0 at most             -990            -990            n/a
+0x0C00
+Power, workload (estimate)     grade 83.4 mW at      76.20 mW        68.26 mW        68.09 mW
+                               most
+Static IR drop, own            3% per rail           0.60%           1.42%           1.42%
+Footprint against 1.1          0 changes             0               n/a             n/a
+SLVT share                     35% at most           0%              0%              0%
+Register fanout                32 endpoints at most  32              32              32
+Die area                       30,782 to 30,783 um2  30,782.7 um2    30,782.7 um2    30,782.7 um2
+Utilization, routed                                  58.6%, 55,140   57.6%, 52,043   57.3%, 51,556
+                                                     cells           cells           cells
+DRC, LVS, router                                     0, clean, 0     0, clean, 0     0, clean, 0
+Mutants, coverage              85%, 70%; 90%         97%, 90%; 100%  97%, 90%; 100%  97%, 90%; 100%
+=============================  ====================  ==============  ==============  ==============
+
+Every slack and the power rest on the SRAMs' typical-only timing views with a
+10% derate, so they are estimates. Verdicts of the release run:
+
+.. code-block:: text
+
+   SIGNOFF PASS cfr: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS cfr_step_scale: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS cfr_1g25: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Closed in this release:
+
+- The grade at 800 ps with no SLVT cell, no RTL change and 1.1's macro
+  places, proved equal to the patched 1.1 RTL and signed off with its goals
+  (power at most 83.4 mW, the kept die area, 39,000 cycles, six iterations,
+  the high-clip figure at most 0).
+- The footprint: the sign-off command's frozen check finds no change of
+  ports, pins, pin order or outline against the 1.1 final layout, and the
+  abstract check finds the grade's LEF pins equal to 1.1's.
+- A drop-in supply: the grade's denser internal grid holds its own drop to
+  0.60%, below the 1.07% that leaves a chip grid built for 1.1 within 3% at
+  the grade's power bound (``doc/integration.rst``, The 1.25 GHz grade).
+- Timing models within 0.53 ps of the flat layout, with the port buffers
+  beside their pins.
+
+What stays open, each with its reason:
+
+- ``signoff/pending`` is empty: no sign-off check of the three
+  configurations is open.
+- The clock report has no clock-path slew limit in the constraints to judge
+  by. It measures every tree pin at SS and FF in both modes, and the SRAM
+  clock pins read up to 72.2 ps at SS (1.1 and 1.0 read more); the sign-off
+  command holds the flip-flops' clock pins to 60 ps at TT.
+- The grade's DRC windows hold more markers in the unjudged rules that the
+  kit's own cells break (57,505 against 30,359 for 1.1), mostly via
+  enclosures that follow its twice as many grid vias.
+- One placement seed; the grade's worst setup path is the input stream's
+  ``s_axis_tvalid`` into the ingest buffer (+19.3 ps).
+- All that stays open for 1.1 and 1.0 (below) stays open for the grade.
+
+Release 1.1
+-----------
+
+Release 1.1 adds ``STEP_SCALE`` (offset 0x01C), a scale of the update's step
+that software lowers for high clip rates, so that the engine stays stable
+where many samples exceed the threshold (specification, Update and Operating
+range). It is made as a functional ECO on the signed-off 1.0 layout: the
+outline, pins, pin order and the place of every 1.0 cell are kept, and 487
+cells are added (``doc/step_scale_eco.rst``, ``runs/eco-1.rst``). The 1.0
+sources and flow scripts are unchanged; the change is a set of patches and
+ECO stages in ``eco/``, built in ``build/cfr_step_scale`` and signed off by
+its own configuration, ``signoff/cfr_step_scale.toml``.
+
+The release commit is 8405c3e. ``runs/release-1.1.rst`` holds the run that
+made the figures below: from a clean checkout with an empty build folder,
+``make signoff`` rebuilt 1.0 and signed it off (SIGNOFF PASS, 29 checks),
+then built the ECO on it and signed that off (SIGNOFF PASS, 30 checks), each
+with the equivalence of its final netlist and every project check passing;
+the release runs of the sign-off command (``--release``) on both
+configurations passed too. The same figures came from the ECO's first
+sign-off (``runs/eco-1.rst``), and the ECO's hand-off files came out
+byte-identical in both builds.
+
+=============================  ====================  ==============  ==============
+Target                         Specification         1.1 (ECO)       1.0
+=============================  ====================  ==============  ==============
+``core_clk`` setup, SS         889 ps                +29.1 ps        +36.5 ps
+Hold, FF                       met                   +5.9 ps         +6.0 ps
+Shift mode, 200 MHz            met                   +3.74 ns        +3.74 ns
+Symbol, without scaler waits   39,000 cycles         33,288          33,288
+Iterations per symbol          6                     6               6
+High-clip peak growth at the   0 at most             -990            n/a
+stated scale 0x0C00
+Cells added by the ECO         824 at most           487             n/a
+Start cells moved, resized,    0                     0, 0, 0         n/a
+removed
+Register fanout                32 endpoints at most  32              32
+SLVT share                     35% at most           0%              0%
+Static IR drop                 3% per rail           1.42%           1.42%
+Die area                       30,782 to 30,783 um2  30,782.7 um2    30,782.7 um2
+Utilization, routed                                  57.6%, 52,043   57.3%, 51,556
+                                                     cells           cells
+Power, workload                                      68.3 mW         68.1 mW
+                                                     (estimate)      (estimate)
+DRC, LVS, router                                     0, clean, 0     0, clean, 0
+Mutants, coverage              85%, 70%; 90%         97%, 90%; 100%  97%, 90%; 100%
+=============================  ====================  ==============  ==============
+
+Every slack and the power rest on the SRAMs' typical-only timing views with a
+10% derate, so they are estimates.
+
+Closed in this release:
+
+- ``STEP_SCALE`` in the RTL, the model and the bench, as patches; the model
+  states 0x0C00 for thresholds with up to 37.5% of samples above, and the
+  bench's high-clip run shows no peak growth there.
+- The ECO on the 1.0 layout, with no start cell moved, resized or removed,
+  proved equal to the patched RTL before routing and at the end.
+- Hand-off files that are byte-identical whatever folder builds them
+  (``runs/handoff-location-1.rst``), and a floorplan picture with its SRAMs
+  labelled.
+
+What stays open, each with its reason:
+
+- ``signoff/pending`` is empty: no sign-off check of either configuration is
+  open.
+- Setup at SS is 7.4 ps lower than 1.0's, on a start path whose register
+  now also drives its tap; the ECO's repair may not resize start cells.
+- The bench does not catch a scale captured one cycle late, as it does not
+  for the threshold and the iteration count in 1.0.
+- On a wrong patch, the pre-routing equivalence check fails by running out
+  of its 900 s budget without a proof, not with a counterexample
+  (``runs/eco-1.rst``).
+- All that stays open for 1.0 (below) stays open for 1.1.
+
+Release 1.0
+-----------
+
+Release 1.0 is signed off at commit e8c4c8d (``runs/release-1.0.rst``), and
+``make signoff`` still rebuilds and signs it off with its record check. Its
+hand-off SDC files now name the layout by file name and digest instead of
+the build folder's path, so their SHA-256 differ from the 1.0 release record;
+the other seven hand-off files keep their digests. What stays open for 1.0:
+
+- The layout has one placement seed's run. Its tightest routing spot lies
+  east of SB1's pin face, where a trial route with twice the flow's reserve
+  finds one gcell edge full; the flow's route leaves none full
+  (``runs/route-2.rst``).
+- ``LANES`` = 2 and 3 are described in the specification and are not built,
+  and the transform unit bench runs at four lanes only.
+- Figures that rest on the SRAM models are estimates until real SRAM views
+  exist.
+- SB0's inputs keep 37 hold buffers, because no tap of the tree clocks it
+  early enough (``runs/hold-1.rst``).
+- Three mutants of the default draw survive, each shown to change no port
+  behaviour, and one of the seed-3 draw would need a tone set that marks
+  positions 644 to 647.
+- The sign-off command's rtl check rests on random cycles for the units
+  under ``[[retimed]]``, which synthesis re-encodes; ``make equiv`` proves
+  them.
+- DRC ran on 68 of the die's 340 windows, as the command does at this size,
+  and about 30,000 markers fell in rules that the kit's own cells also break.
+- The abstract obstructs M1 to M8 over the whole die, so the chip can route
+  over the macro on M9 only.
