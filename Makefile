@@ -245,9 +245,9 @@ CLOCK_DB ?= $(B)/6_cts.odb
 CLOCK_SPEF ?=
 CLOCK_CORNERS := ss ff
 
-.PHONY: checks vt-mix fanout clock-report scan-shift xcheck abstract-check checks-test
+.PHONY: checks vt-mix fanout clock-report scan-shift xcheck xcheck-final abstract-check checks-test
 
-checks: vt-mix fanout clock-report scan-shift xcheck abstract-check handoff-sdc-check liberty-check \
+checks: vt-mix fanout clock-report scan-shift xcheck xcheck-final abstract-check handoff-sdc-check liberty-check \
         $(if $(filter low_power,$(VARIANT)),sram-arrival)
 
 vt-mix: $(CHECK_DEF)
@@ -282,6 +282,14 @@ scan-shift: $(CHECK_NETLIST)
 
 xcheck: $(B)/1_synth.v
 	@SIM=$(SIM) bash tools/xcheck.sh $(B)/1_synth.v $(CHECKS_DIR)/xcheck
+
+# The final netlist is read as it stands and never remade here, so that the check cannot start a layout run. It
+# fails on a missing netlist. scan_out is left out, since each stitched chain ends on a flip-flop that need not have a
+# reset.
+XCHECK_FINAL_NETLIST ?= $(B)/9_final.v
+XCHECK_FINAL_DIR ?= $(CHECKS_DIR)/xcheck_final
+xcheck-final:
+	@SIM=$(SIM) bash tools/xcheck.sh $(XCHECK_FINAL_NETLIST) $(XCHECK_FINAL_DIR) +scan_chains_stitched
 
 # Four-state run of every bench run on the sources, with unknown values traced to the ports, SRAM pins and registers
 XPROP_DIR ?= $(CHECKS_DIR)/xprop
@@ -561,8 +569,8 @@ release-digests-low-power:
 	$(call check_digests,runs/release-digests-low-power.sha256,release_digests_low_power)
 
 # Sign-off of one configuration, then equivalence and every project check, each recorded as a step
-SIGNOFF_CHECKS = equiv vt-mix fanout clock-report scan-shift xcheck abstract-check handoff-sdc-check liberty-check \
-    $(if $(filter low_power,$(VARIANT)),sram-gating sram-arrival) $(if $(filter 1g25_low_power,$(VARIANT)),sram-gating sram-report)
+SIGNOFF_CHECKS = equiv vt-mix fanout clock-report scan-shift xcheck xcheck-final abstract-check handoff-sdc-check \
+    liberty-check $(if $(filter low_power,$(VARIANT)),sram-gating sram-arrival) $(if $(filter 1g25_low_power,$(VARIANT)),sram-gating sram-report)
 signoff-run:
 	@mkdir -p $(STATE_DIR) $(LOGS); rm -f $(STATE_DIR)/$(SIGNOFF_NAME).txt
 	@signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out build/signoff/$(SIGNOFF_NAME) 2>&1 | \

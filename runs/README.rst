@@ -48,6 +48,7 @@ grade-low-power-1   sign-off    +25.6   0         +7.4   0         0    16,911  
 grade-low-power-1   tree        +18.5   0         +8.5   n/a       n/a  n/a         54,396
 (glp-3)
 release-1.4         sign-off    +25.6   0         +7.4   0         0    16,911      54,534
+xcheck-2            simulation  n/a     n/a       n/a    n/a       n/a  n/a         n/a
 ==================  ==========  ======  ========  =====  ========  ===  ==========  ======
 
 At synthesis, WNS and TNS are timed with ideal clocks and wires by fan-out,
@@ -88,5 +89,8 @@ grade of release 1.4 (the ``cfr_1g25_low_power`` configuration, timed at
 that was signed off; its placement row counts the trial route's gcells over
 capacity. ``release-1.4`` is the release run, which signs off 1.0, 1.1, the
 grade, the low-power part and the low-power grade (its row gives the
-low-power grade's figures).
+low-power grade's figures). ``xcheck-2`` runs the reset check from an
+all-unknown start on the final netlist of each of the five parts as well as
+on its synthesized netlist, and finds every control output known after
+every reset.
 

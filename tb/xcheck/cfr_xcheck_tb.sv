@@ -85,22 +85,49 @@ module cfr_xcheck_tb;
     end
   end
 
-  // Control outputs and the tied scan outputs
-  function automatic string unknown_outputs();
+  // Judged outputs
+  localparam int OUTPUTS = 12;
+  localparam int SCAN_OUT = 11;
+  localparam string OUTPUT_NAMES [OUTPUTS] = '{
+    "s_axis_tready", "m_axis_tvalid", "m_axis_tlast", "s_axil_awready", "s_axil_wready", "s_axil_bvalid",
+    "s_axil_bresp", "s_axil_arready", "s_axil_rvalid", "s_axil_rresp", "irq", "scan_out"
+  };
+
+  // A stitched netlist drives scan_out from the last flip-flop of each chain, which need not have a reset, so
+  // scan_out is left out there and the scan shift check covers it instead.
+  bit scan_chains_stitched = 1'b0;
+  bit [OUTPUTS-1:0] judged = '1;
+  bit [OUTPUTS-1:0] ever_unknown = '0;
+
+  function automatic bit [OUTPUTS-1:0] unknown_mask();
+    bit [OUTPUTS-1:0] mask;
+    mask[0]  = $isunknown(s_axis_tready);
+    mask[1]  = $isunknown(m_axis_tvalid);
+    mask[2]  = $isunknown(m_axis_tlast);
+    mask[3]  = $isunknown(s_axil_awready);
+    mask[4]  = $isunknown(s_axil_wready);
+    mask[5]  = $isunknown(s_axil_bvalid);
+    mask[6]  = $isunknown(s_axil_bresp);
+    mask[7]  = $isunknown(s_axil_arready);
+    mask[8]  = $isunknown(s_axil_rvalid);
+    mask[9]  = $isunknown(s_axil_rresp);
+    mask[10] = $isunknown(irq);
+    mask[11] = $isunknown(scan_out);
+    return mask & judged;
+  endfunction
+
+  function automatic string name_list(bit [OUTPUTS-1:0] mask);
     string names = "";
-    if ($isunknown(s_axis_tready))  names = {names, " s_axis_tready"};
-    if ($isunknown(m_axis_tvalid))  names = {names, " m_axis_tvalid"};
-    if ($isunknown(m_axis_tlast))   names = {names, " m_axis_tlast"};
-    if ($isunknown(s_axil_awready)) names = {names, " s_axil_awready"};
-    if ($isunknown(s_axil_wready))  names = {names, " s_axil_wready"};
-    if ($isunknown(s_axil_bvalid))  names = {names, " s_axil_bvalid"};
-    if ($isunknown(s_axil_bresp))   names = {names, " s_axil_bresp"};
-    if ($isunknown(s_axil_arready)) names = {names, " s_axil_arready"};
-    if ($isunknown(s_axil_rvalid))  names = {names, " s_axil_rvalid"};
-    if ($isunknown(s_axil_rresp))   names = {names, " s_axil_rresp"};
-    if ($isunknown(irq))            names = {names, " irq"};
-    if ($isunknown(scan_out))       names = {names, " scan_out"};
+    for (int index = 0; index < OUTPUTS; index++)
+      if (mask[index]) names = {names, " ", OUTPUT_NAMES[index]};
     return names;
+  endfunction
+
+  function automatic int unknown_bits(logic [127:0] value, int width);
+    int count = 0;
+    for (int index = 0; index < width; index++)
+      if ($isunknown(value[index])) count++;
+    return count;
   endfunction
 
   int failures = 0;
@@ -110,11 +137,12 @@ module cfr_xcheck_tb;
   task automatic watch(string phase, int cycles);
     int bad = 0;
     for (int cycle = 0; cycle < cycles; cycle++) begin
-      string names;
+      bit [OUTPUTS-1:0] mask;
       @(negedge core_clk);
-      names = unknown_outputs();
-      if (names != "") begin
-        if (bad < 5) $display("xcheck: %s, cycle %0d: unknown:%s", phase, cycle, names);
+      mask = unknown_mask();
+      if (mask != 0) begin
+        if (bad < 5) $display("xcheck: %s, cycle %0d: unknown:%s", phase, cycle, name_list(mask));
+        ever_unknown |= mask;
         bad++;
       end
     end
@@ -143,6 +171,15 @@ module cfr_xcheck_tb;
   initial begin
     void'($value$plusargs("core_reset_cycles=%d", core_reset_cycles));
     void'($value$plusargs("cfg_reset_cycles=%d", cfg_reset_cycles));
+    scan_chains_stitched = $test$plusargs("scan_chains_stitched");
+    judged[SCAN_OUT] = !scan_chains_stitched;
+
+    // Name every output judged and every one left out
+    $display("xcheck: judged:%s", name_list(judged));
+    $display("xcheck: left out: m_axis_tdata, data that m_axis_tvalid qualifies, with no reset in the RTL");
+    $display("xcheck: left out: s_axil_rdata, data that s_axil_rvalid qualifies");
+    if (scan_chains_stitched)
+      $display("xcheck: left out: scan_out, driven by the last flip-flop of each chain, which need not have a reset");
     $display("xcheck: core_rst_n for %0d core_clk cycles, cfg_rst_n for %0d cfg_clk cycles",
              core_reset_cycles, cfg_reset_cycles);
 
@@ -159,6 +196,8 @@ module cfr_xcheck_tb;
     join
     $display("xcheck: both resets released at %0t", $time);
     watch("both resets", SETTLE_CYCLES);
+    $display("xcheck: after both resets: m_axis_tdata %0d of 128 bits unknown, s_axil_rdata %0d of 32, scan_out %b",
+             unknown_bits(m_axis_tdata, 128), unknown_bits({96'd0, s_axil_rdata}, 32), scan_out);
 
     // Each reset alone, watched while it is low and after it
     fork
@@ -172,6 +211,7 @@ module cfr_xcheck_tb;
     join
     watch("cfg reset alone, after", SETTLE_CYCLES);
 
+    if (ever_unknown != 0) $display("xcheck: unknown after reset:%s", name_list(ever_unknown));
     $display("xcheck: %0d passed, %0d failed", passes, failures);
     if (failures > 0) $error("xcheck: %0d phases with unknown outputs", failures);
     $finish;
