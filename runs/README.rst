@@ -49,6 +49,8 @@ grade-low-power-1   tree        +18.5   0         +8.5   n/a       n/a  n/a     
 (glp-3)
 release-1.4         sign-off    +25.6   0         +7.4   0         0    16,911      54,534
 xcheck-2            simulation  n/a     n/a       n/a    n/a       n/a  n/a         n/a
+hold-2 (glp-nh)     sign-off    +26.0   0         +7.2   0         n/a  16,903      54,001
+seed-1 (seed 2)     global rt.  +10.1   0         +2.7   0         n/a  16,652      51,986
 ==================  ==========  ======  ========  =====  ========  ===  ==========  ======
 
 At synthesis, WNS and TNS are timed with ideal clocks and wires by fan-out,
@@ -92,5 +94,8 @@ grade, the low-power part and the low-power grade (its row gives the
 low-power grade's figures). ``xcheck-2`` runs the reset check from an
 all-unknown start on the final netlist of each of the five parts as well as
 on its synthesized netlist, and finds every control output known after
-every reset.
-
+every reset. ``hold-2`` builds the low-power 1.25 GHz grade
+with the placement stage's hold padding taken out (scratch folder
+``glp-nh``) and signs off its timing and power, and ``seed-1`` places the
+1.0 and 1.1 floorplan with a second global placement seed to global route;
+neither changes a released build.
