@@ -50,6 +50,7 @@ grade-low-power-1   tree        +18.5   0         +8.5   n/a       n/a  n/a     
 release-1.4         sign-off    +25.6   0         +7.4   0         0    16,911      54,534
 xcheck-2            simulation  n/a     n/a       n/a    n/a       n/a  n/a         n/a
 hold-2 (glp-nh)     sign-off    +26.0   0         +7.2   0         n/a  16,903      54,001
+hold-2 (lp-nh)      sign-off    +29.7   0         +4.4   0         n/a  16,738      52,373
 seed-1 (seed 2)     global rt.  +10.1   0         +2.7   0         n/a  16,652      51,986
 ==================  ==========  ======  ========  =====  ========  ===  ==========  ======
 
@@ -95,7 +96,8 @@ low-power grade's figures). ``xcheck-2`` runs the reset check from an
 all-unknown start on the final netlist of each of the five parts as well as
 on its synthesized netlist, and finds every control output known after
 every reset. ``hold-2`` builds the low-power 1.25 GHz grade
-with the placement stage's hold padding taken out (scratch folder
-``glp-nh``) and signs off its timing and power, and ``seed-1`` places the
+and the low-power part with the placement stage's hold padding taken out
+(scratch folders ``glp-nh`` and ``lp-nh``) and signs off their timing and
+power, and ``seed-1`` places the
 1.0 and 1.1 floorplan with a second global placement seed to global route;
 neither changes a released build.

@@ -77,12 +77,46 @@ Setup after the tree stage's repair is 18 ps lower (+0.6 against +18.5 ps)
 and recovers by the end (+26.0 ps at sign-off), so the setting does not
 cost the clock.
 
+The low-power part of release 1.3
+---------------------------------
+
+The same setting was tried on the 1.3 part, whose placement stage put 28
+hold buffers in, none of them at an SRAM input. ``runs/settings/no_place_hold_low_power.tcl``
+and ``runs/settings/no_place_hold_low_power.toml`` build and sign off the
+scratch folder ``build/lp-nh`` in the same way (``VARIANT=low_power``,
+timing and power PASS in 417 s, ``figures: power_mw=50.201
+period_ns=0.889 setup_slack_ns=0.029716 hold_slack_ns=0.004449``).
+
+===========================================  ============  ============
+Figure                                       1.3           lp-nh
+===========================================  ============  ============
+placement: hold buffers                      28            0
+tree stage: hold buffers, two repairs        87 + 470      22 + 607
+tree stage: setup / hold after repair        +7.2 / +8.2   +10.8 / +8.1
+ECO: hold buffers                            14            79
+hold buffers in all stages                   599           708
+final cells                                  52,498        52,373
+final cell area (um2)                        8,018.4       8,063.9
+sign-off setup at SS                         +22.7         +29.7
+sign-off hold at FF                          +7.9          +4.4
+power at the workload (mW)                   49.98         50.20
+hold cells at SRAM inputs                    0             0
+worst clock-tree slew at SS (limit 88)       73.6          80.0
+===========================================  ============  ============
+
+Here the result goes the other way: the tree stage and the ECO inserted 109
+more hold buffers than the three stages of 1.3 together, cell area grew by
+45.5 um2 and power by 0.22 mW (0.10 mW of it in the clock network), and
+hold at sign-off kept 4.4 ps against 7.9 ps. Hold is still met by the repair
+against the built tree alone. The two parts disagree, so a single build
+of each does not show whether the setting saves cells or power in general.
+
 What was not run
 ----------------
 
 The sign-off ran timing and power only: DRC, LVS, antenna, IR drop,
-equivalence, gate-level simulation and the scan checks were not run on this
-build, and the router reported 0 violations. It is one placement seed and
+equivalence, gate-level simulation and the scan checks were not run on
+either build, and the router reported 0 violations in both. Each part is one placement seed and
 one build, so the spread in hold buffers and power is not measured.
 Whether to build a part with this setting is left to the next job on a
 part; no released build reads it.
