@@ -52,6 +52,7 @@ xcheck-2            simulation  n/a     n/a       n/a    n/a       n/a  n/a     
 hold-2 (glp-nh)     sign-off    +26.0   0         +7.2   0         n/a  16,903      54,001
 hold-2 (lp-nh)      sign-off    +29.7   0         +4.4   0         n/a  16,738      52,373
 seed-1 (seed 2)     global rt.  +10.1   0         +2.7   0         n/a  16,652      51,986
+bench-2             simulation  n/a     n/a       n/a    n/a       n/a  n/a         n/a
 ==================  ==========  ======  ========  =====  ========  ===  ==========  ======
 
 At synthesis, WNS and TNS are timed with ideal clocks and wires by fan-out,
@@ -101,3 +102,8 @@ and the low-power part with the placement stage's hold padding taken out
 power, and ``seed-1`` places the
 1.0 and 1.1 floorplan with a second global placement seed to global route;
 neither changes a released build.
+``bench-2`` makes the testbench pin the edge at which a symbol captures the
+threshold, the iteration count and the step scale, fail an unknown AXI4-Lite
+response code, and mark the pruned-stage butterflies that the other tone
+sets leave out, and shows each gap closed by a planted fault in every part
+that carries the logic.

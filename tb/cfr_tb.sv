@@ -28,6 +28,7 @@ module cfr_tb;
   localparam int RESP_SLVERR = 2;
   localparam int RESP_NONE = -1;
   localparam int RESP_TIMEOUT = -2;
+  localparam int RESP_UNKNOWN = -3;
 
   localparam int AIR_CYCLES = 40137;
   localparam int SYMBOL_BOUND = 39000;
@@ -351,6 +352,7 @@ module cfr_tb;
     int id;
     bit expect_out;
     bit bypass;
+    bit swept;
   } request_t;
 
   typedef struct packed {
@@ -359,6 +361,7 @@ module cfr_tb;
     int tlast_edge;
     int id;
     bit bypass;
+    bit swept;
   } symbol_t;
 
   request_t source_queue [$];
@@ -383,6 +386,8 @@ module cfr_tb;
   symbol_t  out_current;
   int       out_last_edge [0:255];
   int       out_latency [0:255];
+  bit       out_as_input [0:255];
+  bit       out_as_case [0:255];
   symbol_t  out_info [0:255];
   int       mismatch_reports = 0;
 
@@ -406,6 +411,7 @@ module cfr_tb;
     request.id = -1;
     request.expect_out = 1'b1;
     request.bypass = 1'b0;
+    request.swept = 1'b0;
     return request;
   endfunction
 
@@ -444,12 +450,21 @@ module cfr_tb;
     if (out_valid_symbol) begin
       expected = out_current.bypass ? input_beat(out_current.slot, out_current.index, out_beat)
                                     : output_beat(out_current.slot, out_current.index, out_beat);
-      if (data !== expected && mismatch_reports < 4) begin
-        mismatch_reports++;
-        fail($sformatf("case %s symbol %0d beat %0d: got %032h, expected %032h", case_name[out_current.slot],
-                       out_current.index, out_beat, data, expected));
-      end else if (data !== expected) begin
-        errors++;
+      if (out_beat == 0) begin
+        out_as_input[out_symbols] = 1'b1;
+        out_as_case[out_symbols] = 1'b1;
+      end
+      if (data !== input_beat(out_current.slot, out_current.index, out_beat)) out_as_input[out_symbols] = 1'b0;
+      if (data !== output_beat(out_current.slot, out_current.index, out_beat)) out_as_case[out_symbols] = 1'b0;
+      // A symbol of a capture sweep is judged whole by the sweep.
+      if (!out_current.swept && data !== expected) begin
+        if (mismatch_reports < 4) begin
+          mismatch_reports++;
+          fail($sformatf("case %s symbol %0d beat %0d: got %032h, expected %032h", case_name[out_current.slot],
+                         out_current.index, out_beat, data, expected));
+        end else begin
+          errors++;
+        end
       end
       if (last !== (out_beat == 255))
         fail($sformatf("case %s symbol %0d beat %0d: m_axis_tlast is %b", case_name[out_current.slot],
@@ -505,6 +520,7 @@ module cfr_tb;
           entry.tlast_edge = edge_no;
           entry.id = request.id;
           entry.bypass = request.bypass;
+          entry.swept = request.swept;
           pending.push_back(entry);
         end
         beat++;
@@ -598,6 +614,7 @@ module cfr_tb;
       RESP_SLVERR: return "SLVERR";
       RESP_NONE: return "no response";
       RESP_TIMEOUT: return "time-out";
+      RESP_UNKNOWN: return "unknown response";
       default: return $sformatf("response %0d", response);
     endcase
   endfunction
@@ -611,9 +628,25 @@ module cfr_tb;
 
   always @(negedge core_clk) if (irq_watch && irq !== 1'b1) irq_dropped = 1'b1;
 
+  // first core edge at which each write response is offered
+  int response_edge = -1;
+  bit response_offered = 1'b0;
+
+  always @(negedge core_clk) begin
+    if (s_axil_bvalid === 1'b1 && !response_offered) response_edge = edge_no + 1;
+    response_offered = s_axil_bvalid === 1'b1;
+  end
+
   function automatic bit symbol_is_zero(int slot, int index, bit output_side);
     for (int beat = 0; beat < 256; beat++) begin
       if (output_side ? output_beat(slot, index, beat) !== '0 : input_beat(slot, index, beat) !== '0) return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
+  function automatic bit symbols_equal_input(int slot, int index);
+    for (int beat = 0; beat < 256; beat++) begin
+      if (output_beat(slot, index, beat) !== input_beat(slot, index, beat)) return 1'b0;
     end
     return 1'b1;
   endfunction
@@ -701,7 +734,7 @@ module cfr_tb;
         if (data_now) data_done = 1'b1;
         if ((address_now || data_now) && address_done && data_done) taken_edge = edge_no;
         if (response_now) begin
-          response = bresp_now;
+          response = $isunknown(bresp_now) ? RESP_UNKNOWN : int'(bresp_now);
           done_edge = edge_no;
           break;
         end
@@ -755,7 +788,7 @@ module cfr_tb;
           taken_edge = edge_no;
         end
         if (response_now) begin
-          response = rresp_now;
+          response = $isunknown(rresp_now) ? RESP_UNKNOWN : int'(rresp_now);
           data = rdata_now;
           done_edge = edge_no;
           break;
@@ -1747,6 +1780,81 @@ module cfr_tb;
       check_reg(tone_address(3), tone_value, "tone after refused writes");
       check_twiddle(64, twiddle_mem[64], "twiddle entry after a refused write");
       check_reg(REG_SYMBOL_COUNT, 4, "symbols sent");
+
+      note("settings captured at the edge of the first beat");
+      write_reg(REG_CONTROL, 1);
+      sweep_capture(REG_THRESHOLD, threshold, 32'hffff, "THRESHOLD");
+      sweep_capture(REG_ITERATIONS, settings_mem[1], 0, "ITERATIONS");
+      stop_engine(2000);
+    endtask
+
+    // Each trial times a write so that the first beat of symbol 0 of the loaded
+    // case is taken from two edges before to one edge after the response edge,
+    // the first edge at which the write response is offered. The symbol must
+    // take the new value exactly when its first beat is taken at or after that
+    // edge. The new value leaves the symbol unchanged and the old one does not.
+    static task sweep_capture(logic [11:0] address, logic [31:0] old_value, logic [31:0] new_value, string what);
+      int       latency;
+      int       start;
+      int       planned;
+      int       id;
+      int       number;
+      int       offered;
+      bit       took_new;
+      string    outcomes;
+      request_t request;
+
+      if (symbols_equal_input(0, 0)) begin
+        fail($sformatf("case %s symbol 0 leaves unchanged, so no capture can show", case_name[0]));
+        finish_bench();
+      end
+
+      // time a write from a cfg edge to its response
+      if (!cfg_clk) tick();
+      start = edge_no;
+      write_reg(address, old_value);
+      latency = response_edge - start;
+      note($sformatf("%s: response edge %0d edges after the write starts", what, latency));
+
+      outcomes = "";
+      for (int offset = -2; offset <= 1; offset++) begin
+        if (!cfg_clk) tick();
+        start = edge_no + 20;
+        planned = start + latency + offset;
+        took_new = offset >= 0;
+        request = symbol_request(0, 0);
+        request.start_edge = planned;
+        request.bypass = took_new;
+        request.swept = 1'b1;
+        id = submit(request);
+        number = out_symbols;
+        while (edge_no < start) tick();
+        write_reg(address, new_value);
+        offered = response_edge;
+        wait_accepted(id, 1, 200, what);
+        write_reg(address, old_value);
+        wait_idle(2 * SYMBOL_BOUND, what);
+
+        if (offered != start + latency || request_first_edge[id] != planned) begin
+          fail($sformatf("%s: response at edge %0d and first beat at %0d, planned %0d and %0d", what, offered,
+                         request_first_edge[id], start + latency, planned));
+          continue;
+        end
+        if (out_symbols != number + 1) begin
+          fail($sformatf("%s: %0d symbols out in a trial", what, out_symbols - number));
+          continue;
+        end
+        if (out_as_input[number]) outcomes = {outcomes, "N"};
+        else if (out_as_case[number]) outcomes = {outcomes, "O"};
+        else outcomes = {outcomes, "?"};
+        if (took_new && !out_as_input[number])
+          fail($sformatf("%s: first beat at offset %0d from the response edge, new value 0x%0h not taken",
+                         what, offset, new_value));
+        else if (!took_new && !out_as_case[number])
+          fail($sformatf("%s: first beat at offset %0d from the response edge, old value 0x%0h not kept",
+                         what, offset, old_value));
+      end
+      note($sformatf("%s: first beat at offsets -2 to 1 from the response edge: %s", what, outcomes));
     endtask
 
     // event clears meeting new events
@@ -2074,6 +2182,13 @@ module cfr_tb;
       void'(submit_symbol(0, case_count[0] - 1));
       wait_idle(2 * SYMBOL_BOUND, "after core reset");
       check_reg(REG_SYMBOL_COUNT, 1, "symbols sent after core reset");
+
+      stop_engine(1000);
+      load_case("marked", 0);
+      start_case(0);
+      note("tone set C, in butterflies that sets A and B leave unmarked");
+      void'(submit_symbol(0, 0));
+      wait_idle(2 * SYMBOL_BOUND, "tone set C");
     endtask
 
     // scaler stalls, saturation, bypass and the short case
@@ -2148,7 +2263,7 @@ module cfr_tb;
         if (iterations !== {29'h0, expected[18:16]})
           fail($sformatf("case %s symbol %0d: LAST_ITERATIONS 0x%08h, %0d expected", case_name[slot], index,
                          iterations, expected[18:16]));
-        if (expected[18:16] != 0 && (cycles == 0 || cycles > 32'hffff))
+        if ($isunknown(cycles) || expected[18:16] != 0 && (cycles == 0 || cycles > 32'hffff))
           fail($sformatf("case %s symbol %0d: LAST_CYCLES 0x%08h", case_name[slot], index, cycles));
 
         // Clear the flag away from the drive point, so that a waiting test

@@ -18,6 +18,7 @@ SEED = 7321
 BAND = 400
 BACKOFF_DB = 12.0
 FULL_SCALE = 32767
+MARKED_FIRST = 161
 
 
 # Tone sets
@@ -103,6 +104,35 @@ def tone_set_b(set_a):
 
 def duplicate_set():
     return [64 * (t % 16) for t in range(model.TONES)]
+
+
+def tone_set_c(*sets):
+    """One tone in each of 64 pruned-stage butterflies that the other sets leave unmarked
+
+    The butterflies are taken in order from MARKED_FIRST, so that the set marks
+    positions 644 to 647, which no other set reaches.
+    """
+    used = {pruned_butterfly(k) for tones in sets for k in tones}
+    tones = []
+    for offset in range(model.BUTTERFLIES):
+        butterfly = (MARKED_FIRST + offset) % model.BUTTERFLIES
+        bins = [k for k in active_bins() if pruned_butterfly(k) == butterfly]
+        if butterfly not in used and bins:
+            tones.append(bins[0])
+        if len(tones) == model.TONES:
+            break
+    assert len(tones) == model.TONES and pruned_butterfly(tones[0]) == MARKED_FIRST
+    return tones
+
+
+def unmarked_output(x, tones, threshold, iterations, butterfly):
+    """The output with one butterfly left out of the pruned stages"""
+    full_mask = model.tone_mask
+    model.tone_mask = lambda marked: full_mask(marked) & ~(1 << butterfly)
+    try:
+        return model.process_symbol(x, tones, threshold, iterations)[0]
+    finally:
+        model.tone_mask = full_mask
 
 
 # Symbols
@@ -309,6 +339,17 @@ def main():
 
     rng = random.Random(f"{SEED}-short")
     write_case("short", [ofdm_symbol(rng, set_a) for _ in range(2)], set_a, 0x2000, 1)
+
+    # A symbol must change when the butterfly of a tone of set C is left out.
+    set_c = tone_set_c(set_a, set_b, duplicate_set())
+    rng = random.Random(f"{SEED}-marked")
+    marked = [ofdm_symbol(rng, set_c)]
+    write_case("marked", marked, set_c, 0x2000, 1)
+    output = model.process_symbol(marked[0], set_c, 0x2000, 1)[0]
+    if np.array_equal(output, marked[0]):
+        sys.exit("case marked: the output equals the input")
+    if np.array_equal(unmarked_output(marked[0], set_c, 0x2000, 1, MARKED_FIRST), output):
+        sys.exit(f"case marked: the output does not depend on butterfly {MARKED_FIRST}")
 
     write_transform_vectors(random.Random(f"{SEED}-transform"), set_a, set_b)
 
