@@ -16,3 +16,30 @@ sdc = ["constraints/shift.sdc"]
 synth = "build/cfr/1_synth.v"
 def = "build/cfr/9_final.def"
 gds = "build/cfr/9_final.gds"
+
+# Planted faults: the settings capture edge, unknown AXI4-Lite responses and an unmarked pruned-stage butterfly
+[[fault]]
+patch = "tests/faults/threshold_late.patch"
+fails = "bench:run/test=registers"
+[[fault]]
+patch = "tests/faults/iterations_late.patch"
+fails = "bench:run/test=registers"
+[[fault]]
+patch = "tests/faults/mask_161_inverted.patch"
+fails = "bench:run/test=tones"
+[[fault]]
+patch = "tests/faults/bresp_unknown.patch"
+command = "bash tests/faults/four_state_run.sh design.json build/xprop-fault-bresp +test=registers"
+says = "unknown response, OKAY expected"
+[[fault]]
+patch = "tests/faults/rresp_unknown.patch"
+command = "bash tests/faults/four_state_run.sh design.json build/xprop-fault-rresp +test=registers"
+says = "unknown response, OKAY expected"
+
+# Planted fault: a lost reset at a control output of the final netlist, for the reset check on it
+[[fault]]
+name = "xcheck_lost_reset"
+build = "python3 tests/faults/plant_lost_reset.py build/cfr/9_final.v build/cfr/9_final.v --port m_axis_tlast"
+command = "make xcheck-final"
+says = "unknown after reset: m_axis_tlast"
+needs = ["build/cfr/9_final.v"]

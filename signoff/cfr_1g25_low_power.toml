@@ -28,3 +28,39 @@ gds = "build/cfr_1g25_low_power/9_final.gds"
 start = "build/cfr_1g25/9_final.def"
 keep = ["ports", "pins", "pin_order", "outline"]
 reason = "the low-power grade replaces release 1.2 in the same slot of the chip floorplan, so it keeps the 1.2 abstract's ports, pins and outline"
+
+# Planted faults: the settings capture edge, unknown AXI4-Lite responses and an unmarked pruned-stage butterfly
+[[fault]]
+patch = "tests/faults/threshold_late.patch"
+build = "make grade-low-power-src"
+fails = "bench:run/test=registers"
+[[fault]]
+patch = "tests/faults/iterations_late.patch"
+build = "make grade-low-power-src"
+fails = "bench:run/test=registers"
+[[fault]]
+patch = "tests/faults/step_scale_late.patch"
+build = "make grade-low-power-src"
+fails = "bench:run/test=step_scale"
+[[fault]]
+patch = "tests/faults/mask_161_inverted.patch"
+build = "make grade-low-power-src"
+fails = "bench:run/test=tones"
+[[fault]]
+patch = "tests/faults/bresp_unknown.patch"
+build = "make grade-low-power-src"
+command = "bash tests/faults/four_state_run.sh build/cfr_1g25_low_power/src/design.json build/xprop-fault-bresp +test=registers"
+says = "unknown response, OKAY expected"
+[[fault]]
+patch = "tests/faults/rresp_unknown.patch"
+build = "make grade-low-power-src"
+command = "bash tests/faults/four_state_run.sh build/cfr_1g25_low_power/src/design.json build/xprop-fault-rresp +test=registers"
+says = "unknown response, OKAY expected"
+
+# Planted fault: a lost reset at a control output of the final netlist, for the reset check on it
+[[fault]]
+name = "xcheck_lost_reset"
+build = "python3 tests/faults/plant_lost_reset.py build/cfr_1g25_low_power/9_final.v build/cfr_1g25_low_power/9_final.v --port m_axis_tlast"
+command = "make VARIANT=1g25_low_power xcheck-final"
+says = "unknown after reset: m_axis_tlast"
+needs = ["build/cfr_1g25_low_power/9_final.v"]
