@@ -537,6 +537,8 @@ signoff:
 	    $(call record_step,cfr_low_power,release-digests)
 	@$(MAKE) --no-print-directory grade-low-power && $(MAKE) --no-print-directory VARIANT=1g25_low_power signoff-run || \
 	    $(MAKE) --no-print-directory signoff-built SIGNOFF_STEP_CONFIG=cfr_1g25_low_power
+	@if $(MAKE) --no-print-directory release-digests-1g25-low-power; then result=PASS; else result=FAIL; fi; \
+	    $(call record_step,cfr_1g25_low_power,release-digests)
 	@python3 scripts/signoff_summary.py --state $(STATE_DIR) $(SIGNOFF_CONFIGS)
 
 # A configuration whose build stopped: record the build as failed, unless its sign-off steps ran
@@ -549,9 +551,8 @@ signoff-built:
 signoff-summary:
 	@python3 scripts/signoff_summary.py --state $(STATE_DIR) $(SIGNOFF_CONFIGS)
 
-# The rebuilt hand-off files of 1.0 and 1.1 against their release records
-# and the rebuilt hand-off files of 1.2
-.PHONY: release-digests release-digests-1g25 release-digests-low-power
+# The rebuilt hand-off files of each part against its release record
+.PHONY: release-digests release-digests-1g25 release-digests-low-power release-digests-1g25-low-power
 define check_digests
 	@mkdir -p $(LOGS)
 	@sha256sum --strict -c $(1) > $(LOGS)/$(2).log 2>&1; status=$$?; \
@@ -567,6 +568,9 @@ release-digests-1g25:
 
 release-digests-low-power:
 	$(call check_digests,runs/release-digests-low-power.sha256,release_digests_low_power)
+
+release-digests-1g25-low-power:
+	$(call check_digests,runs/release-digests-1g25-low-power.sha256,release_digests_1g25_low_power)
 
 # Sign-off of one configuration, then equivalence and every project check, each recorded as a step
 SIGNOFF_CHECKS = equiv vt-mix fanout clock-report scan-shift xcheck xcheck-final abstract-check handoff-sdc-check \
