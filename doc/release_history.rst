@@ -5,11 +5,88 @@ The CFR engine is a flat ASAP7 hard macro, top module ``cfr``, with nine
 SRAMs. Release 1.0 closed it at 1.125 GHz, and every later part keeps its
 footprint: the step-scale ECO of release 1.1, the 1.25 GHz grade of
 release 1.2, the low-power part of release 1.3 and the low-power 1.25 GHz
-grade of release 1.4. The floorplan pictures are ``doc/layout.png``
-(release 1.1), ``doc/layout_1g25.png`` (the grade),
+grade of release 1.4. Release 1.5 changes no part. The floorplan pictures
+are ``doc/layout.png`` (release 1.1), ``doc/layout_1g25.png`` (the grade),
 ``doc/layout_low_power.png`` (the low-power part) and
 ``doc/layout_1g25_low_power.png`` (the low-power grade), and the macros
 stand in the same places in all four.
+
+Release 1.5
+-----------
+
+Release 1.5 changes no part. It closes the gaps that the testbench was
+known to have, runs the reset-from-X check on each part's signed-off
+netlist, plants a fault for each of these in every sign-off configuration,
+and answers two questions about the flow without changing a released build.
+A compact outline of the 1.3 part was planned first and withdrawn after its
+review (Design review, section Release 1.5), because the same netlist in a
+smaller core cannot start at the required 53% utilization.
+
+The testbench now fails an unknown AXI4-Lite response code, which a
+four-state run shows, and pins the edge at which a symbol captures its
+threshold and iteration count (and, from 1.1 on, its step scale): a write
+is timed against the first beat of a one-iteration symbol at four offsets
+around its response edge, and the symbol must keep the old value before
+the edge and take the new one at and after it. A new case (tone set C)
+marks pruned-stage butterfly 161, positions 644 to 647, which kills the
+seed-3 mutant that no case reached. The workload run keeps its stimulus,
+so its cycle count and its activity for power are those of earlier
+releases (``runs/bench-2.rst``). The reset check now also runs on each
+part's final netlist, where the scan chains end on flip-flops without
+reset, so ``scan_out`` is left out there and named with that reason
+(``runs/xcheck-2.rst``).
+
+Each configuration lists the faults that concern its RTL, each a patch or
+a damaged copy of a built file that the sign-off command's faults check
+plants in a copy of the project:
+
+======================  ===============================================  ==========  ===================================
+Fault                   Deliberate bug                                   Parts       Caught by
+======================  ===============================================  ==========  ===================================
+``threshold_late``      threshold captured one cycle after the first     1.0 to 1.4  bench, ``registers`` run
+                        beat
+``iterations_late``     iteration count captured one cycle late          1.0 to 1.4  bench, ``registers`` run
+``step_scale_late``     step scale captured one cycle late               1.1 to 1.4  bench, ``step_scale`` run
+``mask_161_inverted``   butterfly 161's mask bit inverted (the seed-3    1.0 to 1.4  bench, ``tones`` run
+                        mutant)
+``bresp_unknown``       upper bit of an OKAY write response unknown      1.0 to 1.4  four-state ``registers`` run
+``rresp_unknown``       upper bit of an OKAY read response unknown       1.0 to 1.4  four-state ``registers`` run
+``xcheck_lost_reset``   ``m_axis_tlast``'s flip-flop fed back on itself  1.0 to 1.4  ``make xcheck-final``
+                        in the final netlist
+======================  ===============================================  ==========  ===================================
+
+Two flow questions were answered in scratch builds that no released build
+reads. With the placement stage's hold padding taken out, the low-power
+grade met hold at FF from the repair against the built tree alone (+7.2 ps
+at sign-off) with no hold cell at any SRAM, 533 fewer cells and power within
+0.1 mW, while the low-power part needed 109 more hold buffers and 0.22 mW
+more (``runs/hold-2.rst``). A second placement seed on the 1.0 and 1.1
+floorplan reached global route with no overflow and +10.1 ps without
+repair, where the released seed had -9.1 ps before its repair
+(``runs/seed-1.rst``). Both stay open for the next job on a part.
+
+The release commit is 045a2c4. ``runs/release-1.5.rst`` holds its run:
+from a clean checkout with an empty build folder, ``make signoff`` rebuilt
+all five parts to their release digests, now with the faults check and the
+reset check on each final netlist, and ended with PASS for four
+configurations and open for 1.3, whose one failure (its arrival window
+against 1.1) stays listed in ``signoff/pending``. The release runs of the
+sign-off command (``--release``) passed on all five configurations. No
+figure of a part moved: every record check passed, and the workload still
+takes 33,288 cycles a symbol with 6 iterations. Mutants stay at 29 of 30
+over all modules and 18 of 20 in control logic in every part, and the
+seed-3 draw now catches all 30 (``runs/bench-2.rst``).
+
+Closed in this release:
+
+- An unknown AXI4-Lite response code fails the testbench's comparison.
+- A threshold, an iteration count or a step scale captured one cycle late
+  fails the testbench.
+- The seed-3 mutant at positions 644 to 647 is caught.
+- The reset check runs on the final netlist of every part, and every
+  planted fault is caught in every part that carries its logic.
+
+Open items are gathered in the README, section What is open.
 
 Release 1.4
 -----------

@@ -24,22 +24,22 @@ Results
 Times are in ps at SS, hold at FF. The global-route overflow is counted
 after the router's last pass.
 
-==========================================  ===========  ===========
-Figure                                      Seed 1       Seed 2
-==========================================  ===========  ===========
-global placement overflow at its end        0.0998       0.0996
-global placement wire length (HPWL, um)     284,144      280,808
-placement, WNS / TNS before repair          -50.9 / -850  -6.0 / -9.4
-placement, after repair                     0 / 0        0 / 0
-placement trial route, gcells over          1            5
-tree stage, setup / hold after repair       +2.6 / +8.0  +11.6 / +8.0
-global route, overflow (tracks, edges)      0, 0         0, 0
-global route, WNS / TNS before its repair   -9.1 / -24.6  +10.1 / 0
-global route, WNS / TNS after its repair    +26.3 / 0    +10.1 / 0
-global route, hold                          +2.1         +2.7
-cells at global route                       51,523       51,986
-cell area at global route (um2)             7,950.3      7,978.0
-==========================================  ===========  ===========
+==========================================  =============  =============
+Figure                                      Seed 1         Seed 2
+==========================================  =============  =============
+global placement overflow at its end        0.0998         0.0996
+global placement wire length (HPWL, um)     284,144        280,808
+placement, WNS / TNS before repair          -50.9 / -850   -6.0 / -9.4
+placement, after repair                     0 / 0          0 / 0
+placement trial route, gcells over          1              5
+tree stage, setup / hold after repair       +2.6 / +8.0    +11.6 / +8.0
+global route, overflow (tracks, edges)      0, 0           0, 0
+global route, WNS / TNS before its repair   -9.1 / -24.6   +10.1 / 0
+global route, WNS / TNS after its repair    +26.3 / 0      +10.1 / 0
+global route, hold                          +2.1           +2.7
+cells at global route                       51,523         51,986
+cell area at global route (um2)             7,950.3        7,978.0
+==========================================  =============  =============
 
 The second seed reaches global route with no overflow and no failing
 endpoint, as the first does. Its placement starts far closer to the clock
