@@ -53,6 +53,7 @@ hold-2 (glp-nh)     sign-off    +26.0   0         +7.2   0         n/a  16,903  
 hold-2 (lp-nh)      sign-off    +29.7   0         +4.4   0         n/a  16,738      52,373
 seed-1 (seed 2)     global rt.  +10.1   0         +2.7   0         n/a  16,652      51,986
 bench-2             simulation  n/a     n/a       n/a    n/a       n/a  n/a         n/a
+release-1.5         sign-off    +25.6   0         +7.4   0         0    16,911      54,534
 ==================  ==========  ======  ========  =====  ========  ===  ==========  ======
 
 At synthesis, WNS and TNS are timed with ideal clocks and wires by fan-out,
@@ -106,4 +107,6 @@ neither changes a released build.
 threshold, the iteration count and the step scale, fail an unknown AXI4-Lite
 response code, and mark the pruned-stage butterflies that the other tone
 sets leave out, and shows each gap closed by a planted fault in every part
-that carries the logic.
+that carries the logic. ``release-1.5`` is the release run of 1.5, which changes no part: it signs
+off all five parts again with the planted faults and the reset check on the
+final netlists (its row gives the low-power grade's figures, equal to 1.4's).
