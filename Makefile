@@ -13,11 +13,14 @@ MUTANTS ?= 1
 # VARIANT=low_power builds the low-power part of release 1.3: the whole flow from a copy of the 1.1 sources with the
 # SRAM clocks gated (low_power/patch), and the part's layout settings (low_power/settings.tcl). VARIANT=1g25_low_power
 # builds the low-power 1.25 GHz grade of release 1.4: the grade's copy with the SRAM clocks gated as in 1.3, and its
-# own layout settings (grade_low_power/settings.tcl).
+# own layout settings (grade_low_power/settings.tcl). VARIANT=1g25_low_power_spares builds the spare-cell part of
+# release 1.6: the low-power grade's copy and settings, with a field of spare cells (spares/settings.tcl).
 VARIANT ?=
 CONSTRAINTS := constraints
 FLOW_SETTINGS :=
 CTS_DATA :=
+SPARE_SETTINGS :=
+SPARE_FIELD :=
 HANDOFF_NAME := cfr
 ifeq ($(VARIANT),)
 BUILD_DIR := build/cfr
@@ -49,8 +52,17 @@ SIGNOFF_NAME := cfr_1g25_low_power
 CONSTRAINTS := $(BUILD_DIR)/src/constraints
 FLOW_SETTINGS := grade_low_power/settings.tcl
 HANDOFF_NAME := cfr_1g25_low_power
+else ifeq ($(VARIANT),1g25_low_power_spares)
+BUILD_DIR := build/cfr_1g25_low_power_spares
+DESIGN := $(BUILD_DIR)/src/design.json
+SIGNOFF_NAME := cfr_1g25_low_power_spares
+CONSTRAINTS := $(BUILD_DIR)/src/constraints
+FLOW_SETTINGS := spares/settings.tcl
+SPARE_SETTINGS := grade/settings.tcl grade_low_power/settings.tcl
+SPARE_FIELD := flow/spare_field.tcl
+HANDOFF_NAME := cfr_1g25_low_power_spares
 else
-$(error VARIANT must be empty, step_scale, 1g25, low_power or 1g25_low_power)
+$(error VARIANT must be empty, step_scale, 1g25, low_power, 1g25_low_power or 1g25_low_power_spares)
 endif
 SIGNOFF_CONFIG := signoff/$(SIGNOFF_NAME).toml
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
@@ -69,11 +81,12 @@ RTL_INCLUDE := $(call design_field,inc)
 export RTL_INCLUDE
 
 # Stage inputs
-FLOW_COMMON := flow/common.tcl flow/settings.tcl $(FLOW_SETTINGS) $(SDC) tools/tools.mk
+FLOW_COMMON := flow/common.tcl flow/settings.tcl $(FLOW_SETTINGS) $(SPARE_SETTINGS) $(SDC) tools/tools.mk
 SYNTH_INPUTS := $(DESIGN) $(RTL_FILES) tools/synth.tcl tools/tools.mk $(SDC)
 FLOORPLAN_INPUTS := $(B)/1_synth.v flow/floorplan.tcl flow/scan_swap.tcl flow/pin_order.txt $(FLOW_COMMON)
 POWER_INPUTS := $(B)/2_floorplan.odb flow/power.tcl $(FLOW_COMMON)
-GPLACE_INPUTS := $(B)/3_power.odb flow/global_place.tcl flow/clone_registers.tcl flow/scan_stitch.tcl $(FLOW_COMMON)
+GPLACE_INPUTS := $(B)/3_power.odb flow/global_place.tcl flow/clone_registers.tcl flow/scan_stitch.tcl $(SPARE_FIELD) \
+                 $(FLOW_COMMON)
 PLACE_INPUTS := $(B)/4_gplace.odb flow/place.tcl $(FLOW_COMMON)
 
 .DELETE_ON_ERROR:
@@ -218,6 +231,10 @@ equiv: $(EQUIV_NETLIST)
 	@$(EQUIV_RUN) --top $(TOP) --netlist $(EQUIV_NETLIST) --stages $(B)/synth_stages --work $(B)/equiv \
 	    --platform $(PLATFORM_DIR) $(addprefix --include ,$(RTL_INCLUDE)) --remove-port scan_out \
 	    --threads $(THREADS) --budget $(EQUIV_BUDGET) $(RTL_FILES)
+ifeq ($(VARIANT),1g25_low_power_spares)
+	@python3 scripts/check_spares.py unobservable --record $(SPARE_RECORD) --netlist $(EQUIV_NETLIST) \
+	    --synth $(B)/1_synth.v
+endif
 
 # Constraints and taps on the placed design
 EARLY_DEF ?= $(B)/5_place.def
@@ -248,7 +265,7 @@ CLOCK_CORNERS := ss ff
 .PHONY: checks vt-mix fanout clock-report scan-shift xcheck xcheck-final abstract-check checks-test
 
 checks: vt-mix fanout clock-report scan-shift xcheck xcheck-final abstract-check handoff-sdc-check liberty-check \
-        $(if $(filter low_power,$(VARIANT)),sram-arrival)
+        $(if $(filter low_power,$(VARIANT)),sram-arrival) $(if $(filter 1g25_low_power_spares,$(VARIANT)),spare-check)
 
 vt-mix: $(CHECK_DEF)
 	@python3 scripts/check_vt_mix.py $(CHECK_DEF)
@@ -300,7 +317,7 @@ xprop:
 # Compare the abstract with the final DEF, the GDS and the pin order, and those of the grade and the low-power part
 # with the 1.1 abstract
 ABSTRACT_REFERENCE := $(if $(filter 1g25 low_power,$(VARIANT)),build/cfr_step_scale/cfr.lef,$(if \
-    $(filter 1g25_low_power,$(VARIANT)),build/cfr_1g25/cfr.lef))
+    $(filter 1g25_low_power 1g25_low_power_spares,$(VARIANT)),build/cfr_1g25/cfr.lef))
 abstract-check: $(B)/cfr.lef $(B)/9_final.def $(B)/9_final.gds
 	@python3 scripts/check_abstract.py --lef $(B)/cfr.lef --def $(B)/9_final.def --gds $(B)/9_final.gds \
 	    --pin-order flow/pin_order.txt --layer-map $(PLATFORM_DIR)/KLayout/asap7.lyt \
@@ -310,13 +327,32 @@ ifeq ($(VARIANT),1g25_low_power)
 	    { echo "abstract-check: FAIL the LEF differs from 1.2's build/cfr_1g25/cfr.lef"; exit 1; }
 	@python3 scripts/check_macro_places.py --def $(B)/9_final.def --reference build/cfr_1g25/9_final.def
 endif
+ifeq ($(VARIANT),1g25_low_power_spares)
+	@cmp $(B)/cfr.lef build/cfr_1g25_low_power/cfr.lef && echo "abstract-check: the LEF equals 1.4's byte for byte" || \
+	    { echo "abstract-check: FAIL the LEF differs from 1.4's build/cfr_1g25_low_power/cfr.lef"; exit 1; }
+	@cmp flow/pin_order.txt build/cfr_1g25_low_power/handoff/cfr_1g25_low_power_pin_order.txt && \
+	    echo "abstract-check: the pin order equals 1.4's byte for byte" || \
+	    { echo "abstract-check: FAIL the pin order differs from 1.4's"; exit 1; }
+	@python3 scripts/check_macro_places.py --def $(B)/9_final.def --reference build/cfr_1g25_low_power/9_final.def
+endif
 
-# The low-power grade's SRAM arrivals and hold cells, register skew and exchange offset beside 1.2's final reports
+# The low-power grade's SRAM arrivals and hold cells, register skew and exchange offset beside 1.2's final reports,
+# and the spare-cell part's beside 1.4's
+SRAM_REPORT_REFERENCE := $(if $(filter 1g25_low_power_spares,$(VARIANT)),build/cfr_1g25_low_power,build/cfr_1g25)
+SRAM_REPORT_LABEL := $(if $(filter 1g25_low_power_spares,$(VARIANT)),1.4,1.2)
 .PHONY: sram-report
 sram-report:
 	@python3 scripts/sram_report.py --ss $(B)/reports/clocks_ss.txt --ff $(B)/reports/clocks_ff.txt \
-	    --reference-ss build/cfr_1g25/reports/clocks_ss.txt --reference-ff build/cfr_1g25/reports/clocks_ff.txt \
-	    --label 1.2
+	    --reference-ss $(SRAM_REPORT_REFERENCE)/reports/clocks_ss.txt \
+	    --reference-ff $(SRAM_REPORT_REFERENCE)/reports/clocks_ff.txt --label $(SRAM_REPORT_LABEL)
+
+# The spare field against its insertion record on the final layout, and the spare flip-flops unobservable in
+# functional mode
+SPARE_RECORD := $(B)/reports/spare_cells.txt
+.PHONY: spare-check
+spare-check:
+	@python3 scripts/check_spares.py layout --record $(SPARE_RECORD) --def $(B)/9_final.def --netlist $(B)/9_final.v \
+	    --chains $(CHAIN_LIST)
 
 # The low-power part's SRAM clock arrivals and hold cells against release 1.1's, from the functional clock reports
 SRAM_REFERENCE := low_power/sram_reference.txt
@@ -574,7 +610,9 @@ release-digests-1g25-low-power:
 
 # Sign-off of one configuration, then equivalence and every project check, each recorded as a step
 SIGNOFF_CHECKS = equiv vt-mix fanout clock-report scan-shift xcheck xcheck-final abstract-check handoff-sdc-check \
-    liberty-check $(if $(filter low_power,$(VARIANT)),sram-gating sram-arrival) $(if $(filter 1g25_low_power,$(VARIANT)),sram-gating sram-report)
+    liberty-check $(if $(filter low_power,$(VARIANT)),sram-gating sram-arrival) \
+    $(if $(filter 1g25_low_power 1g25_low_power_spares,$(VARIANT)),sram-gating sram-report) \
+    $(if $(filter 1g25_low_power_spares,$(VARIANT)),spare-check)
 signoff-run:
 	@mkdir -p $(STATE_DIR) $(LOGS); rm -f $(STATE_DIR)/$(SIGNOFF_NAME).txt
 	@signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out build/signoff/$(SIGNOFF_NAME) 2>&1 | \
@@ -701,3 +739,23 @@ ci-grade-low-power: grade-low-power-src
 	@signoff run signoff/cfr_1g25_low_power.toml --only lock,design,bench -j $(THREADS) \
 	    --out build/signoff/ci-grade-low-power
 	@$(MAKE) --no-print-directory VARIANT=1g25_low_power early EARLY_DEF=$(GRADE_LOW_POWER_DIR)/4_gplace.def
+
+# Release 1.6, the spare-cell part: the low-power grade's copy of the sources, then the whole flow with the spare
+# field and the hand-off files in build/cfr_1g25_low_power_spares
+SPARES_DIR := build/cfr_1g25_low_power_spares
+.PHONY: spares spares-src ci-spares
+spares-src:
+	@python3 eco/make_copy.py --out $(SPARES_DIR)/src --also-copy constraints \
+	    --also-patch grade/patch/clocks.patch --also-patch grade/patch/scan_en.patch \
+	    --also-patch low_power/patch/sram_gates.patch --also-patch grade_low_power/patch/clock_slew.patch \
+	    --label spares-src
+
+spares: spares-src
+	@$(MAKE) --no-print-directory VARIANT=1g25_low_power_spares handoff
+
+# The part in CI: the lock and design checks of its configuration, and its constraints read with --early on its own
+# global placement, which holds the spare field
+ci-spares: spares-src
+	@echo "ci-spares: signoff --only lock,design of the spare-cell part, and --early on its global placement"
+	@signoff run signoff/cfr_1g25_low_power_spares.toml --only lock,design -j $(THREADS) --out build/signoff/ci-spares
+	@$(MAKE) --no-print-directory VARIANT=1g25_low_power_spares early EARLY_DEF=$(SPARES_DIR)/4_gplace.def

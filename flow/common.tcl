@@ -229,13 +229,14 @@ proc hold_buffer_names {} {
 }
 
 # Remove buffers, inverters and tie cells left driving nothing, and their nets
+# Spare cells drive nothing by design and are dont_touch, so they stay.
 proc remove_idle_buffers {} {
     set removed 0
     set found 1
     while {$found} {
         set found 0
         foreach inst [[ord::get_db_block] getInsts] {
-            if {![regexp {^(BUF|INV|TIE)} [[$inst getMaster] getName]]} continue
+            if {![regexp {^(BUF|INV|TIE)} [[$inst getMaster] getName]] || [$inst isDoNotTouch]} continue
             set output [lindex [lmap iterm [$inst getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]
             set net [$output getNet]
             if {$net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0)} continue

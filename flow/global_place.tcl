@@ -23,6 +23,12 @@ puts "global place: first placement done in [expr {[clock seconds] - $start}] s"
 # It runs ahead of scan stitching, so that the copies join the chains like any other flip-flop.
 source $flow_dir/clone_registers.tcl
 
+# Insert the spare field, where a part's settings name one
+# It runs ahead of scan stitching, so that the spare flip-flops join the chains of their clock.
+if {[info exists spare_field]} {
+    source $spare_field
+}
+
 # Stitch the scan chains by location
 source $flow_dir/scan_stitch.tcl
 
