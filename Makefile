@@ -684,6 +684,7 @@ picture: $(PICTURE_DEF) scripts/floorplan_picture.py
 	@mkdir -p $(LOGS)
 	@python3 scripts/floorplan_picture.py --def $(PICTURE_DEF) --platform $(PLATFORM_DIR) --out $(PICTURE_PNG) \
 	    $(if $(PICTURE_START),--start $(PICTURE_START)) \
+	    $(if $(filter 1g25_low_power_spares,$(VARIANT)),--spares $(SPARE_RECORD)) \
 	    > $(LOGS)/picture.log 2>&1 || \
 	    { tail -n 20 $(LOGS)/picture.log; echo "picture: FAIL, see $(LOGS)/picture.log"; exit 1; }
 	@echo "picture: wrote $(PICTURE_PNG) from $(PICTURE_DEF)"

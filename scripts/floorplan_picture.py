@@ -43,6 +43,7 @@ STYLES = {
     "core": (2, None, 0x9a9a9a, 1),
     "cells": (3, 0xd3d9e0, 0xd3d9e0, 0),
     "new cells": (10, 0xd81b60, 0xd81b60, 0),
+    "spares": (11, 0xc2185b, 0x6d0f33, 0),
     "buffer": (4, 0x8fb3e0, 0x3f6fae, 0),
     "bank": (5, 0xf2b477, 0xb06a20, 0),
     "twiddle": (6, 0x93cf9c, 0x3d8c4f, 0),
@@ -147,6 +148,7 @@ def main():
     parser.add_argument("--out", required=True)
     parser.add_argument("--width", type=int, default=800)
     parser.add_argument("--start", help="DEF of an ECO's start: the cells that it lacks are drawn in their own colour")
+    parser.add_argument("--spares", help="record of a spare field: each group is marked by a box around its cells")
     args = parser.parse_args()
 
     # Read the sizes of the masters and the placed design
@@ -162,6 +164,17 @@ def main():
         if not os.path.isfile(args.start):
             fail(f"{args.start} does not exist")
         start_names = {component[0] for component in read_def(args.start)["components"]}
+    spare_groups = {}
+    if args.spares:
+        if not os.path.isfile(args.spares):
+            fail(f"{args.spares} does not exist")
+        with open(args.spares) as record:
+            for line in record:
+                fields = line.split()
+                if fields and fields[0] == "cell":
+                    spare_groups[fields[1]] = fields[3]
+        if not spare_groups:
+            fail(f"{args.spares} lists no spare cell")
     scale = 1.0 / design["units"]
     say(f"read {args.def_path}: {len(design['components'])} components, {len(design['pins'])} pins")
 
@@ -187,6 +200,7 @@ def main():
     # Draw the logic cells and the SRAMs, leaving out fill, decaps and taps
     cells = db.Region()
     new_cells = db.Region()
+    group_boxes = {}
     found = {}
     missing = set()
     for name, master, x, y, orient in design["components"]:
@@ -199,7 +213,10 @@ def main():
         if orient in TURNED:
             width, height = height, width
         shape = box(x * scale, y * scale, x * scale + width, y * scale + height)
-        if MACRO_MASTER.match(master):
+        if name in spare_groups:
+            group = spare_groups[name]
+            group_boxes[group] = group_boxes[group] + shape if group in group_boxes else shape
+        elif MACRO_MASTER.match(master):
             instance = name.split(".")[0]
             if instance not in MACRO_LABELS:
                 fail(f"SRAM {name} has no role")
@@ -219,6 +236,17 @@ def main():
         fail(f"no instance found for {', '.join(absent)}")
     top.shapes(layers["cells"]).insert(cells.merged())
     top.shapes(layers["new cells"]).insert(new_cells.merged())
+
+    # Mark each spare group with a box of at least 3 um around its cells, so that it shows at the picture's scale
+    absent = sorted(set(spare_groups) - {name for name, *_ in design["components"]})
+    if absent:
+        fail(f"{len(absent)} spare cells of the record are not in the DEF, such as {', '.join(absent[:3])}")
+    for group_box in group_boxes.values():
+        grow_x = max(0, 3000 - group_box.width()) // 2
+        grow_y = max(0, 3000 - group_box.height()) // 2
+        top.shapes(layers["spares"]).insert(group_box.enlarged(grow_x, grow_y))
+    if spare_groups:
+        say(f"marked {len(group_boxes)} spare groups of {len(spare_groups)} cells")
     say(f"drew {cells.count()} logic cells, {new_cells.count()} of them new against the start, and {len(found)} SRAMs")
 
     # Label the SRAMs, along their length where a label does not fit across

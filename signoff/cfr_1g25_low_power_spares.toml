@@ -62,3 +62,29 @@ build = "python3 tests/faults/plant_lost_reset.py build/cfr_1g25_low_power_spare
 command = "make VARIANT=1g25_low_power_spares xcheck-final"
 says = "unknown after reset: m_axis_tlast"
 needs = ["build/cfr_1g25_low_power_spares/9_final.v"]
+
+# Planted faults: the spare field broken in the final DEF or netlist, for the spare check
+[[fault]]
+name = "spare_strip_removed"
+build = "python3 tests/faults/plant_spare_fault.py strip --record build/cfr_1g25_low_power_spares/reports/spare_cells.txt --def build/cfr_1g25_low_power_spares/9_final.def"
+command = "make VARIANT=1g25_low_power_spares spare-check"
+says = "reach: FAIL"
+needs = ["build/cfr_1g25_low_power_spares/9_final.def", "build/cfr_1g25_low_power_spares/9_final.v", "build/cfr_1g25_low_power_spares/reports/spare_cells.txt", "build/cfr_1g25_low_power_spares/reports/scan_chains.txt"]
+[[fault]]
+name = "spare_output_connected"
+build = "python3 tests/faults/plant_spare_fault.py output --record build/cfr_1g25_low_power_spares/reports/spare_cells.txt --netlist build/cfr_1g25_low_power_spares/9_final.v"
+command = "make VARIANT=1g25_low_power_spares spare-check"
+says = "logic: FAIL"
+needs = ["build/cfr_1g25_low_power_spares/9_final.def", "build/cfr_1g25_low_power_spares/9_final.v", "build/cfr_1g25_low_power_spares/reports/spare_cells.txt", "build/cfr_1g25_low_power_spares/reports/scan_chains.txt"]
+[[fault]]
+name = "spare_flop_wrong_clock"
+build = "python3 tests/faults/plant_spare_fault.py clock --record build/cfr_1g25_low_power_spares/reports/spare_cells.txt --netlist build/cfr_1g25_low_power_spares/9_final.v"
+command = "make VARIANT=1g25_low_power_spares spare-check"
+says = "flops: FAIL"
+needs = ["build/cfr_1g25_low_power_spares/9_final.def", "build/cfr_1g25_low_power_spares/9_final.v", "build/cfr_1g25_low_power_spares/reports/spare_cells.txt", "build/cfr_1g25_low_power_spares/reports/scan_chains.txt"]
+[[fault]]
+name = "spare_moved"
+build = "python3 tests/faults/plant_spare_fault.py moved --record build/cfr_1g25_low_power_spares/reports/spare_cells.txt --def build/cfr_1g25_low_power_spares/9_final.def"
+command = "make VARIANT=1g25_low_power_spares spare-check"
+says = "places: FAIL"
+needs = ["build/cfr_1g25_low_power_spares/9_final.def", "build/cfr_1g25_low_power_spares/9_final.v", "build/cfr_1g25_low_power_spares/reports/spare_cells.txt", "build/cfr_1g25_low_power_spares/reports/scan_chains.txt"]

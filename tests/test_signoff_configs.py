@@ -9,6 +9,9 @@ CONFIGURATIONS = {
     "signoff/cfr.toml": "signoff/cfr.limits.toml",
     "signoff/cfr_step_scale.toml": "signoff/cfr.limits.toml",
     "signoff/cfr_1g25.toml": "signoff/cfr_1g25.limits.toml",
+    "signoff/cfr_low_power.toml": "signoff/cfr_low_power.limits.toml",
+    "signoff/cfr_1g25_low_power.toml": "signoff/cfr_1g25_low_power.limits.toml",
+    "signoff/cfr_1g25_low_power_spares.toml": "signoff/cfr_1g25_low_power.limits.toml",
 }
 
 
