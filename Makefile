@@ -171,8 +171,8 @@ endif
 test: ci
 
 # Run every step, skip those that need the layout when the flow failed, and count the results
-CI_STEPS := ci-function ci-model ci-tests ci-transform ci-step-scale ci-grade ci-low-power ci-grade-low-power ci-flow \
-            ci-checks equiv early floorplan-check
+CI_STEPS := ci-function ci-model ci-tests ci-transform ci-step-scale ci-grade ci-low-power ci-grade-low-power ci-spares \
+            ci-flow ci-checks equiv early floorplan-check
 CI_AFTER_FLOW := ci-checks equiv early floorplan-check
 ci: tools-check
 	@passed=0; failed=0; failures=""; flow=ok; \
@@ -548,14 +548,15 @@ liberty-check: $(B)/cfr_ss.lib $(B)/cfr_ff.lib $(HANDOFF_SDC_DIR)/cfr_func_ss.sd
 # Rebuild every result from empty build folders: release 1.0 and its sign-off, then the step-scale ECO of release 1.1
 # on the new 1.0 layout and its sign-off, then the 1.25 GHz grade of release 1.2 and the low-power part of release
 # 1.3, whose frozen checks read the new 1.1 layout, then the low-power grade of release 1.4, whose frozen check reads
-# the new 1.2 layout. Each part runs whatever the others gave. Every step's result goes to build/signoff/state, and
-# the target fails only where a failure has no row in signoff/pending.
+# the new 1.2 layout, then the spare-cell part of release 1.6, whose checks read the new 1.2 and 1.4 layouts. Each part
+# runs whatever the others gave. Every step's result goes to build/signoff/state, and the target fails only where a
+# failure has no row in signoff/pending.
 ECO_DIR := build/cfr_step_scale
 STATE_DIR := build/signoff/state
-SIGNOFF_CONFIGS := cfr cfr_step_scale cfr_1g25 cfr_low_power cfr_1g25_low_power
+SIGNOFF_CONFIGS := cfr cfr_step_scale cfr_1g25 cfr_low_power cfr_1g25_low_power cfr_1g25_low_power_spares
 record_step = echo "$(2) $(if $(3),$(3),$$result)" >> $(STATE_DIR)/$(1).txt
 signoff:
-	rm -rf build/cfr $(ECO_DIR) build/cfr_1g25 build/cfr_low_power build/cfr_1g25_low_power $(STATE_DIR)
+	rm -rf build/cfr $(ECO_DIR) build/cfr_1g25 build/cfr_low_power build/cfr_1g25_low_power $(SPARES_DIR) $(STATE_DIR)
 	@mkdir -p $(STATE_DIR)
 	@$(MAKE) --no-print-directory handoff && $(MAKE) --no-print-directory signoff-run || \
 	    $(MAKE) --no-print-directory signoff-built SIGNOFF_STEP_CONFIG=cfr
@@ -575,6 +576,8 @@ signoff:
 	    $(MAKE) --no-print-directory signoff-built SIGNOFF_STEP_CONFIG=cfr_1g25_low_power
 	@if $(MAKE) --no-print-directory release-digests-1g25-low-power; then result=PASS; else result=FAIL; fi; \
 	    $(call record_step,cfr_1g25_low_power,release-digests)
+	@$(MAKE) --no-print-directory spares && $(MAKE) --no-print-directory VARIANT=1g25_low_power_spares signoff-run || \
+	    $(MAKE) --no-print-directory signoff-built SIGNOFF_STEP_CONFIG=cfr_1g25_low_power_spares
 	@python3 scripts/signoff_summary.py --state $(STATE_DIR) $(SIGNOFF_CONFIGS)
 
 # A configuration whose build stopped: record the build as failed, unless its sign-off steps ran

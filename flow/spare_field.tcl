@@ -107,7 +107,7 @@ foreach row $rows {
     dict lappend row_at [expr {([lindex $row 0] - $row_base) / $row_height}] $row
 }
 
-# Find the free place nearest a point for a cell of a given width, as {x y orient distance}, or {} if none
+# Find the free place nearest a point for a cell of a given width, as {x y orient distance row}, or {} if none
 proc spare_site {px py width} {
     global row_at taken row_base row_height
     set best {}
@@ -280,8 +280,8 @@ proc spare_group {group kind px py {flops 1} {clock ""}} {
 
 # Find the strips and channels narrower than the pitch, between facing macros or a macro and the core edge
 # Each is a box in um with its long direction; macros count with their halos.
-set core_box [lmap value [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]] {expr {$value / double($dbu)}}]
 # The SRAMs' pins lie on their west edge in R0 and on their east edge when mirrored.
+set core_box [lmap value [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]] {expr {$value / double($dbu)}}]
 set obstacles {}
 set pin_faces {}
 foreach inst [$block getInsts] {
@@ -343,7 +343,7 @@ foreach strip $strips {
             lappend points [list strip [expr {$x0 + $along}] [expr {($y0 + $y1) / 2.0}]]
         }
     }
-    puts [format "spare field: strip %.1f..%.1f x %.1f..%.1f um, %d groups" $x0 $x1 $y0 $y1 $count]
+    puts [format "spare field: strip x %.1f..%.1f um, y %.1f..%.1f um, groups %d" $x0 $x1 $y0 $y1 $count]
 }
 
 # Move a point that falls on a macro or its halo to the nearest open edge, or give {} if that is over half a pitch
