@@ -395,3 +395,127 @@ a chip grid built for 1.1 leaves it at the grade's power bound. With its own
 grid it is 0.60% on each rail, so the grade meets the 1.07% and a chip that
 keeps 1.1's grid stays within the 3%. The M9 stripes, which are the supply
 pins, are the same as 1.1's.
+
+Spare cells
+-----------
+
+The spare-cell part of release 1.6 is the low-power 1.25 GHz grade laid out
+again with a field of spare cells, so that a later function change can be
+made in the metal and via layers alone. The floorplan is 1.4's, and the field
+is inserted by ``flow/spare_field.tcl`` from the part's settings
+(``spares/settings.tcl``). Released parts do not read it.
+
+Each group holds 13 cells of the LVT library:
+
+===========  =====  ==================================================
+Cell         Count  Use in a change
+===========  =====  ==================================================
+SDFHx1       1      a new register bit, D tied low and SE on
+                    ``scan_en``, already in a scan chain
+INVx2        2      polarity, a small repeater
+BUFx2        1      a repeater or a delay
+NAND2xp5     2      any function, with the inverters
+NOR2xp33     2      any function, with the inverters
+AOI22xp5     1      a two-input select or a gated term
+OAI22xp5     1      the same, inverted
+XOR2xp5      1      a compare or a parity bit
+AO22x1       1      a non-inverting select with drive
+TIELOx1      1      the group's own tie net
+===========  =====  ==================================================
+
+Every logic input and the flip-flop's D sit on the group's tie net, and every
+logic output is left open, so a change lifts an input off the tie net and
+connects an output, in M2 and above. The 12 gates switch nothing. The cells
+add up to 4.70 um of row, 1.27 um2, and the placer puts them in a block of
+about 1.35 x 1.35 um.
+
+A group's reach is the distance from a cell's centre to the nearest edge of
+a group's block. On a 20 um grid the farthest point of a square lies
+10 um from each of its corners in x and y, so it is
+sqrt(2) x (10 - 0.675) = 13.2 um from the nearest block, inside the 14 um
+that the field must hold. The grid is centred on the core, which gives
+8 columns and 10 rows of points. A point that falls on an SRAM or its halo
+moves to the nearest open edge, if that is within half a pitch, and 3 um
+further out where that edge holds the SRAM's pins, so that the group keeps
+out of the band where the pin wires fan out. A point with no placed cell
+within 14 um is left out, because a flip-flop there would hang far from every
+leaf of the clock tree. Two points in the empty south corners, east of SB1
+and below the twiddle table, are left out on the part.
+
+Strips and channels narrower than the pitch, between facing macros (halos
+included) or between a macro and the core edge, get a line of groups along
+their centre, at most 20 um apart and half a spacing in from the ends. The
+grid's points inside a strip are dropped for it. The part has 13 such strips:
+
+==============================================  =========  ======
+Strip or channel                                Width (um)  Groups
+==============================================  =========  ======
+West of SB0 and of SB1 (stream port registers)  10.0       10
+Between SB0 and SB1                             13.5       2
+Between SB2 and banks 0 and 2                   10.0       4
+Between banks 0 and 1, and between 2 and 3      10.0       6
+Between the bank pairs (butterfly row)          14.5       2
+South of banks 2 and 3                          15.3       2
+Between banks 1 and 3 and the twiddle table     18.6       4
+==============================================  =========  ======
+
+After the grid and the strips, the script samples the placed cells of the
+first global placement, a sample for each um square that holds any, and adds
+a group at the farthest sample while any lies more than 13 um from a group.
+That adds 5 groups on the part, at macro corners where the moved points
+leave a gap.
+
+Each group's flip-flop takes the clock that most functional registers within
+14 um of its point have, and core_clk on a tie or with none. The cfg_clk
+registers sit among the sequencer's and the registers' core_clk ones, so
+every one of the 80 grid, strip and fill groups gets core_clk (the most
+cfg_clk registers in reach are 71 against 231). A new register bit needs a
+flip-flop of its own clock, so a register cluster stands at the median place
+of the cfg_clk registers, (130.2, 127.6) um: group c0 with 16 cfg_clk
+flip-flops and group c1 with 16 core_clk flip-flops, each with one set of the
+12 gates and two tie cells (one for the gates, one for the 16 D inputs).
+That is enough for one new 16-bit setting and its capture on core_clk.
+
+======================  ======  =========  =============
+Item                    Groups  Cells      Flip-flops
+======================  ======  =========  =============
+Grid                    45      585        45
+Strips                  30      390        30
+Fill                    5       65         5
+Register cluster        2       58         32
+Field                   82      1,098      112
+======================  ======  =========  =============
+
+The field takes 115.0 um2, 1.4 % of the part's cell area. The count is the
+provision for metal-only changes and not a size target. A change the size of
+1.1's step scale (487 cells, with 32 new flip-flops in one place and a read
+path through the register block) needs more cells in one place than the
+field holds there, so it still needs a new layout.
+
+The script runs in the global placement stage, after the first placement
+and the register copies and before the scan stitch. Each group's cells go,
+widest first, to the free sites nearest its point, where taps, end caps,
+blockages and earlier groups count as taken, and are then fixed. The other
+cells are legalized around them later. The gates and tie cells and the tie
+nets are dont_touch. The flip-flops are not, so that the tree builder can
+balance them with every other sink. Their clock pins join the clock's port
+net ahead of any clock gate, and each takes the SE net of the nearest
+functional flip-flop, since global placement has buffered ``scan_en`` by
+then. The stitch then puts them into the chains of their clock like any
+other flip-flop, and the reorder after the tree keeps them there. A spare
+flip-flop's QN drives only the next SI, so in functional mode, with
+``scan_en`` low, nothing sees it.
+
+The script writes ``reports/spare_cells.txt`` with a line for each group
+(kind, point, clock, and the core_clk and cfg_clk registers within reach)
+and each cell (master, group, role, place, orientation, clock). The spare
+check (``make spare-check``, ``scripts/check_spares.py layout``) holds the
+final layout to that record. It checks the group count and each group's mix,
+the largest distance from any placed cell to a group (14 um at most), the
+cluster (within one 20 x 20 um box, a cfg_clk register within 14 um), every
+logic input on its group's tie net and every output open, each flip-flop's
+D, SE, clock (the planned one, through no clock gate) and chain, and every
+spare cell at its recorded place and orientation. ``make equiv`` adds
+``scripts/check_spares.py unobservable``, which matches every register of
+the netlist to the synthesized one and follows each spare flip-flop's QN to
+scan inputs and ``scan_out`` alone.

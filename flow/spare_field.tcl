@@ -182,10 +182,11 @@ proc spare_majority {px py} {
 }
 
 # Make a tie cell and its net for a group
+# The net takes a name of its own, since a netlist reader refuses a cell and a wire of one name.
 proc spare_tie {group role} {
     global block
     set tie [odb::dbInst_create $block [spare_master TIELOx1] "spare_${group}_$role"]
-    set net [odb::dbNet_create $block "spare_${group}_$role"]
+    set net [odb::dbNet_create $block "spare_${group}_${role}_low"]
     [$tie findITerm L] connect $net
     $tie setDoNotTouch 1
     return [list $tie $net]
