@@ -819,3 +819,84 @@ the first of which withdrew the plan, so release 1.5 changes no part.
      - For any later outline, the core is sized from the die-area goal and
        the margins read from the final DEF.
      - None.
+
+Release 1.6: spare cells in the low-power 1.25 GHz grade
+--------------------------------------------------------
+
+The plan of the spare-cell part was read for faults by one reviewer, who
+worked the field through the floorplan, the clock domains, scan,
+equivalence, the project check and the sign-off configuration, and showed
+three medium faults and one low one (rows S1 to S4). The plan was fixed for
+each before the part was built. The review also corrected the plan's count
+of parts (the spare-cell part is the fifth part and the sixth sign-off
+configuration) and its reason for choosing 1.4, which has the least power
+margin of the parts with a bound (3.15 mW, against 4.02 mW for 1.3 and
+7.2 mW for 1.2).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - The 14 um reach fails beside the macros, and the planned check could
+       not see it. SB0 and SB1 stand 12 um from the west edge with 2 um
+       halos, which leaves a 10 um strip with the stream port registers. A
+       lattice with columns at x = 10, 30 and 50 um puts one column on the
+       halo's edge and one inside the halo, so a port register at x = 2 um
+       lies about 48 um from a group. Facing banks leave narrow channels with
+       the same fault. The check measured grid points to groups and passed.
+     - medium
+     - Groups are placed for coverage: a grid over the open area, a line of
+       groups along the centre of every strip or channel narrower than the
+       pitch, and groups added where a placed cell is still over 13 um from
+       one. The check measures the largest distance from any placed cell to
+       its nearest group, 14 um at most.
+     - The spare check in the part's ``make signoff`` (reach rule), and the
+       planted fault ``spare_strip_removed`` in its sign-off, which removes
+       the longest strip line and fails the reach rule.
+   * - S2
+     - The field had almost no ``cfg_clk`` spare flip-flops. The plan gave
+       ``cfg_clk`` flip-flops by region, and the registers cover about four
+       groups' worth of area, while a new register bit needs a flip-flop of
+       its own clock.
+     - medium
+     - Each group's flip-flop takes the majority clock of the functional
+       registers within 14 um, and a cluster of 16 ``cfg_clk`` and 16
+       ``core_clk`` spare flip-flops with two groups of gates stands at the
+       register block. The documents say that a change the size of 1.1's
+       still needs a new layout.
+     - The spare check (cluster and flip-flop rules, each flip-flop's clock
+       against the record and the record against its counts), and the
+       planted fault ``spare_flop_wrong_clock``.
+   * - S3
+     - Equivalence and the check would fail every spare flip-flop by design.
+       The RTL has no spares, so each spare flip-flop is an unmatched
+       register, and a rule of tied inputs and open outputs fails every
+       flip-flop, whose QN and SI are in a chain and whose CLK and SE are
+       connected.
+     - medium
+     - Equivalence runs with ``scan_en`` at 0. Each spare flip-flop of the
+       insertion record is shown unobservable in ``func`` (its QN reaches
+       only scan inputs and ``scan_out``), and any other register without a
+       match in the synthesized netlist fails. The check holds the gates to
+       tied inputs and open outputs, and the flip-flops to D tied, SE on
+       ``scan_en``, CLK on the planned clock and SI and QN in a chain of
+       that clock.
+     - ``make equiv`` on the part's final netlist, the equivalence check of
+       the part's sign-off, and the spare check's logic and flip-flop rules
+       with the planted fault ``spare_output_connected``.
+   * - S4
+     - The sign-off configuration had no modes. Included files cannot
+       override each other, so the shared project settings leave the modes to
+       each configuration, and a configuration of limits, project settings
+       and ``[frozen]`` alone has none for setup, hold, port budgets or the
+       clock-slew check.
+     - low
+     - The configuration names ``func`` and ``shift`` with the part's own
+       constraint copies, as 1.4's does.
+     - The part's ``signoff run``.
