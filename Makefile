@@ -578,6 +578,8 @@ signoff:
 	    $(call record_step,cfr_1g25_low_power,release-digests)
 	@$(MAKE) --no-print-directory spares && $(MAKE) --no-print-directory VARIANT=1g25_low_power_spares signoff-run || \
 	    $(MAKE) --no-print-directory signoff-built SIGNOFF_STEP_CONFIG=cfr_1g25_low_power_spares
+	@if $(MAKE) --no-print-directory release-digests-1g25-low-power-spares; then result=PASS; else result=FAIL; fi; \
+	    $(call record_step,cfr_1g25_low_power_spares,release-digests)
 	@python3 scripts/signoff_summary.py --state $(STATE_DIR) $(SIGNOFF_CONFIGS)
 
 # A configuration whose build stopped: record the build as failed, unless its sign-off steps ran
@@ -591,7 +593,8 @@ signoff-summary:
 	@python3 scripts/signoff_summary.py --state $(STATE_DIR) $(SIGNOFF_CONFIGS)
 
 # The rebuilt hand-off files of each part against its release record
-.PHONY: release-digests release-digests-1g25 release-digests-low-power release-digests-1g25-low-power
+.PHONY: release-digests release-digests-1g25 release-digests-low-power release-digests-1g25-low-power \
+        release-digests-1g25-low-power-spares
 define check_digests
 	@mkdir -p $(LOGS)
 	@sha256sum --strict -c $(1) > $(LOGS)/$(2).log 2>&1; status=$$?; \
@@ -610,6 +613,9 @@ release-digests-low-power:
 
 release-digests-1g25-low-power:
 	$(call check_digests,runs/release-digests-1g25-low-power.sha256,release_digests_1g25_low_power)
+
+release-digests-1g25-low-power-spares:
+	$(call check_digests,runs/release-digests-1g25-low-power-spares.sha256,release_digests_1g25_low_power_spares)
 
 # Sign-off of one configuration, then equivalence and every project check, each recorded as a step
 SIGNOFF_CHECKS = equiv vt-mix fanout clock-report scan-shift xcheck xcheck-final abstract-check handoff-sdc-check \

@@ -447,17 +447,17 @@ included) or between a macro and the core edge, get a line of groups along
 their centre, at most 20 um apart and half a spacing in from the ends. The
 grid's points inside a strip are dropped for it. The part has 13 such strips:
 
-==============================================  =========  ======
+==============================================  ==========  ======
 Strip or channel                                Width (um)  Groups
-==============================================  =========  ======
-West of SB0 and of SB1 (stream port registers)  10.0       10
-Between SB0 and SB1                             13.5       2
-Between SB2 and banks 0 and 2                   10.0       4
-Between banks 0 and 1, and between 2 and 3      10.0       6
-Between the bank pairs (butterfly row)          14.5       2
-South of banks 2 and 3                          15.3       2
-Between banks 1 and 3 and the twiddle table     18.6       4
-==============================================  =========  ======
+==============================================  ==========  ======
+West of SB0 and of SB1 (stream port registers)  10.0        10
+Between SB0 and SB1                             13.5        2
+Between SB2 and banks 0 and 2                   10.0        4
+Between banks 0 and 1, and between 2 and 3      10.0        6
+Between the bank pairs (butterfly row)          14.5        2
+South of banks 2 and 3                          15.3        2
+Between banks 1 and 3 and the twiddle table     18.6        4
+==============================================  ==========  ======
 
 After the grid and the strips, the script samples the placed cells of the
 first global placement, a sample for each um square that holds any, and adds

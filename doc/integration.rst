@@ -6,8 +6,10 @@ transmit chains. It is 161.946 x 190.080 um, takes its supplies on M9, has
 its signal pins on the west and north edges, and is timed at the chip level
 through its two Liberty models. This page describes release 1.1, the
 step-scale ECO on the 1.0 layout, and `Changes from release 1.0`_ lists what
-differs for integration. Release 1.2 adds a second part in the same slot,
-the 1.25 GHz grade, which `The 1.25 GHz grade`_ describes beside 1.1. ``make step-scale`` writes the views of 1.1 into
+differs for integration. Releases 1.2, 1.3, 1.4 and 1.6 add parts in the
+same slot, each described in a section of its own: `The 1.25 GHz grade`_,
+`The low-power part`_, `The low-power 1.25 GHz grade`_ and
+`The spare-cell part`_. ``make step-scale`` writes the views of 1.1 into
 ``build/cfr_step_scale/handoff`` (``make handoff`` those of 1.0 into
 ``build/cfr/handoff``). The release records in ``runs/`` give the SHA-256 of
 every file, so that you can tell which build you received.
@@ -588,6 +590,82 @@ Arc                                        SS (ps)
 
 The ``s_axil_*`` arcs follow the later cfg_clk tree. The models agree with
 the flat layout within 2 ps at both corners (``make liberty-check``).
+
+The spare-cell part
+-------------------
+
+The spare-cell part of release 1.6 is the low-power grade of release 1.4
+laid out again with 1,098 spare cells in 82 groups, so that a later change
+of function can be made in the metal and via layers alone. Its function,
+ports, port budgets, clocks and constraints are 1.4's. Its LEF and pin order
+equal 1.4's (and 1.2's) byte for byte and every macro stands where 1.4's
+does, so an instance takes it in place of 1.2 or 1.4 by its files.
+``make spares`` writes them into ``build/cfr_1g25_low_power_spares/handoff``,
+named as 1.4's with ``cfr_1g25_low_power_spares`` in place of
+``cfr_1g25_low_power``.
+
+Spare cells. Each group holds a scan flip-flop, 11 gates and a tie cell
+(``doc/floorplan.rst``, section Spare cells). 112 of the cells are
+flip-flops, 80 of them on ``core_clk`` across the die and a cluster of 16
+``cfg_clk`` and 16 ``core_clk`` ones at the register block. The gates'
+inputs are tied low and their outputs are open, and the flip-flops take a
+constant 0 at D and sit in the scan chains, so the macro's function, its
+Liberty models and its boundary constraints do not see them. They add no
+pin and no arc. The layout, the netlist and the parasitics hold them.
+
+Scan. The spare flip-flops make the chains longer, so regenerate the
+tester's patterns for the part. Every chain has an even length and passes
+its data to ``scan_out`` as shifted in:
+
+=====  ==========  ============  ============  ================
+Chain  Clock       Part          1.4           Spare flip-flops
+=====  ==========  ============  ============  ================
+0      core_clk    1,308         1,294         22
+1      core_clk    1,308         1,294         10
+2      core_clk    1,308         1,294         6
+3      core_clk    1,308         1,295         7
+4      core_clk    1,308         1,294         6
+5      core_clk    1,308         1,294         14
+6      core_clk    1,308         1,295         31
+7      cfg_clk     266           250           16
+=====  ==========  ============  ============  ================
+
+Supply. The field draws 0.38 mW, mostly on the spare flip-flops' clock pins
+and the tree buffers that reach them:
+
+===================================  ============  ============
+Figure                               Part          1.4
+===================================  ============  ============
+Power at the bench workload          56.24 mW      55.85 mW
+of it in the clock network           3.71 mW       3.55 mW
+of it in the spare cells             0.16 mW       none
+Leakage                              1.23 mW       1.23 mW
+Static drop, VDD and VSS             0.53, 0.51 %  0.49, 0.51 %
+===================================  ============  ============
+
+A chip grid built for 1.1 drops about 1.30% at the part's 56.24 mW and
+1.37% at the 59.0 mW bound, so with the part's own drop the sum is about
+1.8% of the 3% at the workload and 1.9% at the bound.
+
+Clocks. The tree is the part's own. Its insertion delay at the registers is
+220.5 to 238.1 ps (mean 228.1) on ``core_clk`` and 214.5 to 219.4 ps on
+``cfg_clk`` at SS, and 127.9 to 144.3 ps and 126.1 to 131.8 ps at FF. The
+register skew is 17.7 ps at SS and 16.4 ps at FF, the worst slew on the tree
+49.6 ps at SS and 41.2 ps at FF, and no SRAM input carries a hold cell.
+
+Timing models. Of 1,178 arcs, 1,117 moved by more than 2 ps against 1.4 at
+SS and 1,032 at FF (``scripts/compare_liberty.py``), so re-time the chip
+with the part's models. The largest moves are the ``scan_en`` setup arcs,
+96 to 98 ps shorter at SS to ``core_clk``, and the ``s_axil_awaddr`` setup
+arcs to ``cfg_clk``, up to 83 ps longer at SS, because the register block's
+flip-flops and the cfg_clk tree were placed again around the cluster. The
+models agree with the flat layout within 2 ps at both corners
+(``make liberty-check``).
+
+A metal-only change on the part lifts spare inputs off their tie nets and
+connects spare outputs. It changes the netlist, the models and the
+constraints that the change touches, and a change the size of 1.1's step
+scale still needs a new layout.
 
 Estimates
 ---------

@@ -4,12 +4,59 @@ Release history
 The CFR engine is a flat ASAP7 hard macro, top module ``cfr``, with nine
 SRAMs. Release 1.0 closed it at 1.125 GHz, and every later part keeps its
 footprint: the step-scale ECO of release 1.1, the 1.25 GHz grade of
-release 1.2, the low-power part of release 1.3 and the low-power 1.25 GHz
-grade of release 1.4. Release 1.5 changes no part. The floorplan pictures
-are ``doc/layout.png`` (release 1.1), ``doc/layout_1g25.png`` (the grade),
-``doc/layout_low_power.png`` (the low-power part) and
-``doc/layout_1g25_low_power.png`` (the low-power grade), and the macros
-stand in the same places in all four.
+release 1.2, the low-power part of release 1.3, the low-power 1.25 GHz
+grade of release 1.4 and the spare-cell part of release 1.6. Release 1.5
+changes no part. The floorplan pictures are ``doc/layout.png`` (release
+1.1), ``doc/layout_1g25.png`` (the grade), ``doc/layout_low_power.png`` (the
+low-power part), ``doc/layout_1g25_low_power.png`` (the low-power grade) and
+``doc/layout_1g25_low_power_spares.png`` (the spare-cell part, with its
+spare groups marked), and the macros stand in the same places in all five.
+
+Release 1.6
+-----------
+
+Release 1.6 adds a part that can take a change of function in the metal
+and via layers alone. No earlier part has spare cells, and 1.1's step scale
+added 487 cells to 1.0's placement. The new part is the low-power
+1.25 GHz grade of release 1.4 (the 1.1 function at 800 ps with the SRAM
+clocks gated, in the 1.1 footprint) laid out again with a field of 1,098
+spare cells in 82 groups. Everything else is 1.4's: the RTL copy and its
+patches, the constraints, the flow settings and the tree and tap plan, and
+the limits of 1.4 bind it. Releases 1.0 to 1.5 are unchanged, and ``make
+signoff`` rebuilds each of them to its release digests.
+
+Each group holds a scan flip-flop with D tied low, two inverters, a buffer,
+two NAND, two NOR, an AOI22, an OAI22, an XOR and an AO22 gate, all with
+inputs on the group's own tie cell and outputs open. The groups stand on a
+20 um grid, along the centre of each of the 13 strips and channels narrower
+than the pitch, and where a placed cell was still far from one, so that no
+placed cell is more than 14 um from a group (13.19 um on the part). A
+cluster of 16 ``cfg_clk`` and 16 ``core_clk`` spare flip-flops with two sets
+of gates stands at the register block, because every other group's
+flip-flop takes ``core_clk`` by the majority of its neighbours. The
+derivation is in the floorplan document (section Spare cells), the review of
+the plan in the design review (section Release 1.6, S1 to S4), and the runs
+in ``runs/spares-1.rst``.
+
+The spare flip-flops hang on the ungated tree of their clock and sit in
+the scan chains, and a spare flip-flop's output reaches only scan inputs,
+so nothing sees them in functional mode. ``make equiv`` proves the part
+equal to its RTL with ``scan_en`` at 0, matches every other register to
+the synthesized netlist and follows each spare output, and the sign-off
+command's equivalence check passes too. A project check (``make
+spare-check``) holds the final layout to the insertion record, and four
+planted faults in the part's sign-off (a strip's groups removed, an output
+connected, a flip-flop on the other clock, a moved spare) each fail it.
+
+Against 1.4, the part has 1,289 more cells, 182.6 um2 more cell area
+(58.9% against 58.3% of the core) and 0.38 mW more power (56.24 mW against
+55.85 mW, of the 59.0 mW bound), about 0.33 mW of it the spare flip-flops'
+clock pins and the 27 tree buffers that reach them. Setup at SS is
++25.1 ps, hold at FF +7.1 ps, the register skew 17.7 ps at SS, the worst
+clock-tree slew 49.6 ps, and no SRAM input carries a hold cell (1.4: 8). The
+LEF and the pin order equal 1.4's byte for byte.
+
+The release commit and its run are recorded in ``runs/release-1.6.rst``.
 
 Release 1.5
 -----------

@@ -54,6 +54,10 @@ hold-2 (lp-nh)      sign-off    +29.7   0         +4.4   0         n/a  16,738  
 seed-1 (seed 2)     global rt.  +10.1   0         +2.7   0         n/a  16,652      51,986
 bench-2             simulation  n/a     n/a       n/a    n/a       n/a  n/a         n/a
 release-1.5         sign-off    +25.6   0         +7.4   0         0    16,911      54,534
+spares-1 (sp-1)     global rt.  +16.0   0         -4.7   1         n/a  17,038      55,359
+spares-1 (sp-2)     tree        +22.4   0         +8.4   n/a       n/a  n/a         56,052
+spares-1 (sp-3)     sign-off    +25.1   0         +7.1   0         0    17,094      55,823
+spares-1 (sp-4)     sign-off    +25.1   0         +7.1   0         0    17,094      55,823
 ==================  ==========  ======  ========  =====  ========  ===  ==========  ======
 
 At synthesis, WNS and TNS are timed with ideal clocks and wires by fan-out,
@@ -110,3 +114,6 @@ sets leave out, and shows each gap closed by a planted fault in every part
 that carries the logic. ``release-1.5`` is the release run of 1.5, which changes no part: it signs
 off all five parts again with the planted faults and the reset check on the
 final netlists (its row gives the low-power grade's figures, equal to 1.4's).
+``spares-1`` records the four builds of the spare-cell part of release 1.6
+(the ``cfr_1g25_low_power_spares`` configuration), from the first spare
+field to build sp-4, which was signed off.

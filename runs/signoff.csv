@@ -49,6 +49,23 @@ cfr_1g25_low_power,symbol_cycles_uncontended,33288
 cfr_1g25_low_power,synth_cells,51065
 cfr_1g25_low_power,timed_endpoints,39268
 cfr_1g25_low_power,wire_length_um,341524
+cfr_1g25_low_power_spares,bench_high_clip_growth,-990
+cfr_1g25_low_power_spares,bench_iterations,6
+cfr_1g25_low_power_spares,bench_scaler_stall_cycles,0
+cfr_1g25_low_power_spares,bench_symbol_cycles,33288
+cfr_1g25_low_power_spares,cell_area_um2,8419.8
+cfr_1g25_low_power_spares,core_area_um2,29280.6
+cfr_1g25_low_power_spares,die_area_um2,30782.7
+cfr_1g25_low_power_spares,excepted_endpoints,0
+cfr_1g25_low_power_spares,exceptions,2
+cfr_1g25_low_power_spares,hold_slack_ns,0.0071
+cfr_1g25_low_power_spares,period_ns,0.8
+cfr_1g25_low_power_spares,power_mw,56.2357
+cfr_1g25_low_power_spares,setup_slack_ns,0.02509
+cfr_1g25_low_power_spares,symbol_cycles_uncontended,33288
+cfr_1g25_low_power_spares,synth_cells,51065
+cfr_1g25_low_power_spares,timed_endpoints,39492
+cfr_1g25_low_power_spares,wire_length_um,340432
 cfr_low_power,bench_high_clip_growth,-990
 cfr_low_power,bench_iterations,6
 cfr_low_power,bench_scaler_stall_cycles,0
