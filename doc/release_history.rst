@@ -56,7 +56,36 @@ clock pins and the 27 tree buffers that reach them. Setup at SS is
 clock-tree slew 49.6 ps, and no SRAM input carries a hold cell (1.4: 8). The
 LEF and the pin order equal 1.4's byte for byte.
 
-The release commit and its run are recorded in ``runs/release-1.6.rst``.
+The release commit is bc81bd3. ``runs/release-1.6.rst`` holds its run:
+from a clean checkout with an empty build folder, ``make signoff`` rebuilt
+all six configurations, the hand-off files of 1.0 to 1.4 equal to their
+release records and the spare-cell part's equal to those of build sp-4, and
+ended with PASS for five configurations and open for 1.3, whose one failure
+(its arrival window against 1.1) stays listed in ``signoff/pending``. The
+release run of the sign-off command (``--release``) passed on the new part
+("SIGNOFF PASS cfr_1g25_low_power_spares: 31 passed; not applicable:
+antenna, rebuilt, levels"), and CI passed in 15 min 55 s.
+
+Closed in this release:
+
+- A part that can take a metal-only change, with a field of spare cells
+  whose reach, mix, cluster, ties, clocks, chains and places a project check
+  holds against the insertion record, and whose spare flip-flops are shown
+  unobservable in functional mode.
+- The cell row of the README's table, which read "100,000 planned", now
+  gives the estimate of about 50,000 and the limit of 100,000.
+
+Left open:
+
+- No metal-only change has been made on the part, and no check measures the
+  routing room around a group.
+- The field widens the tree stage's register skew from 17.9 to 23.8 ps,
+  under the 25 ps bound, and every ordinary group's flip-flop is on
+  ``core_clk``, so the cluster holds the only ``cfg_clk`` spares.
+- The part's timing models moved against 1.4's, so a chip that takes it in
+  place of 1.4 is timed again.
+- Every open item of 1.0 to 1.5 that concerns 1.4 holds for the part too,
+  except its eight SRAM hold cells, of which the part has none.
 
 Release 1.5
 -----------

@@ -58,6 +58,7 @@ spares-1 (sp-1)     global rt.  +16.0   0         -4.7   1         n/a  17,038  
 spares-1 (sp-2)     tree        +22.4   0         +8.4   n/a       n/a  n/a         56,052
 spares-1 (sp-3)     sign-off    +25.1   0         +7.1   0         0    17,094      55,823
 spares-1 (sp-4)     sign-off    +25.1   0         +7.1   0         0    17,094      55,823
+release-1.6         sign-off    +25.1   0         +7.1   0         0    17,094      55,823
 ==================  ==========  ======  ========  =====  ========  ===  ==========  ======
 
 At synthesis, WNS and TNS are timed with ideal clocks and wires by fan-out,
@@ -116,4 +117,6 @@ off all five parts again with the planted faults and the reset check on the
 final netlists (its row gives the low-power grade's figures, equal to 1.4's).
 ``spares-1`` records the four builds of the spare-cell part of release 1.6
 (the ``cfr_1g25_low_power_spares`` configuration), from the first spare
-field to build sp-4, which was signed off.
+field to build sp-4, which was signed off, and ``release-1.6`` the release
+run of 1.6, which rebuilds all six configurations and gives the spare-cell
+part the same hand-off files as sp-4 (its row gives that part's figures).
