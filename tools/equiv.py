@@ -19,6 +19,9 @@ parser.add_argument("--include", action="append", default=[])
 parser.add_argument("--remove-port", action="append", default=[])
 parser.add_argument("--threads", type=int, default=4)
 parser.add_argument("--budget", type=int, default=1800)
+parser.add_argument("--rename", help="lines of 'INSTANCE REGISTER': the netlist's INSTANCE takes the name that "
+                    "REGISTER has in --rename-from, so that the checker pairs the two by name")
+parser.add_argument("--rename-from", help="synthesized netlist that names the registers of --rename")
 parser.add_argument("sources", nargs="+")
 args = parser.parse_args()
 
@@ -157,6 +160,32 @@ for port in args.remove_port:
 text, merged = merge_clones(text)
 if merged:
     step(f"merged {merged} register clones into their originals")
+# Give spare flip-flops that a metal-only change took into use the names of the registers that they implement.
+# A name changes no function; without it the checker finds no partner for a register that random runs rarely move.
+if args.rename:
+    if not args.rename_from or not os.path.exists(args.rename_from):
+        fail("--rename needs the synthesized netlist of --rename-from")
+    with open(args.rename_from) as source:
+        synthesized = source.read()
+    renamed = 0
+    with open(args.rename) as pairs:
+        for line in pairs:
+            words = line.split()
+            if not words or words[0].startswith("#"):
+                continue
+            if len(words) != 2:
+                fail(f"{args.rename}: line not understood: {line.strip()}")
+            instance, register = words
+            names = set(re.findall(r"\\(" + re.escape(register) + r"\$\S+)\s*\(", synthesized))
+            if len(names) != 1:
+                fail(f"{register} names {len(names)} registers in {args.rename_from}")
+            pattern = re.compile(r"(^\s*\w+\s+)\\?" + re.escape(instance) + r"(\s*\()", re.M)
+            text, count = pattern.subn(lambda match: match.group(1) + "\\" + names.pop() + " " + match.group(2), text,
+                                       count=1)
+            if count != 1:
+                fail(f"instance {instance} not found in {args.netlist}")
+            renamed += 1
+    step(f"named {renamed} instances after the registers that they implement")
 with open(os.path.join(inputs, "net.v"), "w") as netlist:
     netlist.write(text)
 
