@@ -89,8 +89,11 @@ Offset   Name                Access  Reset     Content
 0x004    ``CONTROL``         RW      0         [0] RUN
 0x008    ``STATUS``          RO      note 1    [0] BUSY, [1] STOPPED,
                                                [2] CORE_RESET
-0x00C    ``EVENTS``          RW1C    0         [0] SYMBOL_DONE, [1] FRAMING
-0x010    ``IRQ_ENABLE``      RW      0         [1:0], one bit for each event
+0x00C    ``EVENTS``          RW1C    0         [0] SYMBOL_DONE, [1] FRAMING,
+                                               [2] STOPPED (release 1.7;
+                                               zero before)
+0x010    ``IRQ_ENABLE``      RW      0         [2:0], one bit for each event
+                                               ([1:0] before release 1.7)
 0x014    ``THRESHOLD``       RW      0x4000    [15:0] T, unsigned
 0x018    ``ITERATIONS``      RW      6         [2:0]; 7 runs as 6
 0x01C    ``STEP_SCALE``      RW      0x4000    [15:0] step scale s,
@@ -129,6 +132,55 @@ of 1 to a bit clears it. A new event and a clear of the same bit at one core
 edge leave the bit set, and an event at any other edge around the clear is
 never lost. ``irq`` is high while ``EVENTS & IRQ_ENABLE`` is nonzero, one
 ``cfg_clk`` cycle after the event bit rises.
+
+The STOPPED event (release 1.7)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.7 adds ``EVENTS.STOPPED`` (bit 2) and ``IRQ_ENABLE`` bit 2, so
+that software can clear RUN and wait for ``irq`` before a table access
+instead of polling ``STATUS.STOPPED``. Releases 1.0 to 1.6 read both bits
+as zero and ignore writes to them.
+
+- Set: ``EVENTS.STOPPED`` is set at the core edge that follows the core
+  edge at which ``STATUS.STOPPED`` rises (goes from 0 to 1). The rise is
+  seen by comparing ``STATUS.STOPPED`` with its value one core edge
+  earlier, so the bit is set one ``core_clk`` cycle after the rise, and a
+  read may see ``STATUS.STOPPED`` set while the event is still clear.
+- Only a rise sets it. While ``STATUS.STOPPED`` stays high nothing sets it
+  again: a table access holds ``STATUS.STOPPED`` high, so it raises no
+  event, and a clear while the engine stays stopped leaves the bit clear.
+  RUN set and cleared again gives a second rise and a second event.
+- Clear: a write of 1 to bit 2 of ``EVENTS`` clears it, with the rules of
+  bits 1:0. The core side acts on the clear at exactly one core edge. If
+  that edge is the edge at which the event is set (the edge after the
+  rise), the bit stays set; a clear that acts at any other edge clears the
+  bit, and a rise after it sets the bit again.
+- ``irq``: with ``IRQ_ENABLE`` bit 2 set, ``irq`` rises at the first
+  ``cfg_clk`` edge after the core edge at which the bit is set: one
+  ``cfg_clk`` cycle after it when that core edge coincides with a
+  ``cfg_clk`` edge, one ``core_clk`` cycle after it when the core edge
+  falls between two ``cfg_clk`` edges. With the enable clear, the bit never
+  raises ``irq``.
+- ``core_rst_n``: clears the bit, and sets the value that the rise is seen
+  against to 1, as it sets ``STATUS.STOPPED``. No core reset raises the
+  event, whether the engine was idle, stopped or processing, and a stop
+  after the reset ends raises it as usual.
+- ``cfg_rst_n``: clears ``IRQ_ENABLE`` bit 2 and the clear toggle of bit 2,
+  and ``irq`` is low from the first ``cfg_clk`` edge at which the
+  registered reset is low. It leaves ``EVENTS`` alone, and the core side
+  ignores the clear toggles while the cfg side is in reset. The cfg reset
+  raises no event itself, but it clears RUN: a running engine then stops
+  when its last buffer drains, and that rise of ``STATUS.STOPPED`` sets
+  the bit as any other does.
+- Both resets together: the bit is clear afterwards and no event follows,
+  since RUN is clear and ``STATUS.STOPPED`` is already set.
+- A read of ``EVENTS`` returns the value captured when the read is
+  performed and holds it until ``RREADY``, whatever happens to the bit
+  meanwhile.
+
+The interrupt can therefore be used as follows: write ``IRQ_ENABLE`` bit 2,
+clear RUN, wait for ``irq``, write 1 to ``EVENTS`` bit 2, and make the table
+accesses.
 
 Table accesses
 --------------
@@ -188,6 +240,14 @@ gate. Chains 0 to 6 are on ``core_clk`` and chain 7 on ``cfg_clk``. In the
 RTL ``scan_out`` is driven low, and the chains are stitched after placement.
 Chain lengths and order are written by the flow into the build folder; the
 integration notes give them for 1.1 and 1.0.
+
+Changes in release 1.7
+----------------------
+
+- ``EVENTS`` bit 2 STOPPED and ``IRQ_ENABLE`` bit 2 are new (The STOPPED
+  event, above). They exist only in the 1.7 part, which is the 1.6 part
+  with this change made in its metal and via layers. Every other register,
+  every port and its timing budget are as in 1.6.
 
 Changes from release 1.0
 ------------------------

@@ -12,7 +12,8 @@ in ``model/cfr_model.py``.
 
 This is release 1.1. It adds the step scale ``STEP_SCALE`` to release 1.0 and
 changes nothing else at the ports; `Changes from release 1.0`_ lists the
-differences.
+differences. Release 1.7 adds a STOPPED event to the 1.6 part; `Changes in
+release 1.7`_ lists what it adds.
 
 Normal operation
 ----------------
@@ -275,6 +276,20 @@ Changes from release 1.0
   the cycle count of a symbol is unchanged.
 - Each symbol captures ``STEP_SCALE`` at its first beat with the threshold
   and the iteration count (Normal operation).
+
+Changes in release 1.7
+----------------------
+
+- ``EVENTS`` bit 2 STOPPED is set at the core edge that follows a rise of
+  ``STATUS.STOPPED``, and ``IRQ_ENABLE`` bit 2 lets it raise ``irq``
+  (interface document, The STOPPED event). Its clear, its interrupt and
+  each reset follow the rules of bits 1:0. The core reset leaves the value
+  that the rise is seen against at 1, so no reset raises the event by
+  itself.
+- Stopping (below) is unchanged; software can now wait for the event in
+  place of polling ``STATUS.STOPPED`` before a table access.
+- Nothing else changes: the streams, the arithmetic, every other register
+  and the cycle count of a symbol are those of 1.6.
 
 Tone table
 ----------
