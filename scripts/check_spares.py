@@ -40,6 +40,8 @@ Group = namedtuple("Group", "kind x y clock core cfg")
 Cell = namedtuple("Cell", "master group role x y orient clock")
 Component = namedtuple("Component", "master status x y orient")
 Master = namedtuple("Master", "width height block pins")
+Used = namedtuple("Used", "master group role function pins")
+Cut = namedtuple("Cut", "instance pin before after")
 
 
 class InputError(Exception):
@@ -97,6 +99,50 @@ def read_record(path):
     if orphans:
         raise InputError(f"{path}: {len(orphans)} cells name a group without a group line, e.g. {orphans[0]}")
     return groups, cells
+
+
+def read_eco_record(path):
+    used, cuts = {}, []
+    try:
+        lines = Path(path).read_text().splitlines()
+    except (OSError, UnicodeDecodeError) as error:
+        raise InputError(f"cannot read the ECO record: {error}") from None
+    for number, line in enumerate(lines, 1):
+        words = line.split()
+        if not words or words[0].startswith("#"):
+            continue
+        if words[0] == "used" and len(words) >= 7 and words[1] not in used:
+            pins = {}
+            for word in words[6:]:
+                pin, _, net = word.partition("=")
+                if not pin or not net or pin in pins:
+                    break
+                pins[pin] = net
+            else:
+                used[words[1]] = Used(*words[2:6], pins)
+                continue
+        elif words[0] == "cut" and len(words) == 5:
+            cuts.append(Cut(*words[1:]))
+            continue
+        raise InputError(f"{path}:{number}: cannot read line: {line.strip()[:100]}")
+    if not used and not cuts:
+        raise InputError(f"{path} names no used spare and no cut pin")
+    return used, cuts
+
+
+def eco_problems(used, cells):
+    """Compare each used spare with its line in the insertion record, as {instance: problem}."""
+    problems = {}
+    for name, entry in sorted(used.items()):
+        cell = cells.get(name)
+        if cell is None:
+            problems[name] = f"{name} is not a recorded spare"
+        elif (entry.master, entry.group, entry.role) != (cell.master, cell.group, cell.role):
+            problems[name] = (f"{name} is {entry.master} {entry.group} {entry.role} in the ECO record, "
+                              f"{cell.master} {cell.group} {cell.role} in the insertion record")
+        elif cell.role not in GATES and cell.role != "ff":
+            problems[name] = f"{name} is a {cell.role} cell, which is not taken into use"
+    return problems
 
 
 def read_lefs(folder):
@@ -521,6 +567,11 @@ class Layout:
         kinds = Counter(group.kind for group in self.groups.values())
         say(f"record {args.record}: {len(self.groups)} groups ("
             + ", ".join(f"{kinds[kind]} {kind}" for kind in KINDS) + f"), {len(self.cells)} cells")
+        self.used, self.cuts = {}, []
+        if args.eco_record:
+            self.used, self.cuts = read_eco_record(args.eco_record)
+            say(f"ECO record {args.eco_record}: {plural(len(self.used), 'used spare')}, "
+                f"{plural(len(self.cuts), 'cut pin')}")
         self.masters, paths = read_lefs(args.lef_dir)
         say(f"LEF: {len(self.masters)} masters from {len(paths)} files in {args.lef_dir}")
         self.units, self.components, self.spare_nets = read_def(args.def_path)
@@ -582,6 +633,13 @@ class Layout:
                 return None
         return f"{instance}/{pin} is on net {net} from {', '.join(describe(pin) for pin in drivers) or 'nothing'}, " \
                f"not the {'/'.join(roles)} cell of group {group}"
+
+    def tie_nets(self, group):
+        nets = set()
+        for name in self.members[group]:
+            if self.cells[name].role in ("tie", "tie_ff") and name in self.linked:
+                nets.update(self.netlist.net(name, pin) for pin in self.netlist.pins(name, "OUTPUT"))
+        return nets - {None}
 
     def counts(self):
         rule = "counts"
@@ -660,7 +718,23 @@ class Layout:
             self.fail(rule, "no group stands in the DEF")
             self.findings.close(rule, "no groups")
             return
-        index = BoxIndex(self.boxes)
+        worst, beyond, count = self.farthest(self.boxes)
+        self.reach_figure = worst[0]
+        distance, name, group = worst
+        if name is None:
+            self.fail(rule, "no standard cell placed")
+            self.findings.close(rule, "no cells")
+            return
+        x, y = centre_of(self.box(name))
+        say(f"reach: {count} standard cells, the farthest is {name} ({self.components[name].master}) at "
+            f"({x:.2f}, {y:.2f}) um, {distance:.2f} um from group {group} ({self.groups[group].kind})")
+        for distance, name, group in sorted(beyond, reverse=True):
+            self.fail(rule, f"{name} {distance:.2f} um from group {group}")
+        self.findings.close(rule, f"largest distance {worst[0]:.2f} um, limit {REACH:.0f} um")
+
+    def farthest(self, boxes):
+        """Return the placed standard cell farthest from its nearest group, the cells beyond reach and the count."""
+        index = BoxIndex(boxes)
         worst, beyond, count = (-1.0, None, None), [], 0
         for name, component in self.components.items():
             view = self.masters[component.master]
@@ -673,17 +747,21 @@ class Layout:
                 worst = (distance, name, group)
             if distance > REACH + 1e-9:
                 beyond.append((distance, name, group))
-        distance, name, group = worst
+        return worst, beyond, count
+
+    def unused_reach(self):
+        taken = {self.cells[name].group for name in self.used if name in self.cells}
+        boxes = {group: box for group, box in self.boxes.items() if group not in taken}
+        if not boxes:
+            say("reach of the unused field: every group has a used cell")
+            return
+        (distance, name, group), _, _ = self.farthest(boxes)
         if name is None:
-            self.fail(rule, "no standard cell placed")
-            self.findings.close(rule, "no cells")
             return
         x, y = centre_of(self.box(name))
-        say(f"reach: {count} standard cells, the farthest is {name} ({self.components[name].master}) at "
-            f"({x:.2f}, {y:.2f}) um, {distance:.2f} um from group {group} ({self.groups[group].kind})")
-        for distance, name, group in sorted(beyond, reverse=True):
-            self.fail(rule, f"{name} {distance:.2f} um from group {group}")
-        self.findings.close(rule, f"largest distance {worst[0]:.2f} um, limit {REACH:.0f} um")
+        say(f"reach of the unused field: {len(boxes)} of {len(self.boxes)} groups without a used cell, the farthest "
+            f"cell is {name} at ({x:.2f}, {y:.2f}) um, {distance:.2f} um from group {group}")
+        say(f"reach of the unused field: largest distance {distance:.2f} um (1.6: {self.reach_figure:.2f} um)")
 
     def cluster(self):
         rule = "cluster"
@@ -710,7 +788,7 @@ class Layout:
         rule = "logic"
         checked = 0
         for name, cell in sorted(self.cells.items()):
-            if cell.role not in GATES or name not in self.linked:
+            if cell.role not in GATES or name not in self.linked or name in self.used:
                 continue
             checked += 1
             for pin in self.netlist.pins(name, "INPUT"):
@@ -722,7 +800,8 @@ class Layout:
                 if others:
                     self.fail(rule, f"{name}/{pin} drives " + ", ".join(describe(other) for other in sorted(
                         others, key=str)[:3]))
-        self.findings.close(rule, f"{checked} logic spares tied and open")
+        in_use = sum(1 for name in self.used if name in self.linked and self.cells[name].role in GATES)
+        self.findings.close(rule, f"{checked} logic spares tied and open" + (f", {in_use} in use" if in_use else ""))
 
         # Compare the netlist and the DEF on every spare pin
         rule = "nets"
@@ -763,7 +842,8 @@ class Layout:
             group = self.groups[cell.group]
 
             # Check the tie, the enable and the clock
-            problem = self.tie_driver(name, "D", ("tie_ff",) if group.kind == "cluster" else ("tie",))
+            problem = None if name in self.used else self.tie_driver(
+                name, "D", ("tie_ff",) if group.kind == "cluster" else ("tie",))
             if problem:
                 self.fail(rule, problem)
             if self.netlist.net(name, "SE") not in enable:
@@ -796,7 +876,12 @@ class Layout:
                 net, lambda instance: PASS_THROUGH.match(self.netlist.master(instance)))
             if following not in sinks:
                 self.fail(rule, f"{name}/QN does not reach {describe(following)}, next in chain {chain}")
-        self.findings.close(rule, f"{checked} spare flip-flops tied, enabled, clocked and stitched")
+        in_use = sum(1 for name in self.used if name in self.linked and self.cells[name].role == "ff")
+        if in_use:
+            self.findings.close(rule, f"{checked - in_use} spare flip-flops tied and {checked} enabled, clocked and "
+                                      f"stitched, {in_use} in use")
+        else:
+            self.findings.close(rule, f"{checked} spare flip-flops tied, enabled, clocked and stitched")
 
         # Report the chain lengths
         rule = "chains"
@@ -810,6 +895,89 @@ class Layout:
             self.fail(rule, f"core_clk chains hold {min(core)} to {max(core)} flip-flops")
         self.findings.close(rule, f"{len(self.chains)} chains, core_clk lengths {min(core, default=0)} to "
                                   f"{max(core, default=0)}")
+
+    def eco(self):
+        rule = "used"
+        problems = eco_problems(self.used, self.cells)
+        for problem in problems.values():
+            self.fail(rule, problem)
+        roles = Counter()
+        for name, entry in sorted(self.used.items()):
+            if name in problems:
+                continue
+            cell = self.cells[name]
+            if name not in self.linked:
+                self.fail(rule, f"{name} is not in the netlist as {cell.master}")
+                continue
+            roles[cell.role] += 1
+
+            # Check the listed pins against the netlist
+            if cell.role == "ff":
+                inputs, outputs = ["D"], ["QN"]
+            else:
+                inputs, outputs = self.netlist.pins(name, "INPUT"), self.netlist.pins(name, "OUTPUT")
+            expected = set(inputs) | set(outputs)
+            if set(entry.pins) != expected:
+                self.fail(rule, f"{name} lists pins {' '.join(sorted(entry.pins))}, a used {cell.role} takes "
+                          f"{' '.join(sorted(expected))}")
+            ties = self.tie_nets(cell.group)
+            for pin, listed in sorted(entry.pins.items()):
+                if pin not in expected:
+                    continue
+                net = self.netlist.net(name, pin)
+                if net is None:
+                    self.fail(rule, f"{name}/{pin} is open, the ECO record lists {listed}")
+                elif net != self.netlist.find(listed):
+                    self.fail(rule, f"{name}/{pin} is on {net}, the ECO record lists {listed}")
+                if net in ties and pin in inputs:
+                    self.fail(rule, f"{name}/{pin} is still on the tie net {net} of group {cell.group}")
+
+            # Check that the output drives new logic alone
+            for pin in outputs:
+                net = self.netlist.net(name, pin)
+                if net is None:
+                    continue
+                if net in ties:
+                    self.fail(rule, f"{name}/{pin} is on the tie net {net} of group {cell.group}")
+                    continue
+                others = [driver for driver in self.netlist.drivers.get(net, []) if driver != (name, pin)]
+                if others:
+                    self.fail(rule, f"{name}/{pin} shares net {net} with " + ", ".join(map(describe, others[:3])))
+                if cell.role == "ff":
+                    sinks = [sink for sink in self.netlist.forward(
+                        net, lambda instance: PASS_THROUGH.match(self.netlist.master(instance)))
+                        if not self.scan_sink(sink)]
+                    if not sinks:
+                        self.fail(rule, f"{name}/{pin} reaches only scan inputs and scan_out")
+                elif not self.netlist.sinks.get(net):
+                    self.fail(rule, f"{name}/{pin} drives nothing on {net}")
+        mix = ", ".join(f"{roles[role]} {role}" for role in ("ff", *GATES) if roles[role])
+        self.findings.close(rule, f"{plural(len(self.used), 'spare')} ({mix or 'none'})")
+
+        # Check each existing pin that the ECO moved
+        rule = "cuts"
+        for cut in self.cuts:
+            if cut.instance not in self.netlist.instances:
+                self.fail(rule, f"{cut.instance} is not in the netlist")
+                continue
+            if cut.instance in self.cells and cut.instance not in self.used:
+                self.fail(rule, f"{cut.instance}/{cut.pin} is cut, but no used line names the spare {cut.instance}")
+            if cut.pin not in self.netlist.pins(cut.instance, "INPUT"):
+                self.fail(rule, f"{cut.instance} ({self.netlist.master(cut.instance)}) has no input {cut.pin}")
+                continue
+            net = self.netlist.net(cut.instance, cut.pin)
+            if net == self.netlist.find(cut.before):
+                self.fail(rule, f"{cut.instance}/{cut.pin} is still on {cut.before}, the ECO record moves it to "
+                          f"{cut.after}")
+            elif net != self.netlist.find(cut.after):
+                self.fail(rule, f"{cut.instance}/{cut.pin} is on {net or 'no net'}, the ECO record lists {cut.after}")
+        self.findings.close(rule, f"{plural(len(self.cuts), 'pin')} moved to their new nets")
+
+    def scan_sink(self, sink):
+        instance, pin = sink
+        if instance is None:
+            return bool(re.fullmatch(r"scan_out\[\d+\]", pin))
+        return pin == "SI" and bool(REGISTER.match(self.netlist.master(instance)))
 
     def places(self):
         rule = "places"
@@ -854,9 +1022,13 @@ def check_layout(args):
     layout = Layout(args)
     layout.counts()
     layout.reach()
+    if args.eco_record:
+        layout.unused_reach()
     layout.cluster()
     layout.logic()
     layout.flops()
+    if args.eco_record:
+        layout.eco()
     layout.places()
     layout.majority()
     return layout.findings.finish()
@@ -867,6 +1039,10 @@ def check_layout(args):
 def check_unobservable(args):
     groups, cells = read_record(args.record)
     say(f"record {args.record}: {len(groups)} groups, {len(cells)} cells")
+    used = {}
+    if args.eco_record:
+        used, cuts = read_eco_record(args.eco_record)
+        say(f"ECO record {args.eco_record}: {plural(len(used), 'used spare')}, {plural(len(cuts), 'cut pin')}")
     masters, paths = read_lefs(args.lef_dir)
     say(f"LEF: {len(masters)} masters from {len(paths)} files in {args.lef_dir}")
     netlist = Netlist(args.netlist, masters)
@@ -879,7 +1055,7 @@ def check_unobservable(args):
     # Match the registers by name
     rule = "registers"
     matched = clones = 0
-    originals = set()
+    originals = {}
     for name, (master, _) in sorted(netlist.instances.items()):
         if not REGISTER.match(master) or name in cells:
             continue
@@ -887,23 +1063,49 @@ def check_unobservable(args):
         if REGISTER.match(synthesized.get(original, ("",))[0]):
             matched += 1
             clones += original != name
-            originals.add(original)
+            originals[original] = name
         else:
             findings.fail(rule, f"{name} ({master}) is not a synthesized register nor a recorded spare")
+
+    # Match each used spare flip-flop by the register it becomes
+    taken = 0
+    problems = eco_problems(used, cells)
+    for problem in problems.values():
+        findings.fail(rule, problem)
+    references = defaultdict(list)
+    for name, (master, _) in synthesized.items():
+        if REGISTER.match(master):
+            references[name.split("$")[0]].append(name)
+    for name, entry in sorted(used.items()):
+        if name in problems or entry.role != "ff":
+            continue
+        found = references.get(entry.function, [])
+        if len(found) != 1:
+            findings.fail(rule, f"used spare {name} takes {entry.function}, which "
+                          + (f"names {len(found)} synthesized registers" if found
+                             else "is no register of the synthesized netlist"))
+        elif found[0] in originals:
+            findings.fail(rule, f"used spare {name} takes {found[0]}, which {originals[found[0]]} takes already")
+        else:
+            originals[found[0]] = name
+            taken += 1
     for name in spare_flops:
         if name not in netlist.instances:
             findings.fail(rule, f"spare {name} is not in the netlist")
         elif netlist.master(name) != cells[name].master:
             findings.fail(rule, f"spare {name} is {netlist.master(name)} in the netlist")
     lost = sum(1 for name, (master, _) in synthesized.items() if REGISTER.match(master) and name not in originals)
-    say(f"{matched} registers matched to the synthesized netlist ({clones} copies), {lost} synthesized registers "
-        f"not in the netlist")
-    findings.close(rule, f"{matched} registers matched, {len(spare_flops)} spares")
+    copies = f"{clones} copies" + (f", {plural(taken, 'used spare flip-flop')}" if used else "")
+    say(f"{matched} registers matched to the synthesized netlist ({copies}), {lost} synthesized registers not in the "
+        f"netlist")
+    findings.close(rule, f"{matched} registers matched, {len(spare_flops)} spares"
+                   + (f", {taken} of them in use" if used else ""))
 
     # Follow each spare flip-flop's output to its sinks
     rule = "observable"
     enable = netlist.scan_enable_nets()
-    unobservable = 0
+    unobservable = observed = 0
+    unused = [name for name in spare_flops if name not in used]
     for name in spare_flops:
         if name not in netlist.instances:
             continue
@@ -917,25 +1119,35 @@ def check_unobservable(args):
             elif not (REGISTER.match(netlist.master(instance)) and netlist.master(instance).startswith("SDF")
                       and pin == "SI" and netlist.net(instance, "SE") in enable):
                 bad.append(f"{instance}/{pin} ({netlist.master(instance)})")
-        if bad:
+
+        # Expect a used flip-flop to reach its new logic, to catch a netlist from before the ECO
+        if name in used:
+            if bad:
+                observed += 1
+            else:
+                findings.fail(rule, f"used spare {name}/QN reaches only scan inputs and scan_out")
+        elif bad:
             findings.fail(rule, f"{name}/QN reaches {', '.join(bad[:3])}" + (" ..." if len(bad) > 3 else ""))
         else:
             unobservable += 1
-    say(f"{unobservable} of {len(spare_flops)} spare flip-flops reach only scan inputs and scan_out")
-    findings.close(rule, f"{unobservable} spare flip-flops unobservable with scan_en low")
+    kind = "unused spare" if used else "spare"
+    say(f"{unobservable} of {len(unused)} {kind} flip-flops reach only scan inputs and scan_out"
+        + (f", {observed} of {len(spare_flops) - len(unused)} used ones reach their new logic" if used else ""))
+    findings.close(rule, f"{unobservable} {kind} flip-flops unobservable with scan_en low")
 
     # Check that the logic spares drive nothing
     rule = "outputs"
     checked = 0
     for name, cell in sorted(cells.items()):
-        if cell.role not in GATES or name not in netlist.instances:
+        if cell.role not in GATES or name not in netlist.instances or name in used:
             continue
         checked += 1
         for pin in netlist.pins(name, "OUTPUT"):
             others = netlist.others(name, pin)
             if others:
                 findings.fail(rule, f"{name}/{pin} drives " + ", ".join(map(describe, sorted(others, key=str)[:3])))
-    findings.close(rule, f"{checked} logic spares with open outputs")
+    in_use = sum(1 for name in used if name in cells and cells[name].role in GATES)
+    findings.close(rule, f"{checked} logic spares with open outputs" + (f", {in_use} in use" if in_use else ""))
     return findings.finish()
 
 
@@ -949,11 +1161,13 @@ def main():
     layout.add_argument("--def", dest="def_path", required=True, type=Path, help="final DEF")
     layout.add_argument("--netlist", required=True, type=Path, help="final netlist")
     layout.add_argument("--chains", required=True, type=Path, help="scan chain list")
+    layout.add_argument("--eco-record", type=Path, help="eco_spares.txt of a metal-only ECO")
     layout.add_argument("--lef-dir", type=Path, default=platform / "lef")
     functional = commands.add_parser("unobservable", help="the spare flip-flops hidden in functional mode")
     functional.add_argument("--record", required=True, type=Path, help="spare_cells.txt of the layout stage")
     functional.add_argument("--netlist", required=True, type=Path, help="final netlist")
     functional.add_argument("--synth", required=True, type=Path, help="synthesized netlist")
+    functional.add_argument("--eco-record", type=Path, help="eco_spares.txt of a metal-only ECO")
     functional.add_argument("--lef-dir", type=Path, default=platform / "lef")
     args = parser.parse_args()
     try:

@@ -65,6 +65,7 @@ class Design:
         self.cells = {}
         self.record = []
         self.registers = []
+        self.synthesized_only = []
         self.chains = {chain: [] for chain in range(8)}
 
     def add(self, name, master, x, y, pins=None, status="PLACED"):
@@ -223,6 +224,8 @@ class Design:
         lines = ["module cfr (core_clk, cfg_clk, data_in);", "  input core_clk, cfg_clk, data_in;"]
         for name, _ in self.registers:
             name = name.removesuffix("_clone1")
+            lines.append(f"  DFFHQNx1{CELL} {verilog_name(name)} (.CLK(core_clk), .D(data_in), .QN(q));")
+        for name in self.synthesized_only:
             lines.append(f"  DFFHQNx1{CELL} {verilog_name(name)} (.CLK(core_clk), .D(data_in), .QN(q));")
         lines.append("endmodule")
         return "\n".join(lines) + "\n"
@@ -408,3 +411,194 @@ def test_unobservable_spare_reaching_a_register_fails(files):
     result = unobservable_check(files)
     assert result.returncode == 1
     assert re.search(r"spare_g001_ff/QN reaches u_core\.data_q\[\d+\]/D \(SDFHx1", result.stdout)
+
+
+# Metal-only ECO
+
+ECO_REGISTER = "u_core.stopped_q"
+
+
+def apply_eco(design):
+    """Take three spares of g001 into use: a set term, a register bit and its inverted output into a register's D
+    path, and return the ECO record."""
+    pins = {name: entry[4] for name, entry in design.cells.items()}
+    register_input = next(pins[name]["D"] for name, _ in design.registers
+                          if "fn_" + pins[name]["D"].removeprefix("fn_y_") in pins)
+    gate = "fn_" + register_input.removeprefix("fn_y_")
+    stopped = pins["spare_g001_ff"]["QN"]
+    pins["spare_g001_nand0"].update({"A": "data_in", "B": "fn_y_0", "Y": "eco_set"})
+    pins["spare_g001_ff"]["D"] = "eco_set"
+    pins["spare_g001_inv0"].update({"A": stopped, "Y": "eco_stopped"})
+    pins[gate]["B"] = "eco_stopped"
+    design.synthesized_only.append(ECO_REGISTER + "$_DFF_P_")
+    return "\n".join([
+        "# used <instance> <master> <group> <role> <function> <pin>=<net> ...",
+        "# cut <instance> <pin> <net_before> <net_after>",
+        f"used spare_g001_nand0 NAND2xp5{CELL} g001 nand eco_set A=data_in B=fn_y_0 Y=eco_set",
+        f"used spare_g001_ff SDFHx1{CELL} g001 ff {ECO_REGISTER} D=eco_set QN={stopped}",
+        f"used spare_g001_inv0 INVx2{CELL} g001 inv eco_stopped A={stopped} Y=eco_stopped",
+        f"cut {gate} B data_in eco_stopped"]) + "\n"
+
+
+@pytest.fixture
+def eco_design():
+    design = Design().build()
+    design.eco_record = apply_eco(design)
+    return design
+
+
+def write_eco(design, folder):
+    paths = design.write(folder)
+    paths["eco"] = folder / "eco_spares.txt"
+    paths["eco"].write_text(design.eco_record)
+    return paths
+
+
+def eco_layout_check(paths):
+    return run("layout", "--record", paths["record"], "--eco-record", paths["eco"], "--def", paths["def"],
+               "--netlist", paths["netlist"], "--chains", paths["chains"], "--lef-dir", paths["lef"])
+
+
+def eco_unobservable_check(paths):
+    return run("unobservable", "--record", paths["record"], "--eco-record", paths["eco"], "--netlist",
+               paths["netlist"], "--synth", paths["synth"], "--lef-dir", paths["lef"])
+
+
+def test_eco_layout_passes(eco_design, tmp_path):
+    paths = write_eco(eco_design, tmp_path)
+    result = eco_layout_check(paths)
+    assert result.returncode == 0
+    assert "used: PASS 3 spares (1 ff, 1 inv, 1 nand)" in result.stdout
+    assert "cuts: PASS 1 pin moved to their new nets" in result.stdout
+    assert "logic: PASS 152 logic spares tied and open, 2 in use" in result.stdout
+    assert "flops: PASS 43 spare flip-flops tied and 44 enabled, clocked and stitched, 1 in use" in result.stdout
+    unused, field = map(float, re.search(r"reach of the unused field: largest distance (\S+) um \(1\.6: (\S+) um\)",
+                                         result.stdout).groups())
+    assert unused > field
+    assert result.stdout.splitlines()[-1] == "check_spares: PASS every rule holds"
+
+    # The same files without the ECO record break the 1.6 rules
+    result = layout_check(paths)
+    assert result.returncode == 1
+    assert "logic: FAIL" in result.stdout and "flops: FAIL" in result.stdout and "used:" not in result.stdout
+
+
+@pytest.mark.parametrize("pin, net, found", [
+    ("B", "data_in", "spare_g001_nand0/B is on data_in, the ECO record lists fn_y_0"),
+    ("A", "spare_g001_tie", "spare_g001_nand0/A is still on the tie net spare_g001_tie of group g001"),
+    ("Y", "eco_other", "spare_g001_nand0/Y is on eco_other, the ECO record lists eco_set")])
+def test_eco_used_gate_on_a_wrong_net_fails(eco_design, tmp_path, pin, net, found):
+    eco_design.cells["spare_g001_nand0"][4][pin] = net
+    result = eco_layout_check(write_eco(eco_design, tmp_path))
+    assert result.returncode == 1
+    assert "used: FAIL" in result.stdout and found in result.stdout
+    assert "nets: PASS" in result.stdout and "logic: PASS" in result.stdout
+
+
+def test_eco_used_flop_left_on_its_tie_fails(eco_design, tmp_path):
+    eco_design.cells["spare_g001_ff"][4]["D"] = "spare_g001_tie"
+    result = eco_layout_check(write_eco(eco_design, tmp_path))
+    assert result.returncode == 1
+    assert "spare_g001_ff/D is still on the tie net spare_g001_tie of group g001" in result.stdout
+    assert "spare_g001_nand0/Y drives nothing on eco_set" in result.stdout
+
+
+def test_eco_cut_pin_on_its_old_net_fails(eco_design, tmp_path):
+    gate = re.search(r"^cut (\S+) B ", eco_design.eco_record, re.M).group(1)
+    eco_design.cells[gate][4]["B"] = "data_in"
+    result = eco_layout_check(write_eco(eco_design, tmp_path))
+    assert result.returncode == 1
+    assert f"{gate}/B is still on data_in, the ECO record moves it to eco_stopped" in result.stdout
+    assert "cuts: FAIL 1 problem" in result.stdout
+
+
+@pytest.mark.parametrize("name, pin, net, found", [
+    ("spare_g001_nand1", "A", "data_in", "logic: FAIL"),
+    ("spare_g002_ff", "D", "eco_set", "flops: FAIL"),
+    ("spare_g003_nor0", "A", "eco_stopped", "logic: FAIL")])
+def test_eco_unused_spare_touched_fails(eco_design, tmp_path, name, pin, net, found):
+    eco_design.cells[name][4][pin] = net
+    result = eco_layout_check(write_eco(eco_design, tmp_path))
+    assert result.returncode == 1
+    assert found in result.stdout and f"{name}/{pin} is on net {net}" in result.stdout
+    assert "used: PASS" in result.stdout
+
+
+@pytest.mark.parametrize("record, found", [
+    (None, "FAIL cannot read the ECO record"),
+    ("# nothing yet\n", "names no used spare and no cut pin"),
+    ("used spare_g001_nand0 NAND2xp5_ASAP7_75t_L g001 nand eco_set A=data_in B\n", "cannot read line"),
+    ("used u_core.data_q[2] SDFHx1_ASAP7_75t_L g001 ff u_core.x D=eco_set QN=q\n",
+     "u_core.data_q[2] is not a recorded spare"),
+    ("used spare_g001_nand0 NAND2xp5_ASAP7_75t_L g002 nand eco_set A=data_in B=fn_y_0 Y=eco_set\n",
+     "spare_g001_nand0 is NAND2xp5_ASAP7_75t_L g002 nand in the ECO record"),
+    ("used spare_g001_nand0 NAND2xp5_ASAP7_75t_L g001 nand eco_set A=data_in Y=eco_set\n",
+     "spare_g001_nand0 lists pins A Y, a used nand takes A B Y")])
+def test_eco_bad_record_fails(eco_design, tmp_path, record, found):
+    paths = write_eco(eco_design, tmp_path)
+    if record is None:
+        paths["eco"].unlink()
+    else:
+        paths["eco"].write_text(record)
+    result = eco_layout_check(paths)
+    assert result.returncode == 1
+    assert found in result.stdout
+
+
+def test_eco_unobservable_passes(eco_design, tmp_path):
+    paths = write_eco(eco_design, tmp_path)
+    result = eco_unobservable_check(paths)
+    assert result.returncode == 0
+    assert "50 registers matched to the synthesized netlist (1 copies, 1 used spare flip-flop), 0 synthesized " \
+           "registers not in the netlist" in result.stdout
+    assert "43 of 43 unused spare flip-flops reach only scan inputs and scan_out, 1 of 1 used ones reach their new " \
+           "logic" in result.stdout
+    assert "outputs: PASS 152 logic spares with open outputs, 2 in use" in result.stdout
+
+
+def test_eco_used_flop_without_a_reference_register_fails(eco_design, tmp_path):
+    eco_design.synthesized_only.clear()
+    result = eco_unobservable_check(write_eco(eco_design, tmp_path))
+    assert result.returncode == 1
+    assert f"used spare spare_g001_ff takes {ECO_REGISTER}, which is no register of the synthesized netlist" \
+        in result.stdout
+
+
+def test_eco_netlist_before_the_eco_fails(eco_design, tmp_path):
+    paths = write_eco(eco_design, tmp_path)
+    paths["netlist"].write_text(Design().build().netlist())
+    result = eco_unobservable_check(paths)
+    assert result.returncode == 1
+    assert "used spare spare_g001_ff/QN reaches only scan inputs and scan_out" in result.stdout
+
+
+def test_eco_unused_flop_reaching_logic_fails(eco_design, tmp_path):
+    eco_design.cells["spare_g001_nand0"][4]["A"] = eco_design.cells["spare_g002_ff"][4]["QN"]
+    result = eco_unobservable_check(write_eco(eco_design, tmp_path))
+    assert result.returncode == 1
+    assert "spare_g002_ff/QN reaches spare_g001_ff/D (SDFHx1" in result.stdout
+
+
+# Planted faults with an ECO record
+
+def plant(kind, paths):
+    result = subprocess.run([sys.executable, "tests/faults/plant_spare_fault.py", kind, "--record", paths["record"],
+                             "--eco-record", paths["eco"], "--def", paths["def"], "--netlist", paths["netlist"]],
+                            capture_output=True, text=True, cwd=ROOT, timeout=60, check=False)
+    print(result.stdout, result.stderr)
+    assert result.returncode == 0
+    return result.stdout
+
+
+@pytest.mark.parametrize("kind, planted, found", [
+    ("used", "spare_g001_nand0/A moved from data_in to spare_g001_tie, the tie net of group g001", "used: FAIL"),
+    ("output", "spare_g001_nand1/Y now drives", "logic: FAIL"),
+    ("clock", "spare_g002_ff/CLK moved to cfg_leaf", "flops: FAIL"),
+    ("moved", "moved spare_g001_ao 5 um east", "places: FAIL"),
+    ("strip", "removed the 52 cells of strip groups g009, g010, g011, g012", "reach: FAIL")])
+def test_eco_planted_fault_fails(eco_design, tmp_path, kind, planted, found):
+    paths = write_eco(eco_design, tmp_path)
+    assert planted in plant(kind, paths)
+    result = eco_layout_check(paths)
+    assert result.returncode == 1
+    assert found in result.stdout
