@@ -15,6 +15,8 @@ MUTANTS ?= 1
 # builds the low-power 1.25 GHz grade of release 1.4: the grade's copy with the SRAM clocks gated as in 1.3, and its
 # own layout settings (grade_low_power/settings.tcl). VARIANT=1g25_low_power_spares builds the spare-cell part of
 # release 1.6: the low-power grade's copy and settings, with a field of spare cells (spares/settings.tcl).
+# VARIANT=1g25_low_power_stop_event builds release 1.7: a metal-only ECO on the 1.6 routed layout that adds the
+# STOPPED event through spare cells, from the 1.6 copy with the change's patches (stop_event/stop_event.mk).
 VARIANT ?=
 CONSTRAINTS := constraints
 FLOW_SETTINGS :=
@@ -61,8 +63,17 @@ FLOW_SETTINGS := spares/settings.tcl
 SPARE_SETTINGS := grade/settings.tcl grade_low_power/settings.tcl
 SPARE_FIELD := flow/spare_field.tcl
 HANDOFF_NAME := cfr_1g25_low_power_spares
+else ifeq ($(VARIANT),1g25_low_power_stop_event)
+BUILD_DIR := build/cfr_1g25_low_power_stop_event
+DESIGN := $(BUILD_DIR)/src/design.json
+SIGNOFF_NAME := cfr_1g25_low_power_stop_event
+CONSTRAINTS := $(BUILD_DIR)/src/constraints
+FLOW_SETTINGS := spares/settings.tcl
+SPARE_SETTINGS := grade/settings.tcl grade_low_power/settings.tcl
+HANDOFF_NAME := cfr_1g25_low_power_stop_event
 else
-$(error VARIANT must be empty, step_scale, 1g25, low_power, 1g25_low_power or 1g25_low_power_spares)
+$(error VARIANT must be empty, step_scale, 1g25, low_power, 1g25_low_power, 1g25_low_power_spares or \
+    1g25_low_power_stop_event)
 endif
 SIGNOFF_CONFIG := signoff/$(SIGNOFF_NAME).toml
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
@@ -131,8 +142,8 @@ $(B)/1_synth.v: $(STAMPS)/synth.sum
 
 # Floorplan, power grid, global placement, placement
 # Release 1.0 and the grade build these stages; the step-scale ECO starts from the 1.0 final database instead
-# (eco/eco.mk).
-ifneq ($(VARIANT),step_scale)
+# (eco/eco.mk), and the STOPPED-event ECO from the 1.6 one (stop_event/stop_event.mk).
+ifeq ($(filter step_scale 1g25_low_power_stop_event,$(VARIANT)),)
 floorplan: $(B)/2_floorplan.odb
 power: $(B)/3_power.odb
 gplace: $(B)/4_gplace.odb
@@ -172,6 +183,7 @@ test: ci
 
 # Run every step, skip those that need the layout when the flow failed, and count the results
 CI_STEPS := ci-function ci-model ci-tests ci-transform ci-step-scale ci-grade ci-low-power ci-grade-low-power ci-spares \
+            ci-stop-event \
             ci-flow ci-checks equiv early floorplan-check
 CI_AFTER_FLOW := ci-checks equiv early floorplan-check
 ci: tools-check
@@ -230,10 +242,12 @@ EQUIV_NETLIST ?= $(if $(wildcard flow/place.tcl),$(B)/5_place.v,$(B)/1_synth.v)
 equiv: $(EQUIV_NETLIST)
 	@$(EQUIV_RUN) --top $(TOP) --netlist $(EQUIV_NETLIST) --stages $(B)/synth_stages --work $(B)/equiv \
 	    --platform $(PLATFORM_DIR) $(addprefix --include ,$(RTL_INCLUDE)) --remove-port scan_out \
-	    --threads $(THREADS) --budget $(EQUIV_BUDGET) $(RTL_FILES)
-ifeq ($(VARIANT),1g25_low_power_spares)
+	    --threads $(THREADS) --budget $(EQUIV_BUDGET) \
+	    $(if $(filter 1g25_low_power_stop_event,$(VARIANT)),--rename $(B)/eco/register_names.txt \
+	        --rename-from $(B)/1_synth.v) $(RTL_FILES)
+ifneq ($(filter 1g25_low_power_spares 1g25_low_power_stop_event,$(VARIANT)),)
 	@python3 scripts/check_spares.py unobservable --record $(SPARE_RECORD) --netlist $(EQUIV_NETLIST) \
-	    --synth $(B)/1_synth.v
+	    --synth $(B)/1_synth.v $(if $(filter 1g25_low_power_stop_event,$(VARIANT)),--eco-record $(ECO_RECORD))
 endif
 
 # Constraints and taps on the placed design
@@ -265,7 +279,8 @@ CLOCK_CORNERS := ss ff
 .PHONY: checks vt-mix fanout clock-report scan-shift xcheck xcheck-final abstract-check checks-test
 
 checks: vt-mix fanout clock-report scan-shift xcheck xcheck-final abstract-check handoff-sdc-check liberty-check \
-        $(if $(filter low_power,$(VARIANT)),sram-arrival) $(if $(filter 1g25_low_power_spares,$(VARIANT)),spare-check)
+        $(if $(filter low_power,$(VARIANT)),sram-arrival) \
+        $(if $(filter 1g25_low_power_spares 1g25_low_power_stop_event,$(VARIANT)),spare-check)
 
 vt-mix: $(CHECK_DEF)
 	@python3 scripts/check_vt_mix.py $(CHECK_DEF)
@@ -317,7 +332,7 @@ xprop:
 # Compare the abstract with the final DEF, the GDS and the pin order, and those of the grade and the low-power part
 # with the 1.1 abstract
 ABSTRACT_REFERENCE := $(if $(filter 1g25 low_power,$(VARIANT)),build/cfr_step_scale/cfr.lef,$(if \
-    $(filter 1g25_low_power 1g25_low_power_spares,$(VARIANT)),build/cfr_1g25/cfr.lef))
+    $(filter 1g25_low_power 1g25_low_power_spares 1g25_low_power_stop_event,$(VARIANT)),build/cfr_1g25/cfr.lef))
 abstract-check: $(B)/cfr.lef $(B)/9_final.def $(B)/9_final.gds
 	@python3 scripts/check_abstract.py --lef $(B)/cfr.lef --def $(B)/9_final.def --gds $(B)/9_final.gds \
 	    --pin-order flow/pin_order.txt --layer-map $(PLATFORM_DIR)/KLayout/asap7.lyt \
@@ -335,24 +350,35 @@ ifeq ($(VARIANT),1g25_low_power_spares)
 	    { echo "abstract-check: FAIL the pin order differs from 1.4's"; exit 1; }
 	@python3 scripts/check_macro_places.py --def $(B)/9_final.def --reference build/cfr_1g25_low_power/9_final.def
 endif
+ifeq ($(VARIANT),1g25_low_power_stop_event)
+	@cmp $(B)/cfr.lef $(SPARES_DIR)/cfr.lef && echo "abstract-check: the LEF equals 1.6's byte for byte" || \
+	    { echo "abstract-check: FAIL the LEF differs from 1.6's $(SPARES_DIR)/cfr.lef"; exit 1; }
+	@cmp flow/pin_order.txt $(SPARES_DIR)/handoff/cfr_1g25_low_power_spares_pin_order.txt && \
+	    echo "abstract-check: the pin order equals 1.6's byte for byte" || \
+	    { echo "abstract-check: FAIL the pin order differs from 1.6's"; exit 1; }
+	@python3 scripts/check_macro_places.py --def $(B)/9_final.def --reference $(SPARES_DIR)/9_final.def
+endif
 
 # The low-power grade's SRAM arrivals and hold cells, register skew and exchange offset beside 1.2's final reports,
-# and the spare-cell part's beside 1.4's
-SRAM_REPORT_REFERENCE := $(if $(filter 1g25_low_power_spares,$(VARIANT)),build/cfr_1g25_low_power,build/cfr_1g25)
-SRAM_REPORT_LABEL := $(if $(filter 1g25_low_power_spares,$(VARIANT)),1.4,1.2)
+# the spare-cell part's beside 1.4's, and the STOPPED-event part's beside 1.6's
+SRAM_REPORT_REFERENCE := $(if $(filter 1g25_low_power_spares,$(VARIANT)),build/cfr_1g25_low_power,$(if \
+    $(filter 1g25_low_power_stop_event,$(VARIANT)),build/cfr_1g25_low_power_spares,build/cfr_1g25))
+SRAM_REPORT_LABEL := $(if $(filter 1g25_low_power_spares,$(VARIANT)),1.4,$(if \
+    $(filter 1g25_low_power_stop_event,$(VARIANT)),1.6,1.2))
 .PHONY: sram-report
 sram-report:
 	@python3 scripts/sram_report.py --ss $(B)/reports/clocks_ss.txt --ff $(B)/reports/clocks_ff.txt \
 	    --reference-ss $(SRAM_REPORT_REFERENCE)/reports/clocks_ss.txt \
 	    --reference-ff $(SRAM_REPORT_REFERENCE)/reports/clocks_ff.txt --label $(SRAM_REPORT_LABEL)
 
-# The spare field against its insertion record on the final layout, and the spare flip-flops unobservable in
-# functional mode
+# The spare field against its insertion record on the final layout, and against the ECO's record of the spares
+# that it used
 SPARE_RECORD := $(B)/reports/spare_cells.txt
+ECO_RECORD := $(B)/reports/eco_spares.txt
 .PHONY: spare-check
 spare-check:
 	@python3 scripts/check_spares.py layout --record $(SPARE_RECORD) --def $(B)/9_final.def --netlist $(B)/9_final.v \
-	    --chains $(CHAIN_LIST)
+	    --chains $(CHAIN_LIST) $(if $(filter 1g25_low_power_stop_event,$(VARIANT)),--eco-record $(ECO_RECORD))
 
 # The low-power part's SRAM clock arrivals and hold cells against release 1.1's, from the functional clock reports
 SRAM_REFERENCE := low_power/sram_reference.txt
@@ -388,7 +414,7 @@ finish: $(B)/9_final.odb
 gds: $(B)/9_final.gds
 views: $(B)/cfr_ss.lib $(B)/cfr_ff.lib $(B)/cfr.lef
 
-ifneq ($(VARIANT),step_scale)
+ifeq ($(filter step_scale 1g25_low_power_stop_event,$(VARIANT)),)
 $(STAMPS)/cts.sum: $(CTS_INPUTS) FORCE
 	$(stamp)
 
@@ -413,8 +439,10 @@ $(STAMPS)/eco.sum: $(ECO_INPUTS) FORCE
 $(B)/8_eco.odb: $(STAMPS)/eco.sum
 	$(call layout_stage,8_eco,eco.tcl)
 
-else
+else ifeq ($(VARIANT),step_scale)
 include eco/eco.mk
+else
+include stop_event/stop_event.mk
 endif
 
 $(STAMPS)/finish.sum: $(FINISH_INPUTS) FORCE
@@ -548,15 +576,18 @@ liberty-check: $(B)/cfr_ss.lib $(B)/cfr_ff.lib $(HANDOFF_SDC_DIR)/cfr_func_ss.sd
 # Rebuild every result from empty build folders: release 1.0 and its sign-off, then the step-scale ECO of release 1.1
 # on the new 1.0 layout and its sign-off, then the 1.25 GHz grade of release 1.2 and the low-power part of release
 # 1.3, whose frozen checks read the new 1.1 layout, then the low-power grade of release 1.4, whose frozen check reads
-# the new 1.2 layout, then the spare-cell part of release 1.6, whose checks read the new 1.2 and 1.4 layouts. Each part
+# the new 1.2 layout, then the spare-cell part of release 1.6, whose checks read the new 1.2 and 1.4 layouts, then the
+# STOPPED-event ECO of release 1.7 on the new 1.6 layout, once 1.6's hand-off files equal their record. Each part
 # runs whatever the others gave. Every step's result goes to build/signoff/state, and the target fails only where a
 # failure has no row in signoff/pending.
 ECO_DIR := build/cfr_step_scale
 STATE_DIR := build/signoff/state
-SIGNOFF_CONFIGS := cfr cfr_step_scale cfr_1g25 cfr_low_power cfr_1g25_low_power cfr_1g25_low_power_spares
+SIGNOFF_CONFIGS := cfr cfr_step_scale cfr_1g25 cfr_low_power cfr_1g25_low_power cfr_1g25_low_power_spares \
+                   cfr_1g25_low_power_stop_event
 record_step = echo "$(2) $(if $(3),$(3),$$result)" >> $(STATE_DIR)/$(1).txt
 signoff:
-	rm -rf build/cfr $(ECO_DIR) build/cfr_1g25 build/cfr_low_power build/cfr_1g25_low_power $(SPARES_DIR) $(STATE_DIR)
+	rm -rf build/cfr $(ECO_DIR) build/cfr_1g25 build/cfr_low_power build/cfr_1g25_low_power $(SPARES_DIR) \
+	    $(STOP_EVENT_DIR) $(STATE_DIR)
 	@mkdir -p $(STATE_DIR)
 	@$(MAKE) --no-print-directory handoff && $(MAKE) --no-print-directory signoff-run || \
 	    $(MAKE) --no-print-directory signoff-built SIGNOFF_STEP_CONFIG=cfr
@@ -580,6 +611,11 @@ signoff:
 	    $(MAKE) --no-print-directory signoff-built SIGNOFF_STEP_CONFIG=cfr_1g25_low_power_spares
 	@if $(MAKE) --no-print-directory release-digests-1g25-low-power-spares; then result=PASS; else result=FAIL; fi; \
 	    $(call record_step,cfr_1g25_low_power_spares,release-digests)
+	@$(MAKE) --no-print-directory stop-event && \
+	    $(MAKE) --no-print-directory VARIANT=1g25_low_power_stop_event signoff-run || \
+	    $(MAKE) --no-print-directory signoff-built SIGNOFF_STEP_CONFIG=cfr_1g25_low_power_stop_event
+	@if $(MAKE) --no-print-directory release-digests-1g25-low-power-stop-event; then result=PASS; else result=FAIL; fi; \
+	    $(call record_step,cfr_1g25_low_power_stop_event,release-digests)
 	@python3 scripts/signoff_summary.py --state $(STATE_DIR) $(SIGNOFF_CONFIGS)
 
 # A configuration whose build stopped: record the build as failed, unless its sign-off steps ran
@@ -594,7 +630,7 @@ signoff-summary:
 
 # The rebuilt hand-off files of each part against its release record
 .PHONY: release-digests release-digests-1g25 release-digests-low-power release-digests-1g25-low-power \
-        release-digests-1g25-low-power-spares
+        release-digests-1g25-low-power-spares release-digests-1g25-low-power-stop-event
 define check_digests
 	@mkdir -p $(LOGS)
 	@sha256sum --strict -c $(1) > $(LOGS)/$(2).log 2>&1; status=$$?; \
@@ -617,11 +653,14 @@ release-digests-1g25-low-power:
 release-digests-1g25-low-power-spares:
 	$(call check_digests,runs/release-digests-1g25-low-power-spares.sha256,release_digests_1g25_low_power_spares)
 
+release-digests-1g25-low-power-stop-event:
+	$(call check_digests,runs/release-digests-1g25-low-power-stop-event.sha256,release_digests_1g25_low_power_stop_event)
+
 # Sign-off of one configuration, then equivalence and every project check, each recorded as a step
 SIGNOFF_CHECKS = equiv vt-mix fanout clock-report scan-shift xcheck xcheck-final abstract-check handoff-sdc-check \
     liberty-check $(if $(filter low_power,$(VARIANT)),sram-gating sram-arrival) \
-    $(if $(filter 1g25_low_power 1g25_low_power_spares,$(VARIANT)),sram-gating sram-report) \
-    $(if $(filter 1g25_low_power_spares,$(VARIANT)),spare-check)
+    $(if $(filter 1g25_low_power 1g25_low_power_spares 1g25_low_power_stop_event,$(VARIANT)),sram-gating sram-report) \
+    $(if $(filter 1g25_low_power_spares 1g25_low_power_stop_event,$(VARIANT)),spare-check)
 signoff-run:
 	@mkdir -p $(STATE_DIR) $(LOGS); rm -f $(STATE_DIR)/$(SIGNOFF_NAME).txt
 	@signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out build/signoff/$(SIGNOFF_NAME) 2>&1 | \
@@ -693,7 +732,8 @@ picture: $(PICTURE_DEF) scripts/floorplan_picture.py
 	@mkdir -p $(LOGS)
 	@python3 scripts/floorplan_picture.py --def $(PICTURE_DEF) --platform $(PLATFORM_DIR) --out $(PICTURE_PNG) \
 	    $(if $(PICTURE_START),--start $(PICTURE_START)) \
-	    $(if $(filter 1g25_low_power_spares,$(VARIANT)),--spares $(SPARE_RECORD)) \
+	    $(if $(filter 1g25_low_power_spares 1g25_low_power_stop_event,$(VARIANT)),--spares $(SPARE_RECORD)) \
+	    $(if $(filter 1g25_low_power_stop_event,$(VARIANT)),--eco-record $(ECO_RECORD)) \
 	    > $(LOGS)/picture.log 2>&1 || \
 	    { tail -n 20 $(LOGS)/picture.log; echo "picture: FAIL, see $(LOGS)/picture.log"; exit 1; }
 	@echo "picture: wrote $(PICTURE_PNG) from $(PICTURE_DEF)"
@@ -769,3 +809,28 @@ ci-spares: spares-src
 	@echo "ci-spares: signoff --only lock,design of the spare-cell part, and --early on its global placement"
 	@signoff run signoff/cfr_1g25_low_power_spares.toml --only lock,design -j $(THREADS) --out build/signoff/ci-spares
 	@$(MAKE) --no-print-directory VARIANT=1g25_low_power_spares early EARLY_DEF=$(SPARES_DIR)/4_gplace.def
+
+# Release 1.7, the STOPPED event: the 1.6 copy of the sources with the change's RTL, bench and run-list patches
+STOP_EVENT_DIR := build/cfr_1g25_low_power_stop_event
+.PHONY: stop-event-src
+stop-event-src:
+	@python3 eco/make_copy.py --out $(STOP_EVENT_DIR)/src --also-copy constraints \
+	    --also-patch grade/patch/clocks.patch --also-patch grade/patch/scan_en.patch \
+	    --also-patch low_power/patch/sram_gates.patch --also-patch grade_low_power/patch/clock_slew.patch \
+	    --also-patch stop_event/patch/rtl.patch --also-patch stop_event/patch/tb.patch \
+	    --also-patch stop_event/patch/design.patch \
+	    --label stop-event-src
+
+# The part's sources in CI: the lock, design and bench checks of its configuration. The ECO itself needs the 1.6
+# layout, which CI does not build.
+.PHONY: ci-stop-event
+ci-stop-event: stop-event-src
+	@echo "ci-stop-event: signoff --only lock,design,bench of the STOPPED-event part"
+	@signoff run signoff/cfr_1g25_low_power_stop_event.toml --only lock,design,bench -j $(THREADS) \
+	    --out build/signoff/ci-stop-event
+
+# The ECO on the 1.6 layout, which make spares or make signoff builds first, then the hand-off files in
+# build/cfr_1g25_low_power_stop_event
+.PHONY: stop-event
+stop-event: stop-event-src
+	@$(MAKE) --no-print-directory VARIANT=1g25_low_power_stop_event handoff

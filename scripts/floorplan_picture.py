@@ -44,6 +44,7 @@ STYLES = {
     "cells": (3, 0xd3d9e0, 0xd3d9e0, 0),
     "new cells": (10, 0xd81b60, 0xd81b60, 0),
     "spares": (11, 0xc2185b, 0x6d0f33, 0),
+    "used spares": (12, 0x00a651, 0x00582b, 0),
     "buffer": (4, 0x8fb3e0, 0x3f6fae, 0),
     "bank": (5, 0xf2b477, 0xb06a20, 0),
     "twiddle": (6, 0x93cf9c, 0x3d8c4f, 0),
@@ -149,6 +150,7 @@ def main():
     parser.add_argument("--width", type=int, default=800)
     parser.add_argument("--start", help="DEF of an ECO's start: the cells that it lacks are drawn in their own colour")
     parser.add_argument("--spares", help="record of a spare field: each group is marked by a box around its cells")
+    parser.add_argument("--eco-record", help="record of the spares that a metal-only change used: each is marked")
     args = parser.parse_args()
 
     # Read the sizes of the masters and the placed design
@@ -175,6 +177,14 @@ def main():
                     spare_groups[fields[1]] = fields[3]
         if not spare_groups:
             fail(f"{args.spares} lists no spare cell")
+    used = set()
+    if args.eco_record:
+        if not os.path.isfile(args.eco_record):
+            fail(f"{args.eco_record} does not exist")
+        with open(args.eco_record) as record:
+            used = {line.split()[1] for line in record if line.split()[:1] == ["used"]}
+        if not used:
+            fail(f"{args.eco_record} lists no used spare")
     scale = 1.0 / design["units"]
     say(f"read {args.def_path}: {len(design['components'])} components, {len(design['pins'])} pins")
 
@@ -201,6 +211,7 @@ def main():
     cells = db.Region()
     new_cells = db.Region()
     group_boxes = {}
+    used_boxes = []
     found = {}
     missing = set()
     for name, master, x, y, orient in design["components"]:
@@ -213,6 +224,8 @@ def main():
         if orient in TURNED:
             width, height = height, width
         shape = box(x * scale, y * scale, x * scale + width, y * scale + height)
+        if name in used:
+            used_boxes.append(shape)
         if name in spare_groups:
             group = spare_groups[name]
             group_boxes[group] = group_boxes[group] + shape if group in group_boxes else shape
@@ -247,6 +260,15 @@ def main():
         top.shapes(layers["spares"]).insert(group_box.enlarged(grow_x, grow_y))
     if spare_groups:
         say(f"marked {len(group_boxes)} spare groups of {len(spare_groups)} cells")
+
+    # Mark each used spare with a box of at least 2 um, over its group's mark
+    if len(used_boxes) != len(used):
+        fail(f"{len(used) - len(used_boxes)} used spares of the record are not in the DEF")
+    for used_box in used_boxes:
+        top.shapes(layers["used spares"]).insert(used_box.enlarged(max(0, 2000 - used_box.width()) // 2,
+                                                                   max(0, 2000 - used_box.height()) // 2))
+    if used:
+        say(f"marked {len(used_boxes)} used spares")
     say(f"drew {cells.count()} logic cells, {new_cells.count()} of them new against the start, and {len(found)} SRAMs")
 
     # Label the SRAMs, along their length where a label does not fit across

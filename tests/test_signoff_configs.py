@@ -12,6 +12,7 @@ CONFIGURATIONS = {
     "signoff/cfr_low_power.toml": "signoff/cfr_low_power.limits.toml",
     "signoff/cfr_1g25_low_power.toml": "signoff/cfr_1g25_low_power.limits.toml",
     "signoff/cfr_1g25_low_power_spares.toml": "signoff/cfr_1g25_low_power.limits.toml",
+    "signoff/cfr_1g25_low_power_stop_event.toml": "signoff/cfr_1g25_low_power.limits.toml",
 }
 
 
