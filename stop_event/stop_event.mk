@@ -72,11 +72,12 @@ $(B)/1_connect.proved: $(STAMPS)/connect_equiv.sum
 	@grep '^equiv: PASS' $(LOGS)/1_connect_equiv.log > $@
 	@echo "connect-equiv: PASS"
 
-$(STAMPS)/eco_route.sum: $(B)/1_connect.odb $(B)/1_connect.proved stop_event/flow/route.tcl $(STOP_EVENT_COMMON) FORCE
+$(STAMPS)/eco_route.sum: $(B)/1_connect.odb $(B)/1_connect.proved eco/flow/route.tcl $(STOP_EVENT_COMMON) FORCE
 	$(stamp)
 
+$(B)/2_route.odb: export ROUTE_START := 1_connect
 $(B)/2_route.odb: $(STAMPS)/eco_route.sum
-	$(call layout_stage,2_route,stop_event/flow/route.tcl)
+	$(call layout_stage,2_route,eco/flow/route.tcl)
 
 $(STAMPS)/eco_repair.sum: $(B)/2_route.odb stop_event/flow/repair.tcl $(SHIFT_SDC) $(STOP_EVENT_COMMON) FORCE
 	$(stamp)

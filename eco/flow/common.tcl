@@ -137,13 +137,24 @@ proc route_again {net_names drc_report} {
     foreach name $net_names {
         set net [$block findNet $name]
         if {$net eq "NULL"} continue
-        # take the pins off and put them back, so that the incremental global route counts the net as changed
+        # take the pins off and put them back, so that the incremental global route counts the net as changed;
+        # a dont_touch net or cell, such as a spare and its tie net, refuses that, so lift it for the moment
         set iterms [$net getITerms]
+        set held {}
+        foreach object [concat [list $net] [lmap iterm $iterms {$iterm getInst}]] {
+            if {[$object isDoNotTouch]} {
+                lappend held $object
+                $object setDoNotTouch 0
+            }
+        }
         foreach iterm $iterms {
             $iterm disconnect
         }
         foreach iterm $iterms {
             $iterm connect $net
+        }
+        foreach object $held {
+            $object setDoNotTouch 1
         }
         set wire [$net getWire]
         if {$wire ne "NULL"} {

@@ -1,13 +1,15 @@
-# Step-scale ECO: route the nets that the splice changed, and nothing else
+# ECO: route the nets that the change touched, and nothing else
 
 source [file join [file dirname [info script]] common.tcl]
 set start [clock seconds]
-read_db $build_dir/1_splice.odb
-puts "route: read $build_dir/1_splice.odb"
+# The step-scale ECO routes its splice, and the STOPPED-event ECO its connected spares
+set route_start [expr {[info exists ::env(ROUTE_START)] ? $::env(ROUTE_START) : "1_splice"}]
+read_db $build_dir/$route_start.odb
+puts "route: read $build_dir/$route_start.odb"
 set block [ord::get_db_block]
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
-set stream [open $build_dir/1_splice_nets.txt]
+set stream [open $build_dir/${route_start}_nets.txt]
 set nets [lsearch -all -inline -not -exact [split [read $stream] "\n"] ""]
 close $stream
 set before [clock_wire_codes]
@@ -35,7 +37,7 @@ for {set round 1} {$round <= 2 && $violations > 0} {incr round} {
     lassign [route_again $nets $report_dir/eco_route_drc.rpt] destroyed violations
 }
 
-# Count the clock nets whose wires changed: only those that took new flip-flops may
+# Count the clock nets whose wires changed: only those that took new flip-flops may, and with spares none
 set changed {}
 dict for {name code} [clock_wire_codes] {
     if {![dict exists $before $name] || [dict get $before $name] ne $code} {
@@ -57,12 +59,12 @@ foreach name $expected {
 puts $report "run time: [expr {[clock seconds] - $start}] s"
 close $report
 puts "route: [llength $nets] nets routed again, $violations violations left,\
-    [llength $expected] clock nets changed that the splice did not touch"
+    [llength $expected] clock nets changed that the change did not touch"
 if {$violations > 0} {
     fail "the router left $violations violations, see $report_dir/eco_route_drc.rpt"
 }
 if {[llength $expected] > 0} {
-    fail "the router changed [llength $expected] clock nets that the splice did not touch, such as\
+    fail "the router changed [llength $expected] clock nets that the change did not touch, such as\
         [lindex $expected 0]"
 }
 write_db $build_dir/2_route.odb
