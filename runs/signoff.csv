@@ -66,6 +66,23 @@ cfr_1g25_low_power_spares,symbol_cycles_uncontended,33288
 cfr_1g25_low_power_spares,synth_cells,51065
 cfr_1g25_low_power_spares,timed_endpoints,39492
 cfr_1g25_low_power_spares,wire_length_um,340432
+cfr_1g25_low_power_stop_event,bench_high_clip_growth,-990
+cfr_1g25_low_power_stop_event,bench_iterations,6
+cfr_1g25_low_power_stop_event,bench_scaler_stall_cycles,0
+cfr_1g25_low_power_stop_event,bench_symbol_cycles,33288
+cfr_1g25_low_power_stop_event,cell_area_um2,8419.8
+cfr_1g25_low_power_stop_event,core_area_um2,29280.6
+cfr_1g25_low_power_stop_event,die_area_um2,30782.7
+cfr_1g25_low_power_stop_event,excepted_endpoints,0
+cfr_1g25_low_power_stop_event,exceptions,2
+cfr_1g25_low_power_stop_event,hold_slack_ns,0.0071
+cfr_1g25_low_power_stop_event,period_ns,0.8
+cfr_1g25_low_power_stop_event,power_mw,56.2362
+cfr_1g25_low_power_stop_event,setup_slack_ns,0.02509
+cfr_1g25_low_power_stop_event,symbol_cycles_uncontended,33288
+cfr_1g25_low_power_stop_event,synth_cells,51565
+cfr_1g25_low_power_stop_event,timed_endpoints,39502
+cfr_1g25_low_power_stop_event,wire_length_um,340612
 cfr_low_power,bench_high_clip_growth,-990
 cfr_low_power,bench_iterations,6
 cfr_low_power,bench_scaler_stall_cycles,0

@@ -78,6 +78,40 @@ build = "make stop-event-src"
 command = "bash tests/faults/four_state_run.sh build/cfr_1g25_low_power_stop_event/src/design.json build/xprop-fault-rresp +test=registers"
 says = "unknown response, OKAY expected"
 
+# Planted faults: mutants of the STOPPED event, each caught by the bench
+[[fault]]
+patch = "tests/faults/stop_event_rise_edge.patch"
+build = "make stop-event-src"
+fails = "bench:run/test=stop+stop_event+stop_event_resets"
+[[fault]]
+patch = "tests/faults/stop_event_reset_lost.patch"
+build = "make stop-event-src"
+fails = "bench:run/test=stop+stop_event+stop_event_resets"
+[[fault]]
+patch = "tests/faults/stop_event_clear_wins.patch"
+build = "make stop-event-src"
+fails = "bench:run/test=stop+stop_event+stop_event_resets"
+[[fault]]
+patch = "tests/faults/stop_event_clear_unmasked.patch"
+build = "make stop-event-src"
+fails = "bench:run/test=stop+stop_event+stop_event_resets"
+[[fault]]
+patch = "tests/faults/stop_event_irq_enable_ignored.patch"
+build = "make stop-event-src"
+fails = "bench:run/test=stop+stop_event+stop_event_resets"
+[[fault]]
+patch = "tests/faults/stop_event_events_read_zero.patch"
+build = "make stop-event-src"
+fails = "bench:run/test=stop+stop_event+stop_event_resets"
+[[fault]]
+patch = "tests/faults/stop_event_irq_enable_read_zero.patch"
+build = "make stop-event-src"
+fails = "bench:run/test=registers"
+[[fault]]
+patch = "tests/faults/stop_event_any_change.patch"
+build = "make stop-event-src"
+fails = "bench:run/test=stop+stop_event+stop_event_resets"
+
 # Planted fault: a lost reset at a control output of the final netlist, for the reset check on it
 [[fault]]
 name = "xcheck_lost_reset"

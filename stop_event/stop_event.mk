@@ -84,3 +84,9 @@ $(STAMPS)/eco_repair.sum: $(B)/2_route.odb stop_event/flow/repair.tcl $(SHIFT_SD
 
 $(B)/8_eco.odb: $(STAMPS)/eco_repair.sum
 	$(call layout_stage,8_eco,stop_event/flow/repair.tcl)
+
+# The nets whose wires differ from 1.6's, and the layers whose shapes changed
+.PHONY: eco-routing
+eco-routing: $(B)/9_final.def $(B)/0_start.def
+	@python3 scripts/compare_routing.py --before $(B)/0_start.def --after $(B)/9_final.def \
+	    --report $(B)/reports/eco_routing.txt

@@ -33,6 +33,10 @@ proc figures {scene} {
     return $result
 }
 
+proc format_slack {slack} {
+    expr {$slack eq "none" ? "none" : [format %.1f $slack]}
+}
+
 # The used spares, from the record
 set used {}
 set stream [open $report_dir/eco_spares.txt]
@@ -53,9 +57,16 @@ set_case_analysis 0 [get_ports scan_en]
 lappend results func [figures func]
 set through {}
 foreach delay {max min} corner {ss ff} {
-    set paths [find_timing_paths -path_delay $delay -scenes $corner -through $used_pins -group_path_count 1]
-    lappend through [expr {[llength $paths] ? [get_property [lindex $paths 0] slack] : "none"}]
-    if {[llength $paths]} {
+    # one path for each clock group: keep the worst of them
+    set worst "none"
+    foreach path [find_timing_paths -path_delay $delay -scenes $corner -through $used_pins -group_path_count 1] {
+        set slack [get_property $path slack]
+        if {$worst eq "none" || $slack < $worst} {
+            set worst $slack
+        }
+    }
+    lappend through $worst
+    if {$worst ne "none"} {
         report_checks -path_delay $delay -corner $corner -through $used_pins -format full_clock_expanded \
             -fields {slew cap input_pins fanout} -digits 1 > $report_dir/eco_paths_${delay}.txt
     }
@@ -82,10 +93,11 @@ foreach {mode entry} $results {
 }
 lassign $through setup_through hold_through
 puts $report ""
-puts $report "paths through the used spares in func: worst setup $setup_through ps at ss, worst hold $hold_through ps\
-    at ff (eco_paths_max.txt, eco_paths_min.txt)"
+puts $report [format "paths through the used spares in func: worst setup %s ps at ss, worst hold %s ps at ff\
+    (eco_paths_max.txt, eco_paths_min.txt)" [format_slack $setup_through] [format_slack $hold_through]]
 puts $report "pins over the slew, capacitance or fanout limits in func: $electrical"
-puts "repair: through the used spares, setup $setup_through ps, hold $hold_through ps; $electrical pins over limits"
+puts "repair: through the used spares, setup [format_slack $setup_through] ps, hold [format_slack $hold_through] ps;\
+    $electrical pins over limits"
 
 # Nothing may fail: the change takes no cell beyond its spares, so a miss needs a further spare
 if {$failing > 0 || $electrical > 0} {
