@@ -900,3 +900,66 @@ margin of the parts with a bound (3.15 mW, against 4.02 mW for 1.3 and
      - The configuration names ``func`` and ``shift`` with the part's own
        constraint copies, as 1.4's does.
      - The part's ``signoff run``.
+
+Release 1.7: the STOPPED event as a metal-only ECO
+--------------------------------------------------
+
+The plan of the STOPPED event was read for faults by one reviewer, who worked
+the new event and interrupt through idle and mid-symbol stops, clears, table
+accesses, each reset and scan shift, recomputed the spare resources, the
+fanout of ``stopped``, the cross-clock timing and the nets-rerouted goal, and
+showed one high, one medium and one low fault (rows E1 to E3). The plan was
+fixed for each before the change was made.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - A term added at a register's D input bypasses its hold and reset
+       logic. Read-data bit 2 holds its value while RVALID is high, so its D
+       input is already the load multiplexer. With the new term ORed in after
+       it, a read of ``EVENTS`` accepted with bit 2 at 0 and held by RREADY
+       low changes to 1 when STOPPED rises, which breaks AXI4-Lite's stable
+       read data, and equivalence fails. With ``irq``'s new term after its
+       synchronous reset, ``irq`` stays high for one ``cfg_clk`` cycle into a
+       cfg reset.
+     - high
+     - Each new term enters at the read multiplexer's output, ahead of the
+       load that holds the data, or is gated by the cfg reset ahead of
+       ``irq``'s register.
+     - The bench run ``stop_event`` (a read of ``EVENTS`` held with RREADY
+       low while the event rises), the run ``stop_event_resets`` (a cfg
+       reset with the event pending and enabled), ``make equiv`` and the
+       sign-off's equivalence check on the ECO's netlist.
+   * - E2
+     - The ECO taps a copy of ``stopped`` while the RTL patch reads
+       ``stopped``. A register-matched proof treats both as free registers,
+       so in the unreachable state ``stopped`` = 1, ``tone_stopped`` = 0 the
+       reference sets the event and the ECO does not, and equivalence fails.
+     - medium
+     - The copy is chosen from the fanout report first
+       (``twiddle_stopped``, 20 endpoints in 1.6), and the RTL patch reads
+       that copy through a new input of the register block. An assertion
+       holds the copy equal to ``stopped`` at every core edge.
+     - ``make equiv`` on the connected netlist before routing and on the
+       final netlist, and the sign-off's equivalence check.
+   * - E3
+     - The event is set one core edge after STOPPED rises, not at that
+       edge. The rise is seen against a register of the previous
+       ``stopped``. A clear that reaches the event at that next edge leaves
+       the bit set, while a bench written to the plan's wording expects it
+       clear, and ``irq`` rises one core cycle later than such a bench
+       expects when the rise is on a core edge between two ``cfg_clk``
+       edges.
+     - low
+     - The specification sets the event at the core edge that follows the
+       rise and applies the clear rule at that edge, and gives ``irq``'s
+       timing for both phases.
+     - The bench run ``stop_event`` (a clear swept across the set edge, and
+       ``irq`` for rises on both phases of ``cfg_clk``).

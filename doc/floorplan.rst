@@ -519,3 +519,10 @@ spare cell at its recorded place and orientation. ``make equiv`` adds
 ``scripts/check_spares.py unobservable``, which matches every register of
 the netlist to the synthesized one and follows each spare flip-flop's QN to
 scan inputs and ``scan_out`` alone.
+
+The first metal-only change, the STOPPED event of release 1.7, took 23
+spares: five flip-flops and 12 gates of the register cluster, and six
+gates of groups g055, g062 and g080 nearby (``doc/stop_event_eco.rst``).
+Its record, ``reports/eco_spares.txt``, lists each used spare with its
+nets, and the spare check with ``--eco-record`` holds the used spares to it
+and every other spare to the 1.6 rules.

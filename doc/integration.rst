@@ -6,10 +6,10 @@ transmit chains. It is 161.946 x 190.080 um, takes its supplies on M9, has
 its signal pins on the west and north edges, and is timed at the chip level
 through its two Liberty models. This page describes release 1.1, the
 step-scale ECO on the 1.0 layout, and `Changes from release 1.0`_ lists what
-differs for integration. Releases 1.2, 1.3, 1.4 and 1.6 add parts in the
-same slot, each described in a section of its own: `The 1.25 GHz grade`_,
-`The low-power part`_, `The low-power 1.25 GHz grade`_ and
-`The spare-cell part`_. ``make step-scale`` writes the views of 1.1 into
+differs for integration. Releases 1.2, 1.3, 1.4, 1.6 and 1.7 add parts in
+the same slot, each described in a section of its own: `The 1.25 GHz
+grade`_, `The low-power part`_, `The low-power 1.25 GHz grade`_,
+`The spare-cell part`_ and `The STOPPED-event part`_. ``make step-scale`` writes the views of 1.1 into
 ``build/cfr_step_scale/handoff`` (``make handoff`` those of 1.0 into
 ``build/cfr/handoff``). The release records in ``runs/`` give the SHA-256 of
 every file, so that you can tell which build you received.
@@ -666,6 +666,38 @@ A metal-only change on the part lifts spare inputs off their tie nets and
 connects spare outputs. It changes the netlist, the models and the
 constraints that the change touches, and a change the size of 1.1's step
 scale still needs a new layout.
+
+The STOPPED-event part
+----------------------
+
+The part of release 1.7 is the 1.6 part with the STOPPED event added in its
+metal and via layers (``doc/stop_event_eco.rst``): ``EVENTS`` bit 2 and
+``IRQ_ENABLE`` bit 2, as the interface document gives them. It uses 23 of
+the 1,098 spare cells. No cell was added, moved or resized, so a chip that
+holds 1.6 can take 1.7 with new metal and via masks alone. ``make
+stop-event`` writes its files into
+``build/cfr_1g25_low_power_stop_event/handoff``, named as 1.6's with
+``cfr_1g25_low_power_stop_event`` in place of ``cfr_1g25_low_power_spares``.
+
+What changes for a chip that swaps 1.6 for 1.7:
+
+- Software. ``IRQ_ENABLE`` bit 2 resets to 0, so ``irq`` behaves as in 1.6
+  until it is set. ``EVENTS`` bit 2 reads 1 after each stop, including the
+  stop that a cfg reset causes on a running engine. Software that compares
+  whole ``EVENTS`` or ``IRQ_ENABLE`` words with 1.6's values must mask bit
+  2.
+- Abstract. The LEF and the pin order equal 1.6's byte for byte, and the
+  ports, pins and outline are 1.6's.
+- Timing models. Against 1.6, 3 of the 1,178 arcs at SS and 2 at FF move by
+  more than 0.5 ps, the largest by 2.1 ps (``cfg_clk``'s minimum period).
+  Re-time the chip with the part's models all the same.
+- Clocks, scan and supply. The clock tree, the chains and their order are
+  1.6's, and the used spare flip-flops stay in their chains. Five of them now
+  capture functional data, so regenerate the tester's capture patterns.
+  Power, its clock share and the drop are 1.6's within 0.01 mW and 0.01%.
+- GDS, netlist and parasitics. The metal and via shapes of 44 nets differ
+  from 1.6, on M1 to M7 and V1 to V6; every other net and every base layer
+  is unchanged.
 
 Estimates
 ---------

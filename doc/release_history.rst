@@ -5,12 +5,47 @@ The CFR engine is a flat ASAP7 hard macro, top module ``cfr``, with nine
 SRAMs. Release 1.0 closed it at 1.125 GHz, and every later part keeps its
 footprint: the step-scale ECO of release 1.1, the 1.25 GHz grade of
 release 1.2, the low-power part of release 1.3, the low-power 1.25 GHz
-grade of release 1.4 and the spare-cell part of release 1.6. Release 1.5
-changes no part. The floorplan pictures are ``doc/layout.png`` (release
-1.1), ``doc/layout_1g25.png`` (the grade), ``doc/layout_low_power.png`` (the
-low-power part), ``doc/layout_1g25_low_power.png`` (the low-power grade) and
+grade of release 1.4, the spare-cell part of release 1.6 and the
+STOPPED-event part of release 1.7. Release 1.5 changes no part. The
+floorplan pictures are ``doc/layout.png`` (release 1.1),
+``doc/layout_1g25.png`` (the grade), ``doc/layout_low_power.png`` (the
+low-power part), ``doc/layout_1g25_low_power.png`` (the low-power grade),
 ``doc/layout_1g25_low_power_spares.png`` (the spare-cell part, with its
-spare groups marked), and the macros stand in the same places in all five.
+spare groups marked) and ``doc/layout_1g25_low_power_stop_event.png`` (the
+STOPPED-event part, with its used spares marked), and the macros stand in
+the same places in all six.
+
+Release 1.7
+-----------
+
+Release 1.7 makes the first change of function in the metal and via layers
+alone. Software can now clear RUN and wait for an interrupt before a table
+access, in place of polling ``STATUS.STOPPED``: ``EVENTS`` bit 2 STOPPED is
+set at the core edge after ``STATUS.STOPPED`` rises, and ``IRQ_ENABLE`` bit
+2 lets it raise ``irq`` (interface document, The STOPPED event). The part is
+the signed-off 1.6 layout with 23 of its spare cells connected: five
+flip-flops of the register cluster and 18 gates. No cell was added,
+removed, moved or resized, so every base-layer mask of 1.6 stays valid, and
+the clock tree, the scan chains and the abstract are 1.6's. Releases 1.0 to
+1.6 are unchanged, and ``make signoff`` rebuilds each of them to its
+release digests and then builds 1.7 on the new 1.6 layout.
+
+The change is a small gate-level netlist in the spare cell types, whose
+taps into the existing logic a script finds by query, and whose gates it
+assigns to the nearest free spares (``doc/stop_event_eco.rst``). Each new
+term enters ahead of its register's own hold and reset logic, and the RTL
+reads the same register copy of ``stopped`` as the gates, which the review
+asked for (design review, section Release 1.7, E1 to E3). Only the 44 nets
+whose pins changed were routed again, on M1 to M7, and no further spare was
+needed for timing. ``make equiv`` and the sign-off's equivalence check
+prove the ECO's netlist equal to the patched RTL, the spare check holds
+every used spare to its record, and eight planted mutants of the change
+each fail the bench in the part's sign-off.
+
+Against 1.6 the figures do not move: setup at SS +25.1 ps, hold at FF
++7.1 ps, register skew 17.7 ps, clock-tree slew 49.6 ps, power 56.24 mW,
+and every SRAM clock arrival within 0.1 ps. The timing models differ from
+1.6's by 2.1 ps at most. The runs are in ``runs/stop-event-1.rst``.
 
 Release 1.6
 -----------

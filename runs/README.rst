@@ -59,6 +59,7 @@ spares-1 (sp-2)     tree        +22.4   0         +8.4   n/a       n/a  n/a     
 spares-1 (sp-3)     sign-off    +25.1   0         +7.1   0         0    17,094      55,823
 spares-1 (sp-4)     sign-off    +25.1   0         +7.1   0         0    17,094      55,823
 release-1.6         sign-off    +25.1   0         +7.1   0         0    17,094      55,823
+stop-event-1        sign-off    +25.1   0         +7.1   0         0    17,094      55,823
 ==================  ==========  ======  ========  =====  ========  ===  ==========  ======
 
 At synthesis, WNS and TNS are timed with ideal clocks and wires by fan-out,
@@ -120,3 +121,6 @@ final netlists (its row gives the low-power grade's figures, equal to 1.4's).
 field to build sp-4, which was signed off, and ``release-1.6`` the release
 run of 1.6, which rebuilds all six configurations and gives the spare-cell
 part the same hand-off files as sp-4 (its row gives that part's figures).
+``stop-event-1`` records build se-1 of the STOPPED-event part of release 1.7
+(the ``cfr_1g25_low_power_stop_event`` configuration), the metal-only ECO on
+the 1.6 layout, whose figures equal 1.6's.
