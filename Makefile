@@ -280,7 +280,8 @@ CLOCK_CORNERS := ss ff
 
 checks: vt-mix fanout clock-report scan-shift xcheck xcheck-final abstract-check handoff-sdc-check liberty-check \
         $(if $(filter low_power,$(VARIANT)),sram-arrival) \
-        $(if $(filter 1g25_low_power_spares 1g25_low_power_stop_event,$(VARIANT)),spare-check)
+        $(if $(filter 1g25_low_power_spares 1g25_low_power_stop_event,$(VARIANT)),spare-check) \
+        $(if $(filter 1g25_low_power_stop_event,$(VARIANT)),eco-scan-order)
 
 vt-mix: $(CHECK_DEF)
 	@python3 scripts/check_vt_mix.py $(CHECK_DEF)
@@ -660,7 +661,8 @@ release-digests-1g25-low-power-stop-event:
 SIGNOFF_CHECKS = equiv vt-mix fanout clock-report scan-shift xcheck xcheck-final abstract-check handoff-sdc-check \
     liberty-check $(if $(filter low_power,$(VARIANT)),sram-gating sram-arrival) \
     $(if $(filter 1g25_low_power 1g25_low_power_spares 1g25_low_power_stop_event,$(VARIANT)),sram-gating sram-report) \
-    $(if $(filter 1g25_low_power_spares 1g25_low_power_stop_event,$(VARIANT)),spare-check)
+    $(if $(filter 1g25_low_power_spares 1g25_low_power_stop_event,$(VARIANT)),spare-check) \
+    $(if $(filter 1g25_low_power_stop_event,$(VARIANT)),eco-scan-order eco-routing)
 signoff-run:
 	@mkdir -p $(STATE_DIR) $(LOGS); rm -f $(STATE_DIR)/$(SIGNOFF_NAME).txt
 	@signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out build/signoff/$(SIGNOFF_NAME) 2>&1 | \

@@ -122,8 +122,15 @@ Each ran on the final netlist or database and passed:
   and ``xcheck-final`` (``irq`` judged and known after every reset),
   ``clock-report``, ``sram-report`` (every SRAM arrival +0.0 against 1.6),
   ``sram-gating``, ``abstract-check`` (LEF and pin order equal 1.6's byte
-  for byte), ``handoff-sdc-check``, ``liberty-check``, ``vt-mix`` and
-  ``fanout``.
+  for byte), ``handoff-sdc-check``, ``liberty-check``, ``vt-mix`` (SLVT
+  0%) and ``fanout`` (32 at most).
+- ``eco-scan-order``: "PASS 9422 scan flip-flops take SI from the same
+  source as before", so the chains and their order are 1.6's. Seen failing
+  on a copy of the netlist with one scan input moved to another flip-flop.
+- The transform testbench on the part's copy
+  (``RTL_DIR=build/cfr_1g25_low_power_stop_event/src/rtl
+  scripts/run_transform_tb.sh``), which holds the butterfly latency at 11
+  cycles: "BENCH PASS".
 
 The spare check was seen failing on a netlist whose used gate has an input
 put back on its tie net (the planted fault ``spare_used_input_lifted``):

@@ -90,3 +90,8 @@ $(B)/8_eco.odb: $(STAMPS)/eco_repair.sum
 eco-routing: $(B)/9_final.def $(B)/0_start.def
 	@python3 scripts/compare_routing.py --before $(B)/0_start.def --after $(B)/9_final.def \
 	    --report $(B)/reports/eco_routing.txt
+
+# Every scan flip-flop takes its scan input from the same source as in 1.6, so the chains and their order stand
+.PHONY: eco-scan-order
+eco-scan-order: $(B)/9_final.v $(B)/0_start.v
+	@python3 scripts/compare_scan_order.py --before $(B)/0_start.v --after $(B)/9_final.v
