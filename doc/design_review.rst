@@ -933,10 +933,14 @@ fixed for each before the change was made.
      - Each new term enters at the read multiplexer's output, ahead of the
        load that holds the data, or is gated by the cfg reset ahead of
        ``irq``'s register.
-     - The bench run ``stop_event`` (a read of ``EVENTS`` held with RREADY
-       low while the event rises), the run ``stop_event_resets`` (a cfg
-       reset with the event pending and enabled), ``make equiv`` and the
-       sign-off's equivalence check on the ECO's netlist.
+     - The bench test ``stop_event`` (a read of ``EVENTS`` held with RREADY
+       low while the event rises), the test ``stop_event_resets`` (a cfg
+       reset with the event pending and enabled), both in the run
+       ``stop+stop_event+stop_event_resets``, ``make equiv`` and the
+       sign-off's equivalence check on the ECO's netlist. A copy of the RTL
+       whose read data changed under a held read failed the held-read case
+       ("read response withdrawn or changed before it was taken"); that
+       copy is not kept as a planted fault.
    * - E2
      - The ECO taps a copy of ``stopped`` while the RTL patch reads
        ``stopped``. A register-matched proof treats both as free registers,
@@ -961,5 +965,7 @@ fixed for each before the change was made.
      - The specification sets the event at the core edge that follows the
        rise and applies the clear rule at that edge, and gives ``irq``'s
        timing for both phases.
-     - The bench run ``stop_event`` (a clear swept across the set edge, and
-       ``irq`` for rises on both phases of ``cfg_clk``).
+     - The bench test ``stop_event`` (a clear swept across the set edge, and
+       ``irq`` for rises on both phases of ``cfg_clk``), and the planted
+       faults ``stop_event_clear_wins`` and ``stop_event_rise_edge`` in the
+       part's sign-off.

@@ -62,9 +62,11 @@ Sign-off
 ``signoff run signoff/cfr_1g25_low_power_stop_event.toml -j 8 --record``:
 "SIGNOFF PASS cfr_1g25_low_power_stop_event: 30 passed; not applicable:
 antenna, rebuilt, levels, record". The frozen check found no cell added,
-removed, moved or resized, and 44 nets rerouted (goal: 591 at most). A
-second run with the eight planted mutants of the change added is given in
-the release record.
+removed, moved or resized, and 44 nets rerouted (goal: 591 at most). The
+run again with the eight planted mutants of the change in the
+configuration gave the same verdict, with "PASS faults 20 of 20 items
+passed" and "PASS mutants 2 of 2 items passed" (97% of mutants killed, 90%
+in control logic; the draw held none in the change).
 
 Figures against 1.6
 -------------------
