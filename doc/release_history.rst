@@ -47,6 +47,34 @@ Against 1.6 the figures do not move: setup at SS +25.1 ps, hold at FF
 and every SRAM clock arrival within 0.1 ps. The timing models differ from
 1.6's by 2.1 ps at most. The runs are in ``runs/stop-event-1.rst``.
 
+The release commit is 2c2d30a. ``runs/release-1.7.rst`` holds its run:
+from a clean checkout with an empty build folder, ``make signoff`` rebuilt
+all seven configurations, the hand-off files of 1.0 to 1.6 equal to their
+release records and the STOPPED-event part's equal to those of build se-1,
+and ended with PASS for six configurations and open for 1.3, whose one
+failure (its arrival window against 1.1) stays listed in
+``signoff/pending``. The release run of the sign-off command (``--release``)
+passed on the new part ("SIGNOFF PASS cfr_1g25_low_power_stop_event: 31
+passed; not applicable: antenna, rebuilt, levels"), and CI passed in
+14 min 23 s.
+
+Closed in this release:
+
+- The first metal-only change, made from the spare field of 1.6 with no
+  cell added, moved or resized, proved equal to its RTL and held to its
+  record of used spares.
+
+Left open:
+
+- The field has served one change. Counting only groups with no used cell,
+  it reaches every placed cell within 20.27 um (13.19 um in 1.6), and no
+  check measures routing room around a group.
+- The sign-off's mutant draw holds no mutant of the change, so eight planted
+  mutants stand in for it; three hand-made mutants survive and were argued
+  invisible at the ports.
+- A core reset that ends before a cfg reset has cleared RUN is not covered
+  by the bench.
+
 Release 1.6
 -----------
 
