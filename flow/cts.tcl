@@ -14,42 +14,60 @@ estimate_parasitics -placement
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
+# Name the clock pins of an SRAM master, clk unless the settings give others (macro_clocks)
+set sram_clock_pin clk
+proc sram_clock_pin_names {master} {
+    if {[info exists ::macro_clocks] && [dict exists $::macro_clocks $master]} {
+        return [dict keys [dict get $::macro_clocks $master]]
+    }
+    return [list $::sram_clock_pin]
+}
+
+# Name an SRAM clock pin: the SRAM alone where it has one clock pin
+proc sram_label {sram pin_name} {
+    if {[llength [sram_clock_pin_names [[$sram getMaster] getName]]] == 1} {
+        return [$sram getName]
+    }
+    return [$sram getName]/$pin_name
+}
+
 # Take the SRAM clock pins off core_clk
 # The tree builder would put the SRAMs on a macro tree of their own, clocked well before the registers that talk to
 # them, so they are hung on the register tree once it stands.
-set sram_clock_pin clk
 set sram_clock_pins {}
 set sram_gates [dict create]
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
-    set iterm [$inst findITerm $sram_clock_pin]
+    foreach pin_name [sram_clock_pin_names [[$inst getMaster] getName]] {
+        set iterm [$inst findITerm $pin_name]
 
-    # Where a gate drives the SRAM's clock (sram_clock_gate), take the gate's clock input off core_clk instead
-    # The gate is then the SRAM's tap cell, and the macro pin stays on its output.
-    if {[info exists sram_clock_gate]} {
-        set gate ""
-        foreach pin [[$iterm getNet] getITerms] {
-            if {[$pin isOutputSignal]} {
-                set gate [$pin getInst]
+        # Where a gate drives the SRAM's clock (sram_clock_gate), take the gate's clock input off core_clk instead
+        # The gate is then the SRAM's tap cell, and the macro pin stays on its output.
+        if {[info exists sram_clock_gate]} {
+            set gate ""
+            foreach pin [[$iterm getNet] getITerms] {
+                if {[$pin isOutputSignal]} {
+                    set gate [$pin getInst]
+                }
             }
+            if {$gate eq "" || [[$gate getMaster] getName] ne $sram_clock_gate} {
+                fail "[$inst getName]/$pin_name is not driven by a $sram_clock_gate"
+            }
+            set gate_clock [$gate findITerm CLK]
+            if {[$gate_clock getNet] eq "NULL" || [[$gate_clock getNet] getName] ne "core_clk"} {
+                fail "[$gate getName]/CLK is not on core_clk"
+            }
+            $gate_clock disconnect
+            dict set sram_gates [$inst getName]/$pin_name $gate
+            lappend sram_clock_pins $iterm
+            continue
         }
-        if {$gate eq "" || [[$gate getMaster] getName] ne $sram_clock_gate} {
-            fail "[$inst getName]/$sram_clock_pin is not driven by a $sram_clock_gate"
+        if {[[$iterm getNet] getName] ne "core_clk"} {
+            fail "[$inst getName]/$pin_name is on [[$iterm getNet] getName], not core_clk"
         }
-        set gate_clock [$gate findITerm CLK]
-        if {[$gate_clock getNet] eq "NULL" || [[$gate_clock getNet] getName] ne "core_clk"} {
-            fail "[$gate getName]/CLK is not on core_clk"
-        }
-        $gate_clock disconnect
-        dict set sram_gates [$inst getName] $gate
+        $iterm disconnect
         lappend sram_clock_pins $iterm
-        continue
     }
-    if {[[$iterm getNet] getName] ne "core_clk"} {
-        fail "[$inst getName]/$sram_clock_pin is on [[$iterm getNet] getName], not core_clk"
-    }
-    $iterm disconnect
-    lappend sram_clock_pins $iterm
 }
 puts "cts: [llength $sram_clock_pins] SRAM clock pins taken off core_clk, [dict size $sram_gates] of them through their gates"
 
@@ -141,8 +159,10 @@ foreach iterm $sram_clock_pins {
     # The trunk then sees the buffer's 2.3 fF rather than the gate's 5.8 fF clock pin, which on four gates sharing one
     # net raised the register skew of release 1.3 by 24 ps.
     set sram_name [[$iterm getInst] getName]
-    if {[dict exists $sram_gates $sram_name] && [info exists sram_gate_tap_buffer]} {
-        set gate [dict get $sram_gates $sram_name]
+    set pin_name [[$iterm getMTerm] getName]
+    set key $sram_name/$pin_name
+    if {[dict exists $sram_gates $key] && [info exists sram_gate_tap_buffer]} {
+        set gate [dict get $sram_gates $key]
         [$gate findITerm CLK] connect $parent
         $gate setLocation $pin_x $pin_y
         $gate setPlacementStatus PLACED
@@ -150,29 +170,29 @@ foreach iterm $sram_clock_pins {
         set sram_buffer [insert_buffer -buffer_cell $sram_gate_tap_buffer -load_pins $gate_pin \
             -location [list [expr {$pin_x / double($dbu)}] [expr {$pin_y / double($dbu)}]] \
             -buffer_name clkbuf_sram_$sram_index -net_name clknet_sram_$sram_index]
-        lappend sram_buffers [list [sta::sta_to_db_inst $sram_buffer] [$iterm getInst]]
+        lappend sram_buffers [list [sta::sta_to_db_inst $sram_buffer] [$iterm getInst] $pin_name]
         puts [format "cts: %s/%s gated by %s behind a tap buffer, fed from %s beside %s, %.1f um away" $sram_name \
-            $sram_clock_pin [$gate getName] [$parent getName] [$best getName] [expr {$best_distance / double($dbu)}]]
+            $pin_name [$gate getName] [$parent getName] [$best getName] [expr {$best_distance / double($dbu)}]]
         incr sram_index
         continue
     }
-    if {[dict exists $sram_gates $sram_name]} {
-        set gate [dict get $sram_gates $sram_name]
+    if {[dict exists $sram_gates $key]} {
+        set gate [dict get $sram_gates $key]
         [$gate findITerm CLK] connect $parent
         $gate setLocation $pin_x $pin_y
         $gate setPlacementStatus PLACED
-        lappend sram_buffers [list $gate [$iterm getInst]]
-        puts [format "cts: %s/%s gated by %s, fed from %s beside %s, %.1f um away" $sram_name $sram_clock_pin \
+        lappend sram_buffers [list $gate [$iterm getInst] $pin_name]
+        puts [format "cts: %s/%s gated by %s, fed from %s beside %s, %.1f um away" $sram_name $pin_name \
             [$gate getName] [$parent getName] [$best getName] [expr {$best_distance / double($dbu)}]]
         continue
     }
-    set sram_pin [get_pins [[$iterm getInst] getName]/$sram_clock_pin]
+    set sram_pin [get_pins $key]
     connect_pin [$parent getName] $sram_pin
     set sram_buffer [insert_buffer -buffer_cell $sram_clock_buffer -load_pins $sram_pin \
         -location [list [expr {$pin_x / double($dbu)}] [expr {$pin_y / double($dbu)}]] \
         -buffer_name clkbuf_sram_$sram_index -net_name clknet_sram_$sram_index]
-    lappend sram_buffers [list [sta::sta_to_db_inst $sram_buffer] [$iterm getInst]]
-    puts [format "cts: %s/%s fed from %s beside %s, %.1f um away" [[$iterm getInst] getName] $sram_clock_pin \
+    lappend sram_buffers [list [sta::sta_to_db_inst $sram_buffer] [$iterm getInst] $pin_name]
+    puts [format "cts: %s/%s fed from %s beside %s, %.1f um away" [[$iterm getInst] getName] $pin_name \
         [$parent getName] [$best getName] [expr {$best_distance / double($dbu)}]]
     incr sram_index
 }
@@ -323,13 +343,27 @@ set hold_margin 8
 # block. Its inputs and outputs have hundreds of ps of setup to spare, and an early clock helps its read paths.
 set sram_hold_aim [expr {$hold_margin + 16}]
 set sram_setup_floor 100
-proc sram_input_slacks {inst {gate ""}} {
+proc sram_input_slacks {inst {gate ""} {pin_name ""}} {
     set hold 1e9
     set setup 1e9
+    set master [[$inst getMaster] getName]
+    set clock_pins [sram_clock_pin_names $master]
+
+    # Where an SRAM has several clock pins, take only the inputs of the given one (macro_clock_inputs)
+    set patterns {*}
+    if {[llength $clock_pins] > 1} {
+        set patterns [dict get $::macro_clock_inputs $master $pin_name]
+    }
     foreach iterm [$inst getITerms] {
-        if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL" || [[$iterm getMTerm] getName] eq $::sram_clock_pin} {
+        set name [[$iterm getMTerm] getName]
+        if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL" || $name in $clock_pins} {
             continue
         }
+        set wanted 0
+        foreach pattern $patterns {
+            set wanted [expr {$wanted || [string match $pattern $name]}]
+        }
+        if {!$wanted} continue
         set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
         set hold [expr {min($hold, [get_property $pin slack_min])}]
         set setup [expr {min($setup, [get_property $pin slack_max])}]
@@ -376,7 +410,9 @@ proc net_input_of_driver {net} {
 # net may go to 75 ps, under the limit.
 set sram_aims [dict create]
 set sram_slew_aim 180
-set tap_slew_aim 75
+if {![info exists tap_slew_aim]} {
+    set tap_slew_aim 75
+}
 set tap_delay_aim 3
 if {[info exists sram_arrival_aims]} {
     create_ndr -name sram_clock -width {M1:M3 0.036 M4:M5 0.048 M6:M7 0.064 M8:M9 0.08} \
@@ -494,8 +530,8 @@ proc aim_sram_tap {gate sram aims} {
 
 # Aim the gated SRAMs' clocks before the cfg_clk tree is trimmed, since their taps load the core_clk tree
 foreach entry $sram_buffers {
-    lassign $entry gate sram
-    if {![dict exists $sram_gates [$sram getName]] || [info exists sram_gate_tap_buffer]} continue
+    lassign $entry gate sram pin_name
+    if {![dict exists $sram_gates [$sram getName]/$pin_name] || [info exists sram_gate_tap_buffer]} continue
     if {![dict exists $sram_aims [$sram getName]]} {
         fail "no arrival aim for the gated [$sram getName]"
     }
@@ -581,11 +617,12 @@ proc net_slew {net} {
 
 # Walk an SRAM's tap buffer up the tree from its net until the SRAM's input hold reaches the aim, and keep the level
 # with the most hold; a gate behind the buffer adds its enable to the setup floor
-proc search_sram_tap {buffer sram gate} {
-    global sram_hold_aim sram_setup_floor sram_clock_pin
+proc search_sram_tap {buffer sram gate pin_name} {
+    global sram_hold_aim sram_setup_floor
     set input [$buffer findITerm A]
-    set clock_pin [expr {$gate eq "" ? [$sram findITerm $sram_clock_pin] : [$gate findITerm CLK]}]
-    lassign [sram_input_slacks $sram $gate] hold setup
+    set clock_pin [expr {$gate eq "" ? [$sram findITerm $pin_name] : [$gate findITerm CLK]}]
+    set label [sram_label $sram $pin_name]
+    lassign [sram_input_slacks $sram $gate $pin_name] hold setup
     set start_hold $hold
     set best [list $hold $setup 0 [$input getNet] [$buffer getLocation]]
     set levels 0
@@ -596,13 +633,13 @@ proc search_sram_tap {buffer sram gate} {
         $input connect $net
         $buffer setLocation {*}[nearest_load_location $net $clock_pin $buffer]
         estimate_parasitics -placement
-        lassign [sram_input_slacks $sram $gate] hold setup
+        lassign [sram_input_slacks $sram $gate $pin_name] hold setup
         incr levels
         if {$setup < $sram_setup_floor} break
 
         # Stop below a net that a gated SRAM's tap would take over the tapped net's slew aim
         if {$gate ne "" && [net_slew $net] > $::tap_slew_aim} {
-            puts [format "cts: %s stops below %s, whose slew its tap takes to %.1f ps" [$sram getName] \
+            puts [format "cts: %s stops below %s, whose slew its tap takes to %.1f ps" $label \
                 [$net getName] [net_slew $net]]
             break
         }
@@ -620,29 +657,29 @@ proc search_sram_tap {buffer sram gate} {
         estimate_parasitics -placement
     }
     puts [format "cts: %s clocked %d levels up from %s, input hold %.1f to %.1f ps at ff, input setup %.1f ps at ss" \
-        [$sram getName] $levels [$net getName] $start_hold $hold $setup]
+        $label $levels [$net getName] $start_hold $hold $setup]
 }
 foreach entry $sram_buffers {
-    lassign $entry buffer sram
+    lassign $entry buffer sram pin_name
     set gate ""
-    if {[dict exists $sram_gates [$sram getName]]} {
+    if {[dict exists $sram_gates [$sram getName]/$pin_name]} {
         if {![info exists sram_gate_tap_buffer]} continue
-        set gate [dict get $sram_gates [$sram getName]]
+        set gate [dict get $sram_gates [$sram getName]/$pin_name]
     }
-    search_sram_tap $buffer $sram $gate
+    search_sram_tap $buffer $sram $gate $pin_name
 }
 
 # Search again from its tap for each gated SRAM whose hold the later taps took under the aim
 # Taps that share a net load it for one another, so a tap judged alone can lose hold to the next ones.
 if {[info exists sram_gate_tap_buffer]} {
     foreach entry $sram_buffers {
-        lassign $entry buffer sram
-        set gate [dict get $sram_gates [$sram getName]]
-        lassign [sram_input_slacks $sram $gate] hold setup
+        lassign $entry buffer sram pin_name
+        set gate [dict get $sram_gates [$sram getName]/$pin_name]
+        lassign [sram_input_slacks $sram $gate $pin_name] hold setup
         puts [format "cts: %s after every tap: input hold %.1f ps at ff, input and enable setup %.1f ps at ss" \
-            [$sram getName] $hold $setup]
+            [sram_label $sram $pin_name] $hold $setup]
         if {$hold < $sram_hold_aim} {
-            search_sram_tap $buffer $sram $gate
+            search_sram_tap $buffer $sram $gate $pin_name
         }
     }
 

@@ -80,36 +80,11 @@ proc place {role x y} {
     puts [format "floorplan: %-16s %-16s %-3s at %8.3f %8.3f" $role [[$inst getMaster] getName] $orientation $x $y]
 }
 
-# Macro sizes
-foreach {role name} {symbol_buffer_0 buffer bank_0 bank twiddle_table twiddle tone_table tone} {
-    set master [[dict get $macros $role] getMaster]
-    set width($name) [expr {[$master getWidth] / double($dbu)}]
-    set height($name) [expr {[$master getHeight] / double($dbu)}]
+# Place the macros by the part's plan, 1.0's unless its settings name another
+if {![info exists macro_plan]} {
+    set macro_plan $flow_dir/macro_plan.tcl
 }
-
-# Place the symbol buffers: SB0 and SB1 face the buffer channel from the west, SB2 from the east
-set buffer_x [expr {$core_x0 + $west_strip}]
-set buffer2_x [expr {$buffer_x + $width(buffer) + $buffer_channel}]
-place symbol_buffer_0 $buffer_x [expr {$core_y1 - $height(buffer)}]
-place symbol_buffer_1 $buffer_x $core_y0
-place symbol_buffer_2 $buffer2_x $core_y0
-
-# Place the tone table in the north-east corner and the twiddle table on the east edge below it
-set tone_x [expr {$core_x1 - $width(tone)}]
-set tone_y [expr {$core_y1 - $height(tone)}]
-place tone_table $tone_x $tone_y
-set spine_y [expr {($core_y0 + $tone_y) / 2}]
-place twiddle_table [expr {$core_x1 - $width(twiddle)}] [expr {$spine_y - $height(twiddle) / 2}]
-
-# Place the banks as two facing pairs, with the butterfly row between the pairs
-set bank_west_x [expr {$buffer2_x + $width(buffer) + $peak_channel}]
-set bank_east_x [expr {$bank_west_x + $width(bank) + $permutation_channel}]
-set bank_north_y [expr {$spine_y + $butterfly_row / 2}]
-set bank_south_y [expr {$spine_y - $butterfly_row / 2 - $height(bank)}]
-place bank_0 $bank_west_x $bank_north_y
-place bank_1 $bank_east_x $bank_north_y
-place bank_2 $bank_west_x $bank_south_y
-place bank_3 $bank_east_x $bank_south_y
+source $macro_plan
 
 # Collect the macro boxes in microns
 proc box {inst} {
@@ -147,6 +122,10 @@ dict for {role bounds} $boxes {
 }
 
 # Measure the free channel in front of each pin face, up to the next macro or the core edge
+# The tone table's pin face looks into the gradient unit, which needs a wider channel.
+if {![info exists gradient_roles]} {
+    set gradient_roles {tone_table}
+}
 set channels [dict create]
 dict for {role bounds} $boxes {
     lassign $bounds x0 y0 x1 y1
@@ -161,7 +140,7 @@ dict for {role bounds} $boxes {
             set free [expr {min($free, $x0 - $u1)}]
         }
     }
-    set needed [expr {$role eq "tone_table" ? $gradient_channel : $min_channel}]
+    set needed [expr {$role in $gradient_roles ? $gradient_channel : $min_channel}]
     puts [format "floorplan: %-16s pin channel %6.2f um" $role $free]
     if {$free < $needed - 0.2} {
         fail "$role has a pin channel of $free um, under $needed um"
@@ -256,8 +235,11 @@ puts [format "floorplan: %d west pins at a pitch of %.3f um" [llength $west] $pi
 
 # Place the north pins, west to east, between SB0 and the tone table
 set north [dict get $pins north]
+if {![info exists north_pin_end_role]} {
+    set north_pin_end_role tone_table
+}
 set left [expr {[lindex [dict get $boxes symbol_buffer_0] 2] + $pin_macro_keepout}]
-set right [expr {[lindex [dict get $boxes tone_table] 0] - $pin_macro_keepout}]
+set right [expr {[lindex [dict get $boxes $north_pin_end_role] 0] - $pin_macro_keepout}]
 set pitch [expr {($right - $left) / ([llength $north] - 1)}]
 set index 0
 foreach entry $north {

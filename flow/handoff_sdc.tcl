@@ -16,6 +16,10 @@ set handoff_sdc $::env(HANDOFF_SDC)
 set mode [file rootname [file tail $working_sdc]]
 set_thread_count $::env(THREADS)
 source [file join [file dirname [info script]] settings.tcl]
+# The part's own settings, named by FLOW_SETTINGS, may name other macros
+if {[info exists ::env(FLOW_SETTINGS)] && $::env(FLOW_SETTINGS) ne ""} {
+    source $::env(FLOW_SETTINGS)
+}
 
 proc fail {message} {
     puts "handoff_sdc: FAIL $message"

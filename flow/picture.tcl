@@ -13,6 +13,10 @@ if {[info exists ::env(PICTURE_PNG)]} {
     set image_file $::env(PICTURE_PNG)
 }
 source [file join [file dirname [info script]] settings.tcl]
+# The part's own settings, named by FLOW_SETTINGS, may name other macros
+if {[info exists ::env(FLOW_SETTINGS)] && $::env(FLOW_SETTINGS) ne ""} {
+    source $::env(FLOW_SETTINGS)
+}
 
 # Read the layout
 read_lef $platform_dir/lef/asap7_tech_1x_201209.lef

@@ -10,6 +10,10 @@ set build_dir [file normalize $::env(BUILD_DIR)]
 set platform_dir $::env(PLATFORM_DIR)
 set_thread_count $::env(THREADS)
 source [file join [file dirname [info script]] settings.tcl]
+# The part's own settings, named by FLOW_SETTINGS, may name other macros
+if {[info exists ::env(FLOW_SETTINGS)] && $::env(FLOW_SETTINGS) ne ""} {
+    source $::env(FLOW_SETTINGS)
+}
 set start [clock seconds]
 
 proc fail {message} {

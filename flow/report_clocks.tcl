@@ -11,6 +11,10 @@ set corner $::env(CORNER)
 set report_dir $build_dir/reports
 file mkdir $report_dir
 source $flow_dir/settings.tcl
+# The part's own settings, named by FLOW_SETTINGS, may name other macros
+if {[info exists ::env(FLOW_SETTINGS)] && $::env(FLOW_SETTINGS) ne ""} {
+    source $::env(FLOW_SETTINGS)
+}
 if {[info exists ::env(THREADS)]} {
     set_thread_count [expr {min($::env(THREADS), 4)}]
 }
@@ -104,6 +108,14 @@ if {[llength $clocks] != 2} {
     fail "expected core_clk and cfg_clk, found $clocks"
 }
 
+# Name the clock pins of an SRAM master, clk unless the settings give others (macro_clocks)
+proc sram_clock_pin_names {master} {
+    if {[info exists ::macro_clocks] && [dict exists $::macro_clocks $master]} {
+        return [dict keys [dict get $::macro_clocks $master]]
+    }
+    return clk
+}
+
 # Latency of one clock pin
 proc latency {pin} {
     set early [get_property $pin arrival_min_rise]
@@ -138,9 +150,11 @@ if {$mode eq "func"} {
     }
     foreach inst [$block getInsts] {
         if {[[$inst getMaster] getName] in $macro_masters} {
-            set pin [get_pins [$inst getName]/clk]
-            if {$pin ne "" && $pin ni $srams} {
-                lappend srams $pin
+            foreach name [sram_clock_pin_names [[$inst getMaster] getName]] {
+                set pin [get_pins [$inst getName]/$name]
+                if {$pin ne "" && $pin ni $srams} {
+                    lappend srams $pin
+                }
             }
         }
     }
@@ -201,16 +215,30 @@ if {$mode eq "func"} {
     }
     foreach pin [lsort -command {apply {{a b} {string compare [get_full_name $a] [get_full_name $b]}}} $srams] {
         set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+        set master [[$inst getMaster] getName]
+        set clock_name [get_property $pin lib_pin_name]
+        set clock_names [sram_clock_pin_names $master]
+        set label [$inst getName]
+        set patterns {*}
+        if {[llength $clock_names] > 1} {
+            set label [$inst getName]/$clock_name
+            set patterns [dict get $macro_clock_inputs $master $clock_name]
+        }
         set hold_cells [dict create]
         foreach iterm [$inst getITerms] {
-            if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ne "clk"} {
+            set input [[$iterm getMTerm] getName]
+            set wanted 0
+            foreach pattern $patterns {
+                set wanted [expr {$wanted || [string match $pattern $input]}]
+            }
+            if {[$iterm isInputSignal] && $input ni $clock_names && $wanted} {
                 foreach name [hold_cells_before $iterm] {
                     dict set hold_cells $name 1
                 }
             }
         }
         set driver "none"
-        set net [[$inst findITerm clk] getNet]
+        set net [[$inst findITerm $clock_name] getNet]
         if {$net ne "NULL"} {
             foreach iterm [$net getITerms] {
                 if {[$iterm isOutputSignal]} {
@@ -219,7 +247,7 @@ if {$mode eq "func"} {
             }
         }
         say [format "SRAM %s: clock arrival %.1f ps, clock pin driven by %s, %d hold cells at its inputs" \
-                 [$inst getName] [latency $pin] $driver [dict size $hold_cells]]
+                 $label [latency $pin] $driver [dict size $hold_cells]]
     }
     lassign [stats $sram_latencies] count low mean high
     lappend rows [list "SRAM clock pins" core_clk $count $low $mean $high]
