@@ -9,6 +9,9 @@ import string
 import subprocess
 import sys
 
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))), "scripts"))
+import flow_settings  # noqa: E402
+
 parser = argparse.ArgumentParser()
 parser.add_argument("--top", required=True)
 parser.add_argument("--netlist", required=True)
@@ -22,6 +25,8 @@ parser.add_argument("--budget", type=int, default=1800)
 parser.add_argument("--rename", help="lines of 'INSTANCE REGISTER': the netlist's INSTANCE takes the name that "
                     "REGISTER has in --rename-from, so that the checker pairs the two by name")
 parser.add_argument("--rename-from", help="synthesized netlist that names the registers of --rename")
+parser.add_argument("--settings", default="", help="the part's layout settings file, whose macro_masters are the "
+                    "SRAMs; empty for flow/settings.tcl alone")
 parser.add_argument("sources", nargs="+")
 args = parser.parse_args()
 
@@ -117,7 +122,11 @@ for vt in ("LVT", "SLVT"):
                   "OA_{}_SS_nldm_211120.lib.gz", "SIMPLE_{}_SS_nldm_211120.lib.gz",
                   "SEQ_{}_SS_nldm_220123.lib"):
         libraries.append(os.path.join(library_dir, "asap7sc7p5t_" + group.format(vt)))
-for sram in ("fakeram_256x128", "fakeram7_256x34", "fakeram7_64x256"):
+try:
+    srams = flow_settings.read(args.settings, ("macro_masters",))["macro_masters"]
+except flow_settings.SettingsError as error:
+    fail(str(error))
+for sram in srams:
     libraries.append(os.path.join(library_dir, sram + ".lib"))
 
 # Write the reference from the RTL

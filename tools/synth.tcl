@@ -20,7 +20,11 @@ foreach vt $vts {
         read_liberty $lib_dir/asap7sc7p5t_[format $group $vt]
     }
 }
-foreach sram {fakeram_256x128 fakeram7_256x34 fakeram7_64x256} {
+set srams {fakeram_256x128 fakeram7_256x34 fakeram7_64x256}
+if {[info exists ::env(SYNTH_MACROS)] && $::env(SYNTH_MACROS) ne ""} {
+    set srams $::env(SYNTH_MACROS)
+}
+foreach sram $srams {
     read_liberty $lib_dir/$sram.lib
 }
 

@@ -22,6 +22,9 @@ design, work, runs = sys.argv[1], sys.argv[2], sys.argv[3:]
 data = json.load(open(design))
 bench = data["bench"]
 models = [path for macro in data["macros"] for path in macro["model"]]
+if not data["macros"]:
+    sys.exit(f"xprop: FAIL {design} lists no macros")
+open(f"{work}/macros.txt", "w").write("\n".join(macro["name"] for macro in data["macros"]) + "\n")
 open(f"{work}/design.f", "w").write("\n".join(data["files"]) + "\n")
 open(f"{work}/models.f", "w").write("\n".join(models) + "\n")
 open(f"{work}/bench.f", "w").write("\n".join(bench["files"]) + "\n")
@@ -31,6 +34,7 @@ open(f"{work}/settings", "w").write(f"top={data['top']}\nbench_top={bench['top']
 EOF
 source "$work/settings"
 echo "xprop: $design, top $top, bench $bench_top, $(wc -l < "$work/runs.txt") runs at $period_ns ns"
+echo "xprop: SRAM types $(tr '\n' ' ' < "$work/macros.txt")"
 
 # Build the clock-gate models
 bash "$root/tb/scan/cell_models.sh" "$work/cells" > "$work/cells.log" 2>&1 \
@@ -60,7 +64,8 @@ while read -r run; do
     $run "+period_ns=$period_ns" < /dev/null > "$log" 2>&1 || sim_status=$?
   echo "xprop: $run ended with exit $sim_status after $(( $(date +%s) - start )) s, log in $log"
   grep -E '^\[[0-9]+\] xprop: ' "$log" | grep -v 'unknown again after it was known' | head -n 20 || true
-  python3 "$root/tb/xprop/judge.py" "$log" --allowed "$root/tb/xprop/idle_data.txt" || status=1
+  python3 "$root/tb/xprop/judge.py" "$log" --allowed "$root/tb/xprop/idle_data.txt" \
+    $(sed 's/^/--macro /' "$work/macros.txt") || status=1
   if [ "$sim_status" -ne 0 ]; then
     grep -m 5 -E '^(ERROR|BENCH FAIL)' "$log" || tail -n 20 "$log"
     echo "xprop: FAIL $run, the simulator ended with exit $sim_status"
