@@ -9,8 +9,9 @@ from pathlib import Path
 AGAIN = re.compile(r"^xprop: register (\S+) \((\d+) bits\) unknown in (\d+) cycles, from (-?\d+) to (-?\d+), "
                    r"(\d+) of them after it was known")
 PORTS = re.compile(r"^xprop: ports checked in (\d+) cycles, (\d+) unknown$")
-SRAM = re.compile(r"^xprop: SRAM (\S+): (\d+) reads, (\d+) writes, (\d+) idle edges; unknown: (\d+) enables, "
-                  r"(\d+) addresses, (\d+) written words \(first at cycle -?\d+\), (\d+) words read")
+SRAM = re.compile(r"^xprop: SRAM (?P<macro>\S+) (?P<instance>\S+): (?P<reads>\d+) reads, (?P<writes>\d+) writes, "
+                  r"(\d+) idle edges; unknown: (\d+) enables, (\d+) addresses, (\d+) written words "
+                  r"\(first at cycle -?\d+\), (\d+) words read")
 REGISTERS = re.compile(r"^xprop: (\d+) registers sampled in (\d+) cycles, (\d+) unknown after the resets, "
                        r"(\d+) of them again after they were known$")
 
@@ -26,7 +27,7 @@ def read_allowed(path):
     return allowed
 
 
-def judge(log, allowed):
+def judge(log, allowed, macros):
     lines = Path(log).read_text(errors="replace").splitlines()
     faults = []
 
@@ -48,10 +49,18 @@ def judge(log, allowed):
     if not srams:
         faults.append("no SRAM summary")
     for sram in srams:
-        unknown = [int(sram.group(number)) for number in range(5, 9)]
+        unknown = [int(sram.group(number)) for number in range(6, 10)]
         if any(unknown):
-            faults.append(f"{sram.group(1)}: {unknown[0]} unknown enables, {unknown[1]} unknown addresses, "
+            faults.append(f"{sram['instance']}: {unknown[0]} unknown enables, {unknown[1]} unknown addresses, "
                           f"{unknown[2]} unknown words written, {unknown[3]} unknown words read")
+
+    # Every macro of the part, and no other
+    found = {sram["macro"] for sram in srams}
+    for macro in macros:
+        if macro not in found:
+            faults.append(f"no SRAM summary of {macro}, a macro of the part")
+    for macro in sorted(found - set(macros)):
+        faults.append(f"SRAM summary of {macro}, which is not a macro of the part")
 
     # Registers
     summary = [REGISTERS.match(line) for line in lines if REGISTERS.match(line)]
@@ -70,7 +79,12 @@ def judge(log, allowed):
         "unknown": int(summary[-1].group(3)) if summary else 0,
         "again": len(again),
         "srams": len(srams),
+        "instances": {},
     }
+    for sram in srams:
+        name = sram["instance"].removesuffix(".xprop_sram")
+        figures["instances"].setdefault(sram["macro"], []).append(f"{name} ({sram['reads']} reads, "
+                                                                  f"{sram['writes']} writes)")
     return faults, figures
 
 
@@ -78,9 +92,12 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("log")
     parser.add_argument("--allowed", required=True, help="registers that may be unknown again, with reasons")
+    parser.add_argument("--macro", action="append", required=True, help="SRAM type of the part, once a type")
     arguments = parser.parse_args()
 
-    faults, figures = judge(arguments.log, read_allowed(arguments.allowed))
+    faults, figures = judge(arguments.log, read_allowed(arguments.allowed), arguments.macro)
+    for macro, instances in sorted(figures["instances"].items()):
+        print(f"xprop: {macro}: {', '.join(instances)}")
     for fault in faults:
         print(f"xprop: {fault}")
     if faults:

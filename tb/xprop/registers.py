@@ -32,14 +32,21 @@ def assigned_in(path, leaf):
 def read_registers(netlist, top, models):
     module = json.loads(Path(netlist).read_text())["modules"][top]
     netnames = {name: net for name, net in module["netnames"].items() if not net.get("hide_name")}
+    model_files = {Path(model).resolve() for model in models}
 
     # Output bits of every flip-flop and latch
     cells = []
     register_bits = set()
+    model_bits = 0
     for cell in module["cells"].values():
         if REGISTER_CELL.match(cell["type"]):
             bits = [bit for bit in cell["connections"]["Q"] if isinstance(bit, int)]
-            cells.append((bits, source_file(cell.get("attributes", {}))))
+            source = source_file(cell.get("attributes", {}))
+            # Leave out the read registers of the SRAM models, whose words the SRAM monitors judge on each read
+            if source and Path(source).resolve() in model_files:
+                model_bits += len(bits)
+                continue
+            cells.append((bits, source))
             register_bits.update(bits)
 
     # Names made of register bits alone
@@ -64,7 +71,6 @@ def read_registers(netlist, top, models):
         chosen[name] = len(netnames[name]["bits"])
 
     # Arrays of the design, without the memories of the SRAM models
-    model_files = {Path(model).resolve() for model in models}
     for name, memory in module.get("memories", {}).items():
         declared = source_file(memory.get("attributes", {}))
         if memory.get("hide_name") or (declared and Path(declared).resolve() in model_files):
@@ -75,6 +81,7 @@ def read_registers(netlist, top, models):
         if not REFERENCE.match(name):
             print(f"registers: {name} cannot be named from the testbench, left out", file=sys.stderr)
             del chosen[name]
+    print(f"registers: {model_bits} register bits of the SRAM models left out", file=sys.stderr)
     if missing:
         print(f"registers: {missing} register bits have no name of their own, left out", file=sys.stderr)
     return dict(sorted(chosen.items()))
