@@ -8,6 +8,9 @@ import sys
 
 import klayout.db as db
 
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))), "scripts"))
+import flow_settings  # noqa: E402
+
 
 def fail(message):
     print(f"gds: FAIL, {message}")
@@ -39,10 +42,21 @@ def main():
     parser.add_argument("--platform", default=platform_dir)
     parser.add_argument("--top", default="cfr")
     parser.add_argument("--gds", nargs="*", help="cell layouts; default every GDS file of the platform")
-    parser.add_argument("--allow-empty", default=r"fakeram.*", help="masters that may have no layout")
+    parser.add_argument("--allow-empty", help="pattern of the masters that may have no layout (default: the macro "
+                        "masters of the settings)")
+    flow_settings.add_argument(parser)
     args = parser.parse_args()
 
     # Find the inputs
+    # The platform's SRAMs and register files come as LEF views alone, so the part's macro masters may stay empty.
+    if args.allow_empty is not None:
+        allowed = re.compile(args.allow_empty)
+    else:
+        try:
+            macro_masters = flow_settings.read(args.settings, ("macro_masters",))["macro_masters"]
+        except flow_settings.SettingsError as error:
+            fail(str(error))
+        allowed = re.compile("|".join(re.escape(master) for master in macro_masters))
     if not args.platform or not os.path.isdir(args.platform):
         fail("no platform folder: set PLATFORM_DIR or give --platform")
     if not os.path.isfile(args.def_path):
@@ -88,7 +102,6 @@ def main():
         print(f"gds: merged {path}")
 
     # Check that every master has a layout, and that every instance is placed as a cell
-    allowed = re.compile(args.allow_empty)
     empty = [name for name in masters if layout.cell(name) is None or
              layout.cell(name).bbox().empty() and not allowed.fullmatch(name)]
     if empty:

@@ -9,6 +9,9 @@ import sys
 from collections import defaultdict
 from pathlib import Path
 
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import flow_settings  # noqa: E402
+
 PASS_THROUGH = re.compile(r"^(BUF|INV|HB|CKINV)")
 REGISTER = re.compile(r"^(DFF|SDF)")
 DEFAULT_UNITS = ("u_transform", "u_sequencer")
@@ -25,6 +28,19 @@ def plain(name):
     if name.startswith("\\"):
         name = name[1:]
     return re.sub(r"\s+\[", "[", name)
+
+
+def cell_lefs(lef_dir, masters):
+    """Return the platform's standard cell LEFs and the LEF of each macro master of the layout settings."""
+    paths = sorted(Path(lef_dir).glob("asap7sc7p5t_28_*_1x_*.lef"))
+    if not paths:
+        raise OSError(f"no cell LEF in {lef_dir}")
+    for master in masters:
+        path = Path(lef_dir) / f"{master}.lef"
+        if not path.is_file():
+            raise OSError(f"no LEF {path} for the macro master {master}")
+        paths.append(path)
+    return paths
 
 
 def read_directions(lef_paths):
@@ -199,16 +215,16 @@ def main():
     parser.add_argument("--limit", type=int, default=DEFAULT_LIMIT, help="most endpoints for one register")
     parser.add_argument("--lef-dir", type=Path, default=platform / "lef")
     parser.add_argument("--worst", type=int, default=10, help="registers to list")
+    flow_settings.add_argument(parser)
     args = parser.parse_args()
 
-    # Read the netlist and the pin directions
-    lefs = sorted(args.lef_dir.glob("asap7sc7p5t_28_*_1x_*.lef")) + sorted(args.lef_dir.glob("fakeram*.lef"))
-    print(f"check_fanout: reading {args.netlist} and {len(lefs)} LEF files")
+    # Read the netlist and the pin directions of the cells and the part's macros
     try:
-        if not lefs:
-            raise OSError(f"no cell LEF in {args.lef_dir}")
+        masters = flow_settings.read(args.settings, ("macro_masters",))["macro_masters"]
+        lefs = cell_lefs(args.lef_dir, masters)
+        print(f"check_fanout: reading {args.netlist} and {len(lefs)} LEF files, macros {', '.join(masters)}")
         netlist = Netlist(*read_netlist(args.netlist), read_directions(lefs))
-    except (OSError, ValueError, UnicodeDecodeError) as error:
+    except (OSError, ValueError, UnicodeDecodeError, flow_settings.SettingsError) as error:
         print(f"check_fanout: FAIL cannot read the inputs: {error}")
         return 1
 

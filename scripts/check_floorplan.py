@@ -6,7 +6,9 @@ import gzip
 import json
 import os
 import re
+import subprocess
 import sys
+import tempfile
 from collections import defaultdict
 from pathlib import Path
 
@@ -48,20 +50,37 @@ def tcl_words(text):
     return words
 
 
-def read_settings(path):
+# Source flow/settings.tcl and the part's own file in tclsh, as the flow does, and print each variable on a line
+SETTINGS_READER = r"""
+set platform_dir [lindex $argv 0]
+source [lindex $argv 1]
+if {[lindex $argv 2] ne ""} {
+    source [lindex $argv 2]
+}
+foreach name [info vars] {
+    if {[array exists $name] || [string match tcl_* $name] || $name in {argv argv0 argc env}} continue
+    puts "$name\t[string map {\n { } \t { }} [set $name]]"
+}
+"""
+
+
+def read_settings(part, platform):
+    """Return {name: Tcl value} of the layout settings after flow/settings.tcl and the part's own file."""
+    if part and not Path(part).is_file():
+        raise ValueError(f"no settings file {part}")
+    with tempfile.TemporaryDirectory() as folder:
+        script = Path(folder) / "read.tcl"
+        script.write_text(SETTINGS_READER)
+        result = subprocess.run(["tclsh", str(script), str(platform), str(ROOT / "flow" / "settings.tcl"),
+                                 str(part)], capture_output=True, text=True, timeout=60, check=False)
+    if result.returncode != 0:
+        raise ValueError(f"tclsh could not read the settings: {result.stderr.strip()[:200]}")
     settings = {}
-    command = ""
-    for line in Path(path).read_text().splitlines():
-        if not command and line.strip().startswith("#"):
-            continue
-        command += line + "\n"
-        if command.count("{") > command.count("}"):
-            continue
-        words = tcl_words(command)
-        substituted = re.match(r"\s*set\s+\S+\s+\[", command)
-        command = ""
-        if len(words) == 3 and words[0] == "set" and not substituted:
-            settings[words[1]] = words[2]
+    for line in result.stdout.splitlines():
+        name, tab, value = line.partition("\t")
+        if not tab:
+            raise ValueError(f"unparsed settings line: {line[:80]}")
+        settings[name] = value
     return settings
 
 
@@ -278,7 +297,8 @@ def check_macros(check, layout, report, masters, settings):
                 free = min(free, u0 - x1)
             elif not east and u1 <= x0:
                 free = min(free, x0 - u1)
-        needed = float(settings["gradient_channel"]) if role == "tone_table" else least
+        gradient_roles = tcl_words(settings.get("gradient_roles", "tone_table"))
+        needed = float(settings["gradient_channel"]) if role in gradient_roles else least
         check.expect(free >= needed - 0.2, f"{role} has a pin channel of {free:.2f} um, under {needed}")
 
     # Keep-outs: no cell within a halo, and a soft blockage in every channel under the least width
@@ -466,7 +486,8 @@ def main():
     parser.add_argument("--def", dest="def_file", default=build / "5_place.def", type=Path)
     parser.add_argument("--report", default=build / "reports" / "floorplan.json", type=Path)
     parser.add_argument("--chains", default=build / "reports" / "scan_chains_stitched.txt", type=Path)
-    parser.add_argument("--settings", default=ROOT / "flow" / "settings.tcl", type=Path)
+    parser.add_argument("--settings", default="",
+                        help="the part's settings file, as FLOW_SETTINGS names it; empty for flow/settings.tcl alone")
     parser.add_argument("--pin-order", default=ROOT / "flow" / "pin_order.txt", type=Path)
     parser.add_argument("--lef-dir", default=platform / "lef", type=Path)
     args = parser.parse_args()
@@ -474,7 +495,7 @@ def main():
     check = Checker()
     check.start("inputs")
     try:
-        settings = read_settings(args.settings)
+        settings = read_settings(args.settings, platform)
         vts = tcl_words(settings["cell_vts"])
         lefs = [args.lef_dir / f"asap7sc7p5t_28_{vt}_1x_220121a.lef" for vt in vts]
         lefs += [args.lef_dir / f"{macro}.lef" for macro in tcl_words(settings["macro_masters"])]
@@ -483,7 +504,7 @@ def main():
         layout = read_def(args.def_file)
         report = json.loads(args.report.read_text())
         chains = read_chains(args.chains)
-    except (OSError, KeyError, ValueError, IndexError) as error:
+    except (OSError, KeyError, ValueError, IndexError, subprocess.SubprocessError) as error:
         print(f"check_floorplan: FAIL cannot read the inputs: {error}")
         return 1
 

@@ -2,20 +2,39 @@
 """Check that a layout's SRAM macros stand where a reference layout's do."""
 
 import argparse
+import os
 import re
 import sys
 
-COMPONENT = re.compile(r"^\s*-\s+(\S+)\s+(fakeram\S*)\s.*\+\s+(FIXED|PLACED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)")
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import flow_settings  # noqa: E402
+
+PLACEMENT = re.compile(r"\+\s+(FIXED|PLACED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)")
+CELL = re.compile(r"_ASAP7_75t_\w+$")
 
 
-def read_macros(path):
+def read_macros(path, masters):
+    """Return {instance: (master, x, y, orientation)} of the components of the macro masters."""
     macros = {}
+    inside = False
     with open(path) as stream:
         for line in stream:
-            match = COMPONENT.match(line)
-            if match:
-                name, master, _, x, y, orient = match.groups()
-                macros[name] = (master, int(x), int(y), orient)
+            words = line.split()
+            if words[:1] == ["COMPONENTS"]:
+                inside = True
+                continue
+            if words[:2] == ["END", "COMPONENTS"]:
+                break
+            if not inside or len(words) < 3 or words[0] != "-" or CELL.search(words[2]):
+                continue
+            name, master = words[1], words[2]
+            if master not in masters:
+                raise ValueError(f"{path}: {name} is a {master}, neither a cell nor a macro of the settings")
+            match = PLACEMENT.search(line)
+            if not match:
+                raise ValueError(f"{path}: the macro {name} has no placement on its line")
+            _, x, y, orient = match.groups()
+            macros[name] = (master, int(x), int(y), orient)
     return macros
 
 
@@ -23,13 +42,15 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="layout", required=True)
     parser.add_argument("--reference", required=True)
+    flow_settings.add_argument(parser)
     args = parser.parse_args()
 
     # Read both layouts
     try:
-        mine = read_macros(args.layout)
-        theirs = read_macros(args.reference)
-    except OSError as error:
+        masters = set(flow_settings.read(args.settings, ("macro_masters",))["macro_masters"])
+        mine = read_macros(args.layout, masters)
+        theirs = read_macros(args.reference, masters)
+    except (OSError, ValueError, flow_settings.SettingsError) as error:
         print("check_macro_places: FAIL %s" % error)
         return 1
     print("check_macro_places: %d macros in %s, %d in %s" % (len(mine), args.layout, len(theirs), args.reference))

@@ -10,7 +10,8 @@ from collections import Counter, defaultdict, namedtuple
 from pathlib import Path
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from check_fanout import expand_ports, plain, read_connections  # noqa: E402
+import flow_settings  # noqa: E402
+from check_fanout import cell_lefs, expand_ports, plain, read_connections  # noqa: E402
 
 REACH = 14.0
 CLUSTER_SIDE = 20.0
@@ -145,9 +146,18 @@ def eco_problems(used, cells):
     return problems
 
 
-def read_lefs(folder):
+def read_lefs(folder, settings=None):
+    """Read the cell LEFs of a folder, with the LEF of each macro master of the part's settings, or every
+    fakeram LEF of the folder where no settings file is given."""
     folder = Path(folder)
-    paths = sorted(folder.glob("asap7sc7p5t_28_*_1x_*.lef")) + sorted(folder.glob("fakeram*.lef"))
+    if settings is None:
+        paths = sorted(folder.glob("asap7sc7p5t_28_*_1x_*.lef")) + sorted(folder.glob("fakeram*.lef"))
+    else:
+        try:
+            masters = flow_settings.read(settings, ("macro_masters",))["macro_masters"]
+            paths = cell_lefs(folder, masters)
+        except (OSError, flow_settings.SettingsError) as error:
+            raise InputError(str(error))
     if not paths:
         raise InputError(f"no cell LEF in {folder}")
     masters = {}
@@ -572,7 +582,7 @@ class Layout:
             self.used, self.cuts = read_eco_record(args.eco_record)
             say(f"ECO record {args.eco_record}: {plural(len(self.used), 'used spare')}, "
                 f"{plural(len(self.cuts), 'cut pin')}")
-        self.masters, paths = read_lefs(args.lef_dir)
+        self.masters, paths = read_lefs(args.lef_dir, args.settings)
         say(f"LEF: {len(self.masters)} masters from {len(paths)} files in {args.lef_dir}")
         self.units, self.components, self.spare_nets = read_def(args.def_path)
         unknown = sorted({component.master for component in self.components.values()} - set(self.masters))
@@ -1043,7 +1053,7 @@ def check_unobservable(args):
     if args.eco_record:
         used, cuts = read_eco_record(args.eco_record)
         say(f"ECO record {args.eco_record}: {plural(len(used), 'used spare')}, {plural(len(cuts), 'cut pin')}")
-    masters, paths = read_lefs(args.lef_dir)
+    masters, paths = read_lefs(args.lef_dir, args.settings)
     say(f"LEF: {len(masters)} masters from {len(paths)} files in {args.lef_dir}")
     netlist = Netlist(args.netlist, masters)
     say(f"netlist {args.netlist}: {len(netlist.instances)} instances")
@@ -1163,12 +1173,15 @@ def main():
     layout.add_argument("--chains", required=True, type=Path, help="scan chain list")
     layout.add_argument("--eco-record", type=Path, help="eco_spares.txt of a metal-only ECO")
     layout.add_argument("--lef-dir", type=Path, default=platform / "lef")
+    layout.add_argument("--settings", metavar="FILE", help="the part's settings file, whose macro masters' LEFs are "
+                        "read; empty for flow/settings.tcl alone (default: every fakeram LEF of --lef-dir)")
     functional = commands.add_parser("unobservable", help="the spare flip-flops hidden in functional mode")
     functional.add_argument("--record", required=True, type=Path, help="spare_cells.txt of the layout stage")
     functional.add_argument("--netlist", required=True, type=Path, help="final netlist")
     functional.add_argument("--synth", required=True, type=Path, help="synthesized netlist")
     functional.add_argument("--eco-record", type=Path, help="eco_spares.txt of a metal-only ECO")
     functional.add_argument("--lef-dir", type=Path, default=platform / "lef")
+    functional.add_argument("--settings", metavar="FILE", help="as for layout")
     args = parser.parse_args()
     try:
         return check_layout(args) if args.command == "layout" else check_unobservable(args)

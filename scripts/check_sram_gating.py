@@ -1,12 +1,5 @@
 #!/usr/bin/env python3
-"""Check from a sign-off run's workload activity that each SRAM sees a clock edge only in its enabled cycles.
-
-    check_sram_gating.py --signoff build/signoff/cfr_low_power [--tolerance 0.005]
-
-For each SRAM the rising edges at its clock pin (half the pin's toggles over the workload) must equal its enabled
-cycles (the chip enable's share of the time at 1, times the core_clk cycles), within the tolerance as a share of all
-cycles. An SRAM clocked every cycle, as in release 1.1, fails by its disabled share.
-"""
+"""SRAM clock gating check"""
 
 import argparse
 import json
@@ -14,6 +7,7 @@ import os
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import flow_settings  # noqa: E402
 from power_breakdown import read_activity  # noqa: E402
 
 
@@ -23,11 +17,18 @@ def fail(message):
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser = argparse.ArgumentParser(description="Check from a sign-off run's workload activity that each SRAM clock "
+                                     "pin sees an edge only in the cycles in which its own enable is high.")
     parser.add_argument("--signoff", required=True, help="folder of a sign-off run")
     parser.add_argument("--tolerance", type=float, default=0.005, help="share of the workload's cycles")
+    flow_settings.add_argument(parser)
     args = parser.parse_args()
 
+    # Read the part's macros, the workload length and the activity
+    try:
+        macros = flow_settings.macros(args.settings)
+    except flow_settings.SettingsError as error:
+        fail(str(error))
     report = os.path.join(args.signoff, "report.json")
     activity_path = os.path.join(args.signoff, "activity", "activity.tcl")
     for path in (report, activity_path):
@@ -41,27 +42,55 @@ def main():
     if "core_clk" not in activity:
         fail("no activity for core_clk")
     cycles = workload_ns * 1e-9 * activity["core_clk"][0] / 2
-    srams = sorted(name[:-len(".ce_in")] for name in activity if name.endswith(".u_macro.ce_in"))
-    if len(srams) != 9:
-        fail("found %d SRAM chip enables in the activity, not 9" % len(srams))
 
-    print("check_sram_gating: %s, %.0f core_clk cycles" % (args.signoff, cycles))
-    print("%-26s %9s %9s %9s" % ("SRAM", "enabled", "edges", "excess"))
+    # Find the one instance of each role, and list its clock pins with their enables
+    pins_of = {}
+    for name in activity:
+        instance, _, pin = name.rpartition(".")
+        if instance:
+            pins_of.setdefault(instance, set()).add(pin)
+    gated = []
+    for role in macros.roles:
+        found = sorted(instance for instance in pins_of if role.pattern.search(instance))
+        if len(found) != 1:
+            fail("role %s (%s) matches %d instances in the activity%s" % (
+                role.name, role.master, len(found), ": " + ", ".join(found[:3]) if found else ""))
+        if any(instance == found[0] for instance, _, _ in gated):
+            fail("role %s matches %s, which another role matches too" % (role.name, found[0]))
+        gated += [(found[0], clock, enable) for clock, enable in macros.clocks[role.master]]
+
+    # Fail on an instance with an SRAM enable pin that no role names, since its gate would go unchecked
+    enables = {enable for pairs in macros.clocks.values() for _, enable in pairs}
+    claimed = {instance for instance, _, _ in gated}
+    stray = sorted(instance for instance, pins in pins_of.items() if pins & enables and instance not in claimed)
+    if stray:
+        fail("%d instances with an SRAM enable pin belong to no macro role, such as %s" % (
+            len(stray), ", ".join(stray[:3])))
+
+    print("check_sram_gating: %s, %.0f core_clk cycles, %d SRAMs with %d gated clock pins" % (
+        args.signoff, cycles, len(claimed), len(gated)))
+    print("%-32s %-7s %9s %9s %9s" % ("SRAM clock pin", "enable", "enabled", "edges", "excess"))
+
+    # Compare each pin's rising edges with its enable's cycles, within a share of all cycles
+    # An SRAM clocked every cycle, as in release 1.1, fails by its disabled share.
     problems = []
-    for name in srams:
-        if name + ".clk" not in activity:
-            fail("no activity for %s.clk" % name)
-        enabled = activity[name + ".ce_in"][1] * cycles
-        edges = activity[name + ".clk"][0] * workload_ns * 1e-9 / 2
+    for instance, clock, enable in sorted(gated, key=lambda entry: entry[0]):
+        for pin in (clock, enable):
+            if "%s.%s" % (instance, pin) not in activity:
+                fail("no activity for %s.%s" % (instance, pin))
+        enabled = activity["%s.%s" % (instance, enable)][1] * cycles
+        edges = activity["%s.%s" % (instance, clock)][0] * workload_ns * 1e-9 / 2
         excess = edges - enabled
-        print("%-26s %9.0f %9.0f %+9.0f" % (name, enabled, edges, excess))
+        print("%-32s %-7s %9.0f %9.0f %+9.0f" % ("%s.%s" % (instance, clock), enable, enabled, edges, excess))
         if abs(excess) > args.tolerance * cycles:
-            problems.append("%s sees %.0f clock edges in %.0f enabled cycles" % (name, edges, enabled))
+            problems.append("%s sees %.0f clock edges at %s in %.0f cycles with %s high" % (
+                instance, edges, clock, enabled, enable))
     for problem in problems:
         print("check_sram_gating: FAIL %s" % problem)
     if problems:
         return 1
-    print("check_sram_gating: PASS, every SRAM sees a clock edge in its enabled cycles alone")
+    print("check_sram_gating: PASS, each of the %d gated clock pins sees an edge in its enabled cycles alone"
+          % len(gated))
     return 0
 
 

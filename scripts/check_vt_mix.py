@@ -3,16 +3,18 @@
 
 import argparse
 import gzip
+import os
 import re
 import sys
 from collections import Counter
 from pathlib import Path
 
-ROOT = Path(__file__).resolve().parent.parent
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import flow_settings  # noqa: E402
+
 FLAVOURS = {"SL": "SLVT", "L": "LVT", "R": "RVT"}
 PHYSICAL = re.compile(r"^(TAPCELL|FILLER|DECAP)")
 CELL = re.compile(r"^[A-Za-z0-9]+_ASAP7_75t_(SL|L|R)$")
-MACRO = re.compile(r"^fakeram")
 KEYWORDS = {"module", "endmodule", "input", "output", "inout", "wire", "assign", "reg", "supply0", "supply1"}
 
 
@@ -70,27 +72,21 @@ def verilog_masters(path):
     return masters
 
 
-def settings_limit(path):
-    """Return the largest SLVT share that the layout settings allow."""
-    match = re.search(r"^set\s+max_slvt_share\s+([0-9.]+)\s*$", Path(path).read_text(), re.M)
-    if not match:
-        raise ValueError(f"{path} sets no max_slvt_share")
-    return float(match.group(1))
-
-
 def main():
     parser = argparse.ArgumentParser(description="Count standard cells by threshold flavour and bound the SLVT share.")
     parser.add_argument("layout", type=Path, help="placed or routed DEF, or a flat Verilog netlist")
-    parser.add_argument("--max-slvt", type=float, help="largest SLVT share of the cells (default: flow settings)")
-    parser.add_argument("--settings", type=Path, default=ROOT / "flow" / "settings.tcl")
+    parser.add_argument("--max-slvt", type=float, help="largest SLVT share of the cells (default: max_slvt_share)")
+    flow_settings.add_argument(parser)
     args = parser.parse_args()
 
     print(f"check_vt_mix: reading {args.layout}")
     reader = verilog_masters if args.layout.name.endswith((".v", ".v.gz")) else def_masters
     try:
         masters = Counter(reader(args.layout))
-        limit = args.max_slvt if args.max_slvt is not None else settings_limit(args.settings)
-    except (OSError, ValueError, IndexError, UnicodeDecodeError) as error:
+        settings = flow_settings.read(args.settings, ("macro_masters", "max_slvt_share"))
+        macro_masters = set(settings["macro_masters"])
+        limit = args.max_slvt if args.max_slvt is not None else float(settings["max_slvt_share"][0])
+    except (OSError, ValueError, IndexError, UnicodeDecodeError, flow_settings.SettingsError) as error:
         print(f"check_vt_mix: FAIL cannot read the inputs: {error}")
         return 1
 
@@ -105,12 +101,12 @@ def main():
             physical[master] += count
         elif match:
             flavours[FLAVOURS[match.group(1)]] += count
-        elif MACRO.match(master):
+        elif master in macro_masters:
             macros[master] += count
         else:
             unknown.append(master)
     if unknown:
-        print(f"check_vt_mix: FAIL masters of no known flavour: {sorted(unknown)[:5]}")
+        print(f"check_vt_mix: FAIL masters of no known flavour and no macro of the settings: {sorted(unknown)[:5]}")
         return 1
     cells = sum(flavours.values())
     if cells == 0:

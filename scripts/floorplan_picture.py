@@ -9,19 +9,17 @@ import sys
 import klayout.db as db
 import klayout.lay as lay
 
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import flow_settings  # noqa: E402
+
 NAME = "floorplan_picture"
 
-# Roles of the SRAMs, by the instance names of the floorplan document
-MACRO_LABELS = {
-    "u_symbol_buffer_0": ("SB0", "buffer"),
-    "u_symbol_buffer_1": ("SB1", "buffer"),
-    "u_symbol_buffer_2": ("SB2", "buffer"),
-    "u_bank_0": ("B0", "bank"),
-    "u_bank_1": ("B1", "bank"),
-    "u_bank_2": ("B2", "bank"),
-    "u_bank_3": ("B3", "bank"),
-    "u_twiddle_table": ("twiddle", "twiddle"),
-    "u_tone_table": ("tones", "tones"),
+# Label and style of each macro role of the layout settings, by the role's name less its number
+ROLE_LABELS = {
+    "symbol_buffer": ("SB{number}", "buffer"),
+    "bank": ("B{number}", "bank"),
+    "twiddle_table": ("twiddle {number}", "twiddle"),
+    "tone_table": ("tones {number}", "tones"),
 }
 
 # Pin groups, first match wins
@@ -62,7 +60,6 @@ CHARACTER_WIDTH = 0.8
 
 TURNED = {"E", "W", "FE", "FW"}
 FILL = re.compile(r"^(FILLER|DECAP|TAPCELL)")
-MACRO_MASTER = re.compile(r"^fake(ram|regfile)")
 
 
 def say(message):
@@ -72,6 +69,18 @@ def say(message):
 def fail(message):
     print(f"{NAME}: FAIL, {message}", flush=True)
     sys.exit(1)
+
+
+def role_labels(roles):
+    """Return {role: (label, style)}, such as SB0 for symbol_buffer_0 and twiddle for twiddle_table."""
+    labels = {}
+    for role in roles:
+        match = re.fullmatch(r"(.*?)(?:_(\d+))?", role.name)
+        if match.group(1) not in ROLE_LABELS:
+            fail(f"the macro role {role.name} has no label")
+        template, style = ROLE_LABELS[match.group(1)]
+        labels[role.name] = (template.format(number=match.group(2) or "").strip(), style)
+    return labels
 
 
 def read_sizes(lef_dir):
@@ -151,6 +160,7 @@ def main():
     parser.add_argument("--start", help="DEF of an ECO's start: the cells that it lacks are drawn in their own colour")
     parser.add_argument("--spares", help="record of a spare field: each group is marked by a box around its cells")
     parser.add_argument("--eco-record", help="record of the spares that a metal-only change used: each is marked")
+    flow_settings.add_argument(parser)
     args = parser.parse_args()
 
     # Read the sizes of the masters and the placed design
@@ -160,6 +170,11 @@ def main():
     if not os.path.isfile(args.def_path):
         fail(f"{args.def_path} does not exist")
     sizes = read_sizes(lef_dir)
+    try:
+        macros = flow_settings.macros(args.settings)
+    except flow_settings.SettingsError as error:
+        fail(str(error))
+    labels = role_labels(macros.roles)
     design = read_def(args.def_path)
     start_names = None
     if args.start:
@@ -229,11 +244,11 @@ def main():
         if name in spare_groups:
             group = spare_groups[name]
             group_boxes[group] = group_boxes[group] + shape if group in group_boxes else shape
-        elif MACRO_MASTER.match(master):
-            instance = name.split(".")[0]
-            if instance not in MACRO_LABELS:
-                fail(f"SRAM {name} has no role")
-            label, role = MACRO_LABELS[instance]
+        elif master in macros.masters:
+            roles = [role.name for role in macros.roles if role.pattern.search(name)]
+            if len(roles) != 1:
+                fail(f"SRAM {name} has {len(roles)} roles")
+            label, role = labels[roles[0]]
             if label in found:
                 fail(f"two SRAMs for {label}")
             found[label] = (shape, role)
@@ -244,7 +259,7 @@ def main():
             cells.insert(shape)
     if missing:
         fail(f"no LEF size for {len(missing)} masters, such as {', '.join(sorted(missing)[:5])}")
-    absent = [label for label, _ in MACRO_LABELS.values() if label not in found]
+    absent = [label for label, _ in labels.values() if label not in found]
     if absent:
         fail(f"no instance found for {', '.join(absent)}")
     top.shapes(layers["cells"]).insert(cells.merged())

@@ -8,6 +8,10 @@ import os
 import re
 import sys
 
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import flow_settings  # noqa: E402
+
+
 def fail(message):
     print("power_groups: FAIL %s" % message)
     sys.exit(1)
@@ -301,13 +305,25 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--run", nargs=3, action="append", required=True, metavar=("LABEL", "SIGNOFF", "NETLIST"),
                         help="a sign-off folder and its layout's final netlist; the first is the reference")
-    parser.add_argument("--macros", default="fakeram7_256x34,fakeram7_64x256,fakeram_256x128")
+    parser.add_argument("--macros", help="SRAM masters, comma-separated (default: those of the settings)")
+    parser.add_argument("--settings", action="append", metavar="FILE",
+                        help="the settings file of a run's part, given once for each part; empty for "
+                        "flow/settings.tcl alone (default: flow/settings.tcl alone)")
     parser.add_argument("--stages", type=int, default=3, help="register stages of read-data fan-out to follow")
-    parser.add_argument("--sram", action="append", help="follow the read data of this SRAM alone (default: all nine)")
+    parser.add_argument("--sram", action="append", help="follow the read data of this SRAM alone (default: all)")
     args = parser.parse_args()
     if len(args.run) != 2:
         fail("give exactly two runs")
-    macros = set(args.macros.split(","))
+    if args.macros:
+        macros = set(args.macros.split(","))
+    else:
+        macros = set()
+        for settings in args.settings or [""]:
+            try:
+                macros.update(flow_settings.read(settings, ("macro_masters",))["macro_masters"])
+            except flow_settings.SettingsError as error:
+                fail(str(error))
+    progress("SRAM masters: %s" % ", ".join(sorted(macros)))
     before, after = (Run(label, signoff, netlist, macros) for label, signoff, netlist in args.run)
 
     # Print the sign-off groups
@@ -364,29 +380,37 @@ def main():
     print("SRAM read data: mean toggles per bit and cycle, and read-data net power (the SRAM's switching power, mW)")
     cycle_rate = before.activity["core_clk"][0] / 2
     print("%-26s %8s %8s %8s %8s" % ("SRAM", before.label, after.label, before.label, after.label))
-    srams = sorted(name for name, row in before.power.items() if row[0] in macros)
+    # An SRAM of one run alone, as where the two parts hold different memories, is shown with dashes
+    srams = sorted({name for run in (before, after) for name, row in run.power.items() if row[0] in macros})
     nets = {}
+    for run in (before, after):
+        if not any(name in run.power for name in srams):
+            fail("%s has no SRAM of the masters %s" % (run.label, ", ".join(sorted(macros))))
     for sram in srams:
-        if sram not in after.power:
-            fail("%s has no %s" % (after.label, sram))
         figures = []
         for run in (before, after):
+            if sram not in run.power:
+                figures.append(("%8s" % "-", "%8s" % "-"))
+                continue
             pins = run.outputs.get(sram, [])
             rates = [run.activity.get("%s.%s" % (sram, pin), (None,))[0] for pin, _ in pins]
             if not pins or None in rates:
                 fail("%s: no activity for the read data of %s" % (run.label, sram))
             if not args.sram or sram in args.sram:
                 nets.setdefault(run.label, []).extend(net for _, net in pins)
-            figures.append((sum(rates) / len(rates) / cycle_rate, run.power[sram][2]))
-        print("%-26s %8.3f %8.3f %8.3f %8.3f" % (sram, figures[0][0], figures[1][0], figures[0][1], figures[1][1]))
+            figures.append(("%8.3f" % (sum(rates) / len(rates) / cycle_rate), "%8.3f" % run.power[sram][2]))
+        print("%-26s %s %s %s %s" % (sram, figures[0][0], figures[1][0], figures[0][1], figures[1][1]))
 
     # Print the read-data fan-out by register stage
     print()
-    print("fan-out of %s read data by register stage" % (", ".join(args.sram) if args.sram else "the nine SRAMs'"))
+    print("fan-out of %s read data by register stage" % (", ".join(args.sram) if args.sram else "the SRAMs'"))
     print("(logic up to a register, then that register's outputs); toggles in G/s at the cells' outputs, power in mW;")
     print("'by tgl' is the change at the old power per toggle")
     print("%-5s %-13s %6s %6s %8s %8s %8s %8s %8s %8s" % (
         "stage", "cells", "count", "count", "toggles", "toggles", before.label, after.label, "change", "by tgl"))
+    for run in (before, after):
+        if run.label not in nets:
+            fail("%s holds none of the SRAMs to follow" % run.label)
     stages_before = before.stages(nets[before.label], args.stages)
     stages_after = after.stages(nets[after.label], args.stages)
     cone_before, cone_after = set(), set()

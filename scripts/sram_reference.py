@@ -27,8 +27,8 @@ def fail(message):
     sys.exit(1)
 
 
-def read_report(path):
-    """Return {sram: (arrival, hold cells)} from a clock report."""
+def read_report(path, count=9):
+    """Return {sram: (arrival, hold cells)} from a clock report that names count SRAM clock pins."""
     found = {}
     try:
         with open(path) as stream:
@@ -41,8 +41,8 @@ def read_report(path):
                 found[match.group(1)] = (float(match.group(2)), int(match.group(4)))
     except OSError as error:
         fail("cannot read %s: %s" % (path, error))
-    if len(found) != 9:
-        fail("%s gives %d SRAMs, not 9" % (path, len(found)))
+    if len(found) != count:
+        fail("%s gives %d SRAMs, not %d" % (path, len(found), count))
     return found
 
 

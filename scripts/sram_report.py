@@ -5,6 +5,7 @@ import argparse
 import re
 import sys
 
+import flow_settings
 from sram_reference import read_report
 
 GROUP = re.compile(r"^(all registers|exchange registers)\s+(core_clk|cfg_clk)\s+(\d+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)"
@@ -40,12 +41,25 @@ def main():
     parser.add_argument("--reference-ss", required=True)
     parser.add_argument("--reference-ff", required=True)
     parser.add_argument("--label", default="reference")
+    parser.add_argument("--settings", default="", help="the part's settings file, as FLOW_SETTINGS names it")
+    parser.add_argument("--reference-settings", default="", help="the reference part's settings file")
+    parser.add_argument("--partial", action="store_true",
+                        help="compare the SRAM clock pins that both parts have, and list the others alone")
     args = parser.parse_args()
 
+    # Count each part's SRAM clock pins from its macro roles and their masters' clock pins
+    counts = []
+    for settings in (args.settings, args.reference_settings):
+        try:
+            macros = flow_settings.macros(settings)
+        except flow_settings.SettingsError as error:
+            fail(str(error))
+        counts.append(sum(len(macros.clocks[role.master]) for role in macros.roles))
+
     # Read both parts
-    part = {"ss": read_report(args.ss), "ff": read_report(args.ff)}
-    reference = {"ss": read_report(args.reference_ss), "ff": read_report(args.reference_ff)}
-    if set(part["ss"]) != set(reference["ss"]):
+    part = {"ss": read_report(args.ss, counts[0]), "ff": read_report(args.ff, counts[0])}
+    reference = {"ss": read_report(args.reference_ss, counts[1]), "ff": read_report(args.reference_ff, counts[1])}
+    if set(part["ss"]) != set(reference["ss"]) and not args.partial:
         fail("the two parts name different SRAMs")
     print("sram_report: %s and %s against %s" % (args.ss, args.ff, args.label))
 
@@ -55,10 +69,17 @@ def main():
     for sram in sorted(part["ss"]):
         ss, hold = part["ss"][sram]
         ff = part["ff"][sram][0]
+        if sram not in reference["ss"]:
+            print("%-26s %8.1f %8s %8s %8.1f %8s %8s %6d %6s" % (sram, ss, "-", "-", ff, "-", "-", hold, "-"))
+            continue
         ref_ss, ref_hold = reference["ss"][sram]
         ref_ff = reference["ff"][sram][0]
         print("%-26s %8.1f %8.1f %+8.1f %8.1f %8.1f %+8.1f %6d %6d" % (sram, ss, ref_ss, ss - ref_ss, ff, ref_ff,
                                                                      ff - ref_ff, hold, ref_hold))
+
+    for sram in sorted(set(reference["ss"]) - set(part["ss"])):
+        print("%-26s %8s %8.1f %8s %8s %8.1f %8s %6s %6d" % (sram, "-", reference["ss"][sram][0], "-", "-",
+                                                          reference["ff"][sram][0], "-", "-", reference["ss"][sram][1]))
 
     # Register skew and the exchange offset at each corner
     for corner, part_path, reference_path in [("ss", args.ss, args.reference_ss), ("ff", args.ff, args.reference_ff)]:

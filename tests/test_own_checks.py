@@ -495,3 +495,38 @@ def test_sram_report_without_sram_lines_fails(tmp_path):
     result = run([sys.executable, str(ROOT / "scripts/sram_report.py"), "--ss", str(report), "--ff", str(report),
                   "--reference-ss", str(report), "--reference-ff", str(report)])
     assert result.returncode == 1 and "gives 0 SRAMs" in result.stdout
+
+
+def sram_clock_report(path, names):
+    """Write a clock report with one SRAM line for each name and the register and exchange lines."""
+    lines = [f"SRAM {name}: clock arrival 231.0 ps, clock pin driven by u_gate (ICGx8DC_ASAP7_75t_L), "
+             f"0 hold cells at its inputs" for name in names]
+    lines += ["all registers                core_clk    9061    223.8    231.4    242.6     18.8",
+              "exchange registers           core_clk     300    223.8    231.4    242.6     18.8",
+              "exchange registers           cfg_clk      200    223.8    231.0    242.6     18.8"]
+    path.write_text("\n".join(lines) + "\n")
+    return path
+
+
+RELEASED_SRAMS = ["u_symbol_buffer_0.u_macro", "u_symbol_buffer_1.u_macro", "u_symbol_buffer_2.u_macro",
+                  "u_bank_0.u_macro", "u_bank_1.u_macro", "u_bank_2.u_macro", "u_bank_3.u_macro",
+                  "u_twiddle_table.u_macro", "u_tone_table.u_macro"]
+PACKED_SRAMS = RELEASED_SRAMS[:7] + ["u_twiddle_table.u_macro_0", "u_twiddle_table.u_macro_1"] + [
+    f"u_tone_table.u_macro_{index}/{pin}" for index in (0, 1) for pin in ("rclk", "wclk")]
+
+
+def test_sram_report_packed_part_against_released_part(tmp_path):
+    part = sram_clock_report(tmp_path / "part.txt", PACKED_SRAMS)
+    reference = sram_clock_report(tmp_path / "reference.txt", RELEASED_SRAMS)
+    command = [sys.executable, str(ROOT / "scripts/sram_report.py"), "--ss", str(part), "--ff", str(part),
+               "--reference-ss", str(reference), "--reference-ff", str(reference), "--settings", "packed/settings.tcl"]
+    result = run(command + ["--partial"])
+    assert result.returncode == 0 and "u_tone_table.u_macro_1/wclk" in result.stdout
+    assert "sram_report: done" in result.stdout
+
+    # Without --partial the two parts' different SRAMs fail, and a packed report short of a pin fails
+    result = run(command)
+    assert result.returncode == 1 and "name different SRAMs" in result.stdout
+    sram_clock_report(part, PACKED_SRAMS[:-1])
+    result = run(command + ["--partial"])
+    assert result.returncode == 1 and "gives 12 SRAMs, not 13" in result.stdout

@@ -9,7 +9,8 @@ from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent.parent
 sys.path.insert(0, str(ROOT / "scripts"))
-from check_fanout import read_directions, read_netlist  # noqa: E402
+import flow_settings  # noqa: E402
+from check_fanout import cell_lefs, read_directions, read_netlist  # noqa: E402
 
 BUFFER = re.compile(r"^(BUF|HB)")
 INVERTER = re.compile(r"^(INV|CKINV)")
@@ -67,15 +68,17 @@ def main():
     parser.add_argument("chains", type=Path, help="chain list with lengths")
     parser.add_argument("plusargs", type=Path, help="file to write")
     parser.add_argument("--lef-dir", type=Path, default=platform / "lef")
+    parser.add_argument("--settings", default=os.environ.get("FLOW_SETTINGS", ""), metavar="FILE",
+                        help="the part's settings file (default: FLOW_SETTINGS, which the Makefile exports)")
     args = parser.parse_args()
 
     print(f"scan_shift: tracing the chains of {args.netlist}")
-    lefs = sorted(args.lef_dir.glob("asap7sc7p5t_28_*_1x_*.lef")) + sorted(args.lef_dir.glob("fakeram*.lef"))
     try:
+        masters = flow_settings.read(args.settings, ("macro_masters",))["macro_masters"]
         planned = read_chains(args.chains)
         instances, _, aliases = read_netlist(args.netlist)
-        directions = read_directions(lefs)
-    except (OSError, ValueError) as error:
+        directions = read_directions(cell_lefs(args.lef_dir, masters))
+    except (OSError, ValueError, flow_settings.SettingsError) as error:
         print(f"scan_shift: FAIL cannot read the inputs: {error}")
         return 1
     if aliases:
