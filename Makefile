@@ -17,12 +17,16 @@ MUTANTS ?= 1
 # release 1.6: the low-power grade's copy and settings, with a field of spare cells (spares/settings.tcl).
 # VARIANT=1g25_low_power_stop_event builds release 1.7: a metal-only ECO on the 1.6 routed layout that adds the
 # STOPPED event through spare cells, from the 1.6 copy with the change's patches (stop_event/stop_event.mk).
+# VARIANT=1g25_low_power_packed builds the packed part of release 1.8: the 1.7 copy with the tone and twiddle tables
+# in smaller memories (packed/patch), laid out whole in an outline of its own with the spare field (packed/settings.tcl).
 VARIANT ?=
 CONSTRAINTS := constraints
 FLOW_SETTINGS :=
 CTS_DATA :=
 SPARE_SETTINGS :=
 SPARE_FIELD :=
+MACRO_PLAN :=
+SYNTH_MACROS :=
 HANDOFF_NAME := cfr
 ifeq ($(VARIANT),)
 BUILD_DIR := build/cfr
@@ -71,15 +75,26 @@ CONSTRAINTS := $(BUILD_DIR)/src/constraints
 FLOW_SETTINGS := spares/settings.tcl
 SPARE_SETTINGS := grade/settings.tcl grade_low_power/settings.tcl
 HANDOFF_NAME := cfr_1g25_low_power_stop_event
+else ifeq ($(VARIANT),1g25_low_power_packed)
+BUILD_DIR := build/cfr_1g25_low_power_packed
+DESIGN := $(BUILD_DIR)/src/design.json
+SIGNOFF_NAME := cfr_1g25_low_power_packed
+CONSTRAINTS := $(BUILD_DIR)/src/constraints
+FLOW_SETTINGS := packed/settings.tcl
+SPARE_SETTINGS := grade/settings.tcl grade_low_power/settings.tcl spares/settings.tcl
+SPARE_FIELD := flow/spare_field.tcl
+MACRO_PLAN := packed/macro_plan.tcl
+SYNTH_MACROS := fakeram_256x128 fakeram7_256x34 fakeram_256x64 fakeram7_256x32 fakeregfile_64x64
+HANDOFF_NAME := cfr_1g25_low_power_packed
 else
-$(error VARIANT must be empty, step_scale, 1g25, low_power, 1g25_low_power, 1g25_low_power_spares or \
-    1g25_low_power_stop_event)
+$(error VARIANT must be empty, step_scale, 1g25, low_power, 1g25_low_power, 1g25_low_power_spares, \
+    1g25_low_power_stop_event or 1g25_low_power_packed)
 endif
 SIGNOFF_CONFIG := signoff/$(SIGNOFF_NAME).toml
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 SDC := $(CONSTRAINTS)/func.sdc
 SHIFT_SDC := $(CONSTRAINTS)/shift.sdc
-export BUILD_DIR PLATFORM_DIR THREADS SDC SHIFT_SDC FLOW_SETTINGS
+export BUILD_DIR PLATFORM_DIR THREADS SDC SHIFT_SDC FLOW_SETTINGS SYNTH_MACROS
 
 B := $(BUILD_DIR)
 STAMPS := $(B)/stamps
@@ -94,7 +109,8 @@ export RTL_INCLUDE
 # Stage inputs
 FLOW_COMMON := flow/common.tcl flow/settings.tcl $(FLOW_SETTINGS) $(SPARE_SETTINGS) $(SDC) tools/tools.mk
 SYNTH_INPUTS := $(DESIGN) $(RTL_FILES) tools/synth.tcl tools/tools.mk $(SDC)
-FLOORPLAN_INPUTS := $(B)/1_synth.v flow/floorplan.tcl flow/scan_swap.tcl flow/pin_order.txt $(FLOW_COMMON)
+FLOORPLAN_INPUTS := $(B)/1_synth.v flow/floorplan.tcl flow/macro_plan.tcl $(MACRO_PLAN) flow/scan_swap.tcl flow/pin_order.txt \
+                    $(FLOW_COMMON)
 POWER_INPUTS := $(B)/2_floorplan.odb flow/power.tcl $(FLOW_COMMON)
 GPLACE_INPUTS := $(B)/3_power.odb flow/global_place.tcl flow/clone_registers.tcl flow/scan_stitch.tcl $(SPARE_FIELD) \
                  $(FLOW_COMMON)
@@ -183,7 +199,7 @@ test: ci
 
 # Run every step, skip those that need the layout when the flow failed, and count the results
 CI_STEPS := ci-function ci-model ci-tests ci-transform ci-step-scale ci-grade ci-low-power ci-grade-low-power ci-spares \
-            ci-stop-event \
+            ci-stop-event ci-packed \
             ci-flow ci-checks equiv early floorplan-check
 CI_AFTER_FLOW := ci-checks equiv early floorplan-check
 ci: tools-check
@@ -242,12 +258,13 @@ EQUIV_NETLIST ?= $(if $(wildcard flow/place.tcl),$(B)/5_place.v,$(B)/1_synth.v)
 equiv: $(EQUIV_NETLIST)
 	@$(EQUIV_RUN) --top $(TOP) --netlist $(EQUIV_NETLIST) --stages $(B)/synth_stages --work $(B)/equiv \
 	    --platform $(PLATFORM_DIR) $(addprefix --include ,$(RTL_INCLUDE)) --remove-port scan_out \
-	    --threads $(THREADS) --budget $(EQUIV_BUDGET) \
+	    --threads $(THREADS) --budget $(EQUIV_BUDGET) --settings '$(FLOW_SETTINGS)' \
 	    $(if $(filter 1g25_low_power_stop_event,$(VARIANT)),--rename $(B)/eco/register_names.txt \
 	        --rename-from $(B)/1_synth.v) $(RTL_FILES)
 ifneq ($(filter 1g25_low_power_spares 1g25_low_power_stop_event,$(VARIANT)),)
 	@python3 scripts/check_spares.py unobservable --record $(SPARE_RECORD) --netlist $(EQUIV_NETLIST) \
-	    --synth $(B)/1_synth.v $(if $(filter 1g25_low_power_stop_event,$(VARIANT)),--eco-record $(ECO_RECORD))
+	    --synth $(B)/1_synth.v --settings '$(FLOW_SETTINGS)' \
+	    $(if $(filter 1g25_low_power_stop_event,$(VARIANT)),--eco-record $(ECO_RECORD))
 endif
 
 # Constraints and taps on the placed design
@@ -258,7 +275,7 @@ early: $(EARLY_DEF)
 
 floorplan-check: $(B)/5_place.odb
 	@echo "floorplan-check: scripts/check_floorplan.py"
-	@python3 scripts/check_floorplan.py
+	@python3 scripts/check_floorplan.py --settings '$(FLOW_SETTINGS)'
 
 clean:
 	rm -rf $(B)
@@ -280,14 +297,14 @@ CLOCK_CORNERS := ss ff
 
 checks: vt-mix fanout clock-report scan-shift xcheck xcheck-final abstract-check handoff-sdc-check liberty-check \
         $(if $(filter low_power,$(VARIANT)),sram-arrival) \
-        $(if $(filter 1g25_low_power_spares 1g25_low_power_stop_event,$(VARIANT)),spare-check) \
+        $(if $(filter 1g25_low_power_spares 1g25_low_power_stop_event 1g25_low_power_packed,$(VARIANT)),spare-check) \
         $(if $(filter 1g25_low_power_stop_event,$(VARIANT)),eco-scan-order)
 
 vt-mix: $(CHECK_DEF)
-	@python3 scripts/check_vt_mix.py $(CHECK_DEF)
+	@python3 scripts/check_vt_mix.py $(CHECK_DEF) --settings '$(FLOW_SETTINGS)'
 
 fanout: $(CHECK_NETLIST)
-	@python3 scripts/check_fanout.py $(CHECK_NETLIST)
+	@python3 scripts/check_fanout.py $(CHECK_NETLIST) --settings '$(FLOW_SETTINGS)'
 
 # One layout tool session for each corner and mode, so that each reads a single Liberty corner
 CLOCK_MODES := func shift
@@ -341,7 +358,8 @@ abstract-check: $(B)/cfr.lef $(B)/9_final.def $(B)/9_final.gds
 ifeq ($(VARIANT),1g25_low_power)
 	@cmp $(B)/cfr.lef build/cfr_1g25/cfr.lef && echo "abstract-check: the LEF equals 1.2's byte for byte" || \
 	    { echo "abstract-check: FAIL the LEF differs from 1.2's build/cfr_1g25/cfr.lef"; exit 1; }
-	@python3 scripts/check_macro_places.py --def $(B)/9_final.def --reference build/cfr_1g25/9_final.def
+	@python3 scripts/check_macro_places.py --def $(B)/9_final.def --reference build/cfr_1g25/9_final.def \
+	    --settings '$(FLOW_SETTINGS)'
 endif
 ifeq ($(VARIANT),1g25_low_power_spares)
 	@cmp $(B)/cfr.lef build/cfr_1g25_low_power/cfr.lef && echo "abstract-check: the LEF equals 1.4's byte for byte" || \
@@ -349,7 +367,13 @@ ifeq ($(VARIANT),1g25_low_power_spares)
 	@cmp flow/pin_order.txt build/cfr_1g25_low_power/handoff/cfr_1g25_low_power_pin_order.txt && \
 	    echo "abstract-check: the pin order equals 1.4's byte for byte" || \
 	    { echo "abstract-check: FAIL the pin order differs from 1.4's"; exit 1; }
-	@python3 scripts/check_macro_places.py --def $(B)/9_final.def --reference build/cfr_1g25_low_power/9_final.def
+	@python3 scripts/check_macro_places.py --def $(B)/9_final.def --reference build/cfr_1g25_low_power/9_final.def \
+	    --settings '$(FLOW_SETTINGS)'
+endif
+ifeq ($(VARIANT),1g25_low_power_packed)
+	@cmp flow/pin_order.txt $(STOP_EVENT_DIR)/handoff/cfr_1g25_low_power_stop_event_pin_order.txt && \
+	    echo "abstract-check: the pin order equals 1.7's byte for byte" || \
+	    { echo "abstract-check: FAIL the pin order differs from 1.7's"; exit 1; }
 endif
 ifeq ($(VARIANT),1g25_low_power_stop_event)
 	@cmp $(B)/cfr.lef $(SPARES_DIR)/cfr.lef && echo "abstract-check: the LEF equals 1.6's byte for byte" || \
@@ -357,20 +381,29 @@ ifeq ($(VARIANT),1g25_low_power_stop_event)
 	@cmp flow/pin_order.txt $(SPARES_DIR)/handoff/cfr_1g25_low_power_spares_pin_order.txt && \
 	    echo "abstract-check: the pin order equals 1.6's byte for byte" || \
 	    { echo "abstract-check: FAIL the pin order differs from 1.6's"; exit 1; }
-	@python3 scripts/check_macro_places.py --def $(B)/9_final.def --reference $(SPARES_DIR)/9_final.def
+	@python3 scripts/check_macro_places.py --def $(B)/9_final.def --reference $(SPARES_DIR)/9_final.def \
+	    --settings '$(FLOW_SETTINGS)'
 endif
 
 # The low-power grade's SRAM arrivals and hold cells, register skew and exchange offset beside 1.2's final reports,
 # the spare-cell part's beside 1.4's, and the STOPPED-event part's beside 1.6's
 SRAM_REPORT_REFERENCE := $(if $(filter 1g25_low_power_spares,$(VARIANT)),build/cfr_1g25_low_power,$(if \
-    $(filter 1g25_low_power_stop_event,$(VARIANT)),build/cfr_1g25_low_power_spares,build/cfr_1g25))
+    $(filter 1g25_low_power_stop_event,$(VARIANT)),build/cfr_1g25_low_power_spares,$(if \
+    $(filter 1g25_low_power_packed,$(VARIANT)),build/cfr_1g25_low_power_stop_event,build/cfr_1g25)))
 SRAM_REPORT_LABEL := $(if $(filter 1g25_low_power_spares,$(VARIANT)),1.4,$(if \
-    $(filter 1g25_low_power_stop_event,$(VARIANT)),1.6,1.2))
+    $(filter 1g25_low_power_stop_event,$(VARIANT)),1.6,$(if $(filter 1g25_low_power_packed,$(VARIANT)),1.7,1.2)))
+# The packed part's SRAMs differ from 1.7's, so the report compares those that both have and lists the others
+SRAM_REPORT_OPTIONS := $(if $(filter 1g25_low_power_packed,$(VARIANT)),--settings $(FLOW_SETTINGS) \
+    --reference-settings spares/settings.tcl --partial)
 .PHONY: sram-report
 sram-report:
 	@python3 scripts/sram_report.py --ss $(B)/reports/clocks_ss.txt --ff $(B)/reports/clocks_ff.txt \
 	    --reference-ss $(SRAM_REPORT_REFERENCE)/reports/clocks_ss.txt \
-	    --reference-ff $(SRAM_REPORT_REFERENCE)/reports/clocks_ff.txt --label $(SRAM_REPORT_LABEL)
+	    --reference-ff $(SRAM_REPORT_REFERENCE)/reports/clocks_ff.txt --label $(SRAM_REPORT_LABEL) \
+	    $(SRAM_REPORT_OPTIONS)
+
+# The parts with a spare field
+SPARE_VARIANTS := 1g25_low_power_spares 1g25_low_power_stop_event 1g25_low_power_packed
 
 # The spare field against its insertion record on the final layout, and against the ECO's record of the spares
 # that it used
@@ -379,7 +412,8 @@ ECO_RECORD := $(B)/reports/eco_spares.txt
 .PHONY: spare-check
 spare-check:
 	@python3 scripts/check_spares.py layout --record $(SPARE_RECORD) --def $(B)/9_final.def --netlist $(B)/9_final.v \
-	    --chains $(CHAIN_LIST) $(if $(filter 1g25_low_power_stop_event,$(VARIANT)),--eco-record $(ECO_RECORD))
+	    --chains $(CHAIN_LIST) --settings '$(FLOW_SETTINGS)' \
+	    $(if $(filter 1g25_low_power_stop_event,$(VARIANT)),--eco-record $(ECO_RECORD))
 
 # The low-power part's SRAM clock arrivals and hold cells against release 1.1's, from the functional clock reports
 SRAM_REFERENCE := low_power/sram_reference.txt
@@ -459,7 +493,8 @@ $(STAMPS)/gds.sum: $(GDS_INPUTS) FORCE
 
 $(B)/9_final.gds: $(STAMPS)/gds.sum
 	@echo "gds: streaming $(B)/9_final.def"
-	@python3 flow/gds.py --def $(B)/9_final.def --out $@ --platform $(PLATFORM_DIR) > $(LOGS)/9_gds.log 2>&1 || \
+	@python3 flow/gds.py --def $(B)/9_final.def --out $@ --platform $(PLATFORM_DIR) --settings '$(FLOW_SETTINGS)' \
+	    > $(LOGS)/9_gds.log 2>&1 || \
 	    { tail -n 30 $(LOGS)/9_gds.log; echo "gds: FAIL, see $(LOGS)/9_gds.log"; exit 1; }
 	@echo "gds: done"
 
@@ -660,8 +695,9 @@ release-digests-1g25-low-power-stop-event:
 # Sign-off of one configuration, then equivalence and every project check, each recorded as a step
 SIGNOFF_CHECKS = equiv vt-mix fanout clock-report scan-shift xcheck xcheck-final abstract-check handoff-sdc-check \
     liberty-check $(if $(filter low_power,$(VARIANT)),sram-gating sram-arrival) \
-    $(if $(filter 1g25_low_power 1g25_low_power_spares 1g25_low_power_stop_event,$(VARIANT)),sram-gating sram-report) \
-    $(if $(filter 1g25_low_power_spares 1g25_low_power_stop_event,$(VARIANT)),spare-check) \
+    $(if $(filter 1g25_low_power 1g25_low_power_spares 1g25_low_power_stop_event 1g25_low_power_packed,$(VARIANT)),\
+        sram-gating sram-report) \
+    $(if $(filter 1g25_low_power_spares 1g25_low_power_stop_event 1g25_low_power_packed,$(VARIANT)),spare-check) \
     $(if $(filter 1g25_low_power_stop_event,$(VARIANT)),eco-scan-order eco-routing)
 signoff-run:
 	@mkdir -p $(STATE_DIR) $(LOGS); rm -f $(STATE_DIR)/$(SIGNOFF_NAME).txt
@@ -683,7 +719,7 @@ signoff-checks:
 # The per-SRAM gating check on the part's sign-off run
 .PHONY: sram-gating signoff-checks
 sram-gating:
-	@python3 scripts/check_sram_gating.py --signoff build/signoff/$(SIGNOFF_NAME)
+	@python3 scripts/check_sram_gating.py --signoff build/signoff/$(SIGNOFF_NAME) --settings '$(FLOW_SETTINGS)'
 
 # Release 1.1: the patched copy of the sources, then the ECO build and its hand-off files
 .PHONY: step-scale step-scale-src ci-step-scale
@@ -733,8 +769,9 @@ PICTURE_START ?= $(if $(filter step_scale,$(VARIANT)),$(B)/0_start.def)
 picture: $(PICTURE_DEF) scripts/floorplan_picture.py
 	@mkdir -p $(LOGS)
 	@python3 scripts/floorplan_picture.py --def $(PICTURE_DEF) --platform $(PLATFORM_DIR) --out $(PICTURE_PNG) \
+	    --settings '$(FLOW_SETTINGS)' \
 	    $(if $(PICTURE_START),--start $(PICTURE_START)) \
-	    $(if $(filter 1g25_low_power_spares 1g25_low_power_stop_event,$(VARIANT)),--spares $(SPARE_RECORD)) \
+	    $(if $(filter $(SPARE_VARIANTS),$(VARIANT)),--spares $(SPARE_RECORD)) \
 	    $(if $(filter 1g25_low_power_stop_event,$(VARIANT)),--eco-record $(ECO_RECORD)) \
 	    > $(LOGS)/picture.log 2>&1 || \
 	    { tail -n 20 $(LOGS)/picture.log; echo "picture: FAIL, see $(LOGS)/picture.log"; exit 1; }
@@ -836,3 +873,31 @@ ci-stop-event: stop-event-src
 .PHONY: stop-event
 stop-event: stop-event-src
 	@$(MAKE) --no-print-directory VARIANT=1g25_low_power_stop_event handoff
+
+# Release 1.8, the packed part: the 1.7 copy of the sources with the tone and twiddle tables packed into smaller
+# memories, then the whole flow in an outline of its own and the hand-off files in build/cfr_1g25_low_power_packed
+PACKED_DIR := build/cfr_1g25_low_power_packed
+.PHONY: packed packed-src
+packed-src:
+	@python3 eco/make_copy.py --out $(PACKED_DIR)/src --also-copy constraints \
+	    --also-patch grade/patch/clocks.patch --also-patch grade/patch/scan_en.patch \
+	    --also-patch low_power/patch/sram_gates.patch --also-patch grade_low_power/patch/clock_slew.patch \
+	    --also-patch stop_event/patch/rtl.patch --also-patch stop_event/patch/tb.patch \
+	    --also-patch stop_event/patch/design.patch \
+	    --also-patch packed/patch/rtl.patch --also-patch packed/patch/design.patch \
+	    --also-patch packed/patch/constraints.patch \
+	    --label packed-src
+
+packed: packed-src
+	@$(MAKE) --no-print-directory VARIANT=1g25_low_power_packed handoff
+
+# The part in CI: the lock, design and bench checks of its configuration, its layout to placement with its
+# constraints read with --early on its global placement, and the floorplan check of its own outline on the placement
+.PHONY: ci-packed
+ci-packed: packed-src
+	@echo "ci-packed: signoff --only lock,design,bench of the packed part, --early and the floorplan check on its placement"
+	@signoff run signoff/cfr_1g25_low_power_packed.toml --only lock,design,bench -j $(THREADS) \
+	    --out build/signoff/ci-packed
+	@$(MAKE) --no-print-directory VARIANT=1g25_low_power_packed place
+	@$(MAKE) --no-print-directory VARIANT=1g25_low_power_packed early EARLY_DEF=$(PACKED_DIR)/4_gplace.def
+	@$(MAKE) --no-print-directory VARIANT=1g25_low_power_packed floorplan-check
