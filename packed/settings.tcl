@@ -19,11 +19,12 @@ set macro_clock_inputs {
     fakeregfile_64x64 {rclk {raddr_in* ren_in} wclk {waddr_in* wdata_in* wmask_in* wen_in}}
 }
 
-# Floorplan: an outline of its own, derived at 53% starting utilization until the part's RTL freeze
+# Floorplan: an outline of its own, derived at 53% starting utilization and frozen at the part's RTL freeze
 # The aspect ratio sets the core's height to 177.12 um, the first multiple of the 2.16 um row and track grid above
-# the 176.04 um that SB0 and SB1 need with their halos.
+# the 176.04 um that SB0 and SB1 need with their halos. From 7,176.0 um2 of synthesized cells and 7,235.2 um2 of
+# macros, the first placement derived a core of 153.414 x 177.12 um, which is kept.
 set aspect_ratio 1.155
-set frozen_core {}
+set frozen_core {153.414 177.12}
 
 # Floorplan: macros by role, as {master instance-pattern orientation}
 # The twiddle macros and the register files face west, into the multiplier and gradient channels.
