@@ -969,3 +969,116 @@ fixed for each before the change was made.
        ``irq`` for rises on both phases of ``cfg_clk``), and the planted
        faults ``stop_event_clear_wins`` and ``stop_event_rise_edge`` in the
        part's sign-off.
+
+Release 1.8: the packed part
+----------------------------
+
+A compact outline of the 1.7 part was planned first. Its review showed one
+high, one medium and two low faults (rows D1 to D4), and the first of them
+withdrew the plan, as C1 did in release 1.5. The packed part takes its
+place and recovers the area in smaller tone and twiddle memories. Its plan
+was reviewed in turn, showed two high and three medium faults (rows P1 to
+P5), and was fixed for each. The part's sign-off has not run yet, so the
+last column names the check or run that covers each row.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - The same netlist in a smaller outline cannot start at 53%
+       utilization. The 1.0 core of 29,280.6 um2 leaves
+       0.53 x 29,280.6 - 8,674 = 6,845 um2 to the cells at the start, and a
+       core of about 24,600 um2 would start the same cells and macros at
+       (6,845 + 8,674) / 24,600 = 63%.
+     - high
+     - The compact outline is withdrawn. The area comes from smaller
+       memories, and the outline is derived again at 53%.
+     - The floorplan check of the packed part, which reports its starting
+       utilization.
+   * - D2
+     - The plan let the macro's own drop grow from 1.07% to 3%. The
+       integration notes hold the 1.7 part's own drop to 1.07%, which keeps
+       a chip grid built for 1.1 usable, and a denser core raises the drop.
+     - medium
+     - A new outline keeps its own drop at 1.07% or below, and the
+       integration notes give its current for each rail.
+     - The project's drop figure in the packed part's run record.
+   * - D3
+     - The corners in the plan were those of the core, not of the die. SB0
+       and SB1 with their halos need 176.04 um of core height (652 rows),
+       so the die is at least 180.4 um high.
+     - low
+     - Corners are computed from the core height and the 2.16 um margins
+       read from the layout.
+     - None, the plan was withdrawn. The floorplan document of the packed
+       part derives its corners.
+   * - D4
+     - A square grid of spare groups at a 20 um pitch misses the 14 um
+       reach. A cell at the centre of a grid square lies
+       20 / sqrt(2) = 14.14 um from each of its four groups.
+     - low
+     - The pitch is derived from the reach (below 19.8 um for a square
+       grid), with lines of groups in narrow channels as in 1.6.
+     - The reach rule of the spare check on the packed part.
+   * - P1
+     - One clock gate cannot drive both clock pins of a register file. An
+       ``ICGx8DC`` at SS with 50 fF of pin load has a 76.4 ps transition
+       before any wire, against the 80 ps limit on clock paths, and about
+       16 ps more delay than the tone table's clock in 1.7.
+     - high
+     - Each clock pin has a gate of its own, ``rclk`` enabled by
+       ``ce && !we`` and ``wclk`` by ``ce && we``. The part then has 13
+       gated SRAM clock pins.
+     - The slew at every clock pin in the clock report at SS and FF, and
+       the SRAM gating check, which must count 13 gated pins.
+   * - P2
+     - Packing ``cfr_sram_256x128`` in place breaks the symbol buffers. The
+       same wrapper serves SB0 to SB2, and their bits 127:96 hold the
+       fourth sample of each beat.
+     - high
+     - The twiddle table gets a new wrapper, ``cfr_sram_256x96``, and
+       ``cfr_sram_256x128`` stays as in 1.7.
+     - The locked bench on the part's RTL and netlists.
+   * - P3
+     - A planted fault in an unused field cannot be caught. No logic reads
+       those fields, so a nonzero bit there changes no port, and synthesis
+       removes it.
+     - medium
+     - The planted fault misplaces a used field in a wrapper's packing,
+       which the bench must catch.
+     - The planted fault ``packed_field_misplaced`` in the part's sign-off.
+   * - P4
+     - The power bound was claimed without an estimate, and the power of
+       the new macros was not given. A macro clock pin costs about 2.69 pJ
+       for each enabled edge, and a macro leaks about 0.13 mW. The 256x32's
+       clock pin adds about 1.09 mW over the twiddle table's 52,480 enabled
+       cycles of the workload, four gated register file pins in place of one
+       add about 0.2 mW over the tone table's 9,536, and two more macros
+       leak about 0.26 mW. That puts about 1.5 mW on 1.7's 56.24 mW, about
+       57.8 mW against the 59.0 mW bound.
+     - medium
+     - The plan states the estimate, and the run record reports power by
+       share against 1.7. The limits give the four new macros the 6.68 mW
+       of the two tables that they replace, split by word width (2.97 mW
+       for the 256x64, 1.48 mW for the 256x32 and 1.115 mW for each
+       register file). Neither the drop nor the power figure is relaxed.
+     - The power and drop checks of the part's sign-off.
+   * - P5
+     - The project's own checks find the macros by the fakeram name, by
+       ``ce_in`` pins or by a count of nine. These are the GDS merge, the
+       scan chain trace, the fanout check, the Vt-mix check, the SRAM
+       gating check and the SRAM bindings of the four-state run. The
+       register files would stop some of them and drop silently out of
+       the others.
+     - medium
+     - Every such script takes the part's macro list from the flow
+       settings, with the register file's pin names.
+     - Each of these checks on the part's final layout, which must see
+       eleven macros and 13 gated clock pins, and the four-state run, which
+       must name both new tables.

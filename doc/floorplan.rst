@@ -526,3 +526,265 @@ gates of groups g055, g062 and g080 nearby (``doc/stop_event_eco.rst``).
 Its record, ``reports/eco_spares.txt``, lists each used spare with its
 nets, and the spare check with ``--eco-record`` holds the used spares to it
 and every other spare to the 1.6 rules.
+
+The packed part (release 1.8)
+-----------------------------
+
+The packed part is the STOPPED-event part of release 1.7 with its tone and
+twiddle tables in smaller memories (the specification's Memories section),
+laid out in an outline of its own. The west half keeps the macro places of
+1.7. The two twiddle macros are stacked on the east edge and face the
+multiplier channel, and the two register files of the tone table are
+stacked in the north-east corner and face the gradient unit. The part's
+settings are in ``packed/settings.tcl``, and the floorplan reads its macro
+places from ``packed/macro_plan.tcl`` in place of 1.0's. Every figure in
+this section comes from the part's first placement, build pk-1, unless it
+is given as 1.6's or 1.7's.
+
+=================  =================================  =====  ==========
+Item               Master                             Count  Area (um2)
+=================  =================================  =====  ==========
+Symbol buffers     fakeram_256x128, 16.72 x 84 um     3      4,213.4
+Transform banks    fakeram7_256x34, 8.93 x 42 um      4      1,500.2
+Twiddle table 0    fakeram_256x64, 16.72 x 42 um      1      702.2
+Twiddle table 1    fakeram7_256x32, 8.36 x 42 um      1      351.1
+Tone table 0, 1    fakeregfile_64x64, 8.36 x 28 um    2      468.2
+Macros                                                11     7,235.2
+=================  =================================  =====  ==========
+
+The macros take 7,235.2 um2 against 8,674.3 um2 in releases 1.0 to 1.7. The
+tone table falls from 1,556.1 to 468.2 um2 and the twiddle table from
+1,404.5 to 1,053.4 um2.
+
+Outline
+~~~~~~~
+
+Until the part's RTL freeze the floorplan sized the core from the
+synthesized cell area and the macro area at 53 %, as 1.0 did, and the core
+that pk-1 derived is now frozen (``frozen_core`` in ``packed/settings.tcl``).
+In pk-1 it printed::
+
+    floorplan: 51145 cells, 7176.0 um2 of cells, 7235.2 um2 of macros
+    floorplan: core 153.414 x 177.120 um, die 157.734 x 181.440 um, aspect 1.155, utilization 53.0 %
+
+The core area is (7,176.0 + 7,235.2) / 0.53 = 27,191 um2. Its height is set
+by the column of SB0 and SB1, which needs 2 x 84 um and four halos of 2 um,
+176 um, and that rounds up to 652 rows of 0.27 um, 176.04 um. The next step
+of the 2.16 um row and track grid is 82 x 2.16 = 177.12 um. The part's
+aspect of 1.155 is chosen to land on that step. The floorplan takes the
+width from the area and the aspect, sqrt(27,191 / 1.155) = 153.43 um,
+rounded to the 0.054 um site, which gives 153.414 um (2,841 sites), and the
+height from the width, 153.414 x 1.155 = 177.19 um, rounded to the grid,
+which gives 177.12 um. The width rounds down, so the core starts at
+53.04 %. A margin of 2.16 um on every side gives the die.
+
+=====  ======================  =======================  ==================
+Item   Lower-left corner (um)  Upper-right corner (um)  Size (um)
+=====  ======================  =======================  ==================
+Core   (2.16, 2.16)            (155.574, 179.28)        153.414 x 177.12
+Die    (0, 0)                  (157.734, 181.44)        157.734 x 181.44
+=====  ======================  =======================  ==================
+
+The die takes 28,619.3 um2, under the 28,800 um2 of the part's limits, and
+is 181.44 um high, above the 180.4 um that SB0 and SB1 need. The core's
+aspect of 1.155 lies within 1.0 to 1.4. The placed DEF of pk-1 confirms the
+margins. Its DIEAREA is (0 0) (157734 181440), and its rows span x 2.160 to
+155.574 um and y 2.160 to 179.280 um, which leaves 2.160 um on each side.
+``scripts/channel_area.py`` prints the core, die and margins that it reads
+from any DEF.
+
+Macros
+~~~~~~
+
+The floorplan log of pk-1 gives these places (lower-left corners) and the
+free channel in front of each pin face:
+
+================  ===================  ===========  ==================  ================
+Macro             Master               Orientation  Corner (um)         Pin channel (um)
+================  ===================  ===========  ==================  ================
+symbol_buffer_0   fakeram_256x128      MY           14.148, 95.040      57.69
+symbol_buffer_1   fakeram_256x128      MY           14.148, 2.160       26.97
+symbol_buffer_2   fakeram_256x128      R0           57.834, 2.160       26.97
+bank_0            fakeram7_256x34      MY           88.560, 69.120      14.02
+bank_1            fakeram7_256x34      R0           111.510, 69.120     14.02
+bank_2            fakeram7_256x34      MY           88.560, 8.640       14.02
+bank_3            fakeram7_256x34      R0           111.510, 8.640      14.02
+twiddle_table_0   fakeram_256x64       R0           138.834, 62.640     18.39
+twiddle_table_1   fakeram7_256x32      R0           147.204, 15.120     26.76
+tone_table_0      fakeregfile_64x64    R0           147.204, 151.200    116.34
+tone_table_1      fakeregfile_64x64    R0           147.204, 118.800    116.34
+================  ===================  ===========  ==================  ================
+
+The columns keep the widths of 1.0 (west strip 12 um, buffer channel 27 um,
+peak and permutation channels 14 um, butterfly row 20 um planned and
+18.48 um after snapping). The register files face the whole band north of
+the banks, up to SB0. The spine line lies halfway between the south edge of
+the core and the lower register file, at 60.72 um against 71.28 um in 1.7,
+so the bank pairs stand 10.8 um lower than in 1.7 and SB0 8.64 um lower.
+
+Five gaps are wider than both halos and narrower than 10 um, so each gets a
+soft placement blockage:
+
+=============================  ========================================
+Gap                            Blockage (um)
+=============================  ========================================
+Between SB0 and SB1            (14.15, 86.16) to (30.87, 95.04)
+Below bank 2                   (88.56, 2.16) to (97.49, 8.64)
+Below bank 3                   (111.51, 2.16) to (120.44, 8.64)
+Between the twiddle macros     (147.20, 57.12) to (155.55, 62.64)
+Between the register files     (147.20, 146.80) to (155.56, 151.20)
+=============================  ========================================
+
+Channels
+~~~~~~~~
+
+``scripts/channel_area.py`` divides the core of a DEF into twelve channels
+made of rectangles between the macro boxes. The script lists them in its
+output. It reports the area of each channel, its free rows (rows less
+macros, taps and placement blockages), the area of the standard cells whose
+centre lies in it, split by unit, and the density, which is cell area over
+free rows. The unit is the first level of the instance name. Clock buffers,
+hold buffers, repair cells (including the ``remap`` cells that placement
+repair makes), port buffers and spare cells count as classes of their own,
+and taps and fill are left out. The 1.7 figures come from the released 1.7
+layout, and ``doc/channel_area_1g25_low_power_stop_event.txt`` holds them
+with the command that regenerates them in its first line. The pk-1 figures
+come from its placed DEF.
+
+The 1.7 figures include the clock tree, the hold buffers and the ECO, and
+pk-1's do not. On 1.6's placement, which 1.7 keeps, every channel's density
+is within 0.015 of its 1.7 figure, so the two stages compare fairly. The
+rows are free rows, and rows and cells are in um2:
+
+=========================  ==========  =======  =======  =======  =======  =======  =======
+Channel                    Width (um)  Rows     Cells    Density  Rows     Cells    Density
+                                       1.7      1.7      1.7      pk-1     pk-1     pk-1
+=========================  ==========  =======  =======  =======  =======  =======  =======
+West strip                 12.0        1,834    594      0.32     1,732    586      0.34
+Between SB0 and SB1        17.5, 8.9   220      124      0.56     0        1        none
+Buffer channel             27.0        4,456    1,974    0.44     4,223    1,867    0.44
+Above SB2                  16.7        1,661    805      0.48     1,517    852      0.56
+Peak channel               14.0        1,299    728      0.56     1,148    498      0.43
+South of banks 2 and 3     17.3, 6.5   502      270      0.54     81       6        0.07
+Permutation channel        14.0        819      450      0.55     819      486      0.59
+Butterfly row              18.5        495      276      0.56     495      295      0.60
+Multiplier channel         22.6, 18.4  2,324    1,242    0.53     2,139    1,178    0.55
+East of the twiddle table              524      6        0.01     126      5        0.04
+North strip                            2,970    1,638    0.55     3,069    1,608    0.52
+North-east                             825      314      0.38     1,723    906      0.53
+All                                    17,928   8,420    0.47     17,071   8,287    0.49
+=========================  ==========  =======  =======  =======  =======  =======  =======
+
+Where a width has two values, the first is 1.7's and the second the packed
+part's. For the gaps between SB0 and SB1 and south of the banks it is their
+height. The multiplier channel is 18.39 um wide in front of
+``twiddle_table_0`` and 26.76 um in front of ``twiddle_table_1``.
+
+The names of 1.0's channels no longer describe what fills them. In 1.7 the
+peak unit takes 1,587 of the 1,974 um2 in the buffer channel, and ingest and
+drain take 520 of the 594 um2 in the west strip. The transform takes 589 of
+the 728 um2 in the peak channel and 984 of the 1,242 um2 in the multiplier
+channel. The gradient unit sits in the north strip above the banks (989 of
+1,638 um2), not beside the tone table. The widths are therefore checked
+channel by channel, whichever unit fills them.
+
+The kept widths hold the 1.7 cells at about the 1.7 density. The
+permutation channel and the butterfly row keep their rows exactly, because
+the banks keep their size and spacing. The west strip, the buffer channel
+and the peak channel lose 5 to 12 % of their rows with the shorter core. With
+the 1.7 cells unchanged they would run at 0.34, 0.47 and 0.63. In pk-1 the
+west strip and the buffer channel run at 0.34 and 0.44, the peak channel
+empties to 0.43, and the permutation channel and the butterfly row fill to
+0.59 and 0.60, about 0.04 above 1.7.
+
+The multiplier channel narrows from 22.6 um to 18.39 um in front of
+``twiddle_table_0``. That macro is 42 um high, half the height of 1.7's
+table, and below it the channel is 26.76 um wide in front of
+``twiddle_table_1`` and the stack gap. The transform's cells in the channel
+spread over its whole height, and about two thirds of them stand below
+``twiddle_table_0``. The channel ends at the bank top, 10.8 um lower than in
+1.7, and loses 185 um2 of free rows. The 1.7 cells would fill it to 0.58.
+pk-1 places 1,178 um2 there at 0.55, about 0.02 above 1.7 and below the
+placement density, so the narrower face is enough at placement.
+
+Where the 1,556 um2 tone table stood, the north-east now has 1,723 um2 of
+free rows against 825 um2 in 1.7, about 900 um2 more. pk-1 puts 526 um2 of
+the gradient unit there (96 um2 in 1.7), and the region runs at 0.53 against
+0.38. The gradient unit's share of the north strip falls from 989 to
+428 um2.
+
+Two areas that held cells in 1.7 are blocked in the packed part. The strip
+south of banks 2 and 3 was 17.28 um high and held 270 um2 at 0.54, nearly
+all of it transform cells. The bank pairs now stand 6.48 um above the south
+edge, because the spine line follows the lower register file down, and the
+gaps under banks 2 and 3 are blocked. The gap between SB0 and SB1 was
+17.52 um high and held 124 um2 at 0.56. It is now 8.88 um and blocked. The
+transform's cells that stood south of the banks and in the peak channel in
+1.7 (846 um2) stand mostly north of the banks in pk-1. The north strip
+holds 765 um2 of the transform against 298 um2, and the north-east 253 um2
+against almost none. In all, the part has 17,071 um2 of free rows against
+17,928 um2 and runs at 0.49 against 0.47.
+
+No channel of pk-1 exceeds the placement density of 0.62, but the
+butterfly row and the permutation channel come within 0.03 of it and are
+the densest in the part. Rows under banks 2 and 3 would need the bank pairs
+at least 3.52 um higher (4.32 um on the grid). The trial global route of
+pk-1 reports 6 gcells over capacity against 2 in 1.6. All six lie along
+the pin face of SB1 (x 30.2 to 34.8 um, y 54 to 80 um), where 1.6's two
+were, and none in the bank channels.
+
+A scratch build (pk-3) put the spine line back at 1.7's height, so that the
+banks stood where 1.7 has them and the rows south of banks 2 and 3 came
+back. Its tree stage stopped on the register skew, 35.0 ps at SS against
+the 25 ps bound (17.9 ps in pk-2 with the lower banks), and six SRAM taps
+stopped below the shared tree net for its slew. The part keeps the lower
+banks (``runs/packed-1.rst``).
+
+Spare field
+~~~~~~~~~~~
+
+The field follows the rules of 1.6 with a grid pitch of 18.0 um
+(``spare_pitch``) in place of 20 um. A cell in the middle of a grid square
+lies 18 / sqrt(2) = 12.73 um from each of the four grid points, under the
+14 um reach, where the 20 um pitch gave 14.14 um (row D4 in the design
+review's section Release 1.8: the packed part). The strips follow the new
+macros and number 15. The register cluster stands at (108.5, 142.6) um,
+with 16 cfg_clk and 16 core_clk flip-flops as in 1.6.
+
+===============================  ======  ======
+Item                             1.6     pk-1
+===============================  ======  ======
+Grid pitch (um)                  20.0    18.0
+Grid points                      47      48
+Points left out                  2       0
+Strip groups                     30      33
+Fill groups                      5       5
+Register cluster groups          2       2
+Groups                           82      88
+Cells                            1,098   1,176
+Flip-flops                       112     118
+Area (um2)                       115.0   122.6
+Farthest cell from a group (um)  12.8    12.4
+===============================  ======  ======
+
+Pins
+~~~~
+
+The ports and their order along each edge are those of 1.7, and the placed
+DEF of pk-1 lists the same 262 west pins and 128 north pins in the same
+order as the 1.7 layout. The pitches change with the outline:
+
+=====  ====  =========  ==========  ============
+Edge   Pins  Span (um)  Pitch 1.7   Pitch pk-1
+=====  ====  =========  ==========  ============
+West   262   171.12     0.689       0.656
+North  128   112.34     0.722       0.885
+=====  ====  =========  ==========  ============
+
+The west pins spread over the core height less 3 um at each corner, which is
+8.64 um shorter than in 1.7. The north pins spread between SB0 and
+``tone_table_0``, 2 um clear of both. The register file's face stands
+20.68 um further east than the tone table's did, so the span grows from
+91.65 um to 112.34 um and the pitch grows, although the edge is 4.21 um
+shorter. Pins on one layer stand two pitches apart, 1.31 um on the west edge
+and 1.77 um on the north edge.

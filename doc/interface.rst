@@ -82,43 +82,43 @@ Registers
 Addresses are byte offsets, and every register is 32 bits wide. Bits not
 listed read as zero and ignore writes.
 
-=======  ==================  ======  ========  ===============================
-Offset   Name                Access  Reset     Content
-=======  ==================  ======  ========  ===============================
-0x000    ``ID``              RO      43465231  constant
-0x004    ``CONTROL``         RW      0         [0] RUN
-0x008    ``STATUS``          RO      note 1    [0] BUSY, [1] STOPPED,
-                                               [2] CORE_RESET
-0x00C    ``EVENTS``          RW1C    0         [0] SYMBOL_DONE, [1] FRAMING,
-                                               [2] STOPPED (release 1.7;
-                                               zero before)
-0x010    ``IRQ_ENABLE``      RW      0         [2:0], one bit for each event
-                                               ([1:0] before release 1.7)
-0x014    ``THRESHOLD``       RW      0x4000    [15:0] T, unsigned
-0x018    ``ITERATIONS``      RW      6         [2:0]; 7 runs as 6
-0x01C    ``STEP_SCALE``      RW      0x4000    [15:0] step scale s,
-                                               unsigned Q2.14 (release 1.1;
-                                               unmapped in 1.0)
-0x020    ``SYMBOL_COUNT``    RO      0         [15:0] symbols sent, wraps
-0x024    ``FRAMING_COUNT``   RO      0         [15:0] framing errors,
-                                               saturates at 65,535
-0x028    ``LAST_ITERATIONS`` RO      0         [2:0] iterations done on the
-                                               last processed symbol
-0x02C    ``LAST_STALL``      RO      0         [15:0] scaler wait cycles of
-                                               the last processed symbol
-0x030    ``LAST_CYCLES``     RO      0         [15:0] processing cycles of the
-                                               last processed symbol,
-                                               saturates at 65,535
-0x040    ``TWIDDLE_DATA0``   RW      0         staging, entry bits 31:0
-0x044    ``TWIDDLE_DATA1``   RW      0         staging, entry bits 63:32
-0x048    ``TWIDDLE_DATA2``   RW      0         staging, entry bits 95:64
-0x04C    ``TWIDDLE_ACCESS``  WO      0         [7:0] entry, [31] 1 writes the
-                                               staging registers to the
-                                               entry, 0 reads the entry into
-                                               them
-0x100    ``TONE[0..63]``     RW      memory    [9:0] bin index of tone
-+4t                                            ``t``
-=======  ==================  ======  ========  ===============================
+=========  ====================  ======  ========  ===============================
+Offset     Name                  Access  Reset     Content
+=========  ====================  ======  ========  ===============================
+0x000      ``ID``                RO      43465231  constant
+0x004      ``CONTROL``           RW      0         [0] RUN
+0x008      ``STATUS``            RO      note 1    [0] BUSY, [1] STOPPED,
+                                                   [2] CORE_RESET
+0x00C      ``EVENTS``            RW1C    0         [0] SYMBOL_DONE, [1] FRAMING,
+                                                   [2] STOPPED (release 1.7;
+                                                   zero before)
+0x010      ``IRQ_ENABLE``        RW      0         [2:0], one bit for each event
+                                                   ([1:0] before release 1.7)
+0x014      ``THRESHOLD``         RW      0x4000    [15:0] T, unsigned
+0x018      ``ITERATIONS``        RW      6         [2:0]; 7 runs as 6
+0x01C      ``STEP_SCALE``        RW      0x4000    [15:0] step scale s,
+                                                   unsigned Q2.14 (release 1.1;
+                                                   unmapped in 1.0)
+0x020      ``SYMBOL_COUNT``      RO      0         [15:0] symbols sent, wraps
+0x024      ``FRAMING_COUNT``     RO      0         [15:0] framing errors,
+                                                   saturates at 65,535
+0x028      ``LAST_ITERATIONS``   RO      0         [2:0] iterations done on the
+                                                   last processed symbol
+0x02C      ``LAST_STALL``        RO      0         [15:0] scaler wait cycles of
+                                                   the last processed symbol
+0x030      ``LAST_CYCLES``       RO      0         [15:0] processing cycles of the
+                                                   last processed symbol,
+                                                   saturates at 65,535
+0x040      ``TWIDDLE_DATA0``     RW      0         staging, entry bits 31:0
+0x044      ``TWIDDLE_DATA1``     RW      0         staging, entry bits 63:32
+0x048      ``TWIDDLE_DATA2``     RW      0         staging, entry bits 95:64
+0x04C      ``TWIDDLE_ACCESS``    WO      0         [7:0] entry, [31] 1 writes the
+                                                   staging registers to the
+                                                   entry, 0 reads the entry into
+                                                   them
+0x100 +4t  ``TONE[0..63]``       RW      memory    [9:0] bin index of tone
+                                                   ``t``
+=========  ====================  ======  ========  ===============================
 
 Note 1: ``STATUS`` reads 2 (STOPPED) after both resets. BUSY is set while any
 buffer holds an accepted symbol or ingest is inside a symbol. STOPPED is set
@@ -192,24 +192,40 @@ effect, and a read returns zero. A ``TONE`` write stores the index and clears
 the rest of the tone word. ``TWIDDLE_ACCESS`` with bit 31 clear loads the
 entry into the three staging registers before its response.
 
+The packed part of release 1.8 holds the tables in other memories
+(specification, Memories). You access them exactly as in 1.7, and each
+register reaches the following bits:
+
+=================  =====================  =====================================================
+Register           Releases 1.0 to 1.7    Packed part
+=================  =====================  =====================================================
+``TONE`` [9:0]     tone word bits 9:0     tone table ``u_macro_0`` (``fakeregfile_64x64``), 9:0
+``TWIDDLE_DATA0``  entry bits 31:0        twiddle table ``u_macro_0`` (``fakeram_256x64``), 31:0
+``TWIDDLE_DATA1``  entry bits 63:32       twiddle table ``u_macro_0`` (``fakeram_256x64``), 63:32
+``TWIDDLE_DATA2``  entry bits 95:64       twiddle table ``u_macro_1`` (``fakeram7_256x32``), 31:0
+=================  =====================  =====================================================
+
 A request reaches the core side as a level held in a cfg register and is
 answered by a core register. Each cycle of such a transfer meets the resets
 as follows:
 
-======================================  =====================================
-Event during the transfer               Outcome
-======================================  =====================================
-``core_rst_n`` low when the request is   SLVERR, no effect
-raised, or at the core edge that would
-serve it
-``core_rst_n`` falls after the core      OKAY, the access has taken effect
-edge that served it
-``cfg_rst_n`` falls before the           no response, no effect
-request is raised
-``cfg_rst_n`` falls after the request    no response; the access takes
-is raised                                effect, because the core serves it
-                                         at the next core edge
-======================================  =====================================
++----------------------------------------+------------------------------------+
+| Event during the transfer              | Outcome                            |
++========================================+====================================+
+| ``core_rst_n`` low when the request is | SLVERR, no effect                  |
+| raised, or at the core edge that would |                                    |
+| serve it                               |                                    |
++----------------------------------------+------------------------------------+
+| ``core_rst_n`` falls after the core    | OKAY, the access has taken effect  |
+| edge that served it                    |                                    |
++----------------------------------------+------------------------------------+
+| ``cfg_rst_n`` falls before the         | no response, no effect             |
+| request is raised                      |                                    |
++----------------------------------------+------------------------------------+
+| ``cfg_rst_n`` falls after the request  | no response; the access takes      |
+| is raised                              | effect, because the core serves it |
+|                                        | at the next core edge              |
++----------------------------------------+------------------------------------+
 
 AXI4-Lite ordering
 ------------------
@@ -240,6 +256,16 @@ gate. Chains 0 to 6 are on ``core_clk`` and chain 7 on ``cfg_clk``. In the
 RTL ``scan_out`` is driven low, and the chains are stitched after placement.
 Chain lengths and order are written by the flow into the build folder; the
 integration notes give them for 1.1 and 1.0.
+
+Changes in release 1.8
+----------------------
+
+- The packed part of release 1.8 has every port, register and timing
+  budget of 1.7, with ``core_clk`` at 800 ps. Only its tone and twiddle
+  tables are held in other memories (Table accesses, above).
+- Its outline is smaller and its pin places are new, while the ports keep
+  the order of 1.7 along each edge. The chip therefore takes the part as a
+  new abstract.
 
 Changes in release 1.7
 ----------------------

@@ -77,16 +77,16 @@ the old owner is idle. The read data goes to every unit.
 
 Symbol buffer ports:
 
-==========  ======================================  =======================
-Unit        Signals                                 Buffer
-==========  ======================================  =======================
-ingest      ``sb_ce``, ``sb_addr[7:0]``,             ``ingest_ptr``
+==========  ========================================  =======================
+Unit        Signals                                   Buffer
+==========  ========================================  =======================
+ingest      ``sb_ce``, ``sb_addr[7:0]``,              ``ingest_ptr``
             ``sb_wdata[127:0]`` (write only)
 peak        ``sb_ce``, ``sb_we``, ``sb_addr[7:0]``,   ``process_ptr``
             ``sb_wdata[127:0]``, ``sb_rdata``
-drain       ``sb_ce``, ``sb_addr[7:0]``,             ``drain_ptr``
+drain       ``sb_ce``, ``sb_addr[7:0]``,              ``drain_ptr``
             ``sb_rdata[127:0]`` (read only)
-==========  ======================================  =======================
+==========  ========================================  =======================
 
 A buffer is in one state at a time, so at most one unit asks for it in any
 cycle. ``cfr_buffer_switch`` asserts that, and picks each unit's read data by

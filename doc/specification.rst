@@ -13,7 +13,9 @@ in ``model/cfr_model.py``.
 This is release 1.1. It adds the step scale ``STEP_SCALE`` to release 1.0 and
 changes nothing else at the ports; `Changes from release 1.0`_ lists the
 differences. Release 1.7 adds a STOPPED event to the 1.6 part; `Changes in
-release 1.7`_ lists what it adds.
+release 1.7`_ lists what it adds. Release 1.8 adds the packed part, which
+holds the tone and twiddle tables in smaller memories, and `Changes in
+release 1.8`_ lists what differs.
 
 Normal operation
 ----------------
@@ -291,11 +293,43 @@ Changes in release 1.7
 - Nothing else changes: the streams, the arithmetic, every other register
   and the cycle count of a symbol are those of 1.6.
 
+Changes in release 1.8
+----------------------
+
+- The packed part of release 1.8 has the function of 1.7 and the targets of
+  the low-power 1.25 GHz grade (``core_clk`` at 800 ps).
+- Its tone and twiddle tables are held in smaller memories, which store only
+  the used bits of each word (`Memories`_). The bits that are not stored
+  read as zero.
+- The streams, the arithmetic, the ports, every register and the cycle count
+  of a symbol (33,288 on the bench workload) are those of 1.7.
+- The part has an outline of its own, so it is a new abstract for the chip.
+- The parts of releases 1.0 to 1.7 keep their memories.
+
+Memories
+--------
+
+Every part has three symbol buffers and four transform banks in the same
+macros. The tone and twiddle tables of the packed part are held in smaller
+macros than in the other parts.
+
+===============  ========================  ==========================================
+Memory           Releases 1.0 to 1.7       Packed part (release 1.8)
+===============  ========================  ==========================================
+Symbol buffers   3 ``fakeram_256x128``     3 ``fakeram_256x128``
+Transform banks  4 ``fakeram7_256x34``     4 ``fakeram7_256x34``
+Tone table       1 ``fakeram7_64x256``     2 ``fakeregfile_64x64``
+Twiddle table    1 ``fakeram_256x128``     1 ``fakeram_256x64``, 1 ``fakeram7_256x32``
+Macros           9                         11
+===============  ========================  ==========================================
+
+Each memory returns its read data one cycle after the address in every part.
+
 Tone table
 ----------
 
-Each 256-bit word of the tone table holds one tone. The macro has no write
-mask, so a word is always written whole.
+Each 256-bit word of the tone table holds one tone, and a word is always
+written whole.
 
 =========  ====================================
 Bits       Field
@@ -316,6 +350,29 @@ Bits       Field
 A write through AXI4-Lite stores the index and clears the other fields. The
 engine ignores the stored C and d in the first iteration of each symbol.
 
+In releases 1.0 to 1.7 the wrapper ``cfr_sram_64x256`` holds the whole word
+in one ``fakeram7_64x256``, which has no write mask. In the packed part the
+same wrapper holds the 118 used bits in two ``fakeregfile_64x64`` register
+files at the tone's address:
+
+===========  =========  ==================  =========
+Instance     Data bits  Field               Word bits
+===========  =========  ==================  =========
+u_macro_0    9:0        bin index ``k[t]``  9:0
+u_macro_0    45:10      C                   99:64
+u_macro_0    63:46      g, I part           145:128
+u_macro_1    17:0       g, Q part           163:146
+u_macro_1    53:18      d                   227:192
+u_macro_1    63:54      zero                none
+===========  =========  ==================  =========
+
+The other bits of the word read as zero. Each register file is used as a
+single-port memory. It reads when ``ce`` is high and ``we`` low, writes when
+both are high, and has its write mask tied to all ones. Its read clock
+``rclk`` and its write clock ``wclk`` each have a clock gate of their own,
+enabled by ``ce && !we`` and ``ce && we`` respectively. This gives the
+packed part 13 gated SRAM clock pins, against nine in 1.7.
+
 Twiddle table
 -------------
 
@@ -325,6 +382,20 @@ Bits 127:96 are zero. The values that the reference model writes are
 ``floor(32767*cos(a) + 0.5)`` and ``floor(-32767*sin(a) + 0.5)`` with
 ``a = 2*pi*n/1024``, so that the IFFT's conjugate never overflows. The
 table is loaded by software, which can load other values.
+
+In releases 1.0 to 1.7 the table is a ``fakeram_256x128`` behind the wrapper
+``cfr_sram_256x128``, which the symbol buffers use too. The packed part has
+a wrapper of its own for the table, ``cfr_sram_256x96``, and keeps
+``cfr_sram_256x128`` for the symbol buffers:
+
+===========  ===================  =========  ===================
+Instance     Macro                Data bits  Entry bits
+===========  ===================  =========  ===================
+u_macro_0    ``fakeram_256x64``   63:0       63:0 (W**e, W**2e)
+u_macro_1    ``fakeram7_256x32``  31:0       95:64 (W**3e)
+===========  ===================  =========  ===================
+
+Bits 127:96 of the entry read as zero.
 
 Symbol buffers
 --------------
@@ -415,15 +486,15 @@ Both resets are synchronous and active low. Each clears only its own domain.
 Every flip-flop with a reset has a synchronous one, because the ASAP7 scan
 flip-flops have no asynchronous reset.
 
-=============  =======================  ===================================
-Reset          Minimum length           Clears
-=============  =======================  ===================================
+==============  =======================  ===================================
+Reset           Minimum length           Clears
+==============  =======================  ===================================
 ``core_rst_n``  8 ``core_clk`` cycles    buffer states, sequencer, datapath,
-                                        event flags, counters, status
+                                         event flags, counters, status
 ``cfg_rst_n``   4 ``cfg_clk`` cycles     AXI4-Lite slave, settings,
-                                        ``CONTROL.RUN``, ``IRQ_ENABLE``,
-                                        twiddle staging
-=============  =======================  ===================================
+                                         ``CONTROL.RUN``, ``IRQ_ENABLE``,
+                                         twiddle staging
+==============  =======================  ===================================
 
 Neither reset clears a memory. The tone and twiddle tables keep their
 content, and a symbol after a reset of either domain uses the table as it
