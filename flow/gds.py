@@ -93,6 +93,20 @@ def main():
         fail(f"the DEF holds no cell {args.top}")
     print(f"gds: read the DEF with {len(lef_files)} LEF files")
 
+    # Put each pin label on the DEF's 0.001 um grid
+    # The reader labels a pin at the centre of its shape, which falls half a step off the grid where the shape's
+    # length is odd, as on the packed part's VSS stripes, which reach an M8 strap that ends 0.48 um above the core.
+    step = round(0.001 / layout.dbu)
+    moved = 0
+    for index in layout.layer_indexes():
+        for shape in top.shapes(index).each(db.Shapes.STexts):
+            text = shape.text
+            shift = db.Vector(-(text.x % step), -(text.y % step))
+            if shift != db.Vector(0, 0):
+                shape.transform(db.Trans(shift))
+                moved += 1
+    print(f"gds: {moved} pin labels moved onto the 0.001 um grid")
+
     # Empty the cells of the masters, so that their GDS gives their layout, and merge the cell GDS
     for cell in layout.each_cell():
         if cell.name in masters:
