@@ -613,17 +613,17 @@ liberty-check: $(B)/cfr_ss.lib $(B)/cfr_ff.lib $(HANDOFF_SDC_DIR)/cfr_func_ss.sd
 # on the new 1.0 layout and its sign-off, then the 1.25 GHz grade of release 1.2 and the low-power part of release
 # 1.3, whose frozen checks read the new 1.1 layout, then the low-power grade of release 1.4, whose frozen check reads
 # the new 1.2 layout, then the spare-cell part of release 1.6, whose checks read the new 1.2 and 1.4 layouts, then the
-# STOPPED-event ECO of release 1.7 on the new 1.6 layout, once 1.6's hand-off files equal their record. Each part
-# runs whatever the others gave. Every step's result goes to build/signoff/state, and the target fails only where a
+# STOPPED-event ECO of release 1.7 on the new 1.6 layout, once 1.6's hand-off files equal their record, then the
+# packed part of release 1.8, whose frozen check reads the new 1.7 layout. Each part runs whatever the others gave. Every step's result goes to build/signoff/state, and the target fails only where a
 # failure has no row in signoff/pending.
 ECO_DIR := build/cfr_step_scale
 STATE_DIR := build/signoff/state
 SIGNOFF_CONFIGS := cfr cfr_step_scale cfr_1g25 cfr_low_power cfr_1g25_low_power cfr_1g25_low_power_spares \
-                   cfr_1g25_low_power_stop_event
+                   cfr_1g25_low_power_stop_event cfr_1g25_low_power_packed
 record_step = echo "$(2) $(if $(3),$(3),$$result)" >> $(STATE_DIR)/$(1).txt
 signoff:
 	rm -rf build/cfr $(ECO_DIR) build/cfr_1g25 build/cfr_low_power build/cfr_1g25_low_power $(SPARES_DIR) \
-	    $(STOP_EVENT_DIR) $(STATE_DIR)
+	    $(STOP_EVENT_DIR) $(PACKED_DIR) $(STATE_DIR)
 	@mkdir -p $(STATE_DIR)
 	@$(MAKE) --no-print-directory handoff && $(MAKE) --no-print-directory signoff-run || \
 	    $(MAKE) --no-print-directory signoff-built SIGNOFF_STEP_CONFIG=cfr
@@ -652,6 +652,10 @@ signoff:
 	    $(MAKE) --no-print-directory signoff-built SIGNOFF_STEP_CONFIG=cfr_1g25_low_power_stop_event
 	@if $(MAKE) --no-print-directory release-digests-1g25-low-power-stop-event; then result=PASS; else result=FAIL; fi; \
 	    $(call record_step,cfr_1g25_low_power_stop_event,release-digests)
+	@$(MAKE) --no-print-directory packed && $(MAKE) --no-print-directory VARIANT=1g25_low_power_packed signoff-run || \
+	    $(MAKE) --no-print-directory signoff-built SIGNOFF_STEP_CONFIG=cfr_1g25_low_power_packed
+	@if $(MAKE) --no-print-directory release-digests-1g25-low-power-packed; then result=PASS; else result=FAIL; fi; \
+	    $(call record_step,cfr_1g25_low_power_packed,release-digests)
 	@python3 scripts/signoff_summary.py --state $(STATE_DIR) $(SIGNOFF_CONFIGS)
 
 # A configuration whose build stopped: record the build as failed, unless its sign-off steps ran
@@ -666,7 +670,8 @@ signoff-summary:
 
 # The rebuilt hand-off files of each part against its release record
 .PHONY: release-digests release-digests-1g25 release-digests-low-power release-digests-1g25-low-power \
-        release-digests-1g25-low-power-spares release-digests-1g25-low-power-stop-event
+        release-digests-1g25-low-power-spares release-digests-1g25-low-power-stop-event \
+        release-digests-1g25-low-power-packed
 define check_digests
 	@mkdir -p $(LOGS)
 	@sha256sum --strict -c $(1) > $(LOGS)/$(2).log 2>&1; status=$$?; \
@@ -691,6 +696,9 @@ release-digests-1g25-low-power-spares:
 
 release-digests-1g25-low-power-stop-event:
 	$(call check_digests,runs/release-digests-1g25-low-power-stop-event.sha256,release_digests_1g25_low_power_stop_event)
+
+release-digests-1g25-low-power-packed:
+	$(call check_digests,runs/release-digests-1g25-low-power-packed.sha256,release_digests_1g25_low_power_packed)
 
 # Sign-off of one configuration, then equivalence and every project check, each recorded as a step
 SIGNOFF_CHECKS = equiv vt-mix fanout clock-report scan-shift xcheck xcheck-final abstract-check handoff-sdc-check \
@@ -901,3 +909,12 @@ ci-packed: packed-src
 	@$(MAKE) --no-print-directory VARIANT=1g25_low_power_packed place
 	@$(MAKE) --no-print-directory VARIANT=1g25_low_power_packed early EARLY_DEF=$(PACKED_DIR)/4_gplace.def
 	@$(MAKE) --no-print-directory VARIANT=1g25_low_power_packed floorplan-check
+
+# Congestion in front of each macro pin face, read from the global route of the build folder without remaking it
+.PHONY: congestion
+congestion:
+	@test -s $(B)/7_groute.odb || { echo "congestion: FAIL, no $(B)/7_groute.odb"; exit 1; }
+	@mkdir -p $(LOGS)
+	@$(PNR_RUN) $(LOGS)/congestion.log flow/congestion.tcl > /dev/null 2>&1 || \
+	    { tail -n 20 $(LOGS)/congestion.log; echo "congestion: FAIL, see $(LOGS)/congestion.log"; exit 1; }
+	@python3 scripts/congestion_faces.py $(B)/reports/congestion_grid.txt --out $(B)/reports/congestion.txt

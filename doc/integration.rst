@@ -699,6 +699,108 @@ What changes for a chip that swaps 1.6 for 1.7:
   from 1.6, on M1 to M7 and V1 to V6; every other net and every base layer
   is unchanged.
 
+The packed part
+---------------
+
+The packed part of release 1.8 has the function of the STOPPED-event part
+of release 1.7, at the 800 ps and 1,600 ps periods of the low-power
+1.25 GHz grade, with its tone and twiddle tables in smaller memories (the
+specification's Memories section). It is not a drop-in for the slot of
+releases 1.0 to 1.7. Its outline is smaller, so the chip places a new
+abstract: 157.734 x 181.44 um (28,619.3 um2) in place of 161.946 x 190.08 um
+(30,782.7 um2). The ports and their order along each edge are 1.7's, on
+shorter edges, and the pin order file equals 1.7's. ``make packed`` writes
+its files into ``build/cfr_1g25_low_power_packed/handoff``, named as 1.7's
+with ``cfr_1g25_low_power_packed`` in place of
+``cfr_1g25_low_power_stop_event``.
+
+Placement. The 262 stream pins stand on the west edge at a pitch of
+0.656 um and the 128 control pins on the north edge at 0.885 um, between SB0
+and the upper register file, each on its layer as in 1.7. The supply pins
+are M9 stripes 1.6 um wide, VSS centred at x = 6.16 + 21.6 k um and VDD at
+x = 9.36 + 21.6 k um (k = 0 to 6), from y = 2.151 um up to 179.76 um (VSS)
+and 179.289 um (VDD), in the macro's frame. The abstract obstructs M1 to M8
+over the whole die, as in the other parts.
+
+Software, clocks and resets. Every register, port budget, reset and
+constraint is 1.7's, and so is ``scan_en``, which must be held at 0 in
+functional mode. The tables' behaviour at the ports is 1.7's. Inside, the
+register files see a read clock edge only when the table is read and a
+write clock edge only when it is written, so after a write their read data
+holds the last word read, where 1.7's macro gave the old word of the
+written address. No unit reads table data after a write. In shift every
+gate is open, so load the tables again after scan test.
+
+Clock insertion delay (the project's clock report on the final layout):
+
+==========  ======  ==========  ==========  ==========  ============
+Clock       Corner  Registers   Min (ps)    Mean (ps)   Max (ps)
+==========  ======  ==========  ==========  ==========  ============
+core_clk    SS      9,167       233.1       240.7       249.7
+cfg_clk     SS      268         234.8       236.7       238.4
+core_clk    FF      9,167       139.5       145.7       151.6
+cfg_clk     FF      268         139.2       140.5       142.0
+==========  ======  ==========  ==========  ==========  ============
+
+The 13 SRAM clock pins are clocked 108.9 to 236.9 ps after the pin at SS and
+68.2 to 144.8 ps at FF, each behind its own gate and tap buffer, and no SRAM
+input carries a hold cell. The worst slew on the tree is 64.6 ps at SS and
+51.9 ps at FF, under the 80 ps limit, and the register skew is 16.6 ps at
+SS and 12.1 ps at FF.
+
+Supply. The part draws 1.64 mW more than 1.7, on the clock pins and the
+leakage of its two extra memories:
+
+===================================  ============  ============
+Figure                               Part          1.7
+===================================  ============  ============
+Power at the bench workload          57.88 mW      56.24 mW
+of it in the SRAMs                   41.43 mW      39.92 mW
+of that on the SRAM clock pins       13.04 mW      11.76 mW
+of it in the clock network           3.80 mW       3.71 mW
+Leakage                              1.49 mW       1.23 mW
+Current per rail (power / 0.7 V)     82.7 mA       80.3 mA
+Static drop, worst rail              0.64 %        0.53 %
+Share left to the chip's grid        2.36 %        2.47 %
+===================================  ============  ============
+
+The chip's grid must be drawn for the new supply pins. A grid as stiff as
+one built for 1.1, which dropped about 1.58% at 68.26 mW, drops about 1.34%
+at the part's 57.88 mW and 1.37% at its 59.0 mW bound, so with the part's
+own drop the sum is about 2.0% of the 3% at the bound. The part's own drop
+stays under the 1.07% that the section on the 1.25 GHz grade leaves to the
+macro.
+
+Scan. The chains are new; regenerate the tester's patterns for the part.
+A chain of odd length passes its data to ``scan_out`` inverted:
+
+=====  ==========  ======  ================  ===================
+Chain  Clock       Length  Spare flip-flops  Data at ``scan_out``
+=====  ==========  ======  ================  ===================
+0      core_clk    1,309   15                inverted
+1      core_clk    1,310   14                as shifted in
+2      core_clk    1,309   6                 inverted
+3      core_clk    1,310   15                as shifted in
+4      core_clk    1,309   10                inverted
+5      core_clk    1,310   23                as shifted in
+6      core_clk    1,310   19                as shifted in
+7      cfg_clk     268     16                as shifted in
+=====  ==========  ======  ================  ===================
+
+Spare cells. The field follows 1.6's rules in the new rows, on an 18 um
+grid: 88 groups of 1,176 cells, 118 of them flip-flops, within 12.23 um of
+every placed cell. A later metal-only change works on them as on 1.6's.
+
+Timing models. Re-time the chip with the part's models. Of 1,178 arcs, 1,135
+moved by more than 2 ps against 1.7 at SS and 1,134 at FF
+(``scripts/compare_liberty.py``). The largest moves at SS are the
+``s_axil_rdata`` clock-to-output arcs, up to 77.7 ps shorter, and the
+``s_axis_tdata`` setup arcs, up to 66.4 ps longer, since the register block
+and the stream ports were placed again. The ``scan_en`` setup arc to
+``core_clk`` is 390.7 to 407.6 ps at SS (1.7: 392.0 to 408.8 ps). The
+models agree with the flat layout within 2 ps at both corners (``make
+liberty-check``).
+
 Estimates
 ---------
 

@@ -60,6 +60,10 @@ spares-1 (sp-3)     sign-off    +25.1   0         +7.1   0         0    17,094  
 spares-1 (sp-4)     sign-off    +25.1   0         +7.1   0         0    17,094      55,823
 release-1.6         sign-off    +25.1   0         +7.1   0         0    17,094      55,823
 stop-event-1        sign-off    +25.1   0         +7.1   0         0    17,094      55,823
+packed-1 (pk-1)     global rt.  +22.0   0         -6.1   0         n/a  15,678      55,912
+packed-1 (pk-2)     sign-off    +29.6   0         +5.1   0         0    15,654      56,047
+packed-1 (pk-3)     tree        +5.5    0         +8.8   n/a       n/a  n/a         n/a
+packed-1 (pk-4)     tree        failed  n/a       n/a    n/a       n/a  n/a         n/a
 ==================  ==========  ======  ========  =====  ========  ===  ==========  ======
 
 At synthesis, WNS and TNS are timed with ideal clocks and wires by fan-out,
@@ -124,3 +128,9 @@ part the same hand-off files as sp-4 (its row gives that part's figures).
 ``stop-event-1`` records build se-1 of the STOPPED-event part of release 1.7
 (the ``cfr_1g25_low_power_stop_event`` configuration), the metal-only ECO on
 the 1.6 layout, whose figures equal 1.6's.
+``packed-1`` records the builds of the packed part of release 1.8 (the
+``cfr_1g25_low_power_packed`` configuration), whose area counts its own
+7,235.2 um2 of macros: pk-1 stopped at global route on the clock-path slew,
+pk-2 was signed off, and the scratch builds pk-3 and pk-4 stopped at the
+tree stage on the register skew. ``stop-event-mutants`` records the proofs
+of the three STOPPED-event mutants that survive the bench.

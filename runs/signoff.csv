@@ -49,6 +49,23 @@ cfr_1g25_low_power,symbol_cycles_uncontended,33288
 cfr_1g25_low_power,synth_cells,51065
 cfr_1g25_low_power,timed_endpoints,39268
 cfr_1g25_low_power,wire_length_um,341524
+cfr_1g25_low_power_packed,bench_high_clip_growth,-990
+cfr_1g25_low_power_packed,bench_iterations,6
+cfr_1g25_low_power_packed,bench_scaler_stall_cycles,0
+cfr_1g25_low_power_packed,bench_symbol_cycles,33288
+cfr_1g25_low_power_packed,cell_area_um2,8418.71
+cfr_1g25_low_power_packed,core_area_um2,27172.7
+cfr_1g25_low_power_packed,die_area_um2,28619.3
+cfr_1g25_low_power_packed,excepted_endpoints,0
+cfr_1g25_low_power_packed,exceptions,2
+cfr_1g25_low_power_packed,hold_slack_ns,0.005086
+cfr_1g25_low_power_packed,period_ns,0.8
+cfr_1g25_low_power_packed,power_mw,57.8758
+cfr_1g25_low_power_packed,setup_slack_ns,0.02957
+cfr_1g25_low_power_packed,symbol_cycles_uncontended,33288
+cfr_1g25_low_power_packed,synth_cells,51145
+cfr_1g25_low_power_packed,timed_endpoints,39600
+cfr_1g25_low_power_packed,wire_length_um,349326
 cfr_1g25_low_power_spares,bench_high_clip_growth,-990
 cfr_1g25_low_power_spares,bench_iterations,6
 cfr_1g25_low_power_spares,bench_scaler_stall_cycles,0

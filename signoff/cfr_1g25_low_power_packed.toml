@@ -102,6 +102,10 @@ fails = "bench:run/test=registers"
 patch = "tests/faults/stop_event_any_change.patch"
 build = "make packed-src"
 fails = "bench:run/test=stop+stop_event+stop_event_resets"
+[[fault]]
+patch = "tests/faults/stop_event_held_read.patch"
+build = "make packed-src"
+fails = "bench:run/test=stop+stop_event+stop_event_resets"
 
 # Planted fault: a used field of the tone table stored or read in the wrong bits of its register file
 [[fault]]

@@ -111,6 +111,10 @@ fails = "bench:run/test=registers"
 patch = "tests/faults/stop_event_any_change.patch"
 build = "make stop-event-src"
 fails = "bench:run/test=stop+stop_event+stop_event_resets"
+[[fault]]
+patch = "tests/faults/stop_event_held_read.patch"
+build = "make stop-event-src"
+fails = "bench:run/test=stop+stop_event+stop_event_resets"
 
 # Planted fault: a lost reset at a control output of the final netlist, for the reset check on it
 [[fault]]
