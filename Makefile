@@ -910,6 +910,13 @@ ci-packed: packed-src
 	@$(MAKE) --no-print-directory VARIANT=1g25_low_power_packed early EARLY_DEF=$(PACKED_DIR)/4_gplace.def
 	@$(MAKE) --no-print-directory VARIANT=1g25_low_power_packed floorplan-check
 
+# The three hand-made mutants of the STOPPED event proved equal to the 1.7 RTL at the ports, and the same miter seen
+# failing on planted faults that the bench catches. Any failure or undecided proof fails the target.
+STOP_EVENT_PROOFS ?= build/stop_event_proofs
+.PHONY: stop-event-mutants
+stop-event-mutants: stop-event-src
+	@python3 tests/proofs/stop_event_mutants.py --work $(STOP_EVENT_PROOFS) --jobs 4
+
 # Congestion in front of each macro pin face, read from the global route of the build folder without remaking it
 .PHONY: congestion
 congestion:

@@ -937,10 +937,10 @@ fixed for each before the change was made.
        low while the event rises), the test ``stop_event_resets`` (a cfg
        reset with the event pending and enabled), both in the run
        ``stop+stop_event+stop_event_resets``, ``make equiv`` and the
-       sign-off's equivalence check on the ECO's netlist. A copy of the RTL
-       whose read data changed under a held read failed the held-read case
-       ("read response withdrawn or changed before it was taken"); that
-       copy is not kept as a planted fault.
+       sign-off's equivalence check on the ECO's netlist. The planted fault
+       ``stop_event_held_read``, whose read data changes under a held read,
+       fails the held-read case ("read response withdrawn or changed before
+       it was taken") in the sign-off of 1.7 and of the packed part of 1.8.
    * - E2
      - The ECO taps a copy of ``stopped`` while the RTL patch reads
        ``stopped``. A register-matched proof treats both as free registers,
@@ -978,8 +978,8 @@ high, one medium and two low faults (rows D1 to D4), and the first of them
 withdrew the plan, as C1 did in release 1.5. The packed part takes its
 place and recovers the area in smaller tone and twiddle memories. Its plan
 was reviewed in turn, showed two high and three medium faults (rows P1 to
-P5), and was fixed for each. The part's sign-off has not run yet, so the
-last column names the check or run that covers each row.
+P5), and was fixed for each. Each check or run in the last column passed
+on build pk-2 (``runs/packed-1.rst``).
 
 .. list-table::
    :header-rows: 1
