@@ -196,7 +196,10 @@ final netlist, the abstract (pin order byte-identical to 1.7's), the
 hand-off constraints, the timing models within 2 ps of the flat layout,
 the SRAM gating check over 13 pins and the spare check ("reach: PASS
 largest distance 12.23 um, limit 14 um"). The four-state run of every bench
-run passed and names both new tables.
+run passed and names both new tables. The transform testbench on the part's
+copy (``RTL_DIR=build/cfr_1g25_low_power_packed/src/rtl
+scripts/run_transform_tb.sh``), which holds the butterfly latency at 11
+cycles, ended "BENCH PASS".
 
 Not run on the part: a second placement seed, and the tree stage with a
 bound on the delay that SRAM taps add, beyond the two scratch trees above.
