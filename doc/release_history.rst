@@ -1,19 +1,97 @@
 Release history
 ===============
 
-The CFR engine is a flat ASAP7 hard macro, top module ``cfr``, with nine
-SRAMs. Release 1.0 closed it at 1.125 GHz, and every later part keeps its
-footprint: the step-scale ECO of release 1.1, the 1.25 GHz grade of
+The CFR engine is a flat ASAP7 hard macro, top module ``cfr``. Release 1.0
+closed it at 1.125 GHz with nine SRAMs, and the later parts up to 1.7 keep
+its footprint: the step-scale ECO of release 1.1, the 1.25 GHz grade of
 release 1.2, the low-power part of release 1.3, the low-power 1.25 GHz
 grade of release 1.4, the spare-cell part of release 1.6 and the
-STOPPED-event part of release 1.7. Release 1.5 changes no part. The
+STOPPED-event part of release 1.7. Release 1.5 changes no part. The packed
+part of release 1.8 holds its tables in eleven smaller macros in an outline
+of its own. The
 floorplan pictures are ``doc/layout.png`` (release 1.1),
 ``doc/layout_1g25.png`` (the grade), ``doc/layout_low_power.png`` (the
 low-power part), ``doc/layout_1g25_low_power.png`` (the low-power grade),
 ``doc/layout_1g25_low_power_spares.png`` (the spare-cell part, with its
 spare groups marked) and ``doc/layout_1g25_low_power_stop_event.png`` (the
 STOPPED-event part, with its used spares marked), and the macros stand in
-the same places in all six.
+the same places in all six. ``doc/layout_1g25_low_power_packed.png`` shows
+the packed part.
+
+Release 1.8
+-----------
+
+Release 1.8 recovers area. Every part so far keeps the 1.0 outline of
+30,782.7 um2, and a smaller outline of the same netlist would start above
+53% utilization, so the area comes from the memories: the tone table stores
+118 of its 256 bits per word and the twiddle table 96 of 128. The packed
+part has exactly the function of 1.7 (step scale, SRAM clock gates, STOPPED
+event and spare field) at the targets of the low-power 1.25 GHz grade, with
+the tone table in two 64 x 64 register files and the twiddle table in a
+256 x 64 and a 256 x 32 SRAM, each storing only the used fields
+(specification, Memories). Each register file is driven as a single-port
+memory with its own gate on each clock pin, so the part has 13 gated SRAM
+clock pins. Macro area falls from 8,674.3 to 7,235.2 um2, and the outline,
+derived again at 53%, is 157.734 x 181.44 um, 28,619.3 um2 (7.0% smaller)
+against the limits' 28,800 um2. Releases 1.0 to 1.7 are unchanged, and
+``make signoff`` rebuilds each of them to its release digests and then the
+packed part.
+
+The RTL is a patch on the 1.7 copy: the tone table's wrapper over the two
+register files, a new wrapper for the twiddle table (the symbol buffers'
+wrapper stays as in 1.7, which the review asked for), and the new macros in
+the design description and the SRAM derate. The locked bench of 1.7
+passes on it with the same cycles and figures, and the new macros' bench
+models are written from their Liberty and LEF. A planted fault that reads
+one used field from the wrong bits fails the bench. The floorplan keeps the
+west half and the channel widths of 1.7, stacks the register files in the
+north-east and the twiddle macros on the east edge, all facing west, and
+lays the spare field on an 18 um grid (``doc/floorplan.rst``, section The
+packed part). The project's checks that found the macros by name, by their
+``ce_in`` pins or by a count of nine now read the part's macro list from
+the layout settings (design review, section Release 1.8, P5). The review
+of the withdrawn compact outline and of the packed plan is in the design
+review (D1 to D4, P1 to P5).
+
+Against 1.7: setup at SS +29.6 ps (+25.1), hold at FF +5.1 ps (+7.1), power
+57.88 mW (56.24) against the 59.0 mW bound, static drop 0.64% (0.53) under
+the 1.07% share, register skew 16.6 ps (17.7), clock-tree slew 64.6 ps at
+SS (49.6), spare reach 12.23 um (13.19), and no hold cell at any of the 13
+SRAM clock pins' inputs. The part is a new abstract: same ports and the
+same order on each edge, on shorter edges, and new timing models. The runs
+are in ``runs/packed-1.rst``.
+
+Carried from 1.7's review: the held-read fault of E1 is now planted in the
+sign-off of 1.7 and 1.8, and the three STOPPED-event mutants that survive
+the bench are proved equal at the ports from reset
+(``runs/stop-event-mutants.rst``). The register table of the interface
+document and the reset table of the specification read without error.
+
+The release commit is a2d54bb. ``runs/release-1.8.rst`` holds its run:
+from a clean checkout with an empty build folder, ``make signoff`` rebuilt
+all eight configurations, the hand-off files of 1.0 to 1.7 equal to their
+release records and the packed part's equal to those of build pk-2, and
+ended with PASS for seven configurations and open for 1.3, whose one
+failure (its arrival window against 1.1) stays listed in
+``signoff/pending``. The release run of the sign-off command (``--release``) passed on the new
+part ("SIGNOFF PASS cfr_1g25_low_power_packed: 31 passed; not applicable:
+antenna, rebuilt, levels"), and CI passed in 17 min 43 s.
+
+Closed in this release:
+
+- A smaller part with the 1.7 function, its outline derived again at 53%,
+  signed off with every target of 1.7.
+- The held-read fault planted, and the surviving STOPPED-event mutants
+  proved.
+
+Left open:
+
+- The tree stage's register skew depends on where the SRAM taps land: two
+  scratch builds with small placement changes stopped at 35 ps against the
+  25 ps bound (``runs/packed-1.rst``).
+- The rows under banks 2 and 3 and between SB0 and SB1 are blocked, and the
+  butterfly row and permutation channel run at 0.60 and 0.59 density.
+- The bench gaps of 1.7 stay, since the bench is locked for this release.
 
 Release 1.7
 -----------
