@@ -64,6 +64,7 @@ packed-1 (pk-1)     global rt.  +22.0   0         -6.1   0         n/a  15,678  
 packed-1 (pk-2)     sign-off    +29.6   0         +5.1   0         0    15,654      56,047
 packed-1 (pk-3)     tree        +5.5    0         +8.8   n/a       n/a  n/a         n/a
 packed-1 (pk-4)     tree        failed  n/a       n/a    n/a       n/a  n/a         n/a
+release-1.8         sign-off    +29.6   0         +5.1   0         0    15,654      56,047
 ==================  ==========  ======  ========  =====  ========  ===  ==========  ======
 
 At synthesis, WNS and TNS are timed with ideal clocks and wires by fan-out,
@@ -132,5 +133,8 @@ the 1.6 layout, whose figures equal 1.6's.
 ``cfr_1g25_low_power_packed`` configuration), whose area counts its own
 7,235.2 um2 of macros: pk-1 stopped at global route on the clock-path slew,
 pk-2 was signed off, and the scratch builds pk-3 and pk-4 stopped at the
-tree stage on the register skew. ``stop-event-mutants`` records the proofs
-of the three STOPPED-event mutants that survive the bench.
+tree stage on the register skew. ``stop-event-mutants`` records the
+held-read fault of 1.7's review and the proofs of the three STOPPED-event
+mutants that survive the bench. ``release-1.8`` is the release run of 1.8,
+which rebuilds all eight configurations and gives the packed part the same
+hand-off files as pk-2 (its row gives that part's figures).
