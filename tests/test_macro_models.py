@@ -249,9 +249,19 @@ def test_lint(name, tmp_path):
     assert result.returncode == 0
 
 
+def simulator():
+    """The simulator's command, from the tool include."""
+    command = ["make", "--no-print-directory", "-s", "-f", "tools/tools.mk", "-f", "-", "THREADS=2", "show"]
+    result = subprocess.run(command, input="show:\n\t@echo $(SIM)\n", capture_output=True, text=True, cwd=ROOT,
+                            timeout=60, check=False)
+    assert result.returncode == 0 and result.stdout.strip(), "the tool include names no simulator"
+    tool = shutil.which(result.stdout.split()[0])
+    assert tool, f"the simulator {result.stdout.split()[0]} is not installed"
+    return tool
+
+
 def simulate(tmp_path, *plusargs):
-    tool = shutil.which("poppy")
-    assert tool, "poppy is not installed"
+    tool = simulator()
     bench = tmp_path / "models_tb.sv"
     bench.write_text(BENCH)
     sources = [str(MODELS / f"{name}.sv") for name in MACROS]
