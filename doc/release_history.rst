@@ -303,7 +303,7 @@ Closed in this release:
 - The reset check runs on the final netlist of every part, and every
   planted fault is caught in every part that carries its logic.
 
-Open items are gathered in the README, section What is open.
+Open items are gathered in section Open items at the end.
 
 Release 1.4
 -----------
@@ -740,3 +740,220 @@ the other seven hand-off files keep their digests. What stays open for 1.0:
   and about 30,000 markers fell in rules that the kit's own cells also break.
 - The abstract obstructs M1 to M8 over the whole die, so the chip can route
   over the macro on M9 only.
+
+Figures of every part
+---------------------
+
+The README's table gives the main targets and figures of every part. The
+rows that it leaves out are these:
+
+====================================  ============  ============  ============  ============  ============  ============  ============  ============
+Figure and target                     1.0           1.1           1.2           1.3           1.4           1.6           1.7           1.8
+====================================  ============  ============  ============  ============  ============  ============  ============  ============
+Footprint changes, 0 at most          n/a           0 from 1.0    0 from 1.1    0 from 1.1    0 from 1.2    0 from 1.2    0 from 1.6    new outline
+Spare cells used                      n/a           n/a           n/a           n/a           n/a           n/a           23            n/a
+Nets rerouted, 591 at most            n/a           n/a           n/a           n/a           n/a           n/a           44            n/a
+ECO cells added, 824 at most          n/a           487           n/a           n/a           n/a           n/a           0             n/a
+High-clip growth, 0 at most           n/a           -990          -990          -990          -990          -990          -990          -990
+Mutants, control mutants, 85%, 70%    97%, 90%      97%, 90%      97%, 90%      97%, 90%      97%, 90%      97%, 90%      97%, 90%      97%, 90%
+Line and branch coverage, 90%         100%          100%          100%          100%          100%          100%          100%          100%
+DRC, LVS, router violations           0, clean, 0   0, clean, 0   0, clean, 0   0, clean, 0   0, clean, 0   0, clean, 0   0, clean, 0   0, clean, 0
+Planted faults caught                 6 of 6        7 of 7        7 of 7        7 of 7        7 of 7        11 of 11      21 of 21      21 of 21
+Reset from X, synthesized and final   PASS, PASS    PASS, PASS    PASS, PASS    PASS, PASS    PASS, PASS    PASS, PASS    PASS, PASS    PASS, PASS
+====================================  ============  ============  ============  ============  ============  ============  ============  ============
+
+Each column of both tables comes from the sign-off of the release build: 1.0
+from ``runs/release-1.0.rst`` (commit e8c4c8d), 1.1 from
+``runs/release-1.1.rst`` (commit 8405c3e), 1.2 from ``runs/release-1.2.rst``
+(commit 5dfc5fc), 1.3 from ``runs/release-1.3.rst`` (commit 220154d) and 1.4
+from ``runs/release-1.4.rst`` (commit ee78b3f). The 1.6 column comes from
+the sign-off of build sp-4 (``runs/spares-1.rst``) and the project's checks
+on it, and the release run of 1.6 (``runs/release-1.6.rst``, commit bc81bd3)
+rebuilt the part to the same hand-off files and signed it off again. The
+SRAM hold cells of 1.1 to 1.3 and the clock-tree slews of 1.3 and 1.4 are
+the project's clock report on builds whose hand-off files equal those
+records, and the register skew and SRAM hold cells of 1.4 and 1.6 are the
+SRAM report of their release runs. The skew of 1.4 and 1.6 is bounded at
+25 ps at the tree stage, and 1.3 may have no more hold cells at an SRAM than
+1.1. The rows of planted faults, reset from X, release run and ``make
+signoff`` of 1.0 to 1.4 come from the release run of 1.5
+(``runs/release-1.5.rst``, commit 045a2c4), which rebuilt every part to its
+release digests with the planted faults and the reset check on the final
+netlist added, and whose ``make signoff`` reports 1.3 as open because its
+one failure is listed in ``signoff/pending``. Those of 1.6 come from its own
+release run. The 1.7 column comes from the sign-off of build se-1
+(``runs/stop-event-1.rst``, built from commit 8702b91) and the project's
+checks on it, and the release run of 1.7 (``runs/release-1.7.rst``, commit
+2c2d30a) rebuilt every part to its release digests, the ECO to the same
+hand-off files as se-1, and signed it off again. The 1.8 column comes from
+the sign-off of build pk-2 (``runs/packed-1.rst``, built from commit 3dddc08
+with its GDS streamed again at 0ed544f) and the project's checks on it; its
+skew, slew and SRAM hold cells are its clock report, and its planted faults
+include the held-read fault of 1.7's review, which the 1.7 configuration now
+plants too. The release run of 1.8 (``runs/release-1.8.rst``, commit
+a2d54bb) rebuilt every part to its release digests and the packed part to
+the same hand-off files as pk-2, and its figures and verdicts give those
+four rows of 1.7 and 1.8. Every slack, the power and the static drop rest on
+the SRAMs' typical-only views with a 10% derate, so they are estimates.
+
+Hand-off files
+--------------
+
+Each part's target (README, section Building and signing off) writes its
+files into the ``handoff`` folder of its build: ``build/cfr``,
+``build/cfr_step_scale``, ``build/cfr_1g25``, ``build/cfr_low_power``,
+``build/cfr_1g25_low_power``, ``build/cfr_1g25_low_power_spares``,
+``build/cfr_1g25_low_power_stop_event`` and
+``build/cfr_1g25_low_power_packed`` for 1.0 to 1.4 and 1.6 to 1.8. From 1.2
+on, the names start with the configuration's name in place of ``cfr`` (for
+example ``cfr_1g25_low_power_func_ss.sdc`` and
+``cfr_1g25_low_power_pin_order.txt``). The integration notes
+(``doc/integration.rst``) say what each file holds, how to use it and what
+differs between the parts. The release records give the whole SHA-256 of
+each file, and ``runs/release-digests.sha256`` (1.0 and 1.1) and
+``runs/release-digests-*.sha256`` (one file for each later part) hold those
+that ``make signoff`` checks.
+
+The abstract and the pin order are the same file in 1.0 to 1.7. The packed
+part of 1.8 has an abstract of its own, and its pin order file equals the
+others. The four constraint files of 1.0 name the layout by file name and
+digest from release 1.1 on, so ``runs/release-digests.sha256`` gives for
+them the digests of the 1.0 rebuild in the record of release 1.1. The
+record of release 1.0, built before that change, gives ``fed70780e0a2f197``
+(func, FF), ``5c29c0aab80c0569`` (func, SS), ``6b25e129361c800c`` (shift,
+FF) and ``88e9be4663cf10e7`` (shift, SS).
+
+Open items
+----------
+
+These items stand open after the release run of 1.8 (commit a2d54bb), each
+headed by the part that it concerns.
+
+- 1.8: the tree stage's register skew depends on where the SRAM taps land.
+  Two scratch builds whose placement differed a little from the release
+  build's (pk-3 with the banks at 1.7's height, pk-4 with the M8 straps
+  moved) stopped at 35.0 and 35.6 ps against the 25 ps bound, because the
+  hold search put four taps on a trunk net that a BUFx4 drives and took
+  1,830 registers 25 ps late. The search bounds a tapped net's slew, not
+  the delay that its taps add; bounding that delay left the SRAM inputs
+  with up to 50 ps of hold to repair (``runs/packed-1.rst``). The release
+  build repeats exactly, at 17.9 ps.
+- 1.8: the bank pairs stand 6.48 um above the south edge, so the rows under
+  banks 2 and 3 and between SB0 and SB1 are blocked, and the butterfly row
+  and the permutation channel run densest, at 0.60 and 0.59
+  (``doc/floorplan.rst``). Hold at FF is +5.1 ps (1.7: +7.1 ps) and the
+  power leaves 1.12 mW to the 59.0 mW bound.
+- 1.8: the last M8 strap ends 0.48 um above the core, so the VSS supply
+  pins run to 179.76 um and the GDS stream moves their label onto the
+  0.001 um grid.
+- 1.8: after a write the tone table's read data holds the last word read,
+  where 1.7's macro gave the old word of the written address; no unit reads
+  table data after a write, and the ports see no difference.
+- 1.7: the change used 23 spares, five of them flip-flops of the register
+  cluster. Counting only groups with no used cell, the field now reaches
+  every placed cell within 20.27 um (13.19 um in 1.6), because the cluster
+  and groups g055, g062 and g080 each gave a cell; each of them still holds
+  free cells. No check measures routing room around a group, and the field
+  has served one change only.
+- 1.7: three mutants of the change survive the bench: the rise taken from
+  ``stopped`` in place of its copy, and the clear toggle or its core-side
+  copy of bit 2 reset to 1. ``make stop-event-mutants`` proves each equal
+  to the 1.7 RTL at the ports from reset, with both copies starting from
+  the same state, ideal clocks, no scan and the RTL's assertions left out
+  (``runs/stop-event-mutants.rst``). The sign-off's own mutant draw picked
+  none in the change, so nine planted mutants stand in for it. One of them,
+  ``stop_event_rise_edge``, reads ``u_sequencer.stopped_next`` by a
+  hierarchical name and rewrites the copy's assertion to suit.
+- 1.7: a cfg reset on a running engine clears RUN, and the engine's stop
+  then sets ``EVENTS.STOPPED``, as the interface document says. The bench
+  does not cover a core reset that ends before a cfg reset has cleared RUN,
+  nor ``irq`` at the first edge of a cfg reset; the bench is locked for
+  1.8, so both gaps stay. Working through the proofs suggests that a cfg
+  reset of one cycle after an odd number of clears would clear a pending
+  event, which the specification's minimum reset length of four cycles
+  rules out; it was neither proved nor simulated.
+- 1.6: one metal-only change has been made on the part (1.7). A change
+  the size of 1.1's step scale needs more cells in one place than the field
+  holds there and still needs a new layout.
+- 1.6: the field's 112 flip-flops widen the tree stage's register skew from
+  1.4's 17.9 ps to 23.8 ps, under 1.4's 25 ps bound (17.7 ps at sign-off
+  against 15.1 ps). Grid points with no placed cell within 14 um are left
+  out for this reason (``runs/spares-1.rst``). Every ordinary group's
+  flip-flop is on ``core_clk`` by the majority rule, so the cluster's 16 are
+  the only ``cfg_clk`` spares.
+- 1.6: the timing models moved against 1.4's (1,117 of 1,178 arcs by more
+  than 2 ps at SS), so a chip that takes 1.6 in place of 1.4 is timed
+  again. The reach of 13.19 um leaves 0.81 um to the 14 um limit.
+- 1.3: the SRAM clock arrivals miss the 5 ps window against 1.1 on every
+  SRAM at SS (-43.8 to +46.2 ps) and on five at FF, so ``sram-arrival``
+  fails, listed in ``signoff/pending``. The tree is rebuilt, a tree level
+  moves an arrival by about 24 ps and a place by 5 to 10 ps, the tree
+  stage's estimate moved by -52 to +14 ps to the routed arrival, and 1.1's
+  taps at SB0 and the tone table would break the 88 ps limit with the gate
+  (``runs/low-power-1.rst``). The hold-cell count that the window was to
+  protect is met.
+- 1.3: register skew at SS is 35.1 ps against 1.1's 19.7 ps, because each
+  gate is its SRAM's tap cell. The cfg_clk tree sits 31.7 ps later, which
+  moves the AXI4-Lite arcs of the timing models.
+- 1.4: the clock report counts eight hold cells at bank 0, bank 1 and the
+  tone table, which the placement stage's repair put there at ideal clocks.
+  Bank 3 and SB2 stop one tree level under the 24 ps hold aim, because a
+  higher tap would take a shared trunk net over the 75 ps slew aim. A
+  scratch build of 1.4 with that early hold padding off met hold at FF
+  (+7.2 ps) with no hold cell at any SRAM, 533 fewer cells and power within
+  0.1 mW, but the same setting on 1.3 needed 109 more hold buffers and
+  0.22 mW more (``runs/hold-2.rst``). The next job on a part decides whether
+  to adopt it, after more than one build of each.
+- 1.4: the ``scan_en`` setup arc is 522.2 ps at SS, more than the 420 ps
+  that the plan expected. No mode of the macro times it, and the integration
+  notes say that it must be held at 0 in functional mode.
+- 1.0 and 1.1: SB0's inputs keep 37 hold buffers, because no tap of the
+  tree clocks it early enough (``runs/hold-1.rst``). 1.1 also keeps 24 at
+  the tone table.
+- 1.0 to 1.2: the constraints set no clock-path slew limit. The clock report
+  reads the SRAM clock pins at up to 72.2 ps at SS in 1.2, more in 1.1 and
+  1.0, and the sign-off command holds the flip-flops' clock pins to 60 ps
+  at TT.
+- 1.1: setup at SS is 7.4 ps lower than 1.0's, on a start path whose
+  register now also drives its tap, because the ECO's repair may not resize
+  start cells.
+- 1.1: on a wrong patch, the pre-routing equivalence check fails by running
+  out of its 900 s budget, not with a counterexample (``runs/eco-1.rst``).
+- Every part: one placement seed in each released layout. 1.0's tightest
+  routing spot lies east of SB1's pin face, where a trial route with twice
+  the flow's reserve finds one gcell edge full (``runs/route-2.rst``). 1.2's
+  worst setup path is the input stream's ``s_axis_tvalid`` into the ingest
+  buffer. 1.4's first placement read 15 gcells over capacity by one track in
+  the trial route and none at global route. A second seed on the 1.0 and 1.1
+  floorplan reached global route with no overflow and met timing there
+  without repair (+10.1 ps against seed 1's -9.1 ps, ``runs/seed-1.rst``);
+  it was not routed in detail, and the next job on a part decides whether to
+  adopt it.
+- Every part: the capture sweeps of the bench read "after the write" as at
+  or after the edge where the write response is first offered. A first beat
+  that waits in the input skid buffer (RUN cleared, or all three buffers
+  full) appears from the RTL to take the settings of the edge where it
+  leaves the buffer; the specification does not say which edge applies,
+  and no test covers it (``runs/bench-2.rst``).
+- Every part: an unknown AXI4-Lite response shows only in a four-state run;
+  the sign-off bench, gate-level and mutant runs are two-state.
+- Every part: with tone set C, 140 of the 256 pruned-stage butterflies are
+  marked by some tone set, so an inverted mask bit of one of the other 116
+  may still pass the bench.
+- Every part: the reset check on the netlists runs without delays, from one
+  seed, with every input idle (``runs/xcheck-2.rst``).
+- Every part: ``LANES`` = 2 and 3 are described in the specification and not
+  built, and the transform unit bench runs at four lanes only.
+- Every part: figures that rest on the SRAM models are estimates until real
+  SRAM views exist.
+- Every part: three mutants of the default draw survive, each shown to
+  change no port behaviour (``runs/bench-2.rst``).
+- Every part: the sign-off command's rtl check rests on random cycles for
+  the units under ``[[retimed]]``, which synthesis re-encodes, and ``make
+  equiv`` proves them.
+- Every part: DRC runs on 68 of the die's 340 windows, as the command does
+  at this size. The markers in rules that the kit's own cells also break
+  are not judged (30,359 for 1.1, 57,505 for 1.2, mostly via enclosures that
+  follow its twice as many grid vias).
+- Every part: the abstract obstructs M1 to M8 over the whole die, so the
+  chip can route over the macro on M9 only.

@@ -57,6 +57,13 @@ STYLES = {
 }
 TEXT_COLOUR = "#1a1a1a"
 CHARACTER_WIDTH = 0.8
+LINE_HEIGHT = 1.2
+
+# Macro labels in um
+# Keep a label 0.75 um in from each edge of its box, because capitals and digits run up to 10% wider than
+# CHARACTER_WIDTH.
+LABEL_SIZE = 6.0
+LABEL_CLEARANCE = 0.75
 
 TURNED = {"E", "W", "FE", "FW"}
 FILL = re.compile(r"^(FILLER|DECAP|TAPCELL)")
@@ -81,6 +88,13 @@ def role_labels(roles):
         template, style = ROLE_LABELS[match.group(1)]
         labels[role.name] = (template.format(number=match.group(2) or "").strip(), style)
     return labels
+
+
+def label_size(label, along, across):
+    """Text size that fits a label in a box, LABEL_CLEARANCE in from every edge, LABEL_SIZE at most."""
+    clear_along = along - 2 * LABEL_CLEARANCE
+    clear_across = across - 2 * LABEL_CLEARANCE
+    return min(LABEL_SIZE, clear_along / (len(label) * CHARACTER_WIDTH), clear_across / LINE_HEIGHT)
 
 
 def read_sizes(lef_dir):
@@ -286,14 +300,17 @@ def main():
         say(f"marked {len(used_boxes)} used spares")
     say(f"drew {cells.count()} logic cells, {new_cells.count()} of them new against the start, and {len(found)} SRAMs")
 
-    # Label the SRAMs, along their length where a label does not fit across
+    # Label the SRAMs inside their boxes, along their length where a label does not fit across
     texts = []
     for label, (shape, role) in found.items():
-        width = shape.width() / 1000
-        size = min(6.0, (width - 1.5) / (len(label) * CHARACTER_WIDTH))
-        vertical = size < 4.0
+        width, height = shape.width() / 1000, shape.height() / 1000
+        size = label_size(label, width, height)
+        vertical = size < 4.0 and label_size(label, height, width) > size
         if vertical:
-            size = min(6.0, (width - 1.5) / 1.2)
+            size = label_size(label, height, width)
+        if size < 2.0:
+            fail(f"the label {label} does not fit its {width:.1f} x {height:.1f} um box")
+        say(f"label {label}: {size:.2f} um, {'along' if vertical else 'across'} its box")
         texts.append((label, size, shape.center().x / 1000, shape.center().y / 1000, vertical, f"{role} text"))
 
     # Map a place along an edge and a distance out of the die to the layout
