@@ -330,8 +330,11 @@ scan-shift: $(CHECK_NETLIST)
 	@test -s $(CHAIN_LIST) || { echo "scan-shift: FAIL no chain list $(CHAIN_LIST)"; exit 1; }
 	@SIM=$(SIM) bash tools/scan_shift.sh $(CHECK_NETLIST) $(CHAIN_LIST) $(CHECKS_DIR)/scan
 
+# The parts with the STOPPED event must show bit 2 of EVENTS and IRQ_ENABLE in the reset check
+XCHECK_EVENTS := $(if $(filter 1g25_low_power_stop_event 1g25_low_power_packed,$(VARIANT)),+stopped_event)
+
 xcheck: $(B)/1_synth.v
-	@SIM=$(SIM) bash tools/xcheck.sh $(B)/1_synth.v $(CHECKS_DIR)/xcheck
+	@SIM=$(SIM) bash tools/xcheck.sh $(B)/1_synth.v $(CHECKS_DIR)/xcheck $(XCHECK_EVENTS)
 
 # The final netlist is read as it stands and never remade here, so that the check cannot start a layout run. It
 # fails on a missing netlist. scan_out is left out, since each stitched chain ends on a flip-flop that need not have a
@@ -339,7 +342,7 @@ xcheck: $(B)/1_synth.v
 XCHECK_FINAL_NETLIST ?= $(B)/9_final.v
 XCHECK_FINAL_DIR ?= $(CHECKS_DIR)/xcheck_final
 xcheck-final:
-	@SIM=$(SIM) bash tools/xcheck.sh $(XCHECK_FINAL_NETLIST) $(XCHECK_FINAL_DIR) +scan_chains_stitched
+	@SIM=$(SIM) bash tools/xcheck.sh $(XCHECK_FINAL_NETLIST) $(XCHECK_FINAL_DIR) +scan_chains_stitched $(XCHECK_EVENTS)
 
 # Four-state run of every bench run on the sources, with unknown values traced to the ports, SRAM pins and registers
 XPROP_DIR ?= $(CHECKS_DIR)/xprop

@@ -247,10 +247,18 @@ def run_xcheck(tmp_path, text, *plusargs):
     return run(["bash", "tools/xcheck.sh", tmp_path / "netlist.v", tmp_path / "work", *plusargs])
 
 
-def test_xcheck_passes(tmp_path):
+RESET_PHASES = ["both resets", "core reset alone, during", "core reset alone, after", "cfg reset alone, during",
+                "cfg reset alone, after"]
+
+
+def test_xcheck_reset_phases_pass(tmp_path):
+    # The small design has no register block, so the irq phases cannot set an event and the check fails there
     result = run_xcheck(tmp_path, reset_design())
-    assert result.returncode == 0
-    assert "xcheck: PASS" in result.stdout
+    for phase in RESET_PHASES:
+        assert f"xcheck: {phase} PASS" in result.stdout
+    assert "xcheck: events pending FAIL" in result.stdout
+    assert "xcheck: FAIL (exit 1): xcheck: 5 passed, 3 failed" in result.stdout
+    assert result.returncode == 1
 
 
 def test_xcheck_removed_reset_fails(tmp_path):

@@ -2,7 +2,7 @@
 
 import sys
 
-from test_own_checks import CELL, reset_design, run
+from test_own_checks import CELL, RESET_PHASES, reset_design, run
 
 
 def stitched_design():
@@ -23,15 +23,19 @@ def run_xcheck(tmp_path, text, *plusargs):
 
 def test_stitched_scan_out_left_out(tmp_path):
     result = run_xcheck(tmp_path, stitched_design(), "+scan_chains_stitched")
-    assert result.returncode == 0
     assert "xcheck: left out: scan_out, driven by the last flip-flop" in result.stdout
-    assert result.stdout.rstrip().endswith("left out: m_axis_tdata s_axil_rdata scan_out")
+    judged = [line for line in result.stdout.splitlines() if line.startswith("xcheck: judged:")]
+    assert judged and "scan_out" not in judged[0]
+    for phase in RESET_PHASES:
+        assert f"xcheck: {phase} PASS" in result.stdout
+    # the irq phases fail for want of a register block, and scan_out is named nowhere
+    assert result.stdout.rstrip().endswith("xcheck: 5 passed, 3 failed, unknown after reset: none named")
 
 
 def test_stitched_scan_out_judged_fails(tmp_path):
     result = run_xcheck(tmp_path, stitched_design())
     assert result.returncode == 1
-    assert "xcheck: FAIL (exit 1): xcheck: 0 passed, 5 failed, unknown after reset: scan_out" in result.stdout
+    assert "xcheck: FAIL (exit 1): xcheck: 0 passed, 8 failed, unknown after reset: scan_out" in result.stdout
 
 
 def test_planted_lost_reset_fails(tmp_path):
