@@ -4,7 +4,7 @@
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
-usage="usage: tools/xcheck.sh NETLIST WORK_DIR [+scan_chains_stitched] [+core_reset_cycles=N] [+cfg_reset_cycles=N]"
+usage="usage: tools/xcheck.sh NETLIST WORK_DIR [+scan_chains_stitched] [+stopped_event] [+core_reset_cycles=N] [+cfg_reset_cycles=N]"
 netlist=${1:?$usage}
 work=${2:?$usage}
 shift 2
@@ -27,7 +27,7 @@ summary=$(grep -E '^xcheck: [0-9]+ passed, [0-9]+ failed$' "$work/sim.log" | tai
 judged=$(sed -n 's/^xcheck: judged: //p' "$work/sim.log" | tail -n 1)
 left_out=$(sed -n 's/^xcheck: left out: \([a-z_]*\),.*/\1/p' "$work/sim.log" | paste -sd ' ')
 unknown=$(sed -n 's/^xcheck: unknown after reset: //p' "$work/sim.log" | tail -n 1)
-if [ "$status" -ne 0 ] || [ "$summary" != "xcheck: 5 passed, 0 failed" ] || [ -z "$judged" ]; then
+if [ "$status" -ne 0 ] || [ "$summary" != "xcheck: 8 passed, 0 failed" ] || [ -z "$judged" ]; then
   [ -z "$summary" ] && tail -n 20 "$work/sim.log"
   echo "xcheck: FAIL (exit $status): ${summary:-no result}, unknown after reset: ${unknown:-none named}"
   exit 1
