@@ -120,11 +120,13 @@ Offset     Name                  Access  Reset     Content
                                                    ``t``
 =========  ====================  ======  ========  ===============================
 
-Note 1: ``STATUS`` reads 2 (STOPPED) after both resets. BUSY is set while any
-buffer holds an accepted symbol or ingest is inside a symbol. STOPPED is set
-when the core side sees RUN low and BUSY clear. CORE_RESET is set while
-``core_rst_n`` is low. Counters and ``LAST_*`` belong to the core domain and
-clear on ``core_rst_n``.
+Note 1: ``STATUS`` reads 2 (STOPPED) after both resets, except at the offsets
+where the core side takes a symbol while it still sees RUN set. It then reads
+1 (BUSY) until that symbol has drained (specification, Both resets together).
+BUSY is set while any buffer holds an accepted symbol or ingest is inside a
+symbol. STOPPED is set when the core side sees RUN low and BUSY clear.
+CORE_RESET is set while ``core_rst_n`` is low. Counters and ``LAST_*`` belong
+to the core domain and clear on ``core_rst_n``.
 
 ``EVENTS.SYMBOL_DONE`` is set when the last beat of a symbol leaves on
 ``m_axis``, and ``EVENTS.FRAMING`` when a framing error is counted. A write
@@ -172,8 +174,15 @@ as zero and ignore writes to them.
   raises no event itself, but it clears RUN: a running engine then stops
   when its last buffer drains, and that rise of ``STATUS.STOPPED`` sets
   the bit as any other does.
-- Both resets together: the bit is clear afterwards and no event follows,
-  since RUN is clear and ``STATUS.STOPPED`` is already set.
+- Both resets together: the outcome depends on the offset d between the
+  resets, as the table in Both resets together (specification) gives it. If
+  the core logic leaves reset while the core side still sees RUN set (d <=
+  1-L, d <= -7 at the minimum lengths), ``STATUS.STOPPED`` falls and rises
+  again, and the rise sets the bit as any other does. At d = -L and 1-L the
+  bit is set at C0+5 with no traffic. At d <= -L-1 it is set when the symbol
+  taken in that window has drained, provided RUN is still clear. At larger
+  offsets the bit is clear afterwards and no event follows, because the core
+  reset clears any event set before it ends.
 - A read of ``EVENTS`` returns the value captured when the read is
   performed and holds it until ``RREADY``, whatever happens to the bit
   meanwhile.
@@ -206,18 +215,22 @@ Register           Releases 1.0 to 1.7    Packed part
 =================  =====================  =====================================================
 
 A request reaches the core side as a level held in a cfg register and is
-answered by a core register. Each cycle of such a transfer meets the resets
-as follows:
+answered by a core register. Let W be the ``cfg_clk`` edge at which the
+request is raised, four ``core_clk`` cycles after the last handshake of the
+request (``AWVALID`` and ``WVALID`` for a write, ``ARVALID`` for a read). The
+core side serves it at the next core edge (W+1). A write reaches the table at
+W+2 and is answered at W+2. A read captures its data at W+3 and is answered at
+W+4. A request that is refused at W+1 is answered at W+2. Each cycle of such a
+transfer meets the resets as follows:
 
 +----------------------------------------+------------------------------------+
 | Event during the transfer              | Outcome                            |
 +========================================+====================================+
-| ``core_rst_n`` low when the request is | SLVERR, no effect                  |
-| raised, or at the core edge that would |                                    |
-| serve it                               |                                    |
+| ``core_rst_n`` sampled low at W, or    | SLVERR, no effect                  |
+| for a read at W+1 or W+2               |                                    |
 +----------------------------------------+------------------------------------+
-| ``core_rst_n`` falls after the core    | OKAY, the access has taken effect  |
-| edge that served it                    |                                    |
+| ``core_rst_n`` sampled low first after | OKAY, the access has taken effect  |
+| W (a write) or after W+2 (a read)      |                                    |
 +----------------------------------------+------------------------------------+
 | ``cfg_rst_n`` falls before the         | no response, no effect             |
 | request is raised                      |                                    |
@@ -226,6 +239,18 @@ as follows:
 | is raised                              | effect, because the core serves it |
 |                                        | at the next core edge              |
 +----------------------------------------+------------------------------------+
+| Both resets: ``core_rst_n`` sampled    | no response, no effect             |
+| low at W, and ``cfg_rst_n`` first      |                                    |
+| sampled low at W or W+2                |                                    |
++----------------------------------------+------------------------------------+
+
+A response is lost when ``cfg_rst_n`` is first sampled low at or before the
+edge at which it is answered. A response that is already up at the first edge
+of the configuration reset completes there if ``BREADY`` or ``RREADY`` is
+high. In the both-resets row the core refuses the write at W+1, and the
+configuration reset holds ``BVALID`` low at W+2. A ``TONE`` write raised at W
+with ``core_rst_n`` first sampled low at W and ``cfg_rst_n`` at W+2 (d = -2)
+is an example.
 
 AXI4-Lite ordering
 ------------------

@@ -521,6 +521,118 @@ and ``CONTROL.RUN`` clears, so ingest stops at the next symbol boundary. A
 symbol in ingest is completed. Every accepted symbol is processed and
 drained with the settings that it captured.
 
+Both resets together
+~~~~~~~~~~~~~~~~~~~~
+
+When both resets are applied close together, the outcome depends on their
+offset, and it is exact at each offset. Let K0 be the first core edge that
+samples ``core_rst_n`` low and C0 the first ``cfg_clk`` edge that samples
+``cfg_rst_n`` low. The offset d is K0 minus C0 in ``core_clk`` cycles, and
+every edge below is counted in ``core_clk`` cycles from C0. L is the length
+of the core reset in ``core_clk`` cycles and Lc that of the configuration
+reset in ``cfg_clk`` cycles.
+
+The core logic samples its registered reset at K0+1 to K0+L and runs again
+from K0+L+1. The cfg logic samples its registered reset at C0+2 to C0+2Lc and
+runs again from C0+2Lc+2. ``CONTROL.RUN`` clears at C0+2, and the core side
+sees it clear from C0+3. The core side keeps no copy of RUN. If its logic
+leaves reset while it still sees RUN set, the engine runs for a few cycles
+before RUN clears, and this window decides the outcome.
+
+Only ``cfg_clk`` flip-flops sample the ``cfg_rst_n`` pin (the registered
+reset and the AXI4-Lite ready and valid flip-flops). You can therefore drive
+``cfg_rst_n`` low, and high again, in either half of the ``cfg_clk`` period.
+Both phases give the same outcome at every d.
+
+With RUN set before the resets, the outcome is:
+
+================  ==========================  ===================  ==================================
+Offset            ``STATUS.STOPPED``          ``EVENTS.STOPPED``   Input stream
+================  ==========================  ===================  ==================================
+d <= -L-1         falls at K0+L+1, rises      set one cycle after  one symbol of 256 beats starts in
+                  when the window symbol has  that rise            the window, with the settings from
+                  drained if RUN is still                          before the configuration reset
+                  clear
+d = -L or 1-L     falls at K0+L+1, rises at   set at C0+5          two beats wait in the skid buffer
+                  C0+4                                             and start the first symbol after
+                                                                   RUN is set again
+d >= 2-L          does not fall after the     clear                no beat is taken
+                  core reset
+================  ==========================  ===================  ==================================
+
+The stream column assumes that your source offers a new symbol from the end of
+the core reset and holds ``s_axis_tvalid`` high. In the first row
+``s_axis_tready`` rises at K0+L+2, the first beat transfers at K0+L+3 and
+starts the symbol at K0+L+4, and the port takes no beat after the symbol's
+``tlast``. The window symbol is processed and drained like any other. It sets
+``EVENTS.SYMBOL_DONE`` when it leaves, and ``STATUS`` reads 1 (BUSY) until
+then. If you set RUN again before it drains, ``STATUS.STOPPED`` does not rise
+and no STOPPED event follows. In the second row the two beats transfer at
+K0+L+3 and K0+L+4, no symbol starts in the window, and the waiting beats take
+the settings in force when RUN is set again. ``STATUS`` reads 2 (STOPPED).
+
+The boundaries for the three length pairs that the testbench uses are:
+
+==============================  =============  ==============  ==============
+Lengths                         d <= -L-1      d = -L, 1-L     d >= 2-L
+==============================  =============  ==============  ==============
+8 ``core_clk``, 4 ``cfg_clk``   d <= -9        d = -8, -7      d >= -6
+8 ``core_clk``, 8 ``cfg_clk``   d <= -9        d = -8, -7      d >= -6
+16 ``core_clk``, 4 ``cfg_clk``  d <= -17       d = -16, -15    d >= -14
+==============================  =============  ==============  ==============
+
+In the second pair the edges that sample ``core_rst_n`` low lie inside those
+that sample ``cfg_rst_n`` low for d = 0 to 7, and in the third pair the
+reverse holds for d = -9 to 0. Neither nesting adds an outcome. The longer
+configuration reset only moves the end of the cfg reset, and the longer core
+reset moves the boundaries by its extra length.
+
+For d <= 1-L the core reset ends the work in progress before the window opens.
+An idle engine, a symbol in ingest, in processing or draining, and pending
+events therefore all give the outcome of the table, and the core reset clears
+the pending events. For d >= 2-L the configuration reset acts first, so a
+symbol in flight continues under the rules for the configuration reset alone
+until the core reset discards it. No event is left afterwards, because the core
+reset clears any event set before it ends. With RUN clear before the resets,
+nothing runs at any offset. ``STATUS.STOPPED`` stays set, no event is raised
+and no beat is taken.
+
+Releases 1.7 and 1.8 follow the whole table. Releases 1.0 to 1.6 have no
+``EVENTS.STOPPED`` and follow the other columns, so there you see the fall and
+rise of STOPPED only in ``STATUS.STOPPED``.
+
+In the first cycles after each reset ends, the ports behave as follows:
+
+==================================  ====================================  ===================================
+Port                                After the core reset                  After the configuration reset
+==================================  ====================================  ===================================
+``s_axis_tready``                   low after K0+L and K0+L+1, high       low, unless a symbol is in ingest
+                                    after K0+L+2 only if d <= 1-L
+``m_axis_tvalid``                   low until a symbol is processed       low, unless a symbol is draining
+``s_axil_awready``,                 not changed by the core reset, and    low after C0+2Lc, high after
+``s_axil_wready``,                  low while the cfg side is in reset    C0+2Lc+2
+``s_axil_arready``                  (C0 to C0+2Lc+1)
+``s_axil_bvalid``,                  as for the ready outputs              low
+``s_axil_rvalid``
+``irq``                             low                                   low, since ``IRQ_ENABLE`` is clear
+==================================  ====================================  ===================================
+
+A symbol is in ingest or draining after the configuration reset only in the
+window of the first row, or when the core reset comes after C0+2Lc+2. With
+events pending and enabled, ``irq`` falls at the first ``cfg_clk`` edge after
+K0+1 or at C0+2, whichever comes first. A STOPPED event set in the window
+stays pending with ``IRQ_ENABLE`` clear, and ``irq`` rises one ``cfg_clk``
+cycle after you set ``IRQ_ENABLE`` bit 2.
+
+A ``TONE`` read that you start as the configuration reset ends is taken at
+C0+2Lc+4, and its request reaches the core side at W = C0+2Lc+8. It returns
+SLVERR and zero when ``core_rst_n`` is sampled low at W, W+1 or W+2, and in
+the first row of the table, because the engine is then not stopped. When the
+core reset comes after W+2, the read succeeds if the engine has stopped by
+then, and returns SLVERR if a symbol from before the resets is still in
+flight. How a table access in flight meets both resets is given in the
+interface document (Table accesses).
+
 Stopping
 --------
 
