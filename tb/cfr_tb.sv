@@ -24,6 +24,10 @@ module cfr_tb;
 
   localparam logic [31:0] ID_VALUE = 32'h4346_5231;
 
+  // Parts with the STOPPED event have bit 2 in EVENTS and IRQ_ENABLE
+  localparam bit          STOPPED_EVENT = 1'b0;
+  localparam logic [31:0] EVENT_BITS = STOPPED_EVENT ? 32'h7 : 32'h3;
+
   localparam int RESP_OKAY = 0;
   localparam int RESP_SLVERR = 2;
   localparam int RESP_NONE = -1;
@@ -35,10 +39,26 @@ module cfr_tb;
   localparam int CORE_RESET_MIN = 8;
   localparam int CFG_RESET_MIN = 4;
 
+  // symbols that a run can send, with the offset sweep of both resets
+  localparam int SYMBOL_RECORDS = 1024;
+
   localparam int SINK_READY = 0;
   localparam int SINK_RANDOM = 1;
   localparam int SINK_STALL = 2;
   localparam int SINK_HOLD_LAST = 3;
+
+  // start states of the offset sweep of both resets
+  localparam int STATE_IDLE = 0;
+  localparam int STATE_INGEST = 1;
+  localparam int STATE_PROCESSING = 2;
+  localparam int STATE_DRAINING = 3;
+  localparam int STATE_ACCESS = 4;
+  localparam int STATE_PENDING = 5;
+  localparam int STATES = 6;
+
+  // reset length pairs of the offset sweep: the minimum lengths, then the two
+  // that nest one reset inside the other
+  localparam int PAIRS = 3;
 
   // clocks, resets and ports
   logic core_clk = 1'b0;
@@ -384,19 +404,19 @@ module cfr_tb;
   int       out_symbols = 0;
   bit       out_valid_symbol = 1'b0;
   symbol_t  out_current;
-  int       out_last_edge [0:255];
-  int       out_latency [0:255];
-  bit       out_as_input [0:255];
-  bit       out_as_case [0:255];
-  symbol_t  out_info [0:255];
+  int       out_last_edge [0:SYMBOL_RECORDS-1];
+  int       out_latency [0:SYMBOL_RECORDS-1];
+  bit       out_as_input [0:SYMBOL_RECORDS-1];
+  bit       out_as_case [0:SYMBOL_RECORDS-1];
+  symbol_t  out_info [0:SYMBOL_RECORDS-1];
   int       mismatch_reports = 0;
 
   bit       check_stats = 1'b0;
   int       stats_queue [$];
   bit       stats_busy = 1'b0;
-  int       stat_stall [0:255];
-  int       stat_iterations [0:255];
-  int       stat_cycles [0:255];
+  int       stat_stall [0:SYMBOL_RECORDS-1];
+  int       stat_iterations [0:SYMBOL_RECORDS-1];
+  int       stat_cycles [0:SYMBOL_RECORDS-1];
 
   function automatic request_t symbol_request(int slot, int index);
     request_t request;
@@ -437,6 +457,10 @@ module cfr_tb;
     logic [127:0] expected;
     beats_out++;
     if (out_beat == 0) begin
+      if (out_symbols >= SYMBOL_RECORDS) begin
+        fail($sformatf("more than %0d symbols out in one run", SYMBOL_RECORDS));
+        finish_bench();
+      end
       if (pending.size() == 0) begin
         fail("output beat with no symbol expected");
         out_valid_symbol = 1'b0;
@@ -619,6 +643,16 @@ module cfr_tb;
     endcase
   endfunction
 
+  function automatic string outcome_name(byte outcome);
+    case (outcome)
+      "O": return "OKAY";
+      "S": return "SLVERR";
+      "N": return "no response with effect";
+      "n": return "no response and no effect";
+      default: return "unknown response";
+    endcase
+  endfunction
+
   function automatic logic [11:0] tone_address(int tone);
     return REG_TONE + 12'(4 * tone);
   endfunction
@@ -673,6 +707,88 @@ module cfr_tb;
   bit          stop_reading = 1'b0;
   int          status_edges [$];
   logic [31:0] status_values [$];
+
+  function automatic int pair_core_cycles(int pair);
+    return pair == 2 ? 2 * CORE_RESET_MIN : CORE_RESET_MIN;
+  endfunction
+
+  function automatic int pair_cfg_cycles(int pair);
+    return pair == 1 ? 2 * CFG_RESET_MIN : CFG_RESET_MIN;
+  endfunction
+
+  // d from the core reset ending two cycles before the cfg reset starts to
+  // the core reset starting after the tone read that follows the cfg reset
+  // has been served
+  function automatic int pair_first_offset(int pair);
+    return -pair_core_cycles(pair) - 2;
+  endfunction
+
+  function automatic int pair_last_offset(int pair);
+    return 2 * pair_cfg_cycles(pair) + 12;
+  endfunction
+
+  // Two phases at each d, so that the offsets meet all four: cfg_rst_n falls
+  // with cfg_clk low or high (L or H) and rises with it high or low
+  function automatic int pair_phase(int offset, int index);
+    return index | (index ^ (offset & 1)) << 1;
+  endfunction
+
+  function automatic string phase_name(int phase);
+    return {phase[0] ? "H" : "L", phase[1] ? "L" : "H"};
+  endfunction
+
+  function automatic string state_name(int state);
+    case (state)
+      STATE_IDLE: return "idle with RUN set";
+      STATE_INGEST: return "mid-symbol in ingest";
+      STATE_PROCESSING: return "processing";
+      STATE_DRAINING: return "draining";
+      STATE_ACCESS: return "stopped with a tone write in flight";
+      default: return "stopped with events pending";
+    endcase
+  endfunction
+
+  // Tone access against both resets, by the specification's table. Edges are
+  // absolute. The access is taken at its AXI4-Lite handshake and raises its
+  // request four edges later, at W, unless the cfg reset starts before W. The
+  // core side serves it at W + 1. A write takes effect when core_rst_n is high
+  // at W and is answered at W + 2. A read returns data when the engine is
+  // stopped and core_rst_n is high at W to W + 2, and is answered at W + 2 when
+  // refused at W + 1, else at W + 4. The response is taken two edges after the
+  // answer, and only when the cfg reset has not started before that edge.
+  function automatic byte access_outcome(bit write_access, int handshake, int cfg_first, int core_first,
+                                         int core_cycles, bit stopped, output int response_edge);
+    int request;
+    bit effect;
+    bit refused_early;
+    bit refused;
+    request = handshake + 4;
+    response_edge = -1;
+    if (cfg_first < request) return "n";
+    if (write_access) begin
+      effect = !(core_first <= request && request < core_first + core_cycles);
+      if (cfg_first < request + 4) return effect ? "N" : "n";
+      response_edge = request + 4;
+      return effect ? "O" : "S";
+    end
+    refused_early = !stopped || core_first <= request && request < core_first + core_cycles;
+    refused = refused_early || core_first <= request + 2 && request + 1 < core_first + core_cycles;
+    if (cfg_first < request + (refused_early ? 4 : 6)) return "n";
+    response_edge = request + (refused_early ? 4 : 6);
+    return refused ? "S" : "O";
+  endfunction
+
+  // an edge counted from C0
+  function automatic string edge_name(int edge_from_c0);
+    if (edge_from_c0 < 0) return $sformatf("C0%0d", edge_from_c0);
+    return $sformatf("C0+%0d", edge_from_c0);
+  endfunction
+
+  // an outcome with its response edge, if a response came
+  function automatic string outcome_at(byte outcome, int response_edge, int cfg_first);
+    if (outcome != "O" && outcome != "S") return outcome_name(outcome);
+    return {outcome_name(outcome), " at ", edge_name(response_edge - cfg_first)};
+  endfunction
 
   // Tasks are static methods of a class because Verilator inlines a module's
   // tasks into every caller, and the main process then takes many minutes to
@@ -959,18 +1075,31 @@ module cfr_tb;
       #(t_drive - t_early);
     endtask
 
-    static task drive_cfg_reset(int first_edge, int cycles);
-      if (first_edge <= edge_no) begin
+    // cfg_rst_n falls in the core cycle before the first cfg edge and rises in
+    // the one after the last, each with cfg_clk in one half of its period.
+    // Bit 0 of halves moves the fall a core cycle earlier and bit 1 the rise a
+    // core cycle later, into the other half, and the cfg edges that sample the
+    // reset stay the same.
+    static task drive_cfg_reset(int first_edge, int cycles, int halves = 0);
+      if (first_edge - halves[0] <= edge_no) begin
         fail("cfg reset scheduled in the past");
         finish_bench();
       end
-      while (edge_no < first_edge - 1) @(posedge core_clk);
+      while (edge_no < first_edge - 1 - halves[0]) @(posedge core_clk);
       #(t_early);
       cfg_rst_n = 1'b0;
       repeat (cycles) @(posedge cfg_clk);
+      if (halves[1]) @(posedge core_clk);
       #(t_early);
       cfg_rst_n = 1'b1;
       #(t_drive - t_early);
+    endtask
+
+    // irq is low from the first cfg edge at which the registered reset is low,
+    // the cfg edge after the first one that samples cfg_rst_n low
+    static task check_irq_in_cfg_reset(int first_edge, string what);
+      while (edge_no < first_edge + 2) tick();
+      if (irq !== 1'b0) fail($sformatf("%s: irq high at the first cfg edge at which the registered reset is low", what));
     endtask
 
     static task core_reset(int cycles);
@@ -1367,6 +1496,417 @@ module cfr_tb;
       if (write_access && !seen_effect) fail($sformatf("%s: no offset took effect", what));
     endtask
 
+    // Both resets over a tone transfer at every offset d of each length pair,
+    // with the cfg reset starting at each cfg edge from the handshake to well
+    // after the response, in two phases at each d, so that the core reset
+    // meets every core cycle of the transfer
+    static task check_tone_transfer_both(bit write_access);
+      int          tone;
+      int          start;
+      int          cfg_first;
+      int          core_first;
+      int          core_cycles;
+      int          cfg_cycles;
+      int          taken;
+      int          done;
+      int          response;
+      int          response_edge;
+      int          trials;
+      int          phase;
+      bit          effect;
+      byte         outcome;
+      byte         expected;
+      logic [11:0] old_value;
+      logic [11:0] new_value;
+      logic [31:0] data;
+      logic [31:0] value;
+      string       what;
+      string       outcomes;
+
+      tone = 9;
+      old_value = tones_mem[tone];
+      new_value = old_value ^ 12'h2a5;
+      what = write_access ? "tone write with both resets" : "tone read with both resets";
+      trials = 0;
+      note($sformatf("%s: handshake 0 to 14 cycles before the cfg reset, in two phases at each d", what));
+      for (int pair = 0; pair < PAIRS; pair++) begin
+        core_cycles = pair_core_cycles(pair);
+        cfg_cycles = pair_cfg_cycles(pair);
+        for (int offset = pair_first_offset(pair); offset <= pair_last_offset(pair); offset++) begin
+          outcomes = "";
+          for (int index = 0; index < 2; index++) begin
+            phase = pair_phase(offset, index);
+            if (index > 0) outcomes = {outcomes, " "};
+            for (int cfg_offset = 2; cfg_offset <= 16; cfg_offset += 2) begin
+              if (!cfg_clk) tick();
+              start = edge_no + 4 + (offset < 0 ? 2 * ((1 - offset) / 2) : 0);
+              cfg_first = start + cfg_offset;
+              core_first = cfg_first + offset;
+              fork
+                begin
+                  while (edge_no < start) tick();
+                  if (write_access) axil_write(tone_address(tone), new_value, response, taken, done);
+                  else axil_read(tone_address(tone), response, data, taken, done);
+                end
+                drive_cfg_reset(cfg_first, cfg_cycles, phase);
+                drive_core_reset(core_first, core_cycles);
+              join
+              if (response == RESP_TIMEOUT) finish_bench();
+              wait_cycles(4);
+              wait_stopped(2000, what);
+              read_reg(tone_address(tone), value);
+              effect = value[11:0] == new_value;
+              if (value !== {20'h0, old_value} && value !== {20'h0, new_value})
+                fail($sformatf("%s, d %0d: tone reads 0x%08h", what, offset, value));
+              case (response)
+                RESP_OKAY: outcome = "O";
+                RESP_SLVERR: outcome = "S";
+                RESP_NONE: outcome = effect ? "N" : "n";
+                default: outcome = "?";
+              endcase
+              expected = access_outcome(write_access, start + 2, cfg_first, core_first, core_cycles, 1'b1,
+                                        response_edge);
+              if (taken != start + 2)
+                fail($sformatf("%s, d %0d: handshake at edge %0d, %0d planned", what, offset, taken, start + 2));
+              else if (outcome != expected || response_edge >= 0 && done != response_edge)
+                fail($sformatf("%s, d %0d, phase %s, core %0d and cfg %0d cycles, handshake %0d edges before C0: %s, %s expected",
+                               what, offset, phase_name(phase), core_cycles, cfg_cycles, cfg_offset - 2,
+                               outcome_at(outcome, done, cfg_first), outcome_at(expected, response_edge, cfg_first)));
+              if (!write_access && response == RESP_OKAY && data !== {20'h0, old_value})
+                fail($sformatf("%s, d %0d, phase %s: OKAY with 0x%08h", what, offset, phase_name(phase), data));
+              if (!write_access && response == RESP_SLVERR && data !== 32'h0)
+                fail($sformatf("%s, d %0d, phase %s: SLVERR with 0x%08h", what, offset, phase_name(phase), data));
+              if (!write_access && effect) fail($sformatf("%s, d %0d: tone changed by a read", what, offset));
+              outcomes = {outcomes, $sformatf("%c", outcome)};
+              if (effect) write_reg(tone_address(tone), old_value);
+            end
+          end
+          note($sformatf("%s, core %0d and cfg %0d cycles, d %0d, phases %s and %s: %s", what, core_cycles,
+                         cfg_cycles, offset, phase_name(pair_phase(offset, 0)), phase_name(pair_phase(offset, 1)),
+                         outcomes));
+          trials += outcomes.len() - 1;
+        end
+      end
+      note($sformatf("%s: %0d trials", what, trials));
+    endtask
+
+    // Each case of the offset sweep starts with SYMBOL_DONE from the symbol
+    // before it, FRAMING from a single beat with tlast and, in parts with the
+    // event, STOPPED from a stop, all enabled, with the settings of case short
+    static task raise_events(bit run, string what);
+      int id;
+      write_reg(REG_THRESHOLD, settings_mem[2]);
+      write_reg(REG_ITERATIONS, settings_mem[3]);
+      write_reg(REG_IRQ_ENABLE, EVENT_BITS);
+      write_reg(REG_CONTROL, 1);
+      id = submit_short_frame(1, 0);
+      wait_done(id, 2000, "framing beat");
+      wait_cycles(6);
+      if (STOPPED_EVENT || !run) begin
+        write_reg(REG_CONTROL, 0);
+        wait_stopped(200, what);
+        if (run) write_reg(REG_CONTROL, 1);
+      end
+      check_reg(REG_EVENTS, EVENT_BITS, {what, ": EVENTS before the resets"});
+      if (irq !== 1'b1) fail({what, ": irq low before the resets with every event pending and enabled"});
+    endtask
+
+    // One case of the offset sweep. A symbol of case short is offered from the
+    // first cycle after the core reset and a tone read is raised in the first
+    // cycle after the cfg reset. After both, RUN is set again with ITERATIONS
+    // 0 and a symbol of case bypass follows. A symbol that starts before that
+    // has the settings of case short, one iteration, and leaves as its case
+    // output. Beats that wait until then start a symbol that leaves equal to
+    // its input. The outcome must match the specification's table by d.
+    static task offset_case(int offset, int phase, int pair, int state);
+      int          core_cycles;
+      int          cfg_cycles;
+      int          cfg_first;
+      int          core_first;
+      int          access_start;
+      int          id;
+      int          held_id;
+      int          number;
+      int          window_number;
+      int          beats;
+      int          first_beat;
+      int          read_response;
+      int          read_taken;
+      int          read_done;
+      int          read_edge;
+      int          write_response;
+      int          write_taken;
+      int          write_done;
+      int          write_edge;
+      int          irq_edge;
+      int          expected_beats;
+      int          expected_out;
+      bit          run;
+      bit          window_expected;
+      bit          skid_expected;
+      bit          in_flight;
+      bit          effect;
+      bit          window_symbol;
+      byte         outcome;
+      byte         expected;
+      logic        irq_before;
+      logic        irq_after;
+      logic [1:0]  stream_ports;
+      logic [11:0] read_value;
+      logic [11:0] access_old;
+      logic [11:0] access_new;
+      logic [31:0] read_data;
+      logic [31:0] status;
+      logic [31:0] events;
+      logic [31:0] symbols;
+      logic [31:0] last_iterations;
+      logic [31:0] value;
+      string       what;
+      string       core_ports;
+      string       cfg_ports;
+      string       seen;
+      string       table_row;
+      request_t    request;
+
+      core_cycles = pair_core_cycles(pair);
+      cfg_cycles = pair_cfg_cycles(pair);
+      what = $sformatf("d %0d, phase %s, core %0d and cfg %0d cycles, %s", offset, phase_name(phase), core_cycles,
+                       cfg_cycles, state_name(state));
+      run = state != STATE_ACCESS && state != STATE_PENDING;
+
+      // Outcome by the table. With RUN set, the core side runs while it still
+      // sees RUN for d <= 1 - L, and a symbol starts in the window for d < -L.
+      // The read after the cfg reset raises its request at W = C0 + 2 Lc + 8,
+      // and a symbol of the start state is still in flight at W + 1 when the
+      // core reset comes later. irq falls at the first cfg edge after the core
+      // reset clears the events or at C0 + 2, whichever comes first.
+      window_expected = run && offset < -core_cycles;
+      skid_expected = run && !window_expected && offset <= 1 - core_cycles;
+      in_flight = (state == STATE_INGEST || state == STATE_PROCESSING || state == STATE_DRAINING) &&
+                  offset >= 2 * cfg_cycles + 9;
+      expected_beats = window_expected ? 256 : skid_expected ? 2 : 0;
+      irq_edge = offset >= -1 ? 2 : offset + 2 + (offset & 1);
+      raise_events(run, what);
+
+      // start state
+      case (state)
+        STATE_INGEST: begin
+          request = symbol_request(1, 0);
+          request.hold_beat = $urandom_range(250, 1);
+          request.hold_cycles = -1;
+          id = submit(request);
+          wait_accepted(id, request.hold_beat, 4000, what);
+        end
+        STATE_PROCESSING: begin
+          id = submit_symbol(1, 0);
+          wait_done(id, 4000, what);
+          wait_cycles($urandom_range(400, 1));
+        end
+        STATE_DRAINING: begin
+          write_reg(REG_ITERATIONS, 0);
+          id = submit_symbol(0, 0, 1'b1);
+          wait_accepted(id, 1, 4000, what);
+          write_reg(REG_ITERATIONS, settings_mem[3]);
+          wait_output_beats($urandom_range(160, 1), SYMBOL_BOUND, what);
+        end
+        default: ;
+      endcase
+
+      // both resets, the beat after the core reset and the read after the cfg reset
+      read_value = tones_mem[64 + 20];
+      access_old = tones_mem[64 + 21];
+      access_new = access_old ^ 12'h2a5;
+      if (!cfg_clk) tick();
+      cfg_first = edge_no + 24 + (offset < 0 ? 2 * ((1 - offset) / 2) : 0);
+      core_first = cfg_first + offset;
+      access_start = cfg_first - 2 - 2 * $urandom_range(7);
+      number = out_symbols;
+      held_id = -1;
+      source_drop_on_reset = 1'b1;
+      fork
+        drive_cfg_reset(cfg_first, cfg_cycles, phase);
+        drive_core_reset(core_first, core_cycles);
+        begin
+          while (edge_no < core_first) tick();
+          source_drop_on_reset = 1'b0;
+          request = symbol_request(1, 0);
+          request.start_edge = core_first + core_cycles;
+          request.swept = 1'b1;
+          held_id = submit(request);
+        end
+        begin
+          while (edge_no < cfg_first + 2 * (cfg_cycles - 1) + phase[1]) tick();
+          axil_read(tone_address(20), read_response, read_data, read_taken, read_done);
+        end
+        begin
+          while (edge_no < cfg_first + irq_edge - 2) tick();
+          irq_before = irq;
+          while (edge_no < cfg_first + irq_edge) tick();
+          irq_after = irq;
+        end
+        begin
+          // s_axis_tready and m_axis_tvalid from the last edge of the core reset
+          core_ports = "";
+          while (edge_no < core_first + core_cycles - 1) tick();
+          repeat (4) begin
+            core_ports = {core_ports, core_ports == "" ? "" : "/", $sformatf("%b%b", s_axis_tready, m_axis_tvalid)};
+            tick();
+          end
+        end
+        begin
+          // AWREADY, WREADY, ARREADY, BVALID and RVALID from the last cfg edge
+          // of the cfg reset, and the streams at the third
+          cfg_ports = "";
+          while (edge_no < cfg_first + 2 * (cfg_cycles - 1)) tick();
+          repeat (3) begin
+            cfg_ports = {cfg_ports, cfg_ports == "" ? "" : "/", $sformatf("%b%b%b%b%b", s_axil_awready,
+                                                                          s_axil_wready, s_axil_arready,
+                                                                          s_axil_bvalid, s_axil_rvalid)};
+            stream_ports = {s_axis_tready, m_axis_tvalid};
+            tick_cfg();
+          end
+        end
+        begin
+          if (state == STATE_ACCESS) begin
+            while (edge_no < access_start) tick();
+            axil_write(tone_address(21), access_new, write_response, write_taken, write_done);
+          end
+        end
+      join
+      while (edge_no < core_first + core_cycles + 4) tick();
+      read_reg(REG_STATUS, status);
+
+      // what the window left
+      wait_cycles(16);
+      wait_stopped(3 * SYMBOL_BOUND, what);
+      wait_cycles(8);
+      read_reg(REG_EVENTS, events);
+      read_reg(REG_SYMBOL_COUNT, symbols);
+      read_reg(REG_LAST_ITERATIONS, last_iterations);
+      beats = request_accepted[held_id];
+      first_beat = request_first_edge[held_id] < 0 ? -1 : request_first_edge[held_id] - core_first;
+      window_symbol = 1'b0;
+      window_number = -1;
+      for (int symbol = number; symbol < out_symbols; symbol++) begin
+        if (out_info[symbol].id == held_id) begin
+          window_symbol = 1'b1;
+          window_number = symbol;
+        end
+      end
+      if (window_symbol && (!out_as_case[window_number] || last_iterations !== {29'h0, settings_mem[3][2:0]}))
+        fail($sformatf("%s: symbol started before RUN was set again left with other data or settings than case short (LAST_ITERATIONS %0d)",
+                       what, last_iterations));
+      if (symbols !== out_symbols - number)
+        fail($sformatf("%s: SYMBOL_COUNT %0d after the resets, %0d symbols out", what, symbols, out_symbols - number));
+      if (read_response == RESP_OKAY && read_data !== {20'h0, read_value})
+        fail($sformatf("%s: tone read after the cfg reset returned 0x%08h", what, read_data));
+      if (read_response == RESP_SLVERR && read_data !== 32'h0)
+        fail($sformatf("%s: tone read after the cfg reset refused with 0x%08h", what, read_data));
+
+      // the outcome against the table
+      expected = access_outcome(1'b0, cfg_first + 2 * cfg_cycles + 4, 32'h7fff_ffff, core_first, core_cycles,
+                                !window_expected && !in_flight, read_edge);
+      seen = $sformatf("stopped event %s, EVENTS %0d, STATUS %0d, window beats %0d, skid %0d, window symbol %0d, first beat %s, tone read %s handshake %s response %s, core ports %s, cfg ports %s, streams %b, irq %b%b",
+                       STOPPED_EVENT ? $sformatf("%0d", events[2]) : "-", events, status, beats,
+                       window_symbol ? 0 : beats, window_symbol,
+                       first_beat < 0 ? "after RUN" : $sformatf("K0+%0d", first_beat), response_name(read_response),
+                       edge_name(read_taken - cfg_first), edge_name(read_done - cfg_first), core_ports, cfg_ports,
+                       stream_ports, irq_before, irq_after);
+      table_row = $sformatf("stopped event %s, EVENTS %0d, STATUS %0d, window beats %0d, skid %0d, window symbol %0d, first beat %s, tone read %s handshake %s response %s, core ports %s, cfg ports %s, streams %b%b, irq 10",
+                            STOPPED_EVENT ? $sformatf("%0d", window_expected || skid_expected) : "-",
+                            {STOPPED_EVENT && (window_expected || skid_expected), 1'b0, window_expected},
+                            window_expected ? 1 : 2, expected_beats, skid_expected ? 2 : 0, window_expected,
+                            window_expected || skid_expected ? $sformatf("K0+%0d", core_cycles + 3) : "after RUN",
+                            outcome_name(expected), edge_name(2 * cfg_cycles + 4), edge_name(read_edge - cfg_first),
+                            window_expected || skid_expected ? "00/00/00/10" : "00/00/00/00",
+                            "00000/00000/11100",
+                            window_expected || state == STATE_INGEST && offset >= 2 * cfg_cycles + 3,
+                            state == STATE_DRAINING && offset >= 2 * cfg_cycles + 3);
+      note($sformatf("%s: %s, irq falls at %s", what, seen, edge_name(irq_edge)));
+      if (seen != table_row) fail($sformatf("%s: %s, the table gives %s", what, seen, table_row));
+
+      // the write in flight at the resets
+      if (state == STATE_ACCESS) begin
+        read_reg(tone_address(21), value);
+        effect = value[11:0] == access_new;
+        case (write_response)
+          RESP_OKAY: outcome = "O";
+          RESP_SLVERR: outcome = "S";
+          RESP_NONE: outcome = effect ? "N" : "n";
+          default: outcome = "?";
+        endcase
+        expected = access_outcome(1'b1, access_start + 2, cfg_first, core_first, core_cycles, 1'b1, write_edge);
+        note($sformatf("%s: tone write with its handshake at %s, %s", what, edge_name(write_taken - cfg_first),
+                       outcome_at(outcome, write_done, cfg_first)));
+        if (write_taken != access_start + 2 || outcome != expected || write_edge >= 0 && write_done != write_edge)
+          fail($sformatf("%s: tone write with its handshake at %s, the table gives %s", what,
+                         edge_name(access_start + 2 - cfg_first), outcome_at(expected, write_edge, cfg_first)));
+        if (effect) write_reg(tone_address(21), access_old);
+      end
+
+      // RUN again with ITERATIONS 0, and a symbol of case bypass
+      write_reg(REG_THRESHOLD, settings_mem[0]);
+      write_reg(REG_ITERATIONS, 0);
+      write_reg(REG_CONTROL, 1);
+      number = out_symbols;
+      void'(submit_symbol(0, 0, 1'b1));
+      wait_idle(3 * SYMBOL_BOUND, what);
+      expected_out = window_symbol ? 1 : 2;
+      if (out_symbols - number != expected_out)
+        fail($sformatf("%s: %0d symbols out after RUN was set again, %0d expected", what, out_symbols - number,
+                       expected_out));
+      for (int symbol = number; symbol < out_symbols; symbol++)
+        if (out_info[symbol].id == held_id && !out_as_input[symbol])
+          fail($sformatf("%s: symbol held over the resets left with other data than its input", what));
+      check_reg(REG_LAST_ITERATIONS, 0, {what, ": LAST_ITERATIONS after RUN was set again"});
+      check_reg(REG_SYMBOL_COUNT, symbols + out_symbols - number, {what, ": SYMBOL_COUNT after RUN was set again"});
+    endtask
+
+    static task offset_sweep();
+      int order [0:STATES-1];
+      int count;
+      int cases;
+      int other;
+
+      note("offset sweep of both resets: tones of case short, and a symbol ahead of the first case");
+      load_case("short", 1);
+      load_twiddles();
+      load_tones(1);
+      write_reg(REG_THRESHOLD, settings_mem[0]);
+      write_reg(REG_ITERATIONS, 0);
+      write_reg(REG_CONTROL, 1);
+      void'(submit_symbol(0, 0, 1'b1));
+      wait_idle(SYMBOL_BOUND, "before the offset sweep");
+
+      // every start state in an order drawn from the seed for d -10 to -5,
+      // and one drawn start state at every other offset
+      cases = 0;
+      for (int pair = 0; pair < PAIRS; pair++) begin
+        for (int offset = pair_first_offset(pair); offset <= pair_last_offset(pair); offset++) begin
+          for (int index = 0; index < 2; index++) begin
+            if (pair == 0 && offset >= -10 && offset <= -5) begin
+              count = STATES;
+              for (int state = 0; state < STATES; state++) order[state] = state;
+              for (int state = STATES - 1; state > 0; state--) begin
+                other = $urandom_range(state);
+                {order[state], order[other]} = {order[other], order[state]};
+              end
+            end else begin
+              count = 1;
+              order[0] = $urandom_range(STATES - 1);
+            end
+            for (int position = 0; position < count; position++) begin
+              offset_case(offset, pair_phase(offset, index), pair, order[position]);
+              cases++;
+            end
+          end
+        end
+      end
+      note($sformatf("offset sweep: %0d cases", cases));
+      write_reg(REG_CONTROL, 0);
+      wait_stopped(2000, "after the offset sweep");
+    endtask
+
     static task random_traffic(int symbols);
       request_t request;
       for (int symbol = 0; symbol < symbols; symbol++) begin
@@ -1390,6 +1930,7 @@ module cfr_tb;
       logic [95:0] entry_a;
       logic [95:0] entry_b;
       int          id;
+      int          first;
 
       load_case("bypass", 0);
       note("reset values after both resets at their minimum lengths");
@@ -1436,10 +1977,16 @@ module cfr_tb;
       wait_idle(SYMBOL_BOUND, "after core reset");
       check_reg(REG_SYMBOL_COUNT, 1, "symbols sent after core reset");
 
-      note("cfg reset alone at its minimum length");
+      note("cfg reset alone at its minimum length, with every event pending and enabled");
       id = submit_short_frame(0, 0);
       wait_done(id, 2000, "framing beat");
       wait_cycles(20);
+      if (STOPPED_EVENT) begin
+        write_reg(REG_CONTROL, 0);
+        wait_stopped(200, "a stop before the cfg reset");
+        write_reg(REG_CONTROL, 1);
+      end
+      write_reg(REG_IRQ_ENABLE, EVENT_BITS);
       write_reg(REG_TWIDDLE_DATA0, $urandom());
       write_reg(REG_TWIDDLE_DATA1, $urandom());
       write_reg(REG_TWIDDLE_DATA2, $urandom());
@@ -1449,10 +1996,15 @@ module cfr_tb;
       read_reg(REG_LAST_ITERATIONS, last_iterations);
       read_reg(REG_LAST_STALL, last_stall);
       read_reg(REG_LAST_CYCLES, last_cycles);
-      if (events !== 3 || framing !== 1)
+      if (events !== EVENT_BITS || framing !== 1)
         fail($sformatf("EVENTS 0x%08h and FRAMING_COUNT %0d before cfg reset", events, framing));
-      if ($urandom_range(1)) tick();
-      cfg_reset(CFG_RESET_MIN);
+      if (irq !== 1'b1) fail("irq low before the cfg reset with every event pending and enabled");
+      if (!cfg_clk) tick();
+      first = edge_no + 4;
+      fork
+        drive_cfg_reset(first, CFG_RESET_MIN, $urandom_range(3));
+        check_irq_in_cfg_reset(first, "cfg reset alone");
+      join
       check_cfg_cleared("after cfg reset");
       check_reg(REG_STATUS, 2, "STATUS after cfg reset");
       check_reg(REG_SYMBOL_COUNT, symbols, "SYMBOL_COUNT kept through cfg reset");
@@ -1496,6 +2048,10 @@ module cfr_tb;
       check_tone_transfer(1'b0, 1'b1);
       check_tone_transfer(1'b1, 1'b0);
       check_tone_transfer(1'b0, 1'b0);
+      check_tone_transfer_both(1'b1);
+      check_tone_transfer_both(1'b0);
+
+      offset_sweep();
 
       note("traffic after the sweeps");
       start_case(0, 0);
@@ -2280,6 +2836,7 @@ module cfr_tb;
     case (test_name)
       "workload", "tones": limit = 600000;
       "single", "stall": limit = 400000;
+      "reset_sweep": limit = 3000000;
       default: limit = 250000;
     endcase
     repeat (limit) @(posedge core_clk);

@@ -1,5 +1,4 @@
 diff --git a/tb/cfr_tb.sv b/tb/cfr_tb.sv
-index 71f3cd1..76c5ab9 100644
 --- a/tb/cfr_tb.sv
 +++ b/tb/cfr_tb.sv
 @@ -11,6 +11,7 @@ module cfr_tb;
@@ -16,9 +15,9 @@ index 71f3cd1..76c5ab9 100644
    localparam logic [31:0] ID_VALUE = 32'h4346_5231;
 +  localparam logic [31:0] UNIT_SCALE = 32'h4000;
  
-   localparam int RESP_OKAY = 0;
-   localparam int RESP_SLVERR = 2;
-@@ -225,8 +227,28 @@ module cfr_tb;
+   // Parts with the STOPPED event have bit 2 in EVENTS and IRQ_ENABLE
+   localparam bit          STOPPED_EVENT = 1'b0;
+@@ -245,8 +247,28 @@ module cfr_tb;
    // result and progress
    int    errors = 0;
    string test_name = "workload";
@@ -47,7 +46,7 @@ index 71f3cd1..76c5ab9 100644
    // Code after $finish still runs to the end of the time step, so nothing is
    // printed once the verdict is out.
    function automatic void finish_bench();
-@@ -235,7 +257,8 @@ module cfr_tb;
+@@ -255,7 +277,8 @@ module cfr_tb;
      finished = 1'b1;
      total = errors + monitor_errors;
      if (total == 0) $display("BENCH PASS");
@@ -57,7 +56,7 @@ index 71f3cd1..76c5ab9 100644
      $finish;
    endfunction
  
-@@ -262,6 +285,7 @@ module cfr_tb;
+@@ -282,6 +305,7 @@ module cfr_tb;
    logic [15:0]  settings_mem [0:3];
    logic [95:0]  twiddle_mem [0:255];
    logic [15:0]  count_buffer [0:0];
@@ -65,7 +64,7 @@ index 71f3cd1..76c5ab9 100644
    int           case_count [0:1];
    string        case_name [0:1];
  
-@@ -300,10 +324,10 @@ module cfr_tb;
+@@ -320,10 +344,10 @@ module cfr_tb;
      return 1'b1;
    endfunction
  
@@ -78,7 +77,7 @@ index 71f3cd1..76c5ab9 100644
      if (!check_file({folder, "count.hex"}, 1, 4)) return;
      $readmemh({folder, "count.hex"}, count_buffer);
      count = count_buffer[0];
-@@ -327,6 +351,15 @@ module cfr_tb;
+@@ -347,6 +371,15 @@ module cfr_tb;
                     settings_mem[slot * 2 + 1]));
    endfunction
  
@@ -94,7 +93,7 @@ index 71f3cd1..76c5ab9 100644
    function automatic void load_twiddle_file();
      if (check_file("tests/cases/twiddle.hex", 256, 24)) $readmemh("tests/cases/twiddle.hex", twiddle_mem);
    endfunction
-@@ -339,6 +372,29 @@ module cfr_tb;
+@@ -359,6 +392,29 @@ module cfr_tb;
      return out_mem[slot * 1024 + index * 256 + beat];
    endfunction
  
@@ -124,7 +123,7 @@ index 71f3cd1..76c5ab9 100644
    // stream traffic
    typedef struct packed {
      int slot;
-@@ -368,6 +424,7 @@ module cfr_tb;
+@@ -388,6 +444,7 @@ module cfr_tb;
    symbol_t  pending [$];
    int       next_id = 0;
    int       request_accepted [0:511];
@@ -132,15 +131,15 @@ index 71f3cd1..76c5ab9 100644
    int       request_first_edge [0:511];
    int       request_last_edge [0:511];
    bit       request_done [0:511];
-@@ -388,6 +445,7 @@ module cfr_tb;
-   int       out_latency [0:255];
-   bit       out_as_input [0:255];
-   bit       out_as_case [0:255];
-+  int       out_peak [0:255];
-   symbol_t  out_info [0:255];
+@@ -408,6 +465,7 @@ module cfr_tb;
+   int       out_latency [0:SYMBOL_RECORDS-1];
+   bit       out_as_input [0:SYMBOL_RECORDS-1];
+   bit       out_as_case [0:SYMBOL_RECORDS-1];
++  int       out_peak [0:SYMBOL_RECORDS-1];
+   symbol_t  out_info [0:SYMBOL_RECORDS-1];
    int       mismatch_reports = 0;
  
-@@ -419,6 +477,7 @@ module cfr_tb;
+@@ -439,6 +497,7 @@ module cfr_tb;
      request.id = next_id;
      next_id = (next_id + 1) % 512;
      request_accepted[request.id] = 0;
@@ -148,15 +147,15 @@ index 71f3cd1..76c5ab9 100644
      request_first_edge[request.id] = -1;
      request_last_edge[request.id] = -1;
      request_done[request.id] = 1'b0;
-@@ -435,6 +494,7 @@ module cfr_tb;
+@@ -455,6 +514,7 @@ module cfr_tb;
  
    function automatic void take_output(logic [127:0] data, logic last);
      logic [127:0] expected;
 +    int           peak;
      beats_out++;
      if (out_beat == 0) begin
-       if (pending.size() == 0) begin
-@@ -446,7 +506,10 @@ module cfr_tb;
+       if (out_symbols >= SYMBOL_RECORDS) begin
+@@ -470,7 +530,10 @@ module cfr_tb;
          out_latency[out_symbols] = edge_no - out_current.tlast_edge;
          out_info[out_symbols] = out_current;
        end
@@ -167,7 +166,7 @@ index 71f3cd1..76c5ab9 100644
      if (out_valid_symbol) begin
        expected = out_current.bypass ? input_beat(out_current.slot, out_current.index, out_beat)
                                      : output_beat(out_current.slot, out_current.index, out_beat);
-@@ -488,6 +551,7 @@ module cfr_tb;
+@@ -512,6 +575,7 @@ module cfr_tb;
      int           beat;
      int           gap;
      int           hold_left;
@@ -175,7 +174,7 @@ index 71f3cd1..76c5ab9 100644
      bit           held;
      bit           go;
      bit           will_in;
-@@ -513,6 +577,8 @@ module cfr_tb;
+@@ -537,6 +601,8 @@ module cfr_tb;
        if (will_in) begin
          beats_in++;
          request_accepted[request.id]++;
@@ -184,7 +183,7 @@ index 71f3cd1..76c5ab9 100644
          if (beat == 0) request_first_edge[request.id] = edge_no;
          if (beat == request.last_at && request.expect_out) begin
            entry.slot = request.slot;
-@@ -1009,6 +1075,26 @@ module cfr_tb;
+@@ -1138,6 +1204,26 @@ module cfr_tb;
        write_reg(REG_ITERATIONS, iterations < 0 ? settings_mem[slot * 2 + 1] : iterations);
      endtask
  
@@ -211,7 +210,7 @@ index 71f3cd1..76c5ab9 100644
      static task stop_engine(int timeout);
        write_reg(REG_CONTROL, 0);
        wait_stopped(timeout, "stopping");
-@@ -1035,6 +1121,7 @@ module cfr_tb;
+@@ -1164,6 +1250,7 @@ module cfr_tb;
        check_reg(REG_IRQ_ENABLE, 0, what);
        check_reg(REG_THRESHOLD, 32'h4000, what);
        check_reg(REG_ITERATIONS, 6, what);
@@ -219,7 +218,7 @@ index 71f3cd1..76c5ab9 100644
        check_reg(REG_TWIDDLE_DATA0, 0, what);
        check_reg(REG_TWIDDLE_DATA1, 0, what);
        check_reg(REG_TWIDDLE_DATA2, 0, what);
-@@ -1190,14 +1277,18 @@ module cfr_tb;
+@@ -1319,14 +1406,18 @@ module cfr_tb;
        request_t    request;
  
        load_case("short", 0);
@@ -241,7 +240,7 @@ index 71f3cd1..76c5ab9 100644
        request.hold_beat = 100;
        request.hold_cycles = -1;
        held = submit(request);
-@@ -1222,11 +1313,12 @@ module cfr_tb;
+@@ -1351,11 +1442,12 @@ module cfr_tb;
        check_reg(REG_CONTROL, 0, "RUN after cfg reset");
        check_reg(REG_THRESHOLD, 32'h4000, "THRESHOLD after cfg reset");
        check_reg(REG_ITERATIONS, 6, "ITERATIONS after cfg reset");
@@ -255,7 +254,7 @@ index 71f3cd1..76c5ab9 100644
        source_release = 1'b1;
        wait_done(held, 4000, "held symbol");
        wait_outputs(2, 4 * SYMBOL_BOUND, "symbols in flight at cfg reset");
-@@ -1387,6 +1479,7 @@ module cfr_tb;
+@@ -1927,6 +2019,7 @@ module cfr_tb;
        logic [31:0] last_iterations;
        logic [31:0] last_stall;
        logic [31:0] last_cycles;
@@ -263,7 +262,7 @@ index 71f3cd1..76c5ab9 100644
        logic [95:0] entry_a;
        logic [95:0] entry_b;
        int          id;
-@@ -1414,6 +1507,7 @@ module cfr_tb;
+@@ -1955,6 +2048,7 @@ module cfr_tb;
        write_reg(REG_IRQ_ENABLE, 3);
        start_case(0, 0);
        write_reg(REG_THRESHOLD, threshold);
@@ -271,7 +270,7 @@ index 71f3cd1..76c5ab9 100644
  
        note("core reset alone at its minimum length in mid-traffic");
        void'(submit_short_frame(0, 0));
-@@ -1429,6 +1523,7 @@ module cfr_tb;
+@@ -1970,6 +2064,7 @@ module cfr_tb;
        check_reg(REG_CONTROL, 1, "CONTROL kept through core reset");
        check_reg(REG_THRESHOLD, threshold, "THRESHOLD kept through core reset");
        check_reg(REG_ITERATIONS, 0, "ITERATIONS kept through core reset");
@@ -279,7 +278,7 @@ index 71f3cd1..76c5ab9 100644
        check_reg(REG_IRQ_ENABLE, 3, "IRQ_ENABLE kept through core reset");
        if (irq !== 1'b0) fail("irq high after core reset");
        source_drop_on_reset = 1'b0;
-@@ -1443,6 +1538,7 @@ module cfr_tb;
+@@ -1990,6 +2085,7 @@ module cfr_tb;
        write_reg(REG_TWIDDLE_DATA0, $urandom());
        write_reg(REG_TWIDDLE_DATA1, $urandom());
        write_reg(REG_TWIDDLE_DATA2, $urandom());
@@ -287,7 +286,7 @@ index 71f3cd1..76c5ab9 100644
        read_reg(REG_SYMBOL_COUNT, symbols);
        read_reg(REG_FRAMING_COUNT, framing);
        read_reg(REG_EVENTS, events);
-@@ -1467,6 +1563,7 @@ module cfr_tb;
+@@ -2019,6 +2115,7 @@ module cfr_tb;
          note($sformatf("both resets at their minimum lengths in mid-traffic, core %0d cycles after cfg", variant));
          write_reg(REG_IRQ_ENABLE, 3);
          write_reg(REG_THRESHOLD, $urandom());
@@ -295,7 +294,7 @@ index 71f3cd1..76c5ab9 100644
          start_case(0, 0);
          void'(submit_short_frame(0, 0));
          random_traffic(2);
-@@ -1647,6 +1744,7 @@ module cfr_tb;
+@@ -2203,6 +2300,7 @@ module cfr_tb;
        logic [11:0] tone_value;
        request_t    request;
        logic [11:0] unmapped [0:8];
@@ -303,7 +302,7 @@ index 71f3cd1..76c5ab9 100644
  
        load_case("short", 0);
        load_twiddles();
-@@ -1655,6 +1753,7 @@ module cfr_tb;
+@@ -2211,6 +2309,7 @@ module cfr_tb;
        note("identity and field widths");
        check_reg(REG_ID, ID_VALUE, "ID");
        check_reg(REG_STATUS, 2, "STATUS when stopped");
@@ -311,7 +310,7 @@ index 71f3cd1..76c5ab9 100644
        write_reg(REG_THRESHOLD, 32'hffff_1234);
        check_reg(REG_THRESHOLD, 32'h1234, "THRESHOLD width");
        write_reg(REG_ITERATIONS, 32'hffff_ffff);
-@@ -1666,6 +1765,22 @@ module cfr_tb;
+@@ -2222,6 +2321,22 @@ module cfr_tb;
        check_reg(REG_CONTROL, 0, "CONTROL width");
        write_reg(tone_address(63), 32'hffff_ffff);
        check_reg(tone_address(63), 32'h3ff, "TONE width");
@@ -334,7 +333,7 @@ index 71f3cd1..76c5ab9 100644
  
        note("read-only registers ignore writes");
        write_reg(REG_ID, 0);
-@@ -1682,12 +1797,13 @@ module cfr_tb;
+@@ -2238,12 +2353,13 @@ module cfr_tb;
        load_tones(0);
  
        note("unmapped offsets, every other response held");
@@ -349,7 +348,7 @@ index 71f3cd1..76c5ab9 100644
        check_reg(tone_address(0), tones_mem[0], "TONE[0] after unmapped writes");
  
        note("write address and data in either order, responses held");
-@@ -2231,6 +2347,153 @@ module cfr_tb;
+@@ -2787,6 +2903,153 @@ module cfr_tb;
        wait_idle((case_count[0] + 1) * SYMBOL_BOUND, "short");
      endtask
  
@@ -503,7 +502,7 @@ index 71f3cd1..76c5ab9 100644
    endclass
  
    // Each symbol's statistics are read right after its last beat leaves, while
-@@ -2276,12 +2539,15 @@ module cfr_tb;
+@@ -2832,13 +3095,16 @@ module cfr_tb;
  
    initial begin : watchdog
      int limit;
@@ -511,6 +510,7 @@ index 71f3cd1..76c5ab9 100644
 -    case (test_name)
 -      "workload", "tones": limit = 600000;
 -      "single", "stall": limit = 400000;
+-      "reset_sweep": limit = 3000000;
 -      default: limit = 250000;
 -    endcase
 +    parse_tests();
@@ -519,13 +519,14 @@ index 71f3cd1..76c5ab9 100644
 +      case (test_names[position])
 +        "workload", "tones", "step_scale": limit += 600000;
 +        "single", "stall": limit += 400000;
++        "reset_sweep": limit += 3000000;
 +        default: limit += 250000;
 +      endcase
 +    end
      repeat (limit) @(posedge core_clk);
      fail($sformatf("watchdog: %s did not finish in %0d cycles", test_name, limit));
      finish_bench();
-@@ -2299,21 +2565,30 @@ module cfr_tb;
+@@ -2856,21 +3122,30 @@ module cfr_tb;
      note($sformatf("out of reset, core_clk period %0.3f ns", period_ns));
      bench::wait_stopped(200, "after reset");
  
