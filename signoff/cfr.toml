@@ -43,3 +43,8 @@ build = "python3 tests/faults/plant_lost_reset.py build/cfr/9_final.v build/cfr/
 command = "make xcheck-final"
 says = "unknown after reset: m_axis_tlast"
 needs = ["build/cfr/9_final.v"]
+
+# Planted fault: irq cleared one cfg_clk cycle late at a cfg reset, which the testbench of 1.8 passes
+[[fault]]
+patch = "tests/faults/irq_late_at_cfg_reset.patch"
+fails = "bench:run/test=reset_sweep"

@@ -146,3 +146,10 @@ build = "python3 tests/faults/plant_spare_fault.py moved --record build/cfr_1g25
 command = "make VARIANT=1g25_low_power_packed spare-check"
 says = "places: FAIL"
 needs = ["build/cfr_1g25_low_power_packed/9_final.def", "build/cfr_1g25_low_power_packed/9_final.v", "build/cfr_1g25_low_power_packed/reports/spare_cells.txt", "build/cfr_1g25_low_power_packed/reports/scan_chains.txt"]
+
+# Planted fault: accept without a core reset, which sets the STOPPED event at d = -6 alone and passes the
+# testbench of 1.8
+[[fault]]
+patch = "tests/faults/accept_reset_lost.patch"
+build = "make packed-src"
+fails = "bench:run/test=reset_sweep+events"

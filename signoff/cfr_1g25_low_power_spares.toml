@@ -88,3 +88,9 @@ build = "python3 tests/faults/plant_spare_fault.py moved --record build/cfr_1g25
 command = "make VARIANT=1g25_low_power_spares spare-check"
 says = "places: FAIL"
 needs = ["build/cfr_1g25_low_power_spares/9_final.def", "build/cfr_1g25_low_power_spares/9_final.v", "build/cfr_1g25_low_power_spares/reports/spare_cells.txt", "build/cfr_1g25_low_power_spares/reports/scan_chains.txt"]
+
+# Planted fault: irq cleared one cfg_clk cycle late at a cfg reset, which the testbench of 1.8 passes
+[[fault]]
+patch = "tests/faults/irq_late_at_cfg_reset.patch"
+build = "make spares-src"
+fails = "bench:run/test=reset_sweep+events"

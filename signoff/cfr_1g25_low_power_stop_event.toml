@@ -156,3 +156,10 @@ build = "python3 tests/faults/plant_spare_fault.py used --record build/cfr_1g25_
 command = "make VARIANT=1g25_low_power_stop_event spare-check"
 says = "used: FAIL"
 needs = ["build/cfr_1g25_low_power_stop_event/9_final.def", "build/cfr_1g25_low_power_stop_event/9_final.v", "build/cfr_1g25_low_power_stop_event/reports/spare_cells.txt", "build/cfr_1g25_low_power_stop_event/reports/scan_chains.txt", "build/cfr_1g25_low_power_stop_event/reports/eco_spares.txt"]
+
+# Planted fault: accept without a core reset, which sets the STOPPED event at d = -6 alone and passes the
+# testbench of 1.8
+[[fault]]
+patch = "tests/faults/accept_reset_lost.patch"
+build = "make stop-event-src"
+fails = "bench:run/test=reset_sweep+events"

@@ -63,3 +63,9 @@ build = "python3 tests/faults/plant_lost_reset.py build/cfr_low_power/9_final.v 
 command = "make VARIANT=low_power xcheck-final"
 says = "unknown after reset: m_axis_tlast"
 needs = ["build/cfr_low_power/9_final.v"]
+
+# Planted fault: irq cleared one cfg_clk cycle late at a cfg reset, which the testbench of 1.8 passes
+[[fault]]
+patch = "tests/faults/irq_late_at_cfg_reset.patch"
+build = "make low-power-src"
+fails = "bench:run/test=reset_sweep+events"
