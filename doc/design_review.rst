@@ -1082,3 +1082,88 @@ on build pk-2 (``runs/packed-1.rst``).
      - Each of these checks on the part's final layout, which must see
        eleven macros and 13 gated clock pins, and the four-state run, which
        must name both new tables.
+
+Release 1.9: both resets together
+---------------------------------
+
+Release 1.9 changes no part. Its plan adds the cases of both resets together
+to the testbench of every part. The review worked both resets through the
+plan cycle by cycle at every offset, with a table access in flight. Below, d
+is the first core edge that samples ``core_rst_n`` low minus the first core
+edge at which the cfg side samples ``cfg_rst_n`` low, in core cycles. It
+showed two high and three medium faults (rows T1 to T5), and the plan was
+fixed for each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - T1
+     - The plan put the window case in the wrong place. With RUN set and
+       the engine idle at d = -8, the core side leaves its reset while
+       ``run`` is still high, STOPPED falls, rises again at C0 + 4 and sets
+       ``EVENTS.STOPPED`` at C0 + 5 with no traffic at all. Beats taken at
+       d = -8 and -7 wait in the skid buffer for the next RUN, and a symbol
+       starts in the window only for d <= -9, with the settings from before
+       the cfg reset.
+     - high
+     - The specification gives the outcome by offset, and the interface
+       document's rule for both resets follows it.
+     - The offset sweep of the testbench on 1.7 and 1.8, which checks the
+       event at each offset.
+   * - T2
+     - Outcomes keyed to an ordering of edges miss a one-cycle shift. In the
+       ordering core falls, cfg falls, core rises, cfg rises (d = -8 to -2)
+       the event is set at d = -8 and not at d = -6, so a rule per ordering
+       must allow both and cannot catch a fault that moves it. The fault
+       first named, a core-side copy of RUN left out of the core reset, has
+       no logic to live in, since the sequencer reads the cfg flop ``run``.
+     - high
+     - An exact table over d, checked at every offset, and a planted fault
+       in logic that exists (``accept_reset_lost``, which sets the event at
+       d = -6 alone), shown to pass the 1.8 testbench.
+     - The fault in the sign-off of 1.7 and 1.8, and its runs on the 1.8
+       and 1.9 testbenches.
+   * - T3
+     - The 1.8 testbench already catches the planned ``irq`` fault on 1.7
+       and 1.8. Its STOPPED-event cases fail when ``irq`` is high at C0 + 2
+       with FRAMING and STOPPED pending and enabled, so a fault that clears
+       ``irq`` one ``cfg_clk`` cycle late cannot pass the old testbench
+       there.
+     - medium
+     - The fault (``irq_late_at_cfg_reset``) is planted in the sign-off of
+       1.0 to 1.6, whose testbench checked ``irq`` only after the reset, and
+       the check moves into the common testbench and the four-state reset
+       check.
+     - The fault in the sign-off of 1.0 to 1.6, and its runs on the 1.8 and
+       1.9 testbenches.
+   * - T4
+     - The sweep could not reach nested orderings or the access after the
+       first reset ends. Both minimum lengths are 8 core cycles, so one
+       reset never lies inside the other, an access made after both resets
+       never meets the core still in reset, and the existing cases empty
+       the stream source at the reset.
+     - medium
+     - Two more length pairs (cfg 8 ``cfg_clk`` with core 8 ``core_clk``,
+       core 16 ``core_clk`` with cfg 4 ``cfg_clk``), a beat held valid from
+       the end of the core reset and a ``TONE`` read at the end of the cfg
+       reset at every offset, d = -10 to -5 crossed with every start state,
+       and ITERATIONS 0 after the resets.
+     - The offset sweep, with its cases counted in the run record.
+   * - T5
+     - Both resets over a table transfer contradict the documents. A
+       ``TONE`` write raised at cfg edge W, with ``core_rst_n`` sampled low
+       at W and ``cfg_rst_n`` at W + 2, is refused by the core at W + 1 and
+       its BVALID is held low by the cfg reset: no response and no effect,
+       where the table promised the write's effect in one row and SLVERR in
+       another.
+     - medium
+     - A both-resets row in the table of the interface document (Table
+       accesses), and the offset sweep nested inside the testbench's
+       tone-transfer check.
+     - The nested sweep in the testbench's reset run.

@@ -217,11 +217,12 @@ Register           Releases 1.0 to 1.7    Packed part
 A request reaches the core side as a level held in a cfg register and is
 answered by a core register. Let W be the ``cfg_clk`` edge at which the
 request is raised, four ``core_clk`` cycles after the last handshake of the
-request (``AWVALID`` and ``WVALID`` for a write, ``ARVALID`` for a read). The
-core side serves it at the next core edge (W+1). A write reaches the table at
-W+2 and is answered at W+2. A read captures its data at W+3 and is answered at
-W+4. A request that is refused at W+1 is answered at W+2. Each cycle of such a
-transfer meets the resets as follows:
+request (``AWVALID`` and ``WVALID`` for a write, ``ARVALID`` for a read).
+The core side serves it at the next core edge (W+1). A write reaches the
+table at W+2 and is answered at W+2. A read captures its data at W+3 and is
+answered at W+4. A request that is refused at W+1, because the core side is
+in reset or the engine is not stopped, is answered at W+2. Each cycle of
+such a transfer meets the resets as follows:
 
 +----------------------------------------+------------------------------------+
 | Event during the transfer              | Outcome                            |
