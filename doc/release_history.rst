@@ -6,10 +6,9 @@ closed it at 1.125 GHz with nine SRAMs, and the later parts up to 1.7 keep
 its footprint: the step-scale ECO of release 1.1, the 1.25 GHz grade of
 release 1.2, the low-power part of release 1.3, the low-power 1.25 GHz
 grade of release 1.4, the spare-cell part of release 1.6 and the
-STOPPED-event part of release 1.7. Release 1.5 changes no part. The packed
-part of release 1.8 holds its tables in eleven smaller macros in an outline
-of its own. The
-floorplan pictures are ``doc/layout.png`` (release 1.1),
+STOPPED-event part of release 1.7. Releases 1.5 and 1.9 change no part.
+The packed part of release 1.8 holds its tables in eleven smaller macros in
+an outline of its own. The floorplan pictures are ``doc/layout.png`` (release 1.1),
 ``doc/layout_1g25.png`` (the grade), ``doc/layout_low_power.png`` (the
 low-power part), ``doc/layout_1g25_low_power.png`` (the low-power grade),
 ``doc/layout_1g25_low_power_spares.png`` (the spare-cell part, with its
@@ -17,6 +16,46 @@ spare groups marked) and ``doc/layout_1g25_low_power_stop_event.png`` (the
 STOPPED-event part, with its used spares marked), and the macros stand in
 the same places in all six. ``doc/layout_1g25_low_power_packed.png`` shows
 the packed part.
+
+Release 1.9
+-----------
+
+Release 1.9 is test work on the released parts, and no part's RTL,
+constraints, layout or hand-off file changes. The testbench was locked up
+to 1.8 and now changes with the project, against the locked limits.
+
+The specification now gives the outcome of both resets together by their
+offset d, the first core edge that samples ``core_rst_n`` low minus the
+first core edge at which the cfg side samples ``cfg_rst_n`` low
+(specification, Both resets together). The core side keeps no copy of RUN,
+so a core reset that ends before the cfg reset has cleared RUN lets the
+engine run for a few cycles: for d <= -L-1 a symbol starts in that window
+with the settings from before the cfg reset, for d = -L and 1-L two beats
+wait in the skid buffer and STOPPED falls and rises again (setting
+``EVENTS.STOPPED`` in 1.7 and 1.8), and for d >= 2-L nothing runs. The
+interface document's rule for both resets, its note on ``STATUS`` after
+both resets and its table-access rows were wrong against the RTL and are
+corrected, and the table-access table gains a row for both resets. The
+review of the plan is in the design review (section Release 1.9, T1 to T5).
+
+The reset run of every part's testbench sweeps both resets over d at their
+minimum lengths and two nested length pairs, in both phases of the cfg
+reset, from six start states, with a beat offered from the end of the core
+reset, a ``TONE`` read at the end of the cfg reset and a bypass symbol
+after, and checks each case against the table. The sweep also meets every
+cycle of a ``TONE`` transfer, and ``irq`` is checked at the first cfg edge of
+a cfg reset on every part. The four-state reset check on the synthesized
+and final netlists checks ``irq`` there too, alone and at 19 offsets. No
+case fails on any part. Two planted faults that pass the 1.8 testbench and
+fail the new one join the sign-off: ``irq_late_at_cfg_reset`` in 1.0 to 1.6
+and ``accept_reset_lost`` in 1.7 and 1.8. The runs are in
+``runs/reset-offsets-1.rst``.
+
+The README was cut to the design, one picture, one table, build and
+sign-off and a line for each closed and open item. The figures of every
+part, the hand-off notes and the open items moved here (sections Figures
+of every part, Hand-off files and Open items), and the packed part's
+picture was drawn again with each label inside its macro.
 
 Release 1.8
 -----------
@@ -864,14 +903,23 @@ headed by the part that it concerns.
   none in the change, so nine planted mutants stand in for it. One of them,
   ``stop_event_rise_edge``, reads ``u_sequencer.stopped_next`` by a
   hierarchical name and rewrites the copy's assertion to suit.
-- 1.7: a cfg reset on a running engine clears RUN, and the engine's stop
-  then sets ``EVENTS.STOPPED``, as the interface document says. The bench
-  does not cover a core reset that ends before a cfg reset has cleared RUN,
-  nor ``irq`` at the first edge of a cfg reset; the bench is locked for
-  1.8, so both gaps stay. Working through the proofs suggests that a cfg
-  reset of one cycle after an odd number of clears would clear a pending
-  event, which the specification's minimum reset length of four cycles
-  rules out; it was neither proved nor simulated.
+- 1.7: working through the proofs suggests that a cfg reset of one cycle
+  after an odd number of clears would clear a pending event, which the
+  specification's minimum reset length of four cycles rules out; it was
+  neither proved nor simulated. The two bench gaps that 1.7 left (a core
+  reset that ends before a cfg reset has cleared RUN, and ``irq`` at the
+  first edge of a cfg reset) are covered by the testbench of 1.9
+  (``runs/reset-offsets-1.rst``).
+- 1.9: the offset sweep runs d from -L-2, two cycles of gap with the core
+  reset wholly before the cfg reset, and the specification gives the same
+  outcome for every d <= -L-1; offsets further apart are not simulated. The
+  order of start states at d = -10 to -5 and the start state at every other
+  offset are drawn from the run's seed, so the RTL run sees one draw and the
+  gate-level runs three more.
+- 1.9: the planted fault ``accept_reset_lost`` also raises
+  ``s_axis_tready`` one edge early after a core reset alone with RUN set.
+  The offset sweep catches it by the edge of the first beat; no case of a
+  core reset alone checks that edge.
 - 1.6: one metal-only change has been made on the part (1.7). A change
   the size of 1.1's step scale needs more cells in one place than the field
   holds there and still needs a new layout.
