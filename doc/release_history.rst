@@ -988,8 +988,10 @@ headed by the part that it concerns.
 - Every part: with tone set C, 140 of the 256 pruned-stage butterflies are
   marked by some tone set, so an inverted mask bit of one of the other 116
   may still pass the bench.
-- Every part: the reset check on the netlists runs without delays, from one
-  seed, with every input idle (``runs/xcheck-2.rst``).
+- Every part: the reset check on the netlists runs without delays and from
+  one seed (``runs/xcheck-2.rst``). Since 1.9 it drives registers and
+  streams to make the events pending for its ``irq`` phases, with
+  ``s_axis_tdata`` held at zero.
 - Every part: ``LANES`` = 2 and 3 are described in the specification and not
   built, and the transform unit bench runs at four lanes only.
 - Every part: figures that rest on the SRAM models are estimates until real
