@@ -41,7 +41,7 @@ says = "unknown response, OKAY expected"
 name = "xcheck_lost_reset"
 build = "python3 tests/faults/plant_lost_reset.py build/cfr/9_final.v build/cfr/9_final.v --port m_axis_tlast"
 command = "make xcheck-final"
-says = "unknown after reset: m_axis_tlast"
+says = "both resets, cycle 0: unknown: m_axis_tlast"
 needs = ["build/cfr/9_final.v"]
 
 # Planted fault: irq cleared one cfg_clk cycle late at a cfg reset, which the testbench of 1.8 passes

@@ -118,7 +118,7 @@ fails = "bench:run/test=workload"
 name = "xcheck_lost_reset"
 build = "python3 tests/faults/plant_lost_reset.py build/cfr_1g25_low_power_packed/9_final.v build/cfr_1g25_low_power_packed/9_final.v --port m_axis_tlast"
 command = "make VARIANT=1g25_low_power_packed xcheck-final"
-says = "unknown after reset: m_axis_tlast"
+says = "both resets, cycle 0: unknown: m_axis_tlast"
 needs = ["build/cfr_1g25_low_power_packed/9_final.v"]
 
 # Planted faults: the spare field broken in the final DEF or netlist, for the spare check

@@ -121,7 +121,7 @@ fails = "bench:run/test=stop+stop_event+stop_event_resets"
 name = "xcheck_lost_reset"
 build = "python3 tests/faults/plant_lost_reset.py build/cfr_1g25_low_power_stop_event/9_final.v build/cfr_1g25_low_power_stop_event/9_final.v --port m_axis_tlast"
 command = "make VARIANT=1g25_low_power_stop_event xcheck-final"
-says = "unknown after reset: m_axis_tlast"
+says = "both resets, cycle 0: unknown: m_axis_tlast"
 needs = ["build/cfr_1g25_low_power_stop_event/9_final.v"]
 
 # Planted faults: the spare field broken in the final DEF or netlist, and a used spare connected otherwise than
