@@ -797,7 +797,7 @@ High-clip growth, 0 at most           n/a           -990          -990          
 Mutants, control mutants, 85%, 70%    97%, 90%      97%, 90%      97%, 90%      97%, 90%      97%, 90%      97%, 90%      97%, 90%      97%, 90%
 Line and branch coverage, 90%         100%          100%          100%          100%          100%          100%          100%          100%
 DRC, LVS, router violations           0, clean, 0   0, clean, 0   0, clean, 0   0, clean, 0   0, clean, 0   0, clean, 0   0, clean, 0   0, clean, 0
-Planted faults caught                 6 of 6        7 of 7        7 of 7        7 of 7        7 of 7        11 of 11      21 of 21      21 of 21
+Planted faults caught                 7 of 7        8 of 8        8 of 8        8 of 8        8 of 8        12 of 12      22 of 22      22 of 22
 Reset from X, synthesized and final   PASS, PASS    PASS, PASS    PASS, PASS    PASS, PASS    PASS, PASS    PASS, PASS    PASS, PASS    PASS, PASS
 ====================================  ============  ============  ============  ============  ============  ============  ============  ============
 
@@ -832,7 +832,10 @@ include the held-read fault of 1.7's review, which the 1.7 configuration now
 plants too. The release run of 1.8 (``runs/release-1.8.rst``, commit
 a2d54bb) rebuilt every part to its release digests and the packed part to
 the same hand-off files as pk-2, and its figures and verdicts give those
-four rows of 1.7 and 1.8. Every slack, the power and the static drop rest on
+four rows of 1.7 and 1.8. The counts of planted faults and the reset check
+of every part are those of the release run of 1.9 (``runs/release-1.9.rst``),
+which added a fault to every part and ``irq`` phases to the
+reset check. Every slack, the power and the static drop rest on
 the SRAMs' typical-only views with a 10% derate, so they are estimates.
 
 Hand-off files

@@ -51,7 +51,11 @@ cases.
 - Offset sweep: 278 cases. The three length pairs, d from -L-2 (the core
   reset wholly before the cfg reset) to 2Lc+12 (past the TONE read after
   the cfg reset), two cfg phases at each d, and d = -10 to -5 crossed with
-  six start states in an order drawn from the seed. Each case holds a beat
+  six start states in an order drawn from the seed: idle with RUN set, a
+  symbol in ingest, processing, draining, stopped with a TONE write in
+  flight, and stopped with no access. Every start state has each event bit
+  pending and enabled, and every other offset takes one start state drawn
+  from the seed. Each case holds a beat
   valid from the end of the core reset, raises a TONE read in the first
   cycle after the cfg reset, then runs a bypass symbol with ITERATIONS 0,
   and compares one summary line with the line built from the table.
