@@ -197,27 +197,15 @@ endif
 # Tests and continuous integration
 test: ci
 
-# Run every step, skip those that need the layout when the flow failed, and count the results
-CI_STEPS := ci-function ci-model ci-tests ci-transform ci-step-scale ci-grade ci-low-power ci-grade-low-power ci-spares \
-            ci-stop-event ci-packed \
-            ci-flow ci-checks equiv early floorplan-check
+# Run every step in two lanes side by side, skip those that need the layout when the flow failed, and count the
+# results. Each lane holds about half of the time; the steps of one lane share no build folder with the other's.
+CI_LANE_1 := ci-function ci-model ci-tests ci-transform ci-step-scale ci-stop-event ci-spares \
+             ci-flow ci-checks equiv early floorplan-check
+CI_LANE_2 := ci-grade ci-low-power ci-grade-low-power ci-packed
+CI_STEPS := $(CI_LANE_1) $(CI_LANE_2)
 CI_AFTER_FLOW := ci-checks equiv early floorplan-check
 ci: tools-check
-	@passed=0; failed=0; failures=""; flow=ok; \
-	for step in $(CI_STEPS); do \
-	    start=$$(date +%s); \
-	    if [ $$flow != ok ] && echo " $(CI_AFTER_FLOW) " | grep -q " $$step "; then \
-	        echo "$$step: FAIL, not run because the flow failed"; status=1; \
-	    else \
-	        $(MAKE) --no-print-directory $$step; status=$$?; \
-	    fi; \
-	    echo "$$step: $$(( $$(date +%s) - start )) s"; \
-	    if [ $$status -eq 0 ]; then passed=$$((passed + 1)); \
-	    else failed=$$((failed + 1)); failures="$$failures $$step"; [ $$step = ci-flow ] && flow=failed; fi; \
-	done; \
-	if [ $$failed -gt 0 ]; then echo "ci: failed:$$failures"; fi; \
-	echo "ci: $$passed passed, $$failed failed"; \
-	[ $$failed -eq 0 ]
+	@bash scripts/ci_lanes.sh build/ci '$(CI_AFTER_FLOW)' '$(CI_LANE_1)' '$(CI_LANE_2)'
 
 tools-check:
 	@for tool in $(SYNTH) $(PNR) $(SIM) $(EQUIV); do \
