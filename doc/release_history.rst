@@ -57,6 +57,17 @@ part, the hand-off notes and the open items moved here (sections Figures
 of every part, Hand-off files and Open items), and the packed part's
 picture was drawn again with each label inside its macro.
 
+The release commit is 2b56c2c. ``runs/release-1.9.rst`` holds its run: from
+a clean checkout with an empty build folder on a new machine, ``make
+signoff`` rebuilt all eight configurations, every part's hand-off files
+equal to its release record, and ended with PASS for seven configurations
+and open for 1.3, whose one failure (its arrival window against 1.1) stays
+listed in ``signoff/pending``. The release run of the sign-off command
+(``--release``) passed on the packed part. The planted faults counted 7, 8,
+8, 8, 8, 12, 22 and 22, all caught. CI took 22 min 15 s with its steps one
+after another on this machine, so it now runs them in two lanes side by side
+(6aafd68) and passed in 10 min 15 s.
+
 Release 1.8
 -----------
 
@@ -868,7 +879,7 @@ FF) and ``88e9be4663cf10e7`` (shift, SS).
 Open items
 ----------
 
-These items stand open after the release run of 1.8 (commit a2d54bb), each
+These items stand open after the release run of 1.9 (commit 2b56c2c), each
 headed by the part that it concerns.
 
 - 1.8: the tree stage's register skew depends on where the SRAM taps land.

@@ -65,6 +65,8 @@ packed-1 (pk-2)     sign-off    +29.6   0         +5.1   0         0    15,654  
 packed-1 (pk-3)     tree        +5.5    0         +8.8   n/a       n/a  n/a         n/a
 packed-1 (pk-4)     tree        failed  n/a       n/a    n/a       n/a  n/a         n/a
 release-1.8         sign-off    +29.6   0         +5.1   0         0    15,654      56,047
+reset-offsets-1     simulation  n/a     n/a       n/a    n/a       n/a  n/a         n/a
+release-1.9         sign-off    +29.6   0         +5.1   0         0    15,654      56,047
 ==================  ==========  ======  ========  =====  ========  ===  ==========  ======
 
 At synthesis, WNS and TNS are timed with ideal clocks and wires by fan-out,
@@ -138,3 +140,7 @@ held-read fault of 1.7's review and the proofs of the three STOPPED-event
 mutants that survive the bench. ``release-1.8`` is the release run of 1.8,
 which rebuilds all eight configurations and gives the packed part the same
 hand-off files as pk-2 (its row gives that part's figures).
+``reset-offsets-1`` records the offset sweep of both resets and the planted
+faults of release 1.9. ``release-1.9`` is the release run of 1.9, which
+rebuilds all eight configurations to their release digests (its row gives
+the packed part's figures, from its ``--release`` run).
