@@ -44,9 +44,9 @@ beside step 1, over the 20 minutes allowed: the same steps took 19 min 0 s
 on 65caafe on the machine before. On 6aafd68, with two lanes, it passed
 ("ci: 16 passed, 0 failed") in 10 min 15 s alone: the lane of the sign-off
 of the sources, the tests, 1.1, 1.7, 1.6 and the flow took 614 s, and the
-lane of 1.2, 1.3, 1.4 and 1.8 took 562 s. The reset runs of the six parts
-whose bench CI runs took 4.2 to 6.3 s each in the CI run beside step 1,
-inside bench checks of 24 to 34 s.
+lane of 1.2, 1.3, 1.4 and 1.8 took 562 s. In that run the reset runs of
+the six parts whose bench CI runs (1.0, 1.1, 1.3, 1.4, 1.7 and 1.8) took
+4.1 to 6.0 s each, inside bench checks of 26 to 32 s.
 
 Verdicts
 --------
