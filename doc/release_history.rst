@@ -930,6 +930,11 @@ headed by the part that it concerns.
   order of start states at d = -10 to -5 and the start state at every other
   offset are drawn from the run's seed, so the RTL run sees one draw and the
   gate-level runs three more.
+- 1.9: every case of the offset sweep offers a beat from the end of the
+  core reset. The specification's table gives its edges for a source that
+  offers a symbol; with RUN set and no beat offered, the interface document
+  says only that STOPPED falls and rises, setting the event in 1.7 and 1.8,
+  at every d <= 1-L, and no case runs both resets without a beat offered.
 - 1.9: the planted fault ``accept_reset_lost`` also raises
   ``s_axis_tready`` one edge early after a core reset alone with RUN set.
   The offset sweep catches it by the edge of the first beat; no case of a
