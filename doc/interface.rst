@@ -59,8 +59,10 @@ and its data until it transfers.
 ``s_axis_tready`` is high while ingest can take a beat: ``CONTROL.RUN`` is
 set or a symbol is in progress, the buffer under the ingest pointer is free
 or filling, and the core is out of reset. It comes from a two-entry skid
-buffer, so it falls one cycle after the buffers fill. ``m_axis_tvalid`` rises
-when a processed symbol is ready and stays high for 256 beats while
+buffer. After each beat with ``tlast``, ``s_axis_tready`` is low for four
+cycles, and until the next buffer is free, because the ingest pointer moves
+on only after its buffer has turned full. ``m_axis_tvalid`` rises when a
+processed symbol is ready and stays high for 256 beats while
 ``m_axis_tready`` allows. Backpressure of any length on either stream loses
 nothing. Held input backpressure stops ingest, and held output backpressure
 fills the buffers and then holds ``s_axis_tready`` low.
@@ -68,8 +70,8 @@ fills the buffers and then holds ``s_axis_tready`` low.
 ``CONTROL.RUN`` reaches ingest one cycle after the write. Beats that the
 skid buffer took in that cycle, before a symbol had started, wait there
 while the engine is stopped, and they start the next symbol when RUN is set
-again. ``STATUS.STOPPED`` can be set while they wait, because no symbol
-holds a buffer.
+again, with the settings in force then. ``STATUS.STOPPED`` can be set
+while they wait, because no symbol holds a buffer.
 
 A beat with ``tlast`` before beat 256 ends the symbol with a framing error. A
 beat 256 without ``tlast`` ends it with a framing error too, and the beats
@@ -108,7 +110,7 @@ Offset     Name                  Access  Reset     Content
                                                    the last processed symbol
 0x030      ``LAST_CYCLES``       RO      0         [15:0] processing cycles of the
                                                    last processed symbol,
-                                                   saturates at 65,535
+                                                   saturates at 65,535 (note 2)
 0x040      ``TWIDDLE_DATA0``     RW      0         staging, entry bits 31:0
 0x044      ``TWIDDLE_DATA1``     RW      0         staging, entry bits 63:32
 0x048      ``TWIDDLE_DATA2``     RW      0         staging, entry bits 95:64
@@ -128,12 +130,23 @@ symbol. STOPPED is set when the core side sees RUN low and BUSY clear.
 CORE_RESET is set while ``core_rst_n`` is low. Counters and ``LAST_*`` belong
 to the core domain and clear on ``core_rst_n``.
 
-``EVENTS.SYMBOL_DONE`` is set when the last beat of a symbol leaves on
-``m_axis``, and ``EVENTS.FRAMING`` when a framing error is counted. A write
-of 1 to a bit clears it. A new event and a clear of the same bit at one core
-edge leave the bit set, and an event at any other edge around the clear is
-never lost. ``irq`` is high while ``EVENTS & IRQ_ENABLE`` is nonzero, one
-``cfg_clk`` cycle after the event bit rises.
+Note 2: ``LAST_CYCLES`` counts the cycles from the edge at which the
+sequencer starts the symbol to the edge at which its output pass ends. For
+a symbol that meets no wait (the sequencer idle when its beat with ``tlast``
+transfers on ``s_axis``, and ``m_axis_tready`` high), the start is four
+cycles after that beat, and the first output beat can transfer
+``LAST_CYCLES`` + 11 cycles after it. For the first symbol after a core
+reset the two figures are three and ``LAST_CYCLES`` + 9, because the
+processing and drain pointers then already point at its buffer.
+
+``EVENTS.SYMBOL_DONE`` is set two ``core_clk`` cycles after the last beat of
+a symbol transfers on ``m_axis``. ``EVENTS.FRAMING`` is set three cycles
+after the beat that ends a symbol in error transfers on ``s_axis`` (the
+early ``tlast``, or beat 256 without it), later if that beat waited in the
+skid buffer. A write of 1 to a bit clears it. A new event and a clear of the
+same bit at one core edge leave the bit set, and an event at any other edge
+around the clear is never lost. ``irq`` is high while ``EVENTS &
+IRQ_ENABLE`` is nonzero, one ``cfg_clk`` cycle after the event bit rises.
 
 The STOPPED event (release 1.7)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -221,49 +234,55 @@ request (``AWVALID`` and ``WVALID`` for a write, ``ARVALID`` for a read).
 The core side serves it at the next core edge (W+1). A write reaches the
 table at W+2 and is answered at W+2. A read captures its data at W+3 and is
 answered at W+4. A request that is refused at W+1, because the core side is
-in reset or the engine is not stopped, is answered at W+2. Each cycle of
-such a transfer meets the resets as follows:
+in reset or the engine is not stopped, is answered at W+2. With C0 the
+first ``cfg_clk`` edge that samples ``cfg_rst_n`` low, each cycle of such a
+transfer meets the resets as follows:
 
 +----------------------------------------+------------------------------------+
 | Event during the transfer              | Outcome                            |
 +========================================+====================================+
-| ``core_rst_n`` sampled low at W, or    | SLVERR, no effect                  |
-| for a read at W+1 or W+2               |                                    |
+| ``core_rst_n`` sampled low at W        | SLVERR, no effect, answered at W+2 |
++----------------------------------------+------------------------------------+
+| ``core_rst_n`` first sampled low at    | SLVERR and zero, no effect,        |
+| W+1 or W+2, for a read                 | answered at W+4                    |
 +----------------------------------------+------------------------------------+
 | ``core_rst_n`` sampled low first after | OKAY, the access has taken effect  |
 | W (a write) or after W+2 (a read)      |                                    |
 +----------------------------------------+------------------------------------+
-| ``cfg_rst_n`` falls before the         | no response, no effect             |
-| request is raised                      |                                    |
+| C0 at or before W-2                    | no response, no effect             |
 +----------------------------------------+------------------------------------+
-| ``cfg_rst_n`` falls after the request  | no response; the access takes      |
-| is raised                              | effect, because the core serves it |
-|                                        | at the next core edge              |
+| C0 at W or later                       | the access takes effect, and the   |
+|                                        | response is lost if C0 is at or    |
+|                                        | before its answer edge             |
 +----------------------------------------+------------------------------------+
 | Both resets: ``core_rst_n`` sampled    | no response, no effect             |
 | low at W, and ``cfg_rst_n`` first      |                                    |
 | sampled low at W or W+2                |                                    |
 +----------------------------------------+------------------------------------+
 
-A response is lost when ``cfg_rst_n`` is first sampled low at or before the
-edge at which it is answered. A response that is already up at the first edge
-of the configuration reset completes there if ``BREADY`` or ``RREADY`` is
-high. In the both-resets row the core refuses the write at W+1, and the
-configuration reset holds ``BVALID`` low at W+2. A ``TONE`` write raised at W
-with ``core_rst_n`` first sampled low at W and ``cfg_rst_n`` at W+2 (d = -2)
-is an example.
+A response that is already up at the first edge of the configuration reset
+completes there if ``BREADY`` or ``RREADY`` is high. In the both-resets row
+the core refuses the write at W+1, and the configuration reset holds
+``BVALID`` low at W+2. A ``TONE`` write raised at W with ``core_rst_n``
+first sampled low at W and ``cfg_rst_n`` at W+2 (d = -2) is an example.
 
 AXI4-Lite ordering
 ------------------
 
 The slave holds one write and one read at a time. ``AWVALID`` and ``WVALID``
-may come in either order or together, and the write is performed once both
-are taken. The response is held until ``BREADY`` or ``RREADY``.
+may come in either order or together. The write is performed at the next
+``cfg_clk`` edge after both are taken, and ``BVALID`` rises there. A read
+is performed at the next ``cfg_clk`` edge after ``ARVALID`` is taken, and
+``RVALID`` rises there. A table access raises its request at the
+``cfg_clk`` edge after the one at which it is performed, and is answered
+as Table accesses gives. The response is held until ``BREADY`` or
+``RREADY``.
 
 - A write and a read of one register that are performed at the same edge:
-  the read returns the value from before the write.
-- A write and a read that both need the core side: the write is served
-  first.
+  the read returns the value from before the write, except for a ``TONE``
+  register, whose write is served first.
+- A write and a read that both wait for the core side at one edge: the
+  write is served first. A request already raised is answered first.
 - A write of ``CONTROL`` while a symbol is being processed: RUN changes at
   once, and the effect on ingest follows the stopping rule of the
   specification.

@@ -996,12 +996,6 @@ headed by the part that it concerns.
   without repair (+10.1 ps against seed 1's -9.1 ps, ``runs/seed-1.rst``);
   it was not routed in detail, and the next job on a part decides whether to
   adopt it.
-- Every part: the capture sweeps of the bench read "after the write" as at
-  or after the edge where the write response is first offered. A first beat
-  that waits in the input skid buffer (RUN cleared, or all three buffers
-  full) appears from the RTL to take the settings of the edge where it
-  leaves the buffer; the specification does not say which edge applies,
-  and no test covers it (``runs/bench-2.rst``).
 - Every part: an unknown AXI4-Lite response shows only in a four-state run;
   the sign-off bench, gate-level and mutant runs are two-state.
 - Every part: with tone set C, 140 of the 256 pruned-stage butterflies are

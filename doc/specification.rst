@@ -29,8 +29,9 @@ cancellation vector, a zero direction and no previous gradient, so the output
 for a symbol never depends on the symbols before it.
 
 The settings that a symbol uses (threshold, iteration count and step scale)
-are captured when its first beat is accepted. A setting written later takes effect from the
-next symbol whose first beat is accepted after the write.
+are captured when its first beat is accepted. A setting written later takes
+effect from the next symbol whose first beat transfers after the edge at
+which the write is performed.
 
 Iterations
 ----------
@@ -126,6 +127,7 @@ the conjugate.
    p.im = rnd(a.re*w.im + a.im*w.re, 15)
 
 No saturation is applied here. The products keep 19 bits into the butterfly.
+The conjugate is exact, so an imaginary part of -32768 becomes +32768.
 
 **Butterfly.** With inputs ``p0`` (the unmultiplied input 0) to ``p3``:
 
@@ -380,8 +382,8 @@ Entry ``e`` (0 to 255) holds ``W**e`` in bits 31:0, ``W**2e`` in bits 63:32
 and ``W**3e`` in bits 95:64, each with the real part in the low 16 bits.
 Bits 127:96 are zero. The values that the reference model writes are
 ``floor(32767*cos(a) + 0.5)`` and ``floor(-32767*sin(a) + 0.5)`` with
-``a = 2*pi*n/1024``, so that the IFFT's conjugate never overflows. The
-table is loaded by software, which can load other values.
+``a = 2*pi*n/1024``. The table is loaded by software, which can load other
+values.
 
 In releases 1.0 to 1.7 the table is a ``fakeram_256x128`` behind the wrapper
 ``cfr_sram_256x128``, which the symbol buffers use too. The packed part has
@@ -521,6 +523,15 @@ and ``CONTROL.RUN`` clears, so ingest stops at the next symbol boundary. A
 symbol in ingest is completed. Every accepted symbol is processed and
 drained with the settings that it captured.
 
+A register write whose last handshake is at C0-2 (C0 as in Both resets
+together) is performed at C0 without a response, and the register holds
+the written value until the reset clears it at C0+2, so the core side sees
+it for two cycles. A cut RUN set therefore lets two beats into the skid
+buffer, where they wait as after a RUN clear. An ``EVENTS`` clear performed
+at C0 is dropped, because the core side ignores the clear toggles while the
+cfg side is in reset. A write taken at C0, where the ready outputs are
+still high, is discarded.
+
 Both resets together
 ~~~~~~~~~~~~~~~~~~~~
 
@@ -648,7 +659,10 @@ Errors
 A symbol whose ``tlast`` comes before beat 256 is discarded, and the beat
 after it starts a new symbol. A symbol without ``tlast`` on beat 256 is
 discarded, and ingest drops beats up to and including the next beat with
-``tlast``. Each case counts one framing error and sets ``EVENTS.FRAMING``.
+``tlast``. The error of a missing ``tlast`` is counted at beat 256, and the
+beats dropped after it count as a symbol in progress (``BUSY`` is set, and
+a RUN clear takes effect after the beat with ``tlast``). Each case counts
+one framing error and sets ``EVENTS.FRAMING``.
 Arithmetic saturates wherever it can overflow.
 
 Targets
