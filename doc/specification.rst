@@ -31,7 +31,8 @@ for a symbol never depends on the symbols before it.
 The settings that a symbol uses (threshold, iteration count and step scale)
 are captured when its first beat is accepted. A setting written later takes
 effect from the next symbol whose first beat transfers after the edge at
-which the write is performed.
+which the write is performed. A first beat that waits in the skid buffer
+counts from one cycle before it leaves it.
 
 Iterations
 ----------
