@@ -62,13 +62,14 @@ or filling, and the core is out of reset. It comes from a two-entry skid
 buffer. After a beat 256 with ``tlast``, ``s_axis_tready`` is low for four
 cycles, and until the next buffer is free, because the ingest pointer moves
 on only after its buffer has turned full. After a beat that ends a symbol in
-error, it is low for at most three cycles, and a first beat that transfers
-in the cycle after an early ``tlast`` on beat 2 or 3 waits one cycle in the
-skid buffer. ``m_axis_tvalid`` rises when a processed symbol is ready and
-stays high for 256 beats while ``m_axis_tready`` allows. Backpressure of any
-length on either stream loses nothing. Held input backpressure stops ingest,
-and held output backpressure fills the buffers and then holds
-``s_axis_tready`` low.
+error, it is low for at most three cycles. Beats leave the skid buffer in
+order, each at the earliest one cycle after it transfers, and a first beat
+that would leave it in the cycle after an early ``tlast`` on beat 2 or 3 has
+left it waits one cycle more. ``m_axis_tvalid`` rises when a processed
+symbol is ready and stays high for 256 beats while ``m_axis_tready`` allows.
+Backpressure of any length on either stream loses nothing. Held input
+backpressure stops ingest, and held output backpressure fills the buffers
+and then holds ``s_axis_tready`` low.
 
 ``CONTROL.RUN`` reaches ingest one cycle after the write. Beats that the
 skid buffer took in that cycle, before a symbol had started, wait there
